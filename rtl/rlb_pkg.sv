@@ -1,0 +1,41 @@
+// Sizes and header field positions shared by every unit.
+package rlb_pkg;
+
+  // SIZES
+  localparam int NUM_PEERS      = 32;
+  localparam int PEER_BITS      = $clog2(NUM_PEERS);
+  localparam int PEER_FIELD     = 5;
+  localparam int SEQ_BITS       = 12;
+  localparam int SESSION_BITS   = 4;
+  localparam int WINDOW         = 8;
+  localparam int BEAT_BITS      = 64;
+  localparam int FLIT_BEATS     = 8;
+  localparam int FLIT_BITS      = BEAT_BITS * FLIT_BEATS;
+  localparam int PHY_BITS       = 256;
+  localparam int RING_BITS      = 384;
+  localparam int NUM_PORTS      = 4;
+  localparam int TX_QUEUE_BEATS = 16;
+  localparam int RX_SKID_BEATS  = 8;
+  localparam int BANK_WORDS     = NUM_PEERS * 4;
+  localparam int BANK_ADDR_BITS = $clog2(BANK_WORDS);
+  localparam int TIMER_BITS     = 16;
+  localparam int COUNTER_BITS   = 16;
+
+  // HEADER FIELDS OF BEAT 0
+  localparam int DEST_LSB       = 0;
+  localparam int SRC_LSB        = 8;
+  localparam int SEQ_LSB        = 16;
+  localparam int RESEND_BIT     = 28;
+  localparam int RESTART_BIT    = 29;
+  localparam int SESSION_LSB    = 32;
+
+  // CRC FIELD OF BEAT 7
+  localparam int CRC_LSB        = 32;
+  localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB8_8320;
+
+  // CONFIGURATION DEFAULTS
+  localparam logic [31:0] ID_VALUE            = 32'h524C_4201;
+  localparam logic [15:0] GAP_TIMEOUT_DEFAULT = 16'h0400;
+  localparam logic [3:0]  PORT_ENABLE_DEFAULT = 4'hF;
+
+endpackage

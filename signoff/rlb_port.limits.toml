@@ -1,0 +1,30 @@
+# Port partition (rlb_port), placed four times at the top. Its port budgets are derived from the top's.
+kind = "block"
+kit = "asap7"
+cells = 42000                      # twice the planned 21,000
+
+[limits]
+ir_drop_pct = 1.5                  # the partition's share of 3% per rail; the top has the rest
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# CLOCKS
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.941                  # 1.0625 GHz
+uncertainty_ns = [0.008, 0.0283]   # hold 8 ps, setup 3% of the period
+
+[[timing.clock]]
+name = ["clk_phy", "clk_phy_out"]  # divided by four here, leaves on clk_phy_out and returns on clk_phy
+modes = ["func"]
+period_ns = 3.764
+uncertainty_ns = [0.008, 0.1130]
+
+[[timing.clock]]
+name = "*"                         # scan shift, dividers bypassed
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
