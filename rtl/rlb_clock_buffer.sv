@@ -1,0 +1,12 @@
+// Kit clock buffer, placed where a forwarded clock leaves or returns.
+module rlb_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_buf (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
