@@ -1,0 +1,618 @@
+Ashikaga-RLB plan
+=================
+
+Ashikaga-RLB sprays flits from the fabric over four 68 Gb/s lanes and puts
+the flits that arrive back in order for each source peer. Sixteen copies
+serve one accelerator, one for each scale-up link group. The block is built
+in ASAP7 for 1.0625 GHz at the slow corner. A 384-bit segment of the die's
+NoC ring also passes through it from west to east.
+
+The ports, flit format, registers and receive rules are specified in
+Ashikaga-RLB interfaces.
+
+
+Design
+------
+
+Levels
+~~~~~~
+
+The design has two levels. The top level ``rlb_top`` holds its own logic,
+sixteen SRAM banks and four copies of the hardened port partition
+``rlb_port`` (instances ``u_port0`` at the west to ``u_port3`` at the east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Macros
+     - Signal layers
+     - Utilization
+   * - ``rlb_port``, placed four times
+     - 21,000 each
+     - none
+     - M1 to M6
+     - 58%
+   * - ``rlb_top``, own logic
+     - 19,000
+     - 16 banks
+     - M1 to M7
+     - 52%
+
+The cell counts are planning estimates for 103,000 placed cells in all.
+The number of tracked peers ``NUM_PEERS`` sets the size. We plan 32 and
+accept 16 to 32. It is set once, after the first synthesis, to the value
+whose total comes nearest 103,000 placed cells. At 17 to 32 peers the banks
+are ``fakeregfile_128x64``, and at exactly 16 they are
+``fakeregfile_64x64``.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+Each partition serves one lane. It gears the lane's 256-bit PHY words 4:1
+to 64-bit beats on ``clk_core``, checks or generates CRC-32, and fills the
+header fields that belong to the sender.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``port_clocks``
+     - ``clk_core``
+     - Divides by four with a scan bypass and drives ``clk_phy_out``
+   * - ``rx_gearbox``
+     - ``clk_phy`` to ``clk_core``
+     - Splits each PHY word into four beats and frames flits by ``sof``
+   * - ``rx_check``
+     - ``clk_core``
+     - Checks CRC-32 and reads the header fields
+   * - ``rx_skid``
+     - ``clk_core``
+     - Holds beats in flops while ``rx_ready`` is low, so the PHY is never
+       stalled
+   * - ``tx_queue``
+     - ``clk_core``
+     - 16-beat transmit queue in flops, occupancy reported to the top
+   * - ``tx_build``
+     - ``clk_core``
+     - Fills the source, session, sequence and restart fields and generates
+       CRC-32
+   * - ``tx_gearbox``
+     - ``clk_core`` to ``clk_phy``
+     - Packs four beats into one PHY word with ``sof`` on word 0
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``top_clocks``
+     - ``clk_core``
+     - Divides by two with a scan bypass, forwards ``fab_clk``, holds the
+       reset synchronizers and the reset sequencer
+   * - ``apb_regs``
+     - ``pclk``
+     - APB registers, with requests to the core side and status back by
+       handshake
+   * - ``spray``
+     - ``clk_half``
+     - Takes fabric flits, numbers them per destination and picks the
+       least-occupied enabled port
+   * - ``tx_stage``
+     - ``clk_half`` to ``clk_core``
+     - One flit per port, staged as eight beat slices and sent as eight beats
+   * - ``rx_assemble``
+     - ``clk_core``
+     - Two flit buffers per port, each of eight beat slices
+   * - ``bank_write``
+     - ``clk_core`` to ``clk_half``
+     - Round robin over the ports' full buffers, one flit per bank group per
+       ``clk_half`` cycle
+   * - ``reorder``
+     - ``clk_half``
+     - Receive state of every source, at most one release per cycle
+   * - ``retransmit``
+     - ``clk_half``
+     - Queues gap timeouts to the ``fab_rtx_`` port
+   * - ``fabric_out``
+     - ``clk_half``
+     - Bank read data to the fabric output register, with a skid for
+       ``fab_rx_ready``
+   * - ``ring``
+     - ``clk_core``
+     - Two 384-bit stages without reset, one at the west edge and one at the
+       east edge
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Used in
+   * - ``clk_core``
+     - Top input from the chip PLL
+     - 941 ps
+     - Both levels
+   * - ``clk_half``
+     - ``clk_core`` divided by two at the top
+     - 1,882 ps
+     - Top
+   * - ``clk_phy``
+     - ``clk_core`` divided by four in each partition
+     - 3,764 ps
+     - Both levels (``clk_phy0`` to ``clk_phy3`` at the top)
+   * - ``pclk``
+     - Top input, asynchronous to the rest
+     - 10 ns
+     - Top
+   * - ``fab_clk``
+     - ``clk_half`` forwarded on a top output
+     - 1,882 ps
+     - Fabric interface
+   * - ``phy0_clk`` to ``phy3_clk``
+     - Each partition's ``clk_phy`` forwarded to its lane
+     - 3,764 ps
+     - PHY interface
+
+``clk_core``, ``clk_half`` and ``clk_phy`` form one synchronous family. No
+multicycle or false path is used between them, so every gearbox, staging
+and bank-write transfer between ``clk_core`` and a divided clock is timed in
+one 941 ps period, whichever side launches. ``pclk`` crosses only through
+two-flop synchronizers (``rlb_sync``) and held-data crossings, each bounded
+by ``set_max_delay`` of one ``clk_core`` period.
+
+Each divider is a counter and an output register, held at 0 while its
+divider reset is asserted. When the reset is released, ``clk_half`` and
+every ``clk_phy`` rise on the same ``clk_core`` edge, so each ``clk_phy``
+edge falls on every other ``clk_half`` rising edge. The gearboxes count
+their beats from the cycle in which the domain reset ends and rely on this
+phase.
+
+A port timed on a divided clock gets that clock at the boundary. Each
+partition's divider output leaves on ``clk_phy_out`` and comes back on its
+clock input ``clk_phy`` through a top buffer (``rlb_clock_buffer``) in the
+south strip. The same top net ``clk_phyN`` drives ``phyN_clk`` to the PHY.
+The partition's PHY registers are therefore clocked from a port, and its
+Liberty view carries every ``phy_*`` arc against ``clk_phy``.
+
+Memories
+~~~~~~~~
+
+The payload sits in sixteen two-port banks in two groups of eight. The
+parity of the sequence number selects the group, and the address is
+``{source, seq[2:1]}``. Bank ``i`` of a group holds beat ``i`` of every
+flit, so one word across a group is one flit. Both ports of every bank run
+on ``clk_half``, and each group's ``wclk`` and ``rclk`` pass through their
+own clock gate. The banks sit behind the wrapper ``rlb_bank``. The model
+that ships with the kit has the wrong ports, so simulation and sign-off use
+a model written for the project.
+
+
+Normal operation
+----------------
+
+Transmit
+~~~~~~~~
+
+``spray`` takes one fabric flit per ``clk_half`` cycle. It numbers a flit
+from the counter of its destination, or keeps the number of a resend, and
+hands the flit to the enabled port whose ``tx_stage`` is free and whose
+transmit queue reports the fewest beats. ``tx_stage`` sends the flit to its
+partition as eight beats on consecutive ``clk_core`` cycles once the queue
+has room for all eight. The partition's ``tx_build`` writes the source,
+session, sequence and restart fields into beat 0 and the CRC into beat 7,
+and ``tx_gearbox`` sends the flit as two PHY words. Four lanes at one flit
+per four ``clk_half`` cycles each carry one flit per ``clk_half`` cycle,
+which is the fabric rate (272 Gb/s).
+
+Receive
+~~~~~~~
+
+A lane delivers one 256-bit word per ``clk_phy`` cycle, which is exactly one
+64-bit beat per ``clk_core`` cycle. The partition link to the top therefore
+runs at line rate and has no spare cycles to catch up after a stall. The
+gearbox frames each flit from the ``sof`` bit, ``rx_check`` marks a CRC
+mismatch on the last beat, and the beats pass to ``rx_assemble`` at the top.
+Each port has two flit buffers there, so one full buffer can wait for
+``bank_write`` while the next flit arrives, and ``rx_ready`` stays high at
+line rate. ``bank_write`` grants the ports' full buffers in round robin, at
+most one flit per bank group per ``clk_half`` cycle.
+
+Reorder
+~~~~~~~
+
+``reorder`` keeps, for every source, the expected sequence number, an
+eight-slot window bitmap, a gap timer and the flags of the receive rules.
+At the bank-write grant each flit is written into the window, dropped as old
+or duplicate, or dropped as beyond the window. When the expected flit is
+held, it is read from the bank and released to the fabric, and the window
+moves on by one. At most one flit is released per ``clk_half`` cycle over
+all sources. A slot is set in the bitmap when its write has completed, and
+a release reads the bank no earlier than the next ``clk_half`` cycle.
+
+Retransmit
+~~~~~~~~~~
+
+A gap that outlives the programmed timeout queues a retransmit request
+carrying the source and its expected number. The request asks the source's
+fabric to resend from that number on. The receive rules in Ashikaga-RLB
+interfaces, section Receive rules, state when the timer runs and how
+requests are queued.
+
+Ring
+~~~~
+
+``ring_out`` is ``ring_in`` delayed by two ``clk_core`` cycles. Stage 1 is a
+column of flops at the west edge of the band and stage 2 a column at the
+east edge. The stages have no reset and keep running through a core reset.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+The limit is 28 ``clk_core`` cycles for an in-order flit without
+contention, from word 0 at the partition's PHY pins to ``fab_rx_valid``
+with that flit. The table counts the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk_core`` cycles
+   * - Word 0 captured on the next ``clk_phy`` edge
+     - up to 4
+   * - Gearbox, beats 0 to 3 and then word 1's beats 4 to 7
+     - 8
+   * - CRC check and field read
+     - 2
+   * - Skid buffer (bypassed when empty) and partition output register
+     - 1
+   * - Top input register, flit complete
+     - 1
+   * - Wait for a ``clk_half`` edge and bank write
+     - up to 2
+   * - Release decision and bank read
+     - 2
+   * - Fabric output register
+     - 2
+   * - Total
+     - up to 22
+
+The six cycles left are the margin for the retiming that timing closure may
+need. The testbench measures the figure on the RTL.
+
+
+Resets
+------
+
+Every flop has a synchronous reset or none, since ASAP7 scan flops have no
+reset pin. ``rst_n`` resets the core family and ``presetn`` the APB side.
+Each is an asynchronous input brought into its domain by a two-flop
+synchronizer at the top.
+
+Reset sequencer
+~~~~~~~~~~~~~~~
+
+A sequencer on ``clk_core`` drives two registered signals to the top's
+units and to every partition, over pipelines of equal depth: a domain reset
+and a divider reset. On entry the domain reset asserts first and the
+dividers are held 8 ``clk_core`` cycles later. On exit the dividers start
+first and the domain reset ends 8 cycles later. Every divided domain
+therefore sees at least two of its own edges in reset at each end, all five
+dividers start in the same cycle and in a fixed phase, and each gearbox
+counts its beats from the cycle in which the domain reset ends. ``fab_clk``
+and the ``phyN_clk`` outputs stop low while the dividers are held, after
+their valid outputs have been driven low.
+
+Core-family reset alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core-family reset clears all traffic state. Flits held in queues, skid
+buffers, flit buffers and banks are lost, the sequence counters return to 0,
+every source becomes unsynchronized, and the status counters are cleared.
+The configuration in force and the APB side keep their values, and the
+session number steps by one at the end of the reset. The ring keeps running.
+The lanes see no valid word and no clock edge until the dividers start
+again.
+
+``presetn`` alone
+~~~~~~~~~~~~~~~~~
+
+A ``presetn`` reset clears the APB side only. Traffic continues with the
+configuration in force. The core side ignores the request toggle while the
+synchronized ``presetn`` is asserted and for two ``clk_core`` cycles after,
+so the reset of the toggle is never taken for a write.
+
+Power-up
+~~~~~~~~
+
+The configuration in force is loaded with its defaults in every
+``clk_core`` cycle in which the core domain reset and the synchronized
+``presetn`` are both asserted. Power-up therefore requires both resets to
+overlap for at least 4 ``clk_core`` cycles and 4 ``pclk`` cycles. Either
+reset alone keeps the configuration.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+``fab_tx_ready`` and every partition ``rx_ready`` are low, a partition
+ignores ``tx_valid``, and an APB access to a core-side register completes
+with ``apb_pslverr`` set. The exact cases are given in Ashikaga-RLB
+interfaces, section APB access.
+
+
+Test mode and scan
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - As above
+   * - ``shift``
+     - 1
+     - 1
+     - Every clock at 10 ns, dividers bypassed
+
+Every flop is a scan flop. In test mode each divided clock is ``clk_core``,
+selected by the wrapper ``rlb_clock_mux``, whose kit cells give the
+constraints a fixed pin to name. Clock gates are ``ICGx1`` behind the
+wrapper ``rlb_clock_gate``, with ``SE`` on ``scan_en``, so every gated flop
+shifts. A partition has four chains and the top eight of its own, with the
+``pclk`` flops on chain 7. The chains are stitched by location after the
+first global placement, and none ends on the first stage of a
+synchronizer.
+
+
+Floorplan
+---------
+
+The die is about twice as wide as tall. The four partitions sit in a row
+along the south edge, above a strip of top rows that holds the top's PHY
+port buffers and the ``clk_phy`` loop buffers. The top's own logic and the
+banks share the band above the partitions. The lanes have their pins on the
+south edge, the fabric and APB on the north edge (APB at its west end), and
+the ring runs from the west edge to the east edge within the band.
+
+The partitions block M1 to M6 and M7 runs vertically, so all of the top's
+horizontal wiring runs in the band. The band is laid out in eight slice
+columns, one for each beat. Column ``i`` holds the even and odd bank of
+beat ``i`` side by side with their pin edges facing a shared channel, beat
+``i`` of every port's two receive buffers and transmit stage, and beat
+``i`` of the fabric input and output registers. Column ``i`` sits under the
+``fab_tx_data`` and ``fab_rx_data`` pins of beat ``i``. Only the ports'
+beat buses and the ring cross the band horizontally. ``spray``,
+``reorder``, ``retransmit`` and ``apb_regs`` sit along the north edge. Ring
+stage 1 is a column at the west edge and stage 2 a column at the east edge.
+
+Inside a partition the PHY registers line the south edge, the gearboxes and
+CRC units sit in the middle, and the queue, skid buffer and top-facing
+registers line the north edge. ``clk_core`` enters at the centre of the
+north edge, and the divider sits at the centre of the south edge beside
+``clk_phy_out`` and ``clk_phy``.
+
+Band height
+~~~~~~~~~~~
+
+The band height comes from a track count across its busiest vertical cut,
+which is at the centre of the die. Every beat bus of the two western ports
+crosses it eastward and every beat bus of the two eastern ports crosses it
+westward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires across the centre cut
+     - Count
+   * - Ring
+     - 384
+   * - Beat buses, 4 ports in 2 directions at about 85 wires
+     - 680
+   * - Bank control and port status along the north edge (estimate)
+     - 100
+   * - Total
+     - 1,164
+
+The horizontal layers of the top are M2, M4 and M6. The platform's track
+grid gives M2 seven tracks in each 0.27 um row, one of which lies on the
+supply rail, so we count six (22.2 tracks per um). M4 has a pitch of
+0.048 um (20.8 per um) and M6 a pitch of 0.064 um in the technology LEF
+(15.6 per um). We plan the top's M6 straps as pairs 0.288 um wide at a
+4.32 um pitch, which take 17% of the M6 tracks and leave 13.0 per um. We
+use at most 70% of the remaining tracks.
+
+The banks block M1 to M4 over their full height of 33.6 um, so a cut
+through a bank pair has only M6 there. That part of the band carries
+33.6 x 13.0 x 0.7 = 305 wires. The rows beside the banks carry
+(22.2 + 20.8 + 13.0) x 0.7 = 39.2 wires per um, so the other 859 wires need
+22.0 um. The band is therefore 33.6 + 22.0 = 55.6 um tall, which we round
+up to 208 rows (56.16 um). At exactly 16 peers the banks are 28.0 um tall,
+which would allow a lower band. We keep the same band so the floorplan
+stays the same at every accepted size.
+
+Partition footprint
+~~~~~~~~~~~~~~~~~~~
+
+The cell areas below are estimates from the planned cell counts, to be
+replaced by the first synthesis and placement. We count a scan flop at
+0.365 um2 (``SDFHx1``) and any other cell at 0.10 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Other cells
+     - Cell area
+     - Utilization
+     - Area needed
+   * - ``rlb_port``
+     - 3,300
+     - 17,700
+     - 2,970 um2
+     - 58%
+     - 5,130 um2
+   * - ``rlb_top`` own logic
+     - 10,500
+     - 8,500
+     - 4,680 um2
+     - 52%
+     - 9,000 um2
+
+The partition's flops are mostly the PHY registers, the gearboxes, the skid
+buffer and the transmit queue. The top's are mostly the flit buffers
+(4,096 bits), the transmit stages (2,048), the fabric registers, the ring
+(768) and the receive state of 32 sources.
+
+Outline
+~~~~~~~
+
+The die width is four partition widths plus three channels of 4 um and a
+1 um margin at each side. The die height is the south strip (8 rows,
+2.16 um), the partition height and the band. With the width twice the
+height, the partition area of 5,130 um2 is met at a width of 274.5 um and a
+height of 137.25 um. Each partition is then 65.1 um wide and 78.9 um tall.
+
+The band then offers 274.5 x 56.16 = 15,420 um2. The top needs 9,000 um2
+for its cells and 5,900 um2 for eight bank pairs, each 20.7 um wide with
+its 4 um pin channel and 35.6 um tall with its halo, which is 14,900 um2
+in all. The band has 3% to spare. The outline is an estimate to be replaced
+by the first synthesis and placement, and it joins the limits at RTL
+freeze.
+
+Pins
+~~~~
+
+The south edge holds 2,068 lane pins (four lanes of 258 inputs, 258 outputs
+and a clock) and the north edge about 1,200 fabric, APB, clock, reset and
+test pins. Both fit on M5 and M7 at the die width. The ring's 384 pins on
+each side edge lie within the band's height on M4 and M6.
+
+
+Clock tree
+----------
+
+Insertion delay is measured from the top's ``clk_core`` pin at the slow
+corner. The stated insertion delays cannot all be met as exact values
+together with the 100 ps hierarchy skew and the 80 ps divided-clock skew.
+We read them as ceilings and hold the skew targets as binding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Plan
+     - Stated bound
+   * - Top ``clk_core`` flops, ring flops included
+     - 350 ps
+     - 350 ps
+   * - Top ``clk_half`` flops
+     - 350 to 420 ps, within 80 ps of the ``clk_core`` flops they exchange
+       data with
+     - 420 ps
+   * - Partition ``clk_core`` flops
+     - Within 100 ps of the top flops they exchange data with
+     - at most 595 ps
+   * - Partition ``clk_phy`` flops
+     - Within 80 ps of the partition's ``clk_core`` flops they exchange
+       data with
+     - at most 714 ps
+
+The ring flops stay at 350 ps because the neighbouring blocks' ring stages
+assume it. Each divider is clocked from the first level of its tree, so the
+divided trees start early by about the divider's clock-to-output delay and,
+for ``clk_phy``, the loop through the south strip. This early start is the
+fix for the hold and setup conflict on ``clk_core`` to ``clk_phy``
+transfers, not added margin. Forwarded clocks leave from their own tree at
+the arrival of the port registers they time.
+
+Every crossing between ``clk_core`` and a divided clock has one 941 ps
+period, less the setup uncertainty of the capturing clock (3% of its
+period) and up to 80 ps of skew. That leaves 833 ps for clock-to-output,
+logic and setup where ``clk_core`` captures, 805 ps where ``clk_half``
+captures and 748 ps where ``clk_phy`` captures. Our own scripts list
+every crossing register pair with its arrival difference and measure skew
+and insertion delay at both levels.
+
+
+Power
+-----
+
+The partition grid uses M1 and M2 rails with M5 and M6 straps, and its
+supply pins are on M6. The top grid adds M7 straps, which reach the
+partitions' M6 pins and are the top's supply pins. Each bank is crossed by
+M5 straps over its M4 supply pins.
+
+The static drop limit of 3% per rail is shared out because the drops of the
+two levels add. A partition may drop 1.5% from its M6 pins, and the top may
+drop 1.5% from its M7 pins to every cell, bank and partition pin. The top's
+analysis counts each bank at 2 mW, through ``macro_mw`` for the bank in use
+and a power view whose internal power is zero. It counts each partition
+with its own measured workload power, drawn at the partition's M6 supply
+pins, so the partition current through the top's straps is part of the
+top's figure. The sixteen banks draw 32 mW in all. The partition power
+comes from the workload run and is not measured yet.
+
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Band height
+     - 56.16 um (208 rows)
+     - Track count above
+   * - Partition footprint
+     - 65.1 um x 78.9 um
+     - Estimate, replaced by the first synthesis and placement
+   * - Outline
+     - 274.5 um x 137.25 um
+     - Estimate, replaced by the first synthesis and placement
+   * - Channels between partitions
+     - 4 um (limit 12 um)
+     - Plan
+   * - Receive latency
+     - up to 22 of 28 ``clk_core`` cycles
+     - Count above
+   * - Receive skid depth
+     - 8 beats
+     - ``rx_ready`` round trip, below
+   * - Static drop
+     - 1.5% in a partition, 1.5% at the top
+     - Split of 3%
+   * - Insertion delay and skew
+     - As in the clock tree table
+     - Plan
+   * - Divided-clock transfer
+     - 748 to 833 ps for data after uncertainty and skew
+     - One ``clk_core`` period
+
+The receive skid is sized from the ``rx_ready`` round trip. ``rx_ready``
+leaves a top register and is registered again at the partition pin, and one
+beat sits in the partition output register and one in the top's input
+register while the change travels. At least 4 beats are therefore in flight
+when ``rx_ready`` falls. We round the skid up to one flit (8 beats), so a
+flit that finds it full is dropped whole. Because the link runs at line
+rate, the skid only drains when the lane idles, and each cycle with
+``rx_ready`` low costs one beat of it until then.
