@@ -1,0 +1,705 @@
+Ashikaga-RLB interfaces
+=======================
+
+Ashikaga-RLB takes 512-bit flits from the fabric, sends them over four PHY
+lanes with a sequence number for each destination, and returns the flits it
+receives from the lanes to the fabric in sequence order for each source. It
+is configured over APB.
+
+All widths that name a peer are 5 bits. The design tracks ``NUM_PEERS``
+peers (32 planned, 16 to 32 accepted). With fewer than 32 peers the top bit
+of every peer output is 0.
+
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 48
+
+   * - Port
+     - Dir
+     - Timed to
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, 941 ps
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 10 ns, asynchronous to ``clk_core``
+   * - ``rst_n``
+     - in
+     - async
+     - Core-family reset, active low
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan, selects ``clk_core`` for every divided clock
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable
+   * - ``scan_in[23:0]``
+     - in
+     -
+     - Bits 7 to 0 feed the top's own chains (chain 7 holds the ``pclk``
+       flops), bit 8+4p+c feeds chain c of partition p
+   * - ``scan_out[23:0]``
+     - out
+     -
+     - Chain outputs, in the same order
+   * - ``phyN_rx_data[255:0]``
+     - in
+     - ``phyN_clk``
+     - Received PHY word of lane N (N is 0 to 3)
+   * - ``phyN_rx_valid``
+     - in
+     - ``phyN_clk``
+     - Word valid
+   * - ``phyN_rx_sof``
+     - in
+     - ``phyN_clk``
+     - Word is word 0 of a flit
+   * - ``phyN_tx_data[255:0]``
+     - out
+     - ``phyN_clk``
+     - Transmitted PHY word of lane N
+   * - ``phyN_tx_valid``
+     - out
+     - ``phyN_clk``
+     - Word valid
+   * - ``phyN_tx_sof``
+     - out
+     - ``phyN_clk``
+     - Word is word 0 of a flit
+   * - ``phyN_clk``
+     - out
+     -
+     - Lane N's ``clk_phy``, forwarded, 3,764 ps
+   * - ``fab_clk``
+     - out
+     -
+     - ``clk_half`` forwarded, 1,882 ps
+   * - ``fab_tx_valid``
+     - in
+     - ``fab_clk``
+     - Flit from the fabric to send
+   * - ``fab_tx_data[511:0]``
+     - in
+     - ``fab_clk``
+     - Flit, beat i at bits [64i+63:64i]
+   * - ``fab_tx_ready``
+     - out
+     - ``fab_clk``
+     - Design takes a flit
+   * - ``fab_rx_valid``
+     - out
+     - ``fab_clk``
+     - Received flit, in order for its source
+   * - ``fab_rx_data[511:0]``
+     - out
+     - ``fab_clk``
+     - Flit, beat i at bits [64i+63:64i]
+   * - ``fab_rx_ready``
+     - in
+     - ``fab_clk``
+     - Fabric takes a flit
+   * - ``fab_rtx_valid``
+     - out
+     - ``fab_clk``
+     - Retransmit request
+   * - ``fab_rtx_peer[4:0]``
+     - out
+     - ``fab_clk``
+     - Source peer whose flits are missing
+   * - ``fab_rtx_seq[11:0]``
+     - out
+     - ``fab_clk``
+     - Resend from this number on
+   * - ``fab_rtx_ready``
+     - in
+     - ``fab_clk``
+     - Fabric takes the request
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr[11:0]``
+     - in
+     - ``pclk``
+     - Byte address
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``pclk``
+     - Read data
+   * - ``apb_pready``
+     - out
+     - ``pclk``
+     - Access complete
+   * - ``apb_pslverr``
+     - out
+     - ``pclk``
+     - Access failed
+   * - ``ring_in[383:0]``
+     - in
+     - ``clk_core``
+     - NoC ring segment from the west
+   * - ``ring_out[383:0]``
+     - out
+     - ``clk_core``
+     - ``ring_in`` two ``clk_core`` cycles earlier, exactly
+
+Every port is registered next to its pin, with only a buffer between the
+pin and the flop, ``ready`` included.
+
+
+Partition ports
+---------------
+
+The top instantiates ``rlb_port`` four times. All of its ports except the
+PHY ports and the clocks are timed to ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 48
+
+   * - Port
+     - Dir
+     - Timed to
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - ``clk_core``
+     - Domain reset from the top's sequencer, synchronous, active low
+   * - ``div_rst_n``
+     - in
+     - ``clk_core``
+     - Divider reset from the top's sequencer, synchronous, active low
+   * - ``test_mode``
+     - in
+     - static
+     - Divider bypass
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     -
+     - Four scan chains
+   * - ``clk_phy_out``
+     - out
+     -
+     - Divider output, ``clk_core`` divided by four (``clk_core`` in test mode)
+   * - ``clk_phy``
+     - in
+     -
+     - ``clk_phy_out`` returned through the top's buffer, clocks every
+       ``clk_phy`` flop
+   * - ``phy_rx_data[255:0]``, ``phy_rx_valid``, ``phy_rx_sof``
+     - in
+     - ``clk_phy``
+     - As the top's ``phyN_rx_`` ports
+   * - ``phy_tx_data[255:0]``, ``phy_tx_valid``, ``phy_tx_sof``
+     - out
+     - ``clk_phy``
+     - As the top's ``phyN_tx_`` ports
+   * - ``rx_valid``
+     - out
+     - ``clk_core``
+     - Received beat valid, one beat a cycle
+   * - ``rx_data[63:0]``
+     - out
+     - ``clk_core``
+     - Received beat, beat 0 first
+   * - ``rx_last``
+     - out
+     - ``clk_core``
+     - Beat 7 of a flit
+   * - ``rx_crc_bad``
+     - out
+     - ``clk_core``
+     - With ``rx_last``, the flit's CRC did not match
+   * - ``rx_ready``
+     - in
+     - ``clk_core``
+     - Top can take beats
+   * - ``tx_valid``
+     - in
+     - ``clk_core``
+     - Beat to send, one beat a cycle
+   * - ``tx_data[63:0]``
+     - in
+     - ``clk_core``
+     - Beat, beat 0 first
+   * - ``tx_last``
+     - in
+     - ``clk_core``
+     - Beat 7 of a flit
+   * - ``tx_seq[11:0]``, ``tx_restart``
+     - in
+     - ``clk_core``
+     - Sequence number and restart flag, read with beat 0
+   * - ``tx_level[4:0]``
+     - out
+     - ``clk_core``
+     - Beats held in the transmit queue
+   * - ``cfg_node[4:0]``, ``cfg_session[3:0]``
+     - in
+     - ``clk_core``
+     - This node's peer number and session number
+   * - ``stat_rx_flit``, ``stat_rx_crc_error``, ``stat_rx_frame_error``,
+       ``stat_rx_overflow``, ``stat_tx_flit``
+     - out
+     - ``clk_core``
+     - One-cycle event pulses for the status counters
+
+Beat 0 of a flit on ``tx_`` is the first beat after a ``tx_last`` or after
+reset.
+
+
+Flit format
+-----------
+
+A flit is eight 64-bit beats, beat 0 first. On the fabric ports beat i is
+``data[64*i+63:64*i]``. Beat 0 carries the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat 0 bits
+     - Field
+     - On transmit, written by
+   * - [4:0]
+     - Destination peer
+     - Fabric
+   * - [7:5]
+     - Reserved, sent as given and ignored
+     - Fabric
+   * - [12:8]
+     - Source peer
+     - Design, from NODE
+   * - [15:13]
+     - Reserved, sent as given and ignored
+     - Fabric
+   * - [27:16]
+     - Sequence number
+     - Design, or kept from the fabric for a resend
+   * - [28]
+     - Resend flag
+     - Fabric
+   * - [29]
+     - Restart flag
+     - Design
+   * - [31:30]
+     - Reserved, sent as given and ignored
+     - Fabric
+   * - [35:32]
+     - Session number
+     - Design, from SESSION
+   * - [63:36]
+     - Payload
+     - Fabric
+
+Beats 1 to 6 and bits [31:0] of beat 7 are payload. Bits [63:32] of beat 7
+hold the CRC-32. On transmit the design overwrites the source, sequence,
+restart, session and CRC fields and sends every other bit as the fabric gave
+it. On receive the flit reaches the fabric exactly as it arrived on the
+lane, CRC field included.
+
+CRC-32
+~~~~~~
+
+The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF). It covers 60 bytes, which are beats
+0 to 6 and bits [31:0] of beat 7, in that order. Each beat is taken little
+endian, so byte k of a beat is bits [8k+7:8k]. The 32-bit result is stored
+in beat 7 [63:32], its bit 0 at bit 32. It therefore equals zlib's
+``crc32`` of the same 60 bytes. Two values for tests are 0x04128908 for 60
+zero bytes and 0xB0EC7FEE for the bytes 0, 1, 2 up to 59.
+
+PHY words
+~~~~~~~~~
+
+A flit crosses a lane as two 256-bit words. Word 0 carries beats 0 to 3
+with ``sof`` at 1, and word 1 carries beats 4 to 7 with ``sof`` at 0. Beat
+j of a word sits at bits [64j+63:64j]. A word is transferred on each
+rising edge of the lane clock at which ``valid`` is 1. The transmitter
+sends word 1 in the cycle after word 0. The receiver frames each flit by
+``sof`` and never by counting words since reset:
+
+1. A valid word with ``sof`` at 1 starts a flit.
+2. The next valid word with ``sof`` at 0 completes it. Words with ``valid``
+   at 0 between them are ignored.
+3. A valid word with ``sof`` at 0 that follows no word 0 is discarded and
+   counted as a framing error.
+4. A valid word with ``sof`` at 1 that follows a word 0 ends the first
+   flit as a framing error and starts a new one.
+
+A flit with a framing error never reaches the fabric and is counted in
+RX_FRAME_ERRORS, not in RX_CRC_ERRORS.
+
+
+Valid and ready
+---------------
+
+On the fabric ports a transfer happens on a ``fab_clk`` rising edge at which
+``valid`` and ``ready`` are both 1.
+
+- ``fab_tx_valid`` may rise and fall in any cycle. ``fab_tx_ready`` may fall
+  in any cycle, and is 0 while no enabled port can take a flit.
+- ``fab_rx_valid`` and ``fab_rtx_valid``, once raised, stay at 1 with their
+  data unchanged until the transfer.
+- ``fab_rx_ready`` and ``fab_rtx_ready`` may change in any cycle.
+
+Between a partition and the top, beats move one per ``clk_core`` cycle.
+
+- The top takes every beat for which ``rx_valid`` is 1. A partition stops
+  sending beats within 2 cycles after ``rx_ready`` falls and holds them in
+  its 8-beat skid buffer. A flit that finds the skid full is dropped whole
+  and pulses ``stat_rx_overflow``.
+- ``tx_`` has no ready. The top sends a flit as eight beats on consecutive
+  cycles, and only when the transmit queue has room for all eight, counting
+  ``tx_level`` and the beats it has sent that ``tx_level`` does not show yet.
+
+
+Transmit rules
+--------------
+
+1. ``spray`` takes a flit when ``fab_tx_ready`` is 1. It gives it to the
+   enabled port (CONTROL.port_enable) whose transmit stage is free and whose
+   ``tx_level`` is lowest, the lowest port number on a tie.
+2. Each destination has a 12-bit next-number counter, 0 after a core-family
+   reset. A flit without the resend flag leaves with the counter's value and
+   the counter steps by one, modulo 4096. A resend keeps its own number and
+   leaves the counter alone.
+3. The restart flag is 1 when the number the flit leaves with is below 8
+   and its destination's counter has not wrapped since the last core-family
+   reset. This holds for resends too, so the first eight numbers of a session
+   and their resends carry it.
+4. Every flit leaves with the source field set to NODE and the session field
+   set to SESSION.
+5. Flits for one destination leave the fabric port in the order in which
+   they were taken, but may reach the receiver in any order, since they
+   cross different lanes.
+
+
+Receive rules
+-------------
+
+For each source s the top keeps the following state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Meaning
+   * - synced
+     - 1
+     - The source has sent a good flit since the last core-family reset
+   * - session
+     - 4
+     - The source's session number
+   * - expected
+     - 12
+     - Next number to release
+   * - bitmap
+     - 8
+     - Bit k is set while the flit numbered expected + k is held in a bank
+   * - gap_pending
+     - 1
+     - A flit was dropped beyond the window and has not been passed yet
+   * - gap_limit
+     - 12
+     - Highest number dropped beyond the window
+   * - probe
+     - 1
+     - A CRC error was seen since the source's last timeout
+   * - timer
+     - 16
+     - ``clk_half`` cycles since the gap timer started
+
+A core-family reset clears synced for every source. In the rules, d is
+(seq - expected) mod 4096 and a session difference is taken modulo 16.
+
+1. A flit that arrives at the top with ``rx_crc_bad`` set is dropped and
+   counted in RX_CRC_ERRORS. It sets probe for every source that is synced
+   in that cycle.
+2. Any other flit whose source or destination field is NUM_PEERS or above,
+   or whose destination is not NODE, is dropped and counted in
+   RX_HEADER_ERRORS.
+3. Every other flit is good. It waits for its bank-write grant, and rules 4
+   to 6 are applied there, in that order.
+4. If the source is not synced, the flit synchronizes it. Synced becomes 1,
+   session takes the flit's session, expected becomes 0 if the flit's
+   restart flag is set and the flit's own number if not, and bitmap,
+   gap_pending, probe and timer become 0. Rule 6 follows.
+5. If the source is synced and the flit's session differs from the stored
+   one, a difference (flit session - session) of 1 to 7 is a newer session.
+   Session takes the flit's value, expected, bitmap, gap_pending, probe and
+   timer become 0, and rule 6 follows. A difference of 8 to 15 is an older
+   session, and the flit is dropped and counted in RX_DROP_OLD.
+6. With d computed from the expected number that rules 4 and 5 leave, the
+   flit is handled as follows.
+
+   a. If d is 0 to 7 and bitmap bit d is 0, the flit is written into its
+      bank slot and bitmap bit d is set when the write completes. This is an
+      accepted arrival.
+   b. If d is 0 to 7 and bitmap bit d is 1, the flit is a duplicate and is
+      dropped and counted in RX_DROP_OLD.
+   c. If d is 2048 to 4095, the flit is old and is dropped and counted in
+      RX_DROP_OLD.
+   d. If d is 8 to 2047, the flit is beyond the window and is dropped and
+      counted in RX_DROP_WINDOW. If gap_pending was 0, gap_limit takes the
+      flit's number. If gap_pending was 1, gap_limit takes the flit's number
+      when that lies further from expected than gap_limit does. Gap_pending
+      becomes 1.
+
+7. A source whose bitmap bit 0 is set releases that flit. The bank is read,
+   the flit goes to the fabric output, expected steps by one and the bitmap
+   shifts down by one. At most one flit is released per ``clk_half`` cycle
+   over all sources, in round robin among the sources whose bitmap bit 0 is
+   set. A release reads the bank no earlier than the ``clk_half`` cycle
+   after the write. Releases stop while the fabric output skid is full.
+8. Gap_pending clears when expected has passed gap_limit, which is when
+   (expected - gap_limit) mod 4096 is 1 to 2047.
+9. The timer of a source runs, one count per ``clk_half`` cycle, while the
+   source is synced, bitmap bit 0 is 0, and the bitmap is not empty or
+   gap_pending or probe is set. It returns to 0 at every accepted arrival
+   from the source and in every cycle in which it does not run.
+10. When the timer reaches GAP_TIMEOUT, a retransmit request carrying the
+    source and its expected number is queued, the timer returns to 0 and
+    probe clears. A GAP_TIMEOUT of 0 stops every request.
+11. A source has at most one request in the queue. A timeout while its
+    request is still queued queues nothing new. Requests leave on
+    ``fab_rtx_`` in queue order and are counted in RTX_REQUESTS as they
+    transfer.
+
+A request for a number that the source has not sent yet needs no resend.
+After rule 1 each synced source sends one such request after a full timeout
+without an accepted arrival, so that a lost last flit of a burst is
+recovered.
+
+Flits in flight across a core-family reset of the receiver can be lost for
+good. The first good flit of a source synchronizes it, and a flit of that
+source with a lower number that arrives later is old under rule 6c.
+
+
+Requests that meet
+------------------
+
+Where two requests meet on one address or resource in one cycle, the
+outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two ports complete flits for one bank group in one ``clk_half``
+       cycle
+     - ``bank_write`` grants one, in round robin over the ports, and the
+       other waits in its flit buffer for a later cycle. The port's second
+       buffer keeps ``rx_ready`` at 1. Which flit goes first is free, and
+       each flit is handled by the receive rules at its own grant.
+   * - Two arrivals for one source in one ``clk_half`` cycle
+     - They are in different bank groups, so their numbers differ in
+       parity. The rules apply to the even-numbered flit first and then to
+       the odd-numbered one, with the state the first leaves.
+   * - An arrival and a release for one source in one cycle
+     - The release uses the state before the arrival. The arrival's d is
+       computed from the expected number after the release.
+   * - Several gap timeouts in one cycle
+     - The requests are queued in source order, lowest source first.
+   * - A resend racing its late original
+     - Both carry one number, so they fall in one bank group and are never
+       granted in one cycle. The first granted is handled by rule 6. The
+       second is then a duplicate (rule 6b) if the first is still held, or
+       old (rule 6c) if it has been released.
+   * - A bank write and a read on one slot in one cycle
+     - This happens when a flit numbered expected + 8 arrives in the cycle
+       in which expected is released. The read returns the released flit
+       and the write stores the new one.
+   * - A CRC error while other sources are synced
+     - Probe is set for every source that is synced in that cycle. A
+       source that synchronizes in the same cycle is not included.
+   * - Several counter events in one cycle
+     - The counter adds all of them.
+   * - An APB write racing a core-side update
+     - See section APB access.
+
+
+Registers
+---------
+
+The APB port is APB3 with a 12-bit byte address and 32-bit data. The
+core-side registers live in the ``clk_core`` domain and are reached through
+a qualified crossing. ID lives on the ``pclk`` side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 16 16 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO, ``pclk`` side
+     - 0x524C4201
+     - [31:0] design identifier
+   * - 0x004
+     - NODE
+     - RW
+     - 0 at power-up
+     - [4:0] this node's peer number
+   * - 0x008
+     - GAP_TIMEOUT
+     - RW
+     - 0x0400 at power-up
+     - [15:0] gap timeout in ``clk_half`` cycles, 0 for never
+   * - 0x00C
+     - CONTROL
+     - RW
+     - 0xF at power-up
+     - [3:0] port_enable, one bit for each port
+   * - 0x010
+     - SESSION
+     - RO
+     - 0 at power-up
+     - [3:0] session number of transmitted flits
+   * - 0x020
+     - RX_FLITS
+     - RO
+     - 0
+     - [15:0] flits released to the fabric
+   * - 0x024
+     - TX_FLITS
+     - RO
+     - 0
+     - [15:0] flits taken from the fabric
+   * - 0x028
+     - RX_CRC_ERRORS
+     - RO
+     - 0
+     - [15:0] flits with a CRC mismatch
+   * - 0x02C
+     - RX_FRAME_ERRORS
+     - RO
+     - 0
+     - [15:0] framing errors of all ports
+   * - 0x030
+     - RX_DROP_OLD
+     - RO
+     - 0
+     - [15:0] old, duplicate and older-session drops
+   * - 0x034
+     - RX_DROP_WINDOW
+     - RO
+     - 0
+     - [15:0] drops beyond the window
+   * - 0x038
+     - RX_OVERFLOW
+     - RO
+     - 0
+     - [15:0] skid overflows of all ports
+   * - 0x03C
+     - RTX_REQUESTS
+     - RO
+     - 0
+     - [15:0] retransmit requests sent
+   * - 0x040
+     - RX_HEADER_ERRORS
+     - RO
+     - 0
+     - [15:0] bad peer numbers and wrong destinations
+
+Unused bits read 0. The counters step by one for each event, wrap at 16
+bits and are cleared by a core-family reset. A read of any other address
+returns 0, a write to it is ignored, and either completes with
+``apb_pslverr`` at 1.
+
+NODE, GAP_TIMEOUT, CONTROL and SESSION form the configuration in force. It
+is held on the core side and loaded only when a write's request arrives
+there. It is loaded with the values in the table in every ``clk_core``
+cycle in which the core domain reset and the synchronized ``presetn`` are
+both asserted, and either reset alone leaves it as it is. SESSION steps by
+one, modulo 16, at the end of every core-family reset that does not overlap
+a ``presetn`` reset. Reads return the configuration in force.
+
+APB access
+~~~~~~~~~~
+
+An access to ID completes in its first access cycle. An access to a
+core-side register sends a toggle request through a synchronizer to
+``clk_core`` and holds ``apb_pready`` at 0 until the acknowledge toggle
+returns through a synchronizer on ``pclk``. It completes within 6 ``pclk``
+cycles of its first access cycle. The core side ignores request toggles
+while the synchronized ``presetn`` is asserted and for two ``clk_core``
+cycles after.
+
+An access completes with ``apb_pslverr`` at 1 in these cases, and then has
+no effect:
+
+- the address is not in the table,
+- the access is to a core-side register while the core family is in reset,
+  as seen through a synchronizer on ``pclk``,
+- a core-family reset cuts its handshake.
+
+A write to NODE, GAP_TIMEOUT or CONTROL takes effect in the ``clk_core``
+cycle in which its request arrives. No core-side event writes these
+registers, so an APB write never races a core-side update of them. A read
+of a counter returns its value in the ``clk_core`` cycle in which the read
+request arrives, and events of that cycle are not included.
+
+
+Ports in reset
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a core-family reset
+   * - ``fab_tx_ready``
+     - 0
+   * - ``fab_rx_valid``, ``fab_rtx_valid``
+     - 0
+   * - ``phyN_tx_valid``
+     - 0, and then the lane clock stops low while the dividers are held
+   * - ``phyN_rx_`` words
+     - Ignored
+   * - ``fab_clk``, ``phyN_clk``
+     - Stop low while the dividers are held
+   * - ``ring_out``
+     - Keeps following ``ring_in``
+   * - APB
+     - ID answers, core-side accesses complete with ``apb_pslverr`` at 1
+   * - Partition ``rx_ready`` and ``tx_valid``
+     - ``rx_ready`` 0, ``tx_valid`` ignored
+
+While ``presetn`` is asserted the APB port takes no access and
+``apb_pready`` is 0. Every port follows its rules from the first cycle after
+its reset ends. A
+transfer offered in that cycle is taken if the port's ready is 1. After a
+``presetn`` reset the APB port answers from the first ``pclk`` cycle, and
+a write in that cycle takes effect normally.
