@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and the plan was fixed where a case failed. A
+second reading of the plan against the requirements gave the cases R1 to
+R6. No requirement was eased. The last column names the testbench run or
+flow run that covers each row, and says so where it is not built or not run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - The band above the partitions had to carry the ring, 512-bit
+       bank-write paths from every port and the spray bus, about 1,920
+       wires against about 935 tracks, with no room above two partitions
+       for their assembly registers.
+     - Serious
+     - Eight slice columns, one for each beat, so that only the 64-bit beat
+       buses and the ring cross the band. The band height comes from a
+       track count.
+     - Floorplan track count of the busiest cut and the top's global route
+       with macros and pins placed. Not run yet.
+   * - 2
+     - The partition link runs at exactly line rate, so one assembly
+       register per port stalls when four lanes finish same-parity flits
+       together, and the skid overflows within a few hundred cycles.
+     - Serious
+     - Two flit buffers per port in ``rx_assemble``, so ``rx_ready`` stays
+       high at line rate. The skid is sized for the ready round trip.
+     - Line-rate run with four sources in lockstep on one parity for 8,000
+       ``clk_half`` cycles, with peak skid occupancy, drops and the receive
+       figure. Not run yet.
+   * - 3
+     - Dividers held in reset give the divided domains no edge while reset
+       is asserted, so their valid, ready and state flops leave reset
+       unknown.
+     - Serious
+     - The reset sequencer asserts the domain reset before it holds the
+       dividers and releases it 8 ``clk_core`` cycles after they start.
+     - Four-state simulation from unknown with every control output known
+       after reset, and a core reset in mid-traffic with an access in the
+       first cycle after it. Not run yet.
+   * - 4
+     - Flits dropped beyond the window never start the gap timer once the
+       bitmap empties, so the source stalls, and after a 12-bit wrap stale
+       numbers are taken as new.
+     - Serious
+     - A beyond-window drop sets gap_pending, which keeps the timer running.
+       A request means resend from this number on. The sender's run-ahead
+       bound is an integration condition.
+     - Message model with loss and a busy receiver, and a run with
+       ``fab_rx_ready`` low for 100 cycles while a source streams. Not run
+       yet.
+   * - 5
+     - A core reset alone restarts our sequence numbers while the partners
+       keep theirs, so thousands of later flits are dropped.
+     - Serious
+     - Restart flag and session number on transmitted flits. A source is
+       unsynchronized after a reset until its first good flit, and a newer
+       session resets its state.
+     - Run with a partner that is not reset, core reset in mid-traffic, no
+       flit sent after the reset lost. Not run yet.
+   * - 6
+     - Nothing frames the two PHY words of a flit, so a reset between them
+       leaves the partner pairing words wrongly for good.
+     - Serious
+     - ``sof`` on every PHY word in both directions.
+     - Core reset between word 0 and word 1, and a partner-side slip, with
+       CRC errors stopping within a few flits. Not run yet.
+   * - 7
+     - A ``presetn`` reset alone clears the request toggle, which the core
+       takes for a write of reset values.
+     - Serious
+     - The core side owns the configuration in force, loads it only on a
+       write's request and ignores the toggle while the synchronized
+       ``presetn`` is asserted and for two cycles after.
+     - Three configuration writes, a ``presetn`` pulse in mid-traffic, then
+       the configuration, the flit stream and the read-back are checked.
+       Not run yet.
+   * - 8
+     - One peer field served as destination on transmit and source on
+       receive, so two sources sending to one node shared a window and
+       requests named the wrong peer.
+     - Serious
+     - The header carries destination and source, the source is filled
+       from NODE, receive state is kept by source and ``fab_rtx_peer`` is
+       the source.
+     - Two sources sending to one destination, with order per source, no
+       drops and the right request peer. Not run yet.
+   * - 9
+     - The partition's Liberty view cannot carry PHY arcs against a clock
+       generated inside it, so the top would see the PHY ports
+       unconstrained.
+     - Serious
+     - ``clk_phy`` leaves on ``clk_phy_out`` and returns on the clock input
+       ``clk_phy`` through a top buffer that also drives ``phyN_clk``.
+     - Arcs on every ``phy_*`` bit in each corner's view, a clean
+       unconstrained-endpoint check at the top and flat timing. Not run
+       yet.
+   * - 10
+     - At line rate each cycle of ``fab_rx_ready`` low costs a window slot
+       until the lanes idle, and a full window drops flits.
+     - Minor
+     - ``fab_rx_ready`` stays high at line rate as an integration
+       condition, and drops are counted.
+     - Run with single-cycle ``fab_rx_ready`` low pulses, with the drop
+       count and the receive figure. Not run yet.
+   * - 11
+     - ``macro_mw`` adds to the bank's own internal power, so a bank counted
+       at up to 5 mW, and only the 128x64 bank was named.
+     - Minor
+     - ``macro_mw`` is set at the top for the bank in use, with a power view
+       whose internal power is zero.
+     - Sign-off power of the top, 2.0 mW for each bank. Not run yet.
+   * - 12
+     - The cell limit is twice the plan, and the partition limits carry no
+       port budgets.
+     - Minor
+     - None. The limit covers synthesis settings, the first synthesis sets
+       ``NUM_PEERS``, and the partition budgets are derived and handed
+       over with the design.
+     - First synthesis cell count per level in the run table. Not run yet.
+   * - 13
+     - The latency table counted word 0's capture and the gearbox too
+       short.
+     - Minor
+     - Recounted to at most 22 cycles against 28.
+     - Latency run printing the receive latency. Not run yet.
+   * - 14
+     - The stated insertion delays cannot all be met as exact values
+       together with the hierarchy and divided-clock skews.
+     - None
+     - Not a fault. The insertion delays are ceilings and the skews bind,
+       which meets every stated bound. The ring flops stay at 350 ps.
+     - Clock tree reports and the crossing-pair listing at both levels.
+       Not run yet.
+   * - R1
+     - A restart flit overtaken on another lane by the next flit of its
+       session. Under a rule that a restart flag always resets the state,
+       the fabric gets 1 then 0 and later a second copy of 1.
+     - Serious
+     - The first eight numbers of a session carry the restart flag. A
+       restart flag only matters to an unsynchronized source, where it
+       sets expected to 0, so the overtaken flit 0 still lands in the
+       window.
+     - Message model with two lanes and restart, and a run with flit 0
+       delayed behind flit 1 after a reset. Not run yet.
+   * - R2
+     - The only restart flit of a reset sender is lost to a CRC error, and
+       the receiver drops thousands of good flits as beyond the window or
+       old.
+     - Serious
+     - Every flit carries the sender's session number. A newer session
+       resets the source's state with expected at 0, so the lost flit is
+       requested.
+     - Run with the partner reset alone and its flit 0 corrupted, one
+       resend expected. Not run yet.
+   * - R3
+     - The last flit of a burst has a CRC error. The bitmap is empty and no
+       beyond-window drop happened, so the timer never runs and the flit
+       is never requested.
+     - Serious
+     - A CRC error sets probe for every synced source, which runs the timer
+       for one request after a full timeout without an arrival. A request
+       for an unsent number needs no resend.
+     - Run with the last flit of a burst corrupted, one request expected.
+       Not run yet.
+   * - R4
+     - Gap_pending had no clearing rule, and both obvious choices lose a
+       flit or send requests forever while the source is idle.
+     - Serious
+     - Gap_limit holds the highest number dropped beyond the window, and
+       gap_pending clears once expected has passed it.
+     - Message model with loss beyond the window, and a run with a late
+       flit 0 and a dropped flit 8 before the source stops. Not run yet.
+   * - R5
+     - No reset loads the configuration in force, so it holds random
+       values after power-up.
+     - Serious
+     - Defaults are loaded while both resets are asserted together, and
+       power-up requires them to overlap. Either reset alone keeps the
+       configuration.
+     - Four-state run that reads every register after power-up before any
+       write. Not run yet.
+   * - R6
+     - The top's drop analysis has no load for the partitions, whose
+       current flows through the top's straps, so the drop they cause is
+       counted at neither level.
+     - Serious
+     - The top's analysis counts each partition with its own measured
+       workload power at its M6 supply pins, and both levels keep 1.5%.
+     - Sign-off drop analysis of the top with the partitions' power. Not
+       run yet.
