@@ -1,0 +1,144 @@
+Ashikaga-RLB integration notes
+==============================
+
+Ashikaga-RLB is the packet-spray and reorder block of one scale-up link
+group. It connects four PHY lanes on its south edge to the fabric and APB on
+its north edge, and passes a 384-bit segment of the NoC ring from its west
+edge to its east edge. The ports and registers are specified in Ashikaga-RLB
+interfaces and the floorplan and clocking in Ashikaga-RLB plan.
+
+
+Conditions on the link partners
+-------------------------------
+
+The reorder protocol relies on two conditions that the block cannot check.
+
+- A sender never runs more than 2,048 numbers ahead of the receiver's
+  expected number for it. Numbers are 12 bits, so a sender further ahead
+  would have its flits taken as old, and after a wrap stale numbers would
+  be taken as new.
+- ``fab_rx_ready`` stays at 1 while the lanes run at line rate. The
+  receive path has no spare cycles at line rate, so each cycle with
+  ``fab_rx_ready`` at 0 costs one window slot until the lanes idle. Once
+  the window is full, flits are dropped, counted and recovered only by
+  retransmit requests.
+
+A retransmit request means "resend from this number on". The fabric
+resends each flit from that number with the resend flag set and its
+original number. A request can name a number that the source has not sent
+yet, for example after a CRC error when the source has gone idle. Such a
+request needs no resend.
+
+With fewer than 32 peers the fabric must not send a flit whose destination
+is ``NUM_PEERS`` or above.
+
+NODE is written while the lanes are idle, because every flit sent carries
+it as its source and every flit received is checked against it.
+
+
+Resets
+------
+
+Power-up requires ``rst_n`` and ``presetn`` to be asserted together for at
+least 4 ``clk_core`` cycles and 4 ``pclk`` cycles, with both clocks
+running. The configuration takes its defaults only in that overlap.
+
+Either reset may later be asserted alone. A core-family reset loses the
+flits in flight in both directions and starts a new session, which the
+link partners detect from the session field. Flits that the partners had
+in flight to this block across the reset can be lost for good, and their
+recovery is left to the fabric's end-to-end protocol. A ``presetn`` reset
+alone leaves traffic running.
+
+``fab_clk`` and every ``phyN_clk`` stop low during a core-family reset,
+after their valid outputs have been driven to 0. The fabric and the PHYs
+must tolerate a stopped clock.
+
+
+Clocks and budgets
+------------------
+
+``clk_core`` (941 ps) comes from the chip PLL and ``pclk`` (10 ns) is
+asynchronous to it. The block forwards two kinds of clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Source
+     - Interface
+     - Input and output delay
+   * - ``fab_clk``
+     - ``clk_half`` (``clk_core`` / 2)
+     - ``fab_tx_``, ``fab_rx_``, ``fab_rtx_``
+     - 850 ps
+   * - ``phy0_clk`` to ``phy3_clk``
+     - Each partition's ``clk_phy`` (``clk_core`` / 4)
+     - ``phyN_``
+     - 1.5 ns
+   * - ``clk_core`` (input)
+     - Chip PLL
+     - ``ring_``
+     - 470 ps
+   * - ``pclk`` (input)
+     - APB
+     - ``apb_``
+     - 5 ns
+
+The PHY and fabric budgets count from the forwarded clock at its pin. Each
+forwarded clock leaves from its own tree at the arrival of the port
+registers it times, so a fabric or PHY register that captures on the
+forwarded clock sees our outputs within the budget, and our inputs are
+captured on the same edges. The minimum input and output delays are 0.
+The forwarded clocks are generated inside the block, so the chip's timing
+takes them as generated clocks of ``clk_core`` at these pins.
+
+
+NoC ring
+--------
+
+``ring_out`` is ``ring_in`` delayed by exactly two ``clk_core`` cycles,
+without reset, so the ring keeps running through a core-family reset. The
+first stage sits at the west edge and the second at the east edge. The
+ring flops have an insertion delay of 350 ps from the top's ``clk_core``
+pin, which the neighbours' ring stages assume, and the ring ports have a
+budget of 470 ps on each side.
+
+
+Views handed over
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``rlb_port``
+     - ``rlb_top``
+   * - GDS
+     - Yes
+     - Yes, with the partitions merged
+   * - LEF abstract
+     - Yes
+     - Yes
+   * - Liberty, slow and fast corners
+     - Yes
+     - Yes
+   * - Netlist
+     - Yes
+     - Yes
+   * - SPEF, slow and fast corners
+     - Yes
+     - Yes
+   * - SDC, modes ``func`` and ``shift``
+     - Yes
+     - Yes
+
+The Makefile builds every view from a clean checkout. None has been built
+yet.
+
+
+Partition port budgets
+----------------------
+
+The partition's port budgets are derived from the top's and handed over
+with the design. They have not been set yet.
