@@ -33,6 +33,22 @@ package rlb_pkg;
   localparam int CRC_LSB        = 32;
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB8_8320;
 
+  // RESET PIPELINES
+  localparam int RESET_PIPE_STAGES = 2;  // sequencer to partition pins
+  localparam int PORT_RESET_STAGES = 1;  // partition pin register ahead of its divider and domain
+
+  // STATUS COUNTERS, IN REGISTER ORDER FROM 0x020
+  localparam int NUM_COUNTERS           = 9;
+  localparam int COUNT_RX_FLITS         = 0;
+  localparam int COUNT_TX_FLITS         = 1;
+  localparam int COUNT_RX_CRC_ERRORS    = 2;
+  localparam int COUNT_RX_FRAME_ERRORS  = 3;
+  localparam int COUNT_RX_DROP_OLD      = 4;
+  localparam int COUNT_RX_DROP_WINDOW   = 5;
+  localparam int COUNT_RX_OVERFLOW      = 6;
+  localparam int COUNT_RTX_REQUESTS     = 7;
+  localparam int COUNT_RX_HEADER_ERRORS = 8;
+
   // CONFIGURATION DEFAULTS
   localparam logic [31:0] ID_VALUE            = 32'h524C_4201;
   localparam logic [15:0] GAP_TIMEOUT_DEFAULT = 16'h0400;
