@@ -339,20 +339,24 @@ PHY words
 A flit crosses a lane as two 256-bit words. Word 0 carries beats 0 to 3
 with ``sof`` at 1, and word 1 carries beats 4 to 7 with ``sof`` at 0. Beat
 j of a word sits at bits [64j+63:64j]. A word is transferred on each
-rising edge of the lane clock at which ``valid`` is 1. The transmitter
-sends word 1 in the cycle after word 0. The receiver frames each flit by
-``sof`` and never by counting words since reset:
+rising edge of the lane clock at which ``valid`` is 1, and ``data`` is
+meaningful only then. The transmitter always sends word 1 in the lane clock
+cycle right after word 0. The receiver frames each flit by ``sof`` and never
+by counting words since reset:
 
-1. A valid word with ``sof`` at 1 starts a flit.
-2. The next valid word with ``sof`` at 0 completes it. Words with ``valid``
-   at 0 between them are ignored.
-3. A valid word with ``sof`` at 0 that follows no word 0 is discarded and
+1. A valid word with ``sof`` at 1 starts a flit, unless it falls in the
+   cycle right after a word 0.
+2. The word in the cycle right after a word 0 completes the flit when it is
+   valid with ``sof`` at 0.
+3. Any other word in that cycle cuts the flit. Its data fills beats 4 to 7,
+   the flit goes to the top with ``rx_crc_bad`` set, and a framing error is
+   counted. The word starts no flit, even with ``sof`` at 1.
+4. A valid word with ``sof`` at 0 in any other cycle is discarded and
    counted as a framing error.
-4. A valid word with ``sof`` at 1 that follows a word 0 ends the first
-   flit as a framing error and starts a new one.
 
-A flit with a framing error never reaches the fabric and is counted in
-RX_FRAME_ERRORS, not in RX_CRC_ERRORS.
+A cut flit is therefore counted in RX_FRAME_ERRORS and in RX_CRC_ERRORS and
+acts as a CRC error under the receive rules. A discarded word is counted in
+RX_FRAME_ERRORS only.
 
 
 Valid and ready
@@ -369,10 +373,12 @@ On the fabric ports a transfer happens on a ``fab_clk`` rising edge at which
 
 Between a partition and the top, beats move one per ``clk_core`` cycle.
 
-- The top takes every beat for which ``rx_valid`` is 1. A partition stops
-  sending beats within 2 cycles after ``rx_ready`` falls and holds them in
-  its 8-beat skid buffer. A flit that finds the skid full is dropped whole
-  and pulses ``stat_rx_overflow``.
+- The top takes every beat for which ``rx_valid`` is 1. A partition presents
+  a beat in a cycle only if ``rx_ready`` was 1 two cycles earlier, and holds
+  the other beats in its 8-beat skid buffer.
+- The skid takes a new flit only when it is empty, or holds one beat while
+  the registered ``rx_ready`` is 1. A flit that arrives otherwise is dropped
+  whole and pulses ``stat_rx_overflow``.
 - ``tx_`` has no ready. The top sends a flit as eight beats on consecutive
   cycles, and only when the transmit queue has room for all eight, counting
   ``tx_level`` and the beats it has sent that ``tx_level`` does not show yet.
@@ -591,7 +597,7 @@ a qualified crossing. ID lives on the ``pclk`` side.
      - RX_FLITS
      - RO
      - 0
-     - [15:0] flits released to the fabric
+     - [15:0] flits transferred on ``fab_rx_``
    * - 0x024
      - TX_FLITS
      - RO
@@ -633,9 +639,11 @@ a qualified crossing. ID lives on the ``pclk`` side.
      - 0
      - [15:0] bad peer numbers and wrong destinations
 
-Unused bits read 0. The counters step by one for each event, wrap at 16
-bits and are cleared by a core-family reset. A read of any other address
-returns 0, a write to it is ignored, and either completes with
+Unused bits read 0 and ``apb_pwdata[31:16]`` is ignored. The counters step
+by one for each event, wrap at 16 bits and are cleared by a core-family
+reset. A write to a read-only register is ignored and completes without
+error. A read of any other address, including one with ``apb_paddr[1:0]``
+not 0, returns 0, a write to it is ignored, and either completes with
 ``apb_pslverr`` at 1.
 
 NODE, GAP_TIMEOUT, CONTROL and SESSION form the configuration in force. It
@@ -649,27 +657,36 @@ a ``presetn`` reset. Reads return the configuration in force.
 APB access
 ~~~~~~~~~~
 
-An access to ID completes in its first access cycle. An access to a
-core-side register sends a toggle request through a synchronizer to
-``clk_core`` and holds ``apb_pready`` at 0 until the acknowledge toggle
-returns through a synchronizer on ``pclk``. It completes within 6 ``pclk``
-cycles of its first access cycle. The core side ignores request toggles
-while the synchronized ``presetn`` is asserted and for two ``clk_core``
-cycles after.
+An access to ID, or one that fails at once, completes with one wait state
+(an access phase of 2 ``pclk`` cycles). An access to a core-side register
+sends a toggle request through a synchronizer to ``clk_core`` and holds
+``apb_pready`` at 0 until the acknowledge toggle returns through a
+synchronizer on ``pclk``. It completes with 4 wait states (an access phase
+of 5 ``pclk`` cycles). The core side ignores request toggles while the
+synchronized ``presetn`` is asserted and for two ``clk_core`` cycles after,
+and answers them with an error.
 
-An access completes with ``apb_pslverr`` at 1 in these cases, and then has
-no effect:
+An access completes with ``apb_pslverr`` at 1 in these cases:
 
-- the address is not in the table,
-- the access is to a core-side register while the core family is in reset,
-  as seen through a synchronizer on ``pclk``,
-- a core-family reset cuts its handshake.
+- the address is not in the table, which fails at once,
+- the access is to a core-side register while the core family is in reset
+  as seen through a synchronizer on ``pclk``, which fails at once and has
+  no effect,
+- the request reaches the core side while its domain reset is asserted,
+  which has no effect,
+- a core-family reset, seen on ``pclk``, ends the access before its
+  acknowledge returns. The core side may have carried out a write before
+  the reset, so software reads the register back.
 
-A write to NODE, GAP_TIMEOUT or CONTROL takes effect in the ``clk_core``
-cycle in which its request arrives. No core-side event writes these
-registers, so an APB write never races a core-side update of them. A read
-of a counter returns its value in the ``clk_core`` cycle in which the read
-request arrives, and events of that cycle are not included.
+A request left outstanding by such a reset holds the next core-side access
+until its acknowledge returns. A write to NODE, GAP_TIMEOUT or CONTROL
+takes effect in the ``clk_core`` cycle in which its request is carried out.
+No core-side event writes these registers, so an APB write never races a
+core-side update of them. A counter read returns the count as it stands
+when the request is carried out, and events of the last few cycles before
+that may not be included yet. Exact counts are read while the traffic they
+count is idle. Flits taken on the third ``clk_half`` edge after a change of
+CONTROL, and later, go only to the ports it enables.
 
 
 Ports in reset

@@ -609,10 +609,11 @@ Sizes and margins
      - One ``clk_core`` period
 
 The receive skid is sized from the ``rx_ready`` round trip. ``rx_ready``
-leaves a top register and is registered again at the partition pin, and one
-beat sits in the partition output register and one in the top's input
-register while the change travels. At least 4 beats are therefore in flight
-when ``rx_ready`` falls. We round the skid up to one flit (8 beats), so a
-flit that finds it full is dropped whole. Because the link runs at line
-rate, the skid only drains when the lane idles, and each cycle with
-``rx_ready`` low costs one beat of it until then.
+leaves a top register and is registered again at the partition pin, so a
+beat can still leave the partition in the cycle in which ``rx_ready``
+falls and in the one after. The skid must hold those beats and every later beat of a flit it has
+started, because a flit is never cut, so it holds one whole flit (8 beats).
+A new flit is taken only while at most one beat is held, and otherwise it
+is dropped whole. The link runs at line rate, so held beats drain only while
+the lane idles, which is why the top keeps ``rx_ready`` high with two flit
+buffers per port.
