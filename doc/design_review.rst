@@ -132,7 +132,8 @@ yet.
      - The latency table counted word 0's capture and the gearbox too
        short.
      - Minor
-     - Recounted to at most 22 cycles against 28.
+     - Recounted to about 22 cycles against 28. The RTL's pipeline counts
+       up to 24.
      - Latency run printing the receive latency. Not run yet.
    * - 14
      - The stated insertion delays cannot all be met as exact values

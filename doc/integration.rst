@@ -23,6 +23,10 @@ The reorder protocol relies on two conditions that the block cannot check.
   the window is full, flits are dropped, counted and recovered only by
   retransmit requests.
 
+The ready inputs ``fab_rx_ready`` and ``fab_rtx_ready`` are registered at
+their pins. The fabric must take every flit and request shown with valid
+at 1, including those in the two ``fab_clk`` cycles after it lowers ready.
+
 A retransmit request means "resend from this number on". The fabric
 resends each flit from that number with the resend flag set and its
 original number. A request can name a number that the source has not sent

@@ -362,14 +362,18 @@ RX_FRAME_ERRORS only.
 Valid and ready
 ---------------
 
-On the fabric ports a transfer happens on a ``fab_clk`` rising edge at which
-``valid`` and ``ready`` are both 1.
+The fabric ports are timed to the rising edge of ``fab_clk``.
 
-- ``fab_tx_valid`` may rise and fall in any cycle. ``fab_tx_ready`` may fall
-  in any cycle, and is 0 while no enabled port can take a flit.
-- ``fab_rx_valid`` and ``fab_rtx_valid``, once raised, stay at 1 with their
-  data unchanged until the transfer.
-- ``fab_rx_ready`` and ``fab_rtx_ready`` may change in any cycle.
+- On ``fab_tx_`` a transfer happens on a ``fab_clk`` rising edge at which
+  ``fab_tx_valid`` and ``fab_tx_ready`` are both 1. ``fab_tx_valid`` may
+  rise and fall in any cycle. ``fab_tx_ready`` may fall in any cycle, and is
+  0 while no enabled port can take a flit.
+- On ``fab_rx_`` and ``fab_rtx_`` the ready input is registered at its pin,
+  so it has a latency of two ``fab_clk`` cycles. Every cycle in which
+  ``fab_rx_valid`` is 1 is a transfer, and the fabric must take the flit.
+  ``fab_rx_valid`` is 1 in a cycle only if ``fab_rx_ready`` was 1 two cycles
+  earlier. ``fab_rtx_valid`` follows ``fab_rtx_ready`` in the same way. With
+  ready held at 1 the flow is one flit or request per cycle.
 
 Between a partition and the top, beats move one per ``clk_core`` cycle.
 

@@ -262,7 +262,7 @@ Receive latency
 
 The limit is 28 ``clk_core`` cycles for an in-order flit without
 contention, from word 0 at the partition's PHY pins to ``fab_rx_valid``
-with that flit. The table counts the plan.
+with that flit. The table counts the RTL's pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -279,17 +279,19 @@ with that flit. The table counts the plan.
      - 1
    * - Top input register, flit complete
      - 1
-   * - Wait for a ``clk_half`` edge and bank write
-     - up to 2
+   * - Wait for a ``clk_half`` edge, bank-write grant registered
+     - 1 or 2
+   * - Bank write and receive state update
+     - 2
    * - Release decision and bank read
      - 2
    * - Fabric output register
      - 2
    * - Total
-     - up to 22
+     - up to 24
 
-The six cycles left are the margin for the retiming that timing closure may
-need. The testbench measures the figure on the RTL.
+The four cycles left are the margin for retiming during timing closure.
+The testbench measures the figure on the RTL.
 
 
 Resets
@@ -593,7 +595,7 @@ Sizes and margins
      - 4 um (limit 12 um)
      - Plan
    * - Receive latency
-     - up to 22 of 28 ``clk_core`` cycles
+     - up to 24 of 28 ``clk_core`` cycles
      - Count above
    * - Receive skid depth
      - 8 beats
