@@ -2,6 +2,7 @@
 module reset_sequencer (
   input  logic clk,
   input  logic reset_n,           // synchronized rst_n
+  input  logic enter,             // running dividers are at the phase to enter reset
   output logic domain_rst_n,
   output logic div_rst_n
 );
@@ -15,19 +16,26 @@ module reset_sequencer (
 
   state_t     state;
   logic [2:0] count;
+  logic       requested;
 
   // SEQUENCE
-  // An unknown state after power-up falls into the default branch and enters reset
+  // A request is held until the dividers reach the phase to enter, so a
+  // short rst_n pulse still runs the whole sequence. An unknown state after
+  // power-up falls into the default branch and enters reset.
   always_ff @(posedge clk) begin
     case (state)
       RUN: begin
         if (!reset_n) begin
+          requested <= 1'b1;
+        end
+        if ((!reset_n || requested) && enter) begin
           state <= ENTER;
           count <= '0;
         end
       end
 
       ENTER: begin
+        requested <= 1'b0;
         count <= count + 3'd1;
         if (count == 3'd7) begin
           state <= HOLD;
@@ -54,6 +62,7 @@ module reset_sequencer (
       default: begin
         state <= ENTER;
         count <= '0;
+        requested <= 1'b0;
       end
     endcase
   end

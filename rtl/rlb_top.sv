@@ -67,6 +67,8 @@ module rlb_top
   logic [NUM_PORTS-1:0]                    port_div_rst_n;
   logic                                    core_rst_n;
   logic                                    half_rst_n;
+  logic                                    half_phase;
+  logic                                    half_rst_ahead_n;
   logic                                    presetn_pclk;
   logic                                    clk_phy0;
   logic                                    clk_phy0_out;
@@ -175,6 +177,8 @@ module rlb_top
     .port_div_rst_n (port_div_rst_n),
     .core_rst_n     (core_rst_n),
     .half_rst_n     (half_rst_n),
+    .half_rst_ahead_n (half_rst_ahead_n),
+    .half_phase     (half_phase),
     .presetn_pclk   (presetn_pclk)
   );
 
@@ -415,6 +419,7 @@ module rlb_top
   spray u_spray (
     .clk_half        (clk_half),
     .rst_n           (half_rst_n),
+    .rst_ahead_n     (half_rst_ahead_n),
     .fab_tx_valid    (fab_tx_valid),
     .fab_tx_data     (fab_tx_data),
     .fab_tx_ready    (fab_tx_ready),
@@ -435,6 +440,7 @@ module rlb_top
       .clk_half     (clk_half),
       .rst_n        (core_rst_n),
       .scan_en      (scan_en),
+      .half_phase   (half_phase),
       .load         (stage_load[port]),
       .load_data    (flit_data),
       .load_seq     (flit_seq),
@@ -442,7 +448,7 @@ module rlb_top
       .tx_level     (tx_level[port]),
       .free_now     (stage_free_now[port]),
       .free_soon    (stage_free_soon[port]),
-      .level        (stage_level[port]),
+      .level_view   (stage_level[port]),
       .tx_valid     (tx_valid[port]),
       .tx_data      (tx_data[port]),
       .tx_last      (tx_last[port]),
@@ -455,6 +461,7 @@ module rlb_top
       .clk_half     (clk_half),
       .rst_n        (core_rst_n),
       .scan_en      (scan_en),
+      .half_phase   (half_phase),
       .cfg_node     (cfg_node),
       .rx_valid     (rx_valid[port]),
       .rx_data      (rx_data[port]),

@@ -4,6 +4,7 @@ module spray
 (
   input  logic                          clk_half,
   input  logic                          rst_n,
+  input  logic                          rst_ahead_n,      // rst_n one cycle early
   input  logic                          fab_tx_valid,
   input  logic [FLIT_BITS-1:0]          fab_tx_data,
   output logic                          fab_tx_ready,
@@ -102,11 +103,12 @@ module spray
 
   assign ready_next = (spare_count > {2'b00, fab_tx_ready});
 
+  // Ready falls a cycle ahead of the reset, so no transfer meets a unit in reset
   always_ff @(posedge clk_half) begin
     if (!rst_n) begin
       fab_tx_ready <= 1'b0;
     end else begin
-      fab_tx_ready <= ready_next;
+      fab_tx_ready <= ready_next & rst_ahead_n;
     end
   end
 

@@ -13,6 +13,8 @@ module top_clocks
   output logic [NUM_PORTS-1:0] port_div_rst_n, // to partition pins
   output logic                 core_rst_n,     // top units on clk_core
   output logic                 half_rst_n,     // top units on clk_half
+  output logic                 half_rst_ahead_n, // half_rst_n one clk_half cycle early
+  output logic                 half_phase,     // 1 in the first clk_core cycle of each clk_half cycle
   output logic                 presetn_pclk    // synchronized presetn
 );
 
@@ -27,6 +29,7 @@ module top_clocks
   logic [TOP_STAGES-1:0]        half_pipe;
   logic [TOP_STAGES-1:0]        top_div_pipe;
   logic                         half_q;
+  logic [1:0]                   lane_phase;
 
   // RESET SYNCHRONIZERS
   rlb_sync u_rst_sync (
@@ -42,9 +45,13 @@ module top_clocks
   );
 
   // SEQUENCER
+  // A reset that starts while the dividers run reaches every unit on the
+  // clk_core edge just ahead of a clk_phy edge, as its release does, so no
+  // divided-clock register sees it change on its own edge
   reset_sequencer u_reset_sequencer (
     .clk          (clk_core),
     .reset_n      (rst_n_sync),
+    .enter        (lane_phase == 2'd3),
     .domain_rst_n (domain_rst_n),
     .div_rst_n    (div_rst_n)
   );
@@ -71,11 +78,23 @@ module top_clocks
 
   assign core_rst_n = core_pipe[TOP_STAGES-1];
   assign half_rst_n = half_pipe[TOP_STAGES-1];
+  assign half_rst_ahead_n = half_pipe[TOP_STAGES-3];
 
   // DIVIDE BY TWO
   // clk_half rises on the first clk_core edge that sees the divider reset released
   always_ff @(posedge clk_core) begin
     half_q <= top_div_pipe[TOP_STAGES-1] & ~half_q;
+    half_phase <= top_div_pipe[TOP_STAGES-1] & ~half_phase;
+  end
+
+  // LANE CLOCK PHASE
+  // Counts as each partition's divide-by-four counter does, 3 ahead of a clk_phy edge
+  always_ff @(posedge clk_core) begin
+    if (!top_div_pipe[TOP_STAGES-1]) begin
+      lane_phase <= 2'd0;
+    end else begin
+      lane_phase <= lane_phase + 2'd1;
+    end
   end
 
   rlb_clock_mux u_half_mux (

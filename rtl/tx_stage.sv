@@ -6,6 +6,7 @@ module tx_stage
   input  logic                 clk_half,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 half_phase,    // next clk_core edge ends a clk_half cycle
   input  logic                 load,          // from spray, ahead of the clk_half edge
   input  logic [FLIT_BITS-1:0] load_data,
   input  logic [SEQ_BITS-1:0]  load_seq,
@@ -13,7 +14,7 @@ module tx_stage
   input  logic [4:0]           tx_level,      // partition queue occupancy
   output logic                 free_now,
   output logic                 free_soon,
-  output logic [4:0]           level,
+  output logic [4:0]           level_view,    // occupancy for spray
   output logic                 tx_valid,
   output logic [BEAT_BITS-1:0] tx_data,
   output logic                 tx_last,
@@ -22,7 +23,7 @@ module tx_stage
 );
 
   // Cycles from a beat leaving tx_valid to its count in level
-  localparam int LEVEL_LAG = 4;
+  localparam int LEVEL_LAG = 3;
   localparam logic [5:0] ROOM_LIMIT = 6'(TX_QUEUE_BEATS - FLIT_BEATS);
 
   logic                                 slice_clk;
@@ -43,6 +44,7 @@ module tx_stage
   logic [LEVEL_LAG-1:0]                 recent;
   logic [5:0]                           in_flight;
   logic                                 room;
+  logic [4:0]                           level;
 
   // BEAT SLICES
   rlb_clock_gate u_slice_gate (
@@ -94,8 +96,6 @@ module tx_stage
       tx_last <= 1'b0;
       recent <= '0;
       level <= '0;
-      free_now <= 1'b0;
-      free_soon <= 1'b0;
     end else begin
       sent_toggle <= sent_toggle_next;
       sending <= sending_next;
@@ -104,8 +104,21 @@ module tx_stage
       tx_last <= advance & (beat == 3'd7);
       recent <= {recent[LEVEL_LAG-2:0], advance};
       level <= tx_level;
+    end
+  end
+
+  // VIEW FOR SPRAY
+  // Loaded only on the clk_core edge ahead of a clk_half edge and held across
+  // that edge, so spray reads what this edge decided in simulation as in silicon
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      free_now <= 1'b0;
+      free_soon <= 1'b0;
+      level_view <= '0;
+    end else if (half_phase) begin
       free_now <= ~held_next | (sending_next & (beat_next == 3'd7));
       free_soon <= ~held_next | (sending_next & (beat_next >= 3'd3));
+      level_view <= tx_level;
     end
   end
 
