@@ -1,0 +1,52 @@
+#!/bin/bash
+# Runs the landing checks in order and prints one closing count.
+set -u
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+expect_failure() {
+  if "$@"; then
+    echo "expected a failure and got a pass"
+    return 1
+  fi
+  return 0
+}
+
+# FUNCTION
+step "bench rlb_port" signoff run signoff/rlb_port.toml --only lock,design,bench --out build/ci/bench-rlb_port
+step "bench rlb_top" signoff run signoff/rlb_top.toml --only lock,design,bench --out build/ci/bench-rlb_top
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+step "place rlb_port" make place-port
+step "equivalence rlb_port" make eqcheck-port
+
+# CONSTRAINTS BEFORE ROUTING
+step "early rlb_port" make early-port
+step "early rlb_top" make early-top
+
+# FLOORPLAN AND SCAN TARGETS
+step "floorplan rlb_port" make check-floorplan
+step "floorplan check on a bad input" expect_failure make check-floorplan-bad
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,37 @@
+include = "signoff/rlb_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow-synth/rlb_top/synth.v"
+def = "build/flow-rlb_top/final.def"
+gds = "build/flow-rlb_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rlb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlb_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "rlb_port"
+lef = "build/flow-rlb_port/rlb_port.lef"
+gds = "build/flow-rlb_port/final.gds"
+lib = { slow = "build/flow-rlb_port/rlb_port_slow.lib", fast = "build/flow-rlb_port/rlb_port_fast.lib", typical = "build/flow-rlb_port/rlb_port_typical.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets from outside, each brought into its domain by a two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
