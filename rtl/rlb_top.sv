@@ -122,11 +122,13 @@ module rlb_top
   logic                                    tx_flit_event;
 
   // RECEIVE
-  logic [NUM_PORTS-1:0][1:0]               buffer_full;
+  logic [NUM_PORTS-1:0][1:0]               buffer_request;
   logic [NUM_PORTS-1:0][1:0][FLIT_BITS-1:0] buffer_data;
-  logic [NUM_PORTS-1:0][1:0]               buffer_taken;
+  logic [NUM_PORTS-1:0][1:0]               buffer_granted;
+  logic                                    half_edge_next;
   logic [NUM_PORTS-1:0]                    crc_error_event;
   logic [NUM_PORTS-1:0]                    header_error_event;
+  logic                                    probe;
   logic [1:0]                              arrival_valid;
   logic [1:0][PEER_BITS-1:0]               arrival_source;
   logic [1:0][SEQ_BITS-1:0]                arrival_seq;
@@ -141,16 +143,14 @@ module rlb_top
   logic [1:0][FLIT_BITS-1:0]               group_read_data;
   logic [1:0]                              group_wclk;
   logic [1:0]                              group_rclk;
+  logic [1:0]                              read_space;
   logic                                    release_valid;
   logic                                    release_group;
-  logic                                    release_space;
   logic                                    rx_release_event;
   logic [1:0]                              drop_old_event;
   logic [1:0]                              drop_window_event;
-  logic                                    timeout_valid;
-  logic [PEER_BITS-1:0]                    timeout_source;
-  logic [SEQ_BITS-1:0]                     timeout_seq;
-  logic                                    timeout_taken;
+  logic [NUM_PEERS-1:0]                    timeout;
+  logic [NUM_PEERS-1:0][SEQ_BITS-1:0]      timeout_seq;
   logic                                    rtx_event;
 
   // UNUSED INPUTS
@@ -457,32 +457,35 @@ module rlb_top
     );
 
     rx_assemble u_rx_assemble (
-      .clk_core     (clk_core),
-      .clk_half     (clk_half),
-      .rst_n        (core_rst_n),
-      .scan_en      (scan_en),
-      .half_phase   (half_phase),
-      .cfg_node     (cfg_node),
-      .rx_valid     (rx_valid[port]),
-      .rx_data      (rx_data[port]),
-      .rx_last      (rx_last[port]),
-      .rx_crc_bad   (rx_crc_bad[port]),
-      .rx_ready     (rx_ready[port]),
-      .buffer_full  (buffer_full[port]),
-      .buffer_data  (buffer_data[port]),
-      .buffer_taken (buffer_taken[port]),
-      .crc_error    (crc_error_event[port]),
-      .header_error (header_error_event[port])
+      .clk_core       (clk_core),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .cfg_node       (cfg_node),
+      .rx_valid       (rx_valid[port]),
+      .rx_data        (rx_data[port]),
+      .rx_last        (rx_last[port]),
+      .rx_crc_bad     (rx_crc_bad[port]),
+      .rx_ready       (rx_ready[port]),
+      .buffer_request (buffer_request[port]),
+      .buffer_data    (buffer_data[port]),
+      .buffer_granted (buffer_granted[port]),
+      .half_edge_next (half_edge_next),
+      .crc_error      (crc_error_event[port]),
+      .header_error   (header_error_event[port])
     );
   end
 
   // RECEIVE
   bank_write u_bank_write (
+    .clk_core            (clk_core),
     .clk_half            (clk_half),
     .rst_n               (half_rst_n),
-    .buffer_full         (buffer_full),
+    .buffer_request      (buffer_request),
     .buffer_data         (buffer_data),
-    .buffer_taken        (buffer_taken),
+    .buffer_granted      (buffer_granted),
+    .half_edge_next      (half_edge_next),
+    .crc_error           (crc_error_event),
+    .probe               (probe),
     .arrival_valid       (arrival_valid),
     .arrival_source      (arrival_source),
     .arrival_seq         (arrival_seq),
@@ -498,37 +501,34 @@ module rlb_top
     .clk_half           (clk_half),
     .rst_n              (half_rst_n),
     .cfg_gap_timeout    (cfg_gap_timeout),
+    .probe              (probe),
     .arrival_valid      (arrival_valid),
     .arrival_source     (arrival_source),
     .arrival_seq        (arrival_seq),
     .arrival_session    (arrival_session),
     .arrival_restart    (arrival_restart),
     .arrival_accept     (arrival_accept),
-    .release_space      (release_space),
-    .release_valid      (release_valid),
-    .release_group      (release_group),
+    .read_space         (read_space),
     .group_read_enable  (group_read_enable),
     .group_read_address (group_read_address),
-    .timeout_valid      (timeout_valid),
-    .timeout_source     (timeout_source),
+    .release_valid      (release_valid),
+    .release_group      (release_group),
+    .timeout            (timeout),
     .timeout_seq        (timeout_seq),
-    .timeout_taken      (timeout_taken),
     .drop_old           (drop_old_event),
     .drop_window        (drop_window_event)
   );
 
   retransmit u_retransmit (
-    .clk_half       (clk_half),
-    .rst_n          (half_rst_n),
-    .timeout_valid  (timeout_valid),
-    .timeout_source (timeout_source),
-    .timeout_seq    (timeout_seq),
-    .timeout_taken  (timeout_taken),
-    .fab_rtx_valid  (fab_rtx_valid),
-    .fab_rtx_peer   (fab_rtx_peer),
-    .fab_rtx_seq    (fab_rtx_seq),
-    .fab_rtx_ready  (fab_rtx_ready),
-    .rtx_event      (rtx_event)
+    .clk_half      (clk_half),
+    .rst_n         (half_rst_n),
+    .timeout       (timeout),
+    .timeout_seq   (timeout_seq),
+    .fab_rtx_valid (fab_rtx_valid),
+    .fab_rtx_peer  (fab_rtx_peer),
+    .fab_rtx_seq   (fab_rtx_seq),
+    .fab_rtx_ready (fab_rtx_ready),
+    .rtx_event     (rtx_event)
   );
 
   fabric_out u_fabric_out (
@@ -537,7 +537,7 @@ module rlb_top
     .release_valid   (release_valid),
     .release_group   (release_group),
     .group_read_data (group_read_data),
-    .release_space   (release_space),
+    .read_space      (read_space),
     .fab_rx_valid    (fab_rx_valid),
     .fab_rx_data     (fab_rx_data),
     .fab_rx_ready    (fab_rx_ready),
