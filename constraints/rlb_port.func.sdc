@@ -1,0 +1,67 @@
+set_cmd_units -time ps -capacitance fF
+
+source /opt/signoff/sdc.tcl
+
+# CLK_CORE
+create_clock -name clk_core -period 941 [get_ports clk_core]
+set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# CLK_PHY_OUT
+# Defined on the clock select after the divider register, because the tree
+# builder crashes on a generated clock at the register's own output
+create_generated_clock -name clk_phy_out -source [get_ports clk_core] -divide_by 4 [get_pins u_port_clocks.u_clock_mux.u_ao/Y]
+set_clock_uncertainty -setup 113 [get_clocks clk_phy_out]
+set_clock_uncertainty -hold 8 [get_clocks clk_phy_out]
+
+# CLK_PHY
+# clk_phy_out comes back on clk_phy through the top's buffer, so clk_phy is the
+# same divided clock. Its source latency stands for the path from the clk_core
+# pin through the divider and out to the buffer and back, which no netlist of
+# this level holds. The values are the budget that the partition's tree and the
+# top's loop buffer are built to, at each corner.
+create_generated_clock -name clk_phy -source [get_ports clk_core] -divide_by 4 [get_ports clk_phy]
+set clk_phy_loop_ps 160
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "typical"} {
+  set clk_phy_loop_ps 115
+}
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
+  set clk_phy_loop_ps 90
+}
+set_clock_latency -source $clk_phy_loop_ps [get_clocks clk_phy]
+set_clock_uncertainty -setup 113 [get_clocks clk_phy]
+set_clock_uncertainty -hold 8 [get_clocks clk_phy]
+
+# MODE
+# Functional mode: scan shift off and the divided clock selected
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan enable low on every scan flop and clock gate
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PHY PORTS ON CLK_PHY
+set phy_inputs [get_ports {phy_rx_data[*] phy_rx_valid phy_rx_sof}]
+set phy_outputs [get_ports {phy_tx_data[*] phy_tx_valid phy_tx_sof}]
+set phy_clock [at_mean_arrival clk_phy]
+set_input_delay {*}$phy_clock -max 1530 $phy_inputs
+set_input_delay {*}$phy_clock -min -100 $phy_inputs
+set_output_delay {*}$phy_clock -max 1630 $phy_outputs
+set_output_delay {*}$phy_clock -min 0 $phy_outputs
+
+# TOP-FACING PORTS ON CLK_CORE
+set core_inputs [get_ports {rx_ready tx_valid tx_data[*] tx_last tx_seq[*] tx_restart cfg_node[*] cfg_session[*] rst_n div_rst_n test_mode scan_en scan_in[*]}]
+set core_outputs [get_ports {rx_valid rx_data[*] rx_last rx_crc_bad tx_level[*] stat_* scan_out[*]}]
+set core_clock [at_mean_arrival clk_core]
+set_input_delay {*}$core_clock -max 620 $core_inputs
+set_input_delay {*}$core_clock -min -70 $core_inputs
+set_output_delay {*}$core_clock -max 620 $core_outputs
+set_output_delay {*}$core_clock -min -70 $core_outputs

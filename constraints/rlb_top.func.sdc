@@ -1,0 +1,120 @@
+set_cmd_units -time ps -capacitance fF
+
+source /opt/signoff/sdc.tcl
+
+# CLK_CORE
+create_clock -name clk_core -period 941 [get_ports clk_core]
+set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# CLK_HALF
+# Defined on the clock select after the divider register, because the tree
+# builder crashes on a generated clock at the register's own output
+create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 [get_pins u_top_clocks.u_half_mux.u_ao/Y]
+set_clock_uncertainty -setup 56.5 [get_clocks clk_half]
+set_clock_uncertainty -hold 8 [get_clocks clk_half]
+
+# FAB_CLK
+create_generated_clock -name fab_clk -source [get_pins u_top_clocks.u_half_mux.u_ao/Y] -master_clock clk_half -divide_by 1 [get_ports fab_clk]
+set_clock_uncertainty -setup 56.5 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# CLK_PHY0 TO CLK_PHY3 AND PHY0_CLK TO PHY3_CLK
+# Each partition divides clk_core by four and returns its clk_phy_out through
+# a buffer here, which drives the partition's clk_phy and the forwarded clock
+# port. The clock is defined on that buffer's output, so its latency runs
+# through the partition's clk_phy_out arc.
+foreach port {0 1 2 3} {
+  set buffer_pin [get_pins u_phy${port}_clock_buffer.u_buf/Y]
+  create_generated_clock -name clk_phy$port -source [get_ports clk_core] -divide_by 4 $buffer_pin
+  create_generated_clock -name phy${port}_clk -source $buffer_pin -master_clock clk_phy$port -divide_by 1 [get_ports phy${port}_clk]
+  set_clock_uncertainty -setup 113 [get_clocks "clk_phy$port phy${port}_clk"]
+  set_clock_uncertainty -hold 8 [get_clocks "clk_phy$port phy${port}_clk"]
+}
+
+# PCLK
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# MODE
+# Functional mode: scan shift off and the divided clocks selected
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan enable low on every scan flop and clock gate
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The banks have a typical view only, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# PHY PORTS ON PHY0_CLK TO PHY3_CLK
+# Against the forwarded clock at its pin
+foreach port {0 1 2 3} {
+  set phy_inputs [get_ports "phy${port}_rx_data[*] phy${port}_rx_valid phy${port}_rx_sof"]
+  set phy_outputs [get_ports "phy${port}_tx_data[*] phy${port}_tx_valid phy${port}_tx_sof"]
+  set_input_delay -clock phy${port}_clk -max 1500 $phy_inputs
+  set_input_delay -clock phy${port}_clk -min 0 $phy_inputs
+  set_output_delay -clock phy${port}_clk -max 1500 $phy_outputs
+  set_output_delay -clock phy${port}_clk -min 0 $phy_outputs
+}
+
+# FABRIC PORTS ON FAB_CLK
+# Against the forwarded clock at its pin
+set fabric_inputs [get_ports {fab_tx_valid fab_tx_data[*] fab_rx_ready fab_rtx_ready}]
+set fabric_outputs [get_ports {fab_tx_ready fab_rx_valid fab_rx_data[*] fab_rtx_valid fab_rtx_peer[*] fab_rtx_seq[*]}]
+set_input_delay -clock fab_clk -max 850 $fabric_inputs
+set_input_delay -clock fab_clk -min 0 $fabric_inputs
+set_output_delay -clock fab_clk -max 850 $fabric_outputs
+set_output_delay -clock fab_clk -min 0 $fabric_outputs
+
+# RING PORTS ON CLK_CORE
+set core_clock [at_mean_arrival clk_core]
+set_input_delay {*}$core_clock -max 470 [get_ports {ring_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {ring_in[*]}]
+set_output_delay {*}$core_clock -max 470 [get_ports {ring_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {ring_out[*]}]
+
+# TEST PORTS ON CLK_CORE
+# Static in this mode, at half a period so that a flow that leaves scan_en
+# free still builds and times its tree
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -max 470 $test_inputs
+set_input_delay {*}$core_clock -min 0 $test_inputs
+set_output_delay {*}$core_clock -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# APB PORTS ON PCLK
+set apb_clock [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_clock -max 5000 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 5000 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# PCLK CROSSINGS
+# pclk is asynchronous to the core family. Every crossing goes through a
+# synchronizer or is qualified by one, so it is bounded to one clk_core period
+# whatever the clock arrivals, and its hold check has no meaning.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# Asynchronous crossings, hold has no meaning
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+# Asynchronous crossings, hold has no meaning
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# ASYNCHRONOUS RESETS
+# rst_n and presetn enter only through synchronizers and may change at any
+# time, so they are bounded to one clk_core period and have no hold check
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Asynchronous reset inputs, hold has no meaning
+set_false_path -hold -from [get_ports {rst_n presetn}]
