@@ -67,8 +67,10 @@ module config_core
       5'd3: read_value[NUM_PORTS-1:0] = cfg_port_enable;
       5'd4: read_value[SESSION_BITS-1:0] = cfg_session;
       default: begin
-        if (request_index >= 5'd8 && request_index < 5'(8 + NUM_COUNTERS)) begin
-          read_value[COUNTER_BITS-1:0] = counters[request_index - 5'd8];
+        for (int counter = 0; counter < NUM_COUNTERS; counter++) begin
+          if (request_index == 5'(8 + counter)) begin
+            read_value[COUNTER_BITS-1:0] = counters[counter];
+          end
         end
       end
     endcase
