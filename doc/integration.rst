@@ -144,5 +144,54 @@ yet.
 Partition port budgets
 ----------------------
 
-The partition's port budgets are derived from the top's and handed over
-with the design. They have not been set yet.
+The partition's port budgets are derived from the top's and count from the
+partition's mean clock arrival at its registers. They are input and output
+delays in ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max
+     - Output max
+     - Input min
+     - Output min
+   * - ``rx_``, ``tx_``, ``cfg_``, ``stat_``, resets, test
+     - ``clk_core``
+     - 620
+     - 620
+     - -70
+     - -70
+   * - ``phy_rx_``
+     - ``clk_phy``
+     - 1,530
+     -
+     - -100
+     -
+   * - ``phy_tx_``
+     - ``clk_phy``
+     -
+     - 1,630
+     -
+     - 0
+
+On ``clk_core`` the top's share of the 913 ps left after setup uncertainty
+is 620 ps: 100 ps of hierarchy skew, 70 ps of clock-to-output of the top's
+flop, 390 ps for up to 300 um of repeated wire across the band and 60 ps for
+the top's pin buffer and setup. That leaves 293 ps to the partition, whose
+pin register and buffer need about 100 ps. The minimum of -70 ps is the top's
+clock-to-output at the fast corner (25 ps) and wire (5 ps) less the 100 ps
+skew target.
+
+On the PHY ports the top's budget is 1,500 ps against ``phyN_clk`` at its
+pin, plus 30 ps for the top's port buffer and strip wire. The partition's
+own ``clk_phy`` tree may take 100 ps from its pin, which the output budget
+credits and the input budget does not. The partition therefore holds its
+PHY inputs 100 ps late against its pin clock. The top's PHY budget holds as
+long as the partition's ``clk_phy`` tree stays within 100 ps of its pin. In
+mode ``shift`` every port has 5 ns with a minimum of 0.
+
+These budgets rest on estimates of wire and tree delay. The partition's
+first clock tree and flat timing across the hierarchy replace them, and
+neither has run yet.

@@ -665,8 +665,9 @@ An access to ID, or one that fails at once, completes with one wait state
 (an access phase of 2 ``pclk`` cycles). An access to a core-side register
 sends a toggle request through a synchronizer to ``clk_core`` and holds
 ``apb_pready`` at 0 until the acknowledge toggle returns through a
-synchronizer on ``pclk``. It completes with 4 wait states (an access phase
-of 5 ``pclk`` cycles). The core side ignores request toggles while the
+synchronizer on ``pclk``. It completes with 4 or 5 wait states (an access
+phase of 5 or 6 ``pclk`` cycles, by the phase of ``pclk`` against
+``clk_core``). The core side ignores request toggles while the
 synchronized ``presetn`` is asserted and for two ``clk_core`` cycles after,
 and answers them with an error.
 
@@ -702,7 +703,7 @@ Ports in reset
    * - Port
      - During a core-family reset
    * - ``fab_tx_ready``
-     - 0
+     - 0, from one ``clk_half`` cycle before the reset reaches ``spray``
    * - ``fab_rx_valid``, ``fab_rtx_valid``
      - 0
    * - ``phyN_tx_valid``

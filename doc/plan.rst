@@ -316,6 +316,14 @@ counts its beats from the cycle in which the domain reset ends. ``fab_clk``
 and the ``phyN_clk`` outputs stop low while the dividers are held, after
 their valid outputs have been driven low.
 
+A synchronized ``rst_n`` that is low in even one cycle runs the whole
+sequence, so the domain reset lasts at least 17 ``clk_core`` cycles (8 to
+enter, at least 1 held, 8 to leave). Entry waits until the lane phase counter
+is 3, at most 3 cycles, so the domain reset changes only on the ``clk_core``
+edge ahead of a ``clk_phy`` edge and no divided-clock flop sees it change on
+its own edge. The top's units and the partitions' internal resets are
+released on the same edge.
+
 Core-family reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -538,7 +546,32 @@ We read them as ceilings and hold the skew targets as binding.
      - at most 714 ps
 
 The ring flops stay at 350 ps because the neighbouring blocks' ring stages
-assume it. Each divider is clocked from the first level of its tree, so the
+assume it.
+
+The ``clk_phy`` loop has a budget of 160 ps at the slow corner, counted from
+the partition's ``clk_core`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop segment
+     - ps
+   * - First tree level to the divider at the south centre
+     - 50
+   * - Divider clock-to-output
+     - 55
+   * - Clock select
+     - 20
+   * - Partition pin
+     - 10
+   * - Top buffer in the south strip and its wire
+     - 25
+   * - Total
+     - 160
+
+The partition's constraints give ``clk_phy`` this value as its source
+latency. It is a budget, to be replaced by the arrival measured after the
+partition's first clock tree, and flat timing checks it. Each divider is clocked from the first level of its tree, so the
 divided trees start early by about the divider's clock-to-output delay and,
 for ``clk_phy``, the loop through the south strip. This early start is the
 fix for the hold and setup conflict on ``clk_core`` to ``clk_phy``
