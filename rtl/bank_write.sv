@@ -1,0 +1,182 @@
+// Bank write grant: round robin over the ports' full flit buffers, per bank group.
+module bank_write
+  import rlb_pkg::*;
+(
+  input  logic                                       clk_core,
+  input  logic                                       clk_half,
+  input  logic                                       rst_n,
+  input  logic [NUM_PORTS-1:0][1:0]                  buffer_request,
+  input  logic [NUM_PORTS-1:0][1:0][FLIT_BITS-1:0]   buffer_data,
+  output logic [NUM_PORTS-1:0][1:0]                  buffer_granted,
+  output logic                                       half_edge_next,
+  input  logic [NUM_PORTS-1:0]                       crc_error,
+  output logic                                       probe,
+  output logic [1:0]                                 arrival_valid,
+  output logic [1:0][PEER_BITS-1:0]                  arrival_source,
+  output logic [1:0][SEQ_BITS-1:0]                   arrival_seq,
+  output logic [1:0][SESSION_BITS-1:0]               arrival_session,
+  output logic [1:0]                                 arrival_restart,
+  input  logic [1:0]                                 arrival_accept,
+  output logic [1:0]                                 group_write_enable,
+  output logic [1:0][BANK_ADDR_BITS-1:0]             group_write_address,
+  output logic [1:0][FLIT_BITS-1:0]                  group_write_data
+);
+
+  localparam int BUFFERS = 2 * NUM_PORTS;
+  localparam int INDEX_BITS = $clog2(BUFFERS);
+
+  logic [BUFFERS-1:0]                 request;
+  logic [BUFFERS-1:0]                 granted;
+  logic [BUFFERS-1:0][BEAT_BITS-1:0]  header;
+  logic [BUFFERS-1:0][FLIT_BITS-1:0]  flit;
+  logic [1:0][BUFFERS-1:0]            select;
+  logic                               half_toggle;
+  logic                               half_seen;
+  logic                               half_seen_last;
+  logic                               crc_gathered;
+  logic                               crc_pending;
+
+  // First request after the pointer, in rotating order
+  function automatic logic [BUFFERS-1:0] first_after(
+    input logic [BUFFERS-1:0]    requests,
+    input logic [INDEX_BITS-1:0] pointer
+  );
+    logic                  found;
+    logic [INDEX_BITS-1:0] position;
+
+    first_after = '0;
+    found = 1'b0;
+    for (int step = 1; step <= BUFFERS; step++) begin
+      position = pointer + INDEX_BITS'(step);
+      if (!found && requests[position]) begin
+        first_after[position] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [INDEX_BITS-1:0] index_of(input logic [BUFFERS-1:0] one_hot);
+    index_of = '0;
+    for (int position = 0; position < BUFFERS; position++) begin
+      if (one_hot[position]) begin
+        index_of = index_of | INDEX_BITS'(position);
+      end
+    end
+  endfunction
+
+  // BUFFERS IN PORT ORDER
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+      assign request[2*port+buffer] = buffer_request[port][buffer];
+      assign flit[2*port+buffer] = buffer_data[port][buffer];
+      assign header[2*port+buffer] = buffer_data[port][buffer][BEAT_BITS-1:0];
+      assign buffer_granted[port][buffer] = granted[2*port+buffer];
+    end
+  end
+
+  assign granted = select[0] | select[1];
+
+  // CLK_HALF PHASE SEEN FROM CLK_CORE
+  // half_seen follows a clk_half toggle one clk_core edge late, so it
+  // changes just after the odd clk_core edges, and the edge after a change
+  // is a clk_half edge.
+  always_ff @(posedge clk_half) begin
+    if (!rst_n) begin
+      half_toggle <= 1'b0;
+    end else begin
+      half_toggle <= ~half_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    half_seen <= half_toggle;
+    half_seen_last <= half_seen;
+  end
+
+  assign half_edge_next = half_seen ^ half_seen_last;
+
+  // PROBE
+  // CRC drops reach the clk_half probe register through crc_pending, which
+  // changes only on the clk_core edge ahead of a clk_half edge, so a zero
+  // delay simulation samples it as the silicon does.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      crc_gathered <= 1'b0;
+      crc_pending <= 1'b0;
+    end else if (half_edge_next) begin
+      crc_gathered <= (crc_error != '0);
+    end else begin
+      crc_gathered <= 1'b0;
+      crc_pending <= crc_gathered | (crc_error != '0);
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_n) begin
+      probe <= 1'b0;
+    end else begin
+      probe <= crc_pending;
+    end
+  end
+
+  // GRANT PER BANK GROUP
+  // The requests are clk_core flops and the grant a clk_half register, so
+  // this path has one clk_core period. A granted buffer stays full until
+  // its write edge and is masked until then.
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    logic [BUFFERS-1:0]    eligible;
+    logic [BUFFERS-1:0]    winner;
+    logic [INDEX_BITS-1:0] pointer;
+    logic [BEAT_BITS-1:0]  winner_header;
+
+    for (genvar index = 0; index < BUFFERS; index++) begin : g_eligible
+      assign eligible[index] = request[index]
+                             & (header[index][SEQ_LSB] == 1'(group))
+                             & ~granted[index];
+    end
+
+    assign winner = first_after(eligible, pointer);
+
+    always_comb begin
+      winner_header = '0;
+      for (int index = 0; index < BUFFERS; index++) begin
+        winner_header = winner_header | (header[index] & {BEAT_BITS{winner[index]}});
+      end
+    end
+
+    always_ff @(posedge clk_half) begin
+      if (!rst_n) begin
+        select[group] <= '0;
+        arrival_valid[group] <= 1'b0;
+        pointer <= INDEX_BITS'(BUFFERS - 1);
+      end else begin
+        select[group] <= winner;
+        arrival_valid[group] <= (winner != '0);
+        if (winner != '0) begin
+          pointer <= index_of(winner);
+        end
+      end
+    end
+
+    always_ff @(posedge clk_half) begin
+      arrival_source[group] <= winner_header[SRC_LSB +: PEER_BITS];
+      arrival_seq[group] <= winner_header[SEQ_LSB +: SEQ_BITS];
+      arrival_session[group] <= winner_header[SESSION_LSB +: SESSION_BITS];
+      arrival_restart[group] <= winner_header[RESTART_BIT];
+    end
+
+    // WRITE PORT
+    // The slices are clk_core flops held since the flit completed; they
+    // reach the bank pins within one clk_core period of the write edge.
+    always_comb begin
+      group_write_data[group] = '0;
+      for (int index = 0; index < BUFFERS; index++) begin
+        group_write_data[group] = group_write_data[group] | (flit[index] & {FLIT_BITS{select[group][index]}});
+      end
+    end
+
+    assign group_write_address[group] = {arrival_source[group], arrival_seq[group][2:1]};
+    assign group_write_enable[group] = arrival_valid[group] & arrival_accept[group];
+  end
+
+endmodule
