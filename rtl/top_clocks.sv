@@ -13,7 +13,7 @@ module top_clocks
   output logic [NUM_PORTS-1:0] port_div_rst_n, // to partition pins
   output logic                 core_rst_n,     // top units on clk_core
   output logic                 half_rst_n,     // top units on clk_half
-  output logic                 half_rst_ahead_n, // half_rst_n one clk_half cycle early
+  output logic                 half_rst_ahead_n, // half_rst_n one clk_half cycle earlier
   output logic                 half_phase,     // 1 in the first clk_core cycle of each clk_half cycle
   output logic                 presetn_pclk    // synchronized presetn
 );
@@ -81,7 +81,8 @@ module top_clocks
   assign half_rst_ahead_n = half_pipe[TOP_STAGES-3];
 
   // DIVIDE BY TWO
-  // clk_half rises on the first clk_core edge that sees the divider reset released
+  // clk_half rises on the first clk_core edge that sees the divider reset
+  // released. half_phase is a copy of the divider, so the clock net drives no logic.
   always_ff @(posedge clk_core) begin
     half_q <= top_div_pipe[TOP_STAGES-1] & ~half_q;
     half_phase <= top_div_pipe[TOP_STAGES-1] & ~half_phase;
