@@ -1,0 +1,115 @@
+// Retransmit request queue from gap timeouts to the fab_rtx port.
+module retransmit
+  import rlb_pkg::*;
+(
+  input  logic                                 clk_half,
+  input  logic                                 rst_n,
+  input  logic [NUM_PEERS-1:0]                 timeout,
+  input  logic [NUM_PEERS-1:0][SEQ_BITS-1:0]   timeout_seq,
+  output logic                                 fab_rtx_valid,
+  output logic [PEER_FIELD-1:0]                fab_rtx_peer,
+  output logic [SEQ_BITS-1:0]                  fab_rtx_seq,
+  input  logic                                 fab_rtx_ready,
+  output logic                                 rtx_event
+);
+
+  // The queue holds at most one request per source. The timeouts of one
+  // cycle form a batch, batches are numbered in arrival order and leave
+  // oldest first, lowest source first within a batch. At most NUM_PEERS
+  // batches are queued, so twice that range tells every batch apart.
+  localparam int BATCH_BITS = PEER_BITS + 1;
+
+  logic                                  ready;
+  logic [NUM_PEERS-1:0]                  queued;
+  logic [NUM_PEERS-1:0][BATCH_BITS-1:0]  batch;
+  logic [NUM_PEERS-1:0][SEQ_BITS-1:0]    request_seq;
+  logic [BATCH_BITS-1:0]                 head_batch;
+  logic [BATCH_BITS-1:0]                 tail_batch;
+  logic [NUM_PEERS-1:0]                  arriving;
+  logic [NUM_PEERS-1:0]                  head_match;
+  logic [NUM_PEERS-1:0]                  chosen;
+  logic [PEER_BITS-1:0]                  chosen_source;
+  logic                                  send;
+
+  // READY PIN REGISTER
+  always_ff @(posedge clk_half) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= fab_rtx_ready;
+    end
+  end
+
+  // ENQUEUE
+  assign arriving = timeout & ~queued;
+
+  // LOWEST SOURCE OF THE HEAD BATCH
+  always_comb begin
+    for (int source = 0; source < NUM_PEERS; source++) begin
+      head_match[source] = queued[source] & (batch[source] == head_batch);
+    end
+  end
+
+  assign chosen = head_match & (~head_match + NUM_PEERS'(1));
+  assign send = ready & (head_match != '0);
+
+  always_comb begin
+    chosen_source = '0;
+    for (int source = 0; source < NUM_PEERS; source++) begin
+      if (chosen[source]) begin
+        chosen_source = chosen_source | PEER_BITS'(source);
+      end
+    end
+  end
+
+  // QUEUE STATE
+  // The head batch steps on once it has no source left, and snaps to the
+  // tail when the queue is empty.
+  always_ff @(posedge clk_half) begin
+    if (!rst_n) begin
+      queued <= '0;
+      head_batch <= '0;
+      tail_batch <= '0;
+    end else begin
+      queued <= (queued & ~(chosen & {NUM_PEERS{send}})) | arriving;
+      if (arriving != '0) begin
+        tail_batch <= tail_batch + BATCH_BITS'(1);
+      end
+      if (queued == '0) begin
+        head_batch <= tail_batch;
+      end else if (head_match == '0) begin
+        head_batch <= head_batch + BATCH_BITS'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    for (int source = 0; source < NUM_PEERS; source++) begin
+      if (arriving[source]) begin
+        batch[source] <= tail_batch;
+        request_seq[source] <= timeout_seq[source];
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  // A request is shown only in a cycle whose fab_rtx_ready was 1 two
+  // cycles before, and every request shown is a transfer.
+  always_ff @(posedge clk_half) begin
+    if (!rst_n) begin
+      fab_rtx_valid <= 1'b0;
+    end else begin
+      fab_rtx_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (send) begin
+      fab_rtx_peer <= PEER_FIELD'(chosen_source);
+      fab_rtx_seq <= request_seq[chosen_source];
+    end
+  end
+
+  assign rtx_event = fab_rtx_valid;
+
+endmodule
