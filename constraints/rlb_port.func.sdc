@@ -15,12 +15,11 @@ set_clock_uncertainty -setup 113 [get_clocks clk_phy_out]
 set_clock_uncertainty -hold 8 [get_clocks clk_phy_out]
 
 # CLK_PHY
-# clk_phy_out comes back on clk_phy through the top's buffer, so clk_phy is the
-# same divided clock. Its source latency stands for the path from the clk_core
-# pin through the divider and out to the buffer and back, which no netlist of
-# this level holds. The values are the budget that the partition's tree and the
-# top's loop buffer are built to, at each corner.
-create_generated_clock -name clk_phy -source [get_ports clk_core] -divide_by 4 [get_ports clk_phy]
+# clk_phy_out comes back on clk_phy through the top's buffer, so clk_phy has
+# the edges of clk_phy_out. The loop lies outside this level, so clk_phy is a
+# clock of its own port, and its source latency is the budget for the path from
+# the clk_core pin through the divider, out and back, at each corner.
+create_clock -name clk_phy -period 3764 -waveform {0 1882} [get_ports clk_phy]
 set clk_phy_loop_ps 160
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "typical"} {
   set clk_phy_loop_ps 115
@@ -65,3 +64,10 @@ set_input_delay {*}$core_clock -max 620 $core_inputs
 set_input_delay {*}$core_clock -min -70 $core_inputs
 set_output_delay {*}$core_clock -max 620 $core_outputs
 set_output_delay {*}$core_clock -min -70 $core_outputs
+
+# CLK_PHY_OUT PORT
+# The divided clock leaves here as data of clk_core. Its edge must reach the
+# pin 135 ps after the clk_core edge at the clk_core pin at most, the loop
+# budget of clk_phy less the top's buffer, so the bound counts from that pin.
+set_output_delay -clock clk_core -max 777 [get_ports clk_phy_out]
+set_output_delay -clock clk_core -min 0 [get_ports clk_phy_out]

@@ -9,9 +9,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # CLK_PHY
 # In shift the clock select passes clk_core, which leaves on clk_phy_out and
-# comes back on clk_phy through the top's buffer. Its source latency stands for
-# that loop without the divider, at each corner.
-create_generated_clock -name clk_phy -source [get_ports clk_core] -divide_by 1 [get_ports clk_phy]
+# comes back on clk_phy through the top's buffer. The loop lies outside this
+# level, so clk_phy is a clock of its own port with the loop's budget as its
+# source latency, at each corner.
+create_clock -name clk_phy -period 10000 -waveform {0 5000} [get_ports clk_phy]
 set clk_phy_loop_ps 110
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "typical"} {
   set clk_phy_loop_ps 80
@@ -50,7 +51,7 @@ set_output_delay {*}$phy_clock -min 0 $phy_outputs
 
 # OTHER PORTS ON CLK_CORE
 set core_inputs [get_ports {rx_ready tx_valid tx_data[*] tx_last tx_seq[*] tx_restart cfg_node[*] cfg_session[*] rst_n div_rst_n test_mode scan_en scan_in[*]}]
-set core_outputs [get_ports {rx_valid rx_data[*] rx_last rx_crc_bad tx_level[*] stat_* scan_out[*]}]
+set core_outputs [get_ports {rx_valid rx_data[*] rx_last rx_crc_bad tx_level[*] stat_* scan_out[*] clk_phy_out}]
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
