@@ -1,0 +1,111 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/settings_rlb_top.tcl
+
+read_lef $::env(PARTITION_LEF)
+read_liberty $::env(PARTITION_LIB)
+read_db $::env(RESULTS_DIR)/floorplan.odb
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# The target density leaves ten points over the utilization for the clock tree and repair.
+set density [expr {$utilization + 0.10}]
+global_placement -timing_driven -density $density
+
+# SCAN CHAINS
+# The pclk flops form their own chain. The core family's flops fill the other chains in
+# stripes of equal count from west to east.
+set block [ord::get_db_block]
+set core_flops {}
+set pclk_flops {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
+  if {[lsearch -exact $clocks pclk] >= 0} {
+    lappend pclk_flops $inst
+  } else {
+    lappend core_flops $inst
+  }
+}
+set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set scan_enable [bterm_net scan_en]
+set chains {}
+set chain 0
+foreach stripe [split_stripes $core_flops [expr {$scan_chains - 1}]] {
+  set ordered [keep_sync_off_end [order_stripe $stripe $band]]
+  stitch_chain $ordered [bterm_net "scan_in\[$chain\]"] [$block findBTerm "scan_out\[$chain\]"] $scan_enable
+  lappend chains $ordered
+  incr chain
+}
+set ordered [keep_sync_off_end [order_stripe $pclk_flops $band]]
+stitch_chain $ordered [bterm_net "scan_in\[$scan_chain_pclk\]"] [$block findBTerm "scan_out\[$scan_chain_pclk\]"] $scan_enable
+lappend chains $ordered
+report_chains $chains $results_dir/chains.rpt
+
+# Each partition's chains run from and to the top's ports above it
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set index 0
+foreach inst $partitions {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set bit [expr {$scan_chains + 4 * $index + $chain}]
+    set scan_in_pin [$inst findITerm "scan_in\[$chain\]"]
+    if {[$scan_in_pin getNet] ne [bterm_net "scan_in\[$bit\]"]} {
+      connect_iterm $inst "scan_in\[$chain\]" [bterm_net "scan_in\[$bit\]"]
+    }
+    set scan_out_port [$block findBTerm "scan_out\[$bit\]"]
+    set old_net [$scan_out_port getNet]
+    set chain_net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    if {$chain_net eq "NULL"} {
+      set chain_net [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
+      connect_iterm $inst "scan_out\[$chain\]" $chain_net
+    }
+    if {$old_net ne $chain_net} {
+      if {$old_net ne "NULL"} {
+        $scan_out_port disconnect
+        remove_dangling_tie $old_net
+      }
+      $scan_out_port connect $chain_net
+    }
+  }
+  incr index
+}
+
+# Placement again with the chains in
+global_placement -timing_driven -density $density -incremental
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+set stream [open $results_dir/place_timing.rpt w]
+puts $stream "clock\tworst setup slack (ps)"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $stream "$name\tnone"
+    continue
+  }
+  puts $stream "$name\t[format %.1f [get_property [lindex $paths 0] slack]]"
+}
+close $stream
+report_checks -path_delay max -group_path_count 1 -format end > $results_dir/place_endpoints.rpt
+report_checks -path_delay max > $results_dir/place_path.rpt
+report_design_area
+report_design_area > $results_dir/place_area.rpt
+
+write_db $results_dir/placed.odb
+write_def $results_dir/placed.def
+write_verilog $results_dir/placed.v
+
+# STAGE CHECKS
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+gate_stage $results_dir/place_checks.rpt
