@@ -1,0 +1,122 @@
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLOW_PORT := build/flow-rlb_port
+FLOW_TOP := build/flow-rlb_top
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PORT_SYNTH := build/flow-synth/rlb_port/synth.v
+TOP_SYNTH := build/flow-synth/rlb_top/synth.v
+
+# Four threads a run, so that two runs side by side take eight cores
+FLOW_THREADS := 4
+FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_THREADS) LIB_CORNER=SS
+
+# A stage ends non-zero on any name in the constraints that matches nothing, on a
+# dropped or guessed setting, and on the stage checks of the scripts themselves.
+LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(FLOW_THREADS) --no-guess --run-record $(basename $@).record.json -exit tools/stage.tcl
+
+FLOW_COMMON := tools/stage.tcl flow/setup.tcl flow/scan.tcl flow/checks.tcl
+PORT_SETTINGS := flow/settings_rlb_port.tcl
+TOP_SETTINGS := flow/settings_rlb_top.tcl
+
+.PHONY: place-port place-top check-floorplan flow-stamps
+
+flow-stamps: ;
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when that content
+# changes, so a stage reruns on new content and not on a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-stamps,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Placed stages end on every register clocked and every endpoint timed. The others end
+# on the tool's own checks.
+define run_stage
+	$(FLOW_ENV) $(2) FLOW_SCRIPT=$(1) STAGE_CHECKS="$(3)" $(LAYPNR_RUN) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+endef
+PLACED_CHECKS := clocked timed
+
+# PLAN
+$(FLOW_TOP)/plan.inputs: flow/plan.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(TOP_SETTINGS) $(PORT_SYNTH) $(TOP_SYNTH) flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/plan.tcl: $(FLOW_TOP)/plan.inputs
+	$(call run_stage,flow/plan.tcl,RESULTS_DIR=$(FLOW_TOP) PORT_NETLIST=$(PORT_SYNTH) TOP_NETLIST=$(TOP_SYNTH))
+
+# PARTITION
+$(FLOW_PORT)/floorplan.inputs: flow/port_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_TOP)/plan.tcl $(PORT_SYNTH) constraints/rlb_port.func.sdc flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/floorplan.odb: $(FLOW_PORT)/floorplan.inputs
+	$(call run_stage,flow/port_floorplan.tcl,RESULTS_DIR=$(FLOW_PORT) PLAN_FILE=$(FLOW_TOP)/plan.tcl NETLIST=$(PORT_SYNTH) SDC_FILE=constraints/rlb_port.func.sdc)
+
+$(FLOW_PORT)/placed.inputs: flow/port_place.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/floorplan.odb constraints/rlb_port.func.sdc flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/placed.odb: $(FLOW_PORT)/placed.inputs
+	$(call run_stage,flow/port_place.tcl,RESULTS_DIR=$(FLOW_PORT) SDC_FILE=constraints/rlb_port.func.sdc,$(PLACED_CHECKS))
+
+$(FLOW_PORT)/abstract.inputs: flow/port_abstract.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/placed.odb constraints/rlb_port.func.sdc flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/rlb_port.lef: $(FLOW_PORT)/abstract.inputs
+	$(call run_stage,flow/port_abstract.tcl,RESULTS_DIR=$(FLOW_PORT) SDC_FILE=constraints/rlb_port.func.sdc)
+
+$(FLOW_PORT)/placed.png: flow/picture.tcl $(FLOW_PORT)/placed.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS= PICTURE_DEF=$(FLOW_PORT)/placed.def \
+	  PICTURE_WIDTH=900 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	test -s $@
+
+place-port: $(FLOW_PORT)/placed.odb $(FLOW_PORT)/rlb_port.lef $(FLOW_PORT)/placed.png
+	cat $(FLOW_PORT)/place_timing.rpt $(FLOW_PORT)/place_area.rpt
+
+# TOP
+TOP_VIEWS := $(FLOW_PORT)/rlb_port.lef
+TOP_ENV := RESULTS_DIR=$(FLOW_TOP) PLAN_FILE=$(FLOW_TOP)/plan.tcl SDC_FILE=constraints/rlb_top.func.sdc \
+  PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_SS.lib
+
+$(FLOW_TOP)/floorplan.inputs: flow/top_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/plan.tcl $(TOP_SYNTH) constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/floorplan.odb: $(FLOW_TOP)/floorplan.inputs
+	$(call run_stage,flow/top_floorplan.tcl,$(TOP_ENV) NETLIST=$(TOP_SYNTH))
+
+$(FLOW_TOP)/placed.inputs: flow/top_place.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/floorplan.odb constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/placed.odb: $(FLOW_TOP)/placed.inputs
+	$(call run_stage,flow/top_place.tcl,$(TOP_ENV),$(PLACED_CHECKS))
+
+$(FLOW_TOP)/route.inputs: flow/top_route.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/placed.odb flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/routed_global.odb: $(FLOW_TOP)/route.inputs
+	$(call run_stage,flow/top_route.tcl,$(TOP_ENV),$(PLACED_CHECKS))
+
+$(FLOW_TOP)/placed.png: flow/picture.tcl $(FLOW_TOP)/placed.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port.lef PICTURE_DEF=$(FLOW_TOP)/placed.def \
+	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	test -s $@
+
+place-top: $(FLOW_TOP)/routed_global.odb $(FLOW_TOP)/placed.png
+	cat $(FLOW_TOP)/plan.rpt $(FLOW_TOP)/place_timing.rpt $(FLOW_TOP)/route_summary.rpt
+
+# FLOORPLAN AND SCAN CHECK
+# The check must also fail on each bad case: a DEF with a PHY pin on the north edge, and
+# partition settings that list the PHY pins there.
+ASAP7_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+
+check-floorplan: $(FLOW_PORT)/placed.odb $(FLOW_TOP)/placed.odb
+	$(PYTHON) scripts/check_floorplan.py --level rlb_port --def $(FLOW_PORT)/placed.def \
+	  --settings $(PORT_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --level rlb_top --def $(FLOW_TOP)/placed.def \
+	  --settings $(TOP_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS) --lef $(FLOW_PORT)/rlb_port.lef
+	! $(PYTHON) scripts/check_floorplan.py --level rlb_port --def tests/cases/port_pin_north.def \
+	  --settings $(PORT_SETTINGS) --plan $(FLOW_TOP)/plan.tcl --only pins $(ASAP7_LEFS)
+	! $(PYTHON) scripts/check_floorplan.py --level rlb_port --def $(FLOW_PORT)/placed.def \
+	  --settings tests/cases/settings_phy_north.tcl --plan $(FLOW_TOP)/plan.tcl --only settings $(ASAP7_LEFS) > /dev/null
