@@ -421,48 +421,47 @@ north edge, and the divider sits at the centre of the south edge beside
 Band height
 ~~~~~~~~~~~
 
-The band height comes from a track count across its busiest vertical cut,
-which is at the centre of the die. Every beat bus of the two western ports
-crosses it eastward and every beat bus of the two eastern ports crosses it
-westward.
+The band height comes from a track count across its busiest vertical cut.
+Every receive and transmit beat bus runs from its partition to all eight
+columns, so each of them and the ring cross any cut inside the band.
 
 .. list-table::
    :header-rows: 1
 
-   * - Wires across the centre cut
+   * - Wires across a cut
      - Count
    * - Ring
      - 384
-   * - Beat buses, 4 ports in 2 directions at about 85 wires
-     - 680
-   * - Bank control and port status along the north edge (estimate)
-     - 100
+   * - Four partitions' north-edge pins (``rx_`` 68, ``tx_`` 84, ``cfg_`` 9,
+       ``stat_`` 5, resets 2)
+     - 672
    * - Total
-     - 1,164
+     - 1,056
 
 The horizontal layers of the top are M2, M4 and M6. The platform's track
-grid gives M2 seven tracks in each 0.27 um row, one of which lies on the
+grid gives M2 seven tracks in each 0.27 um row, one of which lies under the
 supply rail, so we count six (22.2 tracks per um). M4 has a pitch of
 0.048 um (20.8 per um) and M6 a pitch of 0.064 um in the technology LEF
-(15.6 per um). We plan the top's M6 straps as pairs 0.288 um wide at a
-4.32 um pitch, which take 17% of the M6 tracks and leave 13.0 per um. We
-use at most 70% of the remaining tracks.
+(15.6 per um). The top's M6 strap pairs (0.288 um wide, 0.096 um apart, at a
+10.8 um pitch) take 12 tracks in each pitch, which leaves 14.5 M6 tracks per
+um. We use at most 70% of the tracks.
 
-The banks block M1 to M4 over their full height of 33.6 um, so a cut
-through a bank pair has only M6 there. That part of the band carries
-33.6 x 13.0 x 0.7 = 305 wires. The rows beside the banks carry
-(22.2 + 20.8 + 13.0) x 0.7 = 39.2 wires per um, so the other 859 wires need
-22.0 um. The band is therefore 33.6 + 22.0 = 55.6 um tall, which we round
-up to 208 rows (56.16 um). At exactly 16 peers the banks are 28.0 um tall,
-which would allow a lower band. We keep the same band so the floorplan
-stays the same at every accepted size.
+The banks block M1 to M4 over their full height of 33.6 um, so a cut through
+a bank pair has only M6 there. That part of the band carries
+33.6 x 14.5 x 0.7 = 341 wires. The rows beside the banks carry
+(22.2 + 20.8 + 14.5) x 0.7 = 40.3 wires per um, so the other 715 wires need
+17.7 um. The band must therefore be at least 33.6 + 17.7 = 51.3 um tall,
+which is 51.84 um in whole pairs of rows. At exactly 16 peers the banks are
+28.0 um tall and the minimum falls. The outline below gives the band more
+height than this, so the area sets the band and the track count only bounds
+it.
 
-Partition footprint
-~~~~~~~~~~~~~~~~~~~
+Cell area
+~~~~~~~~~
 
-The cell areas below are estimates from the planned cell counts, to be
-replaced by the first synthesis and placement. We count a scan flop at
-0.365 um2 (``SDFHx1``) and any other cell at 0.10 um2.
+The cell areas below are planning estimates from the planned cell counts.
+We count a scan flop at 0.365 um2 (``SDFHx1``) and any other cell at
+0.10 um2.
 
 .. list-table::
    :header-rows: 1
@@ -478,34 +477,47 @@ replaced by the first synthesis and placement. We count a scan flop at
      - 17,700
      - 2,970 um2
      - 58%
-     - 5,130 um2
+     - 5,120 um2
    * - ``rlb_top`` own logic
      - 10,500
      - 8,500
      - 4,680 um2
      - 52%
      - 9,000 um2
+   * - Sixteen banks
+     -
+     -
+     - 4,490 um2
+     - 52%
+     - 8,640 um2
 
 The partition's flops are mostly the PHY registers, the gearboxes, the skid
 buffer and the transmit queue. The top's are mostly the flit buffers
 (4,096 bits), the transmit stages (2,048), the fabric registers, the ring
-(768) and the receive state of 32 sources.
+(768) and the receive state of 32 sources. A trial synthesis of the
+partition alone (slow corner, RVT and LVT cells) gave 8,038 cells, 3,425 of
+them flops, in 1,395 um2. The partition does not depend on ``NUM_PEERS``,
+so its figure stands at every accepted size, and the planned 21,000 cells
+were high. The first synthesis of both levels replaces these estimates.
 
 Outline
 ~~~~~~~
 
-The die width is four partition widths plus three channels of 4 um and a
-1 um margin at each side. The die height is the south strip (8 rows,
-2.16 um), the partition height and the band. With the width twice the
-height, the partition area of 5,130 um2 is met at a width of 274.5 um and a
-height of 137.25 um. Each partition is then 65.1 um wide and 78.9 um tall.
+The die area is the four partitions at 58% and the top's cells and banks
+at 52%, and the die is twice as wide as tall. The partitions fill the width
+less a margin of two rows at each side and three channels of at least
+2.16 um. The height is a margin of two rows at each end, the south strip
+(8 rows, 2.16 um), the partition height and the band. The die grows in
+steps of 1% until the band reaches its track minimum and the top's area
+fits at 52%. With the planning estimates the top's utilization over the die
+less the partitions comes out at 51%, and the resulting sizes are given
+under Sizes and margins.
 
-The band then offers 274.5 x 56.16 = 15,420 um2. The top needs 9,000 um2
-for its cells and 5,900 um2 for eight bank pairs, each 20.7 um wide with
-its 4 um pin channel and 35.6 um tall with its halo, which is 14,900 um2
-in all. The band has 3% to spare. The outline is an estimate to be replaced
-by the first synthesis and placement, and it joins the limits at RTL
-freeze.
+A ring column of 4.32 um at each end of the band holds its 384 flops at
+52%. Each slice column is then about 34 um wide, which holds a bank pair
+(16.7 um) and the 12.5 um channel between their pin edges, with one
+vertical M3 or M5 track at 70% for each signal pin of both banks. The outline is an estimate to be replaced by the first
+synthesis and placement, and it joins the limits at RTL freeze.
 
 Pins
 ~~~~
@@ -616,17 +628,17 @@ Sizes and margins
      - Value
      - Source
    * - Band height
-     - 56.16 um (208 rows)
-     - Track count above
+     - at least 51.84 um, 58.3 um planned
+     - Track count, outline estimate
    * - Partition footprint
-     - 65.1 um x 78.9 um
+     - 68.0 um x 78.3 um
      - Estimate, replaced by the first synthesis and placement
    * - Outline
-     - 274.5 um x 137.25 um
+     - 279.9 um x 139.9 um
      - Estimate, replaced by the first synthesis and placement
    * - Channels between partitions
-     - 4 um (limit 12 um)
-     - Plan
+     - 2.2 um (limit 12 um)
+     - Outline estimate
    * - Receive latency
      - up to 24 of 28 ``clk_core`` cycles
      - Count above
