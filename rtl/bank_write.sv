@@ -33,6 +33,7 @@ module bank_write
   logic                               half_toggle;
   logic                               half_seen;
   logic                               half_seen_last;
+  logic [1:0][SEQ_BITS-2:0]           arrival_seq_high;
   logic                               crc_gathered;
   logic                               crc_pending;
 
@@ -160,7 +161,7 @@ module bank_write
 
     always_ff @(posedge clk_half) begin
       arrival_source[group] <= winner_header[SRC_LSB +: PEER_BITS];
-      arrival_seq[group] <= winner_header[SEQ_LSB +: SEQ_BITS];
+      arrival_seq_high[group] <= winner_header[SEQ_LSB+1 +: SEQ_BITS-1];
       arrival_session[group] <= winner_header[SESSION_LSB +: SESSION_BITS];
       arrival_restart[group] <= winner_header[RESTART_BIT];
     end
@@ -174,6 +175,9 @@ module bank_write
         group_write_data[group] = group_write_data[group] | (flit[index] & {FLIT_BITS{select[group][index]}});
       end
     end
+
+    // The group is the parity, so bit 0 of the number needs no register
+    assign arrival_seq[group] = {arrival_seq_high[group], 1'(group)};
 
     assign group_write_address[group] = {arrival_source[group], arrival_seq[group][2:1]};
     assign group_write_enable[group] = arrival_valid[group] & arrival_accept[group];
