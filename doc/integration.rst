@@ -175,6 +175,12 @@ delays in ps at the slow corner.
      - 1,630
      -
      - 0
+   * - ``clk_phy_out``
+     - ``clk_core`` at its pin
+     -
+     - 777
+     -
+     - 0
 
 On ``clk_core`` the top's share of the 913 ps left after setup uncertainty
 is 620 ps: 100 ps of hierarchy skew, 70 ps of clock-to-output of the top's
@@ -191,6 +197,11 @@ credits and the input budget does not. The partition therefore holds its
 PHY inputs 100 ps late against its pin clock. The top's PHY budget holds as
 long as the partition's ``clk_phy`` tree stays within 100 ps of its pin. In
 mode ``shift`` every port has 5 ns with a minimum of 0.
+
+``clk_phy_out`` leaves the partition as data of ``clk_core``. Its output
+delay of 777 ps is the period less 28 ps of setup uncertainty and 135 ps,
+which is the 160 ps loop budget of the plan less the 25 ps of the top's loop
+buffer and its wire.
 
 These budgets rest on estimates of wire and tree delay. The partition's
 first clock tree and flat timing across the hierarchy replace them, and
