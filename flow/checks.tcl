@@ -89,3 +89,16 @@ proc gate_stage {report_file} {
     error "stage checks failed: [lrange $faults 0 4]"
   }
 }
+
+# NET NAMES
+# A repair buffer on a port leaves the old net, named like the port, on the inner side.
+# That net is renamed, so that netlist, DEF and constraints name the same net.
+proc rename_shadowed_nets {} {
+  set block [ord::get_db_block]
+  foreach term [$block getBTerms] {
+    set net [$block findNet [$term getName]]
+    if {$net ne "NULL" && $net ne [$term getNet]} {
+      $net rename "[$term getName]_inner"
+    }
+  }
+}

@@ -32,8 +32,10 @@ foreach stripe [split_stripes $flops $scan_chains] {
 }
 report_chains $chains $results_dir/chains.rpt
 
-# Placement again with the chains in
+# Placement again with the chains in, then legal rows for the stage checks
 global_placement -timing_driven -density $density -incremental
+detailed_placement
+check_placement
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
@@ -54,11 +56,12 @@ report_checks -path_delay max > $results_dir/place_path.rpt
 report_design_area
 report_design_area > $results_dir/place_area.rpt
 
+rename_shadowed_nets
 write_db $results_dir/placed.odb
 write_def $results_dir/placed.def
 write_verilog $results_dir/placed.v
 
 # STAGE CHECKS
-check_power_grid -net VDD -floorplanning
-check_power_grid -net VSS -floorplanning
+check_power_grid -net VDD
+check_power_grid -net VSS
 gate_stage $results_dir/place_checks.rpt

@@ -11,6 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST GLOBAL ROUTE
 # Placement is not legalized yet, so this route judges the band and not the cells' access.
+file delete -force $results_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $results_dir/congestion.rpt
 write_guides $results_dir/route.guide
 
@@ -148,18 +149,25 @@ foreach cut $cuts {
 close $stream
 
 # OVERFLOW IN THE BAND
+# The router writes the congestion report only where edges stay short of tracks, so a
+# fresh route without the report has no overflow.
 set overflow_band 0
 set overflow_all 0
-set stream [open $results_dir/congestion.rpt]
-while {[gets $stream line] >= 0} {
-  if {[regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-    incr overflow_all
-    if {$y2 * $dbu > $band_low && $y1 * $dbu < $band_high} {
-      incr overflow_band
+if {[file exists $results_dir/congestion.rpt]} {
+  set stream [open $results_dir/congestion.rpt]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      incr overflow_all
+      if {$y2 * $dbu > $band_low && $y1 * $dbu < $band_high} {
+        incr overflow_band
+      }
     }
   }
+  close $stream
+  if {$overflow_all == 0} {
+    error "congestion report without a single region"
+  }
 }
-close $stream
 
 set stream [open $results_dir/route_summary.rpt w]
 puts $stream "figure\tvalue"
