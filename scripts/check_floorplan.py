@@ -37,7 +37,10 @@ TARGETS = {
         "centre": {"north": ["clk_core", "pclk", "rst_n", "presetn"]},
     },
 }
-UTILIZATION_TOLERANCE = 0.03
+# Placement may add up to ten points of repair cells over the planned utilization, as
+# its density target allows, and the plan may round three points below it.
+UTILIZATION_BELOW = 0.03
+UTILIZATION_REPAIR = 0.10
 CENTRE_TOLERANCE = 0.05
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.10
@@ -217,7 +220,7 @@ def check_utilization(report, level, design, sizes, targets):
         height = y1 - y0
         report.check("aspect ratio", abs(width / height - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
                      f"{width:.1f} x {height:.1f} um")
-    report.check("utilization", abs(utilization - targets["utilization"]) <= UTILIZATION_TOLERANCE,
+    report.check("utilization", -UTILIZATION_BELOW <= utilization - targets["utilization"] <= UTILIZATION_REPAIR,
                  f"{utilization:.3f} against {targets['utilization']}")
     print(f"utilization {utilization:.3f}")
 
@@ -349,7 +352,7 @@ def check_keepouts(report, level, design, sizes):
     report.check("cells placed", not unplaced, f"{len(unplaced)} unplaced, such as {unplaced[:3]}")
 
 
-def reach_through_repeaters(net, net_loads, pin_net, components, scan_flops, depth=4):
+def reach_through_repeaters(net, net_loads, pin_net, components, scan_flops, depth=64):
     reached = set()
     loads = []
     frontier = [net]
@@ -421,11 +424,11 @@ def check_scan(report, level, design, targets):
         for index, partition in enumerate(partitions):
             for chain in range(4):
                 bit = chains + 4 * index + chain
-                in_net = pin_net.get(("PIN", f"scan_in[{bit}]"))
-                out_net = pin_net.get(("PIN", f"scan_out[{bit}]"))
-                report.check(f"{partition} chain {chain} in", in_net is not None and in_net == pin_net.get((partition, f"scan_in[{chain}]")),
+                in_reached, _ = reach_through_repeaters(pin_net.get(("PIN", f"scan_in[{bit}]")), net_loads, pin_net, components, scan_flops)
+                out_reached, _ = reach_through_repeaters(pin_net.get((partition, f"scan_out[{chain}]")), net_loads, pin_net, components, scan_flops)
+                report.check(f"{partition} chain {chain} in", (partition, f"scan_in[{chain}]") in in_reached,
                              f"scan_in[{bit}] does not reach it")
-                report.check(f"{partition} chain {chain} out", out_net is not None and out_net == pin_net.get((partition, f"scan_out[{chain}]")),
+                report.check(f"{partition} chain {chain} out", ("PIN", f"scan_out[{bit}]") in out_reached,
                              f"it does not reach scan_out[{bit}]")
 
 
