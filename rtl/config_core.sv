@@ -4,6 +4,7 @@ module config_core
 (
   input  logic                               clk_core,
   input  logic                               rst_n,              // core domain reset
+  input  logic                               rst_n_sync,         // synchronized rst_n, ahead of the sequencer
   input  logic                               presetn,            // asynchronous
   input  logic                               request_toggle,     // pclk timing
   input  logic                               request_write,      // held by the APB side
@@ -56,7 +57,9 @@ module config_core
 
   assign ignore = ~presetn_sync | (settle_count != 2'd0) | ~rst_n;
   assign execute = (request_sync != request_seen) & ~ignore;
-  assign defaults = ~presetn_sync & ~rst_n;
+  // The synchronized rst_n counts too, so that resets whose pins overlap
+  // briefly still load the defaults while the sequencer waits to enter
+  assign defaults = ~presetn_sync & (~rst_n | ~rst_n_sync);
 
   // READ
   always_comb begin

@@ -70,6 +70,7 @@ module rlb_top
   logic                                    half_phase;
   logic                                    half_rst_ahead_n;
   logic                                    presetn_pclk;
+  logic                                    rst_n_sync;
   logic                                    clk_phy0;
   logic                                    clk_phy0_out;
   logic                                    clk_phy1;
@@ -179,7 +180,8 @@ module rlb_top
     .half_rst_n     (half_rst_n),
     .half_rst_ahead_n (half_rst_ahead_n),
     .half_phase     (half_phase),
-    .presetn_pclk   (presetn_pclk)
+    .presetn_pclk   (presetn_pclk),
+    .rst_n_sync     (rst_n_sync)
   );
 
   // LANE CLOCK LOOPS
@@ -383,6 +385,7 @@ module rlb_top
   config_core u_config_core (
     .clk_core           (clk_core),
     .rst_n              (core_rst_n),
+    .rst_n_sync         (rst_n_sync),
     .presetn            (presetn),
     .request_toggle     (request_toggle),
     .request_write      (request_write),

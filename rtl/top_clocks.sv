@@ -15,12 +15,12 @@ module top_clocks
   output logic                 half_rst_n,     // top units on clk_half
   output logic                 half_rst_ahead_n, // half_rst_n one clk_half cycle earlier
   output logic                 half_phase,     // 1 in the first clk_core cycle of each clk_half cycle
-  output logic                 presetn_pclk    // synchronized presetn
+  output logic                 presetn_pclk,   // synchronized presetn
+  output logic                 rst_n_sync      // synchronized rst_n, ahead of the sequencer
 );
 
   localparam int TOP_STAGES = RESET_PIPE_STAGES + PORT_RESET_STAGES;
 
-  logic                         rst_n_sync;
   logic                         domain_rst_n;
   logic                         div_rst_n;
   logic [NUM_PORTS-1:0][RESET_PIPE_STAGES-1:0] port_domain_pipe;
