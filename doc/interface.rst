@@ -653,8 +653,8 @@ not 0, returns 0, a write to it is ignored, and either completes with
 NODE, GAP_TIMEOUT, CONTROL and SESSION form the configuration in force. It
 is held on the core side and loaded only when a write's request arrives
 there. It is loaded with the values in the table in every ``clk_core``
-cycle in which the core domain reset and the synchronized ``presetn`` are
-both asserted, and either reset alone leaves it as it is. SESSION steps by
+cycle in which the synchronized ``presetn`` is asserted while the core
+family is in reset, and either reset alone leaves it as it is. SESSION steps by
 one, modulo 16, at the end of every core-family reset that does not overlap
 a ``presetn`` reset. Reads return the configuration in force.
 

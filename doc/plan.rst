@@ -347,10 +347,13 @@ Power-up
 ~~~~~~~~
 
 The configuration in force is loaded with its defaults in every
-``clk_core`` cycle in which the core domain reset and the synchronized
-``presetn`` are both asserted. Power-up therefore requires both resets to
-overlap for at least 4 ``clk_core`` cycles and 4 ``pclk`` cycles. Either
-reset alone keeps the configuration.
+``clk_core`` cycle in which the synchronized ``presetn`` is asserted while
+the core family is in reset, as seen either at the ``rst_n`` synchronizer
+or in the sequenced domain reset. The synchronizer counts because the
+sequenced reset starts up to about 9 cycles after ``rst_n`` falls.
+Power-up therefore requires both resets to overlap for at least 4
+``clk_core`` cycles and 4 ``pclk`` cycles. Either reset alone keeps the
+configuration.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -516,16 +519,77 @@ under Sizes and margins.
 A ring column of 4.32 um at each end of the band holds its 384 flops at
 52%. Each slice column is then about 34 um wide, which holds a bank pair
 (16.7 um) and the 12.5 um channel between their pin edges, with one
-vertical M3 or M5 track at 70% for each signal pin of both banks. The outline is an estimate to be replaced by the first
-synthesis and placement, and it joins the limits at RTL freeze.
+vertical M3 or M5 track at 70% for each signal pin of both banks. The even
+bank of each pair is mirrored so its pins face east, and the odd bank keeps
+its pins on the west. The banks' y position is a multiple of 2.16 um, so
+their M4 pins stay on tracks. The outline is an estimate to be replaced by
+the first synthesis and placement, and it joins the limits at RTL freeze.
+
+First placement
+~~~~~~~~~~~~~~~
+
+The first placement run at both levels took the partition from the
+synthesis of its committed RTL (7,884 cells, 3,425 flops, 1,478 um2) and
+the top from a synthesis in which a stand-in took the place of the reorder
+unit, which was not written yet (35,415 cells, 13,035 flops). The top's
+figures are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planning estimate
+     - First placement run
+   * - Partition die
+     - 68.0 um x 78.3 um
+     - 65.0 um x 49.7 um
+   * - Partition utilization, placed
+     - 58%
+     - 57.2%
+   * - Top die
+     - 279.9 um x 139.9 um
+     - 267.8 um x 133.9 um
+   * - Top utilization, die less partitions, planned and placed
+     - 51%
+     - 50.9% and 56.8%
+   * - Channel between partitions
+     - 2.2 um
+     - 2.23 um
+   * - Band height
+     - 58.3 um
+     - 81.0 um
+   * - Ring column
+     - 4.32 um
+     - 3.46 um
+   * - Slice column pitch
+     - about 34 um
+     - 32.5 um
+
+The partition came out far smaller than planned, so the partitions are
+shorter and the band is taller than the track count needs. The band's
+height is set by the top's area, not by its tracks. The run's first global
+route of the top found its busiest cut at x = 128.16 um, through a bank of
+beat 3, with 1,944 wires against 3,239 free tracks (60%) and no overflow
+in the band or anywhere else. That count includes the band's local nets,
+which is why it is above the planned 1,056. Placement repair added about
+18% to the top's cell area, mostly buffers on long wires and scan ports,
+which is why the placed utilization exceeds the planned one.
 
 Pins
 ~~~~
 
 The south edge holds 2,068 lane pins (four lanes of 258 inputs, 258 outputs
-and a clock) and the north edge about 1,200 fabric, APB, clock, reset and
-test pins. Both fit on M5 and M7 at the die width. The ring's 384 pins on
-each side edge lie within the band's height on M4 and M6.
+and a clock), each placed straight under the partition pin it feeds. The
+north edge holds about 1,200 fabric, APB, clock, reset and test pins, with
+the fabric data of beat ``i`` over column ``i``, APB at the west end and
+the clocks and resets at the centre. The ring's 384 pins on each side edge
+lie on M4 within the band's height.
+
+A partition's pins are on M5. On its south edge the ``phy_rx_`` pins take
+the west half, the ``phy_tx_`` pins the east half, and ``clk_phy_out`` and
+``clk_phy`` the centre. On its north edge ``rx_``, ``stat_`` and the resets
+lie west of ``clk_core`` at the centre, and ``cfg_``, ``tx_`` and the test
+pins lie east of it. Each scan pin sits over its chain's stripe.
 
 
 Clock tree
@@ -602,10 +666,15 @@ and insertion delay at both levels.
 Power
 -----
 
-The partition grid uses M1 and M2 rails with M5 and M6 straps, and its
-supply pins are on M6. The top grid adds M7 straps, which reach the
-partitions' M6 pins and are the top's supply pins. Each bank is crossed by
-M5 straps over its M4 supply pins.
+The partition grid uses M1 and M2 rails with M5 and M6 straps at a
+10.8 um pitch, and its supply pins are on M6. At the partition's power
+density this pitch keeps the rail drop between straps near 1 mV. The top
+grid has the same rails and straps in its own area and adds M7 straps,
+0.544 um wide at 10.8 um over the whole die, which reach the partitions' M6
+pins and are the top's supply pins. Each bank has a grid of its own with M5
+straps at a 2.7 um pitch over its M4 supply pins, joined to M6. The vias
+between M6 and M7 straps use a cut pitch of 0.34 um by 0.08 um, which the
+kit's spacing rule needs.
 
 The static drop limit of 3% per rail is shared out because the drops of the
 two levels add. A partition may drop 1.5% from its M6 pins, and the top may
@@ -621,24 +690,15 @@ comes from the workload run and is not measured yet.
 Sizes and margins
 -----------------
 
+The floorplan sizes are derived under Floorplan, beside the figures of the
+first placement run. The other main sizes and margins are these.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
-   * - Band height
-     - at least 51.84 um, 58.3 um planned
-     - Track count, outline estimate
-   * - Partition footprint
-     - 68.0 um x 78.3 um
-     - Estimate, replaced by the first synthesis and placement
-   * - Outline
-     - 279.9 um x 139.9 um
-     - Estimate, replaced by the first synthesis and placement
-   * - Channels between partitions
-     - 2.2 um (limit 12 um)
-     - Outline estimate
    * - Receive latency
      - up to 24 of 28 ``clk_core`` cycles
      - Count above
