@@ -35,9 +35,9 @@ yet.
      - Serious
      - Two flit buffers per port in ``rx_assemble``, so ``rx_ready`` stays
        high at line rate. The skid is sized for the ready round trip.
-     - Line-rate run with four sources in lockstep on one parity for 8,000
-       ``clk_half`` cycles, with peak skid occupancy, drops and the receive
-       figure. Not run yet.
+     - Testbench run ``test=lockstep``, four sources in lockstep on one
+       parity at line rate, with skid drops and the receive figure. Not run
+       yet.
    * - 3
      - Dividers held in reset give the divided domains no edge while reset
        is asserted, so their valid, ready and state flops leave reset
@@ -46,8 +46,8 @@ yet.
      - The reset sequencer asserts the domain reset before it holds the
        dividers and releases it 8 ``clk_core`` cycles after they start.
      - Four-state simulation from unknown with every control output known
-       after reset, and a core reset in mid-traffic with an access in the
-       first cycle after it. Not run yet.
+       after reset, and testbench run ``test=core_reset`` with an access in
+       the first cycle after each reset. Not run yet.
    * - 4
      - Flits dropped beyond the window never start the gap timer once the
        bitmap empties, so the source stalls, and after a 12-bit wrap stale
@@ -56,9 +56,9 @@ yet.
      - A beyond-window drop sets gap_pending, which keeps the timer running.
        A request means resend from this number on. The sender's run-ahead
        bound is an integration condition.
-     - Message model with loss and a busy receiver, and a run with
-       ``fab_rx_ready`` low for 100 cycles while a source streams. Not run
-       yet.
+     - Message model with loss and a busy receiver, and testbench run
+       ``test=window`` with ``fab_rx_ready`` low for 100 cycles while a
+       source streams. Not run yet.
    * - 5
      - A core reset alone restarts our sequence numbers while the partners
        keep theirs, so thousands of later flits are dropped.
@@ -66,15 +66,15 @@ yet.
      - Restart flag and session number on transmitted flits. A source is
        unsynchronized after a reset until its first good flit, and a newer
        session resets its state.
-     - Run with a partner that is not reset, core reset in mid-traffic, no
-       flit sent after the reset lost. Not run yet.
+     - Testbench run ``test=core_reset``, partners not reset, four core
+       resets in mid-traffic, no flit sent after a reset lost. Not run yet.
    * - 6
      - Nothing frames the two PHY words of a flit, so a reset between them
        leaves the partner pairing words wrongly for good.
      - Serious
      - ``sof`` on every PHY word in both directions.
-     - Core reset between word 0 and word 1, and a partner-side slip, with
-       CRC errors stopping within a few flits. Not run yet.
+     - Testbench runs ``test=core_reset`` (resets at different word phases)
+       and ``test=errors`` (a lone word 0 and a lone word 1). Not run yet.
    * - 7
      - A ``presetn`` reset alone clears the request toggle, which the core
        takes for a write of reset values.
@@ -82,9 +82,9 @@ yet.
      - The core side owns the configuration in force, loads it only on a
        write's request and ignores the toggle while the synchronized
        ``presetn`` is asserted and for two cycles after.
-     - Three configuration writes, a ``presetn`` pulse in mid-traffic, then
-       the configuration, the flit stream and the read-back are checked.
-       Not run yet.
+     - Testbench run ``test=apb_reset``, three configuration writes and a
+       ``presetn`` pulse in mid-traffic, then the configuration, flit stream
+       and read-back. Not run yet.
    * - 8
      - One peer field served as destination on transmit and source on
        receive, so two sources sending to one node shared a window and
@@ -93,8 +93,8 @@ yet.
      - The header carries destination and source, the source is filled
        from NODE, receive state is kept by source and ``fab_rtx_peer`` is
        the source.
-     - Two sources sending to one destination, with order per source, no
-       drops and the right request peer. Not run yet.
+     - Testbench run ``test=two_sources``, two partners sending to one
+       destination. Not run yet.
    * - 9
      - The partition's Liberty view cannot carry PHY arcs against a clock
        generated inside it, so the top would see the PHY ports
@@ -111,8 +111,8 @@ yet.
      - Minor
      - ``fab_rx_ready`` stays high at line rate as an integration
        condition, and drops are counted.
-     - Run with single-cycle ``fab_rx_ready`` low pulses, with the drop
-       count and the receive figure. Not run yet.
+     - Testbench run ``test=two_sources`` with single-cycle
+       ``fab_rx_ready`` low pulses. Not run yet.
    * - 11
      - ``macro_mw`` adds to the bank's own internal power, so a bank counted
        at up to 5 mW, and only the 128x64 bank was named.
@@ -134,7 +134,7 @@ yet.
      - Minor
      - Recounted to about 22 cycles against 28. The RTL's pipeline counts
        up to 24.
-     - Latency run printing the receive latency. Not run yet.
+     - Testbench run ``test=latency``. Not run yet.
    * - 14
      - The stated insertion delays cannot all be met as exact values
        together with the hierarchy and divided-clock skews.
@@ -152,8 +152,8 @@ yet.
        restart flag only matters to an unsynchronized source, where it
        sets expected to 0, so the overtaken flit 0 still lands in the
        window.
-     - Message model with two lanes and restart, and a run with flit 0
-       delayed behind flit 1 after a reset. Not run yet.
+     - Message model with two lanes and restart, and testbench run
+       ``test=restart``. Not run yet.
    * - R2
      - The only restart flit of a reset sender is lost to a CRC error, and
        the receiver drops thousands of good flits as beyond the window or
@@ -162,8 +162,7 @@ yet.
      - Every flit carries the sender's session number. A newer session
        resets the source's state with expected at 0, so the lost flit is
        requested.
-     - Run with the partner reset alone and its flit 0 corrupted, one
-       resend expected. Not run yet.
+     - Testbench run ``test=restart``. Not run yet.
    * - R3
      - The last flit of a burst has a CRC error. The bitmap is empty and no
        beyond-window drop happened, so the timer never runs and the flit
@@ -172,16 +171,15 @@ yet.
      - A CRC error sets probe for every synced source, which runs the timer
        for one request after a full timeout without an arrival. A request
        for an unsent number needs no resend.
-     - Run with the last flit of a burst corrupted, one request expected.
-       Not run yet.
+     - Testbench run ``test=probe``. Not run yet.
    * - R4
      - Gap_pending had no clearing rule, and both obvious choices lose a
        flit or send requests forever while the source is idle.
      - Serious
      - Gap_limit holds the highest number dropped beyond the window, and
        gap_pending clears once expected has passed it.
-     - Message model with loss beyond the window, and a run with a late
-       flit 0 and a dropped flit 8 before the source stops. Not run yet.
+     - Message model with loss beyond the window, and testbench run
+       ``test=probe``. Not run yet.
    * - R5
      - No reset loads the configuration in force, so it holds random
        values after power-up.
@@ -189,8 +187,8 @@ yet.
      - Defaults are loaded while both resets are asserted together, and
        power-up requires them to overlap. Either reset alone keeps the
        configuration.
-     - Four-state run that reads every register after power-up before any
-       write. Not run yet.
+     - Testbench run ``test=apb``, which reads every register after power-up
+       before any write. Not run yet.
    * - R6
      - The top's drop analysis has no load for the partitions, whose
        current flows through the top's straps, so the drop they cause is
