@@ -26,8 +26,10 @@ yet.
      - Eight slice columns, one for each beat, so that only the 64-bit beat
        buses and the ring cross the band. The band height comes from a
        track count.
-     - Floorplan track count of the busiest cut and the top's global route
-       with macros and pins placed. Not run yet.
+     - The outline plan's track count (band at least 51.84 um) and the top's
+       first global route in the first placement run, whose busiest cut used
+       60% of the free tracks with no overflow. That top used a stand-in for
+       the reorder unit, so the run is repeated on the full RTL.
    * - 2
      - The partition link runs at exactly line rate, so one assembly
        register per port stalls when four lanes finish same-parity flits
@@ -127,7 +129,9 @@ yet.
      - None. The limit covers synthesis settings, the first synthesis sets
        ``NUM_PEERS``, and the partition budgets are derived and handed
        over with the design.
-     - First synthesis cell count per level in the run table. Not run yet.
+     - First synthesis cell count per level. The partition's gave 7,884
+       cells against 21,000 planned. The top's has not run on the full
+       RTL yet.
    * - 13
      - The latency table counted word 0's capture and the gearbox too
        short.
