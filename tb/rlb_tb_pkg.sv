@@ -1,0 +1,716 @@
+package rlb_tb_pkg;
+
+  import rlb_model_pkg::*;
+
+  localparam int LANES = 4;
+  localparam int SHADOW_CYCLES = 16;      // clk_core cycles a reset edge takes to reach every unit
+  localparam int TIE_CYCLES = 16;         // arrivals this close may be granted in either order
+  localparam int MAX_REPORTS = 40;
+
+  // REPORTING
+  longint      core_cycle = 0;
+  longint      half_cycle = 0;
+  int unsigned mismatches = 0;
+
+  function automatic void fail(string message);
+    mismatches++;
+    if (mismatches <= MAX_REPORTS) begin
+      $display("MISMATCH cycle %0d: %s", core_cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  function automatic void figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  function automatic flit_t random_flit();
+    flit_t flit;
+    for (int word = 0; word < 16; word++) begin
+      flit[32*word +: 32] = $urandom();
+    end
+    return flit;
+  endfunction
+
+  // Equal apart from the fields a resend may change: resend and restart flags and the CRC
+  function automatic bit same_content(flit_t left, flit_t right);
+    flit_t mask;
+    mask = '1;
+    mask[29:28] = 2'b00;
+    mask[511:480] = '0;
+    return (left & mask) === (right & mask);
+  endfunction
+
+  function automatic string flit_text(flit_t flit);
+    header_t header;
+    header = header_of(flit);
+    return $sformatf("src %0d dst %0d seq %0d ses %0d rs %0d rt %0d tag %h",
+                     header.source, header.destination, header.seq, header.session,
+                     header.resend, header.restart, header.payload);
+  endfunction
+
+  // OBSERVATION POINTS
+  bit     outputs_armed = 1'b0;
+  longint lane_word0_cycle [LANES];
+  longint last_delivery_cycle = -1;
+
+  // RESET SHADOWS
+  // Set by the testbench from the edge of rst_n until its effect has settled.
+  bit     core_shadow = 1'b0;
+  bit     core_in_reset = 1'b0;
+  longint core_reset_fall = -1000;
+  longint core_reset_rise = -1000;
+  int     core_resets = 0;
+
+  // LINK PARTNER SOURCE
+  // A remote node sending to us: its own numbering, session and resend history.
+  class remote_source;
+    int          id;
+    tx_numbering numbering;
+    logic [4:0]  destination;
+    int unsigned sent;
+    int unsigned session_start;
+    int unsigned sent_in [SESSIONS];
+    flit_t       history [longint];
+
+    function new(int source_id, logic [4:0] our_node);
+      id = source_id;
+      numbering = new();
+      numbering.node = 5'(source_id);
+      destination = our_node;
+      sent = 0;
+      session_start = 0;
+      foreach (sent_in[session]) begin
+        sent_in[session] = 0;
+      end
+    endfunction
+
+    function longint key(logic [3:0] session, longint index);
+      return (longint'(session) << 32) | index;
+    endfunction
+
+    // Numbering as if the partner had sent this many flits before we came up
+    function void preset(int unsigned count, logic [3:0] session);
+      numbering.session = session;
+      numbering.numbered[destination] = count;
+      sent = count;
+      session_start = count;
+      sent_in[session] = count;
+    endfunction
+
+    function void partner_reset();
+      numbering.core_reset();
+      sent = 0;
+      session_start = 0;
+      sent_in[numbering.session] = 0;
+    endfunction
+
+    function flit_t next_flit();
+      flit_t   flit;
+      header_t header;
+      flit = random_flit();
+      header = header_of(flit);
+      header.destination = destination;
+      header.resend = 1'b0;
+      flit = numbering.transmit(with_header(flit, header));
+      history[key(numbering.session, sent)] = flit;
+      sent++;
+      sent_in[numbering.session] = sent;
+      return flit;
+    endfunction
+
+    // Absolute index of the latest flit sent with this number in this session
+    function bit find(logic [3:0] session, logic [11:0] seq, output longint index);
+      longint      candidate;
+      int unsigned limit;
+      limit = sent_in[session];
+      index = -1;
+      if (limit == 0) begin
+        return 1'b0;
+      end
+      candidate = longint'(limit - 1) - longint'(12'(12'(limit - 1) - seq));
+      if (candidate < 0 || !history.exists(key(session, candidate))) begin
+        return 1'b0;
+      end
+      index = candidate;
+      return 1'b1;
+    endfunction
+
+    function bit lookup(logic [3:0] session, longint index, output flit_t flit);
+      flit = '0;
+      if (!history.exists(key(session, index))) begin
+        return 1'b0;
+      end
+      flit = history[key(session, index)];
+      return 1'b1;
+    endfunction
+
+    function flit_t resend_copy(longint index);
+      flit_t   flit;
+      header_t header;
+      flit = history[key(numbering.session, index)];
+      header = header_of(flit);
+      header.resend = 1'b1;
+      return numbering.transmit(with_header(flit, header));
+    endfunction
+
+    // Every flit of this session from the requested number on; nothing for an unsent number
+    function int resend_from(logic [11:0] seq, ref flit_t flits [$]);
+      longint first;
+      if (!find(numbering.session, seq, first)) begin
+        return 0;
+      end
+      for (longint index = first; index < sent; index++) begin
+        flits.push_back(resend_copy(index));
+      end
+      return int'(longint'(sent) - first);
+    endfunction
+  endclass
+
+  remote_source sources [NUM_PEERS];
+
+  // LANE ITEMS
+  typedef struct {
+    flit_t flit;
+    bit    corrupt;        // flip a payload bit after the CRC was made
+    bit    truncate;       // word 0 alone
+    bit    orphan;         // word 1 alone
+    bit    keep;           // not withdrawn when its source goes back to a resend
+    int    gap;            // idle PHY cycles before the item
+  } lane_item_t;
+
+  lane_item_t lane_queue [LANES][$];
+  bit         lane_hold [LANES];
+
+  function automatic lane_item_t item_of(flit_t flit);
+    lane_item_t item;
+    item.flit = flit;
+    item.corrupt = 1'b0;
+    item.truncate = 1'b0;
+    item.orphan = 1'b0;
+    item.keep = 1'b0;
+    item.gap = 0;
+    return item;
+  endfunction
+
+  function automatic int shortest_lane();
+    int best;
+    best = 0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane_queue[lane].size() < lane_queue[best].size()) begin
+        best = lane;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void send_on(int lane, flit_t flit);
+    lane_queue[lane].push_back(item_of(flit));
+  endfunction
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_queue[lane].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // RECEIVE SCOREBOARD
+  // Every flit at fab_rx is checked against the partner's history (order, content, no
+  // duplicate) and, in exact mode, against the reference model fed in pin order.
+  class rx_board;
+    rx_rules     model;
+    bit          exact;
+    flit_t       predicted [NUM_PEERS][$];
+
+    // Deferred first arrivals of an unsynchronized source
+    bit          deferring [NUM_PEERS];
+    longint      defer_start [NUM_PEERS];
+    flit_t       deferred [NUM_PEERS][$];
+    longint      deferred_time [NUM_PEERS][$];
+
+    // Delivered stream per source
+    bit          delivered_synced [NUM_PEERS];
+    logic [3:0]  delivered_session [NUM_PEERS];
+    longint      delivered_next [NUM_PEERS];
+    longint      first_after_reset [NUM_PEERS];
+    longint      arrived_max [NUM_PEERS];
+    int unsigned baseline_sent [NUM_PEERS];
+    logic [3:0]  baseline_session [NUM_PEERS];
+    longint      floor_index [NUM_PEERS];
+    int unsigned delivered [NUM_PEERS];
+    int unsigned deliveries;
+    int unsigned resync_lost;
+
+    // Retransmit requests seen
+    int unsigned requests;
+    int unsigned requests_of [NUM_PEERS];
+
+    // Injected faults
+    int unsigned frame_faults;
+
+    function new();
+      model = new();
+      exact = 1'b1;
+      foreach (arrived_max[source]) begin
+        arrived_max[source] = -1;
+      end
+      core_reset();
+      deliveries = 0;
+      resync_lost = 0;
+      requests = 0;
+      frame_faults = 0;
+    endfunction
+
+    function void core_reset();
+      model.core_reset();
+      for (int source = 0; source < NUM_PEERS; source++) begin
+        predicted[source].delete();
+        deferring[source] = 1'b0;
+        deferred[source].delete();
+        deferred_time[source].delete();
+        delivered_synced[source] = 1'b0;
+        delivered_session[source] = '0;
+        delivered_next[source] = 0;
+        first_after_reset[source] = -1;
+        delivered[source] = 0;
+        requests_of[source] = 0;
+        floor_index[source] = arrived_max[source];
+        baseline_sent[source] = 0;
+        baseline_session[source] = '0;
+        if (sources[source] != null) begin
+          baseline_sent[source] = sources[source].sent;
+          baseline_session[source] = sources[source].numbering.session;
+        end
+      end
+      requests = 0;
+      frame_faults = 0;
+    endfunction
+
+    function void configure(logic [4:0] node, int unsigned gap_timeout);
+      model.node = node;
+      model.gap_timeout = gap_timeout;
+    endfunction
+
+    function void apply(flit_t flit, bit crc_bad);
+      header_t     header;
+      rx_verdict_t verdict;
+      flit_t       released;
+      int          source;
+      verdict = model.arrive(flit, crc_bad);
+      if (crc_bad) begin
+        return;
+      end
+      header = header_of(flit);
+      source = int'(header.source) % NUM_PEERS;
+      while (model.release_flit(source, released)) begin
+        predicted[source].push_back(released);
+      end
+    endfunction
+
+    // A flit whose word 1 has just been driven on a lane
+    function void on_arrival(flit_t flit, bit crc_bad, bit in_shadow);
+      header_t header;
+      int      source;
+      longint  index;
+      if (in_shadow) begin
+        return;
+      end
+      header = header_of(flit);
+      source = int'(header.source) % NUM_PEERS;
+      if (!crc_bad && header.destination == model.node && int'(header.source) < NUM_PEERS
+          && sources[source] != null) begin
+        if (sources[source].find(header.session, header.seq, index)) begin
+          if (first_after_reset[source] < 0) begin
+            first_after_reset[source] = index;
+          end
+          if (index > arrived_max[source]) begin
+            arrived_max[source] = index;
+          end
+        end
+      end
+      if (!exact) begin
+        return;
+      end
+
+      // A source without state is synchronized by whichever of its first arrivals is granted first
+      if (!crc_bad && header.destination == model.node && int'(header.source) < NUM_PEERS
+          && !model.synced[source] && (deferring[source] || !header.restart)) begin
+        if (!deferring[source]) begin
+          deferring[source] = 1'b1;
+          defer_start[source] = core_cycle;
+        end
+        deferred[source].push_back(flit);
+        deferred_time[source].push_back(core_cycle);
+        return;
+      end
+      apply(flit, crc_bad);
+    endfunction
+
+    function void resolve(int source, flit_t first);
+      int chosen;
+      chosen = -1;
+      for (int index = 0; index < deferred[source].size(); index++) begin
+        if (chosen < 0 && deferred_time[source][index] <= defer_start[source] + TIE_CYCLES
+            && same_content(deferred[source][index], first)) begin
+          chosen = index;
+        end
+      end
+      if (chosen < 0) begin
+        fail($sformatf("first delivery from source %0d (%s) is none of its first arrivals",
+                       source, flit_text(first)));
+        chosen = 0;
+      end
+      apply(deferred[source][chosen], 1'b0);
+      for (int index = 0; index < deferred[source].size(); index++) begin
+        if (index != chosen) begin
+          apply(deferred[source][index], 1'b0);
+        end
+      end
+      deferring[source] = 1'b0;
+      deferred[source].delete();
+      deferred_time[source].delete();
+    endfunction
+
+    function void check_history(int source, flit_t flit);
+      header_t header;
+      flit_t   sent_flit;
+      longint  index;
+      int      step;
+      header = header_of(flit);
+      if (sources[source] == null) begin
+        fail($sformatf("delivery from a source that never sent: %s", flit_text(flit)));
+        return;
+      end
+      if (!delivered_synced[source]) begin
+        if (!sources[source].find(header.session, header.seq, index)) begin
+          fail($sformatf("first delivery was never sent: %s", flit_text(flit)));
+          return;
+        end
+        if (index <= floor_index[source]) begin
+          fail($sformatf("first delivery after a core reset arrived before it: %s", flit_text(flit)));
+        end
+        if (first_after_reset[source] >= 0 && index > first_after_reset[source]) begin
+          resync_lost += int'(index - first_after_reset[source]);
+        end
+        delivered_synced[source] = 1'b1;
+        delivered_session[source] = header.session;
+        delivered_next[source] = index;
+      end else if (header.session != delivered_session[source]) begin
+        step = int'(4'(header.session - delivered_session[source]));
+        if (step < 1 || step > 7 || header.seq != 0) begin
+          fail($sformatf("session change delivered out of order: %s after session %0d",
+                         flit_text(flit), delivered_session[source]));
+        end
+        delivered_session[source] = header.session;
+        delivered_next[source] = 0;
+      end
+      if (header.seq != 12'(delivered_next[source])) begin
+        fail($sformatf("out of order from source %0d: expected seq %0d, got %s",
+                       source, 12'(delivered_next[source]), flit_text(flit)));
+        if (!sources[source].find(header.session, header.seq, index)) begin
+          return;
+        end
+        delivered_next[source] = index;
+      end
+      if (!sources[source].lookup(header.session, delivered_next[source], sent_flit)) begin
+        fail($sformatf("delivered flit was never sent: %s", flit_text(flit)));
+      end else if (!same_content(sent_flit, flit)) begin
+        fail($sformatf("delivered content differs: got %s, sent %s", flit_text(flit), flit_text(sent_flit)));
+      end else if (!crc_good(flit)) begin
+        fail($sformatf("delivered flit carries a wrong CRC field: %s", flit_text(flit)));
+      end
+      delivered_next[source]++;
+    endfunction
+
+    function void on_delivery(flit_t flit);
+      header_t header;
+      flit_t   expected_flit;
+      int      source;
+      header = header_of(flit);
+      source = int'(header.source) % NUM_PEERS;
+      deliveries++;
+      delivered[source]++;
+      if (header.destination != model.node) begin
+        fail($sformatf("delivered a flit for another node: %s", flit_text(flit)));
+      end
+      check_history(source, flit);
+      if (!exact) begin
+        return;
+      end
+      if (deferring[source]) begin
+        resolve(source, flit);
+      end
+      if (predicted[source].size() == 0) begin
+        fail($sformatf("delivery the model does not release: %s", flit_text(flit)));
+      end else begin
+        expected_flit = predicted[source].pop_front();
+        if (!same_content(expected_flit, flit)) begin
+          fail($sformatf("delivery differs from the model: got %s, model %s",
+                         flit_text(flit), flit_text(expected_flit)));
+        end
+      end
+    endfunction
+
+    // A request must name a source with delivered state and a number at most a window past
+    // the next one still owed to the fabric; the partner then resends from it on.
+    function void on_request(int source, logic [11:0] seq);
+      bit near;
+      requests++;
+      requests_of[source]++;
+      if (sources[source] == null) begin
+        fail($sformatf("retransmit request for source %0d, which never sent", source));
+        return;
+      end
+      if (!delivered_synced[source]) begin
+        if (exact && !model.synced[source] && !deferring[source]) begin
+          fail($sformatf("retransmit request for source %0d, which has no state", source));
+        end
+        return;
+      end
+      near = seq_distance(seq, 12'(delivered_next[source])) <= WINDOW;
+      if (delivered_session[source] != sources[source].numbering.session) begin
+        near = near || seq_distance(seq, 12'd0) <= WINDOW;
+      end
+      if (!near) begin
+        fail($sformatf("retransmit request (%0d, %0d) but seq %0d is the next owed",
+                       source, seq, 12'(delivered_next[source])));
+      end
+    endfunction
+
+    // Everything sent since the synchronizing flit has been delivered
+    function void check_drained(bit allow_loss [NUM_PEERS]);
+      for (int source = 0; source < NUM_PEERS; source++) begin
+        if (sources[source] == null || allow_loss[source]) begin
+          continue;
+        end
+        if (exact && (predicted[source].size() != 0 || deferring[source])) begin
+          fail($sformatf("source %0d: model still holds %0d flits for release",
+                         source, predicted[source].size()));
+        end
+        if (sources[source].numbering.session == baseline_session[source]
+            && sources[source].sent <= baseline_sent[source]) begin
+          continue;
+        end
+        if (sources[source].sent == sources[source].session_start) begin
+          continue;
+        end
+        if (!delivered_synced[source]) begin
+          fail($sformatf("source %0d sent %0d flits and none was delivered", source,
+                         sources[source].sent - sources[source].session_start));
+        end else if (delivered_session[source] != sources[source].numbering.session
+                     || delivered_next[source] != longint'(sources[source].sent)) begin
+          fail($sformatf("source %0d: delivered up to session %0d index %0d, sent session %0d up to %0d",
+                         source, delivered_session[source], delivered_next[source],
+                         sources[source].numbering.session, sources[source].sent));
+        end
+      end
+    endfunction
+  endclass
+
+  // TRANSMIT SCOREBOARD
+  // Every accepted fabric flit must leave once on some lane, as the numbering rules give it.
+  class tx_board;
+    tx_numbering numbering;
+    flit_t       expected [longint];
+    longint      order [longint];
+    longint      lost [longint];
+    longint      accepted;
+    longint      transmitted;
+    longint      last_order [LANES];
+    int unsigned lane_flits [LANES];
+    int unsigned frame_errors [LANES];
+    int unsigned frame_errors_allowed;
+
+    function new();
+      numbering = new();
+      accepted = 0;
+      transmitted = 0;
+      frame_errors_allowed = 0;
+      foreach (last_order[lane]) begin
+        last_order[lane] = -1;
+        lane_flits[lane] = 0;
+        frame_errors[lane] = 0;
+      end
+    endfunction
+
+    function longint tag_of(flit_t flit);
+      return longint'(header_of(flit).payload);
+    endfunction
+
+    function void on_accept(flit_t fabric_flit);
+      longint tag;
+      tag = tag_of(fabric_flit);
+      if (expected.exists(tag)) begin
+        fail($sformatf("bench reused tag %0d", tag));
+      end
+      expected[tag] = numbering.transmit(fabric_flit);
+      order[tag] = accepted;
+      accepted++;
+    endfunction
+
+    // Accepted before a core reset took hold: may leave only in the reset's first cycles
+    function void on_reset_start();
+      foreach (expected[tag]) begin
+        lost[tag] = core_cycle;
+      end
+    endfunction
+
+    function void on_reset_end();
+      numbering.core_reset();
+    endfunction
+
+    function void on_lane_flit(int lane, flit_t flit);
+      longint tag;
+      flit_t  expected_flit;
+      transmitted++;
+      lane_flits[lane]++;
+      if (!crc_good(flit)) begin
+        fail($sformatf("lane %0d sent a flit with a bad CRC: %s", lane, flit_text(flit)));
+      end
+      tag = tag_of(flit);
+      if (!expected.exists(tag)) begin
+        fail($sformatf("lane %0d sent a flit that was not accepted or was sent twice: %s",
+                       lane, flit_text(flit)));
+        return;
+      end
+      expected_flit = expected[tag];
+      if (lost.exists(tag)) begin
+        if (core_cycle > lost[tag] + SHADOW_CYCLES) begin
+          fail($sformatf("lane %0d sent a flit accepted before the core reset: %s", lane, flit_text(flit)));
+        end
+        lost.delete(tag);
+      end
+      if (flit !== expected_flit) begin
+        fail($sformatf("lane %0d sent %s, expected %s", lane, flit_text(flit), flit_text(expected_flit)));
+      end
+      if (order[tag] < last_order[lane]) begin
+        fail($sformatf("lane %0d sent flits out of acceptance order at %s", lane, flit_text(flit)));
+      end
+      last_order[lane] = order[tag];
+      expected.delete(tag);
+      order.delete(tag);
+    endfunction
+
+    function void on_frame_error(int lane, string what);
+      frame_errors[lane]++;
+      if (frame_errors[lane] > frame_errors_allowed) begin
+        fail($sformatf("lane %0d framing: %s", lane, what));
+      end
+    endfunction
+
+    function void check_drained();
+      int unsigned waiting;
+      waiting = 0;
+      foreach (expected[tag]) begin
+        if (!lost.exists(tag)) begin
+          waiting++;
+          if (waiting <= 3) begin
+            fail($sformatf("accepted flit never sent: %s", flit_text(expected[tag])));
+          end
+        end
+      end
+      if (waiting > 3) begin
+        fail($sformatf("%0d accepted flits never sent", waiting));
+      end
+    endfunction
+  endclass
+
+  rx_board rx;
+  tx_board tx;
+
+  // FABRIC CONTROLS
+  flit_t       fab_tx_queue [$];
+  bit          fab_tx_generate = 1'b0;
+  logic [4:0]  fab_tx_destinations [$];
+  longint      fab_tag = 0;
+  bit          fab_rx_hold_low = 1'b0;
+  int          fab_rx_pulse_period = 0;
+  bit          fab_rtx_hold_low = 1'b0;
+  bit          fab_serve_requests = 1'b1;
+  longint      fab_rx_count = 0;
+  longint      fab_tx_count = 0;
+  int          request_log_source [$];
+  int          request_log_seq [$];
+
+  function automatic flit_t fabric_flit(logic [4:0] destination);
+    flit_t   flit;
+    header_t header;
+    flit = random_flit();
+    header = header_of(flit);
+    header.destination = destination;
+    header.resend = 1'b0;
+    header.payload = 28'(fab_tag);
+    fab_tag++;
+    return with_header(flit, header);
+  endfunction
+
+  // A flit built by hand, outside any partner's numbering
+  function automatic flit_t crafted_flit(int source, logic [4:0] destination, logic [3:0] session,
+                                         logic [11:0] seq);
+    flit_t   flit;
+    header_t header;
+    flit = random_flit();
+    header = header_of(flit);
+    header.destination = destination;
+    header.source = 5'(source);
+    header.session = session;
+    header.seq = seq;
+    header.resend = 1'b0;
+    header.restart = 1'b0;
+    return with_crc(with_header(flit, header));
+  endfunction
+
+  function automatic flit_t fabric_resend(flit_t original, logic [11:0] seq);
+    flit_t   flit;
+    header_t header;
+    flit = original;
+    header = header_of(flit);
+    header.resend = 1'b1;
+    header.seq = seq;
+    header.payload = 28'(fab_tag);
+    fab_tag++;
+    return with_header(flit, header);
+  endfunction
+
+  // Queued flits of a source that goes back to a resend are withdrawn, since the resend
+  // carries them again.
+  function automatic void withdraw(int source);
+    lane_item_t kept [$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      kept.delete();
+      for (int index = 0; index < lane_queue[lane].size(); index++) begin
+        if (lane_queue[lane][index].keep || lane_queue[lane][index].orphan
+            || int'(header_of(lane_queue[lane][index].flit).source) != source) begin
+          kept.push_back(lane_queue[lane][index]);
+        end
+      end
+      lane_queue[lane] = kept;
+    end
+  endfunction
+
+  // A retransmit request from fab_rtx: the named partner resends from that number on
+  function automatic void serve_request(int source, logic [11:0] seq);
+    flit_t flits [$];
+    int    count;
+    request_log_source.push_back(source);
+    request_log_seq.push_back(int'(seq));
+    rx.on_request(source, seq);
+    if (!fab_serve_requests || sources[source] == null) begin
+      return;
+    end
+    count = sources[source].resend_from(seq, flits);
+    if (count != 0) begin
+      withdraw(source);
+    end
+    foreach (flits[index]) begin
+      send_on(shortest_lane(), flits[index]);
+    end
+  endfunction
+
+endpackage
