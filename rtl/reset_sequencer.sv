@@ -14,9 +14,13 @@ module reset_sequencer (
     LEAVE
   } state_t;
 
-  state_t     state;
-  logic [2:0] count;
-  logic       requested;
+  // Longer than the way from a request to HOLD (3 cycles of phase and 8 of ENTER)
+  localparam int LOW_CYCLES = 16;
+
+  state_t                state;
+  logic [2:0]            count;
+  logic                  requested;
+  logic [LOW_CYCLES-1:0] low_history;
 
   // SEQUENCE
   // A request is held until the dividers reach the phase to enter, so a
@@ -44,6 +48,7 @@ module reset_sequencer (
 
       HOLD: begin
         count <= '0;
+        requested <= 1'b0;
         if (reset_n) begin
           state <= LEAVE;
         end
@@ -65,6 +70,20 @@ module reset_sequencer (
         requested <= 1'b0;
       end
     endcase
+
+    // A reset held this long has reached HOLD already. Forcing HOLD here
+    // gives the state a known value at power-up in a four-state netlist
+    // simulation, where the default branch above cannot act.
+    if (&low_history) begin
+      state <= HOLD;
+      count <= '0;
+      requested <= 1'b0;
+    end
+  end
+
+  // LOW HISTORY
+  always_ff @(posedge clk) begin
+    low_history <= {low_history[LOW_CYCLES-2:0], ~reset_n};
   end
 
   // REGISTERED OUTPUTS
