@@ -69,7 +69,9 @@ yet.
        unsynchronized after a reset until its first good flit, and a newer
        session resets its state.
      - Testbench run ``test=core_reset``, partners not reset, four core
-       resets in mid-traffic, no flit sent after a reset lost. Not run yet.
+       resets in mid-traffic. No flit that we send after a reset may be
+       lost. The run prints how many of the partners' flits were lost at
+       resynchronization, which the receive rules allow. Not run yet.
    * - 6
      - Nothing frames the two PHY words of a flit, so a reset between them
        leaves the partner pairing words wrongly for good.

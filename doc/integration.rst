@@ -49,9 +49,11 @@ running. The configuration takes its defaults only in that overlap.
 
 Either reset may later be asserted alone. A core-family reset loses the
 flits in flight in both directions and starts a new session, which the
-link partners detect from the session field. Flits that the partners had
-in flight to this block across the reset can be lost for good, and their
-recovery is left to the fabric's end-to-end protocol. A ``presetn`` reset
+link partners detect from the session field, so no flit sent after the
+reset is lost on their side. Flits that the partners had in flight to this
+block across the reset, and a few sent just after it on other lanes, can be
+lost for good, and their recovery is left to the fabric's end-to-end
+protocol. A ``presetn`` reset
 alone leaves traffic running.
 
 ``fab_clk`` and every ``phyN_clk`` stop low during a core-family reset,

@@ -506,9 +506,12 @@ After rule 1 each synced source sends one such request after a full timeout
 without an accepted arrival, so that a lost last flit of a burst is
 recovered.
 
-Flits in flight across a core-family reset of the receiver can be lost for
-good. The first good flit of a source synchronizes it, and a flit of that
-source with a lower number that arrives later is old under rule 6c.
+Flits that a running source sends across a core-family reset of the
+receiver can be lost for good. The first good flit granted after the reset
+synchronizes the source, and a flit of that source with a lower number that
+is granted later is old under rule 6c. At line rate flits on other lanes
+complete in the same cycles, so a few flits sent just after the reset can
+be lost this way when their grant order is not ascending.
 
 
 Requests that meet
