@@ -73,7 +73,8 @@ module apb_regs
   assign index = paddr_q[6:2];
   assign aligned = (paddr_q[11:7] == 5'd0) & (paddr_q[1:0] == 2'b00);
   assign id_access = aligned & (index == 5'd0);
-  assign core_access = aligned & (((index >= 5'd1) & (index <= 5'd4)) | ((index >= 5'd8) & (index <= 5'd16)));
+  assign core_access = aligned & (((index >= 5'd1) & (index <= 5'd4)) |
+                                  ((index >= 5'(FIRST_COUNTER_WORD)) & (index < 5'(FIRST_COUNTER_WORD + NUM_COUNTERS))));
 
   // A request stays outstanding until its acknowledge returns, even after a
   // core reset has ended the transfer, so a late acknowledge is never taken

@@ -71,7 +71,7 @@ module config_core
       5'd4: read_value[SESSION_BITS-1:0] = cfg_session;
       default: begin
         for (int counter = 0; counter < NUM_COUNTERS; counter++) begin
-          if (request_index == 5'(8 + counter)) begin
+          if (request_index == 5'(FIRST_COUNTER_WORD + counter)) begin
             read_value[COUNTER_BITS-1:0] = counters[counter];
           end
         end

@@ -38,6 +38,7 @@ package rlb_pkg;
   localparam int PORT_RESET_STAGES = 1;  // partition pin register ahead of its divider and domain
 
   // STATUS COUNTERS, IN REGISTER ORDER FROM 0x020
+  localparam int FIRST_COUNTER_WORD     = 8;
   localparam int NUM_COUNTERS           = 9;
   localparam int COUNT_RX_FLITS         = 0;
   localparam int COUNT_TX_FLITS         = 1;
