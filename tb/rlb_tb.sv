@@ -340,6 +340,12 @@ module rlb_tb;
     ring_in <= ring_next;
     ring_driven++;
 
+    // CLOCKS STOP LOW WHILE THE DIVIDERS ARE HELD
+    if (core_in_reset && core_cycle > core_reset_fall + 40
+        && (fab_clk !== 1'b0 || phy0_clk !== 1'b0 || phy1_clk !== 1'b0 || phy2_clk !== 1'b0 || phy3_clk !== 1'b0)) begin
+      fail("fab_clk or a lane clock is not stopped low during the core reset");
+    end
+
     // RECEIVE LATENCY
     if (latency_watch && first_valid_cycle < 0 && fab_rx_valid === 1'b1) begin
       first_valid_cycle = core_cycle;
@@ -431,8 +437,9 @@ module rlb_tb;
     sources[source] = new(source, our_node);
   endtask
 
-  // rst_n changes 100 ps after a clk_core edge, never on an edge
-  task automatic core_reset(int hold_cycles);
+  // rst_n changes 100 ps after a clk_core edge, never on an edge. With quiet_lanes the partners
+  // stop at a flit boundary and send word 0 again in the first lane cycle after the reset ends.
+  task automatic core_reset(int hold_cycles, bit quiet_lanes);
     @(posedge clk_core);
     #100ps;
     rst_n = 1'b0;
@@ -440,6 +447,9 @@ module rlb_tb;
     core_shadow = 1'b1;
     core_reset_fall = core_cycle;
     tx.on_reset_start();
+    foreach (lane_hold[lane]) begin
+      lane_hold[lane] = quiet_lanes;
+    end
     wait_core(SHADOW_CYCLES);
     rx.core_reset();
     rx_count_at_reset = fab_rx_count;
@@ -451,9 +461,17 @@ module rlb_tb;
     core_resets++;
     tx.on_reset_end();
     tx_count_at_reset = fab_tx_count;
-    wait_ready();
-    wait_core(8);
+
+    // The lane clocks restart at E0 and the domain reset ends 8 clk_core cycles later, so a
+    // word driven on the lane edge at E0 + 4 is captured in the first cycle after the reset.
+    @(posedge phy0_clk);
+    wait_core(3);
+    #100ps;
     core_shadow = 1'b0;
+    foreach (lane_hold[lane]) begin
+      lane_hold[lane] = 1'b0;
+    end
+    wait_ready();
   endtask
 
   task automatic send_spaced(int source, int count, int gap);
@@ -677,31 +695,37 @@ module rlb_tb;
   bit     poll_stop = 1'b0;
   int     poll_errors_in_reset = 0;
 
+  // From each rst_n fall until the first good read after it rises
   task automatic poll_apb();
     logic [31:0] data;
     logic        error;
-    longint      started;
     bit          fell_before;
     while (!poll_stop) begin
-      started = core_cycle;
-      fell_before = core_in_reset && core_cycle > core_reset_fall + 64;
-      u_apb.access(1'b0, ADDR_NODE, '0, data, error);
-      if (fell_before && core_in_reset && error !== 1'b1) begin
-        fail("core-side read during a core reset completed without pslverr");
+      @(posedge clk_core);
+      if (!core_in_reset) begin
+        continue;
       end
-      if (error === 1'b1) begin
-        poll_errors_in_reset++;
-        if (!core_in_reset && core_cycle > core_reset_rise + 400) begin
-          fail("core-side read still answers pslverr long after the core reset ended");
+      do begin
+        fell_before = core_in_reset && core_cycle > core_reset_fall + 64;
+        u_apb.access(1'b0, ADDR_NODE, '0, data, error);
+        if (fell_before && core_in_reset && error !== 1'b1) begin
+          fail("core-side read during a core reset completed without pslverr");
         end
-      end else if (data !== 32'(our_node)) begin
-        fail($sformatf("NODE reads %h around a core reset, expected %h", data, our_node));
-      end
+        if (error === 1'b1) begin
+          poll_errors_in_reset++;
+          if (!core_in_reset && core_cycle > core_reset_rise + 400) begin
+            fail("core-side read still answers pslverr long after the core reset ended");
+          end
+        end else if (data !== 32'(our_node)) begin
+          fail($sformatf("NODE reads %h around a core reset, expected %h", data, our_node));
+        end
+      end while (core_in_reset || error === 1'b1);
     end
   endtask
 
   task automatic run_core_reset();
-    int offsets [4];
+    int          offsets [4];
+    int unsigned deliveries_before;
     offsets = '{0, 3, 5, 6};
     power_up();
     configure(5'd6, 16'd64, 4'hF);
@@ -720,10 +744,16 @@ module rlb_tb;
     for (int round = 0; round < 4; round++) begin
       wait_half(300);
       wait_core(offsets[round]);
-      core_reset(150 + 30 * round);
+      core_reset(150 + 30 * round, round[0]);
+      deliveries_before = rx.deliveries;
       wait_half(200);
-      if (rx.deliveries == 0) begin
+      if (rx.deliveries == deliveries_before) begin
         fail("no delivery after the core reset");
+      end
+
+      // Partners that stopped for the reset start with word 0 in its first cycle: no framing error
+      if (round[0]) begin
+        expect_counter(ADDR_RX_FRAME_ERRORS, 0, "RX_FRAME_ERRORS after a reset with quiet lanes");
       end
     end
     poll_stop = 1'b1;

@@ -3,7 +3,7 @@ package rlb_tb_pkg;
   import rlb_model_pkg::*;
 
   localparam int LANES = 4;
-  localparam int SHADOW_CYCLES = 16;      // clk_core cycles a reset edge takes to reach every unit
+  localparam int SHADOW_CYCLES = 24;      // clk_core cycles a reset edge takes to reach every output
   localparam int TIE_CYCLES = 16;         // arrivals this close may be granted in either order
   localparam int MAX_REPORTS = 40;
 
