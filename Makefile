@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 LEVELS := rlb_port rlb_top
 
-.PHONY: all test ci bench early model signoff clean
+.PHONY: all test ci bench clean
 
 all: test
 
@@ -22,8 +22,7 @@ bench:
 	done
 
 # PROTOCOL MODELS, OUTSIDE CI
-model:
-	bash model/murphi/run_models.sh build/murphi
+include model/murphi/model.mk
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,45 @@
+MURPHI_DIR := build/murphi
+MURPHI_THREADS := 2
+RUMUR := rumur
+
+# Each line: source model, run name, constant settings, then PASS or the
+# message the run must stop on.
+MURPHI_RUNS := \
+  messages:messages::PASS \
+  reorder_pipeline:reorder_pipeline::PASS \
+  messages:restart_overtaken_contract:PROBE_KEPT=false,PROBE_ON_DROP=false,REQUEST_SESSION=false,USE_CORRUPT=false,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:PASS \
+  messages:last_flit_corrupted_contract:PROBE_KEPT=false,PROBE_ON_DROP=false,REQUEST_SESSION=false,LANES=1,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:PASS \
+  messages:restart_overtaken:ORIGINAL_RULES=true,CHECK_RECOVERY=false,USE_CORRUPT=false,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:leave_in_order \
+  messages:last_flit_corrupted:ORIGINAL_RULES=true,LANES=1,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:timer_running \
+  messages:probe_before_sync:PROBE_KEPT=false:timer_running \
+  messages:probe_on_drop:PROBE_ON_DROP=false:timer_running \
+  messages:request_session:REQUEST_SESSION=false:timer_running \
+  reorder_pipeline:arrival_after_release:ARRIVAL_AFTER_RELEASE=true:registers_its_read
+
+.PHONY: model
+model:
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	@mkdir -p $(MURPHI_DIR)
+	@set -e; for run in $(MURPHI_RUNS); do \
+	  source=$${run%%:*}; rest=$${run#*:}; name=$${rest%%:*}; rest=$${rest#*:}; \
+	  settings=$${rest%%:*}; outcome=$${rest#*:}; \
+	  cp model/murphi/$$source.m $(MURPHI_DIR)/$$name.m; \
+	  for setting in $$(echo $$settings | tr ',' ' '); do \
+	    key=$${setting%%=*}; value=$${setting#*=}; \
+	    grep -q "^  $$key: " $(MURPHI_DIR)/$$name.m || { echo "model: $$name: no constant $$key"; exit 1; }; \
+	    sed -i "s/^  $$key: [a-z0-9]*;/  $$key: $$value;/" $(MURPHI_DIR)/$$name.m; \
+	  done; \
+	  $(RUMUR) --quiet --threads $(MURPHI_THREADS) --deadlock-detection stuck \
+	    -o $(MURPHI_DIR)/$$name.c $(MURPHI_DIR)/$$name.m; \
+	  cc -O2 -mcx16 -o $(MURPHI_DIR)/$$name $(MURPHI_DIR)/$$name.c -lpthread; \
+	  status=0; timeout 300 $(MURPHI_DIR)/$$name > $(MURPHI_DIR)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$outcome = PASS ]; then \
+	    if [ $$status -ne 0 ] || ! grep -q "No error found" $(MURPHI_DIR)/$$name.log; then \
+	      echo "model: $$name FAILED (exit $$status), see $(MURPHI_DIR)/$$name.log"; exit 1; fi; \
+	  else \
+	    message=$$(echo $$outcome | tr '_' ' '); \
+	    if [ $$status -ne 1 ] || ! grep -q "$$message" $(MURPHI_DIR)/$$name.log; then \
+	      echo "model: $$name did not stop on '$$message' (exit $$status), see $(MURPHI_DIR)/$$name.log"; exit 1; fi; \
+	  fi; \
+	  echo "model: $$name $$outcome, $$(grep -E '^[[:space:]]+[0-9]+ states, ' $(MURPHI_DIR)/$$name.log | tr -s ' \t' ' ')"; \
+	done
