@@ -27,11 +27,18 @@ The ready inputs ``fab_rx_ready`` and ``fab_rtx_ready`` are registered at
 their pins. The fabric must take every flit and request shown with valid
 at 1, including those in the two ``fab_clk`` cycles after it lowers ready.
 
-A retransmit request means "resend from this number on". The fabric
-resends each flit from that number with the resend flag set and its
-original number. A request can name a number that the source has not sent
-yet, for example after a CRC error when the source has gone idle. Such a
-request needs no resend.
+A retransmit request means "resend from this number on". The link partner
+resends every flit it still holds from that number up to its next number,
+with the resend flag set and the original number. A new request replaces a
+resend in progress. A request can name a number that the source has not
+sent yet, for example after a CRC error when the source has gone idle, and
+a request for the partner's next number needs no resend. The partner holds
+at least the 2,048 numbers behind its next number, and every number still
+in play, in a request or a resend on its way, is less than 2,048 behind it.
+
+A link partner goes through at most 7 core resets without one of its flits
+reaching this block. After 8 or more its session number looks older and
+its flits are dropped.
 
 With fewer than 32 peers the fabric must not send a flit whose destination
 is ``NUM_PEERS`` or above.

@@ -440,7 +440,7 @@ For each source s the top keeps the following state.
      - Highest number dropped beyond the window
    * - probe
      - 1
-     - A CRC error was seen since the source's last timeout
+     - A flit was lost to an error since the source's last timeout
    * - timer
      - 16
      - ``clk_half`` cycles since the gap timer started
@@ -449,8 +449,9 @@ A core-family reset clears synced for every source. In the rules, d is
 (seq - expected) mod 4096 and a session difference is taken modulo 16.
 
 1. A flit that arrives at the top with ``rx_crc_bad`` set is dropped and
-   counted in RX_CRC_ERRORS. It sets probe for every source that is synced
-   in that cycle.
+   counted in RX_CRC_ERRORS. It sets probe for every source, synced or not.
+   Every framing error and every skid overflow of a partition sets probe for
+   every source in the same way, since the lost flit's source is not known.
 2. Any other flit whose source or destination field is NUM_PEERS or above,
    or whose destination is not NODE, is dropped and counted in
    RX_HEADER_ERRORS.
@@ -459,12 +460,13 @@ A core-family reset clears synced for every source. In the rules, d is
 4. If the source is not synced, the flit synchronizes it. Synced becomes 1,
    session takes the flit's session, expected becomes 0 if the flit's
    restart flag is set and the flit's own number if not, and bitmap,
-   gap_pending, probe and timer become 0. Rule 6 follows.
+   gap_pending and timer become 0. Probe keeps its value. Rule 6 follows.
 5. If the source is synced and the flit's session differs from the stored
    one, a difference (flit session - session) of 1 to 7 is a newer session.
-   Session takes the flit's value, expected, bitmap, gap_pending, probe and
-   timer become 0, and rule 6 follows. A difference of 8 to 15 is an older
-   session, and the flit is dropped and counted in RX_DROP_OLD.
+   Session takes the flit's value, expected, bitmap, gap_pending and timer
+   become 0, probe keeps its value, and rule 6 follows. A difference of 8 to
+   15 is an older session, and the flit is dropped and counted in
+   RX_DROP_OLD, even when it carries the restart flag.
 6. With d computed from the expected number that rules 4 and 5 leave, the
    flit is handled as follows.
 
@@ -497,21 +499,35 @@ A core-family reset clears synced for every source. In the rules, d is
     source and its expected number is queued, the timer returns to 0 and
     probe clears. A GAP_TIMEOUT of 0 stops every request.
 11. A source has at most one request in the queue. A timeout while its
-    request is still queued queues nothing new. Requests leave on
-    ``fab_rtx_`` in queue order and are counted in RTX_REQUESTS as they
-    transfer.
+    request is still queued queues nothing new, and the timer still returns
+    to 0 and probe still clears. This is safe because the queued request
+    names a number at or below expected and means resend from there on.
+    Requests leave on ``fab_rtx_`` in queue order and are counted in
+    RTX_REQUESTS as they transfer.
 
 A request for a number that the source has not sent yet needs no resend.
 After rule 1 each synced source sends one such request after a full timeout
 without an accepted arrival, so that a lost last flit of a burst is
-recovered.
+recovered. A source that is not synced keeps its probe and sends that
+request once it has synchronized and its timer has run out.
 
-Flits that a running source sends across a core-family reset of the
-receiver can be lost for good. The first good flit granted after the reset
-synchronizes the source, and a flit of that source with a lower number that
-is granted later is old under rule 6c. At line rate flits on other lanes
-complete in the same cycles, so a few flits sent just after the reset can
-be lost this way when their grant order is not ascending.
+After a reset of the receiver alone, delivery of a source starts at the
+flit that synchronizes it, or at 0 when that flit carries the restart flag.
+Flits numbered below it are never delivered. That includes flits that a
+running source sends just after the reset on other lanes, which complete in
+the same cycles and can be granted after a higher-numbered flit, and a flit
+corrupted before the source synchronized. Flits delivered before the reset
+can be delivered again. After a reset of the sender alone or of both ends,
+every flit of the new session reaches the fabric from 0, in order and once.
+
+A request carries no session number. After a reset of the sender alone, a
+request made for the old session's expected number can name a number that
+the sender has not reached in its new session, so nothing is resent. A lost
+flit 0 of the new session then waits until the sender sends again. Adding
+the receiver's session for the source to the request (a 4-bit
+``fab_rtx_session`` output) removes this, with a link partner that resends
+its current session from its first held flit when the session named is not
+its own. That output is not part of the ports yet.
 
 
 Requests that meet
@@ -538,7 +554,10 @@ outcome is as follows.
        the odd-numbered one, with the state the first leaves.
    * - An arrival and a release for one source in one cycle
      - The release uses the state before the arrival. The arrival's d is
-       computed from the expected number after the release.
+       computed from the expected number at the start of the cycle, before
+       the release. The flit being released is then a duplicate, and the
+       flit numbered expected + 8 is beyond the window, dropped, counted
+       and later requested.
    * - Several gap timeouts in one cycle
      - The requests are queued in source order, lowest source first.
    * - A resend racing its late original
@@ -547,16 +566,94 @@ outcome is as follows.
        second is then a duplicate (rule 6b) if the first is still held, or
        old (rule 6c) if it has been released.
    * - A bank write and a read on one slot in one cycle
-     - This happens when a flit numbered expected + 8 arrives in the cycle
-       in which expected is released. The read returns the released flit
-       and the write stores the new one.
-   * - A CRC error while other sources are synced
-     - Probe is set for every source that is synced in that cycle. A
-       source that synchronizes in the same cycle is not included.
+     - Never happens. The only flits that map to the slot being read are
+       the released flit and the one numbered expected + 8, and the rule
+       above drops both. The bank keeps its read data from the edge that
+       registers the read until the next read edge.
+   * - A CRC error, framing error or skid overflow while sources are synced
+     - Probe is set for every source, synced or not, and the events of one
+       cycle act as one.
    * - Several counter events in one cycle
      - The counter adds all of them.
    * - An APB write racing a core-side update
      - See section APB access.
+
+
+Protocol models
+---------------
+
+We checked the receive and retransmit rules with two Murphi models before
+the ``reorder`` RTL was written. The message model has one source, two
+lanes that reorder, a 2-slot window, sessions, restart flags, CRC errors,
+partition drops, requests that mean resend from this number on, resends
+racing their late originals, and resets of the sender, the receiver or
+both. It checks at every delivery that flits of one session leave in order,
+once and without a gap, that a new session starts at its flit 0 and that no
+older-session flit follows a newer one. It also checks that a missing flit
+always has its gap timer running when nothing else is under way, that every
+owed flit can still reach the fabric, and deadlock. The pipeline model runs
+``reorder`` cycle by cycle on ``clk_half`` with one source, two bank groups
+of two words, two arrivals and one release per cycle, the registered bank
+read and a 2-entry output queue drained by a random ``fab_rx_ready``. It
+checks that no bank word is written while it holds an unreleased flit or on
+the edge that registers its read, that released data belong to their
+number, order and no duplicate, and that the pipeline can always drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Result
+     - States
+   * - ``messages``
+     - As specified here
+     - No error, 84 s
+     - 2,796,535
+   * - ``reorder_pipeline``
+     - As specified here
+     - No error, 12 s
+     - 9,920
+   * - ``restart_overtaken``
+     - First plan, restart flag always resets the source
+     - Order fault, as the review found
+     - 29
+   * - ``last_flit_corrupted``
+     - First plan, no probe
+     - Recovery fault, as the review found
+     - 15
+   * - ``probe_before_sync``
+     - Probe only for synced sources and cleared on synchronizing
+     - Recovery fault
+     - 172
+   * - ``probe_on_drop``
+     - No probe on a partition drop
+     - Recovery fault
+     - 168
+   * - ``request_session``
+     - Requests without a session
+     - Recovery fault
+     - 822
+   * - ``arrival_after_release``
+     - Arrival's slot computed after the same cycle's release
+     - Bank word written on the edge that registers its read
+     - 70
+
+The last four runs found faults in the rules first written. Rules 1, 4 and 5
+and the arrival-and-release outcome above carry the fixes for the first
+three and the last. The session in a request is not part of the ports yet,
+and the ``messages`` run includes it, so the limitation stated under Receive
+rules stands until it is. Each counterexample is also a directed testbench
+case.
+
+The message model leaves out lanes holding more than one flit, sessions of
+more than 4 flits, more than one sender and one receiver reset, more than
+two lost or corrupted flits, the wrap of session and sequence numbers, a
+second source, header errors and a GAP_TIMEOUT of 0. A timeout may fire at
+any step while the timer runs, which covers every programmed value. The
+pipeline model leaves out a second source, synchronizing, sessions and the
+retransmit queue, and limits arrivals to two behind and five ahead of
+expected. Larger settings ran past five minutes.
 
 
 Registers
