@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and the plan was fixed where a case failed. A
 second reading of the plan against the requirements gave the cases R1 to
-R6. No requirement was eased. The last column names the testbench run or
+R6, and the protocol models later found the faults P1 to P4 in the receive
+rules. No requirement was eased. The last column names the testbench run or
 flow run that covers each row, and says so where it is not built or not run
 yet.
 
@@ -58,9 +59,9 @@ yet.
      - A beyond-window drop sets gap_pending, which keeps the timer running.
        A request means resend from this number on. The sender's run-ahead
        bound is an integration condition.
-     - Message model with loss and a busy receiver, and testbench run
-       ``test=window`` with ``fab_rx_ready`` low for 100 cycles while a
-       source streams. Not run yet.
+     - Model run ``messages`` passes with loss and a busy receiver.
+       Testbench run ``test=window``, ``fab_rx_ready`` low for 100 cycles
+       while a source streams, not run yet.
    * - 5
      - A core reset alone restarts our sequence numbers while the partners
        keep theirs, so thousands of later flits are dropped.
@@ -158,8 +159,9 @@ yet.
        restart flag only matters to an unsynchronized source, where it
        sets expected to 0, so the overtaken flit 0 still lands in the
        window.
-     - Message model with two lanes and restart, and testbench run
-       ``test=restart``. Not run yet.
+     - Model run ``restart_overtaken`` stops on the order fault under the
+       first plan's rules, and ``messages`` passes under the fixed ones.
+       Testbench run ``test=restart`` not run yet.
    * - R2
      - The only restart flit of a reset sender is lost to a CRC error, and
        the receiver drops thousands of good flits as beyond the window or
@@ -177,15 +179,17 @@ yet.
      - A CRC error sets probe for every synced source, which runs the timer
        for one request after a full timeout without an arrival. A request
        for an unsent number needs no resend.
-     - Testbench run ``test=probe``. Not run yet.
+     - Model run ``last_flit_corrupted`` stops on the recovery fault under
+       the first plan's rules, and ``messages`` passes under the fixed ones.
+       Testbench run ``test=probe`` not run yet.
    * - R4
      - Gap_pending had no clearing rule, and both obvious choices lose a
        flit or send requests forever while the source is idle.
      - Serious
      - Gap_limit holds the highest number dropped beyond the window, and
        gap_pending clears once expected has passed it.
-     - Message model with loss beyond the window, and testbench run
-       ``test=probe``. Not run yet.
+     - Model run ``messages`` passes with loss beyond the window.
+       Testbench run ``test=probe`` not run yet.
    * - R5
      - No reset loads the configuration in force, so it holds random
        values after power-up.
@@ -204,3 +208,44 @@ yet.
        workload power at its M6 supply pins, and both levels keep 1.5%.
      - Sign-off drop analysis of the top with the partitions' power. Not
        run yet.
+   * - P1
+     - Both ends reset, flit 1 arrives first with a CRC error while the
+       source is not synced, then flit 0 arrives good and the sender stops.
+       Probe was set only for synced sources and cleared on synchronizing,
+       so flit 1 is never requested.
+     - Serious
+     - A CRC error sets probe for every source, and synchronizing or a new
+       session leaves probe as it is.
+     - Model run ``probe_before_sync`` stops on the fault, ``messages``
+       passes with the fix. The directed testbench case is not built yet.
+   * - P2
+     - The last flit of a burst is lost inside a partition by a framing
+       error or a skid overflow. Nothing sets probe, so it is never
+       requested.
+     - Serious
+     - Every framing error and skid overflow sets probe for every source.
+     - Model run ``probe_on_drop`` stops on the fault, ``messages`` passes
+       with the fix. The directed testbench case is not built yet.
+   * - P3
+     - After a reset of the sender alone, with its new flit 0 corrupted, the
+       receiver requests its old expected number, which the sender reads in
+       its new session as not yet sent, so flit 0 is not resent.
+     - Serious
+     - Open. The fix is a session field in the request and a partner that
+       resends its current session from its first held flit when the
+       session named is not its own. The port is not added yet, and the
+       limitation is stated in the receive rules.
+     - Model run ``request_session`` stops on the fault, ``messages``
+       passes with the fix. Not covered by the RTL or the testbench.
+   * - P4
+     - Flit expected + 8 reaches its grant in the cycle that releases
+       expected. Computed against the expected number after the release, it
+       lands in the released flit's bank word on the edge that registers
+       that word's read.
+     - Serious
+     - An arrival's slot is computed against the expected number at the
+       start of the cycle, so that flit is dropped beyond the window and
+       requested.
+     - Model run ``arrival_after_release`` stops on the fault,
+       ``reorder_pipeline`` passes with the fix. The directed testbench case
+       is not built yet.
