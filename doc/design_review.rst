@@ -13,7 +13,7 @@ yet.
    :header-rows: 1
    :widths: 4 32 8 30 26
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix, or reason for none
