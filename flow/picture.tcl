@@ -15,4 +15,10 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
+
+# Signal and clock wires too, for a routed layout
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

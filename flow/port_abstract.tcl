@@ -30,5 +30,5 @@ lassign [split $signal_layers -] bottom_layer top_layer
 for {set level [[$tech findLayer M1] getRoutingLevel]} {$level <= [[$tech findLayer $top_layer] getRoutingLevel]} {incr level} {
   odb::dbObstruction_create $block [$tech findRoutingLayer $level] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 }
-write_abstract_lef -bloat_occupied_layers $results_dir/rlb_port.lef
-write_timing_model -library_name rlb_port_$::env(LIB_CORNER) $results_dir/rlb_port_$::env(LIB_CORNER).lib
+write_abstract_lef -bloat_occupied_layers $results_dir/rlb_port_placed.lef
+write_timing_model -library_name rlb_port_placed_$::env(LIB_CORNER) $results_dir/rlb_port_placed_$::env(LIB_CORNER).lib

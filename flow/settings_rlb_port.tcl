@@ -18,3 +18,37 @@ set supply_pin_layer M6
 
 # SCAN
 set scan_chains 4
+
+# CLOCK TREE
+# BUFx12 trees priced on M5, where their trunks run. The divider's output flop hangs on the
+# net of the clk_core pin, ahead of the tree, and the register trees of clk_core start
+# later by delay buffers, so that the clk_phy registers, which wait for the divider, the
+# top's loop buffer and their own tree, stay near the clk_core registers they exchange data
+# with. The flop and the clock select get faster cells for the same reason.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew_limit 30
+set divider_flop u_port_clocks.divided*
+set divider_flop_master SDFHx4_ASAP7_75t_SL
+set divider_inverter_master INVx3_ASAP7_75t_SL
+set divider_scan_buffer BUFx2_ASAP7_75t_R
+set clock_mux u_port_clocks.u_clock_mux.u_ao
+set clock_mux_master AO22x2_ASAP7_75t_SL
+set crossing_skew_limit 80
+set crossing_skew_aim 40
+
+# STAGE CHECKS
+# In shift the clock select passes clk_core, so the divided clock's input ends there
+# with no check. The scenes of that mode count it as an endpoint, sign-off does not.
+set dead_end_pins {u_port_clocks.u_clock_mux.u_ao/A1}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 100
+set tight_inputs {rx_ready tx_* cfg_* rst_n div_rst_n scan_in*}
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# FILL
+# Fill cells of each threshold, since a gap takes the implant of its neighbours
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,120 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/settings_rlb_port.tcl
+
+read_db $::env(RESULTS_DIR)/placed.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# DETAILED PLACEMENT
+# Slew, load and fanout repair. Ports under case analysis are buffered too, so that scan_en
+# gets its buffer tree.
+repair_design -case_ports
+detailed_placement
+optimize_mirroring
+check_placement
+
+# CLOCK TREE
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew_limit
+
+# DIVIDER ON THE FIRST NET
+# The divider's output flop and the clock select's bypass input move from their leaves to
+# the net of the clk_core pin, ahead of the tree's root, so that clk_phy_out leaves early in
+# both modes. The flop, the inverter behind its QN and the select get faster cells, and the
+# next flop of the scan chain takes QN through a buffer of its own.
+set block [ord::get_db_block]
+set first_net [[$block findBTerm clk_core] getNet]
+set divider [$block findInst [get_full_name [get_cells $divider_flop]]]
+set mux [$block findInst [get_full_name [get_cells $clock_mux]]]
+connect_iterm $divider CLK $first_net
+connect_iterm $mux B1 $first_net
+
+set divider_net [[$divider findITerm QN] getNet]
+set inverter [[[[$mux findITerm A1] getNet] getFirstOutput] getInst]
+if {[[$inverter findITerm A] getNet] ne $divider_net} {
+  error "the clock select's A1 is not driven through one inverter from [$divider getName]/QN"
+}
+set scan_loads {}
+foreach iterm [$divider_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+    lappend scan_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+lassign [$divider getLocation] x y
+insert_buffer -load_pins $scan_loads -buffer_cell $divider_scan_buffer -buffer_name divider_scan_out \
+  -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+
+replace_cell [get_cells $divider_flop] $divider_flop_master
+replace_cell [get_cells [$inverter getName]] $divider_inverter_master
+replace_cell [get_cells $clock_mux] $clock_mux_master
+set_dont_touch [get_cells [list $divider_flop [$inverter getName] $clock_mux]]
+
+# REGISTER TREES BEHIND THE DIVIDER
+# The clk_phy registers wait for the divider, the top's loop buffer and their own tree, which
+# the constraints hold as clk_phy's source latency. Buffers go ahead of the clk_core root
+# until the mean clk_phy arrival at the crossing registers is within half the aim of the
+# mean clk_core arrival, at the slow corner.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
+set core_crossing [crossing_registers clk_core clk_phy]
+set phy_crossing [crossing_registers clk_phy clk_core]
+set delay_buffers {}
+for {set step 0} {$step <= 6} {incr step} {
+  set core_mean [lindex [arrival_range [register_arrivals clk_core func_slow $clock_drivers] $core_crossing] 1]
+  set phy_mean [lindex [arrival_range [register_arrivals clk_phy func_slow $clock_drivers] $phy_crossing] 1]
+  set gap [expr {$phy_mean - $core_mean}]
+  puts "crossing registers: clk_phy mean [format %.1f $phy_mean] ps, clk_core mean [format %.1f $core_mean] ps, [llength $delay_buffers] delay buffers"
+  if {$gap <= $crossing_skew_aim / 2.0} {
+    break
+  }
+  set root_inputs {}
+  foreach iterm [$first_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $divider && ![string match $clock_mux [[$iterm getInst] getName]]} {
+      lappend root_inputs [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lappend delay_buffers [insert_buffer -load_pins $root_inputs -buffer_cell $clock_buffer -buffer_name clk_core_delay]
+  estimate_parasitics -placement
+}
+set_dont_touch $delay_buffers
+detailed_placement
+
+# TIMING REPAIR IN EVERY SCENE
+# The constraints are read again with the tree built, so that port budgets count from the
+# registers' mean arrival.
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold padding takes the kit's delay cells, which the flow otherwise leaves out, where setup
+# has room. Their delay grows about three times from the fast to the slow corner, against
+# two for buffers, so the top-facing inputs, whose budgets leave little room for setup,
+# are padded with buffers in a second pass.
+set tight_nets [get_nets -of_objects [get_ports $tight_inputs]]
+set_dont_touch $tight_nets
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+unset_dont_touch $tight_nets
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+set crossing_gap [report_clock_figures $results_dir/cts_clocks.rpt $clock_drivers]
+report_timing_figures $results_dir/cts_timing.rpt
+report_checks -path_delay max -scenes func_slow -format full_clock -group_path_count 3 > $results_dir/cts_setup.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/cts_hold.rpt
+report_design_area > $results_dir/cts_area.rpt
+
+write_db $results_dir/cts.odb
+write_def $results_dir/cts.def
+
+# STAGE CHECKS
+gate_stage $results_dir/cts_checks.rpt [crossing_gap_faults $crossing_gap $crossing_skew_limit]

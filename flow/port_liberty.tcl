@@ -1,0 +1,46 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/settings_rlb_port.tcl
+
+read_db $::env(RESULTS_DIR)/final.odb
+set view_corner $::env(SIGNOFF_ROLE)
+
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# The top's own drivers stand at the pins, so the view counts none of its own.
+set stream [open $::env(SDC_FILE)]
+set lines {}
+foreach line [split [read $stream] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    lappend lines $line
+  }
+}
+close $stream
+set view_sdc $results_dir/view_$view_corner.sdc
+set stream [open $view_sdc w]
+puts $stream [join $lines "\n"]
+close $stream
+set ::clock_tree_built 1
+read_sdc $view_sdc
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/view_$view_corner.spef
+read_spef $results_dir/view_$view_corner.spef
+
+# TIMING VIEW
+# One corner is loaded in this session, so the view's clock-to-output and checks are that
+# corner's alone.
+set view_file $results_dir/rlb_port_$view_corner.lib
+write_timing_model -library_name rlb_port_$view_corner $view_file
+
+# Every PHY port must carry an arc against clk_phy, or the top sees it unconstrained
+set faults [liberty_clock_faults $view_file [lmap port [get_ports phy_*] {get_full_name $port}] clk_phy]
+set stream [open $results_dir/rlb_port_${view_corner}_arcs.rpt w]
+foreach fault $faults {
+  puts $stream $fault
+}
+close $stream
+puts "PHY ports without a clk_phy arc in $view_file: [llength $faults]"
+if {[llength $faults] > 0} {
+  error "PHY ports without a clk_phy arc: [lrange $faults 0 4]"
+}
