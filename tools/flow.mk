@@ -63,7 +63,7 @@ $(FLOW_PORT)/placed.odb: $(FLOW_PORT)/placed.inputs
 $(FLOW_PORT)/abstract.inputs: flow/port_abstract.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/placed.odb constraints/rlb_port.func.sdc flow-stamps
 	$(content_stamp)
 
-$(FLOW_PORT)/rlb_port.lef: $(FLOW_PORT)/abstract.inputs
+$(FLOW_PORT)/rlb_port_placed.lef: $(FLOW_PORT)/abstract.inputs
 	$(call run_stage,flow/port_abstract.tcl,RESULTS_DIR=$(FLOW_PORT) SDC_FILE=constraints/rlb_port.func.sdc)
 
 $(FLOW_PORT)/placed.png: flow/picture.tcl $(FLOW_PORT)/placed.odb
@@ -71,13 +71,13 @@ $(FLOW_PORT)/placed.png: flow/picture.tcl $(FLOW_PORT)/placed.odb
 	  PICTURE_WIDTH=900 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
-place-port: $(FLOW_PORT)/placed.odb $(FLOW_PORT)/rlb_port.lef $(FLOW_PORT)/placed.png
+place-port: $(FLOW_PORT)/placed.odb $(FLOW_PORT)/rlb_port_placed.lef $(FLOW_PORT)/placed.png
 	cat $(FLOW_PORT)/place_timing.rpt $(FLOW_PORT)/place_area.rpt
 
 # TOP
-TOP_VIEWS := $(FLOW_PORT)/rlb_port.lef
+TOP_VIEWS := $(FLOW_PORT)/rlb_port_placed.lef
 TOP_ENV := RESULTS_DIR=$(FLOW_TOP) PLAN_FILE=$(FLOW_TOP)/plan.tcl SDC_FILE=constraints/rlb_top.func.sdc \
-  PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_SS.lib
+  PARTITION_LEF=$(FLOW_PORT)/rlb_port_placed.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_placed_SS.lib
 
 $(FLOW_TOP)/floorplan.inputs: flow/top_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/plan.tcl $(TOP_SYNTH) constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
 	$(content_stamp)
@@ -98,7 +98,7 @@ $(FLOW_TOP)/routed_global.odb: $(FLOW_TOP)/route.inputs
 	$(call run_stage,flow/top_route.tcl,$(TOP_ENV),$(PLACED_CHECKS))
 
 $(FLOW_TOP)/placed.png: flow/picture.tcl $(FLOW_TOP)/placed.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port.lef PICTURE_DEF=$(FLOW_TOP)/placed.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port_placed.lef PICTURE_DEF=$(FLOW_TOP)/placed.def \
 	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
@@ -115,8 +115,83 @@ check-floorplan: $(FLOW_PORT)/placed.odb $(FLOW_TOP)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --level rlb_port --def $(FLOW_PORT)/placed.def \
 	  --settings $(PORT_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --level rlb_top --def $(FLOW_TOP)/placed.def \
-	  --settings $(TOP_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS) --lef $(FLOW_PORT)/rlb_port.lef
+	  --settings $(TOP_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS) --lef $(FLOW_PORT)/rlb_port_placed.lef
 	! $(PYTHON) scripts/check_floorplan.py --level rlb_port --def tests/cases/port_pin_north.def \
 	  --settings $(PORT_SETTINGS) --plan $(FLOW_TOP)/plan.tcl --only pins $(ASAP7_LEFS)
 	! $(PYTHON) scripts/check_floorplan.py --level rlb_port --def $(FLOW_PORT)/placed.def \
 	  --settings tests/cases/settings_phy_north.tcl --plan $(FLOW_TOP)/plan.tcl --only settings $(ASAP7_LEFS) > /dev/null
+
+# PARTITION CLOCK TREE, ROUTE AND VIEWS
+# After the tree every stage times each mode at the corners where it binds, each scene with
+# the constraints read for its own corner.
+PORT_SDCS := constraints/rlb_port.func.sdc constraints/rlb_port.shift.sdc
+PORT_SCENES := SCENES="func slow func fast shift fast" \
+  SDC_FILES="func constraints/rlb_port.func.sdc shift constraints/rlb_port.shift.sdc"
+PORT_VIEW_CORNERS := slow typical fast
+PORT_VIEWS := $(FLOW_PORT)/rlb_port.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(FLOW_PORT)/rlb_port_$(corner).lib)
+ASAP7_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ASAP7_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: route-port gds-port views-port
+
+$(FLOW_PORT)/cts.inputs: flow/port_cts.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/placed.odb $(PORT_SDCS) flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/cts.odb: $(FLOW_PORT)/cts.inputs
+	$(call run_stage,flow/port_cts.tcl,RESULTS_DIR=$(FLOW_PORT) $(PORT_SCENES),$(PLACED_CHECKS))
+
+$(FLOW_PORT)/global.inputs: flow/port_global_route.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/cts.odb $(PORT_SDCS) flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/global.odb: $(FLOW_PORT)/global.inputs
+	$(call run_stage,flow/port_global_route.tcl,RESULTS_DIR=$(FLOW_PORT) $(PORT_SCENES),$(PLACED_CHECKS))
+
+# The routed stage ends on the router's own checks of wiring and violations too. The
+# technology LEF gives M5 and the pad layer density limits that no routing step holds
+# (DRT-9890); sign-off judges density only when asked, and the partition's metal is
+# checked by the kit's deck there.
+$(FLOW_PORT)/final.inputs: flow/port_route.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/global.odb $(PORT_SDCS) flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/final.odb: $(FLOW_PORT)/final.inputs
+	$(call run_stage,flow/port_route.tcl,RESULTS_DIR=$(FLOW_PORT) $(PORT_SCENES) STAGE_ALLOW=DRT-9890,$(PLACED_CHECKS) routed route_violations)
+
+$(FLOW_PORT)/final.def: $(FLOW_PORT)/final.odb ;
+
+$(FLOW_PORT)/route.png: flow/picture.tcl $(FLOW_PORT)/final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS= PICTURE_DEF=$(FLOW_PORT)/final.def PICTURE_NETS=1 \
+	  PICTURE_WIDTH=900 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/route_picture.log 2>&1
+	test -s $@
+
+route-port: $(FLOW_PORT)/final.odb $(FLOW_PORT)/route.png
+	cat $(FLOW_PORT)/final_timing.rpt $(FLOW_PORT)/final_clocks.rpt $(FLOW_PORT)/final_area.rpt
+
+# GDS
+# The merge runs in KLayout with the platform's layer map, and keeps the cells as instances.
+$(FLOW_PORT)/gds.inputs: flow/merge_gds.py $(FLOW_PORT)/final.def flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/final.gds: $(FLOW_PORT)/gds.inputs
+	$(PYTHON) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(ASAP7_CELL_LEFS)) \
+	  $(addprefix --gds ,$(ASAP7_GDS)) --def $(FLOW_PORT)/final.def --top rlb_port --out $@ > $(FLOW_PORT)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_PORT)/gds.log; exit 1; }
+
+gds-port: $(FLOW_PORT)/final.gds
+
+# VIEWS
+# The abstract and each corner's timing view come from sessions of their own, each view with
+# its corner's libraries alone.
+$(FLOW_PORT)/views.inputs: flow/port_lef.tcl flow/port_liberty.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/final.odb constraints/rlb_port.func.sdc flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/rlb_port.lef: $(FLOW_PORT)/views.inputs
+	$(call run_stage,flow/port_lef.tcl,RESULTS_DIR=$(FLOW_PORT))
+
+$(FLOW_PORT)/rlb_port_slow.lib: LIB_CORNER_OF = SS
+$(FLOW_PORT)/rlb_port_typical.lib: LIB_CORNER_OF = TT
+$(FLOW_PORT)/rlb_port_fast.lib: LIB_CORNER_OF = FF
+$(FLOW_PORT)/rlb_port_%.lib: $(FLOW_PORT)/views.inputs
+	$(call run_stage,flow/port_liberty.tcl,RESULTS_DIR=$(FLOW_PORT) LIB_CORNER=$(LIB_CORNER_OF) SIGNOFF_ROLE=$* SDC_FILE=constraints/rlb_port.func.sdc)
+
+views-port: $(PORT_VIEWS)
