@@ -231,12 +231,13 @@ yet.
        receiver requests its old expected number, which the sender reads in
        its new session as not yet sent, so flit 0 is not resent.
      - Serious
-     - Open. The fix is a session field in the request and a partner that
-       resends its current session from its first held flit when the
-       session named is not its own. The port is not added yet, and the
-       limitation is stated in the receive rules.
+     - Every request carries the receiver's session for the source on the
+       new output ``fab_rtx_session``, and a partner resends its current
+       session from its first held flit when the session named is not its
+       own.
      - Model run ``request_session`` stops on the fault, ``messages``
-       passes with the fix. Not covered by the RTL or the testbench.
+       passes with the fix. The port and the directed testbench case are
+       not built yet.
    * - P4
      - Flit expected + 8 reaches its grant in the cycle that releases
        expected. Computed against the expected number after the release, it

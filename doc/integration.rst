@@ -30,7 +30,10 @@ at 1, including those in the two ``fab_clk`` cycles after it lowers ready.
 A retransmit request means "resend from this number on". The link partner
 resends every flit it still holds from that number up to its next number,
 with the resend flag set and the original number. A new request replaces a
-resend in progress. A request can name a number that the source has not
+resend in progress. A request also names the session that this block holds
+for the source (``fab_rtx_session``). When that is not the partner's
+current session, the partner resends its current session from its first
+held flit. A request can name a number that the source has not
 sent yet, for example after a CRC error when the source has gone idle, and
 a request for the partner's next number needs no resend. The partner holds
 at least the 2,048 numbers behind its next number, and every number still

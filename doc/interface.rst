@@ -123,6 +123,10 @@ Top ports
      - out
      - ``fab_clk``
      - Resend from this number on
+   * - ``fab_rtx_session[3:0]``
+     - out
+     - ``fab_clk``
+     - The session this block holds for that source
    * - ``fab_rtx_ready``
      - in
      - ``fab_clk``
@@ -492,12 +496,15 @@ A core-family reset clears synced for every source. In the rules, d is
 8. Gap_pending clears when expected has passed gap_limit, which is when
    (expected - gap_limit) mod 4096 is 1 to 2047.
 9. The timer of a source runs, one count per ``clk_half`` cycle, while the
-   source is synced, bitmap bit 0 is 0, and the bitmap is not empty or
-   gap_pending or probe is set. It returns to 0 at every accepted arrival
-   from the source and in every cycle in which it does not run.
-10. When the timer reaches GAP_TIMEOUT, a retransmit request carrying the
-    source and its expected number is queued, the timer returns to 0 and
-    probe clears. A GAP_TIMEOUT of 0 stops every request.
+   state that the cycle leaves is synced with bitmap bit 0 at 0, and the
+   bitmap is not empty or gap_pending or probe is set. It returns to 0 in
+   every cycle with an accepted or synchronizing arrival from the source
+   and in every cycle in which it does not run.
+10. In the GAP_TIMEOUT-th running cycle in a row without such an arrival,
+    a retransmit request carrying the source, its expected number and its
+    session is queued, the timer returns to 0 and probe clears. A timer
+    that has already passed a newly written lower GAP_TIMEOUT fires in its
+    next running cycle. A GAP_TIMEOUT of 0 stops every request.
 11. A source has at most one request in the queue. A timeout while its
     request is still queued queues nothing new, and the timer still returns
     to 0 and probe still clears. This is safe because the queued request
@@ -520,14 +527,10 @@ corrupted before the source synchronized. Flits delivered before the reset
 can be delivered again. After a reset of the sender alone or of both ends,
 every flit of the new session reaches the fabric from 0, in order and once.
 
-A request carries no session number. After a reset of the sender alone, a
-request made for the old session's expected number can name a number that
-the sender has not reached in its new session, so nothing is resent. A lost
-flit 0 of the new session then waits until the sender sends again. Adding
-the receiver's session for the source to the request (a 4-bit
-``fab_rtx_session`` output) removes this, with a link partner that resends
-its current session from its first held flit when the session named is not
-its own. That output is not part of the ports yet.
+A request names the session that this block holds for the source. A link
+partner that receives a request for a session other than its current one
+resends its current session from its first held flit, because after a reset
+of the partner alone the number named belongs to its old session.
 
 
 Requests that meet
@@ -557,9 +560,11 @@ outcome is as follows.
        computed from the expected number at the start of the cycle, before
        the release. The flit being released is then a duplicate, and the
        flit numbered expected + 8 is beyond the window, dropped, counted
-       and later requested.
+       and later requested. An arrival that starts a newer session still
+       lets the release go out, and the source then holds the new session.
    * - Several gap timeouts in one cycle
-     - The requests are queued in source order, lowest source first.
+     - They form one batch. Batches leave in the order they were queued,
+       and a batch leaves lowest source first.
    * - A resend racing its late original
      - Both carry one number, so they fall in one bank group and are never
        granted in one cycle. The first granted is handled by rule 6. The
@@ -639,12 +644,9 @@ number, order and no duplicate, and that the pipeline can always drain.
      - Bank word written on the edge that registers its read
      - 70
 
-The last four runs found faults in the rules first written. Rules 1, 4 and 5
-and the arrival-and-release outcome above carry the fixes for the first
-three and the last. The session in a request is not part of the ports yet,
-and the ``messages`` run includes it, so the limitation stated under Receive
-rules stands until it is. Each counterexample is also a directed testbench
-case.
+The last four runs found faults in the rules first written. Rules 1, 4 and
+5, the session in every request and the arrival-and-release outcome above
+carry the fixes. Each counterexample is also a directed testbench case.
 
 The message model leaves out lanes holding more than one flit, sessions of
 more than 4 flits, more than one sender and one receiver reset, more than
