@@ -491,8 +491,11 @@ A core-family reset clears synced for every source. In the rules, d is
    the flit goes to the fabric output, expected steps by one and the bitmap
    shifts down by one. At most one flit is released per ``clk_half`` cycle
    over all sources, in round robin among the sources whose bitmap bit 0 is
-   set. A release reads the bank no earlier than the ``clk_half`` cycle
-   after the write. Releases stop while the fabric output skid is full.
+   set, starting after the source released last. A release reads the bank
+   no earlier than the ``clk_half`` cycle after the write. The two bank
+   groups' read registers are the fabric output skid, and a source waits
+   while the read register of its flit's group still holds a flit not yet
+   shown to the fabric.
 8. Gap_pending clears when expected has passed gap_limit, which is when
    (expected - gap_limit) mod 4096 is 1 to 2047.
 9. The timer of a source runs, one count per ``clk_half`` cycle, while the
