@@ -63,8 +63,7 @@ link partners detect from the session field, so no flit sent after the
 reset is lost on their side. Flits that the partners had in flight to this
 block across the reset, and a few sent just after it on other lanes, can be
 lost for good, and their recovery is left to the fabric's end-to-end
-protocol. A ``presetn`` reset
-alone leaves traffic running.
+protocol. A ``presetn`` reset alone leaves traffic running.
 
 ``fab_clk`` and every ``phyN_clk`` stop low during a core-family reset,
 after their valid outputs have been driven to 0. The fabric and the PHYs
@@ -136,21 +135,23 @@ Views handed over
    * - LEF abstract
      - Yes
      - Yes
-   * - Liberty, slow and fast corners
+   * - Liberty, slow, typical and fast corners
      - Yes
      - Yes
    * - Netlist
      - Yes
      - Yes
-   * - SPEF, slow and fast corners
+   * - SPEF, slow, typical and fast corners
      - Yes
      - Yes
    * - SDC, modes ``func`` and ``shift``
      - Yes
      - Yes
 
-The Makefile builds every view from a clean checkout. None has been built
-yet.
+The Makefile builds every view from a clean checkout. The partition's
+layout flow writes its GDS, abstract, netlist, Liberty and SPEF
+(``make views-port``), and its first layout has been taken that far. The
+top's views are not built yet, and no view has passed sign-off yet.
 
 
 Partition port budgets
