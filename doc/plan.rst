@@ -624,6 +624,16 @@ We read them as ceilings and hold the skew targets as binding.
 The ring flops stay at 350 ps because the neighbouring blocks' ring stages
 assume it.
 
+Each divider is clocked from the first level of its tree, so the divided
+trees start early by about the divider's clock-to-output delay and, for
+``clk_phy``, the loop through the south strip. This early start is the fix
+for the hold and setup conflict on ``clk_core`` to ``clk_phy`` transfers,
+not added margin. In the partition the divider's output flop and the clock
+select's bypass input hang on the net of the ``clk_core`` pin, ahead of the
+tree, and delay buffers ahead of the ``clk_core`` root bring the crossing
+registers of the two clocks close together. Forwarded clocks leave from
+their own tree at the arrival of the port registers they time.
+
 The ``clk_phy`` loop has a budget of 160 ps at the slow corner, counted from
 the partition's ``clk_core`` pin.
 
@@ -647,12 +657,7 @@ the partition's ``clk_core`` pin.
 
 The partition's constraints give ``clk_phy`` this value as its source
 latency. It is a budget, to be replaced by the arrival measured after the
-partition's first clock tree, and flat timing checks it. Each divider is clocked from the first level of its tree, so the
-divided trees start early by about the divider's clock-to-output delay and,
-for ``clk_phy``, the loop through the south strip. This early start is the
-fix for the hold and setup conflict on ``clk_core`` to ``clk_phy``
-transfers, not added margin. Forwarded clocks leave from their own tree at
-the arrival of the port registers they time.
+partition's first clock tree, and flat timing checks it.
 
 Every crossing between ``clk_core`` and a divided clock has one 941 ps
 period, less the setup uncertainty of the capturing clock (3% of its
