@@ -10,6 +10,8 @@ module bank_write
   output logic [NUM_PORTS-1:0][1:0]                  buffer_granted,
   output logic                                       half_edge_next,
   input  logic [NUM_PORTS-1:0]                       crc_error,
+  input  logic [NUM_PORTS-1:0]                       frame_error,
+  input  logic [NUM_PORTS-1:0]                       overflow,
   output logic                                       probe,
   output logic [1:0]                                 arrival_valid,
   output logic [1:0][PEER_BITS-1:0]                  arrival_source,
@@ -34,8 +36,9 @@ module bank_write
   logic                               half_seen;
   logic                               half_seen_last;
   logic [1:0][SEQ_BITS-2:0]           arrival_seq_high;
-  logic                               crc_gathered;
-  logic                               crc_pending;
+  logic                               loss;
+  logic                               loss_gathered;
+  logic                               loss_pending;
 
   // First request after the pointer, in rotating order
   function automatic logic [BUFFERS-1:0] first_after(
@@ -97,18 +100,22 @@ module bank_write
   assign half_edge_next = half_seen ^ half_seen_last;
 
   // PROBE
-  // CRC drops reach the clk_half probe register through crc_pending, which
-  // changes only on the clk_core edge ahead of a clk_half edge, so a zero
-  // delay simulation samples it as the silicon does.
+  // A flit lost to a CRC error at the top, or to a framing error or skid
+  // overflow in a partition, sets every source's probe. The losses reach
+  // the clk_half probe register through loss_pending, which changes only
+  // on the clk_core edge ahead of a clk_half edge, so a zero delay
+  // simulation samples it as the silicon does.
+  assign loss = (crc_error | frame_error | overflow) != '0;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      crc_gathered <= 1'b0;
-      crc_pending <= 1'b0;
+      loss_gathered <= 1'b0;
+      loss_pending <= 1'b0;
     end else if (half_edge_next) begin
-      crc_gathered <= (crc_error != '0);
+      loss_gathered <= loss;
     end else begin
-      crc_gathered <= 1'b0;
-      crc_pending <= crc_gathered | (crc_error != '0);
+      loss_gathered <= 1'b0;
+      loss_pending <= loss_gathered | loss;
     end
   end
 
@@ -116,7 +123,7 @@ module bank_write
     if (!rst_n) begin
       probe <= 1'b0;
     end else begin
-      probe <= crc_pending;
+      probe <= loss_pending;
     end
   end
 
