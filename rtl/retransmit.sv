@@ -6,9 +6,11 @@ module retransmit
   input  logic                                 rst_n,
   input  logic [NUM_PEERS-1:0]                 timeout,
   input  logic [NUM_PEERS-1:0][SEQ_BITS-1:0]   timeout_seq,
+  input  logic [NUM_PEERS-1:0][SESSION_BITS-1:0] timeout_session,
   output logic                                 fab_rtx_valid,
   output logic [PEER_FIELD-1:0]                fab_rtx_peer,
   output logic [SEQ_BITS-1:0]                  fab_rtx_seq,
+  output logic [SESSION_BITS-1:0]              fab_rtx_session,
   input  logic                                 fab_rtx_ready,
   output logic                                 rtx_event
 );
@@ -23,6 +25,7 @@ module retransmit
   logic [NUM_PEERS-1:0]                  queued;
   logic [NUM_PEERS-1:0][BATCH_BITS-1:0]  batch;
   logic [NUM_PEERS-1:0][SEQ_BITS-1:0]    request_seq;
+  logic [NUM_PEERS-1:0][SESSION_BITS-1:0] request_session;
   logic [BATCH_BITS-1:0]                 head_batch;
   logic [BATCH_BITS-1:0]                 tail_batch;
   logic [NUM_PEERS-1:0]                  arriving;
@@ -88,6 +91,7 @@ module retransmit
       if (arriving[source]) begin
         batch[source] <= tail_batch;
         request_seq[source] <= timeout_seq[source];
+        request_session[source] <= timeout_session[source];
       end
     end
   end
@@ -107,6 +111,7 @@ module retransmit
     if (send) begin
       fab_rtx_peer <= PEER_FIELD'(chosen_source);
       fab_rtx_seq <= request_seq[chosen_source];
+      fab_rtx_session <= request_session[chosen_source];
     end
   end
 
