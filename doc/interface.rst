@@ -452,8 +452,9 @@ For each source s the top keeps the following state.
 A core-family reset clears synced for every source. In the rules, d is
 (seq - expected) mod 4096 and a session difference is taken modulo 16.
 
-1. A flit that arrives at the top with ``rx_crc_bad`` set is dropped and
-   counted in RX_CRC_ERRORS. It sets probe for every source, synced or not.
+1. A flit that arrives at the top with ``rx_crc_bad`` set, or whose
+   ``rx_last`` does not come with its eighth beat, is dropped and counted in
+   RX_CRC_ERRORS. It sets probe for every source, synced or not.
    Every framing error and every skid overflow of a partition sets probe for
    every source in the same way, since the lost flit's source is not known.
 2. Any other flit whose source or destination field is NUM_PEERS or above,
@@ -508,8 +509,9 @@ A core-family reset clears synced for every source. In the rules, d is
     session is queued, the timer returns to 0 and probe clears. A timer
     that has already passed a newly written lower GAP_TIMEOUT fires in its
     next running cycle. A GAP_TIMEOUT of 0 stops every request.
-11. A source has at most one request in the queue. A timeout while its
-    request is still queued queues nothing new, and the timer still returns
+11. A source has at most one request in the queue, and a request leaves the
+    queue when it is loaded into the ``fab_rtx_`` output registers. A
+    timeout while its request is still queued queues nothing new, and the timer still returns
     to 0 and probe still clears. This is safe because the queued request
     names a number at or below expected and means resend from there on.
     Requests leave on ``fab_rtx_`` in queue order and are counted in
@@ -581,6 +583,10 @@ outcome is as follows.
    * - A CRC error, framing error or skid overflow while sources are synced
      - Probe is set for every source, synced or not, and the events of one
        cycle act as one.
+   * - A probe event and a timeout of one source in one cycle
+     - The request is queued and probe ends cleared.
+   * - A probe event and a synchronizing arrival of one source in one cycle
+     - Probe ends set.
    * - Several counter events in one cycle
      - The counter adds all of them.
    * - An APB write racing a core-side update
