@@ -501,9 +501,9 @@ buffer and the transmit queue. The top's are mostly the flit buffers
 partition alone (slow corner, RVT and LVT cells) gave 8,038 cells, 3,425 of
 them flops, in 1,395 um2. The partition does not depend on ``NUM_PEERS``,
 so its figure stands at every accepted size, and the planned 21,000 cells
-were high. Trial syntheses of the top's units, each alone at the slow
-corner with RVT cells, add up to about 43,000 cells at 32 peers (the reorder
-unit alone 14,907), more than twice the planned 19,000. The first synthesis
+were high. Trial syntheses at the slow corner gave 27,059 cells for the
+top's own logic without the reorder unit and 14,907 for the reorder unit
+alone, about 42,000 at 32 peers, more than twice the planned 19,000. The first synthesis
 of both levels replaces these estimates and sets ``NUM_PEERS``.
 
 Outline
