@@ -48,6 +48,7 @@ module rlb_top
   output logic                    fab_rtx_valid,
   output logic [PEER_FIELD-1:0]   fab_rtx_peer,
   output logic [SEQ_BITS-1:0]     fab_rtx_seq,
+  output logic [SESSION_BITS-1:0] fab_rtx_session,
   input  logic                    fab_rtx_ready,
   input  logic                    apb_psel,
   input  logic                    apb_penable,
@@ -152,6 +153,7 @@ module rlb_top
   logic [1:0]                              drop_window_event;
   logic [NUM_PEERS-1:0]                    timeout;
   logic [NUM_PEERS-1:0][SEQ_BITS-1:0]      timeout_seq;
+  logic [NUM_PEERS-1:0][SESSION_BITS-1:0]  timeout_session;
   logic                                    rtx_event;
 
   // UNUSED INPUTS
@@ -488,6 +490,8 @@ module rlb_top
     .buffer_granted      (buffer_granted),
     .half_edge_next      (half_edge_next),
     .crc_error           (crc_error_event),
+    .frame_error         (stat_rx_frame_error),
+    .overflow            (stat_rx_overflow),
     .probe               (probe),
     .arrival_valid       (arrival_valid),
     .arrival_source      (arrival_source),
@@ -518,20 +522,23 @@ module rlb_top
     .release_group      (release_group),
     .timeout            (timeout),
     .timeout_seq        (timeout_seq),
+    .timeout_session    (timeout_session),
     .drop_old           (drop_old_event),
     .drop_window        (drop_window_event)
   );
 
   retransmit u_retransmit (
-    .clk_half      (clk_half),
-    .rst_n         (half_rst_n),
-    .timeout       (timeout),
-    .timeout_seq   (timeout_seq),
-    .fab_rtx_valid (fab_rtx_valid),
-    .fab_rtx_peer  (fab_rtx_peer),
-    .fab_rtx_seq   (fab_rtx_seq),
-    .fab_rtx_ready (fab_rtx_ready),
-    .rtx_event     (rtx_event)
+    .clk_half        (clk_half),
+    .rst_n           (half_rst_n),
+    .timeout         (timeout),
+    .timeout_seq     (timeout_seq),
+    .timeout_session (timeout_session),
+    .fab_rtx_valid   (fab_rtx_valid),
+    .fab_rtx_peer    (fab_rtx_peer),
+    .fab_rtx_seq     (fab_rtx_seq),
+    .fab_rtx_session (fab_rtx_session),
+    .fab_rtx_ready   (fab_rtx_ready),
+    .rtx_event       (rtx_event)
   );
 
   fabric_out u_fabric_out (
