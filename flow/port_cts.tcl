@@ -7,6 +7,31 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Each switching port meets a register, a buffer or an inverter first. Where synthesis put a
+# gate on the pin, such as the reset gating of a registered input, a buffer goes between.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getSigType] ne "SIGNAL" || $net eq "NULL" || [$term getName] in $unbuffered_ports} {
+    continue
+  }
+  set bare {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] == ([$term getIoType] eq "OUTPUT") && ![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set bare [$term getName]
+    }
+  }
+  if {$bare ne ""} {
+    puts "port buffer on $bare"
+    lappend port_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer]
+  }
+}
+puts "port buffers: [llength $port_buffers] inserted"
+set_dont_touch $port_buffers
+
 # DETAILED PLACEMENT
 # Slew, load and fanout repair. Ports under case analysis are buffered too, so that scan_en
 # gets its buffer tree.
@@ -23,8 +48,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $
 # The divider's output flop and the clock select's bypass input move from their leaves to
 # the net of the clk_core pin, ahead of the tree's root, so that clk_phy_out leaves early in
 # both modes. The flop, the inverter behind its QN and the select get faster cells, and the
-# next flop of the scan chain takes QN through a buffer of its own.
-set block [ord::get_db_block]
+# next flop of the scan chain takes QN through a buffer of its own. A clock buffer drives the
+# clk_phy_out pin.
 set first_net [[$block findBTerm clk_core] getNet]
 set divider [$block findInst [get_full_name [get_cells $divider_flop]]]
 set mux [$block findInst [get_full_name [get_cells $clock_mux]]]
@@ -49,7 +74,8 @@ insert_buffer -load_pins $scan_loads -buffer_cell $divider_scan_buffer -buffer_n
 replace_cell [get_cells $divider_flop] $divider_flop_master
 replace_cell [get_cells [$inverter getName]] $divider_inverter_master
 replace_cell [get_cells $clock_mux] $clock_mux_master
-set_dont_touch [get_cells [list $divider_flop [$inverter getName] $clock_mux]]
+set output_buffer [insert_buffer -net [get_nets -of_objects [get_ports clk_phy_out]] -buffer_cell $clock_output_buffer -buffer_name clk_phy_out_driver]
+set_dont_touch [concat [get_cells [list $divider_flop [$inverter getName] $clock_mux]] $output_buffer]
 
 # REGISTER TREES BEHIND THE DIVIDER
 # The clk_phy registers wait for the divider, the top's loop buffer and their own tree, which

@@ -19,6 +19,12 @@ set supply_pin_layer M6
 # SCAN
 set scan_chains 4
 
+# PORT BUFFERS
+# The clock pins feed their trees, test_mode is static and clk_phy_out gets a clock buffer
+# with the divider.
+set port_buffer BUFx2_ASAP7_75t_R
+set unbuffered_ports {clk_core clk_phy clk_phy_out test_mode}
+
 # CLOCK TREE
 # BUFx12 trees priced on M5, where their trunks run. The divider's output flop hangs on the
 # net of the clk_core pin, ahead of the tree, and the register trees of clk_core start
@@ -34,6 +40,7 @@ set divider_inverter_master INVx3_ASAP7_75t_SL
 set divider_scan_buffer BUFx2_ASAP7_75t_R
 set clock_mux u_port_clocks.u_clock_mux.u_ao
 set clock_mux_master AO22x2_ASAP7_75t_SL
+set clock_output_buffer BUFx6f_ASAP7_75t_SL
 set crossing_skew_limit 80
 set crossing_skew_aim 40
 
