@@ -7,7 +7,10 @@ second reading of the plan against the requirements gave the cases R1 to
 R6, and the protocol models later found the faults P1 to P4 in the receive
 rules. No requirement was eased. The last column names the testbench run or
 flow run that covers each row, and says so where it is not built or not run
-yet.
+yet. The first testbench runs, in Verilator and in the simulator in four
+states, used a behavioural stand-in for the reorder unit, because its RTL
+was not written yet. Their results stand until the runs are repeated on the
+full RTL.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +42,8 @@ yet.
      - Two flit buffers per port in ``rx_assemble``, so ``rx_ready`` stays
        high at line rate. The skid is sized for the ready round trip.
      - Testbench run ``test=lockstep``, four sources in lockstep on one
-       parity at line rate, with skid drops and the receive figure. Not run
-       yet.
+       parity at line rate. It passed in the first runs with 1,000 flits per
+       1,000 ``clk_half`` cycles, no drops and no skid overflow.
    * - 3
      - Dividers held in reset give the divided domains no edge while reset
        is asserted, so their valid, ready and state flops leave reset
@@ -50,7 +53,8 @@ yet.
        dividers and releases it 8 ``clk_core`` cycles after they start.
      - Four-state simulation from unknown with every control output known
        after reset, and testbench run ``test=core_reset`` with an access in
-       the first cycle after each reset. Not run yet.
+       the first cycle after each reset. The run passed in the first runs,
+       four-state included.
    * - 4
      - Flits dropped beyond the window never start the gap timer once the
        bitmap empties, so the source stalls, and after a 12-bit wrap stale
@@ -61,7 +65,8 @@ yet.
        bound is an integration condition.
      - Model run ``messages`` passes with loss and a busy receiver.
        Testbench run ``test=window``, ``fab_rx_ready`` low for 100 cycles
-       while a source streams, not run yet.
+       while a source streams, passed in the first runs (159 beyond-window
+       drops, all recovered).
    * - 5
      - A core reset alone restarts our sequence numbers while the partners
        keep theirs, so thousands of later flits are dropped.
@@ -72,14 +77,16 @@ yet.
      - Testbench run ``test=core_reset``, partners not reset, four core
        resets in mid-traffic. No flit that we send after a reset may be
        lost. The run prints how many of the partners' flits were lost at
-       resynchronization, which the receive rules allow. Not run yet.
+       resynchronization, which the receive rules allow. It passed in the
+       first runs with 3 such flits in Verilator and 2 in four states.
    * - 6
      - Nothing frames the two PHY words of a flit, so a reset between them
        leaves the partner pairing words wrongly for good.
      - Serious
      - ``sof`` on every PHY word in both directions.
      - Testbench runs ``test=core_reset`` (resets at different word phases)
-       and ``test=errors`` (a lone word 0 and a lone word 1). Not run yet.
+       and ``test=errors`` (a lone word 0 and a lone word 1), both passed in
+       the first runs.
    * - 7
      - A ``presetn`` reset alone clears the request toggle, which the core
        takes for a write of reset values.
@@ -89,7 +96,10 @@ yet.
        ``presetn`` is asserted and for two cycles after.
      - Testbench run ``test=apb_reset``, three configuration writes and a
        ``presetn`` pulse in mid-traffic, then the configuration, flit stream
-       and read-back. Not run yet.
+       and read-back. It failed in the first runs. A write whose setup phase
+       falls in the first ``pclk`` cycle after ``presetn`` rises never
+       completes, which the interface specification does not allow. This is
+       a listed miss.
    * - 8
      - One peer field served as destination on transmit and source on
        receive, so two sources sending to one node shared a window and
@@ -99,7 +109,7 @@ yet.
        from NODE, receive state is kept by source and ``fab_rtx_peer`` is
        the source.
      - Testbench run ``test=two_sources``, two partners sending to one
-       destination. Not run yet.
+       destination, passed in the first runs.
    * - 9
      - The partition's Liberty view cannot carry PHY arcs against a clock
        generated inside it, so the top would see the PHY ports
@@ -107,17 +117,20 @@ yet.
      - Serious
      - ``clk_phy`` leaves on ``clk_phy_out`` and returns on the clock input
        ``clk_phy`` through a top buffer that also drives ``phyN_clk``.
-     - Arcs on every ``phy_*`` bit in each corner's view, a clean
-       unconstrained-endpoint check at the top and flat timing. Not run
-       yet.
+     - The partition's view stage checks every ``phy_*`` port for its
+       ``clk_phy`` arc in each corner. The top's early sign-off run, with
+       the partition views present, passed its check for unconstrained
+       endpoints. Flat timing has not run yet.
    * - 10
      - At line rate each cycle of ``fab_rx_ready`` low costs a window slot
        until the lanes idle, and a full window drops flits.
      - Minor
      - ``fab_rx_ready`` stays high at line rate as an integration
        condition, and drops are counted.
-     - Testbench run ``test=two_sources`` with single-cycle
-       ``fab_rx_ready`` low pulses. Not run yet.
+     - Testbench run ``test=two_sources`` with a single-cycle
+       ``fab_rx_ready`` low pulse every 50 cycles passed in the first runs,
+       with 903 flits per 1,000 ``clk_half`` cycles and 79 beyond-window
+       drops, all recovered.
    * - 11
      - ``macro_mw`` adds to the bank's own internal power, so a bank counted
        at up to 5 mW, and only the 128x64 bank was named.
@@ -141,7 +154,8 @@ yet.
      - Minor
      - Recounted to about 22 cycles against 28. The RTL's pipeline counts
        up to 24.
-     - Testbench run ``test=latency``. Not run yet.
+     - Testbench run ``test=latency`` passed in the first runs with 24
+       cycles on every lane.
    * - 14
      - The stated insertion delays cannot all be met as exact values
        together with the hierarchy and divided-clock skews.
@@ -149,7 +163,9 @@ yet.
      - Not a fault. The insertion delays are ceilings and the skews bind,
        which meets every stated bound. The ring flops stay at 350 ps.
      - Clock tree reports and the crossing-pair listing at both levels.
-       Not run yet.
+       The partition's flow stops when the crossing registers of
+       ``clk_core`` and ``clk_phy`` lie more than 80 ps apart, and no
+       listing is recorded yet. Not run at the top.
    * - R1
      - A restart flit overtaken on another lane by the next flit of its
        session. Under a rule that a restart flag always resets the state,
@@ -161,7 +177,7 @@ yet.
        window.
      - Model run ``restart_overtaken`` stops on the order fault under the
        first plan's rules, and ``messages`` passes under the fixed ones.
-       Testbench run ``test=restart`` not run yet.
+       Testbench run ``test=restart`` passed in the first runs.
    * - R2
      - The only restart flit of a reset sender is lost to a CRC error, and
        the receiver drops thousands of good flits as beyond the window or
@@ -170,7 +186,7 @@ yet.
      - Every flit carries the sender's session number. A newer session
        resets the source's state with expected at 0, so the lost flit is
        requested.
-     - Testbench run ``test=restart``. Not run yet.
+     - Testbench run ``test=restart`` passed in the first runs.
    * - R3
      - The last flit of a burst has a CRC error. The bitmap is empty and no
        beyond-window drop happened, so the timer never runs and the flit
@@ -181,7 +197,7 @@ yet.
        for an unsent number needs no resend.
      - Model run ``last_flit_corrupted`` stops on the recovery fault under
        the first plan's rules, and ``messages`` passes under the fixed ones.
-       Testbench run ``test=probe`` not run yet.
+       Testbench run ``test=probe`` passed in the first runs.
    * - R4
      - Gap_pending had no clearing rule, and both obvious choices lose a
        flit or send requests forever while the source is idle.
@@ -189,7 +205,7 @@ yet.
      - Gap_limit holds the highest number dropped beyond the window, and
        gap_pending clears once expected has passed it.
      - Model run ``messages`` passes with loss beyond the window.
-       Testbench run ``test=probe`` not run yet.
+       Testbench run ``test=probe`` passed in the first runs.
    * - R5
      - No reset loads the configuration in force, so it holds random
        values after power-up.
@@ -198,7 +214,7 @@ yet.
        power-up requires them to overlap. Either reset alone keeps the
        configuration.
      - Testbench run ``test=apb``, which reads every register after power-up
-       before any write. Not run yet.
+       before any write, passed in the first runs.
    * - R6
      - The top's drop analysis has no load for the partitions, whose
        current flows through the top's straps, so the drop they cause is
