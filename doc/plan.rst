@@ -291,7 +291,8 @@ with that flit. The table counts the RTL's pipeline.
      - up to 24
 
 The four cycles left are the margin for retiming during timing closure.
-The testbench measures the figure on the RTL.
+The testbench's latency run measured 24 cycles on every lane in the first
+testbench runs, which used a behavioural stand-in for the reorder unit.
 
 
 Resets
