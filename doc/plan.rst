@@ -227,7 +227,9 @@ mismatch on the last beat, and the beats pass to ``rx_assemble`` at the top.
 Each port has two flit buffers there, so one full buffer can wait for
 ``bank_write`` while the next flit arrives, and ``rx_ready`` stays high at
 line rate. ``bank_write`` grants the ports' full buffers in round robin, at
-most one flit per bank group per ``clk_half`` cycle.
+most one flit per bank group per ``clk_half`` cycle. The testbench's
+workload run carried 1,000 flits per 1,000 ``clk_half`` cycles in each
+direction in the first testbench runs, with the stand-in reorder unit.
 
 Reorder
 ~~~~~~~
