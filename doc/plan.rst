@@ -505,9 +505,12 @@ buffer and the transmit queue. The top's are mostly the flit buffers
 partition alone (slow corner, RVT and LVT cells) gave 8,038 cells, 3,425 of
 them flops, in 1,395 um2. The partition does not depend on ``NUM_PEERS``,
 so its figure stands at every accepted size, and the planned 21,000 cells
-were high. Trial syntheses at the slow corner gave 27,059 cells for the
-top's own logic without the reorder unit and 14,907 for the reorder unit
-alone, about 42,000 at 32 peers, more than twice the planned 19,000. The first synthesis
+were high. A trial synthesis of the whole top, with the partitions as
+black boxes, at the slow corner with RVT cells, gave 45,414 cells (12,879
+flops) at 32 peers and 33,222 at 16 peers, the 16 banks included. The top's
+own logic is thus more than twice the planned 19,000 at 32 peers. The
+flit buffers and their write-data select (about 12,600 cells) and the
+reorder unit (about 14,600) are the largest parts. The first synthesis
 of both levels replaces these estimates and sets ``NUM_PEERS``.
 
 Outline
