@@ -510,7 +510,10 @@ black boxes, at the slow corner with RVT cells, gave 45,414 cells (12,879
 flops) at 32 peers and 33,222 at 16 peers, the 16 banks included. The top's
 own logic is thus more than twice the planned 19,000 at 32 peers. The
 flit buffers and their write-data select (about 12,600 cells) and the
-reorder unit (about 14,600) are the largest parts. The first synthesis
+reorder unit (about 14,600) are the largest parts. With four partitions of
+7,884 cells the total is about 77,000 cells at 32 peers and 65,000 at 16,
+so the rule for ``NUM_PEERS`` points to 32, before placement adds its
+buffers. The first synthesis
 of both levels replaces these estimates and sets ``NUM_PEERS``.
 
 Outline
