@@ -511,9 +511,10 @@ A core-family reset clears synced for every source. In the rules, d is
     next running cycle. A GAP_TIMEOUT of 0 stops every request.
 11. A source has at most one request in the queue, and a request leaves the
     queue when it is loaded into the ``fab_rtx_`` output registers. A
-    timeout while its request is still queued queues nothing new, and the timer still returns
-    to 0 and probe still clears. This is safe because the queued request
-    names a number at or below expected and means resend from there on.
+    timeout while its request is still queued queues nothing new, and the
+    timer still returns to 0 and probe still clears. This is safe because
+    the queued request names a number at or below expected and means resend
+    from there on.
     Requests leave on ``fab_rtx_`` in queue order and are counted in
     RTX_REQUESTS as they transfer.
 
@@ -552,8 +553,10 @@ outcome is as follows.
      - Outcome
    * - Two ports complete flits for one bank group in one ``clk_half``
        cycle
-     - ``bank_write`` grants one, in round robin over the ports, and the
-       other waits in its flit buffer for a later cycle. The port's second
+     - ``bank_write`` grants one. It takes the eight flit buffers in port
+       order, in round robin starting after the buffer it granted last for
+       that group, and the other flit waits in its buffer for a later
+       cycle. The port's second
        buffer keeps ``rx_ready`` at 1. Which flit goes first is free, and
        each flit is handled by the receive rules at its own grant.
    * - Two arrivals for one source in one ``clk_half`` cycle
