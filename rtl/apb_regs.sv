@@ -35,7 +35,8 @@ module apb_regs
   logic [15:0] pwdata_q;
   logic        core_rst_n_sync;
   logic        acknowledge_sync;
-  logic        setup_seen;
+  logic        completed;
+  logic        transfer_seen;
   logic [4:0]  index;
   logic        aligned;
   logic        id_access;
@@ -67,9 +68,12 @@ module apb_regs
   );
 
   // DECODE
-  // Every transfer opens with a setup phase and the master holds address and
-  // data to its end, so the pin registers are decoded for the whole transfer
-  assign setup_seen = psel_q & ~penable_q;
+  // The pin registers still show a transfer's access phase in the cycle of
+  // its pready and in the cycle after, so these start nothing. Any other psel
+  // starts a transfer, also an access phase whose setup fell while
+  // presetn_pclk was still low after the pin rose. The master holds address
+  // and data to the end, so the pin registers are decoded for the whole transfer.
+  assign transfer_seen = psel_q & ~(penable_q & (apb_pready | completed));
   assign index = paddr_q[6:2];
   assign aligned = (paddr_q[11:7] == 5'd0) & (paddr_q[1:0] == 2'b00);
   assign id_access = aligned & (index == 5'd0);
@@ -85,7 +89,15 @@ module apb_regs
   always_comb begin
     issue = 1'b0;
     if (core_access && core_rst_n_sync && !outstanding) begin
-      issue = ((state == IDLE) & setup_seen) | (state == PENDING);
+      issue = ((state == IDLE) & transfer_seen) | (state == PENDING);
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!presetn_pclk) begin
+      completed <= 1'b0;
+    end else begin
+      completed <= apb_pready;
     end
   end
 
@@ -106,7 +118,7 @@ module apb_regs
 
       case (state)
         IDLE: begin
-          if (setup_seen) begin
+          if (transfer_seen) begin
             if (!core_access) begin
               apb_pready <= 1'b1;
               apb_pslverr <= ~id_access;
