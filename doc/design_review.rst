@@ -7,10 +7,10 @@ second reading of the plan against the requirements gave the cases R1 to
 R6, and the protocol models later found the faults P1 to P4 in the receive
 rules. No requirement was eased. The last column names the testbench run or
 flow run that covers each row, and says so where it is not built or not run
-yet. The first testbench runs, in Verilator and in the simulator in four
-states, used a behavioural stand-in for the reorder unit, because its RTL
-was not written yet. Their results stand until the runs are repeated on the
-full RTL.
+yet. "The full-RTL runs" are the eleven testbench runs on the complete
+RTL in the simulator in four states (seed 1), made after the register fix
+in row 7. Earlier runs with a behavioural stand-in for the reorder unit are
+not counted here.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,8 @@ full RTL.
      - Two flit buffers per port in ``rx_assemble``, so ``rx_ready`` stays
        high at line rate. The skid is sized for the ready round trip.
      - Testbench run ``test=lockstep``, four sources in lockstep on one
-       parity at line rate. It passed in the first runs with 1,000 flits per
-       1,000 ``clk_half`` cycles, no drops and no skid overflow.
+       parity at line rate, with no drop and no skid overflow allowed. It
+       passed in the full-RTL runs.
    * - 3
      - Dividers held in reset give the divided domains no edge while reset
        is asserted, so their valid, ready and state flops leave reset
@@ -53,8 +53,8 @@ full RTL.
        dividers and releases it 8 ``clk_core`` cycles after they start.
      - Four-state simulation from unknown with every control output known
        after reset, and testbench run ``test=core_reset`` with an access in
-       the first cycle after each reset. The run passed in the first runs,
-       four-state included.
+       the first cycle after each reset. The run passed in the full-RTL
+       runs. The four-state simulation of the netlist has not run yet.
    * - 4
      - Flits dropped beyond the window never start the gap timer once the
        bitmap empties, so the source stalls, and after a 12-bit wrap stale
@@ -65,8 +65,8 @@ full RTL.
        bound is an integration condition.
      - Model run ``messages`` passes with loss and a busy receiver.
        Testbench run ``test=window``, ``fab_rx_ready`` low for 100 cycles
-       while a source streams, passed in the first runs (159 beyond-window
-       drops, all recovered).
+       while a source streams, every flit delivered in order after resends.
+       It passed in the full-RTL runs.
    * - 5
      - A core reset alone restarts our sequence numbers while the partners
        keep theirs, so thousands of later flits are dropped.
@@ -78,7 +78,7 @@ full RTL.
        resets in mid-traffic. No flit that we send after a reset may be
        lost. The run prints how many of the partners' flits were lost at
        resynchronization, which the receive rules allow. It passed in the
-       first runs with 3 such flits in Verilator and 2 in four states.
+       full-RTL runs.
    * - 6
      - Nothing frames the two PHY words of a flit, so a reset between them
        leaves the partner pairing words wrongly for good.
@@ -86,7 +86,7 @@ full RTL.
      - ``sof`` on every PHY word in both directions.
      - Testbench runs ``test=core_reset`` (resets at different word phases)
        and ``test=errors`` (a lone word 0 and a lone word 1), both passed in
-       the first runs.
+       the full-RTL runs.
    * - 7
      - A ``presetn`` reset alone clears the request toggle, which the core
        takes for a write of reset values.
@@ -96,10 +96,11 @@ full RTL.
        ``presetn`` is asserted and for two cycles after.
      - Testbench run ``test=apb_reset``, three configuration writes and a
        ``presetn`` pulse in mid-traffic, then the configuration, flit stream
-       and read-back. It failed in the first runs. A write whose setup phase
-       falls in the first ``pclk`` cycle after ``presetn`` rises never
-       completes, which the interface specification does not allow. This is
-       a listed miss.
+       and read-back. It first failed, because a write whose setup phase fell
+       in the first ``pclk`` cycle after ``presetn`` rose never completed.
+       The register unit now starts a transfer on any select outside the
+       access phase it has just ended, and the run passed in the full-RTL
+       runs.
    * - 8
      - One peer field served as destination on transmit and source on
        receive, so two sources sending to one node shared a window and
@@ -109,7 +110,7 @@ full RTL.
        from NODE, receive state is kept by source and ``fab_rtx_peer`` is
        the source.
      - Testbench run ``test=two_sources``, two partners sending to one
-       destination, passed in the first runs.
+       destination, passed in the full-RTL runs.
    * - 9
      - The partition's Liberty view cannot carry PHY arcs against a clock
        generated inside it, so the top would see the PHY ports
@@ -128,9 +129,8 @@ full RTL.
      - ``fab_rx_ready`` stays high at line rate as an integration
        condition, and drops are counted.
      - Testbench run ``test=two_sources`` with a single-cycle
-       ``fab_rx_ready`` low pulse every 50 cycles passed in the first runs,
-       with 903 flits per 1,000 ``clk_half`` cycles and 79 beyond-window
-       drops, all recovered.
+       ``fab_rx_ready`` low pulse every 50 cycles, every flit delivered after
+       resends, passed in the full-RTL runs.
    * - 11
      - ``macro_mw`` adds to the bank's own internal power, so a bank counted
        at up to 5 mW, and only the 128x64 bank was named.
@@ -154,8 +154,7 @@ full RTL.
      - Minor
      - Recounted to about 22 cycles against 28. The RTL's pipeline counts
        up to 24.
-     - Testbench run ``test=latency`` passed in the first runs with 24
-       cycles on every lane.
+     - Testbench run ``test=latency`` gave 24 cycles in the full-RTL runs.
    * - 14
      - The stated insertion delays cannot all be met as exact values
        together with the hierarchy and divided-clock skews.
@@ -177,7 +176,7 @@ full RTL.
        window.
      - Model run ``restart_overtaken`` stops on the order fault under the
        first plan's rules, and ``messages`` passes under the fixed ones.
-       Testbench run ``test=restart`` passed in the first runs.
+       Testbench run ``test=restart`` passed in the full-RTL runs.
    * - R2
      - The only restart flit of a reset sender is lost to a CRC error, and
        the receiver drops thousands of good flits as beyond the window or
@@ -186,7 +185,7 @@ full RTL.
      - Every flit carries the sender's session number. A newer session
        resets the source's state with expected at 0, so the lost flit is
        requested.
-     - Testbench run ``test=restart`` passed in the first runs.
+     - Testbench run ``test=restart`` passed in the full-RTL runs.
    * - R3
      - The last flit of a burst has a CRC error. The bitmap is empty and no
        beyond-window drop happened, so the timer never runs and the flit
@@ -197,7 +196,7 @@ full RTL.
        for an unsent number needs no resend.
      - Model run ``last_flit_corrupted`` stops on the recovery fault under
        the first plan's rules, and ``messages`` passes under the fixed ones.
-       Testbench run ``test=probe`` passed in the first runs.
+       Testbench run ``test=probe`` passed in the full-RTL runs.
    * - R4
      - Gap_pending had no clearing rule, and both obvious choices lose a
        flit or send requests forever while the source is idle.
@@ -205,7 +204,7 @@ full RTL.
      - Gap_limit holds the highest number dropped beyond the window, and
        gap_pending clears once expected has passed it.
      - Model run ``messages`` passes with loss beyond the window.
-       Testbench run ``test=probe`` passed in the first runs.
+       Testbench run ``test=probe`` passed in the full-RTL runs.
    * - R5
      - No reset loads the configuration in force, so it holds random
        values after power-up.
@@ -214,7 +213,7 @@ full RTL.
        power-up requires them to overlap. Either reset alone keeps the
        configuration.
      - Testbench run ``test=apb``, which reads every register after power-up
-       before any write, passed in the first runs.
+       before any write, passed in the full-RTL runs.
    * - R6
      - The top's drop analysis has no load for the partitions, whose
        current flows through the top's straps, so the drop they cause is

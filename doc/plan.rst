@@ -228,9 +228,8 @@ Each port has two flit buffers there, so one full buffer can wait for
 ``bank_write`` while the next flit arrives, and ``rx_ready`` stays high at
 line rate. ``bank_write`` grants the ports' full buffers in round robin, at
 most one flit per bank group per ``clk_half`` cycle. The testbench's
-workload run carried 1,000 flits per 1,000 ``clk_half`` cycles in each
-direction in the first testbench runs, which used a behavioural stand-in
-for the reorder unit.
+workload run on the complete RTL (the simulator in four states, seed 1)
+carried 1,000 flits per 1,000 ``clk_half`` cycles in each direction.
 
 Reorder
 ~~~~~~~
@@ -294,8 +293,7 @@ with that flit. The table counts the RTL's pipeline.
      - up to 24
 
 The four cycles left are the margin for retiming during timing closure.
-The testbench's latency run measured 24 cycles on every lane in the same
-first runs.
+The testbench's latency run measured 24 cycles in the same set of runs.
 
 
 Resets
