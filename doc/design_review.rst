@@ -7,10 +7,10 @@ second reading of the plan against the requirements gave the cases R1 to
 R6, and the protocol models later found the faults P1 to P4 in the receive
 rules. No requirement was eased. The last column names the testbench run or
 flow run that covers each row, and says so where it is not built or not run
-yet. "The full-RTL runs" are the eleven testbench runs on the complete
-RTL in the simulator in four states (seed 1), made after the register fix
-in row 7. Earlier runs with a behavioural stand-in for the reorder unit are
-not counted here.
+yet. The full-RTL runs named there are the eleven testbench runs on the
+complete RTL in the simulator in four states (seed 1), made after the
+register fix in row 7. Earlier runs with a behavioural stand-in for the
+reorder unit are not counted here.
 
 .. list-table::
    :header-rows: 1
