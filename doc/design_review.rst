@@ -51,10 +51,10 @@ reorder unit are not counted here.
      - Serious
      - The reset sequencer asserts the domain reset before it holds the
        dividers and releases it 8 ``clk_core`` cycles after they start.
-     - Four-state simulation from unknown with every control output known
-       after reset, and testbench run ``test=core_reset`` with an access in
-       the first cycle after each reset. The run passed in the full-RTL
-       runs. The four-state simulation of the netlist has not run yet.
+     - Testbench run ``test=core_reset`` with an access in the first cycle
+       after each reset passed in the full-RTL runs, which are four-state
+       and fail on any output left unknown after reset. The short
+       four-state simulation of the netlist has not run yet.
    * - 4
      - Flits dropped beyond the window never start the gap timer once the
        bitmap empties, so the source stalls, and after a 12-bit wrap stale
