@@ -61,7 +61,7 @@ foreach port {0 1 2 3} {
 
 # FABRIC PORTS ON FAB_CLK
 set fabric_inputs [get_ports {fab_tx_valid fab_tx_data[*] fab_rx_ready fab_rtx_ready}]
-set fabric_outputs [get_ports {fab_tx_ready fab_rx_valid fab_rx_data[*] fab_rtx_valid fab_rtx_peer[*] fab_rtx_seq[*]}]
+set fabric_outputs [get_ports {fab_tx_ready fab_rx_valid fab_rx_data[*] fab_rtx_valid fab_rtx_peer[*] fab_rtx_seq[*] fab_rtx_session[*]}]
 set_input_delay -clock fab_clk -max 5000 $fabric_inputs
 set_input_delay -clock fab_clk -min 0 $fabric_inputs
 set_output_delay -clock fab_clk -max 5000 $fabric_outputs
