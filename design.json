@@ -88,7 +88,10 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/rlb_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64",
+    "rlb_port"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,

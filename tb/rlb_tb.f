@@ -1,7 +1,5 @@
 -f rtl/rlb_port.f
 -f rtl/rlb_top.f
-models/fakeregfile_128x64.v
-models/fakeregfile_64x64.v
 model/rlb_model_pkg.sv
 tb/rlb_tb_pkg.sv
 tb/rlb_lane_partner.sv
