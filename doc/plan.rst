@@ -586,6 +586,45 @@ which is why it is above the planned 1,056. Placement repair added about
 18% to the top's cell area, mostly buffers on long wires and scan ports,
 which is why the placed utilization exceeds the planned one.
 
+First routed partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition has been taken through its clock tree, routing, fill, GDS
+and views. The figures below come from its second routed run, checked with
+the sign-off groups for slack, clocks, electrical rules, constraints,
+exceptions, placement, routing and the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells, hold cells included
+     - 11,926 (3,486 hold cells)
+   * - Cell area
+     - 2,098.3 um2
+   * - Utilization
+     - 68.0%
+   * - Wire length
+     - 52.8 mm
+   * - Worst setup slack, ``func`` at the slow corner
+     - +8.9 ps
+   * - Worst hold slack, ``func`` at the fast corner
+     - -20.6 ps (95 endpoints)
+   * - Global route overflow and router violations
+     - 0 and 0
+   * - Sign-off groups passed
+     - placement, grid, routing, electrical, clocks, constraints, exceptions
+   * - Sign-off groups failed
+     - slack, and the port entries of the sign-off configuration
+
+Hold padding on the 258 PHY inputs and the top-facing inputs raised the
+utilization from the planned 58% to 68%. The 95 hold misses are top-facing
+inputs whose window under the partition's port budgets is about 25 to 30 ps
+too short, and the output ``clk_phy_out`` misses both setup and hold in mode
+``shift`` under the 5 ns entry that covers every port in that mode. Both are
+budget questions still open.
+
 Pins
 ~~~~
 
@@ -667,8 +706,39 @@ the partition's ``clk_core`` pin.
      - 160
 
 The partition's constraints give ``clk_phy`` this value as its source
-latency. It is a budget, to be replaced by the arrival measured after the
-partition's first clock tree, and flat timing checks it.
+latency. It is a budget, to be replaced by the measured arrival, and flat
+timing checks it. In the partition's first routed run ``clk_phy_out`` left
+its pin 110.7 ps after the ``clk_core`` pin at the slow corner (mean), about
+136 ps with the top's buffer, so the budget is pessimistic by about 24 ps.
+
+The same run measured these arrivals from the partition's ``clk_core`` pin
+(means, slow corner). The crossing gap is the largest arrival difference
+between crossing registers of ``clk_core`` and ``clk_phy``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Partition ``clk_core`` registers
+     - 236.5 ps (skew 13.6 ps)
+     - 138.3 ps (skew 8.2 ps)
+   * - Partition ``clk_phy`` registers, loop budget included
+     - 258.0 ps (skew 5.1 ps)
+     - 147.8 ps (skew 4.1 ps)
+   * - Crossing gap, ``func``
+     - 25.9 ps
+     - 13.5 ps
+   * - Crossing gap, ``shift``
+     -
+     - 27.5 ps
+
+The divider's output flop and the clock select's bypass input hang on the
+pin's net, and three BUFx12 buffers ahead of the ``clk_core`` root start
+the register trees later. To keep the partition's ``clk_core`` registers
+within 100 ps of the top's at 350 ps, the top's clock must reach the
+partition pin between about 14 and 214 ps after the top's own pin.
 
 Every crossing between ``clk_core`` and a divided clock has one 941 ps
 period, less the setup uncertainty of the capturing clock (3% of its
