@@ -734,9 +734,8 @@ between crossing registers of ``clk_core`` and ``clk_phy``.
      -
      - 27.5 ps
 
-The divider's output flop and the clock select's bypass input hang on the
-pin's net, and three BUFx12 buffers ahead of the ``clk_core`` root start
-the register trees later. To keep the partition's ``clk_core`` registers
+Three BUFx12 delay buffers ahead of the ``clk_core`` root set that gap in
+this run. To keep the partition's ``clk_core`` registers
 within 100 ps of the top's at 350 ps, the top's clock must reach the
 partition pin between about 14 and 214 ps after the top's own pin.
 
