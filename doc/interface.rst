@@ -267,8 +267,7 @@ PHY ports and the clocks are timed to ``clk_core``.
      - in
      - ``clk_core``
      - This node's peer number and session number
-   * - ``stat_rx_flit``, ``stat_rx_crc_error``, ``stat_rx_frame_error``,
-       ``stat_rx_overflow``, ``stat_tx_flit``
+   * - ``stat_rx_frame_error``, ``stat_rx_overflow``
      - out
      - ``clk_core``
      - One-cycle event pulses for the status counters

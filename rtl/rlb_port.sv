@@ -30,11 +30,8 @@ module rlb_port
   output logic [4:0]              tx_level,
   input  logic [PEER_FIELD-1:0]   cfg_node,
   input  logic [SESSION_BITS-1:0] cfg_session,
-  output logic                    stat_rx_flit,
-  output logic                    stat_rx_crc_error,
   output logic                    stat_rx_frame_error,
-  output logic                    stat_rx_overflow,
-  output logic                    stat_tx_flit
+  output logic                    stat_rx_overflow
 );
 
   logic                    reset_n;
@@ -66,7 +63,6 @@ module rlb_port
   logic                    built_valid;
   logic [BEAT_BITS-1:0]    built_data;
   logic                    built_second;
-  logic                    flit_sent;
 
   // PIN REGISTERS
   always_ff @(posedge clk_core) begin
@@ -193,24 +189,17 @@ module rlb_port
     .beat_second   (built_second),
     .phy_tx_data   (phy_tx_data),
     .phy_tx_valid  (phy_tx_valid),
-    .phy_tx_sof    (phy_tx_sof),
-    .flit_sent     (flit_sent)
+    .phy_tx_sof    (phy_tx_sof)
   );
 
   // STATUS EVENT REGISTERS
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      stat_rx_flit <= 1'b0;
-      stat_rx_crc_error <= 1'b0;
       stat_rx_frame_error <= 1'b0;
       stat_rx_overflow <= 1'b0;
-      stat_tx_flit <= 1'b0;
     end else begin
-      stat_rx_flit <= rx_last;
-      stat_rx_crc_error <= rx_crc_bad;
       stat_rx_frame_error <= frame_error;
       stat_rx_overflow <= overflow;
-      stat_tx_flit <= flit_sent;
     end
   end
 

@@ -109,9 +109,6 @@ module rlb_top
   logic [NUM_PORTS-1:0][4:0]               tx_level;
   logic [NUM_PORTS-1:0]                    stat_rx_frame_error;
   logic [NUM_PORTS-1:0]                    stat_rx_overflow;
-  logic [NUM_PORTS-1:0]                    stat_unused_rx_flit;
-  logic [NUM_PORTS-1:0]                    stat_unused_rx_crc_error;
-  logic [NUM_PORTS-1:0]                    stat_unused_tx_flit;
 
   // TRANSMIT
   logic [NUM_PORTS-1:0]                    stage_free_now;
@@ -247,11 +244,8 @@ module rlb_top
     .tx_level            (tx_level[0]),
     .cfg_node            (cfg_node),
     .cfg_session         (cfg_session),
-    .stat_rx_flit        (stat_unused_rx_flit[0]),
-    .stat_rx_crc_error   (stat_unused_rx_crc_error[0]),
     .stat_rx_frame_error (stat_rx_frame_error[0]),
-    .stat_rx_overflow    (stat_rx_overflow[0]),
-    .stat_tx_flit        (stat_unused_tx_flit[0])
+    .stat_rx_overflow    (stat_rx_overflow[0])
   );
 
   rlb_port u_port1 (
@@ -283,11 +277,8 @@ module rlb_top
     .tx_level            (tx_level[1]),
     .cfg_node            (cfg_node),
     .cfg_session         (cfg_session),
-    .stat_rx_flit        (stat_unused_rx_flit[1]),
-    .stat_rx_crc_error   (stat_unused_rx_crc_error[1]),
     .stat_rx_frame_error (stat_rx_frame_error[1]),
-    .stat_rx_overflow    (stat_rx_overflow[1]),
-    .stat_tx_flit        (stat_unused_tx_flit[1])
+    .stat_rx_overflow    (stat_rx_overflow[1])
   );
 
   rlb_port u_port2 (
@@ -319,11 +310,8 @@ module rlb_top
     .tx_level            (tx_level[2]),
     .cfg_node            (cfg_node),
     .cfg_session         (cfg_session),
-    .stat_rx_flit        (stat_unused_rx_flit[2]),
-    .stat_rx_crc_error   (stat_unused_rx_crc_error[2]),
     .stat_rx_frame_error (stat_rx_frame_error[2]),
-    .stat_rx_overflow    (stat_rx_overflow[2]),
-    .stat_tx_flit        (stat_unused_tx_flit[2])
+    .stat_rx_overflow    (stat_rx_overflow[2])
   );
 
   rlb_port u_port3 (
@@ -355,11 +343,8 @@ module rlb_top
     .tx_level            (tx_level[3]),
     .cfg_node            (cfg_node),
     .cfg_session         (cfg_session),
-    .stat_rx_flit        (stat_unused_rx_flit[3]),
-    .stat_rx_crc_error   (stat_unused_rx_crc_error[3]),
     .stat_rx_frame_error (stat_rx_frame_error[3]),
-    .stat_rx_overflow    (stat_rx_overflow[3]),
-    .stat_tx_flit        (stat_unused_tx_flit[3])
+    .stat_rx_overflow    (stat_rx_overflow[3])
   );
 
   // CONFIGURATION

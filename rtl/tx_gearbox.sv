@@ -18,8 +18,7 @@ module tx_gearbox
   input  logic                 beat_second,
   output logic [PHY_BITS-1:0]  phy_tx_data,
   output logic                 phy_tx_valid,
-  output logic                 phy_tx_sof,
-  output logic                 flit_sent
+  output logic                 phy_tx_sof
 );
 
   localparam int WORD_BEATS = PHY_BITS / BEAT_BITS;
@@ -100,9 +99,7 @@ module tx_gearbox
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_sof <= 1'b0;
-      flit_sent <= 1'b0;
     end else begin
-      flit_sent <= (phase == 2'd3) & beat_valid & beat_second;
       if (phase == 2'd3) begin
         word_valid <= beat_valid;
         word_sof <= beat_valid & ~beat_second;
