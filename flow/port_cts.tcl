@@ -80,8 +80,9 @@ set_dont_touch [concat [get_cells [list $divider_flop [$inverter getName] $clock
 # REGISTER TREES BEHIND THE DIVIDER
 # The clk_phy registers wait for the divider, the top's loop buffer and their own tree, which
 # the constraints hold as clk_phy's source latency. Buffers go ahead of the clk_core root
-# until the mean clk_phy arrival at the crossing registers is within half the aim of the
-# mean clk_core arrival, at the slow corner.
+# until the mean clk_phy arrival at the crossing registers is within the aim of the mean
+# clk_core arrival, at the slow corner. Each buffer also adds to the derated clock path of
+# every port, so no more go in than the aim needs.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -94,7 +95,7 @@ for {set step 0} {$step <= 6} {incr step} {
   set phy_mean [lindex [arrival_range [register_arrivals clk_phy func_slow $clock_drivers] $phy_crossing] 1]
   set gap [expr {$phy_mean - $core_mean}]
   puts "crossing registers: clk_phy mean [format %.1f $phy_mean] ps, clk_core mean [format %.1f $core_mean] ps, [llength $delay_buffers] delay buffers"
-  if {$gap <= $crossing_skew_aim / 2.0} {
+  if {$gap <= $crossing_skew_aim} {
     break
   }
   set root_inputs {}
@@ -119,9 +120,9 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Hold padding takes the kit's delay cells, which the flow otherwise leaves out, where setup
 # has room. Their delay grows about three times from the fast to the slow corner, against
-# two for buffers, so the top-facing inputs, whose budgets leave little room for setup,
-# are padded with buffers in a second pass.
-set tight_nets [get_nets -of_objects [get_ports $tight_inputs]]
+# two for buffers, so the paths of the top-facing ports, whose budgets leave little room
+# for setup, are padded with buffers in a second pass.
+set tight_nets [get_nets -of_objects [concat [get_fanout -from [get_ports $tight_inputs] -pin_levels 1] [get_fanin -to [get_ports $tight_outputs]]]]
 set_dont_touch $tight_nets
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -20,12 +20,8 @@ if {[file exists $results_dir/global_congestion.rpt]} {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set tight_nets [get_nets -of_objects [get_ports $tight_inputs]]
-set_dont_touch $tight_nets
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
-unset_dont_touch $tight_nets
+
+# Hold touch-up with buffers alone: the tree stage placed the delay cells where setup has room
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement

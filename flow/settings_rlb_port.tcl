@@ -42,7 +42,7 @@ set clock_mux u_port_clocks.u_clock_mux.u_ao
 set clock_mux_master AO22x2_ASAP7_75t_SL
 set clock_output_buffer BUFx6f_ASAP7_75t_SL
 set crossing_skew_limit 80
-set crossing_skew_aim 40
+set crossing_skew_aim 50
 
 # STAGE CHECKS
 # In shift the clock select passes clk_core, so the divided clock's input ends there
@@ -50,10 +50,11 @@ set crossing_skew_aim 40
 set dead_end_pins {u_port_clocks.u_clock_mux.u_ao/A1}
 
 # TIMING REPAIR
-set setup_margin 10
+set setup_margin 20
 set hold_margin 10
 set hold_buffer_percent 100
 set tight_inputs {rx_ready tx_* cfg_* rst_n div_rst_n scan_in*}
+set tight_outputs {rx_* tx_level* stat_* scan_out*}
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # FILL
