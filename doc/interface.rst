@@ -270,7 +270,8 @@ PHY ports and the clocks are timed to ``clk_core``.
    * - ``stat_rx_frame_error``, ``stat_rx_overflow``
      - out
      - ``clk_core``
-     - One-cycle event pulses for the status counters
+     - One-cycle pulses for a framing error and a dropped flit, for the
+       status counters and the probe
 
 Beat 0 of a flit on ``tx_`` is the first beat after a ``tx_last`` or after
 reset.

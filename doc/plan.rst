@@ -438,10 +438,10 @@ columns, so each of them and the ring cross any cut inside the band.
    * - Ring
      - 384
    * - Four partitions' north-edge pins (``rx_`` 68, ``tx_`` 84, ``cfg_`` 9,
-       ``stat_`` 5, resets 2)
-     - 672
+       ``stat_`` 2, resets 2)
+     - 660
    * - Total
-     - 1,056
+     - 1,044
 
 The horizontal layers of the top are M2, M4 and M6. The platform's track
 grid gives M2 seven tracks in each 0.27 um row, one of which lies under the
@@ -454,9 +454,11 @@ um. We use at most 70% of the tracks.
 The banks block M1 to M4 over their full height of 33.6 um, so a cut through
 a bank pair has only M6 there. That part of the band carries
 33.6 x 14.5 x 0.7 = 341 wires. The rows beside the banks carry
-(22.2 + 20.8 + 14.5) x 0.7 = 40.3 wires per um, so the other 715 wires need
-17.7 um. The band must therefore be at least 33.6 + 17.7 = 51.3 um tall,
-which is 51.84 um in whole pairs of rows. At exactly 16 peers the banks are
+(22.2 + 20.8 + 14.5) x 0.7 = 40.3 wires per um, so the other 703 wires need
+17.4 um. The band must therefore be at least 33.6 + 17.4 = 51.0 um tall,
+which is 51.30 um in whole pairs of rows. The first placement run counted
+1,056 wires and 51.84 um, before three unused status outputs left the
+partition. At exactly 16 peers the banks are
 28.0 um tall and the minimum falls. The outline below gives the band more
 height than this, so the area sets the band and the track count only bounds
 it.
@@ -582,7 +584,7 @@ height is set by the top's area, not by its tracks. The run's first global
 route of the top found its busiest cut at x = 128.16 um, through a bank of
 beat 3, with 1,944 wires against 3,239 free tracks (60%) and no overflow
 in the band or anywhere else. That count includes the band's local nets,
-which is why it is above the planned 1,056. Placement repair added about
+which is why it is above the 1,056 wires that run planned. Placement repair added about
 18% to the top's cell area, mostly buffers on long wires and scan ports,
 which is why the placed utilization exceeds the planned one.
 
