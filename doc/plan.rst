@@ -584,9 +584,9 @@ height is set by the top's area, not by its tracks. The run's first global
 route of the top found its busiest cut at x = 128.16 um, through a bank of
 beat 3, with 1,944 wires against 3,239 free tracks (60%) and no overflow
 in the band or anywhere else. That count includes the band's local nets,
-which is why it is above the 1,056 wires that run planned. Placement repair added about
-18% to the top's cell area, mostly buffers on long wires and scan ports,
-which is why the placed utilization exceeds the planned one.
+which is why it is above the 1,056 wires that run planned. Placement repair
+added about 18% to the top's cell area, mostly buffers on long wires and
+scan ports, which is why the placed utilization exceeds the planned one.
 
 First routed partition
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -805,8 +805,9 @@ first placement run. The other main sizes and margins are these.
 The receive skid is sized from the ``rx_ready`` round trip. ``rx_ready``
 leaves a top register and is registered again at the partition pin, so a
 beat can still leave the partition in the cycle in which ``rx_ready``
-falls and in the one after. The skid must hold those beats and every later beat of a flit it has
-started, because a flit is never cut, so it holds one whole flit (8 beats).
+falls and in the one after. The skid must hold those beats and every later
+beat of a flit it has started, because a flit is never cut, so it holds one
+whole flit (8 beats).
 A new flit is taken only while at most one beat is held, and otherwise it
 is dropped whole. The link runs at line rate, so held beats drain only while
 the lane idles, which is why the top keeps ``rx_ready`` high with two flit
