@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 LEVELS := rlb_port rlb_top
 
-.PHONY: all test ci bench clean
+.PHONY: all test ci bench early-port early-top clean
 
 all: test
 
@@ -20,6 +20,14 @@ bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-bench/$$level || exit 1; \
 	done
+
+# CONSTRAINTS BEFORE ROUTING
+# The partition is judged on its placed layout, the top on its synthesized netlist.
+early-port: build/flow-rlb_port/placed.odb
+	signoff run signoff/rlb_port.toml --early build/flow-rlb_port/placed.def --out build/signoff-early/rlb_port
+
+early-top: build/flow-synth/rlb_top/synth.v
+	signoff run signoff/rlb_top.toml --early build/flow-synth/rlb_top/synth.v --out build/signoff-early/rlb_top
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk

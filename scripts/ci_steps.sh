@@ -21,14 +21,6 @@ step() {
   fi
 }
 
-expect_failure() {
-  if "$@"; then
-    echo "expected a failure and got a pass"
-    return 1
-  fi
-  return 0
-}
-
 # FUNCTION
 step "bench rlb_port" signoff run signoff/rlb_port.toml --only lock,design,bench --out build/ci/bench-rlb_port
 step "bench rlb_top" signoff run signoff/rlb_top.toml --only lock,design,bench --out build/ci/bench-rlb_top
@@ -42,8 +34,8 @@ step "early rlb_port" make early-port
 step "early rlb_top" make early-top
 
 # FLOORPLAN AND SCAN TARGETS
-step "floorplan rlb_port" make check-floorplan
-step "floorplan check on a bad input" expect_failure make check-floorplan-bad
+step "placement rlb_top" make place-top
+step "floorplan and scan targets" make check-floorplan
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,5 +1,6 @@
 include = "signoff/rlb_port.limits.toml"
 design = "designs/rlb_port.json"
+related_clocks = [["clk_core", "clk_phy"]]
 
 [files]
 synth = "build/flow-synth/rlb_port/synth.v"
@@ -19,3 +20,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+
+# PORT BUDGETS
+# Derived from the top's budgets in the plan, section on partition budgets.
+[[timing.port]]
+name = "phy_rx_*"
+modes = ["func"]
+input_ns = [-0.1, 1.53]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "phy_tx_*"
+modes = ["func"]
+output_ns = [0.0, 1.63]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_phy_out"
+modes = ["func"]
+output_ns = [0.0, 0.777]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.07, 0.62]
+output_ns = [-0.07, 0.62]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
