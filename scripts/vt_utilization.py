@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+# The specification's targets
+SLVT_LIMIT = 0.28
+UTILIZATION = {"rlb_port": 0.58, "rlb_top": 0.52}
+PARTITION_MASTER = "rlb_port"
+PARTITIONS = 4
+
+# Physical cells carry no logic and no threshold of their own
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SLVT = re.compile(r"_ASAP7_75t_SL$")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
+class InputError(Exception):
+    pass
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        if not Path(path).is_file():
+            raise InputError(f"missing LEF {path}")
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                macro = words[1] if words[0] == "MACRO" else None
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
+def read_def(path):
+    if not Path(path).is_file():
+        raise InputError(f"missing DEF {path}")
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not die or not section or not re.search(r"^END DESIGN", text, re.M):
+        raise InputError(f"{path} lacks UNITS, DIEAREA, COMPONENTS or END DESIGN")
+    scale = int(units.group(1))
+    x0, y0, x1, y1 = (int(value) / scale for value in die.groups())
+
+    rows = re.findall(r"^ROW \S+ (\S+) -?\d+ -?\d+ \S+ DO (\d+) BY (\d+)", text, re.M)
+
+    masters = []
+    body = section.group(2)
+    statements = [part.strip() for part in body.split(";") if part.strip()]
+    for statement in statements:
+        match = re.match(r"^- (\S+) (\S+)", statement)
+        if not match:
+            raise InputError(f"{path}: unparsed component '{statement[:60]}'")
+        masters.append(match.group(2))
+    if len(masters) != int(section.group(1)):
+        raise InputError(f"{path}: {len(masters)} components against the count of {section.group(1)}")
+    return {"die": (x1 - x0) * (y1 - y0), "rows": rows, "masters": masters}
+
+
+def measure(level, path, sizes):
+    design = read_def(path)
+    missing = sorted({master for master in design["masters"] if master not in sizes})
+    if missing:
+        raise InputError(f"{path}: no LEF size for {', '.join(missing[:5])}")
+
+    cells = 0
+    slvt = 0
+    area = 0.0
+    partitions = 0.0
+    for master in design["masters"]:
+        width, height = sizes[master]
+        if master == PARTITION_MASTER:
+            partitions += width * height
+            continue
+        if master.startswith("FILLER"):
+            continue
+        area += width * height
+        if STANDARD_CELL.search(master) and not PHYSICAL.match(master):
+            cells += 1
+            slvt += bool(SLVT.search(master))
+
+    if level == "rlb_port":
+        row_area = 0.0
+        for site_name, count_x, count_y in design["rows"]:
+            site_width, site_height = sizes_of_site(site_name)
+            row_area += int(count_x) * int(count_y) * site_width * site_height
+        if row_area <= 0:
+            raise InputError(f"{path}: no rows")
+        available = row_area
+    else:
+        if partitions == 0:
+            raise InputError(f"{path}: no {PARTITION_MASTER} instance")
+        available = design["die"] - partitions
+    if cells == 0:
+        raise InputError(f"{path}: no standard cells")
+    return {"cells": cells, "slvt": slvt, "area": area, "available": available}
+
+
+SITES = {}
+
+
+def sizes_of_site(name):
+    if name not in SITES:
+        raise InputError(f"no LEF size for site {name}")
+    return SITES[name]
+
+
+def read_sites(paths):
+    for path in paths:
+        site = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "SITE":
+                site = words[1]
+            elif len(words) >= 2 and words[0] in ("MACRO", "END"):
+                site = None
+            elif site and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                SITES[site] = (float(words[1]), float(words[3].rstrip(";")))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold each placed level to the specification's SLVT share and utilization.")
+    parser.add_argument("--port-def")
+    parser.add_argument("--top-def")
+    parser.add_argument("--lef", action="extend", nargs="+", required=True)
+    arguments = parser.parse_args()
+    inputs = {"rlb_port": arguments.port_def, "rlb_top": arguments.top_def}
+    if not any(inputs.values()):
+        parser.error("give --port-def, --top-def or both")
+
+    faults = []
+    results = {}
+    try:
+        sizes = read_lef_sizes(arguments.lef)
+        read_sites(arguments.lef)
+        for level, path in inputs.items():
+            if path:
+                results[level] = measure(level, path, sizes)
+                digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12]
+                print(f"input {level} {path} sha256 {digest}")
+    except (InputError, OSError, ValueError) as error:
+        print(f"FAULT {error}")
+        return 1
+
+    print("level\tcells\tSLVT cells\tSLVT share\tlimit\tcell area (um2)\tarea (um2)\tutilization\ttarget")
+    for level, result in results.items():
+        share = result["slvt"] / result["cells"]
+        utilization = result["area"] / result["available"]
+        print(f"{level}\t{result['cells']}\t{result['slvt']}\t{share:.3f}\t{SLVT_LIMIT:.2f}\t{result['area']:.1f}\t"
+              f"{result['available']:.1f}\t{utilization:.3f}\t{UTILIZATION[level]:.2f}")
+        if share > SLVT_LIMIT:
+            faults.append(f"{level} SLVT share {share:.3f} above {SLVT_LIMIT:.2f}")
+        if utilization > UTILIZATION[level]:
+            faults.append(f"{level} utilization {utilization:.3f} above {UTILIZATION[level]:.2f}")
+
+    if len(results) == 2:
+        port = results["rlb_port"]
+        top = results["rlb_top"]
+        cells = PARTITIONS * port["cells"] + top["cells"]
+        slvt = PARTITIONS * port["slvt"] + top["slvt"]
+        print(f"design\t{cells}\t{slvt}\t{slvt / cells:.3f}\t{SLVT_LIMIT:.2f}")
+        if slvt / cells > SLVT_LIMIT:
+            faults.append(f"design SLVT share {slvt / cells:.3f} above {SLVT_LIMIT:.2f}")
+
+    for fault in faults:
+        print(f"FAULT {fault}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
