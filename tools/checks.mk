@@ -1,0 +1,129 @@
+POPPY ?= poppy
+LAYPNR ?= laypnr
+PYTHON ?= python3
+
+OWN_DIR := build/own-checks
+CHECK_THREADS := 2
+PLACED_PORT_DIR := build/flow-rlb_port
+PLACED_TOP_DIR := build/flow-rlb_top
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: own-checks scan-shift scan-shift-port scan-shift-top scan-shift-bad \
+  known-outputs known-outputs-port known-outputs-top known-outputs-bad \
+  vt-utilization vt-utilization-bad own-checks-bad
+
+own-checks: scan-shift known-outputs vt-utilization
+
+own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad
+
+# CELL MODELS
+# The kit models only its RVT cells. Run-time copies under each threshold's suffix let
+# the netlists' LVT and SLVT cells run with the same functions.
+KIT_MODELS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+CELL_MODELS := $(foreach model,$(KIT_MODELS),$(foreach vt,R L SL,$(OWN_DIR)/cells/$(model)_$(vt).v))
+PHYSICAL_MODELS := $(KIT_DIR)/verilog/stdcell/empty.v
+BANK_MODELS := models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+
+$(OWN_DIR)/cells/%_R.v $(OWN_DIR)/cells/%_L.v $(OWN_DIR)/cells/%_SL.v: $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_%.v
+	mkdir -p $(@D)
+	for vt in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $< > $(@D)/$*_$$vt.v; \
+	done
+
+# Four states, cells without delays or timing checks, two threads
+SIMULATE = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+  $(addprefix -v ,$(CELL_MODELS) $(PHYSICAL_MODELS) $(BANK_MODELS))
+
+# SCAN SHIFT
+# Each level's netlist is written from its placed database, after the chains were
+# stitched. The top's run takes the partition's own scan netlist for every copy.
+PORT_SCAN_DB ?= $(PLACED_PORT_DIR)/placed.odb
+TOP_SCAN_DB ?= $(PLACED_TOP_DIR)/placed.odb
+PORT_SCAN_NETLIST ?= $(OWN_DIR)/rlb_port/scan.v
+TOP_SCAN_NETLIST ?= $(OWN_DIR)/rlb_top/scan.v
+
+define scan_netlist
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $(abspath $<) $(abspath $@) > $(@D)/scan_netlist.tcl
+	$(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(@D)/scan_netlist.tcl > $(@D)/scan_netlist.log 2>&1 \
+	  || { cat $(@D)/scan_netlist.log; exit 1; }
+endef
+
+$(OWN_DIR)/rlb_port/scan.v: $(PORT_SCAN_DB)
+	$(scan_netlist)
+
+$(OWN_DIR)/rlb_top/scan.v: $(TOP_SCAN_DB)
+	$(scan_netlist)
+
+# scan_run: folder, top module, chains, netlists, define, passes, pclk chains
+# The trace gives each chain's length and polarity from the netlist, the simulation
+# measures them, and the comparison fails on any difference or a chain that breaks.
+scan_run = mkdir -p $(1) && \
+  { $(PYTHON) scripts/scan_chains.py trace --top $(2) --chains $(3) --netlist $(4) \
+    --cells $(CELL_MODELS) $(PHYSICAL_MODELS) $(BANK_MODELS) --out $(1)/chains.tsv > $(1)/trace.log; \
+    status=$$?; cat $(1)/trace.log; [ $$status -eq 0 ]; } && \
+  length=$$(awk -F'\t' 'NR > 1 && $$3 > max { max = $$3 } END { print max + 0 }' $(1)/chains.tsv) && \
+  { timeout 1800 $(SIMULATE) $(5) $(4) tb/gate/scan_shift_tb.sv --top scan_shift_tb +max_length=$$length \
+    > $(1)/scan_shift.log 2>&1; echo "simulator exit $$?" >> $(1)/scan_shift.log; } && \
+  { $(PYTHON) scripts/scan_chains.py compare --trace $(1)/chains.tsv --log $(1)/scan_shift.log \
+    --passes $(6) --pclk-chains $(7) > $(1)/scan_shift.tsv; status=$$?; cat $(1)/scan_shift.tsv; \
+    [ $$status -eq 0 ] && grep -q "simulator exit 0" $(1)/scan_shift.log; }
+
+scan-shift: scan-shift-port scan-shift-top
+
+scan-shift-port: $(CELL_MODELS) $(PORT_SCAN_NETLIST)
+	@$(call scan_run,$(OWN_DIR)/rlb_port,rlb_port,4,$(PORT_SCAN_NETLIST),,all,)
+
+scan-shift-top: $(CELL_MODELS) $(PORT_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
+	@$(call scan_run,$(OWN_DIR)/rlb_top,rlb_top,24,$(TOP_SCAN_NETLIST) $(PORT_SCAN_NETLIST),-DSCAN_TOP,all pclk core,7)
+
+# The bad case ties one flop's scan enable low: its chain must fail
+scan-shift-bad: $(CELL_MODELS)
+	@! ( $(call scan_run,$(OWN_DIR)/bad-scan,rlb_port,4,tests/cases/scan_port_se_low.v,,all,) )
+
+# KNOWN OUTPUTS AFTER RESET
+# Synthesized netlists from an unknown start. Every control output must be known within
+# KNOWN_LIMIT clk_core cycles of the last reset pin rising: the sequence after rst_n
+# takes about 20 (synchronizer, eight cycles of divider start, eight until the domain
+# reset ends, the pipelines), so 32 leaves margin and still catches an output that waits
+# for traffic.
+KNOWN_LIMIT := 32
+PORT_SYNTH_NETLIST ?= build/flow-synth/rlb_port/synth.v
+TOP_SYNTH_NETLIST ?= build/flow-synth/rlb_top/synth.v
+
+# known_run: folder, netlists, define
+known_run = mkdir -p $(1) && \
+  { timeout 1800 $(SIMULATE) $(3) $(2) tb/gate/reset_known_tb.sv --top reset_known_tb +limit=$(KNOWN_LIMIT) \
+    > $(1)/known.log 2>&1; status=$$?; grep "^KNOWN" $(1)/known.log; \
+    [ $$status -eq 0 ] && grep -q "^KNOWN PASS" $(1)/known.log; }
+
+known-outputs: known-outputs-port known-outputs-top
+
+known-outputs-port: $(CELL_MODELS) $(PORT_SYNTH_NETLIST)
+	@$(call known_run,$(OWN_DIR)/known-rlb_port,$(PORT_SYNTH_NETLIST),)
+
+known-outputs-top: $(CELL_MODELS) $(PORT_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
+	@$(call known_run,$(OWN_DIR)/known-rlb_top,$(PORT_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST),-DKNOWN_TOP)
+
+# The bad case has an rx_valid that toggles without a reset: it must fail
+known-outputs-bad: $(CELL_MODELS)
+	@! ( $(call known_run,$(OWN_DIR)/bad-known,tests/cases/known_port_valid_free.v,) )
+
+# SLVT SHARE AND UTILIZATION
+# The top's partition footprint comes from the abstract that its placement read.
+PORT_PLACED_DEF ?= $(PLACED_PORT_DIR)/placed.def
+TOP_PLACED_DEF ?= $(PLACED_TOP_DIR)/placed.def
+PORT_FOOTPRINT_LEF ?= $(PLACED_PORT_DIR)/rlb_port_placed.lef
+SIZE_LEFS := $(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+vt-utilization:
+	mkdir -p $(OWN_DIR)
+	$(PYTHON) scripts/vt_utilization.py --port-def $(PORT_PLACED_DEF) --top-def $(TOP_PLACED_DEF) \
+	  --lef $(SIZE_LEFS) $(PORT_FOOTPRINT_LEF) > $(OWN_DIR)/vt_utilization.tsv; \
+	  status=$$?; cat $(OWN_DIR)/vt_utilization.tsv; [ $$status -eq 0 ]
+
+# Bad cases: a partition with 44% SLVT cells, and a DEF cut inside its components
+vt-utilization-bad:
+	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_slvt_heavy.def --lef $(SIZE_LEFS)
+	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_components_cut.def --lef $(SIZE_LEFS)
