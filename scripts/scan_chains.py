@@ -351,6 +351,13 @@ def trace(arguments):
             faults.append(f"chain {index}: scan_in[{index}] reaches {out_port}")
         on_chains += flops
         through = ",".join(f"{segment[0]}.{segment[1]}" for segment in segments) or "-"
+        if arguments.partition_base is not None:
+            expected = "-"
+            if index >= arguments.partition_base:
+                offset = index - arguments.partition_base
+                expected = f"u_port{offset // 4}.scan_in[{offset % 4}]"
+            if through != expected:
+                faults.append(f"chain {index}: runs through {through}, {expected} expected")
         polarity = (flops + inverters) % 2
         rows.append((index, out_port, flops, inverters, polarity, through))
 
@@ -423,6 +430,8 @@ def main():
     tracing.add_argument("--top", required=True)
     tracing.add_argument("--chains", type=int, required=True)
     tracing.add_argument("--out", required=True)
+    tracing.add_argument("--partition-base", type=int,
+                         help="first top chain that runs through a partition, four to each u_portN")
     comparing = commands.add_parser("compare", help="compare a shift simulation log with a trace")
     comparing.add_argument("--trace", required=True)
     comparing.add_argument("--log", required=True)
