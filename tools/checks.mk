@@ -55,12 +55,12 @@ $(OWN_DIR)/rlb_port/scan.v: $(PORT_SCAN_DB)
 $(OWN_DIR)/rlb_top/scan.v: $(TOP_SCAN_DB)
 	$(scan_netlist)
 
-# scan_run: folder, top module, chains, netlists, define, passes, pclk chains
+# scan_run: folder, top module, chains, netlists, define, passes, pclk chains, trace options
 # The trace gives each chain's length and polarity from the netlist, the simulation
 # measures them, and the comparison fails on any difference or a chain that breaks.
 scan_run = mkdir -p $(1) && \
   { $(PYTHON) scripts/scan_chains.py trace --top $(2) --chains $(3) --netlist $(4) \
-    --cells $(CELL_MODELS) $(PHYSICAL_MODELS) $(BANK_MODELS) --out $(1)/chains.tsv > $(1)/trace.log; \
+    --cells $(CELL_MODELS) $(PHYSICAL_MODELS) $(BANK_MODELS) --out $(1)/chains.tsv $(8) > $(1)/trace.log; \
     status=$$?; cat $(1)/trace.log; [ $$status -eq 0 ]; } && \
   length=$$(awk -F'\t' 'NR > 1 && $$3 > max { max = $$3 } END { print max + 0 }' $(1)/chains.tsv) && \
   { timeout 1800 $(SIMULATE) $(5) $(4) tb/gate/scan_shift_tb.sv --top scan_shift_tb +max_length=$$length \
@@ -75,7 +75,7 @@ scan-shift-port: $(CELL_MODELS) $(PORT_SCAN_NETLIST)
 	@$(call scan_run,$(OWN_DIR)/rlb_port,rlb_port,4,$(PORT_SCAN_NETLIST),,all,)
 
 scan-shift-top: $(CELL_MODELS) $(PORT_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
-	@$(call scan_run,$(OWN_DIR)/rlb_top,rlb_top,24,$(TOP_SCAN_NETLIST) $(PORT_SCAN_NETLIST),-DSCAN_TOP,all pclk core,7)
+	@$(call scan_run,$(OWN_DIR)/rlb_top,rlb_top,24,$(TOP_SCAN_NETLIST) $(PORT_SCAN_NETLIST),-DSCAN_TOP,all pclk core,7,--partition-base 8)
 
 # The bad case ties one flop's scan enable low: its chain must fail
 scan-shift-bad: $(CELL_MODELS)
