@@ -11,6 +11,7 @@ all: test
 
 include tools/tools.mk
 -include tools/flow.mk
+-include tools/checks.mk
 
 # CHECKS RUN ON EVERY LANDING
 test ci:
