@@ -53,8 +53,9 @@ reorder unit are not counted here.
        dividers and releases it 8 ``clk_core`` cycles after they start.
      - Testbench run ``test=core_reset`` with an access in the first cycle
        after each reset passed in the full-RTL runs, which are four-state
-       and fail on any output left unknown after reset. The short
-       four-state simulation of the netlist has not run yet.
+       and fail on any output left unknown after reset. Our four-state
+       check on the synthesized netlists found every control output of the
+       top known 8 ``clk_core`` cycles after the last reset pin rose.
    * - 4
      - Flits dropped beyond the window never start the gap timer once the
        bitmap empties, so the source stalls, and after a 12-bit wrap stale

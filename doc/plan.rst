@@ -393,7 +393,30 @@ wrapper ``rlb_clock_gate``, with ``SE`` on ``scan_en``, so every gated flop
 shifts. A partition has four chains and the top eight of its own, with the
 ``pclk`` flops on chain 7. The chains are stitched by location after the
 first global placement, and none ends on the first stage of a
-synchronizer.
+synchronizer. Top chain 8 + 4p + c runs through chain c of partition p.
+
+Our scan shift check simulated every chain of the placed netlists of both
+levels and traced it through the netlist, and the two agreed on length and
+polarity. The placed netlists then held 26,595 scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+   * - ``rlb_port``
+     - 0 to 3
+     - 855 to 856
+   * - ``rlb_top``
+     - 0 to 6
+     - 1,830 to 1,831
+   * - ``rlb_top``
+     - 7 (``pclk``)
+     - 97
+
+Some chains pass through repair inverters, so whether a chain's output is
+inverted is read from the netlist for each chain.
 
 
 Floorplan
@@ -513,7 +536,9 @@ flit buffers and their write-data select (about 12,600 cells) and the
 reorder unit (about 14,600) are the largest parts. With four partitions of
 7,884 cells the total is about 77,000 cells at 32 peers and 65,000 at 16,
 so the rule for ``NUM_PEERS`` points to 32, before placement adds its
-buffers. The first synthesis
+buffers. After placement the top on the complete RTL held 59,875 cells and
+each partition 8,181, 92,599 in all, of which 5.6% are SLVT cells against
+the limit of 28%. The first synthesis
 of both levels replaces these estimates and sets ``NUM_PEERS``.
 
 Outline
@@ -587,6 +612,10 @@ in the band or anywhere else. That count includes the band's local nets,
 which is why it is above the 1,056 wires that run planned. Placement repair
 added about 18% to the top's cell area, mostly buffers on long wires and
 scan ports, which is why the placed utilization exceeds the planned one.
+A later top placement on the complete RTL reached 57.6%, which our
+utilization check fails against the specification's 52%. That placement
+stage also stopped on three unconstrained endpoints, so it is not a
+finished run.
 
 First routed partition
 ~~~~~~~~~~~~~~~~~~~~~~
