@@ -115,7 +115,7 @@ detailed_placement
 # registers' mean arrival.
 read_constraints
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold padding takes the kit's delay cells, which the flow otherwise leaves out, where setup

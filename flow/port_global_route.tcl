@@ -18,7 +18,7 @@ if {[file exists $results_dir/global_congestion.rpt]} {
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold touch-up with buffers alone: the tree stage placed the delay cells where setup has room
