@@ -768,9 +768,9 @@ NODE, GAP_TIMEOUT, CONTROL and SESSION form the configuration in force. It
 is held on the core side and loaded only when a write's request arrives
 there. It is loaded with the values in the table in every ``clk_core``
 cycle in which the synchronized ``presetn`` is asserted while the core
-family is in reset, and either reset alone leaves it as it is. SESSION steps by
-one, modulo 16, at the end of every core-family reset that does not overlap
-a ``presetn`` reset. Reads return the configuration in force.
+family is in reset, and either reset alone leaves it as it is. SESSION
+steps by one, modulo 16, at the end of every core-family reset in which the
+defaults were not loaded. Reads return the configuration in force.
 
 APB access
 ~~~~~~~~~~
@@ -781,9 +781,7 @@ sends a toggle request through a synchronizer to ``clk_core`` and holds
 ``apb_pready`` at 0 until the acknowledge toggle returns through a
 synchronizer on ``pclk``. It completes with 4 or 5 wait states (an access
 phase of 5 or 6 ``pclk`` cycles, by the phase of ``pclk`` against
-``clk_core``). The core side ignores request toggles while the
-synchronized ``presetn`` is asserted and for two ``clk_core`` cycles after,
-and answers them with an error.
+``clk_core``).
 
 An access completes with ``apb_pslverr`` at 1 in these cases:
 
@@ -791,8 +789,9 @@ An access completes with ``apb_pslverr`` at 1 in these cases:
 - the access is to a core-side register while the core family is in reset
   as seen through a synchronizer on ``pclk``, which fails at once and has
   no effect,
-- the request reaches the core side while its domain reset is asserted,
-  which has no effect,
+- the request reaches the core side while that side ignores requests
+  (during its domain reset, and while the synchronized ``presetn`` is
+  asserted and for two ``clk_core`` cycles after), which has no effect,
 - a core-family reset, seen on ``pclk``, ends the access before its
   acknowledge returns. The core side may have carried out a write before
   the reset, so software reads the register back.
