@@ -120,8 +120,8 @@ reorder unit are not counted here.
      - ``clk_phy`` leaves on ``clk_phy_out`` and returns on the clock input
        ``clk_phy`` through a top buffer that also drives ``phyN_clk``.
      - The partition's view stage checks every ``phy_*`` port for its
-       ``clk_phy`` arcs. All three corner views of the first routed
-       partition pass, and a copy with one arc moved to ``clk_core`` fails.
+       ``clk_phy`` arcs. All three corner views of the routed partition
+       pass, and a copy with one arc moved to ``clk_core`` fails.
        The top's early sign-off run, with the partition views present,
        passed its check for unconstrained endpoints. Flat timing has not
        run yet.
@@ -166,9 +166,9 @@ reorder unit are not counted here.
        which meets every stated bound. The ring flops stay at 350 ps.
      - Clock tree reports and the crossing-pair listing at both levels.
        The partition's flow stops when its crossing registers of
-       ``clk_core`` and ``clk_phy`` lie more than 80 ps apart. In its first
-       routed run they lay at most 25.9 ps apart at the slow corner and
-       13.5 ps at the fast corner. Not run at the top, and flat timing has
+       ``clk_core`` and ``clk_phy`` lie more than 80 ps apart. In its final
+       routed run so far they lay at most 47.2 ps apart at the slow corner
+       and 25.8 ps at the fast corner. Not run at the top, and flat timing has
        not run yet.
    * - R1
      - A restart flit overtaken on another lane by the next flit of its

@@ -217,8 +217,8 @@ which is the 160 ps loop budget of the plan less the 25 ps of the top's loop
 buffer and its wire.
 
 These budgets rest on estimates of wire and tree delay, and flat timing
-across the hierarchy has not run yet. The partition's first routed run
-missed hold at the fast corner by up to 21 ps on 95 top-facing inputs. The
+across the hierarchy has not run yet. The partition's final routed run so
+far missed hold at the fast corner by up to 18 ps on 89 top-facing inputs. The
 window between the minimum and maximum ``clk_core`` budgets is about 25 to
 30 ps too short for them, for example a minimum of -45 ps or a maximum of
 590 ps would serve. That choice is open, and so is an entry of its own for

@@ -617,13 +617,14 @@ utilization check fails against the specification's 52%. That placement
 stage also stopped on three unconstrained endpoints, so it is not a
 finished run.
 
-First routed partition
-~~~~~~~~~~~~~~~~~~~~~~
+Routed partition
+~~~~~~~~~~~~~~~~
 
 The partition has been taken through its clock tree, routing, fill, GDS
-and views. The figures below come from its second routed run, checked with
-the sign-off groups for slack, clocks, electrical rules, constraints,
-exceptions, placement, routing and the grid.
+and views. The figures below come from its final routed run so far, on a
+die of 66.1 um x 48.6 um from the outline plan rerun on the top's complete
+netlist, checked with the sign-off groups for slack, clocks, electrical
+rules, constraints, exceptions, placement, routing and the grid.
 
 .. list-table::
    :header-rows: 1
@@ -631,30 +632,31 @@ exceptions, placement, routing and the grid.
    * - Figure
      - Value
    * - Placed cells, hold cells included
-     - 11,926 (3,486 hold cells)
+     - 12,225 (3,808 hold cells)
    * - Cell area
-     - 2,098.3 um2
+     - 2,118.7 um2
    * - Utilization
-     - 68.0%
+     - 68.8%
    * - Wire length
-     - 52.8 mm
-   * - Worst setup slack, ``func`` at the slow corner
-     - +8.9 ps
+     - 52.2 mm
+   * - Worst setup slack, ``func``, slow, typical and fast corners
+     - +5.8, +44.0 and +62.6 ps
    * - Worst hold slack, ``func`` at the fast corner
-     - -20.6 ps (95 endpoints)
+     - -17.9 ps (89 endpoints)
    * - Global route overflow and router violations
      - 0 and 0
    * - Sign-off groups passed
-     - placement, grid, routing, electrical, clocks, constraints, exceptions
-   * - Sign-off groups failed
-     - slack, and the port entries of the sign-off configuration
+     - placement, grid, routing, electrical, clocks, constraints, sdc,
+       exceptions
+   * - Sign-off group failed
+     - slack
 
 Hold padding on the 258 PHY inputs and the top-facing inputs raised the
-utilization from the planned 58% to 68%. The 95 hold misses are top-facing
-inputs whose window under the partition's port budgets is about 25 to 30 ps
-too short, and the output ``clk_phy_out`` misses both setup and hold in mode
-``shift`` under the 5 ns entry that covers every port in that mode. Both are
-budget questions still open.
+utilization from the planned 58% to 68.8%. The 89 hold misses are
+top-facing inputs whose window under the partition's port budgets is about
+25 to 30 ps too short, and the output ``clk_phy_out`` misses both setup and
+hold in mode ``shift`` under the 5 ns entry that covers every port in that
+mode. Both are budget questions still open.
 
 Pins
 ~~~~
@@ -738,13 +740,13 @@ the partition's ``clk_core`` pin.
 
 The partition's constraints give ``clk_phy`` this value as its source
 latency. It is a budget, to be replaced by the measured arrival, and flat
-timing checks it. In the partition's first routed run ``clk_phy_out`` left
-its pin 110.7 ps after the ``clk_core`` pin at the slow corner (mean), about
-136 ps with the top's buffer, so the budget is pessimistic by about 24 ps.
+timing checks it. In the partition's final routed run ``clk_phy_out`` left
+its pin 115.5 ps after the ``clk_core`` pin at the slow corner (mean), about
+141 ps with the top's buffer, so the budget is pessimistic by about 20 ps.
 
 The same run measured these arrivals from the partition's ``clk_core`` pin
-(means, slow corner). The crossing gap is the largest arrival difference
-between crossing registers of ``clk_core`` and ``clk_phy``.
+(means). The crossing gap is the largest arrival difference between
+crossing registers of ``clk_core`` and ``clk_phy``.
 
 .. list-table::
    :header-rows: 1
@@ -753,22 +755,24 @@ between crossing registers of ``clk_core`` and ``clk_phy``.
      - Slow corner
      - Fast corner
    * - Partition ``clk_core`` registers
-     - 236.5 ps (skew 13.6 ps)
-     - 138.3 ps (skew 8.2 ps)
+     - 215.5 ps (skew 6.4 ps)
+     - 124.9 ps (skew 5.8 ps)
    * - Partition ``clk_phy`` registers, loop budget included
-     - 258.0 ps (skew 5.1 ps)
-     - 147.8 ps (skew 4.1 ps)
+     - 257.8 ps (skew 4.5 ps)
+     - 147.7 ps (skew 4.3 ps)
    * - Crossing gap, ``func``
-     - 25.9 ps
-     - 13.5 ps
+     - 47.2 ps
+     - 25.8 ps
    * - Crossing gap, ``shift``
      -
-     - 27.5 ps
+     - 13.2 ps
 
-Three BUFx12 delay buffers ahead of the ``clk_core`` root set that gap in
-this run. To keep the partition's ``clk_core`` registers
-within 100 ps of the top's at 350 ps, the top's clock must reach the
-partition pin between about 14 and 214 ps after the top's own pin.
+Two BUFx12 delay buffers ahead of the ``clk_core`` root set that gap. Each
+such buffer also lengthens the derated clock path at both ends of every
+port path, so the flow adds only as many as a mean gap of 50 ps needs. To
+keep the partition's ``clk_core`` registers within 100 ps of the top's at
+350 ps, the top's clock must reach the partition pin between about 35 and
+235 ps after the top's own pin.
 
 Every crossing between ``clk_core`` and a divided clock has one 941 ps
 period, less the setup uncertainty of the capturing clock (3% of its
