@@ -61,7 +61,9 @@ set core_inputs [get_ports {rx_ready tx_valid tx_data[*] tx_last tx_seq[*] tx_re
 set core_outputs [get_ports {rx_valid rx_data[*] rx_last rx_crc_bad tx_level[*] stat_* scan_out[*]}]
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 620 $core_inputs
-set_input_delay {*}$core_clock -min -70 $core_inputs
+# The top holds its outputs to the partitions 25 ps past its clock-to-output,
+# so the hold window here is 25 ps narrower than the hierarchy skew alone gives.
+set_input_delay {*}$core_clock -min -45 $core_inputs
 set_output_delay {*}$core_clock -max 620 $core_outputs
 set_output_delay {*}$core_clock -min -70 $core_outputs
 

@@ -51,9 +51,16 @@ set_output_delay {*}$phy_clock -min 0 $phy_outputs
 
 # OTHER PORTS ON CLK_CORE
 set core_inputs [get_ports {rx_ready tx_valid tx_data[*] tx_last tx_seq[*] tx_restart cfg_node[*] cfg_session[*] rst_n div_rst_n test_mode scan_en scan_in[*]}]
-set core_outputs [get_ports {rx_valid rx_data[*] rx_last rx_crc_bad tx_level[*] stat_* scan_out[*] clk_phy_out}]
+set core_outputs [get_ports {rx_valid rx_data[*] rx_last rx_crc_bad tx_level[*] stat_* scan_out[*]}]
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# CLK_PHY_OUT PORT
+# In shift the select passes clk_core, so the falling edge at half the period
+# launches the port's falling edge. It must reach the pin within the shift loop
+# budget less the top's buffer, counted from the clk_core pin as in func.
+set_output_delay -clock clk_core -max 4615 [get_ports clk_phy_out]
+set_output_delay -clock clk_core -min 0 [get_ports clk_phy_out]

@@ -46,9 +46,17 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "clk_phy_out"
+modes = ["shift"]
+output_ns = [0.0, 4.615]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.07, 0.62]
+input_ns = [-0.045, 0.62]
 output_ns = [-0.07, 0.62]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
