@@ -76,6 +76,17 @@ set_input_delay -clock fab_clk -min 0 $fabric_inputs
 set_output_delay -clock fab_clk -max 850 $fabric_outputs
 set_output_delay -clock fab_clk -min 0 $fabric_outputs
 
+# FORWARDED CLOCK PORTS
+# Each forwarded clock leaves as data of clk_core, so its pin arrival is
+# bounded from the clk_core pin, where insertion is measured. fab_clk must
+# arrive within the clk_half register ceiling of 420 ps plus the 80 ps domain
+# skew. phyN_clk leaves ahead of the partition's own clk_phy tree, so it must
+# arrive within that tree's 714 ps register ceiling.
+set_output_delay -clock clk_core -max [expr {941 - 28.3 - 500}] [get_ports fab_clk]
+set_output_delay -clock clk_core -min 0 [get_ports fab_clk]
+set_output_delay -clock clk_core -max [expr {941 - 28.3 - 714}] [get_ports {phy0_clk phy1_clk phy2_clk phy3_clk}]
+set_output_delay -clock clk_core -min 0 [get_ports {phy0_clk phy1_clk phy2_clk phy3_clk}]
+
 # RING PORTS ON CLK_CORE
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 470 [get_ports {ring_in[*]}]
@@ -114,7 +125,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # ASYNCHRONOUS RESETS
 # rst_n and presetn enter only through synchronizers and may change at any
-# time, so they are bounded to one clk_core period and have no hold check
+# time, so they are bounded to one clk_core period and have no hold check.
+# The input delays give each synchronizer's first stage its launch clock,
+# without which the timer counts it unconstrained under the bound.
+set_input_delay -clock clk_core 0 [get_ports {rst_n presetn}]
+set_input_delay -clock pclk 0 -add_delay [get_ports presetn]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous reset inputs, hold has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -97,7 +97,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # ASYNCHRONOUS RESETS
 # rst_n and presetn enter only through synchronizers and may change at any
-# time, so they are bounded to one clk_core period and have no hold check
+# time, so they are bounded to one clk_core period and have no hold check.
+# The input delays give each synchronizer's first stage its launch clock,
+# without which the timer counts it unconstrained under the bound.
+set_input_delay -clock clk_core 0 [get_ports {rst_n presetn}]
+set_input_delay -clock pclk 0 -add_delay [get_ports presetn]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous reset inputs, hold has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]
