@@ -15,6 +15,9 @@ file delete -force $results_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $results_dir/congestion.rpt
 write_guides $results_dir/route.guide
 
+# The stage's end check times the design, which needs wires on every net
+estimate_parasitics -global_routing
+
 # WIRES ACROSS THE BAND
 # A net crosses a vertical cut where one of its guides on a horizontal layer spans the
 # cut inside the band.
