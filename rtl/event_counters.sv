@@ -27,6 +27,10 @@ module event_counters
   logic [1:0]           drop_old_q;
   logic [1:0]           drop_window_q;
   logic                 rtx_request_q;
+  logic [2:0]           crc_error_count;
+  logic [2:0]           header_error_count;
+  logic [2:0]           frame_error_count;
+  logic [2:0]           overflow_count;
   logic [COUNTER_BITS-1:0] crc_errors;
   logic [COUNTER_BITS-1:0] header_errors;
   logic [COUNTER_BITS-1:0] frame_errors;
@@ -45,12 +49,18 @@ module event_counters
   endfunction
 
   // CLK_CORE COUNTERS
+  // The events of a cycle are counted a cycle before they are added, so the
+  // adders take a registered count and not the count logic as well
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       crc_error_q <= '0;
       header_error_q <= '0;
       frame_error_q <= '0;
       overflow_q <= '0;
+      crc_error_count <= '0;
+      header_error_count <= '0;
+      frame_error_count <= '0;
+      overflow_count <= '0;
       crc_errors <= '0;
       header_errors <= '0;
       frame_errors <= '0;
@@ -60,10 +70,14 @@ module event_counters
       header_error_q <= header_error;
       frame_error_q <= frame_error;
       overflow_q <= overflow;
-      crc_errors <= crc_errors + COUNTER_BITS'(ones(crc_error_q));
-      header_errors <= header_errors + COUNTER_BITS'(ones(header_error_q));
-      frame_errors <= frame_errors + COUNTER_BITS'(ones(frame_error_q));
-      overflows <= overflows + COUNTER_BITS'(ones(overflow_q));
+      crc_error_count <= ones(crc_error_q);
+      header_error_count <= ones(header_error_q);
+      frame_error_count <= ones(frame_error_q);
+      overflow_count <= ones(overflow_q);
+      crc_errors <= crc_errors + COUNTER_BITS'(crc_error_count);
+      header_errors <= header_errors + COUNTER_BITS'(header_error_count);
+      frame_errors <= frame_errors + COUNTER_BITS'(frame_error_count);
+      overflows <= overflows + COUNTER_BITS'(overflow_count);
     end
   end
 
