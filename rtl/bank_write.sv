@@ -25,7 +25,6 @@ module bank_write
 );
 
   localparam int BUFFERS = 2 * NUM_PORTS;
-  localparam int INDEX_BITS = $clog2(BUFFERS);
 
   logic [BUFFERS-1:0]                 request;
   logic [BUFFERS-1:0]                 granted;
@@ -40,32 +39,26 @@ module bank_write
   logic                               loss_gathered;
   logic                               loss_pending;
 
-  // First request after the pointer, in rotating order
-  function automatic logic [BUFFERS-1:0] first_after(
-    input logic [BUFFERS-1:0]    requests,
-    input logic [INDEX_BITS-1:0] pointer
-  );
-    logic                  found;
-    logic [INDEX_BITS-1:0] position;
+  // Lowest request, by an OR over the positions below each one
+  function automatic logic [BUFFERS-1:0] lowest(input logic [BUFFERS-1:0] requests);
+    logic [BUFFERS-1:0] below;
 
-    first_after = '0;
-    found = 1'b0;
-    for (int step = 1; step <= BUFFERS; step++) begin
-      position = pointer + INDEX_BITS'(step);
-      if (!found && requests[position]) begin
-        first_after[position] = 1'b1;
-        found = 1'b1;
-      end
+    below[0] = 1'b0;
+    for (int position = 1; position < BUFFERS; position++) begin
+      below[position] = below[position-1] | requests[position-1];
     end
+    lowest = requests & ~below;
   endfunction
 
-  function automatic logic [INDEX_BITS-1:0] index_of(input logic [BUFFERS-1:0] one_hot);
-    index_of = '0;
-    for (int position = 0; position < BUFFERS; position++) begin
-      if (one_hot[position]) begin
-        index_of = index_of | INDEX_BITS'(position);
-      end
+  // Positions above a one-hot position
+  function automatic logic [BUFFERS-1:0] above_of(input logic [BUFFERS-1:0] one_hot);
+    logic [BUFFERS-1:0] seen;
+
+    seen[0] = one_hot[0];
+    for (int position = 1; position < BUFFERS; position++) begin
+      seen[position] = seen[position-1] | one_hot[position];
     end
+    above_of = {seen[BUFFERS-2:0], 1'b0};
   endfunction
 
   // BUFFERS IN PORT ORDER
@@ -130,11 +123,14 @@ module bank_write
   // GRANT PER BANK GROUP
   // The requests are clk_core flops and the grant a clk_half register, so
   // this path has one clk_core period. A granted buffer stays full until
-  // its write edge and is masked until then.
+  // its write edge and is masked until then. The round robin starts after
+  // the last winner, whose higher positions are kept as a mask, so the
+  // requests pass only a lowest-request search and a select.
   for (genvar group = 0; group < 2; group++) begin : g_group
     logic [BUFFERS-1:0]    eligible;
+    logic [BUFFERS-1:0]    eligible_above;
     logic [BUFFERS-1:0]    winner;
-    logic [INDEX_BITS-1:0] pointer;
+    logic [BUFFERS-1:0]    above;
     logic [BEAT_BITS-1:0]  winner_header;
 
     for (genvar index = 0; index < BUFFERS; index++) begin : g_eligible
@@ -143,7 +139,8 @@ module bank_write
                              & ~granted[index];
     end
 
-    assign winner = first_after(eligible, pointer);
+    assign eligible_above = eligible & above;
+    assign winner = (eligible_above != '0) ? lowest(eligible_above) : lowest(eligible);
 
     always_comb begin
       winner_header = '0;
@@ -156,12 +153,12 @@ module bank_write
       if (!rst_n) begin
         select[group] <= '0;
         arrival_valid[group] <= 1'b0;
-        pointer <= INDEX_BITS'(BUFFERS - 1);
+        above <= '0;
       end else begin
         select[group] <= winner;
         arrival_valid[group] <= (winner != '0);
         if (winner != '0) begin
-          pointer <= index_of(winner);
+          above <= above_of(winner);
         end
       end
     end

@@ -55,6 +55,11 @@ module rx_assemble
   logic [PEER_FIELD-1:0] header_source;
   logic [HOLD_BEATS-1:0][BEAT_BITS-1:0] hold;
   logic [1:0][FLIT_BEATS-1:0] slice_write;
+  logic [2:0]           beat_index_next;
+  logic                 committed_next;
+  logic                 target_next;
+  logic                 header_bad_next;
+  logic [1:0]           finish_ready;   // the state part of a good flit's last beat, per buffer
 
   // INPUT REGISTERS
   always_ff @(posedge clk_core) begin
@@ -97,6 +102,31 @@ module rx_assemble
   assign flit_good = ~flit_damaged & ~header_bad;
 
   // FLIT STATE
+  always_comb begin
+    beat_index_next = beat_index;
+    if (in_valid) begin
+      beat_index_next = completion ? 3'd0 : beat_index + 3'd1;
+    end
+  end
+
+  always_comb begin
+    header_bad_next = header_bad;
+    if (in_valid & (beat_index == 3'd0)) begin
+      header_bad_next = header_check;
+    end
+  end
+
+  always_comb begin
+    committed_next = committed;
+    if (completion) begin
+      committed_next = 1'b0;
+    end else if (commit) begin
+      committed_next = 1'b1;
+    end
+  end
+
+  assign target_next = commit ? commit_target : target;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       beat_index <= '0;
@@ -108,23 +138,28 @@ module rx_assemble
     end else begin
       crc_error <= completion & flit_damaged;
       header_error <= completion & ~flit_damaged & header_bad;
+      beat_index <= beat_index_next;
+      header_bad <= header_bad_next;
+      committed <= committed_next;
+      target <= target_next;
+    end
+  end
 
-      if (in_valid) begin
-        beat_index <= completion ? 3'd0 : beat_index + 3'd1;
-      end
-
-      if (in_valid & (beat_index == 3'd0)) begin
-        header_bad <= header_check;
-      end
-
-      if (completion) begin
-        committed <= 1'b0;
-      end else if (commit) begin
-        committed <= 1'b1;
-      end
-
-      if (commit) begin
-        target <= commit_target;
+  // FINISH STATE AHEAD
+  // A good flit finishes on a last beat in the input register with the flit
+  // at beat 7 of a committed buffer and a good header. That state part is
+  // loaded a cycle ahead from the next state, so the bank-write request,
+  // which the clk_half grant reads within one clk_core period, starts at
+  // registers. Being a copy of the state, it changes exactly when that does.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      finish_ready <= '0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        finish_ready[buffer] <= (beat_index_next == LAST_BEAT)
+                              & committed_next
+                              & ~header_bad_next
+                              & (target_next == 1'(buffer));
       end
     end
   end
@@ -137,7 +172,7 @@ module rx_assemble
 
     assign claim = commit & (commit_target == 1'(buffer));
     assign drop = completion & ~flit_good & place & (active_target == 1'(buffer));
-    assign finish = completion & flit_good & committed & (target == 1'(buffer));
+    assign finish = in_valid & in_last & ~in_crc_bad & finish_ready[buffer];
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
