@@ -52,8 +52,13 @@ module reorder
   window_t [NUM_PEERS-1:0]                 window;
   logic [NUM_PEERS-1:0]                    probe_flag;
   logic [NUM_PEERS-1:0][TIMER_BITS-1:0]    timer;
-  logic [PEER_BITS-1:0]                    last_release;
-  logic [NUM_PEERS-1:0]                    candidate;
+  logic [NUM_PEERS-1:0]                    release_above;  // sources after the last one released
+  logic [1:0][NUM_PEERS-1:0]               held;           // expected flit held, per bank group
+  logic [NUM_PEERS-1:0]                    held_any;
+  logic [NUM_PEERS-1:0]                    pick_any;
+  logic [1:0][NUM_PEERS-1:0]               pick;
+  logic                                    any_group;
+  logic                                    both_space;
   logic [NUM_PEERS-1:0]                    chosen;
   logic [PEER_BITS-1:0]                    chosen_source;
   window_t                                 chosen_window;
@@ -173,28 +178,67 @@ module reorder
     step_after = next;
   endfunction
 
+  // Lowest request, by an OR over the sources below each one
+  function automatic logic [NUM_PEERS-1:0] lowest(input logic [NUM_PEERS-1:0] requests);
+    logic [NUM_PEERS-1:0] below;
+
+    below[0] = 1'b0;
+    for (int source = 1; source < NUM_PEERS; source++) begin
+      below[source] = below[source-1] | requests[source-1];
+    end
+    lowest = requests & ~below;
+  endfunction
+
+  // First request after the last release, in rotating order
+  function automatic logic [NUM_PEERS-1:0] rotate_first(
+    input logic [NUM_PEERS-1:0] requests,
+    input logic [NUM_PEERS-1:0] above
+  );
+    logic [NUM_PEERS-1:0] requests_above;
+
+    requests_above = requests & above;
+    rotate_first = (requests_above != '0) ? lowest(requests_above) : lowest(requests);
+  endfunction
+
+  // Sources above a one-hot source
+  function automatic logic [NUM_PEERS-1:0] above_of(input logic [NUM_PEERS-1:0] one_hot);
+    logic [NUM_PEERS-1:0] seen;
+
+    seen[0] = one_hot[0];
+    for (int source = 1; source < NUM_PEERS; source++) begin
+      seen[source] = seen[source-1] | one_hot[source];
+    end
+    above_of = {seen[NUM_PEERS-2:0], 1'b0};
+  endfunction
+
   // RELEASE CHOICE
   // Round robin over the sources whose expected flit is held and whose
   // bank group's read register is free at the next edge. The read happens
   // on that edge, so a slot set by this cycle's write is read a cycle later.
-  always_comb begin
-    for (int source = 0; source < NUM_PEERS; source++) begin
-      candidate[source] = window[source].bitmap[0] & read_space[window[source].expected[0]];
-    end
+  // The round robin is found from the registered state alone, over all held
+  // sources and over each group's, and read_space, which comes late from the
+  // fabric output, only selects among the three.
+  for (genvar source = 0; source < NUM_PEERS; source++) begin : g_held
+    assign held[0][source] = window[source].bitmap[0] & ~window[source].expected[0];
+    assign held[1][source] = window[source].bitmap[0] & window[source].expected[0];
   end
 
-  always_comb begin
-    logic                 found;
-    logic [PEER_BITS-1:0] position;
+  assign held_any = held[0] | held[1];
+  assign pick_any = rotate_first(held_any, release_above);
+  assign pick[0] = rotate_first(held[0], release_above);
+  assign pick[1] = rotate_first(held[1], release_above);
+  assign any_group = (pick_any & held[1]) != '0;
+  assign both_space = read_space[0] & read_space[1];
 
-    chosen = '0;
-    found = 1'b0;
-    for (int step_count = 1; step_count <= NUM_PEERS; step_count++) begin
-      position = last_release + PEER_BITS'(step_count);
-      if (!found && candidate[position]) begin
-        chosen[position] = 1'b1;
-        found = 1'b1;
-      end
+  always_comb begin
+    if (both_space) begin
+      chosen = pick_any;
+    end else if (read_space[0]) begin
+      chosen = pick[0];
+    end else if (read_space[1]) begin
+      chosen = pick[1];
+    end else begin
+      chosen = '0;
     end
   end
 
@@ -209,11 +253,12 @@ module reorder
     end
   end
 
-  assign release_valid = (chosen != '0);
-  assign release_group = chosen_window.expected[0];
+  assign group_read_enable[0] = read_space[0] & (read_space[1] ? ((held_any != '0) & ~any_group) : (held[0] != '0));
+  assign group_read_enable[1] = read_space[1] & (read_space[0] ? ((held_any != '0) & any_group) : (held[1] != '0));
+  assign release_valid = group_read_enable[0] | group_read_enable[1];
+  assign release_group = group_read_enable[1];
 
   for (genvar group = 0; group < 2; group++) begin : g_read
-    assign group_read_enable[group] = release_valid & (release_group == 1'(group));
     assign group_read_address[group] = {chosen_source, chosen_window.expected[2:1]};
   end
 
@@ -366,9 +411,9 @@ module reorder
   // RELEASE POINTER
   always_ff @(posedge clk_half) begin
     if (!rst_n) begin
-      last_release <= PEER_BITS'(NUM_PEERS - 1);
+      release_above <= '0;
     end else if (release_valid) begin
-      last_release <= chosen_source;
+      release_above <= above_of(chosen);
     end
   end
 
