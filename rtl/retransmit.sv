@@ -31,7 +31,10 @@ module retransmit
   logic [NUM_PEERS-1:0]                  arriving;
   logic [NUM_PEERS-1:0]                  head_match;
   logic [NUM_PEERS-1:0]                  chosen;
+  logic [NUM_PEERS-1:0]                  head_below;     // a head request at a lower source
   logic [PEER_BITS-1:0]                  chosen_source;
+  logic [SEQ_BITS-1:0]                   chosen_seq;
+  logic [SESSION_BITS-1:0]               chosen_session;
   logic                                  send;
 
   // READY PIN REGISTER
@@ -53,14 +56,28 @@ module retransmit
     end
   end
 
-  assign chosen = head_match & (~head_match + NUM_PEERS'(1));
+  // The lowest source is found by an OR over the sources below each one, and
+  // its number and request are taken by a one-hot select, which keeps the
+  // carry of an incrementer and a binary index off the output registers
+  always_comb begin
+    head_below[0] = 1'b0;
+    for (int source = 1; source < NUM_PEERS; source++) begin
+      head_below[source] = head_below[source-1] | head_match[source-1];
+    end
+  end
+
+  assign chosen = head_match & ~head_below;
   assign send = ready & (head_match != '0);
 
   always_comb begin
     chosen_source = '0;
+    chosen_seq = '0;
+    chosen_session = '0;
     for (int source = 0; source < NUM_PEERS; source++) begin
       if (chosen[source]) begin
         chosen_source = chosen_source | PEER_BITS'(source);
+        chosen_seq = chosen_seq | request_seq[source];
+        chosen_session = chosen_session | request_session[source];
       end
     end
   end
@@ -86,9 +103,13 @@ module retransmit
     end
   end
 
+  // A source's request registers follow their inputs while it is not queued
+  // and hold from the edge that queues it, which stores the same values as
+  // loading on the timeout alone. The timeout then reaches only the queued
+  // flags and the tail, and not the enables of every request register.
   always_ff @(posedge clk_half) begin
     for (int source = 0; source < NUM_PEERS; source++) begin
-      if (arriving[source]) begin
+      if (!queued[source]) begin
         batch[source] <= tail_batch;
         request_seq[source] <= timeout_seq[source];
         request_session[source] <= timeout_session[source];
@@ -110,8 +131,8 @@ module retransmit
   always_ff @(posedge clk_half) begin
     if (send) begin
       fab_rtx_peer <= PEER_FIELD'(chosen_source);
-      fab_rtx_seq <= request_seq[chosen_source];
-      fab_rtx_session <= request_session[chosen_source];
+      fab_rtx_seq <= chosen_seq;
+      fab_rtx_session <= chosen_session;
     end
   end
 
