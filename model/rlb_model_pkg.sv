@@ -39,6 +39,7 @@ package rlb_model_pkg;
   typedef struct {
     int          source;
     logic [11:0] seq;
+    logic [3:0]  session;
   } request_t;
 
   // CRC-32
@@ -211,14 +212,21 @@ package rlb_model_pkg;
       rtx_requests = 0;
     endfunction
 
+    // Probe keeps its value, so a loss before synchronizing is still requested
     function void restart_source(int source, logic [3:0] flit_session, logic [11:0] first);
       synced[source] = 1'b1;
       session[source] = flit_session;
       expected[source] = first;
       bitmap[source] = '0;
       gap_pending[source] = 1'b0;
-      probe[source] = 1'b0;
       timer[source] = 0;
+    endfunction
+
+    // A flit lost to an error names no source it can be charged to
+    function void loss();
+      for (int index = 0; index < NUM_PEERS; index++) begin
+        probe[index] = 1'b1;
+      end
     endfunction
 
     function rx_verdict_t arrive(flit_t flit, bit crc_bad);
@@ -230,11 +238,7 @@ package rlb_model_pkg;
       // CRC and header checks
       if (crc_bad) begin
         crc_errors++;
-        for (int index = 0; index < NUM_PEERS; index++) begin
-          if (synced[index]) begin
-            probe[index] = 1'b1;
-          end
-        end
+        loss();
         return RX_DROP_CRC;
       end
       header = header_of(flit);
@@ -320,6 +324,7 @@ package rlb_model_pkg;
             if (!queued[source]) begin
               request.source = source;
               request.seq = expected[source];
+              request.session = session[source];
               requests.push_back(request);
               queued[source] = 1'b1;
             end
@@ -333,6 +338,7 @@ package rlb_model_pkg;
     function bit pop_request(output request_t request);
       request.source = 0;
       request.seq = '0;
+      request.session = '0;
       if (requests.size() == 0) begin
         return 1'b0;
       end

@@ -9,6 +9,7 @@ module rlb_fabric_model (
   input  logic         rtx_valid,
   input  logic [4:0]   rtx_peer,
   input  logic [11:0]  rtx_seq,
+  input  logic [3:0]   rtx_session,
   output logic         rtx_ready
 );
 
@@ -106,7 +107,7 @@ module rlb_fabric_model (
       if (core_in_reset && core_cycle > core_reset_fall + SHADOW_CYCLES) begin
         fail("fab_rtx_valid high while the core is in reset");
       end
-      serve_request(int'(rtx_peer), rtx_seq);
+      serve_request(int'(rtx_peer), rtx_seq, rtx_session);
     end
     rtx_ready_history[2] = rtx_ready_history[1];
     rtx_ready_history[1] = rtx_ready_history[0];

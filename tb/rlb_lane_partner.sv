@@ -16,6 +16,7 @@ module rlb_lane_partner (
   flit_t        on_wire;
   bit           second_word;
   bit           item_shadow;
+  bit           item_dead;
   int           idle;
   logic [255:0] held_word0;
   bit           have_word0;
@@ -38,6 +39,10 @@ module rlb_lane_partner (
       rx_sof <= 1'b0;
       rx_data <= on_wire[511:256];
       second_word = 1'b0;
+      // Word 0 fell while the block was surely in reset, so the flit must never reach the fabric
+      if (item_dead) begin
+        rx.ignored.push_back(on_wire);
+      end
       rx.on_arrival(item.flit, item.corrupt, item_shadow || core_shadow);
     end else if (idle > 0) begin
       idle--;
@@ -57,11 +62,12 @@ module rlb_lane_partner (
           on_wire[100] = ~on_wire[100];
         end
         item_shadow = core_shadow;
+        item_dead = core_dead;
         if (item.orphan) begin
           rx_valid <= 1'b1;
           rx_sof <= 1'b0;
           rx_data <= on_wire[511:256];
-          rx.frame_faults++;
+          rx.on_partition_loss(core_shadow);
         end else begin
           rx_valid <= 1'b1;
           rx_sof <= 1'b1;

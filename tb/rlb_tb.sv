@@ -102,6 +102,7 @@ module rlb_tb;
   logic         fab_rtx_valid;
   logic [4:0]   fab_rtx_peer;
   logic [11:0]  fab_rtx_seq;
+  logic [3:0]   fab_rtx_session;
   logic         fab_rtx_ready;
   logic         apb_psel;
   logic         apb_penable;
@@ -124,63 +125,64 @@ module rlb_tb;
 
   // DESIGN
   rlb_top dut (
-    .clk_core      (clk_core),
-    .pclk          (pclk),
-    .rst_n         (rst_n),
-    .presetn       (presetn),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .phy0_rx_data  (phy0_rx_data),
-    .phy0_rx_valid (phy0_rx_valid),
-    .phy0_rx_sof   (phy0_rx_sof),
-    .phy0_tx_data  (phy0_tx_data),
-    .phy0_tx_valid (phy0_tx_valid),
-    .phy0_tx_sof   (phy0_tx_sof),
-    .phy0_clk      (phy0_clk),
-    .phy1_rx_data  (phy1_rx_data),
-    .phy1_rx_valid (phy1_rx_valid),
-    .phy1_rx_sof   (phy1_rx_sof),
-    .phy1_tx_data  (phy1_tx_data),
-    .phy1_tx_valid (phy1_tx_valid),
-    .phy1_tx_sof   (phy1_tx_sof),
-    .phy1_clk      (phy1_clk),
-    .phy2_rx_data  (phy2_rx_data),
-    .phy2_rx_valid (phy2_rx_valid),
-    .phy2_rx_sof   (phy2_rx_sof),
-    .phy2_tx_data  (phy2_tx_data),
-    .phy2_tx_valid (phy2_tx_valid),
-    .phy2_tx_sof   (phy2_tx_sof),
-    .phy2_clk      (phy2_clk),
-    .phy3_rx_data  (phy3_rx_data),
-    .phy3_rx_valid (phy3_rx_valid),
-    .phy3_rx_sof   (phy3_rx_sof),
-    .phy3_tx_data  (phy3_tx_data),
-    .phy3_tx_valid (phy3_tx_valid),
-    .phy3_tx_sof   (phy3_tx_sof),
-    .phy3_clk      (phy3_clk),
-    .fab_clk       (fab_clk),
-    .fab_tx_valid  (fab_tx_valid),
-    .fab_tx_data   (fab_tx_data),
-    .fab_tx_ready  (fab_tx_ready),
-    .fab_rx_valid  (fab_rx_valid),
-    .fab_rx_data   (fab_rx_data),
-    .fab_rx_ready  (fab_rx_ready),
-    .fab_rtx_valid (fab_rtx_valid),
-    .fab_rtx_peer  (fab_rtx_peer),
-    .fab_rtx_seq   (fab_rtx_seq),
-    .fab_rtx_ready (fab_rtx_ready),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_paddr     (apb_paddr),
-    .apb_pwdata    (apb_pwdata),
-    .apb_prdata    (apb_prdata),
-    .apb_pready    (apb_pready),
-    .apb_pslverr   (apb_pslverr),
-    .ring_in       (ring_in),
-    .ring_out      (ring_out)
+    .clk_core        (clk_core),
+    .pclk            (pclk),
+    .rst_n           (rst_n),
+    .presetn         (presetn),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .phy0_rx_data    (phy0_rx_data),
+    .phy0_rx_valid   (phy0_rx_valid),
+    .phy0_rx_sof     (phy0_rx_sof),
+    .phy0_tx_data    (phy0_tx_data),
+    .phy0_tx_valid   (phy0_tx_valid),
+    .phy0_tx_sof     (phy0_tx_sof),
+    .phy0_clk        (phy0_clk),
+    .phy1_rx_data    (phy1_rx_data),
+    .phy1_rx_valid   (phy1_rx_valid),
+    .phy1_rx_sof     (phy1_rx_sof),
+    .phy1_tx_data    (phy1_tx_data),
+    .phy1_tx_valid   (phy1_tx_valid),
+    .phy1_tx_sof     (phy1_tx_sof),
+    .phy1_clk        (phy1_clk),
+    .phy2_rx_data    (phy2_rx_data),
+    .phy2_rx_valid   (phy2_rx_valid),
+    .phy2_rx_sof     (phy2_rx_sof),
+    .phy2_tx_data    (phy2_tx_data),
+    .phy2_tx_valid   (phy2_tx_valid),
+    .phy2_tx_sof     (phy2_tx_sof),
+    .phy2_clk        (phy2_clk),
+    .phy3_rx_data    (phy3_rx_data),
+    .phy3_rx_valid   (phy3_rx_valid),
+    .phy3_rx_sof     (phy3_rx_sof),
+    .phy3_tx_data    (phy3_tx_data),
+    .phy3_tx_valid   (phy3_tx_valid),
+    .phy3_tx_sof     (phy3_tx_sof),
+    .phy3_clk        (phy3_clk),
+    .fab_clk         (fab_clk),
+    .fab_tx_valid    (fab_tx_valid),
+    .fab_tx_data     (fab_tx_data),
+    .fab_tx_ready    (fab_tx_ready),
+    .fab_rx_valid    (fab_rx_valid),
+    .fab_rx_data     (fab_rx_data),
+    .fab_rx_ready    (fab_rx_ready),
+    .fab_rtx_valid   (fab_rtx_valid),
+    .fab_rtx_peer    (fab_rtx_peer),
+    .fab_rtx_seq     (fab_rtx_seq),
+    .fab_rtx_session (fab_rtx_session),
+    .fab_rtx_ready   (fab_rtx_ready),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .ring_in         (ring_in),
+    .ring_out        (ring_out)
   );
 
   // LINK PARTNERS
@@ -230,17 +232,18 @@ module rlb_tb;
 
   // FABRIC AND CONFIGURATION
   rlb_fabric_model u_fabric (
-    .fab_clk   (fab_clk),
-    .tx_valid  (fab_tx_valid),
-    .tx_data   (fab_tx_data),
-    .tx_ready  (fab_tx_ready),
-    .rx_valid  (fab_rx_valid),
-    .rx_data   (fab_rx_data),
-    .rx_ready  (fab_rx_ready),
-    .rtx_valid (fab_rtx_valid),
-    .rtx_peer  (fab_rtx_peer),
-    .rtx_seq   (fab_rtx_seq),
-    .rtx_ready (fab_rtx_ready)
+    .fab_clk     (fab_clk),
+    .tx_valid    (fab_tx_valid),
+    .tx_data     (fab_tx_data),
+    .tx_ready    (fab_tx_ready),
+    .rx_valid    (fab_rx_valid),
+    .rx_data     (fab_rx_data),
+    .rx_ready    (fab_rx_ready),
+    .rtx_valid   (fab_rtx_valid),
+    .rtx_peer    (fab_rtx_peer),
+    .rtx_seq     (fab_rtx_seq),
+    .rtx_session (fab_rtx_session),
+    .rtx_ready   (fab_rtx_ready)
   );
 
   rlb_apb_master u_apb (
@@ -453,6 +456,7 @@ module rlb_tb;
     wait_core(SHADOW_CYCLES);
     rx.core_reset();
     rx_count_at_reset = fab_rx_count;
+    core_dead = 1'b1;
     wait_core(hold_cycles - SHADOW_CYCLES);
     #100ps;
     rst_n = 1'b1;
@@ -468,6 +472,7 @@ module rlb_tb;
     wait_core(3);
     #100ps;
     core_shadow = 1'b0;
+    core_dead = 1'b0;
     foreach (lane_hold[lane]) begin
       lane_hold[lane] = 1'b0;
     end
@@ -555,6 +560,18 @@ module rlb_tb;
 
   function automatic longint per_kcycle(longint flits, longint cycles);
     return (flits * 1000) / cycles;
+  endfunction
+
+  function automatic int requests_since(int first, int source, int seq, int session);
+    int count;
+    count = 0;
+    for (int index = first; index < request_log_source.size(); index++) begin
+      if (request_log_source[index] == source && (seq < 0 || request_log_seq[index] == seq)
+          && (session < 0 || request_log_session[index] == session)) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic int requests_for(int source, int seq);
@@ -868,6 +885,9 @@ module rlb_tb;
   task automatic run_window();
     logic [31:0] drops;
     logic [31:0] requests;
+    logic [31:0] drops_before;
+    flit_t       first;
+    lane_item_t  item;
     power_up();
     configure(5'd5, 16'd48, 4'hF);
     add_source(6);
@@ -893,6 +913,29 @@ module rlb_tb;
       fail($sformatf("RTX_REQUESTS %0d, %0d requests seen", requests[15:0], rx.requests));
     end
     expect_counter(ADDR_RX_OVERFLOW, 0, "RX_OVERFLOW");
+
+    // Protocol model case: flits e + 1 to e + 7 held, then e and e + 8 on two lanes, e + 8
+    // later by 0 to 5 lane cycles, so that one trial grants e + 8 in the cycle that releases e.
+    // Every flit must reach the fabric once, in order, with its own payload.
+    u_apb.write(ADDR_GAP_TIMEOUT, 32'd200);
+    rx.configure(our_node, 200);
+    add_source(13);
+    read_register(ADDR_RX_DROP_WINDOW, drops_before);
+    for (int trial = 0; trial < 6; trial++) begin
+      first = sources[13].next_flit();
+      for (int index = 1; index < WINDOW; index++) begin
+        send_on(1 + (index - 1) % 3, sources[13].next_flit());
+      end
+      wait_lanes_idle(500);
+      wait_core(40);
+      send_on(0, first);
+      item = item_of(sources[13].next_flit());
+      item.gap = trial;
+      lane_queue[1].push_back(item);
+      wait_delivered(13, 4000);
+    end
+    read_register(ADDR_RX_DROP_WINDOW, drops);
+    figure("release_cycle_drops", longint'(16'(drops[15:0] - drops_before[15:0])));
   endtask
 
   // RUN: ERRORS
@@ -1037,15 +1080,39 @@ module rlb_tb;
   task automatic run_probe();
     lane_item_t item;
     int         held_from;
+    int         reset_from;
+    longint     crc_cycle;
+    logic [3:0] old_session;
     power_up();
     configure(5'd5, 16'd64, 4'hF);
     add_source(5);
     add_source(9);
     add_source(12);
+    add_source(20);
+    add_source(21);
+    add_source(22);
+    sources[22].preset(0, 4'd6);
 
-    // Case 3: the last flit of a burst is corrupted
+    // Protocol model case, first while no source holds probe: flit 1 arrives first with a CRC
+    // error, before the source synchronizes
+    item = item_of(sources[20].next_flit());
+    item.gap = 3;
+    lane_queue[0].push_back(item);
+    item = item_of(sources[20].next_flit());
+    item.corrupt = 1'b1;
+    lane_queue[1].push_back(item);
+    wait_delivered(20, 3000);
+    if (requests_for(20, 1) != 1 || requests_for(20, -1) != 1) begin
+      fail($sformatf("CRC error before synchronizing: %0d requests for source 20, %0d for seq 1, expected one",
+                     requests_for(20, -1), requests_for(20, 1)));
+    end
+
+    // Case 3: the last flit of a burst is corrupted. Source 9 spends the probe left by the case
+    // above before the count starts.
     send_spaced(9, 3, 1);
     wait_delivered(9, 1000);
+    wait_half(3 * 64);
+    held_from = request_log_source.size();
     for (int index = 0; index < 10; index++) begin
       item = item_of(sources[5].next_flit());
       item.gap = 1;
@@ -1053,17 +1120,26 @@ module rlb_tb;
       lane_queue[shortest_lane()].push_back(item);
     end
     wait_delivered(5, 3000);
+    crc_cycle = rx.last_crc_cycle;
     wait_half(4 * 64);
-    if (requests_for(5, 9) != 1 || requests_for(5, -1) != 1) begin
-      fail($sformatf("corrupted last flit: %0d requests for source 5, %0d for seq 9, expected one",
-                     requests_for(5, -1), requests_for(5, 9)));
+    foreach (request_log_source[index]) begin
+      if (request_log_source[index] == 5 && request_log_seq[index] == 9
+          && (request_log_cycle[index] < crc_cycle + 2 * 64 - 16 || request_log_cycle[index] > crc_cycle + 2 * 64 + 80)) begin
+        fail($sformatf("request for source 5 seq 9 came %0d clk_core cycles after the CRC error, GAP_TIMEOUT is 64 clk_half cycles",
+                       request_log_cycle[index] - crc_cycle));
+      end
     end
-    if (requests_for(9, 3) != 1 || requests_for(9, -1) != 1) begin
+    if (requests_since(held_from, 5, 9, -1) != 1 || requests_since(held_from, 5, -1, -1) != 1) begin
+      fail($sformatf("corrupted last flit: %0d requests for source 5, %0d for seq 9, expected one",
+                     requests_since(held_from, 5, -1, -1), requests_since(held_from, 5, 9, -1)));
+    end
+    if (requests_since(held_from, 9, 3, -1) != 1 || requests_since(held_from, 9, -1, -1) != 1) begin
       fail($sformatf("probe after a CRC error: %0d requests for source 9, expected one for seq 3",
-                     requests_for(9, -1)));
+                     requests_since(held_from, 9, -1, -1)));
     end
 
     // Case 4: flit 0 late, 1 to 7 held, 8 beyond the window, then the source stops
+    held_from = request_log_source.size();
     item = item_of(sources[12].next_flit());
     item.gap = 10;
     lane_queue[0].push_back(item);
@@ -1072,9 +1148,9 @@ module rlb_tb;
     end
     wait_delivered(12, 3000);
     wait_half(6 * 64);
-    if (requests_for(12, 8) != 1 || requests_for(12, -1) != 1) begin
+    if (requests_since(held_from, 12, 8, -1) != 1 || requests_since(held_from, 12, -1, -1) != 1) begin
       fail($sformatf("gap pending: %0d requests for source 12, %0d for seq 8, expected exactly one",
-                     requests_for(12, -1), requests_for(12, 8)));
+                     requests_since(held_from, 12, -1, -1), requests_since(held_from, 12, 8, -1)));
     end
 
     // Two gaps while fab_rtx_ready is low: one request each when it rises
@@ -1087,12 +1163,53 @@ module rlb_tb;
     held_from = request_log_source.size();
     fab_rtx_hold_low = 1'b0;
     wait_half(12);
-    if (request_log_source.size() - held_from != 2 || requests_for(5, 10) != 1 || requests_for(9, 3) != 2) begin
+    if (request_log_source.size() - held_from != 2 || requests_since(held_from, 5, 10, -1) != 1
+        || requests_since(held_from, 9, 3, -1) != 1) begin
       fail($sformatf("after fab_rtx_ready rose: %0d requests, %0d for source 5 seq 10, %0d for source 9 seq 3; one each expected",
-                     request_log_source.size() - held_from, requests_for(5, 10), requests_for(9, 3) - 1));
+                     request_log_source.size() - held_from, requests_since(held_from, 5, 10, -1),
+                     requests_since(held_from, 9, 3, -1)));
     end
     wait_delivered(5, 3000);
     wait_delivered(9, 3000);
+
+    // Protocol model case: a flit lost in its partition as a lone word 1. Any probe left over
+    // from earlier errors is spent first, so only the framing error can bring the request.
+    send_spaced(21, 1, 1);
+    wait_delivered(21, 1000);
+    wait_half(3 * 64);
+    reset_from = request_log_source.size();
+    send_on(0, sources[21].next_flit());
+    item = item_of(sources[21].next_flit());
+    item.orphan = 1'b1;
+    item.gap = 1;
+    lane_queue[1].push_back(item);
+    wait_delivered(21, 3000);
+    if (requests_since(reset_from, 21, 2, int'(sources[21].numbering.session)) != 1) begin
+      fail("flit lost in a partition: no single request for source 21 seq 2");
+    end
+
+    // Protocol model case: the sender alone resets and its flit 0 is corrupted; the request
+    // names the old session, so the partner resends its new session from the start
+    send_spaced(22, 2, 1);
+    wait_delivered(22, 1000);
+    wait_half(3 * 64);
+    reset_from = request_log_source.size();
+    old_session = sources[22].numbering.session;
+    sources[22].partner_reset();
+    item = item_of(sources[22].next_flit());
+    item.corrupt = 1'b1;
+    lane_queue[2].push_back(item);
+    wait_delivered(22, 3000);
+    wait_half(3 * 64);
+    if (requests_since(reset_from, 22, 2, int'(old_session)) != 1
+        || request_log_source.size() - reset_from < 1) begin
+      fail($sformatf("sender-only reset: expected one request for source 22 seq 2 of session %0d", old_session));
+    end
+    for (int index = reset_from; index < request_log_source.size(); index++) begin
+      if (request_log_source[index] == 22 && request_log_seq[index] != 2) begin
+        fail($sformatf("sender-only reset: request for source 22 seq %0d", request_log_seq[index]));
+      end
+    end
     drain(300);
     check_counters();
   endtask

@@ -60,6 +60,7 @@ package rlb_tb_pkg;
   // RESET SHADOWS
   // Set by the testbench from the edge of rst_n until its effect has settled.
   bit     core_shadow = 1'b0;
+  bit     core_dead = 1'b0;               // every unit surely in reset: lane words are ignored
   bit     core_in_reset = 1'b0;
   longint core_reset_fall = -1000;
   longint core_reset_rise = -1000;
@@ -157,10 +158,13 @@ package rlb_tb_pkg;
       return numbering.transmit(with_header(flit, header));
     endfunction
 
-    // Every flit of this session from the requested number on; nothing for an unsent number
-    function int resend_from(logic [11:0] seq, ref flit_t flits [$]);
+    // Every flit of this session from the requested number on, nothing for an unsent number, and
+    // the whole current session when the request names another session
+    function int resend_from(logic [11:0] seq, logic [3:0] session, ref flit_t flits [$]);
       longint first;
-      if (!find(numbering.session, seq, first)) begin
+      if (session != numbering.session) begin
+        first = session_start;
+      end else if (!find(numbering.session, seq, first)) begin
         return 0;
       end
       for (longint index = first; index < sent; index++) begin
@@ -251,8 +255,12 @@ package rlb_tb_pkg;
     int unsigned requests;
     int unsigned requests_of [NUM_PEERS];
 
+    // Flits whose words the lanes drove while the block was surely in reset
+    flit_t       ignored [$];
+
     // Injected faults
     int unsigned frame_faults;
+    longint      last_crc_cycle;
 
     function new();
       model = new();
@@ -265,6 +273,7 @@ package rlb_tb_pkg;
       resync_lost = 0;
       requests = 0;
       frame_faults = 0;
+      last_crc_cycle = -1;
     endfunction
 
     function void core_reset();
@@ -290,6 +299,7 @@ package rlb_tb_pkg;
       end
       requests = 0;
       frame_faults = 0;
+      last_crc_cycle = -1;
     endfunction
 
     function void configure(logic [4:0] node, int unsigned gap_timeout);
@@ -323,6 +333,9 @@ package rlb_tb_pkg;
       end
       header = header_of(flit);
       source = int'(header.source) % NUM_PEERS;
+      if (crc_bad) begin
+        last_crc_cycle = core_cycle;
+      end
       if (!crc_bad && header.destination == model.node && int'(header.source) < NUM_PEERS
           && sources[source] != null) begin
         if (sources[source].find(header.session, header.seq, index)) begin
@@ -432,6 +445,11 @@ package rlb_tb_pkg;
       header_t header;
       flit_t   expected_flit;
       int      source;
+      foreach (ignored[index]) begin
+        if (ignored[index] === flit) begin
+          fail($sformatf("delivered a flit that the lanes sent during a core reset: %s", flit_text(flit)));
+        end
+      end
       header = header_of(flit);
       source = int'(header.source) % NUM_PEERS;
       deliveries++;
@@ -457,9 +475,17 @@ package rlb_tb_pkg;
       end
     endfunction
 
-    // A request must name a source with delivered state and a number at most a window past
-    // the next one still owed to the fabric; the partner then resends from it on.
-    function void on_request(int source, logic [11:0] seq);
+    // A word lost inside a partition (a lone word 1)
+    function void on_partition_loss(bit in_shadow);
+      frame_faults++;
+      if (exact && !in_shadow) begin
+        model.loss();
+      end
+    endfunction
+
+    // A request must name a source with delivered state, the session held for it and a number
+    // at most a window past the next one still owed to the fabric.
+    function void on_request(int source, logic [11:0] seq, logic [3:0] session);
       bit near;
       requests++;
       requests_of[source]++;
@@ -473,13 +499,13 @@ package rlb_tb_pkg;
         end
         return;
       end
-      near = seq_distance(seq, 12'(delivered_next[source])) <= WINDOW;
+      near = session == delivered_session[source] && seq_distance(seq, 12'(delivered_next[source])) <= WINDOW;
       if (delivered_session[source] != sources[source].numbering.session) begin
-        near = near || seq_distance(seq, 12'd0) <= WINDOW;
+        near = near || (session == sources[source].numbering.session && seq_distance(seq, 12'd0) <= WINDOW);
       end
       if (!near) begin
-        fail($sformatf("retransmit request (%0d, %0d) but seq %0d is the next owed",
-                       source, seq, 12'(delivered_next[source])));
+        fail($sformatf("retransmit request (%0d, %0d, session %0d) but seq %0d of session %0d is the next owed",
+                       source, seq, session, 12'(delivered_next[source]), delivered_session[source]));
       end
     endfunction
 
@@ -637,6 +663,8 @@ package rlb_tb_pkg;
   longint      fab_tx_count = 0;
   int          request_log_source [$];
   int          request_log_seq [$];
+  int          request_log_session [$];
+  longint      request_log_cycle [$];
 
   function automatic flit_t fabric_flit(logic [4:0] destination);
     flit_t   flit;
@@ -695,16 +723,18 @@ package rlb_tb_pkg;
   endfunction
 
   // A retransmit request from fab_rtx: the named partner resends from that number on
-  function automatic void serve_request(int source, logic [11:0] seq);
+  function automatic void serve_request(int source, logic [11:0] seq, logic [3:0] session);
     flit_t flits [$];
     int    count;
     request_log_source.push_back(source);
     request_log_seq.push_back(int'(seq));
-    rx.on_request(source, seq);
+    request_log_session.push_back(int'(session));
+    request_log_cycle.push_back(core_cycle);
+    rx.on_request(source, seq, session);
     if (!fab_serve_requests || sources[source] == null) begin
       return;
     end
-    count = sources[source].resend_from(seq, flits);
+    count = sources[source].resend_from(seq, session, flits);
     if (count != 0) begin
       withdraw(source);
     end
