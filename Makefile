@@ -19,16 +19,16 @@ test ci:
 
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-bench/$$level || exit 1; \
+	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out build/signoff-bench/$$level || exit 1; \
 	done
 
 # CONSTRAINTS BEFORE ROUTING
 # The partition is judged on its placed layout, the top on its synthesized netlist.
 early-port: build/flow-rlb_port/placed.odb
-	signoff run signoff/rlb_port.toml --early build/flow-rlb_port/placed.def --out build/signoff-early/rlb_port
+	signoff run signoff/rlb_port.toml -j 4 --early build/flow-rlb_port/placed.def --out build/signoff-early/rlb_port
 
 early-top: build/flow-synth/rlb_top/synth.v
-	signoff run signoff/rlb_top.toml --early build/flow-synth/rlb_top/synth.v --out build/signoff-early/rlb_top
+	signoff run signoff/rlb_top.toml -j 4 --early build/flow-synth/rlb_top/synth.v --out build/signoff-early/rlb_top
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk
