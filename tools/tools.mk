@@ -14,8 +14,8 @@ TOP_SOURCES := $(PORT_SOURCES) $(shell cat rtl/rlb_top.f)
 # Hardened partition view for the top; empty keeps rlb_port a black box
 PORT_LIB ?=
 
-# The placement flow's last partition netlist; synthesis until placement exists
-PORT_NETLIST ?= $(SYNTH_DIR)/rlb_port/synth.v
+# The placement flow's last partition netlist, written beside its placed database
+PORT_NETLIST ?= build/flow-rlb_port/placed.v
 
 # LIBRARIES
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -49,7 +49,7 @@ $(SYNTH_DIR)/rlb_top/synth.v: tools/synth.tcl rtl/rlb_port.f rtl/rlb_top.f $(TOP
 # are taken off both sides and scan_en is held low.
 EQCHECK_PORT := $(EQCHECK_DIR)/rlb_port
 
-eqcheck-port: $(PORT_NETLIST) $(SYNTH_DIR)/rlb_port/synth.v
+eqcheck-port: build/flow-rlb_port/placed.odb $(SYNTH_DIR)/rlb_port/synth.v
 	rm -rf $(EQCHECK_PORT)
 	mkdir -p $(EQCHECK_PORT)/in
 	$(GATESYN) ref --top rlb_port $(addprefix --lib ,$(ASAP7_SS_LIBS)) --remove-port scan_out \
