@@ -23,12 +23,12 @@ bench:
 	done
 
 # CONSTRAINTS BEFORE ROUTING
-# The partition is judged on its placed layout, the top on its synthesized netlist.
+# Each level is judged on its placed layout.
 early-port: build/flow-rlb_port/placed.odb
 	signoff run signoff/rlb_port.toml -j 4 --early build/flow-rlb_port/placed.def --out build/signoff-early/rlb_port
 
-early-top: build/flow-synth/rlb_top/synth.v
-	signoff run signoff/rlb_top.toml -j 4 --early build/flow-synth/rlb_top/synth.v --out build/signoff-early/rlb_top
+early-top: build/flow-rlb_top/placed.odb
+	signoff run signoff/rlb_top.toml -j 4 --early build/flow-rlb_top/placed.def --out build/signoff-early/rlb_top
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk

@@ -25,8 +25,9 @@ step() {
 step "bench rlb_port" signoff run signoff/rlb_port.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port
 step "bench rlb_top" signoff run signoff/rlb_top.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top
 
-# PARTITION THROUGH GLOBAL PLACEMENT
-step "place rlb_port" make place-port
+# BOTH LEVELS THROUGH GLOBAL PLACEMENT
+step "placement rlb_port" make place-port
+step "placement rlb_top" make place-top
 step "equivalence rlb_port" make eqcheck-port
 
 # CONSTRAINTS BEFORE ROUTING
@@ -34,7 +35,6 @@ step "early rlb_port" make early-port
 step "early rlb_top" make early-top
 
 # FLOORPLAN AND SCAN TARGETS
-step "placement rlb_top" make place-top
 step "floorplan and scan targets" make check-floorplan
 
 for name in "${failures[@]}"; do
