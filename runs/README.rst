@@ -1,0 +1,114 @@
+Runs
+====
+
+We keep one row for each run that decided something, failed ones included.
+Slack is in ps at the slow corner (SS) unless the row says otherwise, setup
+against the func constraints. Placed figures use ideal clocks. "Sign-off"
+marks a figure read from a ``signoff run --only`` report, otherwise the figure
+is the flow's own report. Every run used 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Worst hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - synth-1
+     - both
+     - synthesis
+     - +16 (estimate, rlb_port), -19 (estimate, rlb_top)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,884 and 41,694 cells
+     - `synth-1 <synth-1.rst>`_
+   * - place-1
+     - both
+     - global placement, top global route
+     - +135.7 (rlb_port), top on an incomplete netlist
+     - 0
+     - not run
+     - 0
+     - n/a
+     - 57.2% (rlb_port)
+     - `place-1 <place-1.rst>`_
+   * - port-route-1
+     - rlb_port
+     - clock tree (stock)
+     - -365
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - `port-route <port-route.rst>`_
+   * - port-route-6
+     - rlb_port
+     - routed, GDS, views
+     - +8.9 (sign-off)
+     - 0
+     - -20.6 FF (sign-off)
+     - 0
+     - 0 router
+     - 11,926 cells, 2,098.3 um2
+     - `port-route <port-route.rst>`_
+   * - port-route-9
+     - rlb_port
+     - routed, GDS, views
+     - +5.8 (sign-off)
+     - 0
+     - -17.9 FF (sign-off)
+     - 0
+     - 0 router
+     - 12,225 cells, 2,118.7 um2
+     - `port-route <port-route.rst>`_
+   * - port-route-11
+     - rlb_port
+     - routed, GDS, views
+     - +4.3 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router
+     - see record
+     - `port-route <port-route.rst>`_
+   * - top-place-0
+     - rlb_top
+     - placement, stopped by its stage check
+     - +25.6 (clk_half)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,045 cells
+     - `top-place <top-place.rst>`_
+   * - top-place-2
+     - rlb_top
+     - global route
+     - +53.5
+     - 0
+     - -9.3 (before repair)
+     - 0
+     - n/a
+     - 41,750 cells
+     - `top-place <top-place.rst>`_
+   * - top-place-4
+     - rlb_top
+     - global route
+     - +186.1
+     - 0
+     - -9.8 (before repair)
+     - 0
+     - n/a
+     - 39,933 cells
+     - `top-place <top-place.rst>`_
+
+DRC by the kit's deck, LVS, power and IR drop have not been run on any level yet.

@@ -1,0 +1,80 @@
+# Ashikaga-RLB
+
+Ashikaga-RLB is the packet-spray and reorder block of one scale-up link group.
+It sprays 512-bit fabric flits over four 68 Gb/s lanes, numbers them per
+destination peer, and puts the flits that arrive back in order per source peer,
+with CRC-32 on every flit and retransmit requests for gaps. A 384-bit segment of
+the die's NoC ring passes through it in two fixed stages. It is built in ASAP7
+at 1.0625 GHz as a top level (`rlb_top`) with sixteen two-port SRAM banks and
+four copies of one hardened port partition (`rlb_port`).
+
+![Top level after placement, partitions along the south edge and the bank columns above them](runs/images/top-place-4.png)
+
+The design is **not signed off**. No level has been through a whole
+`signoff run` yet; the open items are listed below and in `signoff/pending`.
+
+## Targets and results
+
+Each figure names the run that made it (see `runs/`). Figures at the slow
+corner unless stated.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk_core | 941 ps (1.0625 GHz) | rlb_port routed: setup +4.3 ps, hold +6.2 ps (sign-off slack groups, both modes); rlb_top placed: +186.1 ps, ideal clocks | port-route-11, top-place-4 |
+| clk_half, clk_phy | 1882 ps, 3764 ps | rlb_top placed clk_half +206.2 ps; rlb_port routed clk_phy met | top-place-4, port-route-11 |
+| Receive throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | bench, workload run |
+| Transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | bench, workload run |
+| Receive latency | at most 28 clk_core cycles | 24 | bench, latency run |
+| Ring latency | exactly 2 clk_core cycles | 2 | bench, latency run |
+| Skew at crossing registers | 80 ps | rlb_port clk_core to clk_phy: 63.0 ps SS, 35.9 ps FF | port-route-11 |
+| Insertion delay, partition clk_core | at most 595 ps from the top pin | 200.4 ps from the partition pin; top tree not built | port-route-11 |
+| Utilization | partitions 58%, top 52% | rlb_port 57.3% placed, 69% routed; rlb_top 57.6% placed | place-1, port-route-11, top-place-4 |
+| Outline | about 2:1, channels at most 12 um | 2:1, channels 2.23 um | place-1 |
+| Layers | partitions M1-M6, top M1-M7 | as specified by the flow settings; rlb_port routed within M6 | port-route-11 |
+| SLVT share | at most 28% of cells | rlb_port 0.0%, rlb_top 8.6% (placed) | own checks on place-1 layouts |
+| Static IR drop | 3% per rail, 1.5% per level | not run | |
+| Cells | about 103,000 placed | 73,230 synthesized (4 x 7,884 + 41,694) | synth-1 |
+
+## Building
+
+The project needs the `signoff` command installed on the machine, which is
+the project's sign-off, and the synthesis, place-and-route, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), with the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the landing checks: testbench on both levels, both levels through global placement, equivalence of the placed partition, early constraint checks, floorplan and scan targets |
+| `make bench` | the testbench through `signoff run --only lock,design,bench` on both levels |
+| `make model` | the protocol models (needs the Debian package `rumur`), outside CI |
+| `make place-port`, `make place-top` | each level through global placement |
+| `make route-port gds-port views-port` | the partition to GDS, LEF and a Liberty view per corner |
+| `make own-checks` | scan shift through every chain, known outputs after reset, SLVT share and utilization |
+
+`build/` holds every result and is never committed. Stages rerun only when the
+content of their inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | RTL, one module per file; `rlb_pkg.sv` holds the sizes (`NUM_PEERS` = 32) |
+| `models/` | the bank macro's simulation model |
+| `model/` | the reference model used by the testbench, and the protocol models in `model/murphi/` |
+| `tb/` | the top-level testbench, the scan shift and known-output benches in `tb/gate/` |
+| `constraints/` | one SDC per level and mode (`func`, `shift`), and the flow's variants |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and view scripts |
+| `scripts/` | the landing script and the project's own checks |
+| `signoff/` | sign-off configurations, the locked limits, open items |
+| `doc/` | the plan, interfaces, design review and integration notes |
+| `runs/` | the run table and a record of each run that decided something |
+| `tests/cases/` | inputs that the project's own checks must fail |
+| `tools/` | everything specific to the tools in use |
+
+## Open items
+
+- rlb_top: clock tree, routing, GDS and the whole sign-off are not built yet.
+- rlb_port: the whole sign-off has not been run; DRC, LVS, power and IR drop are not run.
+- Utilization of both levels is above the specification's targets after repair (see the runs).
+- The design totals about 73,000 synthesized cells against the planned 103,000.
+- Flat timing across the hierarchy and the listing of crossing register pairs at the top are not run.
