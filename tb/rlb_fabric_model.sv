@@ -42,6 +42,7 @@ module rlb_fabric_model (
     return fab_tx_destinations[$urandom_range(fab_tx_destinations.size() - 1)];
   endfunction
 
+  // Outputs are judged only once the power-up reset has acted
   always @(posedge fab_clk) begin
     half_cycle++;
 
@@ -56,7 +57,7 @@ module rlb_fabric_model (
     if (tx_ready === 1'b1 && core_in_reset && core_cycle > core_reset_fall + SHADOW_CYCLES) begin
       fail("fab_tx_ready high while the core is in reset");
     end
-    if (current_valid && tx_ready === 1'b1) begin
+    if (outputs_armed && current_valid && tx_ready === 1'b1) begin
       fab_tx_count++;
       tx.on_accept(current);
       if (core_in_reset) begin
@@ -79,7 +80,7 @@ module rlb_fabric_model (
     // RECEIVED FLITS
     // Ready is registered at the pin: every valid cycle is a transfer, and valid may be 1 only
     // if ready was 1 two cycles earlier.
-    if (rx_valid === 1'b1) begin
+    if (outputs_armed && rx_valid === 1'b1) begin
       if (!rx_ready_history[2]) begin
         fail("fab_rx_valid without fab_rx_ready two cycles earlier");
       end
@@ -100,7 +101,7 @@ module rlb_fabric_model (
     rx_ready <= next_ready;
 
     // RETRANSMIT REQUESTS
-    if (rtx_valid === 1'b1) begin
+    if (outputs_armed && rtx_valid === 1'b1) begin
       if (!rtx_ready_history[2]) begin
         fail("fab_rtx_valid without fab_rtx_ready two cycles earlier");
       end

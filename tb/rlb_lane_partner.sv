@@ -97,7 +97,9 @@ module rlb_lane_partner (
     if (tx_valid === 1'b1 && core_in_reset && core_cycle > core_reset_fall + SHADOW_CYCLES) begin
       fail($sformatf("lane %0d transmits while the core is in reset", lane));
     end
-    if (have_word0) begin
+    if (!outputs_armed) begin
+      have_word0 = 1'b0;
+    end else if (have_word0) begin
       have_word0 = 1'b0;
       if (tx_valid === 1'b1 && tx_sof === 1'b0) begin
         tx.on_lane_flit(lane, {tx_data, held_word0});
