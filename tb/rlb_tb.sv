@@ -914,7 +914,7 @@ module rlb_tb;
     end
     expect_counter(ADDR_RX_OVERFLOW, 0, "RX_OVERFLOW");
 
-    // Protocol model case: flits e + 1 to e + 7 held, then e and e + 8 on two lanes, e + 8
+    // Design review P4: flits e + 1 to e + 7 held, then e and e + 8 on two lanes, e + 8
     // later by 0 to 5 lane cycles, so that one trial grants e + 8 in the cycle that releases e.
     // Every flit must reach the fabric once, in order, with its own payload.
     u_apb.write(ADDR_GAP_TIMEOUT, 32'd200);
@@ -1014,7 +1014,7 @@ module rlb_tb;
   endtask
 
   // RUN: RESTART
-  // Second review cases 1 and 2, stale and far sessions, and a fabric resend on transmit.
+  // Design review R1 and R2, stale and far sessions, and a fabric resend on transmit.
   task automatic run_restart();
     lane_item_t item;
     flit_t      flit;
@@ -1025,7 +1025,7 @@ module rlb_tb;
     add_source(4);
     add_source(7);
 
-    // Case 1: flit 0 with the restart flag overtaken by flit 1 on a faster lane
+    // R1: flit 0 with the restart flag overtaken by flit 1 on a faster lane
     item = item_of(sources[4].next_flit());
     item.gap = 3;
     lane_queue[0].push_back(item);
@@ -1038,7 +1038,7 @@ module rlb_tb;
       fail("a restart flit overtaken on another lane led to a retransmit request");
     end
 
-    // Case 2: the receiver expects about 3000; only the sender resets and its flit 0 is lost
+    // R2: the receiver expects about 3000; only the sender resets and its flit 0 is lost
     sources[7].preset(2990, 4'd5);
     send_spaced(7, 11, 1);
     wait_delivered(7, 2000);
@@ -1076,7 +1076,7 @@ module rlb_tb;
   endtask
 
   // RUN: PROBE
-  // Second review cases 3 and 4, and the retransmit queue while fab_rtx_ready is low.
+  // Design review R3, R4 and P1 to P3, and the retransmit queue while fab_rtx_ready is low.
   task automatic run_probe();
     lane_item_t item;
     int         held_from;
@@ -1093,7 +1093,7 @@ module rlb_tb;
     add_source(22);
     sources[22].preset(0, 4'd6);
 
-    // Protocol model case, first while no source holds probe: flit 1 arrives first with a CRC
+    // P1, first while no source holds probe: flit 1 arrives first with a CRC
     // error, before the source synchronizes
     item = item_of(sources[20].next_flit());
     item.gap = 3;
@@ -1107,7 +1107,7 @@ module rlb_tb;
                      requests_for(20, -1), requests_for(20, 1)));
     end
 
-    // Case 3: the last flit of a burst is corrupted. Source 9 spends the probe left by the case
+    // R3: the last flit of a burst is corrupted. Source 9 spends the probe left by the case
     // above before the count starts.
     send_spaced(9, 3, 1);
     wait_delivered(9, 1000);
@@ -1138,7 +1138,7 @@ module rlb_tb;
                      requests_since(held_from, 9, -1, -1)));
     end
 
-    // Case 4: flit 0 late, 1 to 7 held, 8 beyond the window, then the source stops
+    // R4: flit 0 late, 1 to 7 held, 8 beyond the window, then the source stops
     held_from = request_log_source.size();
     item = item_of(sources[12].next_flit());
     item.gap = 10;
@@ -1172,7 +1172,7 @@ module rlb_tb;
     wait_delivered(5, 3000);
     wait_delivered(9, 3000);
 
-    // Protocol model case: a flit lost in its partition as a lone word 1. Any probe left over
+    // P2: a flit lost in its partition as a lone word 1. Any probe left over
     // from earlier errors is spent first, so only the framing error can bring the request.
     send_spaced(21, 1, 1);
     wait_delivered(21, 1000);
@@ -1188,7 +1188,7 @@ module rlb_tb;
       fail("flit lost in a partition: no single request for source 21 seq 2");
     end
 
-    // Protocol model case: the sender alone resets and its flit 0 is corrupted; the request
+    // P3: the sender alone resets and its flit 0 is corrupted; the request
     // names the old session, so the partner resends its new session from the start
     send_spaced(22, 2, 1);
     wait_delivered(22, 1000);
@@ -1225,7 +1225,7 @@ module rlb_tb;
     unmapped = '{12'h014, 12'h018, 12'h044, 12'h100, 12'hFFC, 12'h006};
     power_up();
 
-    // Second review case 5: defaults in force before any write
+    // R5: defaults in force before any write
     u_apb.expect_value(ADDR_ID, ID_VALUE, "ID");
     check_configuration(5'd0, 16'h0400, 4'hF, 4'd0);
     expect_counter(ADDR_RX_FLITS, 0, "RX_FLITS");
