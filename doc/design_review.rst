@@ -148,9 +148,10 @@ reorder unit are not counted here.
      - None. The limit covers synthesis settings, the first synthesis sets
        ``NUM_PEERS``, and the partition budgets are derived and handed
        over with the design.
-     - First synthesis cell count per level. The partition's gave 7,884
-       cells against 21,000 planned. The top's has not run on the full
-       RTL yet.
+     - First synthesis cell count per level (run synth-1): 7,884 for the
+       partition against 21,000 planned, and 41,694 for the top with its
+       banks against 19,000. The total of 73,230 lies below the plan at the
+       largest accepted number of peers.
    * - 13
      - The latency table counted word 0's capture and the gearbox too
        short.
@@ -166,9 +167,9 @@ reorder unit are not counted here.
        which meets every stated bound. The ring flops stay at 350 ps.
      - Clock tree reports and the crossing-pair listing at both levels.
        The partition's flow stops when its crossing registers of
-       ``clk_core`` and ``clk_phy`` lie more than 80 ps apart. In its final
-       routed run so far they lay at most 47.2 ps apart at the slow corner
-       and 25.8 ps at the fast corner. Not run at the top, and flat timing has
+       ``clk_core`` and ``clk_phy`` lie more than 80 ps apart. In run
+       port-route-11 they lay at most 63.0 ps apart at the slow corner and
+       35.9 ps at the fast corner. Not run at the top, and flat timing has
        not run yet.
    * - R1
      - A restart flit overtaken on another lane by the next flit of its
@@ -196,7 +197,7 @@ reorder unit are not counted here.
        beyond-window drop happened, so the timer never runs and the flit
        is never requested.
      - Serious
-     - A CRC error sets probe for every synced source, which runs the timer
+     - A CRC error sets probe for every source, which runs the timer
        for one request after a full timeout without an arrival. A request
        for an unsent number needs no resend.
      - Model run ``last_flit_corrupted`` stops on the recovery fault under
@@ -237,7 +238,8 @@ reorder unit are not counted here.
      - A CRC error sets probe for every source, and synchronizing or a new
        session leaves probe as it is.
      - Model run ``probe_before_sync`` stops on the fault, ``messages``
-       passes with the fix. The directed testbench case is not built yet.
+       passes with the fix. Testbench run ``test=probe`` passes with this
+       case (flit 1 corrupted before flit 0 synchronizes the source).
    * - P2
      - The last flit of a burst is lost inside a partition by a framing
        error or a skid overflow. Nothing sets probe, so it is never
@@ -245,7 +247,9 @@ reorder unit are not counted here.
      - Serious
      - Every framing error and skid overflow sets probe for every source.
      - Model run ``probe_on_drop`` stops on the fault, ``messages`` passes
-       with the fix. The directed testbench case is not built yet.
+       with the fix. Testbench run ``test=probe`` passes with a lone word 1
+       as the lost flit. A skid overflow cannot be reached from the pins at
+       line rate, so that half is covered by the model alone.
    * - P3
      - After a reset of the sender alone, with its new flit 0 corrupted, the
        receiver requests its old expected number, which the sender reads in
@@ -256,8 +260,8 @@ reorder unit are not counted here.
        session from its first held flit when the session named is not its
        own.
      - Model run ``request_session`` stops on the fault, ``messages``
-       passes with the fix. The port and the directed testbench case are
-       not built yet.
+       passes with the fix. Testbench runs ``test=restart`` and
+       ``test=probe`` pass with the port in place.
    * - P4
      - Flit expected + 8 reaches its grant in the cycle that releases
        expected. Computed against the expected number after the release, it
@@ -268,5 +272,6 @@ reorder unit are not counted here.
        start of the cycle, so that flit is dropped beyond the window and
        requested.
      - Model run ``arrival_after_release`` stops on the fault,
-       ``reorder_pipeline`` passes with the fix. The directed testbench case
-       is not built yet.
+       ``reorder_pipeline`` passes with the fix. Testbench run
+       ``test=window`` passes and prints ``release_cycle_drops``, the number
+       of such arrivals dropped and recovered (1 in its run).
