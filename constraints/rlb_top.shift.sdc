@@ -69,8 +69,17 @@ set_output_delay -clock fab_clk -min 0 $fabric_outputs
 
 # RING AND TEST PORTS ON CLK_CORE
 set core_clock [at_mean_arrival clk_core]
-set core_inputs [get_ports {ring_in[*] test_mode scan_en scan_in[*]}]
-set core_outputs [get_ports {ring_out[*] scan_out[*]}]
+# Chain 7 holds the pclk flops, so its scan ports belong to pclk
+set core_chains {}
+foreach chain {0 1 2 3 4 5 6 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23} {
+  lappend core_chains $chain
+}
+set core_inputs [get_ports {ring_in[*] test_mode scan_en}]
+set core_outputs [get_ports {ring_out[*]}]
+foreach chain $core_chains {
+  lappend core_inputs [get_ports "scan_in[$chain]"]
+  lappend core_outputs [get_ports "scan_out[$chain]"]
+}
 set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs
@@ -78,8 +87,8 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # APB PORTS ON PCLK
 set apb_clock [at_mean_arrival pclk]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
 set_input_delay {*}$apb_clock -max 5000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs
