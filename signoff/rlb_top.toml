@@ -1,6 +1,12 @@
 include = "signoff/rlb_top.limits.toml"
 design = "design.json"
 
+[vars]
+port_lef = "build/flow-rlb_port/rlb_port.lef"
+port_slow = "build/flow-rlb_port/rlb_port_slow.lib"
+port_typical = "build/flow-rlb_port/rlb_port_typical.lib"
+port_fast = "build/flow-rlb_port/rlb_port_fast.lib"
+
 [files]
 synth = "build/flow-synth/rlb_top/synth.v"
 def = "build/flow-rlb_top/final.def"
@@ -18,11 +24,12 @@ sdc = ["constraints/rlb_top.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The early run before the partition is routed points these at its placed views.
 [[macro]]
 name = "rlb_port"
-lef = "build/flow-rlb_port/rlb_port.lef"
+lef = "$port_lef"
 gds = "build/flow-rlb_port/final.gds"
-lib = { slow = "build/flow-rlb_port/rlb_port_slow.lib", fast = "build/flow-rlb_port/rlb_port_fast.lib", typical = "build/flow-rlb_port/rlb_port_typical.lib" }
+lib = { slow = "$port_slow", fast = "$port_fast", typical = "$port_typical" }
 
 [[crossing]]
 scheme = "synchroniser"
