@@ -28,13 +28,12 @@ early-port: build/flow-rlb_port/placed.odb
 	signoff run signoff/rlb_port.toml -j 4 --early build/flow-rlb_port/placed.def --out build/signoff-early/rlb_port
 
 # The top's early run reads the partition's placed views, so CI needs no routed partition.
-# Only constraints are judged there, so the slow view stands for every corner.
 PORT_PLACED_VIEWS := -D port_lef=build/flow-rlb_port/rlb_port_placed.lef \
   -D port_slow=build/flow-rlb_port/rlb_port_placed_SS.lib \
-  -D port_typical=build/flow-rlb_port/rlb_port_placed_SS.lib \
-  -D port_fast=build/flow-rlb_port/rlb_port_placed_SS.lib
+  -D port_typical=build/flow-rlb_port/rlb_port_placed_TT.lib \
+  -D port_fast=build/flow-rlb_port/rlb_port_placed_FF.lib
 
-early-top: build/flow-rlb_top/placed.odb build/flow-rlb_port/rlb_port_placed.lef
+early-top: build/flow-rlb_top/placed.odb build/flow-rlb_port/rlb_port_placed_FF.lib
 	signoff run signoff/rlb_top.toml -j 4 $(PORT_PLACED_VIEWS) --early build/flow-rlb_top/placed.def --out build/signoff-early/rlb_top
 
 # PROTOCOL MODELS, OUTSIDE CI
