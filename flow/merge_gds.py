@@ -11,6 +11,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF files, technology first")
     parser.add_argument("--gds", action="append", required=True, help="GDS files that hold the cells' layouts")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--allow-empty", default=None,
+                        help="pattern of placed cells that have no layout and stay empty, such as abstract-only macros")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -45,6 +47,12 @@ def main():
         found |= {cell.name for cell in library.each_cell()}
         layout.read(path, cells)
     missing = sorted(placed - found)
+    if arguments.allow_empty:
+        empty = [name for name in missing if re.fullmatch(arguments.allow_empty, name)]
+        for name in empty:
+            layout.cell(name).clear()
+            print(f"cell {name} has no layout and stays empty")
+        missing = [name for name in missing if name not in empty]
     if missing:
         sys.exit(f"no layout for {len(missing)} placed cells, such as {missing[:5]}")
 

@@ -38,3 +38,41 @@ foreach group {0 1} {
     lappend dead_end_pins "g_group\[$group\].g_beat\[$beat\].u_bank.g_words128.u_macro/wclk"
   }
 }
+
+# PORT BUFFERS
+# The clock pins feed their trees and test_mode is static
+set port_buffer BUFx2_ASAP7_75t_R
+set unbuffered_ports {clk_core pclk test_mode}
+
+# CLOCK TREE
+# BUFx12 trees priced on M5, where their trunks run. The /2 divider's output flop and the
+# select's bypass input hang on the net of the clk_core pin, ahead of the tree, so that
+# clk_half starts early by the divider's delay. The flop and the select get faster cells.
+set clock_buffer BUFx12_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_skew_limit 30
+set divider_flop {u_top_clocks.half_q$_DFF_P_}
+set divider_flop_master SDFHx4_ASAP7_75t_SL
+set divider_inverter_master INVx3_ASAP7_75t_SL
+set divider_scan_buffer BUFx2_ASAP7_75t_R
+set clock_mux u_top_clocks.u_half_mux.u_ao
+set clock_mux_master AO22x2_ASAP7_75t_SL
+set phy_clock_buffers {u_phy0_clock_buffer.u_buf u_phy1_clock_buffer.u_buf u_phy2_clock_buffer.u_buf u_phy3_clock_buffer.u_buf}
+
+# Largest gaps between registers that exchange data, at every functional scene (ps)
+set crossing_skew_limit 80
+set hierarchy_skew_limit 100
+
+# Least delay from a top register's output to a partition input after its clock-to-output at
+# the fast corner: the partition's hold budget of -45 ps against a 100 ps hierarchy skew
+set partition_input_margin 25
+
+# TIMING REPAIR
+set setup_margin 20
+set hold_margin 10
+set hold_buffer_percent 100
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# FILL
+# Fill cells of each threshold, since a gap takes the implant of its neighbours
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

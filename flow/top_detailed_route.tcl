@@ -1,0 +1,63 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/settings_rlb_top.tcl
+
+read_partition_views
+read_db $::env(RESULTS_DIR)/global.odb
+set ::clock_tree_built 1
+read_scene_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE AGAIN
+# The database keeps the placement that the global route stage judged, and the same route
+# on it gives the detailed router its guides.
+global_route
+estimate_parasitics -global_routing
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $results_dir/route_drc.rpt -verbose 1
+
+# FILL
+# Every row is filled, and fill cells take their supplies from the grid
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+
+# SIGN-OFF VIEW OF THE ROUTE
+# Extraction comes after the database is written, since it drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+report_timing_figures $results_dir/final_timing.rpt
+set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
+set figures [report_top_clocks $results_dir/final_clocks.rpt $clock_drivers $::env(PARTITION_CLOCKS)]
+report_checks -path_delay max -scenes func_slow -format full_clock -group_path_count 3 > $results_dir/final_setup.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/final_hold.rpt
+report_design_area > $results_dir/final_area.rpt
+
+# Outputs to the partitions after their clock-to-output, at the fast corner
+lassign [partition_input_margin func_fast] margin where
+set stream [open $results_dir/final_partition_inputs.rpt w]
+puts $stream "least delay after clock-to-output to a partition input, func_fast\t[format %.1f $margin] ps\t$where"
+close $stream
+puts [exec cat $results_dir/final_partition_inputs.rpt]
+
+# STAGE CHECKS
+pass_unloaded_inputs
+set faults {}
+foreach scene {func_slow func_fast} {
+  set faults [concat $faults [top_clock_faults $figures $scene $crossing_skew_limit $hierarchy_skew_limit]]
+}
+if {$margin < $partition_input_margin} {
+  lappend faults "a top output reaches a partition input [format %.1f $margin] ps after its clock-to-output ($where), under $partition_input_margin ps"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+gate_stage $results_dir/final_checks.rpt $faults
