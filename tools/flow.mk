@@ -83,9 +83,16 @@ place-port: $(FLOW_PORT)/placed.odb $(FLOW_PORT)/rlb_port_placed.lef $(FLOW_PORT
 	cat $(FLOW_PORT)/place_timing.rpt $(FLOW_PORT)/place_area.rpt
 
 # TOP
-TOP_VIEWS := $(FLOW_PORT)/rlb_port_placed.lef
+# The top's stages read the routed partition's abstract and timing views. The routed
+# partition's views carry no arc from clk_core to clk_phy_out (STA-9716), so the clk_phyN
+# clocks start at the loop buffers with no latency from the partition (STA-1062). The top's
+# PHY ports still time right, since phyN_clk and the partition's clk_phy hang on the same
+# buffer, and the top has no register on clk_phyN; the loop's own latency is left to flat
+# timing. Both messages are let pass at the top until the views carry the arc again.
+TOP_VIEW_ALLOW := STA-9716 STA-1062
+TOP_VIEWS := $(FLOW_PORT)/rlb_port.lef $(FLOW_PORT)/rlb_port_slow.lib
 TOP_ENV := RESULTS_DIR=$(FLOW_TOP) PLAN_FILE=$(FLOW_TOP)/plan.tcl SDC_FILE=constraints/rlb_top.func.sdc \
-  PARTITION_LEF=$(FLOW_PORT)/rlb_port_placed.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_placed_SS.lib
+  PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_slow.lib STAGE_ALLOW="$(TOP_VIEW_ALLOW)"
 
 $(FLOW_TOP)/floorplan.inputs: flow/top_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/plan.tcl $(TOP_SYNTH) constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
 	$(content_stamp)
@@ -106,7 +113,7 @@ $(FLOW_TOP)/routed_global.odb: $(FLOW_TOP)/route.inputs
 	$(call run_stage,flow/top_route.tcl,$(TOP_ENV),$(PLACED_CHECKS))
 
 $(FLOW_TOP)/placed.png: flow/picture.tcl $(FLOW_TOP)/placed.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port_placed.lef PICTURE_DEF=$(FLOW_TOP)/placed.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port.lef PICTURE_DEF=$(FLOW_TOP)/placed.def \
 	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
@@ -123,7 +130,7 @@ check-floorplan: $(FLOW_PORT)/placed.odb $(FLOW_TOP)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --level rlb_port --def $(FLOW_PORT)/placed.def \
 	  --settings $(PORT_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --level rlb_top --def $(FLOW_TOP)/placed.def \
-	  --settings $(TOP_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS) --lef $(FLOW_PORT)/rlb_port_placed.lef
+	  --settings $(TOP_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS) --lef $(FLOW_PORT)/rlb_port.lef
 	! $(PYTHON) scripts/check_floorplan.py --level rlb_port --def tests/cases/port_pin_north.def \
 	  --settings $(PORT_SETTINGS) --plan $(FLOW_TOP)/plan.tcl --only pins $(ASAP7_LEFS)
 	! $(PYTHON) scripts/check_floorplan.py --level rlb_port --def $(FLOW_PORT)/placed.def \
@@ -203,3 +210,74 @@ $(FLOW_PORT)/rlb_port_%.lib: $(FLOW_PORT)/views.inputs
 	$(call run_stage,flow/port_liberty.tcl,RESULTS_DIR=$(FLOW_PORT) LIB_CORNER=$(LIB_CORNER_OF) SIGNOFF_ROLE=$* SDC_FILE=constraints/rlb_port.func.sdc)
 
 views-port: $(PORT_VIEWS)
+
+# TOP CLOCK TREE, ROUTE AND GDS
+# As at the partition, every stage after the tree times func at the slow and fast corners
+# and shift at the fast one, each scene with the partition's view of its corner. The clock
+# stages read the partition's own insertion from its routed clock report.
+# The constraints are read again once the tree is built, and that reading of the reset
+# inputs' delays replaces those of the first, as it should (STA-9738).
+TOP_BACKEND_ALLOW := $(TOP_VIEW_ALLOW) STA-9738
+
+# apb_pwdata[31:16] reach no cell, and from the tree stage on the tool's end check of timed
+# paths counts them as ends that are not timed, though the placed stage's did not. These
+# stages end on every register clocked and on their own check, which stops on any endpoint
+# without slack and passes only inputs that reach no cell.
+TOP_BACKEND_CHECKS := clocked
+TOP_SDCS := constraints/rlb_top.func.sdc constraints/rlb_top.shift.sdc
+TOP_BACKEND_VIEWS := $(FLOW_PORT)/rlb_port.lef $(FLOW_PORT)/rlb_port_slow.lib $(FLOW_PORT)/rlb_port_fast.lib $(FLOW_PORT)/final_clocks.rpt
+TOP_BACKEND_ENV := RESULTS_DIR=$(FLOW_TOP) SCENES="func slow func fast shift fast" \
+  SDC_FILES="func constraints/rlb_top.func.sdc shift constraints/rlb_top.shift.sdc" \
+  PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef \
+  PARTITION_LIBS="slow $(FLOW_PORT)/rlb_port_slow.lib fast $(FLOW_PORT)/rlb_port_fast.lib" \
+  PARTITION_CLOCKS=$(FLOW_PORT)/final_clocks.rpt STAGE_ALLOW="$(TOP_BACKEND_ALLOW)"
+TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl $(TOP_SETTINGS) $(TOP_SDCS) $(TOP_BACKEND_VIEWS)
+
+.PHONY: route-top gds-top
+
+$(FLOW_PORT)/final_clocks.rpt: $(FLOW_PORT)/final.odb ;
+
+$(FLOW_TOP)/cts.inputs: flow/top_cts.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/placed.odb flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/cts.odb: $(FLOW_TOP)/cts.inputs
+	$(call run_stage,flow/top_cts.tcl,$(TOP_BACKEND_ENV),$(TOP_BACKEND_CHECKS))
+
+$(FLOW_TOP)/global.inputs: flow/top_global_route.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/cts.odb flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/global.odb: $(FLOW_TOP)/global.inputs
+	$(call run_stage,flow/top_global_route.tcl,$(TOP_BACKEND_ENV),$(TOP_BACKEND_CHECKS))
+
+# The routed stage ends on the router's own checks of wiring and violations too, and lets
+# the density message pass for the reason given at the partition.
+$(FLOW_TOP)/final.inputs: flow/top_detailed_route.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/global.odb flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/final.odb: $(FLOW_TOP)/final.inputs
+	$(call run_stage,flow/top_detailed_route.tcl,$(TOP_BACKEND_ENV) STAGE_ALLOW="$(TOP_BACKEND_ALLOW) DRT-9890",$(TOP_BACKEND_CHECKS) routed route_violations)
+
+$(FLOW_TOP)/final.def: $(FLOW_TOP)/final.odb ;
+
+$(FLOW_TOP)/route.png: flow/picture.tcl $(FLOW_TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port.lef PICTURE_DEF=$(FLOW_TOP)/final.def PICTURE_NETS=1 \
+	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/route_picture.log 2>&1
+	test -s $@
+
+route-top: $(FLOW_TOP)/final.odb $(FLOW_TOP)/route.png
+	cat $(FLOW_TOP)/final_timing.rpt $(FLOW_TOP)/final_clocks.rpt $(FLOW_TOP)/final_area.rpt
+
+# The partitions' layout comes from their own GDS. The banks have none: the kit ships the
+# bank as an abstract alone, so its cell stays empty in the GDS and sign-off takes it as a
+# black box.
+$(FLOW_TOP)/gds.inputs: flow/merge_gds.py $(FLOW_TOP)/final.def $(FLOW_PORT)/final.gds $(FLOW_PORT)/rlb_port.lef flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/final.gds: $(FLOW_TOP)/gds.inputs
+	$(PYTHON) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(ASAP7_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FLOW_PORT)/rlb_port.lef) \
+	  $(addprefix --gds ,$(ASAP7_GDS) $(FLOW_PORT)/final.gds) --allow-empty 'fakeregfile_.*' \
+	  --def $(FLOW_TOP)/final.def --top rlb_top --out $@ > $(FLOW_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_TOP)/gds.log; exit 1; }
+
+gds-top: $(FLOW_TOP)/final.gds
