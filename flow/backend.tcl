@@ -45,7 +45,7 @@ proc buffer_bare_ports {buffer_cell skip_ports} {
 
 # DIVIDER ON THE FIRST NET
 # The divider's output flop and the clock select's bypass input move from their leaves to
-# the net of the clock pin, ahead of the tree's root. The flop, the inverter behind its QN
+# the net of the clock pin, ahead of the tree's root, and the flop joins the select. The flop, the inverter behind its QN
 # and the select get faster cells, and the other loads of QN (the flop's own next state and
 # the next flop of the scan chain) take it through a buffer of their own. Returns the cells
 # that the repairs must leave as they are.
@@ -75,6 +75,13 @@ proc move_divider_to_net {first_net flop_name mux_name flop_master inverter_mast
   replace_cell [get_cells $flop_name] $flop_master
   replace_cell [get_cells [$inverter getName]] $inverter_master
   replace_cell [get_cells $mux_name] $mux_master
+
+  # The flop and the inverter stand beside the select, which the tree builder put at the root
+  # of the divided clock's tree, and no repair buffers the wires between them
+  lassign [$mux getLocation] mux_x mux_y
+  $divider setLocation $mux_x $mux_y
+  $inverter setLocation $mux_x $mux_y
+  set_dont_touch [get_nets [list [$divider_net getName] [[[$mux findITerm A1] getNet] getName]]]
   return [get_cells [list $flop_name [$inverter getName] $mux_name]]
 }
 

@@ -59,7 +59,11 @@ set clock_mux u_top_clocks.u_half_mux.u_ao
 set clock_mux_master AO22x2_ASAP7_75t_SL
 set phy_clock_buffers {u_phy0_clock_buffer.u_buf u_phy1_clock_buffer.u_buf u_phy2_clock_buffer.u_buf u_phy3_clock_buffer.u_buf}
 
-# Largest gaps between registers that exchange data, at every functional scene (ps)
+# Mean register arrivals from the clk_core pin at the slow corner, and the largest gaps
+# between registers that exchange data at every functional scene (ps)
+set core_insertion_aim 350
+set insertion_tolerance 10
+set half_insertion_range {350 420}
 set crossing_skew_limit 80
 set hierarchy_skew_limit 100
 

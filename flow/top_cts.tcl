@@ -48,15 +48,61 @@ puts "buffers taken out of the clk_phy loops: [llength $loop_buffers]"
 
 # Divider on the net of the clk_core pin
 set first_net [[$block findBTerm clk_core] getNet]
-set_dont_touch [move_divider_to_net $first_net $divider_flop $clock_mux $divider_flop_master \
+set divider_cells [move_divider_to_net $first_net $divider_flop $clock_mux $divider_flop_master \
   $divider_inverter_master $clock_mux_master $divider_scan_buffer]
 set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
+detailed_placement
+
+# INSERTION DELAY
+# Buffers go on the net of the clk_core pin, ahead of the root, the divider and the select,
+# until the mean clk_core register arrival at the slow corner reaches the plan's, which the
+# neighbours' ring stages assume. Then buffers go behind the select, ahead of the clk_half
+# root, until clk_half reaches the low end of its range. Every buffer adds to the derated
+# clock path of each port, so no more go in than the aims need.
+set ::clock_tree_built 1
+read_scene_constraints
+estimate_parasitics -placement
+set_mode func_slow
+set delay_buffers {}
+set partitions [lmap cell [get_cells -filter "ref_name == rlb_port" *] {get_full_name $cell}]
+set skip [concat $clock_drivers $partitions]
+for {set step 0} {$step < 6} {incr step} {
+  set core_mean [lindex [arrival_range [set arrivals [register_arrivals clk_core func_slow $skip]] [dict keys $arrivals]] 1]
+  puts "clk_core registers: mean [format %.1f $core_mean] ps, [llength $delay_buffers] delay buffers"
+  if {$core_mean >= $core_insertion_aim - $insertion_tolerance} {
+    break
+  }
+  set loads {}
+  foreach iterm [$first_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lappend delay_buffers [insert_buffer -load_pins $loads -buffer_cell $clock_buffer -buffer_name clk_core_delay]
+  estimate_parasitics -placement
+}
+set half_net [[[[ord::get_db_block] findInst [get_full_name [get_cells $clock_mux]]] findITerm Y] getNet]
+for {set step 0} {$step < 6} {incr step} {
+  set half_mean [lindex [arrival_range [set arrivals [register_arrivals clk_half func_slow $skip]] [dict keys $arrivals]] 1]
+  puts "clk_half registers: mean [format %.1f $half_mean] ps"
+  if {$half_mean >= [lindex $half_insertion_range 0]} {
+    break
+  }
+  set loads {}
+  foreach iterm [$half_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lappend delay_buffers [insert_buffer -load_pins $loads -buffer_cell $clock_buffer -buffer_name clk_half_delay]
+  estimate_parasitics -placement
+}
+set_dont_touch [concat $divider_cells $delay_buffers]
 detailed_placement
 
 # TIMING REPAIR IN EVERY SCENE
 # The constraints are read again with the tree built, so that port budgets count from the
 # registers' mean arrival.
-set ::clock_tree_built 1
 read_scene_constraints
 estimate_parasitics -placement
 repair_design -case_ports

@@ -7,6 +7,32 @@ read_liberty $::env(PARTITION_LIB)
 read_db $::env(RESULTS_DIR)/floorplan.odb
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(PLAN_FILE)
+
+# RING COLUMNS
+# Ring stage 1 stands in a column at the west edge and stage 2 at the east edge, across the
+# band, each beside its pins. The ports' budgets then meet short wires, and the full period
+# between the stages takes the crossing of the die.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_low [expr {round($band_bottom * $dbu)}]
+set band_high [expr {round(($band_bottom + $band_height - $top_margin) * $dbu)}]
+set west_low [expr {round($top_margin * $dbu)}]
+set east_high [expr {round(($top_die_width - $top_margin) * $dbu)}]
+set column [expr {round($ring_column * $dbu)}]
+foreach {stage low high} [list u_ring_west $west_low [expr {$west_low + $column}] u_ring_east [expr {$east_high - $column}] $east_high] {
+  set region [odb::dbRegion_create $block $stage]
+  odb::dbBox_create $region $low $band_low $high $band_high
+  set group [odb::dbGroup_create $region $stage]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$stage.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "$stage column: $members cells"
+}
 
 # GLOBAL PLACEMENT
 # The target density leaves ten points over the utilization for the clock tree and repair.
@@ -16,7 +42,6 @@ global_placement -timing_driven -density $density
 # SCAN CHAINS
 # The pclk flops form their own chain. The core family's flops fill the other chains in
 # stripes of equal count from west to east.
-set block [ord::get_db_block]
 set core_flops {}
 set pclk_flops {}
 foreach inst [$block getInsts] {
