@@ -58,8 +58,16 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+# The first routed partition dropped 1.63% against its 1.5% share, worst along the north
+# edge, which lay a whole pitch from the last M6 strap. The M6 straps are therefore
+# centred on the core with one more of them, and the M5 straps are 0.216 um wide, the
+# next width that the M5 width table allows above 0.12 um.
+set core_height [expr {$port_die_height - 2 * $port_margin}]
+set m6_straps [expr {int(floor($core_height / $strap_pitch)) + 1}]
+set m6_offset [expr {($core_height - ($m6_straps - 1) * $strap_pitch) / 2}]
+set port_m5_strap_width 0.216
+add_pdn_stripe -grid core -layer M5 -width $port_m5_strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
