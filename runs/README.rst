@@ -80,6 +80,26 @@ is the flow's own report. Every run used 4 threads.
      - 0 router
      - see record
      - `port-route <port-route.rst>`_
+   * - port-signoff-1
+     - rlb_port
+     - whole sign-off on port-route-11
+     - +4.3 (sign-off)
+     - 0
+     - +6.2 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 11,855 cells, 2,101.0 um2
+     - `port-signoff-1 <port-signoff-1.rst>`_
+   * - port-route-12
+     - rlb_port
+     - routed, GDS, views; drop 0.55%
+     - +3.3 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - not run
+     - see record
+     - `port-signoff-1 <port-signoff-1.rst>`_
    * - top-place-0
      - rlb_top
      - placement, stopped by its stage check
@@ -111,4 +131,5 @@ is the flow's own report. Every run used 4 threads.
      - 39,933 cells
      - `top-place <top-place.rst>`_
 
-DRC by the kit's deck, LVS, power and IR drop have not been run on any level yet.
+DRC, LVS, power and IR drop have run on the partition only (port-signoff-1 and
+port-route-12). The top has not been through them yet.
