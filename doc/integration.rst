@@ -174,7 +174,7 @@ delays in ps at the slow corner.
      - ``clk_core``
      - 620
      - 620
-     - -70
+     - -45
      - -70
    * - ``phy_rx_``
      - ``clk_phy``
@@ -201,7 +201,11 @@ flop, 390 ps for up to 300 um of repeated wire across the band and 60 ps for
 the top's pin buffer and setup. That leaves 293 ps to the partition, whose
 pin register and buffer need about 100 ps. The minimum of -70 ps is the top's
 clock-to-output at the fast corner (25 ps) and wire (5 ps) less the 100 ps
-skew target.
+skew target. On the partition's inputs it is -45 ps, because the first routed
+partition could not meet hold on its top-facing inputs at -70 ps and still
+meet setup at the slow corner (run port-route-9). The top therefore keeps
+each output to a partition at least 25 ps past its clock-to-output at the
+fast corner, and the top's hold repair must meet that.
 
 On the PHY ports the top's budget is 1,500 ps against ``phyN_clk`` at its
 pin, plus 30 ps for the top's port buffer and strip wire. The partition's
