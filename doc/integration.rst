@@ -213,7 +213,11 @@ own ``clk_phy`` tree may take 100 ps from its pin, which the output budget
 credits and the input budget does not. The partition therefore holds its
 PHY inputs 100 ps late against its pin clock. The top's PHY budget holds as
 long as the partition's ``clk_phy`` tree stays within 100 ps of its pin. In
-mode ``shift`` every port has 5 ns with a minimum of 0.
+mode ``shift`` every port has 5 ns with a minimum of 0, except
+``clk_phy_out``. In shift it carries ``clk_core``, whose falling edge leaves at
+half the period, so its output delay is 4,615 ps against ``clk_core`` at its
+pin (half the period less 300 ps of uncertainty and the 85 ps shift loop budget
+without the top's buffer).
 
 ``clk_phy_out`` leaves the partition as data of ``clk_core``. Its output
 delay of 777 ps is the period less 28 ps of setup uncertainty and 135 ps,
