@@ -51,6 +51,14 @@ foreach inst $partitions {
 # BANKS
 # Bank pair i stands in slice column i, the even group's bank to the west, mirrored so
 # that both banks' pins face the channel between them.
+# The bank's M4 pins are 0.024 um wide at its edge. On the mirrored bank no M3 or M5 track
+# crosses them, and the router reaches them along M4 alone. The unmirrored bank is set off
+# the step by as much, so that its pins lie between those tracks too: with a track across
+# every pin the router put vias on them and left about 2,400 violations at those edges.
+set track_step 0.144
+set bank_pin_width 0.024
+set bank_width [expr {double([[$db findMaster $bank_master] getWidth]) / $dbu}]
+set pin_edge_shift [expr {fmod($bank_width - $bank_pin_width, $track_step) - $track_step}]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} {
@@ -65,7 +73,7 @@ foreach inst [$block getInsts] {
     set x [snap [expr {$centre - $bank_channel / 2 - $bank_width}] $x_step]
     set orientation MY
   } else {
-    set x [snap [expr {$centre + $bank_channel / 2}] $x_step]
+    set x [expr {[snap [expr {$centre + $bank_channel / 2}] $x_step] + $pin_edge_shift}]
     set orientation R0
   }
   place_inst -name [$inst getName] -location [list $x $bank_y] -orientation $orientation -status FIXED

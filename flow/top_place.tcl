@@ -12,7 +12,8 @@ source $::env(PLAN_FILE)
 # RING COLUMNS
 # Ring stage 1 stands in a column at the west edge and stage 2 at the east edge, across the
 # band, each beside its pins. The ports' budgets then meet short wires, and the full period
-# between the stages takes the crossing of the die.
+# between the stages takes the crossing of the die. Other cells may stand in the columns
+# too, so that the ring inputs' hold buffers find room beside their flops.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_low [expr {round($band_bottom * $dbu)}]
@@ -22,6 +23,7 @@ set east_high [expr {round(($top_die_width - $top_margin) * $dbu)}]
 set column [expr {round($ring_column * $dbu)}]
 foreach {stage low high} [list u_ring_west $west_low [expr {$west_low + $column}] u_ring_east [expr {$east_high - $column}] $east_high] {
   set region [odb::dbRegion_create $block $stage]
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region $low $band_low $high $band_high
   set group [odb::dbGroup_create $region $stage]
   set members 0
