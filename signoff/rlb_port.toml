@@ -68,3 +68,12 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# PARTITION BENCH
+# The top keeps rx_ready high at line rate, so the skid's admission and
+# overflow rules are driven from the partition's own pins.
+[[extra_bench]]
+top = "rlb_port_tb"
+files = ["tb/rlb_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=receive", "+test=skid", "+test=transmit"]
