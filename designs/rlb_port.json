@@ -83,7 +83,8 @@
       "+test=errors",
       "+test=restart",
       "+test=probe",
-      "+test=apb"
+      "+test=apb",
+      "+test=pulses"
     ]
   },
   "spec": "doc/interface.rst",

@@ -321,6 +321,9 @@ module rlb_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    if (fab_rtx_ready !== 1'b1) begin
+      rtx_ready_low_cycle = core_cycle;
+    end
 
     // RING
     if (ring_driven >= 3 && ring_out !== ring_sent[2]) begin
@@ -476,6 +479,33 @@ module rlb_tb;
     foreach (lane_hold[lane]) begin
       lane_hold[lane] = 1'b0;
     end
+    wait_ready();
+  endtask
+
+  // rst_n low for one clk_core cycle. The sequencer runs the whole reset from it, so the
+  // bookkeeping of a reset follows as if rst_n had stayed low until the ports come back.
+  task automatic core_pulse();
+    #100ps;
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_shadow = 1'b1;
+    core_reset_fall = core_cycle;
+    tx.on_reset_start();
+    @(posedge clk_core);
+    #100ps;
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_reset_rise = core_cycle;
+    core_resets++;
+    wait_core(SHADOW_CYCLES);
+    rx.core_reset();
+    rx_count_at_reset = fab_rx_count;
+    core_dead = 1'b1;
+    wait_core(2 * SHADOW_CYCLES);
+    tx.on_reset_end();
+    tx_count_at_reset = fab_tx_count;
+    core_shadow = 1'b0;
+    core_dead = 1'b0;
     wait_ready();
   endtask
 
@@ -1210,8 +1240,125 @@ module rlb_tb;
         fail($sformatf("sender-only reset: request for source 22 seq %0d", request_log_seq[index]));
       end
     end
+
+    // Two beyond-window drops granted together: 10 on the even bank group sets the gap
+    // limit and 23 on the odd group moves it further, so gap_pending holds after expected
+    // passes 10 and one request names 11. Probe left by earlier errors is spent first.
+    add_source(13);
+    add_source(25);
+    send_spaced(13, 1, 1);
+    send_spaced(25, 1, 1);
+    wait_delivered(13, 1000);
+    wait_delivered(25, 1000);
+    wait_half(3 * 64);
+    reset_from = request_log_source.size();
+    begin
+      flit_t ahead [24];
+      int    waited;
+      foreach (ahead[index]) begin
+        ahead[index] = sources[13].next_flit();
+      end
+      send_on(0, ahead[9]);
+      send_on(1, ahead[22]);
+      wait_half(10);
+      for (int index = 0; index < 8; index++) begin
+        send_on(index % 4, ahead[index]);
+      end
+      waited = 0;
+      while (rx.delivered_next[13] < 9 && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      send_on(0, ahead[8]);
+      send_on(1, ahead[9]);
+    end
+    wait_delivered(13, 3000);
+    wait_half(3 * 64);
+    if (requests_since(reset_from, 13, 11, -1) != 1 || requests_since(reset_from, 13, -1, -1) != 1) begin
+      fail($sformatf("gap limit: %0d requests for source 13, %0d for seq 11, expected exactly one",
+                     requests_since(reset_from, 13, -1, -1), requests_since(reset_from, 13, 11, -1)));
+    end
+
+    // A second timeout of source 25 while its first request waits for fab_rtx_ready: the
+    // queued request keeps the number it was queued with
+    reset_from = request_log_source.size();
+    fab_rtx_hold_low = 1'b1;
+    begin
+      flit_t missing;
+      missing = sources[25].next_flit();
+      send_on(0, sources[25].next_flit());
+      wait_half(3 * 64);
+      send_on(1, missing);
+      wait_half(20);
+      void'(sources[25].next_flit());
+      send_on(2, sources[25].next_flit());
+      wait_half(3 * 64);
+    end
+    fab_rtx_hold_low = 1'b0;
+    wait_half(12);
+    if (requests_since(reset_from, 25, 1, -1) != 1 || requests_since(reset_from, 25, -1, -1) != 1) begin
+      fail($sformatf("request queued while fab_rtx_ready is low: %0d requests for source 25, %0d for seq 1, expected one",
+                     requests_since(reset_from, 25, -1, -1), requests_since(reset_from, 25, 1, -1)));
+    end
+    wait_delivered(25, 3000);
     drain(300);
     check_counters();
+  endtask
+
+  // RUN: PULSES
+  // Fabric flits to every destination, one-cycle rst_n pulses at each lane clock phase, and a
+  // one-cycle presetn pulse while the last core-side request's toggle is 1.
+  task automatic run_pulses();
+    logic [31:0] data;
+    logic        error;
+    power_up();
+    configure(5'd7, 16'd64, 4'hF);
+    add_source(2);
+    rx_ids = {2};
+    rx_cumulative = {100};
+    fab_tx_destinations.delete();
+    for (int destination = 0; destination < NUM_PEERS; destination++) begin
+      fab_tx_destinations.push_back(5'(destination));
+    end
+    rx_mode = 1;
+    fab_tx_generate = 1'b1;
+    wait_half(1500);
+    drain(300);
+
+    // A synchronized rst_n low in one cycle runs the whole sequence at any lane phase
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge phy0_clk);
+      wait_core(phase);
+      core_pulse();
+      wait_apb_ready();
+      u_apb.expect_value(ADDR_SESSION, 32'(phase + 1), "SESSION after a one-cycle rst_n pulse");
+      rx_mode = 1;
+      fab_tx_generate = 1'b1;
+      wait_half(200);
+      drain(300);
+    end
+
+    // The pulse clears the APB side's toggle, whose acknowledge then settles only after the
+    // APB side has left reset, so the write in its first cycle waits for that acknowledge
+    @(posedge pclk);
+    #1ns;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #1ns;
+    presetn = 1'b1;
+    repeat (20) @(posedge pclk);
+    u_apb.write(ADDR_GAP_TIMEOUT, 32'h0071);
+    @(posedge pclk);
+    #1ns;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #1ns;
+    presetn = 1'b1;
+    u_apb.access_now(1'b1, ADDR_GAP_TIMEOUT, 32'h0072, data, error);
+    if (error !== 1'b0) begin
+      fail("write in the first pclk cycle after a one-cycle presetn pulse answered pslverr");
+    end
+    check_configuration(5'd7, 16'h0072, 4'hF, 4'd4);
   endtask
 
   // RUN: APB
@@ -1383,6 +1530,7 @@ module rlb_tb;
       "restart":     run_restart();
       "probe":       run_probe();
       "apb":         run_apb();
+      "pulses":      run_pulses();
       default:       fail($sformatf("unknown run %s", test));
     endcase
     finish_bench();

@@ -4,11 +4,13 @@ package rlb_tb_pkg;
 
   localparam int LANES = 4;
   localparam int SHADOW_CYCLES = 24;      // clk_core cycles a reset edge takes to reach every output
+  localparam int RTX_WAIT_CYCLES = 128;   // clk_core cycles a queued request may still be leaving after fab_rtx_ready was low
   localparam int TIE_CYCLES = 16;         // arrivals this close may be granted in either order
   localparam int MAX_REPORTS = 40;
 
   // REPORTING
   longint      core_cycle = 0;
+  longint      rtx_ready_low_cycle = -1000;   // last clk_core cycle with fab_rtx_ready low
   longint      half_cycle = 0;
   int unsigned mismatches = 0;
 
@@ -484,9 +486,11 @@ package rlb_tb_pkg;
     endfunction
 
     // A request must name a source with delivered state, the session held for it and a number
-    // at most a window past the next one still owed to the fabric.
+    // at most a window past the next one still owed to the fabric. A request that waited in the
+    // queue while fab_rtx_ready was low may name a number behind it (receive rule 11).
     function void on_request(int source, logic [11:0] seq, logic [3:0] session);
       bit near;
+      bit waited;
       requests++;
       requests_of[source]++;
       if (sources[source] == null) begin
@@ -499,7 +503,9 @@ package rlb_tb_pkg;
         end
         return;
       end
-      near = session == delivered_session[source] && seq_distance(seq, 12'(delivered_next[source])) <= WINDOW;
+      waited = core_cycle - rtx_ready_low_cycle <= RTX_WAIT_CYCLES;
+      near = session == delivered_session[source] && (seq_distance(seq, 12'(delivered_next[source])) <= WINDOW
+             || (waited && seq_distance(12'(delivered_next[source]), seq) < HALF_SPACE));
       if (delivered_session[source] != sources[source].numbering.session) begin
         near = near || (session == sources[source].numbering.session && seq_distance(seq, 12'd0) <= WINDOW);
       end
