@@ -22,8 +22,8 @@ step() {
 }
 
 # FUNCTION
-step "bench rlb_port" signoff run signoff/rlb_port.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port
-step "bench rlb_top" signoff run signoff/rlb_top.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top
+step "bench and mutants rlb_port" signoff run signoff/rlb_port.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_port
+step "bench and mutants rlb_top" signoff run signoff/rlb_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_top
 
 # BOTH LEVELS THROUGH GLOBAL PLACEMENT
 step "placement rlb_port" make place-port
