@@ -8,10 +8,13 @@ the die's NoC ring passes through it in two fixed stages. It is built in ASAP7
 at 1.0625 GHz as a top level (`rlb_top`) with sixteen two-port SRAM banks and
 four copies of one hardened port partition (`rlb_port`).
 
-![Top level after placement, partitions along the south edge and the bank columns above them](runs/images/top-place-4.png)
+![Routed top level, the four partitions along the south edge and the band with the bank columns above them](runs/images/top-route-11.png)
 
-The design is **not signed off**. No level has been through a whole
-`signoff run` yet; the open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition has been through one whole
+`signoff run` (24 checks passed; static drop, mutants and the run record
+failed, and the drop has been fixed since). The top is routed but has not been
+through a whole sign-off run. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -20,20 +23,24 @@ corner unless stated.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 941 ps (1.0625 GHz) | rlb_port routed: setup +4.3 ps, hold +6.2 ps (sign-off slack groups, both modes); rlb_top placed: +186.1 ps, ideal clocks | port-route-11, top-place-4 |
-| clk_half, clk_phy | 1882 ps, 3764 ps | rlb_top placed clk_half +206.2 ps; rlb_port routed clk_phy met | top-place-4, port-route-11 |
-| Receive throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | bench, workload run |
-| Transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | bench, workload run |
-| Receive latency | at most 28 clk_core cycles | 24 | bench, latency run |
-| Ring latency | exactly 2 clk_core cycles | 2 | bench, latency run |
-| Skew at crossing registers | 80 ps | rlb_port clk_core to clk_phy: 63.0 ps SS, 35.9 ps FF | port-route-11 |
-| Insertion delay, partition clk_core | at most 595 ps from the top pin | 200.4 ps from the partition pin; top tree not built | port-route-11 |
-| Utilization | partitions 58%, top 52% | rlb_port 57.3% placed, 69% routed; rlb_top 57.6% placed | place-1, port-route-11, top-place-4 |
-| Outline | about 2:1, channels at most 12 um | 2:1, channels 2.23 um | place-1 |
-| Layers | partitions M1-M6, top M1-M7 | as specified by the flow settings; rlb_port routed within M6 | port-route-11 |
-| SLVT share | at most 28% of cells | rlb_port 0.0%, rlb_top 8.6% (placed) | own checks on place-1 layouts |
-| Static IR drop | 3% per rail, 1.5% per level | not run | |
-| Cells | about 103,000 placed | 73,230 synthesized (4 x 7,884 + 41,694) | synth-1 |
+| clk_core | 941 ps (1.0625 GHz) | rlb_port: setup +4.3 ps, hold +6.2 ps at sign-off, both modes, SS/TT/FF; rlb_top routed: -41.6 ps (flow's extracted timing, one scan input and three ring inputs) | port-signoff-1, top-route-11 |
+| clk_half, clk_phy | 1882 ps, 3764 ps | rlb_top placed clk_half +206.2 ps; rlb_port clk_phy met at sign-off | top-place-4, port-signoff-1 |
+| Receive throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | testbench, workload run |
+| Transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | testbench, workload run |
+| Receive latency | at most 28 clk_core cycles | 24 | testbench, latency run |
+| Ring latency | exactly 2 clk_core cycles | 2 | testbench, latency run |
+| Skew between clk_core and a divided clock at crossing registers | 80 ps | rlb_port clk_core to clk_phy 63.0 ps; rlb_top clk_core to clk_half 43.9 ps (SS) | port-route-11, top-route-11 |
+| Skew through the hierarchy | 100 ps | 33.9 ps between top and partition registers that exchange data (SS) | top-route-11 |
+| Insertion delay, top flops | clk_core 350 ps, clk_half 420 ps | clk_core mean 335.0 ps, clk_half 359.9 ps (SS, extracted) | top-route-11 |
+| Insertion delay, partition flops | clk_core at most 595 ps, clk_phy at most 714 ps | about 360 ps (pin at 158 to 161 ps plus 200 ps inside) | top-route-11 |
+| Utilization | partitions 58%, top 52% | rlb_port 57.3% placed, 68.7% routed; rlb_top 57.6% placed | place-1, port-signoff-1, top-place-4 |
+| Outline | about 2:1, channels at most 12 um | 267.8 x 133.9 um, channels 2.23 um | place-1 |
+| Layers | partitions M1-M6, top M1-M7 | as set in the flow; rlb_port routed within M6 (sign-off routing) | port-signoff-1 |
+| SLVT share | at most 28% of cells | rlb_port 0.0%, rlb_top 8.6% (placed) | own checks on the placed layouts |
+| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.55%; rlb_top not run | port-route-12 |
+| DRC, LVS | no error beyond a stock block's | rlb_port: 0 beyond stock, LVS clean; rlb_top not run | port-signoff-1 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | rlb_port 99.0% and 100%, 24 of 30 (listed), 20 of 20; rlb_top 29 of 30, 16 of 20 | port-signoff-1, mutants runs |
+| Cells | about 103,000 placed | 73,230 synthesized (4 x 7,884 + 41,694); 11,855 placed per partition | synth-1, port-signoff-1 |
 
 ## Building
 
@@ -73,8 +80,9 @@ content of their inputs changes.
 
 ## Open items
 
-- rlb_top: clock tree, routing, GDS and the whole sign-off are not built yet.
-- rlb_port: the whole sign-off has not been run; DRC, LVS, power and IR drop are not run.
-- Utilization of both levels is above the specification's targets after repair (see the runs).
-- The design totals about 73,000 synthesized cells against the planned 103,000.
+- rlb_top: routed with 0 router violations, but setup misses by 41.6 ps at SS on a scan input and three ring inputs padded for hold, and the whole sign-off has not run.
+- rlb_port: four surviving mutants act only on transmit input that the interface specification leaves undefined; the run record is not written yet.
+- Utilization of both levels is above the specification's targets after repair.
+- The design totals about 73,000 synthesized cells against the planned 103,000, since the partition came out far under its plan.
 - Flat timing across the hierarchy and the listing of crossing register pairs at the top are not run.
+- The RTL is not frozen yet.
