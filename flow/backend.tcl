@@ -14,8 +14,8 @@ proc read_partition_views {} {
 }
 
 # PORT BUFFERS
-# Each switching port meets a register, a buffer or an inverter first. Where synthesis put a
-# gate on the pin, a buffer goes between. Returns the new buffers.
+# Each switching port meets a buffer or an inverter first, as sign-off asks. A register, a
+# gate or a partition's pin on the port's net gets a buffer between. Returns the new buffers.
 proc buffer_bare_ports {buffer_cell skip_ports} {
   set block [ord::get_db_block]
   set buffers {}
@@ -27,10 +27,7 @@ proc buffer_bare_ports {buffer_cell skip_ports} {
     set bare {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[$iterm isOutputSignal] == ([$term getIoType] eq "OUTPUT") && ![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      if {[$iterm isOutputSignal] == ([$term getIoType] eq "OUTPUT") && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
         set bare [$term getName]
       }
     }
@@ -89,10 +86,17 @@ proc move_divider_to_net {first_net flop_name mux_name flop_master inverter_mast
 # The kit's delay cells first, where setup has room, then buffers alone. Delay cells grow
 # about three times from the fast to the slow corner, buffers about two times, so the
 # paths that the first pass leaves short get buffers.
-proc repair_hold_in_two_passes {hold_cells margin buffer_percent} {
+# The nets within a few pins of the data ports stay out of the first pass: their budgets
+# count from the mean clock arrival and leave little room for setup at SS.
+proc repair_hold_in_two_passes {hold_cells margin buffer_percent port_pin_levels} {
+  set port_nets [get_nets -of_objects [concat \
+    [get_fanout -from [all_inputs -no_clocks] -pin_levels $port_pin_levels] \
+    [get_fanin -to [all_outputs] -pin_levels $port_pin_levels]]]
+  set_dont_touch $port_nets
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
   set_dont_use $hold_cells
+  unset_dont_touch $port_nets
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
 }
 
@@ -246,22 +250,38 @@ proc top_clock_faults {figures scene crossing_limit hierarchy_limit} {
 
 # OUTPUTS TO THE PARTITIONS
 # Least delay, at one scene, from a top register's output to a partition input that it
-# feeds, after its clock-to-output: the partitions' hold budget counts on it.
+# feeds, after its clock-to-output: the partitions' hold budget counts on it. A path is
+# measured from the point after its startpoint, the register's clock pin. Finding no such
+# path is an error, not a pass.
 proc partition_input_margin {scene} {
+  set block [ord::get_db_block]
   set pins [get_pins -of_objects [get_cells -filter "ref_name == rlb_port" *] -filter "direction == input"]
   set least 1e30
   set where {}
-  foreach path [find_timing_paths -path_delay min -scene $scene -to $pins -group_path_count 100000 -endpoint_path_count 1] {
-    set points [get_property $path points]
-    if {[llength $points] < 3 || ![string match */CLK [get_full_name [get_property [lindex $points 0] pin]]]} {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -to $pins -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {![regexp {^(.*)/[^/]+$} $start -> start_inst]} {
       continue
     }
-    set launch [get_property [lindex $points 1] arrival]
-    set arrival [get_property [lindex $points end] arrival]
-    if {$arrival - $launch < $least} {
-      set least [expr {$arrival - $launch}]
-      set where [get_full_name [get_property [lindex $points end] pin]]
+    set inst [$block findInst $start_inst]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
     }
+    set points [get_property $path points]
+    set index [lsearch -exact [lmap point $points {get_full_name [get_property $point pin]}] $start]
+    if {$index < 0 || $index + 1 >= [llength $points]} {
+      continue
+    }
+    set launch [get_property [lindex $points [expr {$index + 1}]] arrival]
+    set end [lindex $points end]
+    set margin [expr {[get_property $end arrival] - $launch}]
+    if {$margin < $least} {
+      set least $margin
+      set where [get_full_name [get_property $end pin]]
+    }
+  }
+  if {$where eq ""} {
+    error "no path from a top register to a partition input in $scene"
   }
   return [list $least $where]
 }

@@ -77,6 +77,9 @@ set hold_margin 10
 set hold_buffer_percent 100
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
+# Pins from a data port within which hold is padded with buffers, not delay cells
+set port_pin_levels 4
+
 # FILL
 # Fill cells of each threshold, since a gap takes the implant of its neighbours
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -107,7 +107,7 @@ read_scene_constraints
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_in_two_passes $hold_cells $hold_margin $hold_buffer_percent
+repair_hold_in_two_passes $hold_cells $hold_margin $hold_buffer_percent $port_pin_levels
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -130,6 +130,16 @@ report_checks -path_delay max > $results_dir/place_path.rpt
 report_design_area
 report_design_area > $results_dir/place_area.rpt
 
+# The columns have held the ring stages through placement and legalization. The placement
+# check of sign-off's OpenROAD stops on a range error in a layout that still carries them,
+# so they go before the database is written; later legalization moves cells locally only.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 rename_shadowed_nets
 write_db $results_dir/placed.odb
 write_def $results_dir/placed.def
