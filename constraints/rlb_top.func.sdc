@@ -97,11 +97,16 @@ set_output_delay {*}$core_clock -min 0 [get_ports {ring_out[*]}]
 # TEST PORTS ON CLK_CORE
 # Static in this mode, at half a period so that a flow that leaves scan_en
 # free still builds and times its tree
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {test_mode scan_en}]
+set test_outputs {}
+foreach chain {0 1 2 3 4 5 6 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23} {
+  lappend test_inputs [get_ports "scan_in[$chain]"]
+  lappend test_outputs [get_ports "scan_out[$chain]"]
+}
 set_input_delay {*}$core_clock -max 470 $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs
-set_output_delay {*}$core_clock -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 470 $test_outputs
+set_output_delay {*}$core_clock -min 0 $test_outputs
 
 # APB PORTS ON PCLK
 set apb_clock [at_mean_arrival pclk]
@@ -111,6 +116,13 @@ set_input_delay {*}$apb_clock -max 5000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# SCAN CHAIN 7 ON PCLK
+# Chain 7 holds the pclk flops, so its scan ports belong to pclk, as in shift
+set_input_delay {*}$apb_clock -max 470 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_clock -max 470 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
 
 # PCLK CROSSINGS
 # pclk is asynchronous to the core family. Every crossing goes through a
