@@ -131,5 +131,16 @@ is the flow's own report. Every run used 4 threads.
      - 39,933 cells
      - `top-place <top-place.rst>`_
 
+   * - top-route-11
+     - rlb_top
+     - routed, GDS
+     - -41.6 (flow), -57.6 (sign-off)
+     - -116.8 (flow)
+     - -6.6 FF (flow), hold items passed (sign-off)
+     - 0
+     - 0 router
+     - 27,875 um2 of cells
+     - `top-route <top-route.rst>`_
+
 DRC, LVS, power and IR drop have run on the partition only (port-signoff-1 and
 port-route-12). The top has not been through them yet.
