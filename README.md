@@ -80,7 +80,8 @@ content of their inputs changes.
 
 ## Open items
 
-- rlb_top: routed with 0 router violations, but setup misses by 41.6 ps at SS on a scan input and three ring inputs padded for hold, and the whole sign-off has not run.
+- rlb_top: routed with 0 router violations (top-route-11). Sign-off's groups found setup -57.6 ps on a pclk-chain scan input timed on clk_core, ring inputs padded with delay cells, and 1,036 ports without a buffer; the constraints and flow are fixed for these but the top has not been rerouted, and its whole sign-off has not run.
+- The routed partition's timing views carry no arc from clk_core to `clk_phy_out`, so the top does not see the forwarded PHY clocks' real latency.
 - rlb_port: four surviving mutants act only on transmit input that the interface specification leaves undefined; the run record is not written yet.
 - Utilization of both levels is above the specification's targets after repair.
 - The design totals about 73,000 synthesized cells against the planned 103,000, since the partition came out far under its plan.
