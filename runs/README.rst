@@ -100,6 +100,16 @@ is the flow's own report. Every run used 4 threads.
      - not run
      - see record
      - `port-signoff-1 <port-signoff-1.rst>`_
+   * - port-signoff-2
+     - rlb_port
+     - whole sign-off on port-route-12, open on mutants only
+     - +3.3 (sign-off)
+     - 0
+     - +4.5 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 11,845 cells, 2,100.3 um2
+     - `port-signoff-2 <port-signoff-2.rst>`_
    * - top-place-0
      - rlb_top
      - placement, stopped by its stage check

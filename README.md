@@ -10,9 +10,9 @@ four copies of one hardened port partition (`rlb_port`).
 
 ![Routed top level, the four partitions along the south edge and the band with the bank columns above them](runs/images/top-route-11.png)
 
-The design is **not signed off**. The partition has been through one whole
-`signoff run` (24 checks passed; static drop, mutants and the run record
-failed, and the drop has been fixed since). The top is routed but has not been
+The design is **not signed off**. The partition's latest whole `signoff run`
+ends SIGNOFF OPEN: every check passed but mutants (24 of 30 caught against 26),
+which stands on the open list (port-signoff-2). The top is routed but has not been
 through a whole sign-off run. The open items are listed below and in
 `signoff/pending`.
 
@@ -23,7 +23,7 @@ corner unless stated.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 941 ps (1.0625 GHz) | rlb_port: setup +4.3 ps, hold +6.2 ps at sign-off, both modes, SS/TT/FF; rlb_top routed: -41.6 ps (flow's extracted timing, one scan input and three ring inputs) | port-signoff-1, top-route-11 |
+| clk_core | 941 ps (1.0625 GHz) | rlb_port: setup +3.3 ps, hold +4.5 ps at sign-off, both modes, SS/TT/FF; rlb_top routed: -41.6 ps (flow's extracted timing, one scan input and three ring inputs) | port-signoff-2, top-route-11 |
 | clk_half, clk_phy | 1882 ps, 3764 ps | rlb_top placed clk_half +206.2 ps; rlb_port clk_phy met at sign-off | top-place-4, port-signoff-1 |
 | Receive throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | testbench, workload run |
 | Transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | testbench, workload run |
@@ -37,9 +37,9 @@ corner unless stated.
 | Outline | about 2:1, channels at most 12 um | 267.8 x 133.9 um, channels 2.23 um | place-1 |
 | Layers | partitions M1-M6, top M1-M7 | as set in the flow; rlb_port routed within M6 (sign-off routing) | port-signoff-1 |
 | SLVT share | at most 28% of cells | rlb_port 0.0%, rlb_top 8.6% (placed) | own checks on the placed layouts |
-| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.55%; rlb_top not run | port-route-12 |
+| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.55%; rlb_top not run | port-signoff-2 |
 | DRC, LVS | no error beyond a stock block's | rlb_port: 0 beyond stock, LVS clean; rlb_top not run | port-signoff-1 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | rlb_port 99.0% and 100%, 24 of 30 (listed), 20 of 20; rlb_top 29 of 30, 16 of 20 | port-signoff-1, mutants runs |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | rlb_port 100% and 100%, 24 of 30 (listed), 20 of 20; rlb_top 29 of 30, 16 of 20 | port-signoff-2, mutants run of the top |
 | Cells | about 103,000 placed | 73,230 synthesized (4 x 7,884 + 41,694); 11,855 placed per partition | synth-1, port-signoff-1 |
 
 ## Building
@@ -82,7 +82,7 @@ content of their inputs changes.
 
 - rlb_top: routed with 0 router violations (top-route-11). Sign-off's groups found setup -57.6 ps on a pclk-chain scan input timed on clk_core, ring inputs padded with delay cells, and 1,036 ports without a buffer; the constraints and flow are fixed for these but the top has not been rerouted, and its whole sign-off has not run.
 - The routed partition's timing views carry no arc from clk_core to `clk_phy_out`, so the top does not see the forwarded PHY clocks' real latency.
-- rlb_port: four surviving mutants act only on transmit input that the interface specification leaves undefined; the run record is not written yet.
+- rlb_port: four surviving mutants act only on transmit input that the interface specification leaves undefined, and two change no port.
 - Utilization of both levels is above the specification's targets after repair.
 - The design totals about 73,000 synthesized cells against the planned 103,000, since the partition came out far under its plan.
 - Flat timing across the hierarchy and the listing of crossing register pairs at the top are not run.
