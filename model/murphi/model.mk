@@ -7,8 +7,8 @@ RUMUR := rumur
 MURPHI_RUNS := \
   messages:messages::PASS \
   reorder_pipeline:reorder_pipeline::PASS \
-  messages:restart_overtaken_contract:PROBE_KEPT=false,PROBE_ON_DROP=false,REQUEST_SESSION=false,USE_CORRUPT=false,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:PASS \
-  messages:last_flit_corrupted_contract:PROBE_KEPT=false,PROBE_ON_DROP=false,REQUEST_SESSION=false,LANES=1,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:PASS \
+  messages:restart_overtaken_session:PROBE_KEPT=false,PROBE_ON_DROP=false,REQUEST_SESSION=false,USE_CORRUPT=false,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:PASS \
+  messages:last_flit_corrupted_probe:PROBE_KEPT=false,PROBE_ON_DROP=false,REQUEST_SESSION=false,LANES=1,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:PASS \
   messages:restart_overtaken:ORIGINAL_RULES=true,CHECK_RECOVERY=false,USE_CORRUPT=false,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:leave_in_order \
   messages:last_flit_corrupted:ORIGINAL_RULES=true,LANES=1,USE_DROP=false,USE_TX_RESET=false,USE_RX_RESET=false:timer_running \
   messages:probe_before_sync:PROBE_KEPT=false:timer_running \
