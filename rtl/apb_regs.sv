@@ -166,9 +166,14 @@ module apb_regs
 
   // HELD REQUEST
   // Loaded with the toggle and held until the acknowledge returns, so the
-  // core side reads it stable
+  // core side reads it stable. This side sees presetn up to three pclk
+  // cycles after the core side does, so a short pulse can clear the toggle
+  // after the core side's settle window and have the held request carried
+  // out again. The reset makes it a read, which changes nothing.
   always_ff @(posedge pclk) begin
-    if (issue) begin
+    if (!presetn_pclk) begin
+      request_write <= 1'b0;
+    end else if (issue) begin
       request_write <= pwrite_q;
       request_index <= index;
       request_wdata <= pwdata_q;
