@@ -555,17 +555,34 @@ module rlb_port_tb;
 
   // TRANSMIT DRIVER
   // Flits and gaps are queued as items and cut into beats by the driver alone
+  // A flit item is eight beats in a row, a gap item idle cycles, a beat item
+  // one beat of the flit given with any tx_last, and an expect item adds a
+  // lane flit to the expected list in order, taking no cycle.
+  typedef enum {ITEM_FLIT, ITEM_GAP, ITEM_BEAT, ITEM_EXPECT} item_kind_t;
+
+  // A lane flit is expected exactly, spoiled (the beats ahead of prefix as
+  // given, the CRC field the complement of the CRC of what was sent), either
+  // of the two, or as any number of unspecified flits up to the next entry,
+  // which then matches exactly.
+  typedef enum {LANE_EXACT, LANE_SPOILED, LANE_EITHER, LANE_UNSPECIFIED} lane_kind_t;
+
   typedef struct {
-    bit          is_flit;
+    item_kind_t  kind;
     flit_t       flit;
     logic [11:0] seq;
     logic        restart;
     int          gap;
+    int          index;
+    bit          last;
+    lane_kind_t  lane;
+    int          prefix;
   } tx_item_t;
 
   typedef struct {
-    flit_t flit;
-    bit    before_reset;
+    flit_t      flit;
+    bit         before_reset;
+    lane_kind_t lane;
+    int         prefix;
   } tx_flit_t;
 
   tx_item_t tx_items [$];
@@ -577,24 +594,71 @@ module rlb_port_tb;
   int       tx_flits_out = 0;
   int       tx_level_peak = 0;
 
+  function automatic tx_item_t new_item(item_kind_t kind);
+    tx_item_t item;
+    item.kind = kind;
+    item.flit = '0;
+    item.seq = '0;
+    item.restart = 1'b0;
+    item.gap = 0;
+    item.index = 0;
+    item.last = 1'b0;
+    item.lane = LANE_EXACT;
+    item.prefix = 8;
+    return item;
+  endfunction
+
   function automatic void queue_tx_flit(flit_t flit, logic [11:0] seq, logic restart);
     tx_item_t item;
-    item.is_flit = 1'b1;
+    item = new_item(ITEM_FLIT);
     item.flit = flit;
     item.seq = seq;
     item.restart = restart;
-    item.gap = 0;
     tx_items.push_back(item);
   endfunction
 
   function automatic void queue_tx_gap(int cycles);
     tx_item_t item;
-    item.is_flit = 1'b0;
-    item.flit = '0;
-    item.seq = '0;
-    item.restart = 1'b0;
+    item = new_item(ITEM_GAP);
     item.gap = cycles;
     tx_items.push_back(item);
+  endfunction
+
+  // Beats first to first + count - 1 of a flit, one a cycle, tx_last on the
+  // final one when last is set
+  function automatic void queue_tx_beats(flit_t flit, logic [11:0] seq, logic restart, int first, int count, bit last);
+    tx_item_t item;
+    for (int index = first; index < first + count; index++) begin
+      item = new_item(ITEM_BEAT);
+      item.flit = flit;
+      item.seq = seq;
+      item.restart = restart;
+      item.index = index;
+      item.last = last && (index == first + count - 1);
+      tx_items.push_back(item);
+    end
+  endfunction
+
+  function automatic void queue_tx_expect(flit_t flit, logic [11:0] seq, logic restart, lane_kind_t lane, int prefix);
+    tx_item_t item;
+    item = new_item(ITEM_EXPECT);
+    item.flit = flit;
+    item.seq = seq;
+    item.restart = restart;
+    item.lane = lane;
+    item.prefix = prefix;
+    tx_items.push_back(item);
+  endfunction
+
+  // The flit as the partition sends it, with its fields filled in and its CRC
+  function automatic flit_t tx_filled(flit_t flit, logic [11:0] seq, logic restart);
+    flit_t result;
+    result = flit;
+    result[12:8] = cfg_node;
+    result[27:16] = seq;
+    result[29] = restart;
+    result[35:32] = cfg_session;
+    return sealed(result);
   endfunction
 
   initial begin
@@ -606,27 +670,32 @@ module rlb_port_tb;
       tx_last = 1'($urandom());
       tx_seq = 12'($urandom());
       tx_restart = 1'($urandom());
+      while (tx_beats_left == 0 && tx_items.size() != 0 && tx_items[0].kind == ITEM_EXPECT && !in_reset) begin
+        tx_current = tx_items.pop_front();
+        expected.flit = tx_filled(tx_current.flit, tx_current.seq, tx_current.restart);
+        expected.before_reset = 1'b0;
+        expected.lane = tx_current.lane;
+        expected.prefix = tx_current.prefix;
+        tx_expected.push_back(expected);
+      end
       if (tx_beats_left == 0 && tx_items.size() != 0 && !in_reset) begin
         tx_current = tx_items.pop_front();
-        tx_beats_left = tx_current.is_flit ? 8 : tx_current.gap;
-        tx_beat_index = 0;
-        if (tx_current.is_flit) begin
-          expected.flit = tx_current.flit;
-          expected.flit[12:8] = cfg_node;
-          expected.flit[27:16] = tx_current.seq;
-          expected.flit[29] = tx_current.restart;
-          expected.flit[35:32] = cfg_session;
-          expected.flit = sealed(expected.flit);
+        tx_beats_left = (tx_current.kind == ITEM_FLIT) ? 8 : (tx_current.kind == ITEM_BEAT) ? 1 : tx_current.gap;
+        tx_beat_index = (tx_current.kind == ITEM_BEAT) ? tx_current.index : 0;
+        if (tx_current.kind == ITEM_FLIT) begin
+          expected.flit = tx_filled(tx_current.flit, tx_current.seq, tx_current.restart);
           expected.before_reset = 1'b0;
+          expected.lane = LANE_EXACT;
+          expected.prefix = 8;
           tx_expected.push_back(expected);
         end
       end
       if (tx_beats_left != 0 && !in_reset) begin
         tx_beats_left--;
-        if (tx_current.is_flit) begin
+        if (tx_current.kind == ITEM_FLIT || tx_current.kind == ITEM_BEAT) begin
           tx_valid = 1'b1;
           tx_data = tx_current.flit[64*tx_beat_index +: 64];
-          tx_last = (tx_beat_index == 7);
+          tx_last = (tx_current.kind == ITEM_FLIT) ? (tx_beat_index == 7) : tx_current.last;
           if (tx_beat_index == 0) begin
             tx_seq = tx_current.seq;
             tx_restart = tx_current.restart;
@@ -674,18 +743,63 @@ module rlb_port_tb;
     end
   end
 
+  int tx_flits_spoiled = 0;
+  int tx_flits_absorbed = 0;
+  int tx_flits_unspecified = 0;
+
+  function automatic bit spoiled_match(flit_t flit, tx_flit_t expected);
+    if (flit[511:480] !== ~crc_of(flit)) begin
+      return 1'b0;
+    end
+    for (int index = 0; index < expected.prefix; index++) begin
+      if (flit[64*index +: 64] !== expected.flit[64*index +: 64]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void tx_flit_check(flit_t flit);
     while (tx_expected.size() != 0 && tx_expected[0].before_reset && tx_expected[0].flit !== flit) begin
       void'(tx_expected.pop_front());
+    end
+    if (tx_expected.size() != 0 && tx_expected[0].lane == LANE_UNSPECIFIED) begin
+      if (tx_expected.size() > 1 && flit === tx_expected[1].flit) begin
+        void'(tx_expected.pop_front());
+      end else begin
+        tx_flits_unspecified++;
+        return;
+      end
     end
     if (tx_expected.size() == 0) begin
       fail($sformatf("flit on the lane with none expected, beat 0 %h", flit[63:0]));
       return;
     end
-    if (flit !== tx_expected[0].flit) begin
-      fail($sformatf("flit on the lane: beat 0 %h beat 7 %h, expected beat 0 %h beat 7 %h",
-                     flit[63:0], flit[511:448], tx_expected[0].flit[63:0], tx_expected[0].flit[511:448]));
-    end
+    case (tx_expected[0].lane)
+      LANE_SPOILED: begin
+        if (!spoiled_match(flit, tx_expected[0])) begin
+          fail($sformatf("flit on the lane: beat 0 %h beat 7 %h, expected beats 0 to %0d of beat 0 %h and the CRC complemented",
+                         flit[63:0], flit[511:448], tx_expected[0].prefix - 1, tx_expected[0].flit[63:0]));
+        end
+        tx_flits_spoiled++;
+      end
+      LANE_EITHER: begin
+        if (flit === tx_expected[0].flit) begin
+          tx_flits_absorbed++;
+        end else if (spoiled_match(flit, tx_expected[0])) begin
+          tx_flits_spoiled++;
+        end else begin
+          fail($sformatf("flit on the lane: beat 0 %h beat 7 %h, expected beat 0 %h beat 7 %h or that flit spoiled after beat %0d",
+                         flit[63:0], flit[511:448], tx_expected[0].flit[63:0], tx_expected[0].flit[511:448], tx_expected[0].prefix - 1));
+        end
+      end
+      default: begin
+        if (flit !== tx_expected[0].flit) begin
+          fail($sformatf("flit on the lane: beat 0 %h beat 7 %h, expected beat 0 %h beat 7 %h",
+                         flit[63:0], flit[511:448], tx_expected[0].flit[63:0], tx_expected[0].flit[511:448]));
+        end
+      end
+    endcase
     void'(tx_expected.pop_front());
     tx_flits_out++;
   endfunction
@@ -1020,6 +1134,163 @@ module rlb_port_tb;
     line_rate(4);
     wait_phy_drained();
     wait_tx_drained();
+
+    run_transmit_faults();
+  endtask
+
+  // TRANSMIT FAULTS
+  // Beats that break the tx_ rule, each case given to an idle partition and
+  // followed by a whole flit, with the outcomes of the interface specification
+  localparam int FAULT_IDLE = 40;
+
+  task automatic fault_case_gaps();
+    flit_t       flit;
+    logic [11:0] seq;
+    logic        restart;
+    int          gaps [6] = '{1, 2, 3, 4, 5, 9};
+
+    // One run of idle cycles ahead of beat k. Up to three cycles may fit the
+    // flit's slack, four or more never do.
+    for (int position = 1; position < 8; position++) begin
+      foreach (gaps[pick]) begin
+        flit = random_flit();
+        seq = 12'($urandom());
+        restart = 1'($urandom());
+        queue_tx_expect(flit, seq, restart, (gaps[pick] >= 4) ? LANE_SPOILED : LANE_EITHER, position);
+        queue_tx_beats(flit, seq, restart, 0, position, 1'b0);
+        queue_tx_gap(gaps[pick]);
+        queue_tx_beats(flit, seq, restart, position, 8 - position, 1'b1);
+        queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+        queue_tx_gap(FAULT_IDLE + $urandom_range(3));
+      end
+    end
+
+    // One idle cycle ahead of every beat
+    repeat (4) begin
+      flit = random_flit();
+      seq = 12'($urandom());
+      restart = 1'($urandom());
+      queue_tx_expect(flit, seq, restart, LANE_SPOILED, 1);
+      queue_tx_beats(flit, seq, restart, 0, 1, 1'b0);
+      for (int index = 1; index < 8; index++) begin
+        queue_tx_gap(1);
+        queue_tx_beats(flit, seq, restart, index, 1, index == 7);
+      end
+      queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+      queue_tx_gap(FAULT_IDLE + $urandom_range(3));
+    end
+    wait_tx_drained();
+  endtask
+
+  task automatic fault_case_extra_beats();
+    flit_t       flit;
+    flit_t       tail;
+    logic [11:0] seq;
+    logic        restart;
+
+    // The first eight beats leave as a flit, the rest up to tx_last are discarded
+    for (int extra = 1; extra <= 10; extra++) begin
+      flit = random_flit();
+      tail = random_flit();
+      seq = 12'($urandom());
+      restart = 1'($urandom());
+      queue_tx_expect(flit, seq, restart, LANE_EXACT, 8);
+      queue_tx_beats(flit, seq, restart, 0, 8, 1'b0);
+      queue_tx_beats(tail, seq, restart, 1, extra, 1'b1);
+      queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+      queue_tx_gap(FAULT_IDLE + $urandom_range(3));
+    end
+    wait_tx_drained();
+  endtask
+
+  task automatic fault_case_short_flits();
+    flit_t       flit;
+    logic [11:0] seq;
+    logic        restart;
+
+    // Fewer than eight beats with the next beat 11 or more cycles after beat 0
+    for (int beats = 1; beats < 8; beats++) begin
+      repeat (3) begin
+        flit = random_flit();
+        seq = 12'($urandom());
+        restart = 1'($urandom());
+        queue_tx_expect(flit, seq, restart, LANE_SPOILED, beats);
+        queue_tx_beats(flit, seq, restart, 0, beats, 1'b1);
+        queue_tx_gap(11 - beats + $urandom_range(1));
+        queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+        queue_tx_gap(FAULT_IDLE + $urandom_range(3));
+      end
+    end
+
+    // Followed at once by a flit, which with the short one is not specified,
+    // and then a flit given to the idle partition, which leaves as given
+    for (int beats = 1; beats < 8; beats++) begin
+      flit = random_flit();
+      queue_tx_expect(flit, '0, 1'b0, LANE_UNSPECIFIED, 0);
+      queue_tx_beats(flit, 12'($urandom()), 1'($urandom()), 0, beats, 1'b1);
+      queue_tx_beats(random_flit(), 12'($urandom()), 1'($urandom()), 0, 8, 1'b1);
+      queue_tx_gap(FAULT_IDLE);
+      queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+      queue_tx_gap(FAULT_IDLE + $urandom_range(3));
+    end
+    wait_tx_drained();
+  endtask
+
+  task automatic fault_case_lone_beats();
+    flit_t       flit;
+    flit_t       after;
+    logic [11:0] seq;
+    logic        restart;
+
+    // A beat 0 without tx_last, then eight beats that framing makes part of
+    // its flit: they come too late for it and are discarded. Each case moves
+    // the queue's write slot by 17, so the discarded beats pass every slot.
+    repeat (16) begin
+      flit = random_flit();
+      after = random_flit();
+      seq = 12'($urandom());
+      restart = 1'($urandom());
+      queue_tx_expect(flit, seq, restart, LANE_SPOILED, 1);
+      queue_tx_beats(flit, seq, restart, 0, 1, 1'b0);
+      queue_tx_gap(12 + $urandom_range(4));
+      queue_tx_beats(after, 12'($urandom()), 1'($urandom()), 0, 8, 1'b1);
+      queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+      queue_tx_gap(FAULT_IDLE + $urandom_range(3));
+    end
+    wait_tx_drained();
+  endtask
+
+  task automatic fault_case_overflow();
+    flit_t flit;
+
+    // Nine-beat flits back to back: each discarded beat costs a wait for the
+    // lane phase, so the queue fills and beats are lost. The flits are not
+    // specified, and the next flit given to the idle partition leaves as given.
+    tx_level_peak = 0;
+    flit = random_flit();
+    queue_tx_expect(flit, '0, 1'b0, LANE_UNSPECIFIED, 0);
+    repeat (12) begin
+      flit = random_flit();
+      queue_tx_beats(flit, 12'($urandom()), 1'($urandom()), 0, 9, 1'b1);
+    end
+    queue_tx_gap(FAULT_IDLE);
+    queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+    wait_tx_drained();
+    if (tx_level_peak != QUEUE_BEATS) begin
+      fail($sformatf("overflow case reached tx_level %0d, not a full queue", tx_level_peak));
+    end
+  endtask
+
+  task automatic run_transmit_faults();
+    int flits_before;
+    flits_before = tx_flits_out;
+    fault_case_gaps();
+    fault_case_extra_beats();
+    fault_case_short_flits();
+    fault_case_lone_beats();
+    fault_case_overflow();
+    $display("run %s: %0d flits left on the lane in the fault cases, %0d spoiled, %0d gaps absorbed, %0d not specified",
+             test, tx_flits_out - flits_before, tx_flits_spoiled, tx_flits_absorbed, tx_flits_unspecified);
   endtask
 
   // END OF RUN
