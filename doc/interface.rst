@@ -391,6 +391,66 @@ Between a partition and the top, beats move one per ``clk_core`` cycle.
   cycles, and only when the transmit queue has room for all eight, counting
   ``tx_level`` and the beats it has sent that ``tx_level`` does not show yet.
 
+Transmit beats out of rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top never breaks the ``tx_`` rule above. The partition still gives a
+fixed outcome for beats that do, so that such a fault costs flits and never
+the lane's framing. A flit is the eight beats that leave the queue from its
+beat 0 on, one per ``clk_core`` cycle. Beat 0 leaves in a fixed phase of
+the lane clock, so a flit whose beat 0 reaches an idle partition (no beat
+given in the 32 cycles before it) waits 0 to 3 cycles, and this wait is the
+flit's slack.
+
+- A place in the flit whose beat is not in the queue in its cycle gets a
+  filler beat, and the flit leaves spoiled. Its beats ahead of the first
+  filler are as given, the later ones are not specified, and bits [63:32]
+  of beat 7 hold the complement of the CRC of the flit as sent, so the far
+  end always counts a CRC error and drops it.
+- Once a flit has its eight beats, every queued beat that is not a beat 0
+  is discarded, one per cycle, up to and including the next ``tx_last``.
+  A discarded beat never reaches the PHY.
+
+The outcomes below are for a faulty flit whose beat 0 reaches an idle
+partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Beats on ``tx_``
+     - Outcome on the PHY
+   * - Eight beats ending in ``tx_last``, with idle cycles between them
+     - The flit leaves as given when no beat comes later than the slack
+       allows, and spoiled otherwise. Four or more idle cycles between
+       beat 0 and any later beat always exceed the slack. The beats that
+       came too late are discarded, and a flit given right after them
+       leaves as given.
+   * - More than eight beats before ``tx_last``
+     - The first eight leave as a flit with its fields filled and a good
+       CRC. The rest are discarded, and a flit given right after them
+       leaves as given.
+   * - A beat 0 without ``tx_last``, then eight beats ending in ``tx_last``,
+       the first of them 11 or more cycles after beat 0
+     - By the framing rule the eight beats continue the first one's flit.
+       It leaves spoiled with only its beat 0 as given, and the eight beats
+       are discarded.
+   * - Fewer than eight beats ending in ``tx_last`` (a beat missing, or
+       ``tx_last`` early), with the next beat 11 or more cycles after beat
+       0
+     - The flit leaves spoiled, with the beats given in its first places.
+   * - Fewer than eight beats ending in ``tx_last``, with the next beat
+       sooner
+     - Not specified for this flit and the next one. The next flit given
+       to the idle partition leaves as given.
+   * - A beat that finds 16 beats in the queue
+     - The beat is lost and its flit has a beat missing, as above.
+
+In every case the PHY carries only whole flits, word 1 in the lane cycle
+right after word 0, and every beat leaves the queue, in a flit or
+discarded. ``tx_level`` changes by at most one per cycle, never exceeds 16
+and reads 0 at most 24 cycles after the last beat given.
+
 
 Transmit rules
 --------------

@@ -1243,7 +1243,8 @@ module rlb_port_tb;
     logic        restart;
 
     // A beat 0 without tx_last, then eight beats that framing makes part of
-    // its flit: they come too late for it and are discarded. Each case moves
+    // its flit, the first 11 to 15 cycles after beat 0. They come too late
+    // for it and are discarded. Each case moves
     // the queue's write slot by 17, so the discarded beats pass every slot.
     repeat (16) begin
       flit = random_flit();
@@ -1252,7 +1253,7 @@ module rlb_port_tb;
       restart = 1'($urandom());
       queue_tx_expect(flit, seq, restart, LANE_SPOILED, 1);
       queue_tx_beats(flit, seq, restart, 0, 1, 1'b0);
-      queue_tx_gap(12 + $urandom_range(4));
+      queue_tx_gap(10 + $urandom_range(4));
       queue_tx_beats(after, 12'($urandom()), 1'($urandom()), 0, 8, 1'b1);
       queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
       queue_tx_gap(FAULT_IDLE + $urandom_range(3));
