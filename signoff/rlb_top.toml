@@ -1,5 +1,7 @@
 include = "signoff/rlb_top.limits.toml"
 design = "design.json"
+# The top holds some 100,000 cells and four partitions, and its sessions run long
+patience = 4
 
 [vars]
 port_lef = "build/flow-rlb_port/rlb_port.lef"
@@ -20,9 +22,15 @@ sdc = ["constraints/rlb_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rlb_top.shift.sdc"]
 
+# Each bank counts at 2 mW, the plan's figure, with a power view whose internal and leakage
+# power are zero (scripts/bank_power_view.py), so that the kit's own figures add nothing
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = { slow = "build/views/fakeregfile_128x64_power.lib", fast = "build/views/fakeregfile_128x64_power.lib", typical = "build/views/fakeregfile_128x64_power.lib" }
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
 
 # The early run before the partition is routed points these at its placed views.
 [[macro]]
@@ -36,6 +44,21 @@ scheme = "synchroniser"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each brought into its domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_toggle", "u_config_core.request_seen", "u_top_clocks.core_pipe[2]"]
+reason = "the APB request toggle into clk_core, its acknowledge toggle back into pclk, and the core domain's reset into pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_index", "u_apb_regs.request_wdata", "u_apb_regs.request_write"]
+reason = "the APB side loads a request only while none is outstanding and holds it until the acknowledge returns; the core side uses it only in the cycle in which its synchronized request toggle differs from request_seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_core.response_data", "u_config_core.response_error"]
+reason = "the core side changes the response only together with the acknowledge toggle and holds it until the next request; the APB side takes it once its synchronized acknowledge shows the toggle"
 
 [[inserted]]
 hold = { scan_en = 0 }
