@@ -856,6 +856,13 @@ An access completes with ``apb_pslverr`` at 1 in these cases:
   acknowledge returns. The core side may have carried out a write before
   the reset, so software reads the register back.
 
+A write refused in the first three cases never takes effect, then or
+after any later reset of either kind. A core-side access whose setup phase
+starts after ``rst_n`` has fallen, while ``rst_n`` stays low until the
+access completes, is refused in one of these ways and is never carried
+out. Apart from an access that a ``presetn`` pulse cuts (see section Ports
+in reset), every core-side access is carried out at most once.
+
 A request left outstanding by such a reset holds the next core-side access
 until its acknowledge returns. A write to NODE, GAP_TIMEOUT or CONTROL
 takes effect in the ``clk_core`` cycle in which its request is carried out.
@@ -894,7 +901,27 @@ Ports in reset
 
 While ``presetn`` is asserted the APB port takes no access and
 ``apb_pready`` is 0. Every port follows its rules from the first cycle after
-its reset ends. A
-transfer offered in that cycle is taken if the port's ready is 1. After a
-``presetn`` reset the APB port answers from the first ``pclk`` cycle, and
-a write in that cycle takes effect normally.
+its reset ends. A transfer offered in that cycle is taken if the port's
+ready is 1. After a ``presetn`` reset the APB port answers from the first
+``pclk`` cycle, and a write in that cycle takes effect normally.
+
+A ``presetn`` pulse may be of any length, also shorter than a ``pclk`` or
+``clk_core`` period. Each side sees it only if one of its clock edges
+samples it, so a short pulse can reach one side alone.
+
+- A pulse alone leaves the configuration in force as it is, and no
+  access, refused or carried out, takes effect again because of it.
+- A pulse that overlaps a core-family reset leaves either the defaults in
+  force, with SESSION at 0, or the configuration from before, with SESSION
+  stepped by one as after any core-family reset.
+- A pulse that the ``pclk`` side does not see leaves an access in progress
+  running. The access completes with ``apb_pslverr`` at 1, and no effect,
+  when its request reaches the core side while that side ignores requests
+  after the pulse, and completes normally otherwise.
+- A pulse that the ``pclk`` side sees cuts an access in progress, which
+  may have been carried out already. A master that keeps ``apb_psel``
+  through the reset has the access carried out again after it, and it
+  then completes normally.
+- After a pulse that the ``pclk`` side sees, the first core-side access
+  may wait a few ``pclk`` cycles more for the acknowledge of the request
+  toggle that the pulse cleared.

@@ -1482,6 +1482,192 @@ module rlb_tb;
     tx_count_at_reset = fab_tx_count;
     check_configuration(5'd10, 16'h0123, 4'h5, 4'd1);
     check_counters();
+
+    // Writes whose requests meet a presetn pulse that only the core side sees
+    pulse_control = 4'h5;
+    pulse_sweep_settle();
+  endtask
+
+  // RUN: PRESETN PULSE
+  // presetn pulses from 0.3 to 45 ns against core-side writes, with no traffic. Each write is
+  // judged by its answer alone: without pslverr it takes effect, with pslverr it never does,
+  // then or after any later pulse. The configuration is read back only after the next pulse,
+  // so that no other request replaces the refused write on the APB side.
+  logic [3:0] pulse_control = 4'hF;
+  int         pulse_refused = 0;
+  int         pulse_done = 0;
+
+  // A pulse between two pclk edges, which only the core side can see, is placed from
+  // start_ps to end_ps after the edge ahead of the write's first access-phase edge.
+  task automatic write_against_pulse(logic [3:0] value, int start_ps, int end_ps, output logic error);
+    logic [31:0] data;
+    @(posedge pclk);
+    #1ns;
+    fork
+      u_apb.access_now(1'b1, ADDR_CONTROL, 32'(value), data, error);
+      begin
+        @(posedge pclk);
+        #(start_ps * 1ps);
+        presetn = 1'b0;
+        #((end_ps - start_ps) * 1ps);
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // A pulse of length_ps that the APB side sees, starting offset_ps after a pclk edge
+  task automatic apb_side_pulse(int offset_ps, int length_ps);
+    @(posedge pclk);
+    #(offset_ps * 1ps);
+    presetn = 1'b0;
+    #(length_ps * 1ps);
+    presetn = 1'b1;
+    repeat (8) @(posedge pclk);
+  endtask
+
+  task automatic expect_control(string when);
+    u_apb.expect_value(ADDR_CONTROL, 32'(pulse_control), $sformatf("CONTROL %s", when));
+  endtask
+
+  task automatic judge_write(logic [3:0] value, logic error, string when);
+    if (error === 1'b0) begin
+      pulse_control = value;
+      pulse_done++;
+    end else begin
+      pulse_refused++;
+    end
+    expect_control(when);
+  endtask
+
+  // An extra core-side read flips the request toggle, so that a later pulse finds it at 1 or at 0
+  task automatic toggle_parity(bit flip);
+    logic [31:0] data;
+    if (flip) begin
+      u_apb.read(ADDR_NODE, data);
+    end
+  endtask
+
+  // A: the core side alone sees the pulse. Its end moves from 0.5 to 6 ns ahead of the pclk
+  // edge that launches the request, so the request meets the pulse, its settle window, or
+  // neither.
+  task automatic pulse_sweep_settle();
+    logic       error;
+    logic [3:0] value;
+    int         refused_before;
+    int         done_before;
+    refused_before = pulse_refused;
+    done_before = pulse_done;
+    for (int step_index = 0; step_index < 24; step_index++) begin
+      value = 4'(step_index % 15) + 4'd1;
+      if (value == pulse_control) begin
+        value = ~value;
+      end
+      write_against_pulse(value, 7000 - 250 * step_index, 9500 - 250 * step_index, error);
+      judge_write(value, error, $sformatf("after a write against a core-side pulse ending %0d ps before the request edge",
+                                          500 + 250 * step_index));
+    end
+    if (pulse_refused == refused_before || pulse_done == done_before) begin
+      fail($sformatf("core-side pulse sweep refused %0d and carried out %0d writes, expected some of each",
+                     pulse_refused - refused_before, pulse_done - done_before));
+    end
+  endtask
+
+  task automatic run_presetn_pulse();
+    logic        error;
+    logic [3:0]  value;
+    logic [31:0] data;
+    int          lengths_ps [8];
+    lengths_ps = '{300, 700, 1500, 4000, 9000, 12000, 25000, 45000};
+    power_up();
+    configure(5'd11, 16'h0200, 4'hF);
+    pulse_control = 4'hF;
+    pulse_sweep_settle();
+
+    // B: a write refused in the core side's settle window, then a pulse of every length that
+    // the APB side sees and that clears its request toggle
+    foreach (lengths_ps[pick]) begin
+      for (int flip = 0; flip < 2; flip++) begin
+        toggle_parity(flip[0]);
+        value = ~pulse_control;
+        write_against_pulse(value, 500, 9500, error);
+        if (error !== 1'b1) begin
+          fail("write whose request met a 9 ns presetn pulse completed without pslverr");
+        end
+        repeat (10) @(posedge pclk);
+        apb_side_pulse((pick * 1300) % 10000, lengths_ps[pick]);
+        repeat (20) @(posedge pclk);
+        expect_control($sformatf("after a refused write and a %0d ps presetn pulse", lengths_ps[pick]));
+      end
+    end
+
+    // C: a write whose setup phase starts as rst_n falls, so the core side refuses it, then a
+    // pulse that the APB side sees, after the core reset has ended
+    foreach (lengths_ps[pick]) begin
+      for (int flip = 0; flip < 2; flip++) begin
+        toggle_parity(flip[0]);
+        value = ~pulse_control;
+        @(posedge pclk);
+        #1ns;
+        rst_n = 1'b0;
+        core_in_reset = 1'b1;
+        core_shadow = 1'b1;
+        core_reset_fall = core_cycle;
+        tx.on_reset_start();
+        u_apb.access_now(1'b1, ADDR_CONTROL, 32'(value), data, error);
+        if (error !== 1'b1) begin
+          fail("write started as rst_n fell completed without pslverr");
+        end
+        wait_core(40);
+        rx.core_reset();
+        #100ps;
+        rst_n = 1'b1;
+        core_in_reset = 1'b0;
+        core_reset_rise = core_cycle;
+        core_resets++;
+        tx.on_reset_end();
+        wait_ready();
+        core_shadow = 1'b0;
+        repeat (6) @(posedge pclk);
+        apb_side_pulse((pick * 2100 + 400) % 10000, lengths_ps[pick]);
+        repeat (20) @(posedge pclk);
+        expect_control($sformatf("after a write refused in a core reset and a %0d ps presetn pulse", lengths_ps[pick]));
+      end
+    end
+
+    // D: short rst_n and presetn pulses that overlap. The defaults are in force exactly when
+    // SESSION reads 0, and the last write before the pulses is never carried out again.
+    for (int offset = 0; offset < 24; offset += 3) begin
+      logic [3:0] session;
+      // SESSION after the pulse must differ from 0 unless the defaults were loaded
+      if (4'(core_resets + 1) == 4'd0) begin
+        core_pulse();
+        wait_apb_ready();
+      end
+      configure(5'd11, 16'h0200, 4'h3);
+      pulse_control = 4'h3;
+      fork
+        core_pulse();
+        begin
+          wait_core(offset);
+          #((offset * 170) % 900 * 1ps);
+          presetn = 1'b0;
+          #((1000 + offset * 200) * 1ps);
+          presetn = 1'b1;
+        end
+      join
+      repeat (10) @(posedge pclk);
+      wait_apb_ready();
+      u_apb.read(ADDR_SESSION, data);
+      session = data[3:0];
+      if (session == 4'd0) begin
+        pulse_control = 4'hF;
+        check_configuration(5'd0, 16'h0400, 4'hF, 4'd0);
+        core_resets = 0;
+      end else begin
+        check_configuration(5'd11, 16'h0200, 4'h3, 4'(core_resets));
+      end
+    end
+    note($sformatf("presetn pulse run: %0d writes refused, %0d carried out", pulse_refused, pulse_done));
   endtask
 
   // RUN SELECTION
@@ -1531,6 +1717,7 @@ module rlb_tb;
       "probe":       run_probe();
       "apb":         run_apb();
       "pulses":      run_pulses();
+      "presetn_pulse": begin watchdog_cycles = 120000; run_presetn_pulse(); end
       default:       fail($sformatf("unknown run %s", test));
     endcase
     finish_bench();
