@@ -1525,8 +1525,14 @@ module rlb_tb;
     repeat (8) @(posedge pclk);
   endtask
 
+  // After a mismatch the bench takes the value read, so that each case is judged on its own
   task automatic expect_control(string when);
-    u_apb.expect_value(ADDR_CONTROL, 32'(pulse_control), $sformatf("CONTROL %s", when));
+    logic [31:0] data;
+    u_apb.read(ADDR_CONTROL, data);
+    if (data !== 32'(pulse_control)) begin
+      fail($sformatf("CONTROL %s reads %h, expected %h", when, data, pulse_control));
+      pulse_control = data[3:0];
+    end
   endtask
 
   task automatic judge_write(logic [3:0] value, logic error, string when);
