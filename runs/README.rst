@@ -110,6 +110,16 @@ is the flow's own report. Every run used 4 threads.
      - 0 beyond a stock block
      - 11,845 cells, 2,100.3 um2
      - `port-signoff-2 <port-signoff-2.rst>`_
+   * - port-signoff-3
+     - rlb_port
+     - whole sign-off, passed
+     - +4.4 (sign-off)
+     - 0
+     - +4.4 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 11,679 cells, 2,081.4 um2
+     - `port-signoff-3 <port-signoff-3.rst>`_
    * - top-place-0
      - rlb_top
      - placement, stopped by its stage check
