@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import sys
+from pathlib import Path
+
+# The specification's targets (ps, and percent of the supply)
+PAIR_LIMITS = {"clk_core and clk_half": 80.0, "hierarchy": 100.0, "clk_core and clk_phy": 80.0}
+DOMAIN_SKEW_LIMIT = 80.0
+TOP_CORE_MEAN = 350.0
+TOP_HALF_MEAN = (350.0, 420.0)
+CEILINGS = {("top", "clk_half"): 420.0, ("partition", "clk_core"): 595.0, ("partition", "clk_phy"): 714.0}
+IR_SHARE_PCT = 1.5
+
+
+class InputError(Exception):
+    pass
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12]
+
+
+def read_table(path, columns):
+    """Rows of a tab-separated file whose first line names the columns given."""
+    if not Path(path).is_file():
+        raise InputError(f"missing {path}")
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != columns:
+        raise InputError(f"{path}: header is not {' / '.join(columns)}")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise InputError(f"{path} line {number}: unparsed '{line[:80]}'")
+        rows.append(dict(zip(columns, fields)))
+    return rows
+
+
+def number(row, key, path):
+    try:
+        return float(row[key])
+    except ValueError:
+        raise InputError(f"{path}: '{row[key]}' in column {key} is not a number")
+
+
+# FLAT TIMING
+FLAT_COLUMNS = ["scene", "check", "paths", "worst slack", "TNS"]
+
+
+def judge_flat(arguments):
+    faults = []
+    print("scene\tcheck\tpaths\tworst slack (ps)\tTNS (ps)")
+    for path in arguments.figures:
+        rows = read_table(path, FLAT_COLUMNS)
+        print(f"# input {path} sha256 {digest(path)}")
+        seen = set()
+        for row in rows:
+            slack = number(row, "worst slack", path)
+            tns = number(row, "TNS", path) if row["TNS"] else None
+            seen.add((row["check"], row["paths"]))
+            print(f"{row['scene']}\t{row['check']}\t{row['paths']}\t{slack:.1f}\t{'' if tns is None else f'{tns:.1f}'}")
+            if slack < 0:
+                faults.append(f"{row['scene']} {row['check']} slack {slack:.1f} ps over {row['paths']} paths")
+        for check in ("setup", "hold"):
+            for paths in ("all", "boundary", "inside partitions"):
+                if (check, paths) not in seen:
+                    raise InputError(f"{path}: no {check} row for {paths} paths")
+    return faults
+
+
+# CROSSING PAIRS
+PAIR_COLUMNS = ["scene", "kind", "launch", "capture", "launch clock", "capture clock", "launch arrival", "capture arrival"]
+
+
+def judge_pairs(arguments):
+    faults = []
+    out = open(arguments.out, "w") if arguments.out else None
+    header = PAIR_COLUMNS + ["difference", "limit"]
+    if out:
+        out.write("\t".join(header) + "\n")
+    summary = {}
+    for path in arguments.pairs:
+        rows = read_table(path, PAIR_COLUMNS)
+        print(f"# input {path} sha256 {digest(path)}")
+        for row in rows:
+            if row["kind"] not in PAIR_LIMITS:
+                raise InputError(f"{path}: unknown pair kind '{row['kind']}'")
+            difference = number(row, "capture arrival", path) - number(row, "launch arrival", path)
+            limit = PAIR_LIMITS[row["kind"]]
+            if out:
+                out.write("\t".join([row[column] for column in PAIR_COLUMNS] + [f"{difference:.1f}", f"{limit:.0f}"]) + "\n")
+            key = (row["scene"], row["kind"])
+            count, worst, worst_row = summary.get(key, (0, -1.0, None))
+            if abs(difference) > worst:
+                worst, worst_row = abs(difference), row
+            summary[key] = (count + 1, worst, worst_row)
+    if out:
+        out.close()
+
+    print("scene\tpairs\tcount\tlargest difference (ps)\tlimit (ps)\tworst pair")
+    for (scene, kind), (count, worst, row) in sorted(summary.items()):
+        limit = PAIR_LIMITS[kind]
+        print(f"{scene}\t{kind}\t{count}\t{worst:.1f}\t{limit:.0f}\t{row['launch']} ({row['launch clock']}) to {row['capture']} ({row['capture clock']})")
+        if worst > limit:
+            faults.append(f"{scene} {kind}: {row['launch']} to {row['capture']} differ by {worst:.1f} ps, over {limit:.0f} ps")
+    for scene in sorted({scene for scene, _ in summary} or {"any"}):
+        for kind in PAIR_LIMITS:
+            if (scene, kind) not in summary:
+                raise InputError(f"no {kind} crossing pairs found in {scene}")
+    return faults
+
+
+# CLOCK FIGURES
+CLOCK_COLUMNS = ["scene", "level", "clock", "registers", "least arrival", "mean arrival", "largest arrival"]
+
+
+def judge_clocks(arguments):
+    faults = []
+    rows = read_table(arguments.arrivals, CLOCK_COLUMNS)
+    print(f"# input {arguments.arrivals} sha256 {digest(arguments.arrivals)}")
+    print("scene\tlevel\tclock\tregisters\tleast (ps)\tmean (ps)\tlargest (ps)\tskew (ps)\ttarget")
+    seen = set()
+    for row in rows:
+        least, mean, largest = (number(row, key, arguments.arrivals) for key in ("least arrival", "mean arrival", "largest arrival"))
+        count = int(number(row, "registers", arguments.arrivals))
+        level = "top" if row["level"] == "top" else "partition"
+        name = f"{row['scene']} {row['level']} {row['clock']}"
+        skew = largest - least
+        targets = [f"skew {DOMAIN_SKEW_LIMIT:.0f}"]
+        if count == 0:
+            faults.append(f"{name}: no registers")
+        if skew > DOMAIN_SKEW_LIMIT:
+            faults.append(f"{name}: skew {skew:.1f} ps over {DOMAIN_SKEW_LIMIT:.0f} ps")
+        if (level, row["clock"]) == ("top", "clk_core"):
+            targets.append(f"mean at most {TOP_CORE_MEAN:.0f}")
+            if mean > TOP_CORE_MEAN:
+                faults.append(f"{name}: mean arrival {mean:.1f} ps over {TOP_CORE_MEAN:.0f} ps")
+        if (level, row["clock"]) == ("top", "clk_half"):
+            targets.append(f"mean {TOP_HALF_MEAN[0]:.0f} to {TOP_HALF_MEAN[1]:.0f}")
+            if not TOP_HALF_MEAN[0] <= mean <= TOP_HALF_MEAN[1]:
+                faults.append(f"{name}: mean arrival {mean:.1f} ps outside {TOP_HALF_MEAN[0]:.0f} to {TOP_HALF_MEAN[1]:.0f} ps")
+        ceiling = CEILINGS.get((level, row["clock"]))
+        if ceiling is not None:
+            targets.append(f"largest at most {ceiling:.0f}")
+            if largest > ceiling:
+                faults.append(f"{name}: largest arrival {largest:.1f} ps over {ceiling:.0f} ps")
+        seen.add((level, row["clock"]))
+        print(f"{row['scene']}\t{row['level']}\t{row['clock']}\t{count}\t{least:.1f}\t{mean:.1f}\t{largest:.1f}\t{skew:.1f}\t{', '.join(targets)}")
+    for wanted in (("top", "clk_core"), ("top", "clk_half"), ("partition", "clk_core"), ("partition", "clk_phy")):
+        if wanted not in seen:
+            raise InputError(f"{arguments.arrivals}: no {wanted[0]} {wanted[1]} registers")
+    return faults
+
+
+# IR DROP SHARE
+def judge_ir(arguments):
+    faults = []
+    print("level\treport\tir_drop_pct\tshare")
+    for entry in arguments.report:
+        level, _, path = entry.partition("=")
+        if not path:
+            raise InputError(f"'{entry}' is not LEVEL=REPORT")
+        if not Path(path).is_file():
+            faults.append(f"{level}: no sign-off report {path}")
+            print(f"{level}\t{path}\tmissing\t{IR_SHARE_PCT}")
+            continue
+        try:
+            report = json.loads(Path(path).read_text())
+        except json.JSONDecodeError as error:
+            raise InputError(f"{path}: {error}")
+        figure = report.get("figures", {}).get("ir_drop_pct")
+        if figure is None:
+            faults.append(f"{level}: {path} has no ir_drop_pct figure (ir not run)")
+            print(f"{level}\t{path} ({digest(path)})\tabsent\t{IR_SHARE_PCT}")
+            continue
+        figure = float(figure)
+        print(f"{level}\t{path} ({digest(path)})\t{figure:.3f}\t{IR_SHARE_PCT}")
+        if figure > IR_SHARE_PCT:
+            faults.append(f"{level}: static drop {figure:.3f}% over its {IR_SHARE_PCT}% share")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge the flat timing, crossing pairs, clock figures and drop shares.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    flat = commands.add_parser("flat")
+    flat.add_argument("figures", nargs="+")
+    pairs = commands.add_parser("pairs")
+    pairs.add_argument("pairs", nargs="+")
+    pairs.add_argument("--out")
+    clocks = commands.add_parser("clocks")
+    clocks.add_argument("arrivals")
+    ir = commands.add_parser("ir")
+    ir.add_argument("report", nargs="+", help="LEVEL=report.json")
+    arguments = parser.parse_args()
+
+    judges = {"flat": judge_flat, "pairs": judge_pairs, "clocks": judge_clocks, "ir": judge_ir}
+    try:
+        faults = judges[arguments.command](arguments)
+    except (InputError, OSError) as error:
+        print(f"FAULT {error}")
+        return 1
+    for fault in faults:
+        print(f"FAULT {fault}")
+    print(f"{arguments.command}: {'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
