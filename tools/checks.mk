@@ -12,9 +12,10 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
   known-outputs known-outputs-port known-outputs-top known-outputs-bad \
   vt-utilization vt-utilization-bad own-checks-bad
 
-own-checks: scan-shift known-outputs vt-utilization
+own-checks: scan-shift known-outputs vt-utilization flat-timing crossing-pairs clock-figures ir-share vt-utilization-final
 
-own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad
+own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad flat-timing-bad crossing-pairs-bad \
+  clock-figures-bad ir-share-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. Run-time copies under each threshold's suffix let
@@ -127,3 +128,102 @@ vt-utilization:
 vt-utilization-bad:
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_slvt_heavy.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_components_cut.def --lef $(SIZE_LEFS)
+
+# OWN TIMING
+# Flat timing across the hierarchy, one sta session per scene, on the routed layouts named
+# below, or on copies given on the command line. The functional scenes also write every
+# register's clock arrival and every crossing register pair, which crossing-pairs and
+# clock-figures judge. The four sessions run side by side with one thread each, four in all.
+STA ?= sta
+TIMING_DIR := build/own-timing
+TIMING_THREADS := 4
+FINAL_PORT_DIR ?= $(PLACED_PORT_DIR)
+FINAL_TOP_DIR ?= $(PLACED_TOP_DIR)
+FLAT_TOP_NETLIST ?= $(FINAL_TOP_DIR)/final.v
+FLAT_TOP_SPEF ?= $(FINAL_TOP_DIR)/final.spef
+FLAT_PORT_NETLIST ?= $(FINAL_PORT_DIR)/final.v
+FLAT_PORT_SPEF ?= $(FINAL_PORT_DIR)/final.spef
+FLAT_SDC_DIR ?= constraints
+FLAT_SCENES := func_slow func_fast shift_slow shift_fast
+FLAT_FIGURES := $(foreach scene,$(FLAT_SCENES),$(TIMING_DIR)/flat_$(scene).tsv)
+FLAT_INPUTS := scripts/flat_timing.tcl flow/checks.tcl flow/backend.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+  $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF)
+
+# flat_session: scene, output folder, partition SPEF, and CLOCK_FIGURES=1 or nothing
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_session = mkdir -p $(2) && \
+  MODE=$(call flat_mode,$(1)) CORNER=$(word 2,$(subst _, ,$(1))) PLATFORM_DIR=$(KIT_DIR) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(3) \
+  TOP_SDC=$(FLAT_SDC_DIR)/rlb_top.$(call flat_mode,$(1)).sdc PORT_SDC=$(FLAT_SDC_DIR)/rlb_port.$(call flat_mode,$(1)).sdc \
+  OUT_DIR=$(2) $(4) timeout 2400 $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+  > $(2)/flat_$(1).log 2>&1
+
+$(TIMING_DIR)/flat_func_%.tsv: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/rlb_top.func.sdc $(FLAT_SDC_DIR)/rlb_port.func.sdc
+	$(call flat_session,func_$*,$(TIMING_DIR),$(FLAT_PORT_SPEF),CLOCK_FIGURES=1) || { tail -5 $(TIMING_DIR)/flat_func_$*.log; exit 1; }
+
+$(TIMING_DIR)/flat_shift_%.tsv: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/rlb_top.shift.sdc $(FLAT_SDC_DIR)/rlb_port.shift.sdc
+	$(call flat_session,shift_$*,$(TIMING_DIR),$(FLAT_PORT_SPEF),) || { tail -5 $(TIMING_DIR)/flat_shift_$*.log; exit 1; }
+
+.PHONY: flat-sessions flat-timing crossing-pairs clock-figures ir-share vt-utilization-final \
+  flat-timing-bad crossing-pairs-bad clock-figures-bad ir-share-bad
+
+flat-sessions:
+	$(MAKE) --no-print-directory -j $(TIMING_THREADS) $(FLAT_FIGURES)
+
+# Negative setup or hold slack in any scene fails
+flat-timing: flat-sessions
+	$(PYTHON) scripts/own_timing.py flat $(FLAT_FIGURES) > $(TIMING_DIR)/flat_timing.txt; \
+	  status=$$?; cat $(TIMING_DIR)/flat_timing.txt; [ $$status -eq 0 ]
+
+# Every crossing pair at SS and FF in func, against the skew targets
+crossing-pairs: flat-sessions
+	$(PYTHON) scripts/own_timing.py pairs $(TIMING_DIR)/crossing_pairs_func_slow.tsv $(TIMING_DIR)/crossing_pairs_func_fast.tsv \
+	  --out $(TIMING_DIR)/crossing_pairs.tsv > $(TIMING_DIR)/crossing_pairs.txt; \
+	  status=$$?; cat $(TIMING_DIR)/crossing_pairs.txt; [ $$status -eq 0 ]
+
+# Skew and insertion per level and clock at SS
+clock-figures: flat-sessions
+	$(PYTHON) scripts/own_timing.py clocks $(TIMING_DIR)/clock_arrivals_func_slow.tsv > $(TIMING_DIR)/clock_figures.txt; \
+	  status=$$?; cat $(TIMING_DIR)/clock_figures.txt; [ $$status -eq 0 ]
+
+# Static drop of each level from its sign-off report, against a 1.5% share
+PORT_SIGNOFF_REPORT ?= build/signoff/rlb_port/report.json
+TOP_SIGNOFF_REPORT ?= build/signoff/rlb_top/report.json
+ir-share:
+	mkdir -p $(TIMING_DIR)
+	$(PYTHON) scripts/own_timing.py ir rlb_port=$(PORT_SIGNOFF_REPORT) rlb_top=$(TOP_SIGNOFF_REPORT) > $(TIMING_DIR)/ir_share.txt; \
+	  status=$$?; cat $(TIMING_DIR)/ir_share.txt; [ $$status -eq 0 ]
+
+# Utilization and SLVT share on the routed layouts, fill excluded as on the placed ones,
+# with the partition footprint from its final abstract
+PORT_FINAL_DEF ?= $(FINAL_PORT_DIR)/final.def
+TOP_FINAL_DEF ?= $(FINAL_TOP_DIR)/final.def
+PORT_FINAL_LEF ?= $(FINAL_PORT_DIR)/rlb_port.lef
+vt-utilization-final:
+	mkdir -p $(TIMING_DIR)
+	$(PYTHON) scripts/vt_utilization.py --port-def $(PORT_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --lef $(SIZE_LEFS) $(PORT_FINAL_LEF) > $(TIMING_DIR)/vt_utilization_final.tsv; \
+	  status=$$?; cat $(TIMING_DIR)/vt_utilization_final.tsv; [ $$status -eq 0 ]
+
+# A scene with negative slack, figures without the boundary rows, and a session whose
+# partition SPEF is missing
+flat-timing-bad:
+	! $(PYTHON) scripts/own_timing.py flat tests/cases/flat_negative_slack.tsv
+	! $(PYTHON) scripts/own_timing.py flat tests/cases/flat_no_boundary.tsv
+	! ( $(call flat_session,func_slow,$(TIMING_DIR)/bad-flat,tests/cases/missing_partition.spef,) )
+	grep -q "missing PORT_SPEF" $(TIMING_DIR)/bad-flat/flat_func_slow.log
+
+# A pair over its target, and a listing cut inside a line
+crossing-pairs-bad:
+	! $(PYTHON) scripts/own_timing.py pairs tests/cases/crossing_pairs_over.tsv
+	! $(PYTHON) scripts/own_timing.py pairs tests/cases/crossing_pairs_cut.tsv
+
+# Partition clk_phy registers over their ceiling, and figures without them
+clock-figures-bad:
+	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_late.tsv
+	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_no_phy.tsv
+
+# A top over its share, and a report without the figure
+ir-share-bad:
+	! $(PYTHON) scripts/own_timing.py ir rlb_top=tests/cases/ir_report_over.json
+	! $(PYTHON) scripts/own_timing.py ir rlb_port=tests/cases/ir_report_absent.json
