@@ -5,7 +5,14 @@ import json
 import sys
 from pathlib import Path
 
-# The specification's targets (ps, and percent of the supply)
+# The specification's targets (ps, and percent of the supply). Skew and insertion follow the
+# table in Ashikaga-RLB plan, Clock tree: top clk_core registers at 350, top clk_half
+# registers at 350 to 420 and within 80 of the clk_core registers they exchange data with,
+# partition clk_core registers within 100 of the top registers they exchange data with and
+# at most 595, partition clk_phy registers within 80 of the partition's clk_core registers
+# and at most 714, all from the top's clk_core pin at the slow corner. The plan reads the
+# insertion delays as ceilings. The drop shares follow Ashikaga-RLB plan, Power: 1.5% in a
+# partition and 1.5% at the top.
 PAIR_LIMITS = {"clk_core and clk_half": 80.0, "hierarchy": 100.0, "clk_core and clk_phy": 80.0}
 DOMAIN_SKEW_LIMIT = 80.0
 TOP_CORE_MEAN = 350.0
