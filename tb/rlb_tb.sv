@@ -1515,10 +1515,15 @@ module rlb_tb;
     join
   endtask
 
-  // A pulse of length_ps that the APB side sees, starting offset_ps after a pclk edge
+  // A pulse of length_ps that the APB side sees. One shorter than a pclk period is centred
+  // on a pclk edge, a longer one starts offset_ps after an edge.
   task automatic apb_side_pulse(int offset_ps, int length_ps);
     @(posedge pclk);
-    #(offset_ps * 1ps);
+    if (length_ps < 10000) begin
+      #((10000 - length_ps / 2) * 1ps);
+    end else begin
+      #(offset_ps * 1ps);
+    end
     presetn = 1'b0;
     #(length_ps * 1ps);
     presetn = 1'b1;
