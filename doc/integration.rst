@@ -203,9 +203,14 @@ pin register and buffer need about 100 ps. The minimum of -70 ps is the top's
 clock-to-output at the fast corner (25 ps) and wire (5 ps) less the 100 ps
 skew target. On the partition's inputs it is -45 ps, because the first routed
 partition could not meet hold on its top-facing inputs at -70 ps and still
-meet setup at the slow corner (run port-route-9). The top therefore keeps
-each output to a partition at least 25 ps past its clock-to-output at the
-fast corner, and the top's hold repair must meet that.
+meet setup at the slow corner (run port-route-9). The top therefore brings
+each clk_core input of a partition no earlier than 45 ps before that
+partition's mean register arrival at the fast corner in ``func``, and no
+earlier than that arrival in ``shift``, whose minimum is 0. With the full
+100 ps of hierarchy skew this asks 25 ps of wire and buffers past the top's
+clock-to-output. The top's routed stage measures the budget itself: the least
+data arrival at each partition input less the partition's clock pin arrival
+and its own mean insertion, and it stops when a budget is missed.
 
 On the PHY ports the top's budget is 1,500 ps against ``phyN_clk`` at its
 pin, plus 30 ps for the top's port buffer and strip wire. The partition's

@@ -15,29 +15,56 @@ proc read_partition_views {} {
 
 # PORT BUFFERS
 # Each switching port meets a buffer or an inverter first, as sign-off asks. A register, a
-# gate or a partition's pin on the port's net gets a buffer between. Returns the new buffers.
+# gate or a partition's pin on the port's net gets a buffer between, placed at the port's
+# pin for the detailed placement to legalize. The buffers are made in the database, since
+# inserting some two thousand one by one through the resizer took several minutes. Returns
+# the new buffers.
 proc buffer_bare_ports {buffer_cell skip_ports} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set buffers {}
   foreach term [$block getBTerms] {
     set net [$term getNet]
     if {[$term getSigType] ne "SIGNAL" || $net eq "NULL" || [$term getName] in $skip_ports} {
       continue
     }
-    set bare {}
+    set output [expr {[$term getIoType] eq "OUTPUT"}]
+    set bare 0
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal] == ([$term getIoType] eq "OUTPUT") && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set bare [$term getName]
+      if {[$iterm isOutputSignal] == $output && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
       }
     }
-    if {$bare ne ""} {
-      puts "port buffer on $bare"
-      lappend buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -buffer_name port_buffer]
+    if {!$bare} {
+      continue
     }
+    # The port keeps its net and name, and the cells move to a net of their own
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block $master port_buffer_$index]
+    set inner_net [odb::dbNet_create $block port_net_$index]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    if {$output} {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner_net
+    }
+    set box [$term getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers [$buffer getName]
   }
+  global_connect
   puts "port buffers: [llength $buffers] inserted"
-  return $buffers
+  return [get_cells $buffers]
 }
 
 # DIVIDER ON THE FIRST NET
@@ -249,41 +276,67 @@ proc top_clock_faults {figures scene crossing_limit hierarchy_limit} {
 }
 
 # OUTPUTS TO THE PARTITIONS
-# Least delay, at one scene, from a top register's output to a partition input that it
-# feeds, after its clock-to-output: the partitions' hold budget counts on it. A path is
-# measured from the point after its startpoint, the register's clock pin. Finding no such
-# path is an error, not a pass.
-proc partition_input_margin {scene} {
-  set block [ord::get_db_block]
-  set pins [get_pins -of_objects [get_cells -filter "ref_name == rlb_port" *] -filter "direction == input"]
-  set least 1e30
-  set where {}
-  foreach path [find_timing_paths -path_delay min -scenes $scene -to $pins -group_path_count 100000 -endpoint_path_count 1] {
-    set start [get_full_name [get_property $path startpoint]]
-    if {![regexp {^(.*)/[^/]+$} $start -> start_inst]} {
-      continue
-    }
-    set inst [$block findInst $start_inst]
-    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
-      continue
-    }
-    set points [get_property $path points]
-    set index [lsearch -exact [lmap point $points {get_full_name [get_property $point pin]}] $start]
-    if {$index < 0 || $index + 1 >= [llength $points]} {
-      continue
-    }
-    set launch [get_property [lindex $points [expr {$index + 1}]] arrival]
-    set end [lindex $points end]
-    set margin [expr {[get_property $end arrival] - $launch}]
-    if {$margin < $least} {
-      set least $margin
-      set where [get_full_name [get_property $end pin]]
+# The partitions' hold budget on their clk_core inputs counts from their own mean register
+# arrival (the partition's SDC, at_mean_arrival). Here the same figure at the top, in one
+# scene, for each partition input: the least data arrival less that partition's clock pin
+# arrival and its own mean insertion, read from the partition's clock report. Scan and mode
+# inputs are included. Returns pairs of margin and pin, least first. Finding no path is an
+# error, not a pass.
+proc partition_input_margins {scene partition_clock_report} {
+  set insertion [partition_insertion $partition_clock_report $scene]
+  set rows {}
+  foreach partition [get_cells -filter "ref_name == rlb_port" *] {
+    set name [get_full_name $partition]
+    set registers [expr {[pin_arrival [get_pins $name/clk_core] clk_core $scene] + $insertion}]
+    set pins [get_pins -of_objects $partition -filter "direction == input"]
+    foreach path [find_timing_paths -path_delay min -scenes $scene -to $pins -group_path_count 100000 -endpoint_path_count 1] {
+      if {[get_property [get_property $path endpoint_clock] name] ne "clk_core"} {
+        continue
+      }
+      set end [lindex [get_property $path points] end]
+      lappend rows [list [expr {[get_property $end arrival] - $registers}] [get_full_name [get_property $end pin]]]
     }
   }
-  if {$where eq ""} {
-    error "no path from a top register to a partition input in $scene"
+  if {[llength $rows] == 0} {
+    error "no clk_core path to a partition input in $scene"
   }
-  return [list $least $where]
+  return [lsort -real -index 0 $rows]
+}
+
+proc partition_input_margin {scene partition_clock_report} {
+  return [lindex [partition_input_margins $scene $partition_clock_report] 0]
+}
+
+# In shift, scan_in[8] to scan_in[23] pass through the top to the partitions' scan inputs.
+# The top's port budget counts from its own mean arrival, which in shift lies some 15 ps
+# ahead of the partitions' registers, and the hold checks of the partition's view do not
+# carry the partition's budget. Inputs that miss a budget plus the allowance get a buffer
+# each, round by round; buffers rather than delay cells, since these nets also carry the
+# functional mode's scan timing at the slow corner. Refresh brings the parasitics up to date
+# after each round. Returns the buffers.
+proc pad_partition_inputs {budgets allowance buffer_cell partition_clock_report refresh} {
+  set buffers {}
+  for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    foreach {scene budget} $budgets {
+      foreach row [partition_input_margins $scene $partition_clock_report] {
+        lassign $row margin pin
+        if {$margin >= $budget + $allowance} {
+          break
+        }
+        dict set short $pin $margin
+      }
+    }
+    puts "partition inputs short of their budget, round $round: [dict size $short]"
+    if {[dict size $short] == 0} {
+      break
+    }
+    foreach pin [dict keys $short] {
+      lappend buffers [insert_buffer -load_pins [get_pins $pin] -buffer_cell $buffer_cell -buffer_name partition_input_pad]
+    }
+    uplevel #0 $refresh
+  }
+  return $buffers
 }
 
 # CONSTRAINTS BY SCENE

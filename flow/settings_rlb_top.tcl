@@ -67,9 +67,13 @@ set half_insertion_range {350 420}
 set crossing_skew_limit 80
 set hierarchy_skew_limit 100
 
-# Least delay from a top register's output to a partition input after its clock-to-output at
-# the fast corner: the partition's hold budget of -45 ps against a 100 ps hierarchy skew
-set partition_input_margin 25
+# The partitions' hold budgets on their clk_core inputs, from their mean register arrival, by
+# scene (ps): -45 in func, 0 in shift, as the partition's SDC of each mode sets them
+set partition_input_budgets {func_fast -45 shift_fast 0}
+# Room kept above each budget at the tree stage, for the change from placement estimates to
+# extraction, and the buffer that pads an input short of it
+set partition_input_allowance 8
+set partition_input_pad BUFx2_ASAP7_75t_R
 
 # TIMING REPAIR
 set setup_margin 20

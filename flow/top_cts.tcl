@@ -108,6 +108,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_in_two_passes $hold_cells $hold_margin $hold_buffer_percent $port_pin_levels
+set_dont_touch [pad_partition_inputs $partition_input_budgets $partition_input_allowance $partition_input_pad \
+  $::env(PARTITION_CLOCKS) {estimate_parasitics -placement}]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -42,10 +42,17 @@ report_checks -path_delay max -scenes func_slow -format full_clock -group_path_c
 report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/final_hold.rpt
 report_design_area > $results_dir/final_area.rpt
 
-# Outputs to the partitions after their clock-to-output, at the fast corner
-lassign [partition_input_margin func_fast] margin where
+# Outputs to the partitions against the partitions' hold budgets, at the fast corner
 set stream [open $results_dir/final_partition_inputs.rpt w]
-puts $stream "least delay after clock-to-output to a partition input, func_fast\t[format %.1f $margin] ps\t$where"
+puts $stream "scene\tleast arrival at a partition input after its mean register arrival\tbudget\tinput"
+set input_faults {}
+foreach {scene budget} $partition_input_budgets {
+  lassign [partition_input_margin $scene $::env(PARTITION_CLOCKS)] margin where
+  puts $stream [format "%s\t%.1f\t%s\t%s" $scene $margin $budget $where]
+  if {$margin < $budget} {
+    lappend input_faults "a top output reaches $where [format %.1f $margin] ps after the partition's mean register arrival in $scene, under its budget of $budget ps"
+  }
+}
 close $stream
 puts [exec cat $results_dir/final_partition_inputs.rpt]
 
@@ -55,9 +62,7 @@ set faults {}
 foreach scene {func_slow func_fast} {
   set faults [concat $faults [top_clock_faults $figures $scene $crossing_skew_limit $hierarchy_skew_limit]]
 }
-if {$margin < $partition_input_margin} {
-  lappend faults "a top output reaches a partition input [format %.1f $margin] ps after its clock-to-output ($where), under $partition_input_margin ps"
-}
+set faults [concat $faults $input_faults]
 check_power_grid -net VDD
 check_power_grid -net VSS
 gate_stage $results_dir/final_checks.rpt $faults

@@ -19,6 +19,11 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+
+# The partition inputs' budgets again, on global routes: at the tree stage's estimates they
+# read some 30 ps more than after extraction (run 13)
+set_dont_touch [pad_partition_inputs $partition_input_budgets $partition_input_allowance $partition_input_pad \
+  $::env(PARTITION_CLOCKS) {detailed_placement; global_route_without_overflow $results_dir/global_congestion.rpt; estimate_parasitics -global_routing}]
 check_placement
 
 # Repaired cells get their routes anew
