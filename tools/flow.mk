@@ -83,13 +83,11 @@ place-port: $(FLOW_PORT)/placed.odb $(FLOW_PORT)/rlb_port_placed.lef $(FLOW_PORT
 	cat $(FLOW_PORT)/place_timing.rpt $(FLOW_PORT)/place_area.rpt
 
 # TOP
-# The top's stages read the routed partition's abstract and timing views. The routed
-# partition's views carry no arc from clk_core to clk_phy_out (STA-9716), so the clk_phyN
-# clocks start at the loop buffers with no latency from the partition (STA-1062). The top's
-# PHY ports still time right, since phyN_clk and the partition's clk_phy hang on the same
-# buffer, and the top has no register on clk_phyN; the loop's own latency is left to flat
-# timing. Both messages are let pass at the top until the views carry the arc again.
-TOP_VIEW_ALLOW := STA-9716 STA-1062
+# The top's stages read the routed partition's abstract and timing views. Each view carries
+# the arc from clk_core to clk_phy_out that the partition's view stage measures and adds,
+# so the top's clk_phyN clocks take their latency through the partition, and no message of
+# the timer is let pass for the views.
+TOP_VIEW_ALLOW :=
 TOP_VIEWS := $(FLOW_PORT)/rlb_port.lef $(FLOW_PORT)/rlb_port_slow.lib
 TOP_ENV := RESULTS_DIR=$(FLOW_TOP) PLAN_FILE=$(FLOW_TOP)/plan.tcl SDC_FILE=constraints/rlb_top.func.sdc \
   PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_slow.lib STAGE_ALLOW="$(TOP_VIEW_ALLOW)"
@@ -197,7 +195,7 @@ gds-port: $(FLOW_PORT)/final.gds
 # VIEWS
 # The abstract and each corner's timing view come from sessions of their own, each view with
 # its corner's libraries alone.
-$(FLOW_PORT)/views.inputs: flow/port_lef.tcl flow/port_liberty.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/final.odb constraints/rlb_port.func.sdc flow-stamps
+$(FLOW_PORT)/views.inputs: flow/port_lef.tcl flow/port_liberty.tcl flow/views.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/final.odb constraints/rlb_port.func.sdc flow-stamps
 	$(content_stamp)
 
 $(FLOW_PORT)/rlb_port.lef: $(FLOW_PORT)/views.inputs
@@ -233,7 +231,7 @@ TOP_BACKEND_ENV := RESULTS_DIR=$(FLOW_TOP) SCENES="func slow func fast shift fas
   PARTITION_CLOCKS=$(FLOW_PORT)/final_clocks.rpt STAGE_ALLOW="$(TOP_BACKEND_ALLOW)"
 TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl $(TOP_SETTINGS) $(TOP_SDCS) $(TOP_BACKEND_VIEWS)
 
-.PHONY: route-top gds-top
+.PHONY: route-top gds-top views-top
 
 $(FLOW_PORT)/final_clocks.rpt: $(FLOW_PORT)/final.odb ;
 
@@ -281,3 +279,23 @@ $(FLOW_TOP)/final.gds: $(FLOW_TOP)/gds.inputs
 	  || { tail -20 $(FLOW_TOP)/gds.log; exit 1; }
 
 gds-top: $(FLOW_TOP)/final.gds
+
+# TOP VIEWS
+# The top's abstract and a timing view per corner for hand-off, each from a session of its
+# own with that corner's libraries and the partition's view of that corner.
+TOP_HANDOFF_VIEWS := $(FLOW_TOP)/rlb_top.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(FLOW_TOP)/rlb_top_$(corner).lib)
+
+$(FLOW_TOP)/views.inputs: flow/top_lef.tcl flow/top_liberty.tcl flow/views.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/final.odb constraints/rlb_top.func.sdc $(PORT_VIEWS) flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/rlb_top.lef: $(FLOW_TOP)/views.inputs
+	$(call run_stage,flow/top_lef.tcl,RESULTS_DIR=$(FLOW_TOP) VIEW_DIR=$(FLOW_TOP) PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef LIB_CORNER=SS)
+
+$(FLOW_TOP)/rlb_top_slow.lib: LIB_CORNER_OF = SS
+$(FLOW_TOP)/rlb_top_typical.lib: LIB_CORNER_OF = TT
+$(FLOW_TOP)/rlb_top_fast.lib: LIB_CORNER_OF = FF
+$(FLOW_TOP)/rlb_top_%.lib: $(FLOW_TOP)/views.inputs
+	$(call run_stage,flow/top_liberty.tcl,RESULTS_DIR=$(FLOW_TOP) VIEW_DIR=$(FLOW_TOP) LIB_CORNER=$(LIB_CORNER_OF) SIGNOFF_ROLE=$* \
+	  SDC_FILE=constraints/rlb_top.func.sdc PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_$*.lib)
+
+views-top: $(TOP_HANDOFF_VIEWS)
