@@ -3,7 +3,10 @@ design = "design.json"
 # The top holds some 100,000 cells and four partitions, and its sessions run long
 patience = 4
 
+# The layout under judgement; a run on a copy of it names the copy with -D
 [vars]
+top_def = "build/flow-rlb_top/final.def"
+top_gds = "build/flow-rlb_top/final.gds"
 port_lef = "build/flow-rlb_port/rlb_port.lef"
 port_slow = "build/flow-rlb_port/rlb_port_slow.lib"
 port_typical = "build/flow-rlb_port/rlb_port_typical.lib"
@@ -11,8 +14,8 @@ port_fast = "build/flow-rlb_port/rlb_port_fast.lib"
 
 [files]
 synth = "build/flow-synth/rlb_top/synth.v"
-def = "build/flow-rlb_top/final.def"
-gds = "build/flow-rlb_top/final.gds"
+def = "$top_def"
+gds = "$top_gds"
 
 [[mode]]
 name = "func"
@@ -59,6 +62,12 @@ reason = "the APB side loads a request only while none is outstanding and holds 
 scheme = "qualified"
 from = ["u_config_core.response_data", "u_config_core.response_error"]
 reason = "the core side changes the response only together with the acknowledge toggle and holds it until the next request; the APB side takes it once its synchronized acknowledge shows the toggle"
+
+# APB WRITE DATA
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field is wider than 16 bits, so the upper half of the APB write data is ignored, as the interface specification's register map states"
 
 [[inserted]]
 hold = { scan_en = 0 }
