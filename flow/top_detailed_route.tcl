@@ -26,24 +26,24 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
+write_db $results_dir/routed.odb
+write_def $results_dir/routed.def
+write_verilog $results_dir/routed.v
 
 # SIGN-OFF VIEW OF THE ROUTE
 # Extraction comes after the database is written, since it drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-report_timing_figures $results_dir/final_timing.rpt
+write_spef $results_dir/routed.spef
+read_spef $results_dir/routed.spef
+report_timing_figures $results_dir/routed_timing.rpt
 set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
-set figures [report_top_clocks $results_dir/final_clocks.rpt $clock_drivers $::env(PARTITION_CLOCKS)]
-report_checks -path_delay max -scenes func_slow -format full_clock -group_path_count 3 > $results_dir/final_setup.rpt
-report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/final_hold.rpt
-report_design_area > $results_dir/final_area.rpt
+set figures [report_top_clocks $results_dir/routed_clocks.rpt $clock_drivers $::env(PARTITION_CLOCKS)]
+report_checks -path_delay max -scenes func_slow -format full_clock -group_path_count 3 > $results_dir/routed_setup.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/routed_hold.rpt
+report_design_area > $results_dir/routed_area.rpt
 
 # Outputs to the partitions against the partitions' hold budgets, at the fast corner
-set stream [open $results_dir/final_partition_inputs.rpt w]
+set stream [open $results_dir/routed_partition_inputs.rpt w]
 puts $stream "scene\tleast arrival at a partition input after its mean register arrival\tbudget\tinput"
 set input_faults {}
 foreach {scene budget} $partition_input_budgets {
@@ -54,7 +54,7 @@ foreach {scene budget} $partition_input_budgets {
   }
 }
 close $stream
-puts [exec cat $results_dir/final_partition_inputs.rpt]
+puts [exec cat $results_dir/routed_partition_inputs.rpt]
 
 # STAGE CHECKS
 pass_unloaded_inputs
@@ -65,4 +65,4 @@ foreach scene {func_slow func_fast} {
 set faults [concat $faults $input_faults]
 check_power_grid -net VDD
 check_power_grid -net VSS
-gate_stage $results_dir/final_checks.rpt $faults
+gate_stage $results_dir/routed_checks.rpt $faults

@@ -1,0 +1,154 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/settings_rlb_top.tcl
+
+# Setup slack sought by the threshold swaps at the slow corner, and the hold slack and budget
+# reserve that every swap must leave (ps)
+set eco_setup_reserve 10
+set eco_hold_reserve 2
+
+read_partition_views
+read_db $::env(RESULTS_DIR)/routed.odb
+set ::clock_tree_built 1
+read_scene_constraints
+read_spef $results_dir/routed.spef
+
+# THRESHOLD SWAP ON SETUP MISSES
+# The routed layout stays as it is: a cell on a path that misses setup at the slow corner
+# takes the next faster threshold of the same footprint and pins, RVT to LVT to SLVT, one
+# cell at a time from the slowest. A swap is kept only while every partition input stays
+# within its hold budget plus the reserve and the path's hold holds at the fast corner,
+# since the pads that keep the shift budget sit on the same nets.
+proc faster_master {master_name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match "*$from" $master_name]} {
+      return [string range $master_name 0 end-[string length $from]]$to
+    }
+  }
+  return {}
+}
+
+proc inputs_within_budgets {budgets reserve partition_clock_report} {
+  foreach {scene budget} $budgets {
+    lassign [partition_input_margin $scene $partition_clock_report] margin pin
+    if {$margin < $budget + $reserve} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc path_cells {path} {
+  set block [ord::get_db_block]
+  set delays {}
+  set previous {}
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    set pin_name [get_full_name [get_property $point pin]]
+    if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name]} {
+      set inst [$block findInst $inst_name]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+      if {$term ne "NULL" && [$term isOutputSignal] && ![[$inst getMaster] isSequential] && $previous ne ""} {
+        lappend delays [list $inst_name [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $delays]
+}
+
+proc endpoint_slack {endpoint scene path_delay} {
+  set paths [find_timing_paths -path_delay $path_delay -scenes $scene -to $endpoint]
+  if {[llength $paths] == 0} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set block [ord::get_db_block]
+set swaps {}
+set misses [find_timing_paths -path_delay max -scenes func_slow -slack_max $eco_setup_reserve -group_path_count 1000 -endpoint_path_count 1]
+puts "setup endpoints under [format %.1f $eco_setup_reserve] ps at the slow corner: [llength $misses]"
+foreach path $misses {
+  set endpoint [get_property $path endpoint]
+  set name [get_full_name $endpoint]
+  foreach row [path_cells $path] {
+    set cell_name [lindex $row 0]
+    while {[endpoint_slack $endpoint func_slow max] < $eco_setup_reserve} {
+      set inst [$block findInst $cell_name]
+      set old_master [[$inst getMaster] getName]
+      set new_master [faster_master $old_master]
+      if {$new_master eq ""} {
+        break
+      }
+      set touched [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $cell_name] [get_lib_cells */$new_master]
+      if {![inputs_within_budgets $partition_input_budgets $eco_hold_reserve $::env(PARTITION_CLOCKS)]
+          || [endpoint_slack $endpoint func_fast min] < $eco_hold_reserve
+          || [endpoint_slack $endpoint shift_fast min] < $eco_hold_reserve} {
+        replace_cell [get_cells $cell_name] [get_lib_cells */$old_master]
+        $inst setDoNotTouch $touched
+        break
+      }
+      $inst setDoNotTouch $touched
+      lappend swaps [list $cell_name $old_master $new_master]
+    }
+  }
+  puts "[format %.1f [endpoint_slack $endpoint func_slow max]] ps at $name"
+}
+
+set stream [open $results_dir/eco_swaps.rpt w]
+puts $stream "cell\tfrom\tto"
+foreach swap $swaps {
+  puts $stream [join $swap "\t"]
+}
+close $stream
+puts "threshold swaps: [llength $swaps], listed in $results_dir/eco_swaps.rpt"
+
+# FINAL DATABASE
+# The swapped cells keep their footprint and pins, so placement and wires stay valid.
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+report_timing_figures $results_dir/final_timing.rpt
+set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
+set figures [report_top_clocks $results_dir/final_clocks.rpt $clock_drivers $::env(PARTITION_CLOCKS)]
+report_checks -path_delay max -scenes func_slow -format full_clock -group_path_count 3 > $results_dir/final_setup.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/final_hold.rpt
+report_design_area > $results_dir/final_area.rpt
+
+set stream [open $results_dir/final_partition_inputs.rpt w]
+puts $stream "scene\tleast arrival at a partition input after its mean register arrival\tbudget\tinput"
+set faults {}
+foreach {scene budget} $partition_input_budgets {
+  lassign [partition_input_margin $scene $::env(PARTITION_CLOCKS)] margin where
+  puts $stream [format "%s\t%.1f\t%s\t%s" $scene $margin $budget $where]
+  if {$margin < $budget} {
+    lappend faults "a top output reaches $where [format %.1f $margin] ps after the partition's mean register arrival in $scene, under its budget of $budget ps"
+  }
+}
+close $stream
+
+# STAGE CHECKS
+# The last stage ends on no setup or hold miss in any scene, besides the clock figures and
+# budgets of the routed stage.
+foreach scene [scene_names] {
+  foreach {path_delay kind} {max setup min hold} {
+    set worst [get_property [lindex [find_timing_paths -path_delay $path_delay -scenes $scene] 0] slack]
+    if {$worst < 0} {
+      lappend faults "$kind misses by [format %.1f [expr {-$worst}]] ps in $scene after the swaps"
+    }
+  }
+}
+pass_unloaded_inputs
+foreach scene {func_slow func_fast} {
+  set faults [concat $faults [top_clock_faults $figures $scene $crossing_skew_limit $hierarchy_skew_limit]]
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+gate_stage $results_dir/final_checks.rpt $faults
