@@ -249,11 +249,19 @@ $(FLOW_TOP)/global.odb: $(FLOW_TOP)/global.inputs
 
 # The routed stage ends on the router's own checks of wiring and violations too, and lets
 # the density message pass for the reason given at the partition.
-$(FLOW_TOP)/final.inputs: flow/top_detailed_route.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/global.odb flow-stamps
+$(FLOW_TOP)/routed.inputs: flow/top_detailed_route.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/global.odb flow-stamps
+	$(content_stamp)
+
+$(FLOW_TOP)/routed.odb: $(FLOW_TOP)/routed.inputs
+	$(call run_stage,flow/top_detailed_route.tcl,$(TOP_BACKEND_ENV) STAGE_ALLOW="$(TOP_BACKEND_ALLOW) DRT-9890",$(TOP_BACKEND_CHECKS) routed route_violations)
+
+# ECO on the routed layout: threshold swaps for the last setup misses, then the final
+# database, netlist and extraction
+$(FLOW_TOP)/final.inputs: flow/top_eco.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/routed.odb flow-stamps
 	$(content_stamp)
 
 $(FLOW_TOP)/final.odb: $(FLOW_TOP)/final.inputs
-	$(call run_stage,flow/top_detailed_route.tcl,$(TOP_BACKEND_ENV) STAGE_ALLOW="$(TOP_BACKEND_ALLOW) DRT-9890",$(TOP_BACKEND_CHECKS) routed route_violations)
+	$(call run_stage,flow/top_eco.tcl,$(TOP_BACKEND_ENV),$(TOP_BACKEND_CHECKS) routed)
 
 $(FLOW_TOP)/final.def: $(FLOW_TOP)/final.odb ;
 
