@@ -60,8 +60,10 @@ set clock_mux_master AO22x2_ASAP7_75t_SL
 set phy_clock_buffers {u_phy0_clock_buffer.u_buf u_phy1_clock_buffer.u_buf u_phy2_clock_buffer.u_buf u_phy3_clock_buffer.u_buf}
 
 # Mean register arrivals from the clk_core pin at the slow corner, and the largest gaps
-# between registers that exchange data at every functional scene (ps)
-set core_insertion_aim 350
+# between registers that exchange data at every functional scene (ps). The plan's 350 ps
+# for the top's clk_core flops is a ceiling on every flop, and they spread over some 30 ps,
+# so the mean aims 20 ps under it (run 15 reached a largest arrival of 353.5 ps)
+set core_insertion_aim 330
 set insertion_tolerance 10
 set half_insertion_range {350 420}
 set crossing_skew_limit 80
