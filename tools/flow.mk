@@ -302,8 +302,11 @@ $(FLOW_TOP)/rlb_top.lef: $(FLOW_TOP)/views.inputs
 $(FLOW_TOP)/rlb_top_slow.lib: LIB_CORNER_OF = SS
 $(FLOW_TOP)/rlb_top_typical.lib: LIB_CORNER_OF = TT
 $(FLOW_TOP)/rlb_top_fast.lib: LIB_CORNER_OF = FF
+# The model writer leaves out exceptions with -through or -to, here the top's set_max_delay
+# bounds on the pclk crossings and the asynchronous resets, and warns that the view may then
+# be tighter than the layout (LPN-0006). A tighter view errs on the safe side for the chip.
 $(FLOW_TOP)/rlb_top_%.lib: $(FLOW_TOP)/views.inputs
 	$(call run_stage,flow/top_liberty.tcl,RESULTS_DIR=$(FLOW_TOP) VIEW_DIR=$(FLOW_TOP) LIB_CORNER=$(LIB_CORNER_OF) SIGNOFF_ROLE=$* \
-	  SDC_FILE=constraints/rlb_top.func.sdc PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_$*.lib)
+	  SDC_FILE=constraints/rlb_top.func.sdc PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_$*.lib STAGE_ALLOW=LPN-0006)
 
 views-top: $(TOP_HANDOFF_VIEWS)
