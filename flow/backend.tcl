@@ -80,6 +80,25 @@ proc move_divider_to_net {first_net flop_name mux_name flop_master inverter_mast
   connect_iterm $divider CLK $first_net
   connect_iterm $mux B1 $first_net
 
+  # Repair buffers that placement's repair put between QN, the inverter and A1 come out first
+  set between {}
+  set driver [[[$mux findITerm A1] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    lappend between [[$driver getInst] getName]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL"} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend between [[$driver getInst] getName]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+  }
+  if {[llength $between] > 0} {
+    puts "buffers taken out between the divider and the clock select: $between"
+    remove_buffers {*}$between
+  }
+
   set divider_net [[$divider findITerm QN] getNet]
   set inverter [[[[$mux findITerm A1] getNet] getFirstOutput] getInst]
   if {[[$inverter findITerm A] getNet] ne $divider_net} {

@@ -7,6 +7,8 @@ source $flow_dir/settings_rlb_top.tcl
 # reserve that every swap must leave (ps)
 set eco_setup_reserve 10
 set eco_hold_reserve 2
+# Least setup slack that a hold swap may leave over the whole design at the slow corner (ps)
+set eco_hold_setup_floor 3
 
 read_partition_views
 read_db $::env(RESULTS_DIR)/routed.odb
@@ -29,6 +31,23 @@ proc faster_master {master_name} {
   return {}
 }
 
+proc slower_master {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match "*$from" $master_name]} {
+      return [string range $master_name 0 end-[string length $from]]$to
+    }
+  }
+  return {}
+}
+
+proc worst_path_slack {scenes path_delay} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $path_delay -scenes $scenes -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 proc inputs_within_budgets {budgets reserve partition_clock_report} {
   foreach {scene budget} $budgets {
     lassign [partition_input_margin $scene $partition_clock_report] margin pin
@@ -39,7 +58,7 @@ proc inputs_within_budgets {budgets reserve partition_clock_report} {
   return 1
 }
 
-proc path_cells {path} {
+proc path_cells {path {registers 0}} {
   set block [ord::get_db_block]
   set delays {}
   set previous {}
@@ -49,8 +68,9 @@ proc path_cells {path} {
     if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name]} {
       set inst [$block findInst $inst_name]
       set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
-      if {$term ne "NULL" && [$term isOutputSignal] && ![[$inst getMaster] isSequential] && $previous ne ""} {
-        lappend delays [list $inst_name [expr {$arrival - $previous}]]
+      if {$term ne "NULL" && [$term isOutputSignal] && ($registers || ![[$inst getMaster] isSequential])} {
+        # A path's first point is its launching register's output, whose delay is not parted here
+        lappend delays [list $inst_name [expr {$previous eq "" ? 0.0 : $arrival - $previous}]]
       }
     }
     set previous $arrival
@@ -99,6 +119,40 @@ foreach path $misses {
   puts "[format %.1f [endpoint_slack $endpoint func_slow max]] ps at $name"
 }
 
+# THRESHOLD SWAP ON HOLD MISSES
+# A cell on a path that misses hold at the fast corner, its launching register included,
+# takes the next slower threshold, SLVT to LVT to RVT, one cell at a time from the slowest,
+# as long as setup keeps a floor at the slow corner over the whole design.
+set misses [find_timing_paths -path_delay min -scenes {func_fast shift_fast} -slack_max $eco_hold_reserve -group_path_count 1000 -endpoint_path_count 1]
+puts "hold endpoints under [format %.1f $eco_hold_reserve] ps at the fast corner: [llength $misses]"
+set setup_floor [expr {min($eco_hold_setup_floor, [worst_path_slack func_slow max])}]
+foreach path $misses {
+  set endpoint [get_property $path endpoint]
+  foreach row [path_cells $path 1] {
+    set cell_name [lindex $row 0]
+    while {min([endpoint_slack $endpoint func_fast min], [endpoint_slack $endpoint shift_fast min]) < $eco_hold_reserve} {
+      set inst [$block findInst $cell_name]
+      set old_master [[$inst getMaster] getName]
+      set new_master [slower_master $old_master]
+      if {$new_master eq ""} {
+        break
+      }
+      set touched [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $cell_name] [get_lib_cells */$new_master]
+      if {[worst_path_slack func_slow max] < $setup_floor} {
+        puts "kept $cell_name as $old_master: setup would fall under [format %.1f $setup_floor] ps"
+        replace_cell [get_cells $cell_name] [get_lib_cells */$old_master]
+        $inst setDoNotTouch $touched
+        break
+      }
+      $inst setDoNotTouch $touched
+      lappend swaps [list $cell_name $old_master $new_master]
+    }
+  }
+  puts "[format %.1f [expr {min([endpoint_slack $endpoint func_fast min], [endpoint_slack $endpoint shift_fast min])}]] ps hold at [get_full_name $endpoint]"
+}
+
 set stream [open $results_dir/eco_swaps.rpt w]
 puts $stream "cell\tfrom\tto"
 foreach swap $swaps {
@@ -139,7 +193,7 @@ close $stream
 # budgets of the routed stage.
 foreach scene [scene_names] {
   foreach {path_delay kind} {max setup min hold} {
-    set worst [get_property [lindex [find_timing_paths -path_delay $path_delay -scenes $scene] 0] slack]
+    set worst [worst_path_slack $scene $path_delay]
     if {$worst < 0} {
       lappend faults "$kind misses by [format %.1f [expr {-$worst}]] ps in $scene after the swaps"
     }

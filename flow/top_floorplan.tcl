@@ -175,12 +175,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# The first whole sign-off of the top dropped 1.97% on VDD against its 1.5% share, worst at
+# the north-east corner, 6.5 um from the last M5 and M7 straps and 10.5 um from the last
+# M6 strap. The straps are therefore centred on the core with one more of each, as in the
+# partition, and the M5 straps are 0.216 um wide as there.
+# Offset of the first strap pair that centres the pairs over a core span
+proc centred_offset {span width} {
+  global strap_pitch strap_spacing
+  set pair [expr {2 * $width + $strap_spacing}]
+  set pairs [expr {int(floor(($span - $pair) / $strap_pitch)) + 1}]
+  return [expr {($span - ($pairs - 1) * $strap_pitch - $pair) / 2}]
+}
+set core_width [expr {$top_die_width - 2 * $top_margin}]
+set core_height [expr {$top_die_height - 2 * $top_margin}]
+set top_m5_strap_width 0.216
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M5 -width $top_m5_strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [centred_offset $core_width $top_m5_strap_width]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [centred_offset $core_height $m6_strap_width]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [centred_offset $core_width $m7_strap_width]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
