@@ -220,5 +220,52 @@ it, and run 16 took the top from its floorplan again with that aim.
    * - Router violations
      - 0
 
-.. image:: images/top-route-16.png
+Run 17
+------
+
+The whole sign-off of run 16 (top-signoff-1) failed the drop analysis:
+VDD dropped 1.97% against the level's 1.5% share, worst at the north-east
+corner of the die::
+
+  FAIL  ir  1 of 2 items passed
+        fail drop/VDD: 1.9671 % (at most 1.5), 13.8 mV at _40600_ (271.377, 135.27)
+
+The corner lay 6.5 um from the last M5 and M7 straps and 10.5 um from the
+last M6 strap, the same fault that the partition's first grid had along its
+north edge. The top's strap pairs of every layer are now centred on its core,
+with one more M5 and M6 pair, and its M5 straps are 0.216 um wide. The new
+placement put a repair buffer between the divider and the clock select,
+which the tree stage now takes out before it moves them. After routing, three
+SI pins of clk_half registers missed hold at FF by up to 1.0 ps, which the
+global route's estimate had read 5 ps better; the ECO stage now also swaps
+cells on hold misses to a slower threshold, and took them to +2.6 ps by
+swapping two launching registers and one buffer from LVT to RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run 17 (flow's extracted timing)
+     - Value
+   * - Setup WNS, func SS
+     - +32.4 ps
+   * - Worst hold, func FF and shift FF
+     - +2.6, +7.5 ps
+   * - Partition inputs against their budgets, func FF and shift FF
+     - +54.0, +1.3 ps
+   * - clk_core registers, mean and range (SS)
+     - 310.6, 301.4 to 332.9 ps
+   * - clk_half registers, mean and range (SS)
+     - 349.1, 337.7 to 356.6 ps
+   * - Crossing pairs of clk_core and clk_half, largest gap (SS)
+     - 55.1 ps
+   * - Partition against top registers, largest gap (SS)
+     - 20.3 ps
+   * - fab_clk and phy0_clk at their ports (SS)
+     - 410.0, 267.0 ps
+   * - Cell area, share of the rows (flow)
+     - 28,640 um2, 78%
+   * - Router violations
+     - 0
+
+.. image:: images/top-route-17.png
    :width: 600
