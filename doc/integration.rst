@@ -229,11 +229,11 @@ delay of 777 ps is the period less 28 ps of setup uncertainty and 135 ps,
 which is the 160 ps loop budget of the plan less the 25 ps of the top's loop
 buffer and its wire.
 
-These budgets rest on estimates of wire and tree delay, and flat timing
-across the hierarchy has not run yet. The partition's final routed run so
-far missed hold at the fast corner by up to 18 ps on 89 top-facing inputs. The
-window between the minimum and maximum ``clk_core`` budgets is about 25 to
-30 ps too short for them, for example a minimum of -45 ps or a maximum of
-590 ps would serve. That choice is open, and so is an entry of its own for
-``clk_phy_out`` in mode ``shift``, which the 5 ns entry for every port
-cannot meet.
+These budgets rest on estimates of wire and tree delay. The project's flat
+timing (``make flat-timing``) reads both levels' netlists and extractions
+together and times every path across the boundary with the real clock
+arrivals on both sides; its figures for each layout it ran on are in
+``runs/``. The partition's timing views carry the arc from ``clk_core`` to
+``clk_phy_out``, measured at the port at six loads and written in by the
+view script, since the model writer leaves out an output that carries a
+clock.

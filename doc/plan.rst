@@ -791,7 +791,10 @@ The partition grid uses M1 and M2 rails with M5 and M6 straps at a
 density this pitch keeps the rail drop between straps near 1 mV. The top
 grid has the same rails and straps in its own area and adds M7 straps,
 0.544 um wide at 10.8 um over the whole die, which reach the partitions' M6
-pins and are the top's supply pins. Each bank has a grid of its own with M5
+pins and are the top's supply pins. The top's strap pairs of every layer
+and the partition's M6 pairs are centred on the core, so that the cells
+along the edges lie within about half a pitch of a strap, and the M5 straps
+are 0.216 um wide at both levels. Each bank has a grid of its own with M5
 straps at a 2.7 um pitch over its M4 supply pins, joined to M6. The vias
 between M6 and M7 straps use a cut pitch of 0.34 um by 0.08 um, which the
 kit's spacing rule needs.
@@ -803,8 +806,8 @@ analysis counts each bank at 2 mW, through ``macro_mw`` for the bank in use
 and a power view whose internal power is zero. It counts each partition
 with its own measured workload power, drawn at the partition's M6 supply
 pins, so the partition current through the top's straps is part of the
-top's figure. The sixteen banks draw 32 mW in all. The partition power
-comes from the workload run and is not measured yet.
+top's figure. The sixteen banks draw 32 mW in all, and each partition
+5.08 mW at the workload (run port-signoff-3).
 
 
 Sizes and margins
