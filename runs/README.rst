@@ -161,6 +161,56 @@ is the flow's own report. Every run used 4 threads.
      - 0 router
      - 27,875 um2 of cells
      - `top-route <top-route.rst>`_
+   * - top-route-16
+     - rlb_top
+     - routed, ECO, GDS
+     - +14.9 (flow)
+     - 0
+     - +7.2 FF (flow)
+     - 0
+     - 0 router
+     - 28,363 um2 of cells
+     - `top-route <top-route.rst>`_
+   * - top-signoff-1
+     - rlb_top
+     - whole sign-off on top-route-16, stopped after the drop failed (1.97%)
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - 0
+     - not run
+     - see record
+     - `top-signoff <top-signoff.rst>`_
+   * - top-route-17
+     - rlb_top
+     - routed, ECO, GDS; grid centred
+     - +32.4 (flow)
+     - 0
+     - +2.6 FF (flow)
+     - 0
+     - 0 router
+     - 28,640 um2 of cells
+     - `top-route <top-route.rst>`_
+   * - top-signoff-2
+     - rlb_top
+     - whole sign-off on top-route-17, passed
+     - +52.8 (sign-off)
+     - 0
+     - +4.8 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 79,709 cells, 11,116.5 um2 outside the banks and partitions
+     - `top-signoff <top-signoff.rst>`_
+   * - own-checks-17
+     - both
+     - own checks on the final layouts
+     - +61.1 (flat)
+     - 0
+     - +1.9 FF (flat)
+     - n/a
+     - n/a
+     - 67.9% and 65.3% routed utilization
+     - `own-checks-17 <own-checks-17.rst>`_
 
-DRC, LVS, power and IR drop have run on the partition only (port-signoff-1 and
-port-route-12). The top has not been through them yet.
+Both levels have been through a whole sign-off; the runs named
+port-signoff-3 and top-signoff-2 are the signed-off ones.

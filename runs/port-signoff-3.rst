@@ -2,7 +2,7 @@ port-signoff-3: whole sign-off of the partition, passed
 =======================================================
 
 ``signoff run signoff/rlb_port.toml -j 4 --record`` ran in full on the
-partition rebuilt from its floorplan (port-route-13), with the transmit fault
+partition rebuilt from its floorplan in the make run of top-route-13, with the transmit fault
 cases in the partition bench and the clk_phy_out arc in its timing views
 (4 cores, 23 minutes). Every check passed. The run rewrote
 ``runs/signoff.csv``.

@@ -24,3 +24,29 @@ rlb_port,setup_slack_ns,0.004381
 rlb_port,synth_cells,7870
 rlb_port,timed_endpoints,14430
 rlb_port,wire_length_um,49704.7
+rlb_top,bench_cycles,18766
+rlb_top,bench_lockstep_rx_flits_per_kcycle,1000
+rlb_top,bench_pulse_rx_flits_per_kcycle,870
+rlb_top,bench_pulse_window_drops,112
+rlb_top,bench_release_cycle_drops,1
+rlb_top,bench_resync_lost_flits,3
+rlb_top,bench_ring_latency_cycles,2
+rlb_top,bench_rx_flits_per_kcycle,1000
+rlb_top,bench_rx_latency_cycles,24
+rlb_top,bench_tx_flits_per_kcycle,1000
+rlb_top,bench_window_drops,159
+rlb_top,bench_window_end_ns,16176
+rlb_top,bench_window_start_ns,1120
+rlb_top,cell_area_um2,11116.5
+rlb_top,core_area_um2,36595.8
+rlb_top,die_area_um2,37035.5
+rlb_top,excepted_endpoints,328
+rlb_top,exceptions,16
+rlb_top,hold_slack_ns,0.004765
+rlb_top,max_delays_ns,0.941
+rlb_top,period_ns,0.941
+rlb_top,power_mw,83.3714
+rlb_top,setup_slack_ns,0.052788
+rlb_top,synth_cells,39821
+rlb_top,timed_endpoints,61444
+rlb_top,wire_length_um,738002
