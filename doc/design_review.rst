@@ -140,7 +140,12 @@ reorder unit are not counted here.
      - Minor
      - ``macro_mw`` is set at the top for the bank in use, with a power view
        whose internal power is zero.
-     - Sign-off power of the top, 2.0 mW for each bank. Not run yet.
+     - Whole sign-off of the top (top-signoff-2): the power group counts
+       each bank at the 2.0 mW of ``macro_mw`` over a view with zero
+       internal and leakage power, and the drop passes at 1.32%. Its
+       per-instance table lists the banks with their pin switching power
+       alone, so the 2.0 mW shows in the group's figures, not in that
+       table.
    * - 12
      - The cell limit is twice the plan, and the partition limits carry no
        port budgets.
@@ -227,8 +232,10 @@ reorder unit are not counted here.
      - Serious
      - The top's analysis counts each partition with its own measured
        workload power at its M6 supply pins, and both levels keep 1.5%.
-     - Sign-off drop analysis of the top with the partitions' power. Not
-       run yet.
+     - Whole sign-off of the top (top-signoff-2): each partition counts
+       with the 5.076 mW of its own run, the top drops 1.32% and the
+       partition 0.46% (port-signoff-3). The first top run dropped 1.97%
+       at a die corner, fixed by centring the straps (top-route-17).
    * - P1
      - Both ends reset, flit 1 arrives first with a CRC error while the
        source is not synced, then flit 0 arrives good and the sender stops.

@@ -8,39 +8,45 @@ the die's NoC ring passes through it in two fixed stages. It is built in ASAP7
 at 1.0625 GHz as a top level (`rlb_top`) with sixteen two-port SRAM banks and
 four copies of one hardened port partition (`rlb_port`).
 
-![Routed top level, the four partitions along the south edge and the band with the bank columns above them](runs/images/top-route-11.png)
+![Routed top level, the four partitions along the south edge and the band with the bank columns above them](runs/images/top-route-17.png)
 
-The design is **not signed off**. The partition's latest whole `signoff run`
-ends SIGNOFF OPEN: every check passed but mutants (24 of 30 caught against 26),
-which stands on the open list (port-signoff-2). The top is routed but has not been
-through a whole sign-off run. The open items are listed below and in
-`signoff/pending`.
+Both levels are **signed off**: the whole `signoff run` of the partition
+`rlb_port` ends SIGNOFF PASS (port-signoff-3), and that of the top `rlb_top`,
+with the four partitions as hardened blocks, ends SIGNOFF PASS in both modes
+on its final layout (top-signoff-2). Two of the project's own checks fail,
+on utilization and on the clk_half mean against the plan's aim; they and the
+testbench's known weaknesses are listed at the end and in `signoff/pending`.
+
+The RTL is frozen at commit 2d4b39e. A later RTL change needs a reason from a
+sign-off report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 Each figure names the run that made it (see `runs/`). Figures at the slow
-corner unless stated.
+corner unless stated. "Sign-off" marks a figure of a whole `signoff run`,
+"own" one of the project's own checks (`make own-checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 941 ps (1.0625 GHz) | rlb_port: setup +3.3 ps, hold +4.5 ps at sign-off, both modes, SS/TT/FF; rlb_top routed: -41.6 ps (flow's extracted timing, one scan input and three ring inputs) | port-signoff-2, top-route-11 |
-| clk_half, clk_phy | 1882 ps, 3764 ps | rlb_top placed clk_half +206.2 ps; rlb_port clk_phy met at sign-off | top-place-4, port-signoff-1 |
+| clk_core | 941 ps (1.0625 GHz) | rlb_port: setup +4.4 ps, hold +4.4 ps (sign-off, both modes, SS/TT/FF); rlb_top: setup +52.8 ps, hold +4.8 ps (sign-off, both modes, SS/TT/FF); flat across the hierarchy: setup +61.1 ps SS, hold +1.9 ps FF (own, both modes) | port-signoff-3, top-signoff-2, own-checks-17 |
+| clk_half, clk_phy | 1882 ps, 3764 ps | met in both levels' sign-off and flat | port-signoff-3, top-signoff-2, own-checks-17 |
 | Receive throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | testbench, workload run |
 | Transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 | testbench, workload run |
 | Receive latency | at most 28 clk_core cycles | 24 | testbench, latency run |
 | Ring latency | exactly 2 clk_core cycles | 2 | testbench, latency run |
-| Skew between clk_core and a divided clock at crossing registers | 80 ps | rlb_port clk_core to clk_phy 63.0 ps; rlb_top clk_core to clk_half 43.9 ps (SS) | port-route-11, top-route-11 |
-| Skew through the hierarchy | 100 ps | 33.9 ps between top and partition registers that exchange data (SS) | top-route-11 |
-| Insertion delay, top flops | clk_core 350 ps, clk_half 420 ps | clk_core mean 335.0 ps, clk_half 359.9 ps (SS, extracted) | top-route-11 |
-| Insertion delay, partition flops | clk_core at most 595 ps, clk_phy at most 714 ps | about 360 ps (pin at 158 to 161 ps plus 200 ps inside) | top-route-11 |
-| Utilization | partitions 58%, top 52% | rlb_port 57.3% placed, 68.7% routed; rlb_top 57.6% placed | place-1, port-signoff-1, top-place-4 |
-| Outline | about 2:1, channels at most 12 um | 267.8 x 133.9 um, channels 2.23 um | place-1 |
-| Layers | partitions M1-M6, top M1-M7 | as set in the flow; rlb_port routed within M6 (sign-off routing) | port-signoff-1 |
-| SLVT share | at most 28% of cells | rlb_port 0.0%, rlb_top 8.6% (placed) | own checks on the placed layouts |
-| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.55%; rlb_top not run | port-signoff-2 |
-| DRC, LVS | no error beyond a stock block's | rlb_port: 0 beyond stock, LVS clean; rlb_top not run | port-signoff-1 |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | rlb_port 100% and 100%, 24 of 30 (listed), 20 of 20; rlb_top 29 of 30, 16 of 20 | port-signoff-2, mutants run of the top |
-| Cells | about 103,000 placed | 73,230 synthesized (4 x 7,884 + 41,694); 11,855 placed per partition | synth-1, port-signoff-1 |
+| Skew between clk_core and a divided clock at crossing registers | 80 ps | largest pair: clk_core and clk_half 50.7 ps, clk_core and clk_phy 68.2 ps (own, flat) | own-checks-17 |
+| Skew through the hierarchy | 100 ps | largest pair 14.8 ps (own, flat) | own-checks-17 |
+| Insertion delay, top flops | clk_core at most 350 ps, clk_half at most 420 ps (plan 350 to 420) | clk_core 301.5 to 332.9 ps, mean 310.7; clk_half 340.4 to 356.7 ps, mean 349.2, 0.8 ps under the plan's 350 (own, flat) | own-checks-17 |
+| Insertion delay, partition flops | clk_core at most 595 ps, clk_phy at most 714 ps | clk_core 293.8 to 307.2 ps, clk_phy 360.9 to 371.3 ps from the top's pin (own, flat) | own-checks-17 |
+| Utilization | partitions 58%, top 52% | rlb_port 57.5% placed, 67.9% routed; rlb_top 57.8% placed, 65.3% routed (own) | own-checks-17 |
+| Outline | about 2:1, channels at most 12 um | 272.16 x 136.08 um (37,035 um2), channels 2.23 um | top-route-17 |
+| Layers | partitions M1-M6, top M1-M7 | routed within them (sign-off routing) | port-signoff-3, top-signoff-2 |
+| SLVT share | at most 28% of cells | rlb_port 0.5%, rlb_top 7.0%, design 4.6% (own, routed) | own-checks-17 |
+| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.46%; rlb_top 1.32% with the partitions at their own 5.08 mW and the banks at 2 mW each | port-signoff-3, top-signoff-2 |
+| DRC, LVS | no error beyond a stock block's | rlb_port 0 beyond stock, LVS passed; rlb_top 0 beyond stock (43,168 stock markers), LVS passed with the partitions and banks as blocks. The kit has no LVS deck, so sign-off traces the GDS metal to the cells' pins | port-signoff-3, top-signoff-2 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | rlb_port 100% and 100%, 28 of 30, 20 of 20; rlb_top 98.7% and 98.3%, 29 of 30, 18 of 20 | port-signoff-3, top-signoff-2 |
+| Power | not stated | 83.4 mW at the workload, of which the banks 32 mW and the partitions 20.3 mW (sign-off) | top-signoff-2 |
+| Cells | about 103,000 placed | 126,425 placed in all (4 x 11,679 + 79,709, fill and taps aside); 71,301 synthesized (4 x 7,870 + 39,821) | own-checks-17, top-signoff-2 |
 
 ## Building
 
@@ -56,7 +62,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make model` | the protocol models (needs the Debian package `rumur`), outside CI |
 | `make place-port`, `make place-top` | each level through global placement |
 | `make route-port gds-port views-port` | the partition to GDS, LEF and a Liberty view per corner |
-| `make own-checks` | scan shift through every chain, known outputs after reset, SLVT share and utilization |
+| `make route-top gds-top views-top` | the top through its clock tree, routing and ECO stage to GDS, LEF and a Liberty view per corner |
+| `make signoff` | both levels from the checkout to GDS, the whole `signoff run` of the partition and then of the top, and the own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and both modes' SDC of each level in `build/handoff/` |
+| `make own-checks` | scan shift through every chain, known outputs after reset, flat timing across the hierarchy at SS and FF in both modes, every crossing register pair against its skew target, insertion and skew per clock and level, the drop of each level against its 1.5% share, SLVT share and utilization |
+| `make own-checks-bad` | each own check on its bad inputs in `tests/cases/`, each of which must fail |
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
@@ -80,10 +90,20 @@ content of their inputs changes.
 
 ## Open items
 
-- rlb_top: routed with 0 router violations (top-route-11). Sign-off's groups found setup -57.6 ps on a pclk-chain scan input timed on clk_core, ring inputs padded with delay cells, and 1,036 ports without a buffer; the constraints and flow are fixed for these but the top has not been rerouted, and its whole sign-off has not run.
-- The routed partition's timing views carry no arc from clk_core to `clk_phy_out`, so the top does not see the forwarded PHY clocks' real latency.
-- rlb_port: four surviving mutants act only on transmit input that the interface specification leaves undefined, and two change no port.
-- Utilization of both levels is above the specification's targets after repair.
-- The design totals about 73,000 synthesized cells against the planned 103,000, since the partition came out far under its plan.
-- Flat timing across the hierarchy and the listing of crossing register pairs at the top are not run.
-- The RTL is not frozen yet.
+Those that a check judges are also rows of `signoff/pending`, with their
+figures.
+
+- Utilization is above the specification's targets on both levels once the
+  tree, hold and repair buffers are in: rlb_port 67.9% routed against 58%,
+  rlb_top 65.3% against 52% (own checks on the final layouts).
+- The top's clk_half registers arrive at a mean of 349.2 ps at SS, 0.8 ps
+  under the plan's 350 to 420 ps; the stated ceiling of 420 ps and the 80 ps
+  crossing skew are met. The own clock check fails on it.
+- The design has 126,425 placed cells against the planned 103,000 and 71,301
+  synthesized, since the partition came out far under its plan and the top's
+  buffers grew with routing.
+- The partition's two surviving mutants change no port in a zero-delay
+  simulation; a transmit flit of fewer than eight beats followed within 11
+  cycles has no specified outcome; the top bench's run `presetn_pulse` is
+  not among the twelve runs that sign-off and CI run. The other bench
+  weaknesses are listed in `signoff/pending`.
