@@ -40,9 +40,9 @@ sessions side by side.
    * - Known control outputs after reset
      - PASS
      - top 8 clk_core cycles, partition 0 (limit 32)
-   * - Drop share, 1.5% per level
-     - see top-signoff-2
-     - rlb_port 0.46%
+   * - Drop share, 1.5% per level (read from both whole sign-off reports)
+     - PASS
+     - rlb_port 0.465%, rlb_top 1.322%
 
 Flat timing sees what the top's timing through the partition views does not:
 the paths inside each partition launched and captured with the top's real
