@@ -26,7 +26,7 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: synth-port synth-top eqcheck-port
+.PHONY: synth-port synth-top equivalence-port
 
 # SYNTHESIS
 synth-port: $(SYNTH_DIR)/rlb_port/synth.v
@@ -49,7 +49,7 @@ $(SYNTH_DIR)/rlb_top/synth.v: tools/synth.tcl rtl/rlb_port.f rtl/rlb_top.f $(TOP
 # are taken off both sides and scan_en is held low.
 EQCHECK_PORT := $(EQCHECK_DIR)/rlb_port
 
-eqcheck-port: build/flow-rlb_port/placed.odb $(SYNTH_DIR)/rlb_port/synth.v
+equivalence-port: build/flow-rlb_port/placed.odb $(SYNTH_DIR)/rlb_port/synth.v
 	rm -rf $(EQCHECK_PORT)
 	mkdir -p $(EQCHECK_PORT)/in
 	$(GATESYN) ref --top rlb_port $(addprefix --lib ,$(ASAP7_SS_LIBS)) --remove-port scan_out \
