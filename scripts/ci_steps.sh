@@ -28,7 +28,7 @@ step "bench and mutants rlb_top" signoff run signoff/rlb_top.toml -j 4 --only lo
 # BOTH LEVELS THROUGH GLOBAL PLACEMENT
 step "placement rlb_port" make place-port
 step "placement rlb_top" make place-top
-step "equivalence rlb_port" make eqcheck-port
+step "equivalence rlb_port" make equivalence-port
 
 # CONSTRAINTS BEFORE ROUTING
 step "early rlb_port" make early-port
