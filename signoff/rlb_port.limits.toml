@@ -28,3 +28,9 @@ name = "*"                         # scan shift, dividers bypassed
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# GOALS
+[[goal]]
+figure = "die_area_um2"                # outline at RTL freeze: 58% placed utilization
+min = 3090
+max = 3280

@@ -109,3 +109,8 @@ max = 28
 figure = "bench_ring_latency_cycles"   # ring_in to ring_out, clk_core cycles
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"                # outline at RTL freeze: the top at 52% and the partitions at 58% placed utilization, about 2:1
+min = 38500
+max = 41000
