@@ -48,24 +48,29 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PHY PORTS ON CLK_PHY
+# The PHY's budget counts from its forwarded clock at the pin. The top's loop buffer drives
+# that pin and this partition's clk_phy from one net, so the budget counts from the clk_phy
+# port here, not from the registers. The top adds its port buffer and wire, so 1.5 ns
+# becomes 1530 ps in and 1630 ps out.
 set phy_inputs [get_ports {phy_rx_data[*] phy_rx_valid phy_rx_sof}]
 set phy_outputs [get_ports {phy_tx_data[*] phy_tx_valid phy_tx_sof}]
-set phy_clock [at_mean_arrival clk_phy]
-set_input_delay {*}$phy_clock -max 1530 $phy_inputs
-set_input_delay {*}$phy_clock -min -100 $phy_inputs
-set_output_delay {*}$phy_clock -max 1630 $phy_outputs
-set_output_delay {*}$phy_clock -min 0 $phy_outputs
+set_input_delay -clock clk_phy -max 1530 $phy_inputs
+set_input_delay -clock clk_phy -min 0 $phy_inputs
+set_output_delay -clock clk_phy -max 1630 $phy_outputs
+set_output_delay -clock clk_phy -min 0 $phy_outputs
 
 # TOP-FACING PORTS ON CLK_CORE
+# Hold budgets from the top's measured arrivals at FF. The top's registers at these ports
+# lead this partition's mean by at most 30 ps, and its clock-to-output through the port
+# buffer takes at least 25 ps, so inputs come no earlier than 15 ps before the mean. The
+# top's input registers capture at most 10 ps after the mean and need 20 ps of hold there.
 set core_inputs [get_ports {rx_ready tx_valid tx_data[*] tx_last tx_seq[*] tx_restart cfg_node[*] cfg_session[*] rst_n div_rst_n test_mode scan_en scan_in[*]}]
 set core_outputs [get_ports {rx_valid rx_data[*] rx_last rx_crc_bad tx_level[*] stat_* scan_out[*]}]
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 620 $core_inputs
-# The top holds its outputs to the partitions 25 ps past its clock-to-output,
-# so the hold window here is 25 ps narrower than the hierarchy skew alone gives.
-set_input_delay {*}$core_clock -min -45 $core_inputs
+set_input_delay {*}$core_clock -min -15 $core_inputs
 set_output_delay {*}$core_clock -max 620 $core_outputs
-set_output_delay {*}$core_clock -min -70 $core_outputs
+set_output_delay {*}$core_clock -min -20 $core_outputs
 
 # CLK_PHY_OUT PORT
 # The divided clock leaves here as data of clk_core. Its edge must reach the

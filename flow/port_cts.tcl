@@ -80,33 +80,44 @@ set_dont_touch [concat [get_cells [list $divider_flop [$inverter getName] $clock
 # REGISTER TREES BEHIND THE DIVIDER
 # The clk_phy registers wait for the divider, the top's loop buffer and their own tree, which
 # the constraints hold as clk_phy's source latency. Buffers go ahead of the clk_core root
-# until the mean clk_phy arrival at the crossing registers is within the aim of the mean
-# clk_core arrival, at the slow corner. Each buffer also adds to the derated clock path of
-# every port, so no more go in than the aim needs.
+# until the mean clk_phy and clk_core arrivals at the crossing registers are equal, at the
+# slow corner. A gap left either way costs hold padding on every transfer of one direction.
+# The last buffer stays only where it brings the means closer.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
 set core_crossing [crossing_registers clk_core clk_phy]
 set phy_crossing [crossing_registers clk_phy clk_core]
-set delay_buffers {}
-for {set step 0} {$step <= 6} {incr step} {
+proc crossing_gap {} {
+  upvar core_crossing core_crossing phy_crossing phy_crossing clock_drivers clock_drivers
   set core_mean [lindex [arrival_range [register_arrivals clk_core func_slow $clock_drivers] $core_crossing] 1]
   set phy_mean [lindex [arrival_range [register_arrivals clk_phy func_slow $clock_drivers] $phy_crossing] 1]
-  set gap [expr {$phy_mean - $core_mean}]
-  puts "crossing registers: clk_phy mean [format %.1f $phy_mean] ps, clk_core mean [format %.1f $core_mean] ps, [llength $delay_buffers] delay buffers"
-  if {$gap <= $crossing_skew_aim} {
-    break
-  }
+  puts "crossing registers: clk_phy mean [format %.1f $phy_mean] ps, clk_core mean [format %.1f $core_mean] ps"
+  return [expr {$phy_mean - $core_mean}]
+}
+set delay_buffers {}
+set gap [crossing_gap]
+for {set step 0} {$step < 10 && $gap > $crossing_balance_tolerance} {incr step} {
   set root_inputs {}
   foreach iterm [$first_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $divider && ![string match $clock_mux [[$iterm getInst] getName]]} {
       lappend root_inputs [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  lappend delay_buffers [insert_buffer -load_pins $root_inputs -buffer_cell $clock_buffer -buffer_name clk_core_delay]
+  set buffer [insert_buffer -load_pins $root_inputs -buffer_cell $clock_buffer -buffer_name clk_core_delay]
   estimate_parasitics -placement
+  set last_gap $gap
+  set gap [crossing_gap]
+  if {$gap < 0 && -$gap > $last_gap} {
+    remove_buffers [get_full_name $buffer]
+    estimate_parasitics -placement
+    set gap [crossing_gap]
+    break
+  }
+  lappend delay_buffers $buffer
 }
+puts "clk_core delay buffers: [llength $delay_buffers], crossing gap [format %.1f $gap] ps"
 set_dont_touch $delay_buffers
 detailed_placement
 

@@ -42,7 +42,7 @@ set clock_mux u_port_clocks.u_clock_mux.u_ao
 set clock_mux_master AO22x2_ASAP7_75t_SL
 set clock_output_buffer BUFx6f_ASAP7_75t_SL
 set crossing_skew_limit 80
-set crossing_skew_aim 50
+set crossing_balance_tolerance 8
 
 # STAGE CHECKS
 # In shift the clock select passes clk_core, so the divided clock's input ends there

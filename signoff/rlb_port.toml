@@ -26,7 +26,8 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[timing.port]]
 name = "phy_rx_*"
 modes = ["func"]
-input_ns = [-0.1, 1.53]
+input_ns = [0.0, 1.53]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -34,6 +35,7 @@ load_ff = 10
 name = "phy_tx_*"
 modes = ["func"]
 output_ns = [0.0, 1.63]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -56,8 +58,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.045, 0.62]
-output_ns = [-0.07, 0.62]
+input_ns = [-0.015, 0.62]
+output_ns = [-0.02, 0.62]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
