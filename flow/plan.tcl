@@ -172,17 +172,32 @@ set port_width_min [expr {$phy_pins * $pin_pitch + 2 * $port_margin}]
 # The strip holds at least an M6 strap pair of the grid
 set strip_rows 8
 
+# The partition is hardened ahead of the top, so its outline comes first, from a die that
+# holds the top at its utilization on synthesized cells. The partition is placed within a
+# point of its target on that outline.
 set top_demand [expr {$top_area * (1.0 + $tap_share) / $top_utilization}]
-set top_die_width 0.0
 set die_area [expr {4 * ($port_core_area * (1.0 + $tap_share)) + $top_demand}]
 for {set step 0} {$step < 200} {incr step} {
-  set top_die_height [snap_up [expr {sqrt($die_area / 2.0)}] [expr {2 * $row_height}]]
-  set top_die_width [snap_up [expr {2.0 * $top_die_height}] [expr {8 * $site_width}]]
-
-  set port_die_width [snap_down [expr {($top_die_width - 2 * $top_margin - 3 * $channel_min) / 4.0}] [expr {4 * $site_width}]]
+  set first_die_height [snap_up [expr {sqrt($die_area / 2.0)}] [expr {2 * $row_height}]]
+  set first_die_width [snap_up [expr {2.0 * $first_die_height}] [expr {8 * $site_width}]]
+  set port_die_width [snap_down [expr {($first_die_width - 2 * $top_margin - 3 * $channel_min) / 4.0}] [expr {4 * $site_width}]]
   set port_core_width [expr {$port_die_width - 2 * $port_margin}]
   set port_core_height [snap_up [expr {$port_core_area * (1.0 + $tap_share) / $port_core_width}] [expr {2 * $row_height}]]
   set port_die_height [expr {$port_core_height + 2 * $port_margin}]
+  set first_own_area [expr {$first_die_width * $first_die_height - 4 * $port_die_width * $port_die_height}]
+  if {$top_area * (1.0 + $tap_share) <= $top_utilization * $first_own_area} {
+    break
+  }
+  set die_area [expr {$die_area * 1.01}]
+}
+
+# The top's own cells grow through placement's repair, so the die holds the top at its
+# utilization on placed cells, the partitions as they are, and the band's track count.
+set top_placed_area [expr {($top_cell_area * $placement_growth + $bank_area) * (1.0 + $tap_share)}]
+set die_area [expr {4 * $port_die_width * $port_die_height + $top_placed_area / $top_utilization}]
+for {set step 0} {$step < 200} {incr step} {
+  set top_die_height [snap_up [expr {sqrt($die_area / 2.0)}] [expr {2 * $row_height}]]
+  set top_die_width [snap_up [expr {2.0 * $top_die_height}] [expr {8 * $site_width}]]
   set channel [expr {($top_die_width - 2 * $top_margin - 4 * $port_die_width) / 3.0}]
 
   # Strip of PHY port buffers and clock loop buffers under the partitions
@@ -192,10 +207,10 @@ for {set step 0} {$step < 200} {incr step} {
 
   set band_height [expr {$top_die_height - 2 * $top_margin - $strip_height - $port_die_height}]
   set top_own_area [expr {$top_die_width * $top_die_height - 4 * $port_die_width * $port_die_height}]
-  if {$band_height >= $band_min && $top_area * (1.0 + $tap_share) <= $top_utilization * $top_own_area} {
+  if {$band_height >= $band_min && $top_placed_area <= $top_utilization * $top_own_area} {
     break
   }
-  set die_area [expr {$die_area * 1.01}]
+  set die_area [expr {$die_area * 1.005}]
 }
 if {$band_height < $band_min || $step == 200} {
   error "no outline gives the band its $band_min um at the top's utilization"
@@ -207,7 +222,7 @@ if {$port_die_width < $port_width_min} {
   error "partition edge of $port_die_width um is too short for $phy_pins PHY pins"
 }
 
-set top_planned_utilization [expr {$top_area / $top_own_area}]
+set top_planned_utilization [expr {$top_placed_area / $top_own_area}]
 set port_planned_utilization [expr {$port_cell_area / ($port_core_width * $port_core_height)}]
 
 # BAND COLUMNS
@@ -240,7 +255,9 @@ puts $stream "partition utilization\t[format %.3f $port_planned_utilization]"
 puts $stream "top cells incl. scan twins and port buffers (um2)\t[format %.1f $top_cell_area]"
 puts $stream "banks\t[llength $banks] of [format %.2f $bank_width] x [format %.2f $bank_height] um"
 puts $stream "top die (um)\t[format %.3f $top_die_width] x [format %.3f $top_die_height]"
-puts $stream "top utilization (die less partitions)\t[format %.3f $top_planned_utilization]"
+puts $stream "top placed cells and banks, estimate (um2)\t[format %.1f $top_placed_area]"
+puts $stream "top placed utilization, estimate (die less partitions)\t[format %.3f $top_planned_utilization]"
+puts $stream "die area (um2)\t[format %.1f [expr {$top_die_width * $top_die_height}]]"
 puts $stream "channel (um)\t[format %.3f $channel]"
 puts $stream "strip height (um)\t[format %.3f $strip_height]"
 puts $stream "band height (um)\t[format %.3f $band_height]"
