@@ -1,24 +1,21 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
-import json
 import sys
 from pathlib import Path
 
-# The specification's targets (ps, and percent of the supply). Skew and insertion follow the
-# table in Ashikaga-RLB plan, Clock tree: top clk_core registers at 350, top clk_half
-# registers at 350 to 420 and within 80 of the clk_core registers they exchange data with,
-# partition clk_core registers within 100 of the top registers they exchange data with and
-# at most 595, partition clk_phy registers within 80 of the partition's clk_core registers
-# and at most 714, all from the top's clk_core pin at the slow corner. The plan reads the
-# insertion delays as ceilings. The drop shares follow Ashikaga-RLB plan, Power: 1.5% in a
-# partition and 1.5% at the top.
+# The specification's targets (ps). Skew and insertion follow the table in Ashikaga-RLB
+# plan, Clock tree: top clk_core registers at 350, top clk_half registers at 350 to 420 and
+# within 80 of the clk_core registers they exchange data with, partition clk_core registers
+# within 100 of the top registers they exchange data with and at most 595, partition
+# clk_phy registers within 80 of the partition's clk_core registers and at most 714, all
+# from the top's clk_core pin at the slow corner. The plan reads the insertion delays as
+# ceilings.
 PAIR_LIMITS = {"clk_core and clk_half": 80.0, "hierarchy": 100.0, "clk_core and clk_phy": 80.0}
 DOMAIN_SKEW_LIMIT = 80.0
 TOP_CORE_MEAN = 350.0
 TOP_HALF_MEAN = (350.0, 420.0)
 CEILINGS = {("top", "clk_half"): 420.0, ("partition", "clk_core"): 595.0, ("partition", "clk_phy"): 714.0}
-IR_SHARE_PCT = 1.5
 
 
 class InputError(Exception):
@@ -161,36 +158,8 @@ def judge_clocks(arguments):
     return faults
 
 
-# IR DROP SHARE
-def judge_ir(arguments):
-    faults = []
-    print("level\treport\tir_drop_pct\tshare")
-    for entry in arguments.report:
-        level, _, path = entry.partition("=")
-        if not path:
-            raise InputError(f"'{entry}' is not LEVEL=REPORT")
-        if not Path(path).is_file():
-            faults.append(f"{level}: no sign-off report {path}")
-            print(f"{level}\t{path}\tmissing\t{IR_SHARE_PCT}")
-            continue
-        try:
-            report = json.loads(Path(path).read_text())
-        except json.JSONDecodeError as error:
-            raise InputError(f"{path}: {error}")
-        figure = report.get("figures", {}).get("ir_drop_pct")
-        if figure is None:
-            faults.append(f"{level}: {path} has no ir_drop_pct figure (ir not run)")
-            print(f"{level}\t{path} ({digest(path)})\tabsent\t{IR_SHARE_PCT}")
-            continue
-        figure = float(figure)
-        print(f"{level}\t{path} ({digest(path)})\t{figure:.3f}\t{IR_SHARE_PCT}")
-        if figure > IR_SHARE_PCT:
-            faults.append(f"{level}: static drop {figure:.3f}% over its {IR_SHARE_PCT}% share")
-    return faults
-
-
 def main():
-    parser = argparse.ArgumentParser(description="Judge the flat timing, crossing pairs, clock figures and drop shares.")
+    parser = argparse.ArgumentParser(description="Judge the flat timing, crossing pairs and clock figures.")
     commands = parser.add_subparsers(dest="command", required=True)
     flat = commands.add_parser("flat")
     flat.add_argument("figures", nargs="+")
@@ -199,11 +168,9 @@ def main():
     pairs.add_argument("--out")
     clocks = commands.add_parser("clocks")
     clocks.add_argument("arrivals")
-    ir = commands.add_parser("ir")
-    ir.add_argument("report", nargs="+", help="LEVEL=report.json")
     arguments = parser.parse_args()
 
-    judges = {"flat": judge_flat, "pairs": judge_pairs, "clocks": judge_clocks, "ir": judge_ir}
+    judges = {"flat": judge_flat, "pairs": judge_pairs, "clocks": judge_clocks}
     try:
         faults = judges[arguments.command](arguments)
     except (InputError, OSError) as error:

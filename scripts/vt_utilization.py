@@ -11,8 +11,10 @@ UTILIZATION = {"rlb_port": 0.58, "rlb_top": 0.52}
 PARTITION_MASTER = "rlb_port"
 PARTITIONS = 4
 
-# Physical cells carry no logic and no threshold of their own
+# Physical cells carry no logic and no threshold of their own. Taps count in the area, fill
+# does not.
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL = re.compile(r"^(FILLER|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
@@ -78,7 +80,7 @@ def measure(level, path, sizes):
         if master == PARTITION_MASTER:
             partitions += width * height
             continue
-        if master.startswith("FILLER"):
+        if FILL.match(master):
             continue
         area += width * height
         if STANDARD_CELL.search(master) and not PHYSICAL.match(master):
@@ -124,49 +126,76 @@ def read_sites(paths):
                 SITES[site] = (float(words[1]), float(words[3].rstrip(";")))
 
 
+# The specification's utilization is read on the placed design, after placement and its
+# repair and before the clock tree. The routed figure is printed beside it and not judged.
+# The SLVT share is judged on both.
+STAGES = [("placed", True), ("routed", False)]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold each placed level to the specification's SLVT share and utilization.")
-    parser.add_argument("--port-def")
-    parser.add_argument("--top-def")
-    parser.add_argument("--lef", action="extend", nargs="+", required=True)
+    parser = argparse.ArgumentParser(description="Hold each level to the specification's SLVT share and utilization.")
+    parser.add_argument("--port-def", help="placed DEF of the partition")
+    parser.add_argument("--top-def", help="placed DEF of the top")
+    parser.add_argument("--port-final-def", help="routed DEF of the partition")
+    parser.add_argument("--top-final-def", help="routed DEF of the top")
+    parser.add_argument("--lef", action="extend", nargs="+", required=True, help="cell, bank and technology LEFs")
+    parser.add_argument("--partition-lef", help="the partition abstract that the top's placement read")
+    parser.add_argument("--partition-final-lef", help="the partition abstract that the top's routing read")
     arguments = parser.parse_args()
-    inputs = {"rlb_port": arguments.port_def, "rlb_top": arguments.top_def}
-    if not any(inputs.values()):
-        parser.error("give --port-def, --top-def or both")
+    inputs = {
+        ("rlb_port", "placed"): (arguments.port_def, None),
+        ("rlb_top", "placed"): (arguments.top_def, arguments.partition_lef),
+        ("rlb_port", "routed"): (arguments.port_final_def, None),
+        ("rlb_top", "routed"): (arguments.top_final_def, arguments.partition_final_lef),
+    }
+    if not any(path for path, _ in inputs.values()):
+        parser.error("give at least one DEF")
 
     faults = []
     results = {}
     try:
         sizes = read_lef_sizes(arguments.lef)
         read_sites(arguments.lef)
-        for level, path in inputs.items():
-            if path:
-                results[level] = measure(level, path, sizes)
-                digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12]
-                print(f"input {level} {path} sha256 {digest}")
+        for (level, stage), (path, partition_lef) in inputs.items():
+            if not path:
+                continue
+            # Each stage's top takes the partition footprint from its own abstract
+            stage_sizes = dict(sizes)
+            if level == "rlb_top":
+                if not partition_lef:
+                    raise InputError(f"the {stage} top needs the partition abstract that its stage read")
+                stage_sizes.update(read_lef_sizes([partition_lef]))
+            results[(level, stage)] = measure(level, path, stage_sizes)
+            digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12]
+            print(f"input {level} {stage} {path} sha256 {digest}")
     except (InputError, OSError, ValueError) as error:
         print(f"FAULT {error}")
         return 1
 
-    print("level\tcells\tSLVT cells\tSLVT share\tlimit\tcell area (um2)\tarea (um2)\tutilization\ttarget")
-    for level, result in results.items():
-        share = result["slvt"] / result["cells"]
-        utilization = result["area"] / result["available"]
-        print(f"{level}\t{result['cells']}\t{result['slvt']}\t{share:.3f}\t{SLVT_LIMIT:.2f}\t{result['area']:.1f}\t"
-              f"{result['available']:.1f}\t{utilization:.3f}\t{UTILIZATION[level]:.2f}")
-        if share > SLVT_LIMIT:
-            faults.append(f"{level} SLVT share {share:.3f} above {SLVT_LIMIT:.2f}")
-        if utilization > UTILIZATION[level]:
-            faults.append(f"{level} utilization {utilization:.3f} above {UTILIZATION[level]:.2f}")
+    print("level\tstage\tcells\tSLVT cells\tSLVT share\tlimit\tcell area (um2)\tarea (um2)\tutilization\ttarget")
+    for stage, judged in STAGES:
+        for level in UTILIZATION:
+            if (level, stage) not in results:
+                continue
+            result = results[(level, stage)]
+            share = result["slvt"] / result["cells"]
+            utilization = result["area"] / result["available"]
+            target = f"{UTILIZATION[level]:.2f}" if judged else "reported"
+            print(f"{level}\t{stage}\t{result['cells']}\t{result['slvt']}\t{share:.3f}\t{SLVT_LIMIT:.2f}\t{result['area']:.1f}\t"
+                  f"{result['available']:.1f}\t{utilization:.3f}\t{target}")
+            if share > SLVT_LIMIT:
+                faults.append(f"{level} {stage} SLVT share {share:.3f} above {SLVT_LIMIT:.2f}")
+            if judged and utilization > UTILIZATION[level]:
+                faults.append(f"{level} {stage} utilization {utilization:.3f} above {UTILIZATION[level]:.2f}")
 
-    if len(results) == 2:
-        port = results["rlb_port"]
-        top = results["rlb_top"]
-        cells = PARTITIONS * port["cells"] + top["cells"]
-        slvt = PARTITIONS * port["slvt"] + top["slvt"]
-        print(f"design\t{cells}\t{slvt}\t{slvt / cells:.3f}\t{SLVT_LIMIT:.2f}")
-        if slvt / cells > SLVT_LIMIT:
-            faults.append(f"design SLVT share {slvt / cells:.3f} above {SLVT_LIMIT:.2f}")
+        if ("rlb_port", stage) in results and ("rlb_top", stage) in results:
+            port = results[("rlb_port", stage)]
+            top = results[("rlb_top", stage)]
+            cells = PARTITIONS * port["cells"] + top["cells"]
+            slvt = PARTITIONS * port["slvt"] + top["slvt"]
+            print(f"design\t{stage}\t{cells}\t{slvt}\t{slvt / cells:.3f}\t{SLVT_LIMIT:.2f}")
+            if slvt / cells > SLVT_LIMIT:
+                faults.append(f"design {stage} SLVT share {slvt / cells:.3f} above {SLVT_LIMIT:.2f}")
 
     for fault in faults:
         print(f"FAULT {fault}")
