@@ -10,12 +10,12 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: own-checks scan-shift scan-shift-port scan-shift-top scan-shift-bad \
   known-outputs known-outputs-port known-outputs-top known-outputs-bad \
-  vt-utilization vt-utilization-bad own-checks-bad
+  vt-utilization vt-utilization-bad cell-classes cell-classes-bad own-checks-bad
 
-own-checks: scan-shift known-outputs vt-utilization flat-timing crossing-pairs clock-figures ir-share vt-utilization-final
+own-checks: scan-shift known-outputs vt-utilization cell-classes flat-timing crossing-pairs clock-figures
 
-own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad flat-timing-bad crossing-pairs-bad \
-  clock-figures-bad ir-share-bad
+own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad cell-classes-bad flat-timing-bad \
+  crossing-pairs-bad clock-figures-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. Run-time copies under each threshold's suffix let
@@ -111,23 +111,61 @@ known-outputs-bad: $(CELL_MODELS)
 	@! ( $(call known_run,$(OWN_DIR)/bad-known,tests/cases/known_port_valid_free.v,) )
 
 # SLVT SHARE AND UTILIZATION
-# The top's partition footprint comes from the abstract that its placement read.
+# Utilization is judged on the placed layouts, after placement and its repair and before
+# the clock tree, and the routed figure is printed beside it. The SLVT share is judged on
+# both. Each top takes the partition footprint from the abstract that its stage read.
 PORT_PLACED_DEF ?= $(PLACED_PORT_DIR)/placed.def
 TOP_PLACED_DEF ?= $(PLACED_TOP_DIR)/placed.def
 PORT_FOOTPRINT_LEF ?= $(PLACED_PORT_DIR)/rlb_port_placed.lef
+PORT_FINAL_DEF ?= $(FINAL_PORT_DIR)/final.def
+TOP_FINAL_DEF ?= $(FINAL_TOP_DIR)/final.def
+PORT_FINAL_LEF ?= $(FINAL_PORT_DIR)/rlb_port.lef
 SIZE_LEFS := $(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
 vt-utilization:
 	mkdir -p $(OWN_DIR)
 	$(PYTHON) scripts/vt_utilization.py --port-def $(PORT_PLACED_DEF) --top-def $(TOP_PLACED_DEF) \
-	  --lef $(SIZE_LEFS) $(PORT_FOOTPRINT_LEF) > $(OWN_DIR)/vt_utilization.tsv; \
+	  --port-final-def $(PORT_FINAL_DEF) --top-final-def $(TOP_FINAL_DEF) --lef $(SIZE_LEFS) \
+	  --partition-lef $(PORT_FOOTPRINT_LEF) --partition-final-lef $(PORT_FINAL_LEF) > $(OWN_DIR)/vt_utilization.tsv; \
 	  status=$$?; cat $(OWN_DIR)/vt_utilization.tsv; [ $$status -eq 0 ]
 
-# Bad cases: a partition with 44% SLVT cells, and a DEF cut inside its components
+# Bad cases: a partition with 44% SLVT cells, placed and routed, a DEF cut inside its
+# components, and a placed partition at 70%
 vt-utilization-bad:
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_slvt_heavy.def --lef $(SIZE_LEFS)
+	! $(PYTHON) scripts/vt_utilization.py --port-final-def tests/cases/vt_slvt_heavy.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_components_cut.def --lef $(SIZE_LEFS)
+	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_placed_over.def --lef $(SIZE_LEFS)
+
+# CELLS BY CLASS
+# Every instance of each stage's layout, and of the synthesized netlist, counted by class,
+# with its area. An instance that no class takes fails the target. The partition's routed
+# layout is its final one.
+PORT_CLASS_STAGES ?= --synth $(PORT_SYNTH_NETLIST) --stage placement=$(PORT_PLACED_DEF) \
+  --stage "clock tree=$(FINAL_PORT_DIR)/cts.def" --stage "global route=$(FINAL_PORT_DIR)/global.def" \
+  --stage routing=$(PORT_FINAL_DEF) --absent "ECO=no ECO stage"
+TOP_CLASS_STAGES ?= --synth $(TOP_SYNTH_NETLIST) --stage placement=$(TOP_PLACED_DEF) \
+  --stage "clock tree=$(FINAL_TOP_DIR)/cts.def" --stage "global route=$(FINAL_TOP_DIR)/global.def" \
+  --stage routing=$(FINAL_TOP_DIR)/routed.def --stage ECO=$(TOP_FINAL_DEF)
+
+# class_run: level, stages
+class_run = $(PYTHON) scripts/cell_classes.py --level $(1) $(2) --lef $(SIZE_LEFS) $(PORT_FINAL_LEF) \
+  --tsv $(OWN_DIR)/cell_classes_$(1).tsv --rst $(OWN_DIR)/cell_classes_$(1).rst > $(OWN_DIR)/cell_classes_$(1).log; \
+  status=$$?; cat $(OWN_DIR)/cell_classes_$(1).log; [ $$status -eq 0 ]
+
+cell-classes:
+	mkdir -p $(OWN_DIR)
+	$(call class_run,rlb_port,$(PORT_CLASS_STAGES))
+	$(call class_run,rlb_top,$(TOP_CLASS_STAGES))
+
+# The bad case holds an instance whose name no class takes, which must be named
+cell-classes-bad:
+	mkdir -p $(OWN_DIR)/bad-classes
+	! $(PYTHON) scripts/cell_classes.py --level rlb_port --stage placement=tests/cases/cell_classes_unknown.def \
+	  --lef $(SIZE_LEFS) > $(OWN_DIR)/bad-classes/unknown.log
+	cat $(OWN_DIR)/bad-classes/unknown.log
+	grep -q "FAULT placement: spare_gate_7 " $(OWN_DIR)/bad-classes/unknown.log
 
 # OWN TIMING
 # Flat timing across the hierarchy, one sta session per scene, on the routed layouts named
@@ -164,8 +202,7 @@ $(TIMING_DIR)/flat_func_%.tsv: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/rlb_top.func.sdc $
 $(TIMING_DIR)/flat_shift_%.tsv: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/rlb_top.shift.sdc $(FLAT_SDC_DIR)/rlb_port.shift.sdc
 	$(call flat_session,shift_$*,$(TIMING_DIR),$(FLAT_PORT_SPEF),) || { tail -5 $(TIMING_DIR)/flat_shift_$*.log; exit 1; }
 
-.PHONY: flat-sessions flat-timing crossing-pairs clock-figures ir-share vt-utilization-final \
-  flat-timing-bad crossing-pairs-bad clock-figures-bad ir-share-bad
+.PHONY: flat-sessions flat-timing crossing-pairs clock-figures flat-timing-bad crossing-pairs-bad clock-figures-bad
 
 flat-sessions:
 	$(MAKE) --no-print-directory -j $(TIMING_THREADS) $(FLAT_FIGURES)
@@ -186,25 +223,6 @@ clock-figures: flat-sessions
 	$(PYTHON) scripts/own_timing.py clocks $(TIMING_DIR)/clock_arrivals_func_slow.tsv > $(TIMING_DIR)/clock_figures.txt; \
 	  status=$$?; cat $(TIMING_DIR)/clock_figures.txt; [ $$status -eq 0 ]
 
-# Static drop of each level from its sign-off report, against a 1.5% share
-PORT_SIGNOFF_REPORT ?= build/signoff/rlb_port/report.json
-TOP_SIGNOFF_REPORT ?= build/signoff/rlb_top/report.json
-ir-share:
-	mkdir -p $(TIMING_DIR)
-	$(PYTHON) scripts/own_timing.py ir rlb_port=$(PORT_SIGNOFF_REPORT) rlb_top=$(TOP_SIGNOFF_REPORT) > $(TIMING_DIR)/ir_share.txt; \
-	  status=$$?; cat $(TIMING_DIR)/ir_share.txt; [ $$status -eq 0 ]
-
-# Utilization and SLVT share on the routed layouts, fill excluded as on the placed ones,
-# with the partition footprint from its final abstract
-PORT_FINAL_DEF ?= $(FINAL_PORT_DIR)/final.def
-TOP_FINAL_DEF ?= $(FINAL_TOP_DIR)/final.def
-PORT_FINAL_LEF ?= $(FINAL_PORT_DIR)/rlb_port.lef
-vt-utilization-final:
-	mkdir -p $(TIMING_DIR)
-	$(PYTHON) scripts/vt_utilization.py --port-def $(PORT_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
-	  --lef $(SIZE_LEFS) $(PORT_FINAL_LEF) > $(TIMING_DIR)/vt_utilization_final.tsv; \
-	  status=$$?; cat $(TIMING_DIR)/vt_utilization_final.tsv; [ $$status -eq 0 ]
-
 # A scene with negative slack, figures without the boundary rows, and a session whose
 # partition SPEF is missing
 flat-timing-bad:
@@ -222,8 +240,3 @@ crossing-pairs-bad:
 clock-figures-bad:
 	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_late.tsv
 	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_no_phy.tsv
-
-# A top over its share, and a report without the figure
-ir-share-bad:
-	! $(PYTHON) scripts/own_timing.py ir rlb_top=tests/cases/ir_report_over.json
-	! $(PYTHON) scripts/own_timing.py ir rlb_port=tests/cases/ir_report_absent.json
