@@ -129,6 +129,23 @@ proc compare_x {a b} {
   return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
 }
 
+# Within a stripe the flops of each functional clock follow one another, so that a chain
+# passes between clocks once. In shift every flop runs on clk_core, but the divided clock's
+# flops take it through the select and arrive apart from the others, and each pass costs
+# hold padding on the scan input.
+proc order_stripe_by_clock {insts band_height} {
+  set groups {}
+  foreach inst $insts {
+    set clocks [lsort [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]]
+    dict lappend groups [join $clocks ,] $inst
+  }
+  set ordered {}
+  foreach key [lsort [dict keys $groups]] {
+    set ordered [concat $ordered [order_stripe [dict get $groups $key] $band_height]]
+  }
+  return $ordered
+}
+
 # Stripes of equal flop count, west to east
 proc split_stripes {insts count} {
   set by_x [lsort -command compare_x $insts]

@@ -62,7 +62,7 @@ set scan_enable [bterm_net scan_en]
 set chains {}
 set chain 0
 foreach stripe [split_stripes $core_flops [expr {$scan_chains - 1}]] {
-  set ordered [keep_sync_off_end [order_stripe $stripe $band]]
+  set ordered [keep_sync_off_end [order_stripe_by_clock $stripe $band]]
   stitch_chain $ordered [bterm_net "scan_in\[$chain\]"] [$block findBTerm "scan_out\[$chain\]"] $scan_enable
   lappend chains $ordered
   incr chain
