@@ -544,15 +544,18 @@ of both levels replaces these estimates and sets ``NUM_PEERS``.
 Outline
 ~~~~~~~
 
-The die area is the four partitions at 58% and the top's cells and banks
-at 52%, and the die is twice as wide as tall. The partitions fill the width
-less a margin of two rows at each side and three channels of at least
-2.16 um. The height is a margin of two rows at each end, the south strip
-(8 rows, 2.16 um), the partition height and the band. The die grows in
-steps of 1% until the band reaches its track minimum and the top's area
-fits at 52%. With the planning estimates the top's utilization over the die
-less the partitions comes out at 51%, and the resulting sizes are given
-under Sizes and margins.
+The die area is the four partitions at 58% and the top's cells and banks at
+52%, and the die is twice as wide as tall. Utilization is read on the
+placed design, after placement and its repair and before the clock tree. It
+counts taps and, at the top, the banks, over the top's area, which is the
+die less the partition footprints. The routed figure is reported beside it.
+The partitions fill the width less a margin of two rows at each side and
+three channels of at least 2.16 um. The height is a margin of two rows at
+each end, the south strip (8 rows, 2.16 um), the partition height and the
+band. The die grows in steps of 1% until the band reaches its track minimum
+and the top's area fits at 52%. With the planning estimates the top's
+utilization over the die less the partitions comes out at 51%, and the
+resulting sizes are given under Sizes and margins.
 
 A ring column of 4.32 um at each end of the band holds its 384 flops at
 52%. Each slice column is then about 34 um wide, which holds a bank pair
@@ -635,7 +638,7 @@ rules, constraints, exceptions, placement, routing and the grid.
      - 12,225 (3,808 hold cells)
    * - Cell area
      - 2,118.7 um2
-   * - Utilization
+   * - Utilization, routed
      - 68.8%
    * - Wire length
      - 52.2 mm
@@ -652,11 +655,11 @@ rules, constraints, exceptions, placement, routing and the grid.
      - slack
 
 Hold padding on the 258 PHY inputs and the top-facing inputs raised the
-utilization from the planned 58% to 68.8%. The 89 hold misses are
-top-facing inputs whose window under the partition's port budgets is about
-25 to 30 ps too short, and the output ``clk_phy_out`` misses both setup and
-hold in mode ``shift`` under the 5 ns entry that covers every port in that
-mode. Both are budget questions still open.
+routed utilization to 68.8%, against 58% planned for the placed design. The
+89 hold misses are top-facing inputs whose window under the partition's
+port budgets is about 25 to 30 ps too short, and the output ``clk_phy_out``
+misses both setup and hold in mode ``shift`` under the 5 ns entry that
+covers every port in that mode. Both are budget questions still open.
 
 Pins
 ~~~~

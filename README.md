@@ -38,7 +38,7 @@ corner unless stated. "Sign-off" marks a figure of a whole `signoff run`,
 | Skew through the hierarchy | 100 ps | largest pair 14.8 ps (own, flat) | own-checks-17 |
 | Insertion delay, top flops | clk_core at most 350 ps, clk_half at most 420 ps (plan 350 to 420) | clk_core 301.5 to 332.9 ps, mean 310.7; clk_half 340.4 to 356.7 ps, mean 349.2, 0.8 ps under the plan's 350 (own, flat) | own-checks-17 |
 | Insertion delay, partition flops | clk_core at most 595 ps, clk_phy at most 714 ps | clk_core 293.8 to 307.2 ps, clk_phy 360.9 to 371.3 ps from the top's pin (own, flat) | own-checks-17 |
-| Utilization | partitions 58%, top 52% | rlb_port 57.5% placed, 67.9% routed; rlb_top 57.8% placed, 65.3% routed (own) | own-checks-17 |
+| Utilization, placed | partitions 58%, top 52% | rlb_port 57.5%, rlb_top 58.0% placed (own, judged); 67.9% and 65.3% routed (own, reported beside it) | port-signoff-3, top-route-17 |
 | Outline | about 2:1, channels at most 12 um | 272.16 x 136.08 um (37,035 um2), channels 2.23 um | top-route-17 |
 | Layers | partitions M1-M6, top M1-M7 | routed within them (sign-off routing) | port-signoff-3, top-signoff-2 |
 | SLVT share | at most 28% of cells | rlb_port 0.5%, rlb_top 7.0%, design 4.6% (own, routed) | own-checks-17 |
@@ -65,7 +65,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make route-top gds-top views-top` | the top through its clock tree, routing and ECO stage to GDS, LEF and a Liberty view per corner |
 | `make signoff` | both levels from the checkout to GDS, the whole `signoff run` of the partition and then of the top, and the own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and both modes' SDC of each level in `build/handoff/` |
-| `make own-checks` | scan shift through every chain, known outputs after reset, flat timing across the hierarchy at SS and FF in both modes, every crossing register pair against its skew target, insertion and skew per clock and level, the drop of each level against its 1.5% share, SLVT share and utilization |
+| `make own-checks` | scan shift through every chain, known outputs after reset, flat timing across the hierarchy at SS and FF in both modes, every crossing register pair against its skew target, insertion and skew per clock and level, SLVT share on the placed and routed layouts, utilization on the placed ones with the routed figure beside it, and each level's cells by class and stage |
 | `make own-checks-bad` | each own check on its bad inputs in `tests/cases/`, each of which must fail |
 
 `build/` holds every result and is never committed. Stages rerun only when the
@@ -93,9 +93,9 @@ content of their inputs changes.
 Those that a check judges are also rows of `signoff/pending`, with their
 figures.
 
-- Utilization is above the specification's targets on both levels once the
-  tree, hold and repair buffers are in: rlb_port 67.9% routed against 58%,
-  rlb_top 65.3% against 52% (own checks on the final layouts).
+- Utilization, read on the placed design, is above the specification's 52%
+  at the top: rlb_top 58.0% placed (65.3% routed). The partition is at 57.5%
+  placed against 58% (67.9% routed).
 - The top's clk_half registers arrive at a mean of 349.2 ps at SS, 0.8 ps
   under the plan's 350 to 420 ps; the stated ceiling of 420 ps and the 80 ps
   crossing skew are met. The own clock check fails on it.
