@@ -128,6 +128,64 @@ proc move_divider_to_net {first_net flop_name mux_name flop_master inverter_mast
   return [get_cells [list $flop_name [$inverter getName] $mux_name]]
 }
 
+# CLOCK MEAN TO AN AIM
+# Buffers go on the net, ahead of every load it has, while the mean that measure returns is
+# short of the aim by more than the tolerance. A last buffer that overshoots further than it
+# helps is taken out again. Then the buffers that the net drives are tried at each threshold
+# of their size, all alike, and the threshold whose mean lies nearest the aim is kept, which
+# moves the mean by a few ps where a buffer moves it by some 20. Returns the new buffers.
+proc aim_clock_mean {net measure aim tolerance buffer_cell name} {
+  set buffers {}
+  set mean [uplevel #0 $measure]
+  for {set step 0} {$step < 6 && $mean < $aim - $tolerance} {incr step} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $buffer_cell -buffer_name $name]
+    estimate_parasitics -placement
+    set last_mean $mean
+    set mean [uplevel #0 $measure]
+    if {$mean - $aim > $aim - $last_mean} {
+      remove_buffers [get_full_name $buffer]
+      estimate_parasitics -placement
+      set mean [uplevel #0 $measure]
+      break
+    }
+    lappend buffers $buffer
+  }
+
+  set roots {}
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF\w+_ASAP7_75t_)(R|L|SL)$} $master_name -> base]} {
+      lappend roots [list [[$iterm getInst] getName] $base $master_name]
+    }
+  }
+  set best_gap [expr {abs($mean - $aim)}]
+  set best_masters [lmap root $roots {lindex $root 2}]
+  foreach vt {SL L R} {
+    foreach root $roots {
+      replace_cell [get_cells [lindex $root 0]] [lindex $root 1]$vt
+    }
+    estimate_parasitics -placement
+    set trial [uplevel #0 $measure]
+    puts "clock roots at $vt: mean [format %.1f $trial] ps"
+    if {abs($trial - $aim) < $best_gap} {
+      set best_gap [expr {abs($trial - $aim)}]
+      set best_masters [lmap root $roots {string cat [lindex $root 1] $vt}]
+    }
+  }
+  foreach root $roots master $best_masters {
+    replace_cell [get_cells [lindex $root 0]] $master
+  }
+  estimate_parasitics -placement
+  puts "clock mean [format %.1f [uplevel #0 $measure]] ps against an aim of $aim ps, [llength $buffers] delay buffers, roots [lsort -unique $best_masters]"
+  return $buffers
+}
+
 # HOLD REPAIR IN TWO PASSES
 # The kit's delay cells first, where setup has room, then buffers alone. Delay cells grow
 # about three times from the fast to the slow corner, buffers about two times, so the
@@ -135,14 +193,19 @@ proc move_divider_to_net {first_net flop_name mux_name flop_master inverter_mast
 # The nets within a few pins of the data ports stay out of the first pass: their budgets
 # count from the mean clock arrival and leave little room for setup at SS.
 proc repair_hold_in_two_passes {hold_cells margin buffer_percent port_pin_levels} {
-  set port_nets [get_nets -of_objects [concat \
-    [get_fanout -from [all_inputs -no_clocks] -pin_levels $port_pin_levels] \
-    [get_fanin -to [all_outputs] -pin_levels $port_pin_levels]]]
-  set_dont_touch $port_nets
+  set port_nets {}
+  if {$port_pin_levels > 0} {
+    set port_nets [get_nets -of_objects [concat \
+      [get_fanout -from [all_inputs -no_clocks] -pin_levels $port_pin_levels] \
+      [get_fanin -to [all_outputs] -pin_levels $port_pin_levels]]]
+    set_dont_touch $port_nets
+  }
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
   set_dont_use $hold_cells
-  unset_dont_touch $port_nets
+  if {$port_pin_levels > 0} {
+    unset_dont_touch $port_nets
+  }
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
 }
 
@@ -216,7 +279,8 @@ proc report_top_clocks {file_name skip partition_clock_report} {
     }
     set rows [list clk_core $core [dict keys $core] clk_half $half [dict keys $half] \
       "clk_core crossing" $core $core_crossing "clk_half crossing" $half $half_crossing \
-      "top registers at partition ports" [dict merge $core $half] $hierarchy_registers]
+      "top registers at partition ports" [dict merge $core $half] $hierarchy_registers \
+      "ring flops" $core [lsearch -all -inline -glob [dict keys $core] u_ring_*]]
     foreach {label arrivals insts} $rows {
       if {[catch {arrival_range $arrivals $insts} range]} {
         continue

@@ -1,5 +1,8 @@
 # FLOORPLAN
 set utilization 0.52
+# Placement's repair grew the top's synthesized cells by 21.4% in run top-route-17, and the
+# outline allows 24%, since the top's utilization is judged on the placed design
+set placement_growth 1.24
 set aspect_ratio 2.0
 set channel_limit 12.0
 set site_name asap7sc7p5t
@@ -59,19 +62,19 @@ set clock_mux u_top_clocks.u_half_mux.u_ao
 set clock_mux_master AO22x2_ASAP7_75t_SL
 set phy_clock_buffers {u_phy0_clock_buffer.u_buf u_phy1_clock_buffer.u_buf u_phy2_clock_buffer.u_buf u_phy3_clock_buffer.u_buf}
 
-# Mean register arrivals from the clk_core pin at the slow corner, and the largest gaps
-# between registers that exchange data at every functional scene (ps). The plan's 350 ps
-# for the top's clk_core flops is a ceiling on every flop, and they spread over some 30 ps,
-# so the mean aims 20 ps under it (run 15 reached a largest arrival of 353.5 ps)
-set core_insertion_aim 330
-set insertion_tolerance 10
-set half_insertion_range {350 420}
+# Mean register arrivals from the clk_core pin at the slow corner on placement estimates,
+# and the largest gaps between registers that exchange data at every functional scene (ps).
+# The plan's 350 ps for the top's clk_core flops is a ceiling on every flop. In top-route-17
+# extraction read the mean 15 ps under the estimate and the latest flop 22 ps over the
+# extracted mean, so an estimated mean of 335 ps puts the latest flop near 342 ps.
+set core_insertion_aim 335
+set insertion_tolerance 5
 set crossing_skew_limit 80
 set hierarchy_skew_limit 100
 
 # The partitions' hold budgets on their clk_core inputs, from their mean register arrival, by
-# scene (ps): -45 in func, 0 in shift, as the partition's SDC of each mode sets them
-set partition_input_budgets {func_fast -45 shift_fast 0}
+# scene (ps): -15 in func, 0 in shift, as the partition's SDC of each mode sets them
+set partition_input_budgets {func_fast -15 shift_fast 0}
 # Room kept above each budget at the tree stage, for the change from placement estimates to
 # extraction, and the buffer that pads an input short of it
 set partition_input_allowance 8
@@ -83,8 +86,11 @@ set hold_margin 10
 set hold_buffer_percent 100
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
-# Pins from a data port within which hold is padded with buffers, not delay cells
-set port_pin_levels 4
+# Pins from a data port within which hold is padded with buffers, not delay cells. None at
+# the top: every port budget leaves 400 ps or more of setup at SS, and the ring inputs, whose
+# flops sit late in the tree for the neighbours' stages, take a delay cell where five
+# buffers stood.
+set port_pin_levels 0
 
 # FILL
 # Fill cells of each threshold, since a gap takes the implant of its neighbours

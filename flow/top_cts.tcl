@@ -54,49 +54,36 @@ set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
 detailed_placement
 
 # INSERTION DELAY
-# Buffers go on the net of the clk_core pin, ahead of the root, the divider and the select,
-# until the mean clk_core register arrival at the slow corner reaches the plan's, which the
-# neighbours' ring stages assume. Then buffers go behind the select, ahead of the clk_half
-# root, until clk_half reaches the low end of its range. Every buffer adds to the derated
-# clock path of each port, so no more go in than the aims need.
+# The clk_core registers, ring flops included, are aimed just under the plan's 350 ps
+# ceiling at the slow corner, which the neighbours' ring stages assume, by buffers on the
+# net of the clk_core pin ahead of the root, the divider and the select. Then clk_half is
+# balanced to its clk_core partners: buffers behind the select until the mean clk_half
+# arrival at the crossing registers equals the clk_core one at the fast corner, where hold
+# is padded. The divider and the select scale apart from the tree between corners, so at
+# the slow corner clk_half then arrives some 10 ps after, which setup has room for. Both
+# aims are read on placement estimates.
 set ::clock_tree_built 1
 read_scene_constraints
 estimate_parasitics -placement
-set_mode func_slow
-set delay_buffers {}
 set partitions [lmap cell [get_cells -filter "ref_name == rlb_port" *] {get_full_name $cell}]
 set skip [concat $clock_drivers $partitions]
-for {set step 0} {$step < 6} {incr step} {
-  set core_mean [lindex [arrival_range [set arrivals [register_arrivals clk_core func_slow $skip]] [dict keys $arrivals]] 1]
-  puts "clk_core registers: mean [format %.1f $core_mean] ps, [llength $delay_buffers] delay buffers"
-  if {$core_mean >= $core_insertion_aim - $insertion_tolerance} {
-    break
-  }
-  set loads {}
-  foreach iterm [$first_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  lappend delay_buffers [insert_buffer -load_pins $loads -buffer_cell $clock_buffer -buffer_name clk_core_delay]
-  estimate_parasitics -placement
+proc core_mean {} {
+  set_mode func_slow
+  set arrivals [register_arrivals clk_core func_slow $::skip]
+  return [lindex [arrival_range $arrivals [dict keys $arrivals]] 1]
 }
+set_mode func_slow
+set core_crossing [crossing_registers clk_core clk_half]
+set half_crossing [crossing_registers clk_half clk_core]
+proc crossing_mean {clock_name scene registers} {
+  set_mode $scene
+  return [lindex [arrival_range [register_arrivals $clock_name $scene $::skip] $registers] 1]
+}
+set delay_buffers [aim_clock_mean $first_net core_mean $core_insertion_aim $insertion_tolerance $clock_buffer clk_core_delay]
+set half_aim [crossing_mean clk_core func_fast $core_crossing]
 set half_net [[[[ord::get_db_block] findInst [get_full_name [get_cells $clock_mux]]] findITerm Y] getNet]
-for {set step 0} {$step < 6} {incr step} {
-  set half_mean [lindex [arrival_range [set arrivals [register_arrivals clk_half func_slow $skip]] [dict keys $arrivals]] 1]
-  puts "clk_half registers: mean [format %.1f $half_mean] ps"
-  if {$half_mean >= [lindex $half_insertion_range 0]} {
-    break
-  }
-  set loads {}
-  foreach iterm [$half_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  lappend delay_buffers [insert_buffer -load_pins $loads -buffer_cell $clock_buffer -buffer_name clk_half_delay]
-  estimate_parasitics -placement
-}
+set delay_buffers [concat $delay_buffers [aim_clock_mean $half_net [list crossing_mean clk_half func_fast $half_crossing] \
+  [format %.1f $half_aim] $insertion_tolerance $clock_buffer clk_half_delay]]
 set_dont_touch [concat $divider_cells $delay_buffers]
 detailed_placement
 
