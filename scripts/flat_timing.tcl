@@ -237,6 +237,11 @@ if {[info exists ::env(CLOCK_FIGURES)] && $::env(CLOCK_FIGURES)} {
   dict for {name info} $registers {
     lassign $info level clock_name arrival
     dict lappend groups [list $level $clock_name] $arrival
+
+    # The ring flops again on a row of their own, for the neighbours' ring stages
+    if {$level eq "top" && [string match u_ring_* $name]} {
+      dict lappend groups [list ring $clock_name] $arrival
+    }
   }
   set stream [open $out_dir/clock_arrivals_$scene.tsv w]
   puts $stream "scene\tlevel\tclock\tregisters\tleast arrival\tmean arrival\tlargest arrival"
