@@ -83,14 +83,13 @@ place-port: $(FLOW_PORT)/placed.odb $(FLOW_PORT)/rlb_port_placed.lef $(FLOW_PORT
 	cat $(FLOW_PORT)/place_timing.rpt $(FLOW_PORT)/place_area.rpt
 
 # TOP
-# The top's stages read the routed partition's abstract and timing views. Each view carries
-# the arc from clk_core to clk_phy_out that the partition's view stage measures and adds,
-# so the top's clk_phyN clocks take their latency through the partition, and no message of
-# the timer is let pass for the views.
+# The top's floorplan, placement and first global route read the partition's placed abstract
+# and slow view, so that they wait only for the partition's placement, as CI does. The
+# stages from the clock tree on read the routed partition's views.
 TOP_VIEW_ALLOW :=
-TOP_VIEWS := $(FLOW_PORT)/rlb_port.lef $(FLOW_PORT)/rlb_port_slow.lib
+TOP_VIEWS := $(FLOW_PORT)/rlb_port_placed.lef $(FLOW_PORT)/rlb_port_placed_SS.lib
 TOP_ENV := RESULTS_DIR=$(FLOW_TOP) PLAN_FILE=$(FLOW_TOP)/plan.tcl SDC_FILE=constraints/rlb_top.func.sdc \
-  PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_slow.lib STAGE_ALLOW="$(TOP_VIEW_ALLOW)"
+  PARTITION_LEF=$(FLOW_PORT)/rlb_port_placed.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_placed_SS.lib STAGE_ALLOW="$(TOP_VIEW_ALLOW)"
 
 $(FLOW_TOP)/floorplan.inputs: flow/top_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/plan.tcl $(TOP_SYNTH) constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
 	$(content_stamp)
@@ -111,7 +110,7 @@ $(FLOW_TOP)/routed_global.odb: $(FLOW_TOP)/route.inputs
 	$(call run_stage,flow/top_route.tcl,$(TOP_ENV),$(PLACED_CHECKS))
 
 $(FLOW_TOP)/placed.png: flow/picture.tcl $(FLOW_TOP)/placed.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port.lef PICTURE_DEF=$(FLOW_TOP)/placed.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port_placed.lef PICTURE_DEF=$(FLOW_TOP)/placed.def \
 	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
 
@@ -128,7 +127,7 @@ check-floorplan: $(FLOW_PORT)/placed.odb $(FLOW_TOP)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --level rlb_port --def $(FLOW_PORT)/placed.def \
 	  --settings $(PORT_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --level rlb_top --def $(FLOW_TOP)/placed.def \
-	  --settings $(TOP_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS) --lef $(FLOW_PORT)/rlb_port.lef
+	  --settings $(TOP_SETTINGS) --plan $(FLOW_TOP)/plan.tcl $(ASAP7_LEFS) --lef $(FLOW_PORT)/rlb_port_placed.lef
 	! $(PYTHON) scripts/check_floorplan.py --level rlb_port --def tests/cases/port_pin_north.def \
 	  --settings $(PORT_SETTINGS) --plan $(FLOW_TOP)/plan.tcl --only pins $(ASAP7_LEFS)
 	! $(PYTHON) scripts/check_floorplan.py --level rlb_port --def $(FLOW_PORT)/placed.def \
