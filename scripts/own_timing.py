@@ -5,17 +5,16 @@ import sys
 from pathlib import Path
 
 # The specification's targets (ps). Skew and insertion follow the table in Ashikaga-RLB
-# plan, Clock tree: top clk_core registers at 350, top clk_half registers at 350 to 420 and
-# within 80 of the clk_core registers they exchange data with, partition clk_core registers
-# within 100 of the top registers they exchange data with and at most 595, partition
-# clk_phy registers within 80 of the partition's clk_core registers and at most 714, all
-# from the top's clk_core pin at the slow corner. The plan reads the insertion delays as
-# ceilings.
+# plan, Clock tree, all from the top's clk_core pin: top clk_core registers, ring flops
+# included, at most 350 at the slow corner; top clk_half registers at most 420 there, and
+# balanced to the clk_core registers, whose mean they must match within BALANCE at the fast
+# corner, where hold is padded; partition clk_core registers at most 595 and clk_phy
+# registers at most 714. The pairs within 80 and 100 are judged on the crossing listing.
 PAIR_LIMITS = {"clk_core and clk_half": 80.0, "hierarchy": 100.0, "clk_core and clk_phy": 80.0}
 DOMAIN_SKEW_LIMIT = 80.0
-TOP_CORE_MEAN = 350.0
-TOP_HALF_MEAN = (350.0, 420.0)
-CEILINGS = {("top", "clk_half"): 420.0, ("partition", "clk_core"): 595.0, ("partition", "clk_phy"): 714.0}
+CEILINGS = {("top", "clk_core"): 350.0, ("ring", "clk_core"): 350.0, ("top", "clk_half"): 420.0,
+            ("partition", "clk_core"): 595.0, ("partition", "clk_phy"): 714.0}
+BALANCE = 10.0
 
 
 class InputError(Exception):
@@ -129,7 +128,7 @@ def judge_clocks(arguments):
     for row in rows:
         least, mean, largest = (number(row, key, arguments.arrivals) for key in ("least arrival", "mean arrival", "largest arrival"))
         count = int(number(row, "registers", arguments.arrivals))
-        level = "top" if row["level"] == "top" else "partition"
+        level = row["level"] if row["level"] in ("top", "ring") else "partition"
         name = f"{row['scene']} {row['level']} {row['clock']}"
         skew = largest - least
         targets = [f"skew {DOMAIN_SKEW_LIMIT:.0f}"]
@@ -137,14 +136,6 @@ def judge_clocks(arguments):
             faults.append(f"{name}: no registers")
         if skew > DOMAIN_SKEW_LIMIT:
             faults.append(f"{name}: skew {skew:.1f} ps over {DOMAIN_SKEW_LIMIT:.0f} ps")
-        if (level, row["clock"]) == ("top", "clk_core"):
-            targets.append(f"mean at most {TOP_CORE_MEAN:.0f}")
-            if mean > TOP_CORE_MEAN:
-                faults.append(f"{name}: mean arrival {mean:.1f} ps over {TOP_CORE_MEAN:.0f} ps")
-        if (level, row["clock"]) == ("top", "clk_half"):
-            targets.append(f"mean {TOP_HALF_MEAN[0]:.0f} to {TOP_HALF_MEAN[1]:.0f}")
-            if not TOP_HALF_MEAN[0] <= mean <= TOP_HALF_MEAN[1]:
-                faults.append(f"{name}: mean arrival {mean:.1f} ps outside {TOP_HALF_MEAN[0]:.0f} to {TOP_HALF_MEAN[1]:.0f} ps")
         ceiling = CEILINGS.get((level, row["clock"]))
         if ceiling is not None:
             targets.append(f"largest at most {ceiling:.0f}")
@@ -152,9 +143,23 @@ def judge_clocks(arguments):
                 faults.append(f"{name}: largest arrival {largest:.1f} ps over {ceiling:.0f} ps")
         seen.add((level, row["clock"]))
         print(f"{row['scene']}\t{row['level']}\t{row['clock']}\t{count}\t{least:.1f}\t{mean:.1f}\t{largest:.1f}\t{skew:.1f}\t{', '.join(targets)}")
-    for wanted in (("top", "clk_core"), ("top", "clk_half"), ("partition", "clk_core"), ("partition", "clk_phy")):
+    for wanted in (("top", "clk_core"), ("ring", "clk_core"), ("top", "clk_half"), ("partition", "clk_core"), ("partition", "clk_phy")):
         if wanted not in seen:
             raise InputError(f"{arguments.arrivals}: no {wanted[0]} {wanted[1]} registers")
+
+    # Balance of the top's two clocks at the fast corner
+    if arguments.balance:
+        print(f"# input {arguments.balance} sha256 {digest(arguments.balance)}")
+        means = {}
+        for row in read_table(arguments.balance, CLOCK_COLUMNS):
+            if row["level"] == "top" and row["clock"] in ("clk_core", "clk_half"):
+                means[row["clock"]] = number(row, "mean arrival", arguments.balance)
+        if set(means) != {"clk_core", "clk_half"}:
+            raise InputError(f"{arguments.balance}: no top clk_core and clk_half means")
+        gap = means["clk_half"] - means["clk_core"]
+        print(f"top clk_half mean less clk_core mean\t{gap:.1f} ps\ttarget within {BALANCE:.0f}")
+        if abs(gap) > BALANCE:
+            faults.append(f"top clk_half mean lies {gap:.1f} ps from the clk_core mean in {arguments.balance}, over {BALANCE:.0f} ps")
     return faults
 
 
@@ -168,6 +173,7 @@ def main():
     pairs.add_argument("--out")
     clocks = commands.add_parser("clocks")
     clocks.add_argument("arrivals")
+    clocks.add_argument("--balance", help="arrivals at the fast corner, for the balance of clk_half and clk_core")
     arguments = parser.parse_args()
 
     judges = {"flat": judge_flat, "pairs": judge_pairs, "clocks": judge_clocks}
