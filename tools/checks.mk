@@ -218,9 +218,10 @@ crossing-pairs: flat-sessions
 	  --out $(TIMING_DIR)/crossing_pairs.tsv > $(TIMING_DIR)/crossing_pairs.txt; \
 	  status=$$?; cat $(TIMING_DIR)/crossing_pairs.txt; [ $$status -eq 0 ]
 
-# Skew and insertion per level and clock at SS
+# Skew and insertion per level and clock at SS, and the balance of the top's clocks at FF
 clock-figures: flat-sessions
-	$(PYTHON) scripts/own_timing.py clocks $(TIMING_DIR)/clock_arrivals_func_slow.tsv > $(TIMING_DIR)/clock_figures.txt; \
+	$(PYTHON) scripts/own_timing.py clocks $(TIMING_DIR)/clock_arrivals_func_slow.tsv \
+	  --balance $(TIMING_DIR)/clock_arrivals_func_fast.tsv > $(TIMING_DIR)/clock_figures.txt; \
 	  status=$$?; cat $(TIMING_DIR)/clock_figures.txt; [ $$status -eq 0 ]
 
 # A scene with negative slack, figures without the boundary rows, and a session whose
@@ -236,7 +237,10 @@ crossing-pairs-bad:
 	! $(PYTHON) scripts/own_timing.py pairs tests/cases/crossing_pairs_over.tsv
 	! $(PYTHON) scripts/own_timing.py pairs tests/cases/crossing_pairs_cut.tsv
 
-# Partition clk_phy registers over their ceiling, and figures without them
+# Partition clk_phy registers over their ceiling, figures without them, top clk_core
+# registers over 350 ps, and clk_half 30 ps after clk_core at FF
 clock-figures-bad:
 	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_late.tsv
 	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_no_phy.tsv
+	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_core_late.tsv
+	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_slow_within.tsv --balance tests/cases/clock_arrivals_half_apart.tsv
