@@ -428,10 +428,18 @@ module rlb_tb;
     wait_apb_ready();
   endtask
 
+  task automatic set_enables(logic [3:0] enables);
+    longint started;
+    started = core_cycle;
+    u_apb.write(ADDR_CONTROL, 32'(enables));
+    tx.enables_written(enables, started, core_cycle);
+    our_enables = enables;
+  endtask
+
   task automatic configure(logic [4:0] node, logic [15:0] gap_timeout, logic [3:0] enables);
     u_apb.write(ADDR_NODE, 32'(node));
     u_apb.write(ADDR_GAP_TIMEOUT, 32'(gap_timeout));
-    u_apb.write(ADDR_CONTROL, 32'(enables));
+    set_enables(enables);
     our_node = node;
     our_gap_timeout = gap_timeout;
     our_enables = enables;
@@ -618,6 +626,9 @@ module rlb_tb;
   task automatic finish_bench();
     rx.check_drained(no_loss_exemption);
     tx.check_drained();
+    tx.judge_choices();
+    note($sformatf("spray choices judged: %0d by enables and busy stages, %0d exactly from idle lanes, %0d exactly by tx_level",
+                   tx.choices_plain, tx.choices_exact, tx.choices_level));
     figure("cycles", core_cycle);
     if (mismatches == 0) begin
       $display("BENCH PASS");
@@ -1102,7 +1113,42 @@ module rlb_tb;
     fab_tx_queue.push_back(fabric_resend(first[9], 12'd9));
     fab_tx_queue.push_back(fabric_flit(5'd4));
     drain(200);
+    spray_sweep();
     check_counters();
+  endtask
+
+  // SPRAY SWEEP
+  // Every enable mask, from idle lanes: bursts of flits, each choice judged by the
+  // transmit rule (see tx_board.judge_choice). From idle lanes the first flits of a
+  // burst must fill the enabled ports lowest first.
+  task automatic spray_sweep();
+    int unsigned exact_before;
+    int          burst;
+    exact_before = tx.choices_exact;
+    for (int mask = 1; mask < 16; mask++) begin
+      set_enables(4'(mask));
+      wait_half(8);
+      burst = $countones(mask) + 2;
+      for (int index = 0; index < burst; index++) begin
+        fab_tx_queue.push_back(fabric_flit(5'(1 + index % 3)));
+      end
+      drain(60);
+    end
+    set_enables(4'hF);
+
+    // A second flit 1 to 12 clk_half cycles after the first, so that it finds the first
+    // port's stage free again while its queue still holds beats, and later empty
+    for (int gap = 1; gap <= 12; gap++) begin
+      fab_tx_queue.push_back(fabric_flit(5'd1));
+      wait_half(gap);
+      fab_tx_queue.push_back(fabric_flit(5'd2));
+      drain(60);
+    end
+    note($sformatf("spray sweep: %0d choices judged exactly from idle lanes", tx.choices_exact - exact_before));
+    if (tx.choices_exact - exact_before < 32) begin
+      fail($sformatf("spray sweep judged %0d choices exactly, at least one per enabled port of each mask (32) expected",
+                     tx.choices_exact - exact_before));
+    end
   endtask
 
   // RUN: PROBE
@@ -1568,6 +1614,7 @@ module rlb_tb;
     int         done_before;
     refused_before = pulse_refused;
     done_before = pulse_done;
+    tx.enables_unknown();
     for (int step_index = 0; step_index < 24; step_index++) begin
       value = 4'(step_index % 15) + 4'd1;
       if (value == pulse_control) begin

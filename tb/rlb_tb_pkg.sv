@@ -545,6 +545,12 @@ package rlb_tb_pkg;
     endfunction
   endclass
 
+  // PARTITION BOUNDARY
+  // Filled only where the boundary checker is bound into the partitions: tx_level of each
+  // port as sampled on each clk_core edge
+  bit  boundary_bound = 1'b0;
+  byte level_at [LANES][longint];
+
   // TRANSMIT SCOREBOARD
   // Every accepted fabric flit must leave once on some lane, as the numbering rules give it.
   class tx_board;
@@ -559,6 +565,31 @@ package rlb_tb_pkg;
     int unsigned frame_errors [LANES];
     int unsigned frame_errors_allowed;
 
+    // Spray choices, one record per accepted flit in acceptance order: the clk_half edge
+    // that gives it to a stage, the port it leaves on, the cycle its word 1 reached the
+    // lane, and the cycle its tx_last was seen at the partition (boundary checks only)
+    longint      choice_load [$];
+    int          choice_port [$];
+    longint      choice_word1 [$];
+    longint      choice_last [$];
+    bit          choice_dropped [$];
+    longint      choice_of [longint];
+    int          choices_judged;
+    int unsigned choices_plain;
+    int unsigned choices_exact;
+    int unsigned choices_level;
+
+    // CONTROL.port_enable as written, with the cycles in which a write may take effect
+    longint      enable_start [$];
+    longint      enable_settled [$];
+    logic [3:0]  enable_before [$];
+    logic [3:0]  enable_after [$];
+    bit          enable_known [$];
+
+    // Core-family resets: queues and stages restart empty
+    longint      reset_fall [$];
+    longint      reset_rise [$];
+
     function new();
       numbering = new();
       accepted = 0;
@@ -569,12 +600,70 @@ package rlb_tb_pkg;
         lane_flits[lane] = 0;
         frame_errors[lane] = 0;
       end
+      choices_judged = 0;
+      choices_plain = 0;
+      choices_exact = 0;
+      choices_level = 0;
+      enable_start.push_back(-1000);
+      enable_settled.push_back(-1000);
+      enable_before.push_back(4'hF);
+      enable_after.push_back(4'hF);
+      enable_known.push_back(1'b1);
+    endfunction
+
+    // A CONTROL write from start to its completion on APB; flits taken on the third clk_half
+    // edge after the change go only to the ports it enables
+    function void enables_written(logic [3:0] enables, longint start, longint done);
+      enable_before.push_back(enable_after[enable_after.size() - 1]);
+      enable_after.push_back(enables);
+      enable_start.push_back(start);
+      enable_settled.push_back(done + 8);
+      enable_known.push_back(1'b1);
+    endfunction
+
+    // Writes whose outcome the bench does not follow, until the next enables_written
+    function void enables_unknown();
+      enable_before.push_back(enable_after[enable_after.size() - 1]);
+      enable_after.push_back(enable_after[enable_after.size() - 1]);
+      enable_start.push_back(core_cycle);
+      enable_settled.push_back(core_cycle);
+      enable_known.push_back(1'b0);
+    endfunction
+
+    // Power-up and a default load: CONTROL is 0xF
+    function void enables_default(longint start, longint done);
+      enables_written(4'hF, start, done);
+    endfunction
+
+    // The enables in force at a clk_half edge, and whether they are certain
+    function bit enables_at(longint load_edge, output logic [3:0] allowed, output logic [3:0] sure);
+      int change;
+      change = 0;
+      for (int index = 0; index < enable_start.size(); index++) begin
+        if (enable_start[index] <= load_edge) begin
+          change = index;
+        end
+      end
+      if (!enable_known[change]) begin
+        allowed = 4'hF;
+        sure = 4'h0;
+        return 1'b0;
+      end
+      if (load_edge <= enable_settled[change]) begin
+        allowed = enable_before[change] | enable_after[change];
+        sure = enable_before[change] & enable_after[change];
+        return 1'b0;
+      end
+      allowed = enable_after[change];
+      sure = enable_after[change];
+      return 1'b1;
     endfunction
 
     function longint tag_of(flit_t flit);
       return longint'(header_of(flit).payload);
     endfunction
 
+    // Taken on a fab_clk edge, given to a stage on the next one, two clk_core cycles later
     function void on_accept(flit_t fabric_flit);
       longint tag;
       tag = tag_of(fabric_flit);
@@ -584,6 +673,12 @@ package rlb_tb_pkg;
       expected[tag] = numbering.transmit(fabric_flit);
       order[tag] = accepted;
       accepted++;
+      choice_of[tag] = choice_load.size();
+      choice_load.push_back(core_cycle + 2);
+      choice_port.push_back(-1);
+      choice_word1.push_back(-1);
+      choice_last.push_back(-1);
+      choice_dropped.push_back(1'b0);
     endfunction
 
     // Accepted before a core reset took hold: may leave only in the reset's first cycles
@@ -591,10 +686,166 @@ package rlb_tb_pkg;
       foreach (expected[tag]) begin
         lost[tag] = core_cycle;
       end
+      reset_fall.push_back(core_cycle);
     endfunction
 
     function void on_reset_end();
       numbering.core_reset();
+      reset_rise.push_back(core_cycle);
+      foreach (choice_port[index]) begin
+        if (index >= choices_judged && choice_port[index] < 0) begin
+          choice_dropped[index] = 1'b1;
+        end
+      end
+      judge_choices();
+    endfunction
+
+    // SPRAY CHOICE
+    // The last core reset that ended before a cycle, or -1
+    function longint last_rise_before(longint cycle);
+      longint rise;
+      rise = -1;
+      foreach (reset_rise[index]) begin
+        if (reset_rise[index] < cycle) begin
+          rise = reset_rise[index];
+        end
+      end
+      return rise;
+    endfunction
+
+    // Choices near a core reset are not judged: the stages and queues restart
+    function bit near_reset(longint load_edge);
+      foreach (reset_fall[index]) begin
+        if (load_edge >= reset_fall[index] - 8
+            && (index >= reset_rise.size() || load_edge <= reset_rise[index] + 4 * SHADOW_CYCLES)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Transmit rule 1 at the clk_half edge that gives record i to its port. From the pins:
+    // the port is enabled; its stage did not take a flit on any of the three edges before,
+    // since eight beats take four clk_half cycles; and where every enabled port either took
+    // a flit on those edges (busy) or has had word 1 of every flit given to it on its lane
+    // at least 26 clk_core cycles before (idle: stage free and tx_level 0 by the 24-cycle
+    // bound), the flit goes to the lowest-numbered idle port. Where the boundary checker is
+    // bound, the flit must go to the enabled port with a free stage and the lowest tx_level,
+    // lowest number on a tie, with tx_level as the partition drove it in the cycle ending
+    // one clk_core edge before that clk_half edge, and a stage free when every flit given
+    // to it before has its tx_last in the cycle after the edge or earlier.
+    function void judge_choice(int record);
+      longint     load_edge;
+      longint     rise;
+      int         port;
+      logic [3:0] allowed;
+      logic [3:0] sure;
+      bit         certain;
+      bit         busy [LANES];
+      bit         idle [LANES];
+      bit         free [LANES];
+      bit         complete;
+      int         lowest_idle;
+      int         best;
+      load_edge = choice_load[record];
+      port = choice_port[record];
+      if (choice_dropped[record] || port < 0 || near_reset(load_edge)) begin
+        return;
+      end
+      rise = last_rise_before(load_edge);
+      certain = enables_at(load_edge, allowed, sure);
+      choices_plain++;
+      if (!allowed[port]) begin
+        fail($sformatf("flit taken for the clk_half edge at cycle %0d went to port %0d, which CONTROL disables (%b)",
+                       load_edge, port, allowed));
+      end
+      foreach (busy[lane]) begin
+        busy[lane] = 1'b0;
+        idle[lane] = 1'b1;
+        free[lane] = 1'b1;
+      end
+      for (int other = 0; other < record; other++) begin
+        if (choice_dropped[other] || choice_port[other] < 0 || choice_load[other] <= rise) begin
+          continue;
+        end
+        if (choice_load[other] >= load_edge - 6) begin
+          busy[choice_port[other]] = 1'b1;
+        end
+        if (choice_word1[other] < 0 || choice_word1[other] > load_edge - 26) begin
+          idle[choice_port[other]] = 1'b0;
+        end
+        if (choice_last[other] < 0 || choice_last[other] > load_edge + 1) begin
+          free[choice_port[other]] = 1'b0;
+        end
+      end
+      if (busy[port]) begin
+        fail($sformatf("flit for the clk_half edge at cycle %0d went to port %0d, whose stage took a flit within the three edges before",
+                       load_edge, port));
+      end
+      if (!certain) begin
+        return;
+      end
+
+      // Exact from the pins
+      complete = 1'b1;
+      lowest_idle = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!sure[lane]) begin
+          continue;
+        end
+        if (!busy[lane] && !idle[lane]) begin
+          complete = 1'b0;
+        end
+        if (!busy[lane] && idle[lane] && lowest_idle < 0) begin
+          lowest_idle = lane;
+        end
+      end
+      if (complete && lowest_idle >= 0) begin
+        choices_exact++;
+        if (port != lowest_idle) begin
+          fail($sformatf("flit for the clk_half edge at cycle %0d went to port %0d; port %0d is the lowest enabled port with an idle lane (enables %b)",
+                         load_edge, port, lowest_idle, sure));
+        end
+      end
+
+      // Exact at the partition boundary
+      if (!boundary_bound) begin
+        return;
+      end
+      best = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!sure[lane] || !free[lane]) begin
+          continue;
+        end
+        if (!level_at[lane].exists(load_edge - 1)) begin
+          return;
+        end
+        if (best < 0 || level_at[lane][load_edge - 1] < level_at[best][load_edge - 1]) begin
+          best = lane;
+        end
+      end
+      choices_level++;
+      if (port != best) begin
+        fail($sformatf("flit for the clk_half edge at cycle %0d went to port %0d; the least-occupied free enabled port is %0d (tx_level %0d %0d %0d %0d, free %b%b%b%b)",
+                       load_edge, port, best, level_at[0][load_edge - 1], level_at[1][load_edge - 1], level_at[2][load_edge - 1],
+                       level_at[3][load_edge - 1], free[3], free[2], free[1], free[0]));
+      end
+    endfunction
+
+    // Records are judged in acceptance order once every one up to them has a port
+    function void judge_choices();
+      while (choices_judged < choice_load.size()
+             && (choice_port[choices_judged] >= 0 || choice_dropped[choices_judged])) begin
+        judge_choice(choices_judged);
+        choices_judged++;
+      end
+    endfunction
+
+    // Beat 0 and tx_last of a flit at a partition's tx_ ports (boundary checker)
+    function void on_boundary_last(longint tag, longint cycle);
+      if (choice_of.exists(tag)) begin
+        choice_last[choice_of[tag]] = cycle;
+      end
     endfunction
 
     function void on_lane_flit(int lane, flit_t flit);
@@ -610,6 +861,11 @@ package rlb_tb_pkg;
         fail($sformatf("lane %0d sent a flit that was not accepted or was sent twice: %s",
                        lane, flit_text(flit)));
         return;
+      end
+      if (choice_of.exists(tag)) begin
+        choice_port[choice_of[tag]] = lane;
+        choice_word1[choice_of[tag]] = core_cycle;
+        judge_choices();
       end
       expected_flit = expected[tag];
       if (lost.exists(tag)) begin
