@@ -863,6 +863,16 @@ access completes, is refused in one of these ways and is never carried
 out. Apart from an access that a ``presetn`` pulse cuts (see section Ports
 in reset), every core-side access is carried out at most once.
 
+A core-family reset can also start after the core side has carried out an
+access and sent its acknowledge, before the ``pclk`` side has taken it. The
+acknowledge and the reset reach ``pclk`` through separate synchronizers. The
+access completes normally when the ``pclk`` side sees the acknowledge
+first or in the same cycle as the reset, and with ``apb_pslverr`` at 1 when
+it sees the reset first. Either way a write has taken effect, and it is
+still in force after the reset, because a core-family reset alone keeps
+the configuration in force. SESSION steps by one as after any core-family
+reset.
+
 A request left outstanding by such a reset holds the next core-side access
 until its acknowledge returns. A write to NODE, GAP_TIMEOUT or CONTROL
 takes effect in the ``clk_core`` cycle in which its request is carried out.
