@@ -872,6 +872,103 @@ module rlb_tb;
     if (tx.transmitted == 0) begin
       fail("no flit transmitted");
     end
+    apb_reset_race(16'h0060, 5'd9);
+  endtask
+
+  // RESET AGAINST AN ACKNOWLEDGE
+  // Core-side writes and reads with rst_n falling at steps of 1.6 ns through the access and after it,
+  // so that some resets start after the core side has carried the access out and sent
+  // its acknowledge, before the pclk side completes it. An access answered without pslverr
+  // while its reset had already started is such a case. A write answered without pslverr
+  // is in force after the reset. One answered with pslverr is in force (carried out before
+  // the reset) or not (refused), since a core reset alone keeps the configuration. SESSION
+  // steps by one at each reset. A read answered without pslverr returns NODE.
+  bit reset_started = 1'b0;
+
+  task automatic apb_reset_race(logic [15:0] gap_timeout, logic [4:0] node);
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic        error;
+    logic [15:0] value;
+    bit          during;
+    int          between;
+    int          normal;
+    int          refused;
+    int          carried;
+    int          read_between;
+    between = 0;
+    normal = 0;
+    refused = 0;
+    carried = 0;
+    read_between = 0;
+    for (int step = 0; step < 88; step++) begin
+      value = 16'h0100 + 16'(step);
+      reset_started = 1'b0;
+      @(posedge pclk);
+      #1ns;
+      fork
+        begin
+          u_apb.access_now(step < 44, step < 44 ? ADDR_GAP_TIMEOUT : ADDR_NODE, 32'(value), data, error);
+          during = reset_started;
+        end
+        begin
+          #(((step % 44) * 1600) * 1ps);
+          @(posedge clk_core);
+          #100ps;
+          rst_n = 1'b0;
+          reset_started = 1'b1;
+          core_in_reset = 1'b1;
+          core_shadow = 1'b1;
+          core_reset_fall = core_cycle;
+          tx.on_reset_start();
+        end
+      join
+      wait_core(SHADOW_CYCLES + 16);
+      rx.core_reset();
+      #100ps;
+      rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      core_reset_rise = core_cycle;
+      core_resets++;
+      tx.on_reset_end();
+      wait_ready();
+      core_shadow = 1'b0;
+      wait_apb_ready();
+      u_apb.expect_value(ADDR_SESSION, 32'(core_resets % 16), "SESSION after a core reset against an access");
+      if (step < 44) begin
+        read_register(ADDR_GAP_TIMEOUT, readback);
+        if (error === 1'b0) begin
+          normal++;
+          if (during) begin
+            between++;
+          end
+          if (readback[15:0] !== value) begin
+            fail($sformatf("write of GAP_TIMEOUT %h completed without pslverr against a core reset, reads %h",
+                           value, readback));
+          end
+        end else if (readback[15:0] === value) begin
+          carried++;
+        end else if (readback[15:0] === gap_timeout) begin
+          refused++;
+        end else begin
+          fail($sformatf("write of GAP_TIMEOUT %h answered pslverr against a core reset, reads %h, neither it nor %h",
+                         value, readback, gap_timeout));
+        end
+        gap_timeout = readback[15:0];
+      end else if (error === 1'b0) begin
+        if (during) begin
+          read_between++;
+        end
+        if (data !== 32'(node)) begin
+          fail($sformatf("read of NODE against a core reset completed without pslverr with %h", data));
+        end
+      end
+    end
+    note($sformatf("writes against a core reset: %0d normal (%0d with the reset started before completion), %0d with pslverr and in force, %0d refused; %0d reads completed after their reset started",
+                   normal, between, carried, refused, read_between));
+    if (between == 0 || refused == 0 || normal == between || read_between == 0) begin
+      fail("the core resets did not meet every phase of an access: before its request, between acknowledge and completion, after");
+    end
   endtask
 
   // RUN: TWO SOURCES
