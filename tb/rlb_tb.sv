@@ -1200,6 +1200,8 @@ module rlb_tb;
     wait_lanes_idle(500);
     wait_half(100);
 
+    session_changes();
+
     // Transmit: a fabric resend keeps its number, and the numbering carries on after it
     for (int index = 0; index < 10; index++) begin
       flit = fabric_flit(5'd4);
@@ -1212,6 +1214,62 @@ module rlb_tb;
     drain(200);
     spray_sweep();
     check_counters();
+  endtask
+
+  // SESSION CHANGES
+  // Source 10 goes through 18 resets of its own, three flits after each, so that its
+  // 4-bit session wraps: every session must reach the fabric from 0, in order and once.
+  // Source 14 then goes through 7 resets without a flit, the integration notes' limit, and
+  // its next session must be delivered from 0. After 8 more its session looks older by
+  // the receive rules: its flits are dropped, counted in RX_DROP_OLD and never requested.
+  task automatic session_changes();
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int unsigned delivered_before;
+    int          requests_before;
+    add_source(10);
+    send_spaced(10, 3, 1);
+    wait_delivered(10, 2000);
+    for (int change = 0; change < 18; change++) begin
+      sources[10].partner_reset();
+      send_spaced(10, 3, 1);
+      wait_delivered(10, 2000);
+    end
+    if (rx.delivered_session[10] != 4'd2) begin
+      fail($sformatf("source 10 delivered up to session %0d after 18 session changes from 0, expected 2",
+                     rx.delivered_session[10]));
+    end
+
+    add_source(14);
+    send_spaced(14, 2, 1);
+    wait_delivered(14, 2000);
+    for (int change = 0; change < 7; change++) begin
+      sources[14].partner_reset();
+    end
+    send_spaced(14, 3, 1);
+    wait_delivered(14, 2000);
+
+    wait_half(200);
+    read_register(ADDR_RX_DROP_OLD, drops_before);
+    delivered_before = rx.delivered[14];
+    requests_before = request_log_source.size();
+    for (int change = 0; change < 8; change++) begin
+      sources[14].partner_reset();
+    end
+    send_spaced(14, 3, 1);
+    wait_lanes_idle(500);
+    wait_half(200);
+    read_register(ADDR_RX_DROP_OLD, drops_after);
+    no_loss_exemption[14] = 1'b1;
+    if (16'(drops_after - drops_before) != 16'd3 || rx.delivered[14] != delivered_before) begin
+      fail($sformatf("three flits after 8 resets without a flit: RX_DROP_OLD rose by %0d and %0d were delivered, expected 3 and none",
+                     16'(drops_after - drops_before), rx.delivered[14] - delivered_before));
+    end
+    if (requests_since(requests_before, 14, -1, -1) != 0) begin
+      fail("flits of a session that looks older led to a retransmit request");
+    end
+    note($sformatf("session changes: source 10 delivered %0d flits over 19 sessions, source 14 %0d over its first two",
+                   rx.delivered[10], rx.delivered[14]));
   endtask
 
   // SPRAY SWEEP
