@@ -1564,7 +1564,7 @@ module rlb_tb;
 
   // RUN: APB
   // Power-up values before any write, read-back, unmapped addresses, and core-side accesses
-  // during a core reset.
+  // during a core reset. The run goes on with the steps of run presetn_pulse.
   task automatic run_apb();
     logic [31:0] data;
     logic        error;
@@ -1786,12 +1786,17 @@ module rlb_tb;
   endtask
 
   task automatic run_presetn_pulse();
+    power_up();
+    presetn_pulse_steps();
+  endtask
+
+  // Also the second half of run apb, which ends with the core-side pulse sweep
+  task automatic presetn_pulse_steps();
     logic        error;
     logic [3:0]  value;
     logic [31:0] data;
     int          lengths_ps [8];
     lengths_ps = '{300, 700, 1500, 4000, 9000, 12000, 25000, 45000};
-    power_up();
     configure(5'd11, 16'h0200, 4'hF);
     pulse_control = 4'hF;
     pulse_sweep_settle();
@@ -1928,7 +1933,7 @@ module rlb_tb;
       "errors":      run_errors();
       "restart":     run_restart();
       "probe":       run_probe();
-      "apb":         run_apb();
+      "apb":         begin watchdog_cycles = 120000; run_apb(); presetn_pulse_steps(); end
       "pulses":      run_pulses();
       "presetn_pulse": begin watchdog_cycles = 120000; run_presetn_pulse(); end
       default:       fail($sformatf("unknown run %s", test));
