@@ -25,27 +25,69 @@ sixteen SRAM banks and four copies of the hardened port partition
    :header-rows: 1
 
    * - Level
-     - Planned cells
      - Macros
      - Signal layers
-     - Utilization
+     - Utilization, placed
    * - ``rlb_port``, placed four times
-     - 21,000 each
      - none
      - M1 to M6
      - 58%
    * - ``rlb_top``, own logic
-     - 19,000
      - 16 banks
      - M1 to M7
      - 52%
 
-The cell counts are planning estimates for 103,000 placed cells in all.
-The number of tracked peers ``NUM_PEERS`` sets the size. We plan 32 and
-accept 16 to 32. It is set once, after the first synthesis, to the value
-whose total comes nearest 103,000 placed cells. At 17 to 32 peers the banks
-are ``fakeregfile_128x64``, and at exactly 16 they are
-``fakeregfile_64x64``.
+The number of tracked peers ``NUM_PEERS`` sets the size. The specification
+plans 32 and accepts 16 to 32, to be set after the first synthesis to the
+value whose total comes nearest the first estimate of 103,000 placed cells.
+Every value in the accepted range falls below that estimate. The first
+synthesis gave 73,230 cells at 32 peers and a trial run 62,895 at 16
+(synth-1), and
+placement grows the top's cells by about a fifth (21.4% in top-route-17),
+which puts 32 peers near 82,000 placed cells. The largest value therefore
+comes nearest, so the design is built at ``NUM_PEERS`` = 32 with the
+``fakeregfile_128x64`` banks. We add no logic to reach the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``rlb_port``, each
+     - ``rlb_top``, own logic and banks
+     - Design
+   * - First estimate
+     - 21,000
+     - 19,000
+     - 103,000 placed
+   * - First synthesis (synth-1)
+     - 7,884
+     - 41,694
+     - 73,230
+   * - Synthesis at RTL freeze
+     - 7,870
+     - 39,821
+     - 71,301
+   * - Final layout of the first sign-off (port-signoff-3, top-signoff-2)
+     - 11,679
+     - 79,709
+     - 126,425
+   * - Placed design of the closure round
+     - (figure from the final run)
+     - (figure from the final run)
+     - (figure from the final run)
+   * - Final layout of the closure round
+     - (figure from the final run)
+     - (figure from the final run)
+     - (figure from the final run)
+
+The partition does not depend on ``NUM_PEERS`` and came out at well under
+half its estimate, mostly its 3,425 registers. The top came out at twice its
+estimate, with 4,096 receive buffer registers, a 1,024-bit bank-write select
+and the reorder state of 32 sources. From synthesis to the final layout the
+first sign-off grew by tree, hold, port and repair cells, the top's count
+doubling. The closure round cuts the hold padding at its causes (Clock tree,
+Partition port budgets), and each level's cells are counted by class at
+every stage in the run records. Fill and taps are left out of every count.
 
 Partition units
 ~~~~~~~~~~~~~~~
@@ -215,6 +257,12 @@ session, sequence and restart fields into beat 0 and the CRC into beat 7,
 and ``tx_gearbox`` sends the flit as two PHY words. Four lanes at one flit
 per four ``clk_half`` cycles each carry one flit per ``clk_half`` cycle,
 which is the fabric rate (272 Gb/s).
+
+The top always gives a partition eight beats. A flit that reaches a
+partition with fewer than eight beats leaves spoiled, with the complement
+of its CRC so that the far end drops it, and the next flit leaves whole.
+The outcomes are given in Ashikaga-RLB interfaces, section Transmit beats
+out of rule.
 
 Receive
 ~~~~~~~
@@ -391,26 +439,30 @@ selected by the wrapper ``rlb_clock_mux``, whose kit cells give the
 constraints a fixed pin to name. Clock gates are ``ICGx1`` behind the
 wrapper ``rlb_clock_gate``, with ``SE`` on ``scan_en``, so every gated flop
 shifts. A partition has four chains and the top eight of its own, with the
-``pclk`` flops on chain 7. The chains are stitched by location after the
-first global placement, and none ends on the first stage of a
-synchronizer. Top chain 8 + 4p + c runs through chain c of partition p.
+``pclk`` flops on chain 7. Top chain 8 + 4p + c runs through chain c of
+partition p.
 
-Our scan shift check simulated every chain of the placed netlists of both
-levels and traced it through the netlist, and the two agreed on length and
-polarity. The placed netlists then held 26,595 scan flops.
+The chains are stitched after the first global placement. Each level's
+flops are split from west to east into stripes of equal count, one for each
+chain. Within a stripe the flops of each functional clock follow one
+another, so that a chain passes once between ``clk_core`` and a divided
+clock. In shift every flop runs on ``clk_core``, but the divided clock's
+flops take it through the select and arrive apart from the others, and each
+pass between them costs hold padding on a scan input. No chain ends on the
+first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Chains
-     - Flops per chain
+     - Flops per chain (own-checks-17)
    * - ``rlb_port``
      - 0 to 3
      - 855 to 856
    * - ``rlb_top``
      - 0 to 6
-     - 1,830 to 1,831
+     - 1,838 to 1,839
    * - ``rlb_top``
      - 7 (``pclk``)
      - 97
@@ -449,9 +501,9 @@ north edge, and the divider sits at the centre of the south edge beside
 Band height
 ~~~~~~~~~~~
 
-The band height comes from a track count across its busiest vertical cut.
-Every receive and transmit beat bus runs from its partition to all eight
-columns, so each of them and the ring cross any cut inside the band.
+The band height has a floor from a track count across its busiest vertical
+cut. Every receive and transmit beat bus runs from its partition to all
+eight columns, so each of them and the ring cross any cut inside the band.
 
 .. list-table::
    :header-rows: 1
@@ -479,187 +531,124 @@ a bank pair has only M6 there. That part of the band carries
 33.6 x 14.5 x 0.7 = 341 wires. The rows beside the banks carry
 (22.2 + 20.8 + 14.5) x 0.7 = 40.3 wires per um, so the other 703 wires need
 17.4 um. The band must therefore be at least 33.6 + 17.4 = 51.0 um tall,
-which is 51.30 um in whole pairs of rows. The first placement run counted
-1,056 wires and 51.84 um, before three unused status outputs left the
-partition. At exactly 16 peers the banks are
-28.0 um tall and the minimum falls. The outline below gives the band more
-height than this, so the area sets the band and the track count only bounds
-it.
+which is 51.30 um in whole pairs of rows. The outline gives the band
+90.18 um, which holds 2,621 wires at 70% across the cut, so the area sets the
+band and the track count only bounds it.
 
 Cell area
 ~~~~~~~~~
 
-The cell areas below are planning estimates from the planned cell counts.
-We count a scan flop at 0.365 um2 (``SDFHx1``) and any other cell at
-0.10 um2.
+The outline stage reads the synthesized netlists of both levels. It counts
+each plain flop as its scan twin, since the scan swap comes before
+placement, and a port buffer on every signal pin. On the netlists of the
+closure round it finds the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rlb_port``
+     - ``rlb_top``
+   * - Cells, synthesized, with scan twins and port buffers
+     - 1,775.0 um2
+     - 7,791.6 um2
+   * - Growth through placement and its repair
+     - none, the outline stays as hardened
+     - 24% allowed (21.4% in top-route-17)
+   * - Banks, 16 of 8.36 x 33.60 um
+     -
+     - 4,494.3 um2
+   * - Placed cells and banks, with taps
+     -
+     - 14,217.1 um2
+   * - Utilization target, placed
+     - 58%
+     - 52%
+
+Taps stand every 25 um in each row, staggered, and take 0.4% of the area.
+Utilization is read on the placed design, after placement and its repair
+and before the clock tree. It counts taps and, at the top, the banks, over
+the top's area, which is the die less the partition footprints. The routed
+figure is reported beside it. The tree, hold and late repair cells that
+come after placement are counted by class at every stage instead.
+
+Outline
+~~~~~~~
+
+The partition is hardened ahead of the top, so its outline comes first. A
+first die holds the four partitions at 58% and the top at 52% of its
+synthesized cells and banks, twice as wide as tall. Each partition takes a
+quarter of that die's width, less two rows of margin at each side of the die
+and three channels of at least 2.16 um, and the height its cells need at
+58% inside two rows of margin. This gives a partition die of
+66.096 x 48.600 um (3,212 um2), placed at 57.5%.
+
+The die is then sized around the hardened partitions from the top's placed
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Four partition dies
+     - 4 x 3,212.3 = 12,849 um2
+   * - Top's placed cells and banks at 52%
+     - 14,217.1 / 0.52 = 27,341 um2
+   * - Die area needed
+     - 40,190 um2
+   * - Height, in whole row pairs of 0.54 um
+     - 142.02 um
+   * - Width, 2:1 in steps of 8 sites (0.432 um)
+     - 284.256 um
+   * - Die
+     - 284.256 x 142.02 um, 40,370 um2
+   * - Top's area, die less partitions
+     - 27,521 um2
+   * - Top's placed utilization, estimate
+     - 51.7%
+
+The die would grow in steps of 0.5% while the band stays under its track
+floor or the top's placed estimate over 52%, and the first size meets both.
+The height is two rows of margin at each end, the south strip, the
+partition and the band. The strip is 8 rows (2.16 um), enough for the PHY
+port buffers and the loop buffers and for one M6 strap pair of the grid,
+which leaves the band 142.02 - 1.08 - 2.16 - 48.60 = 90.18 um. The partitions
+fill the width less the margins with three channels of
+(284.256 - 1.08 - 4 x 66.096) / 3 = 6.264 um, against the specification's
+12 um.
+
+At RTL freeze the outline joined the limits as die-area goals, which the
+outline above meets.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Flops
-     - Other cells
-     - Cell area
-     - Utilization
-     - Area needed
+     - Die area goal
+     - Outline
    * - ``rlb_port``
-     - 3,300
-     - 17,700
-     - 2,970 um2
-     - 58%
-     - 5,120 um2
-   * - ``rlb_top`` own logic
-     - 10,500
-     - 8,500
-     - 4,680 um2
-     - 52%
-     - 9,000 um2
-   * - Sixteen banks
-     -
-     -
-     - 4,490 um2
-     - 52%
-     - 8,640 um2
+     - 3,090 to 3,280 um2
+     - 3,212 um2
+   * - ``rlb_top``
+     - 38,500 to 41,000 um2
+     - 40,370 um2
 
-The partition's flops are mostly the PHY registers, the gearboxes, the skid
-buffer and the transmit queue. The top's are mostly the flit buffers
-(4,096 bits), the transmit stages (2,048), the fabric registers, the ring
-(768) and the receive state of 32 sources. A trial synthesis of the
-partition alone (slow corner, RVT and LVT cells) gave 8,038 cells, 3,425 of
-them flops, in 1,395 um2. The partition does not depend on ``NUM_PEERS``,
-so its figure stands at every accepted size, and the planned 21,000 cells
-were high. A trial synthesis of the whole top, with the partitions as
-black boxes, at the slow corner with RVT cells, gave 45,414 cells (12,879
-flops) at 32 peers and 33,222 at 16 peers, the 16 banks included. The top's
-own logic is thus more than twice the planned 19,000 at 32 peers. The
-flit buffers and their write-data select (about 12,600 cells) and the
-reorder unit (about 14,600) are the largest parts. With four partitions of
-7,884 cells the total is about 77,000 cells at 32 peers and 65,000 at 16,
-so the rule for ``NUM_PEERS`` points to 32, before placement adds its
-buffers. After placement the top on the complete RTL held 59,875 cells and
-each partition 8,181, 92,599 in all, of which 5.6% are SLVT cells against
-the limit of 28%. The first synthesis
-of both levels replaces these estimates and sets ``NUM_PEERS``.
+The placed utilization that this outline gives is measured on the placed
+layouts: ``rlb_port`` (figure from the final run), ``rlb_top`` (figure from
+the final run).
 
-Outline
-~~~~~~~
+Band columns
+~~~~~~~~~~~~
 
-The die area is the four partitions at 58% and the top's cells and banks at
-52%, and the die is twice as wide as tall. Utilization is read on the
-placed design, after placement and its repair and before the clock tree. It
-counts taps and, at the top, the banks, over the top's area, which is the
-die less the partition footprints. The routed figure is reported beside it.
-The partitions fill the width less a margin of two rows at each side and
-three channels of at least 2.16 um. The height is a margin of two rows at
-each end, the south strip (8 rows, 2.16 um), the partition height and the
-band. The die grows in steps of 1% until the band reaches its track minimum
-and the top's area fits at 52%. With the planning estimates the top's
-utilization over the die less the partitions comes out at 51%, and the
-resulting sizes are given under Sizes and margins.
-
-A ring column of 4.32 um at each end of the band holds its 384 flops at
-52%. Each slice column is then about 34 um wide, which holds a bank pair
-(16.7 um) and the 12.5 um channel between their pin edges, with one
-vertical M3 or M5 track at 70% for each signal pin of both banks. The even
-bank of each pair is mirrored so its pins face east, and the odd bank keeps
-its pins on the west. The banks' y position is a multiple of 2.16 um, so
-their M4 pins stay on tracks. The outline is an estimate to be replaced by
-the first synthesis and placement, and it joins the limits at RTL freeze.
-
-First placement
-~~~~~~~~~~~~~~~
-
-The first placement run at both levels took the partition from the
-synthesis of its committed RTL (7,884 cells, 3,425 flops, 1,478 um2) and
-the top from a synthesis in which a stand-in took the place of the reorder
-unit, which was not written yet (35,415 cells, 13,035 flops). The top's
-figures are therefore estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Planning estimate
-     - First placement run
-   * - Partition die
-     - 68.0 um x 78.3 um
-     - 65.0 um x 49.7 um
-   * - Partition utilization, placed
-     - 58%
-     - 57.2%
-   * - Top die
-     - 279.9 um x 139.9 um
-     - 267.8 um x 133.9 um
-   * - Top utilization, die less partitions, planned and placed
-     - 51%
-     - 50.9% and 56.8%
-   * - Channel between partitions
-     - 2.2 um
-     - 2.23 um
-   * - Band height
-     - 58.3 um
-     - 81.0 um
-   * - Ring column
-     - 4.32 um
-     - 3.46 um
-   * - Slice column pitch
-     - about 34 um
-     - 32.5 um
-
-The partition came out far smaller than planned, so the partitions are
-shorter and the band is taller than the track count needs. The band's
-height is set by the top's area, not by its tracks. The run's first global
-route of the top found its busiest cut at x = 128.16 um, through a bank of
-beat 3, with 1,944 wires against 3,239 free tracks (60%) and no overflow
-in the band or anywhere else. That count includes the band's local nets,
-which is why it is above the 1,056 wires that run planned. Placement repair
-added about 18% to the top's cell area, mostly buffers on long wires and
-scan ports, which is why the placed utilization exceeds the planned one.
-A later top placement on the complete RTL reached 57.6%, which our
-utilization check fails against the specification's 52%. That placement
-stage also stopped on three unconstrained endpoints, so it is not a
-finished run.
-
-Routed partition
-~~~~~~~~~~~~~~~~
-
-The partition has been taken through its clock tree, routing, fill, GDS
-and views. The figures below come from its final routed run so far, on a
-die of 66.1 um x 48.6 um from the outline plan rerun on the top's complete
-netlist, checked with the sign-off groups for slack, clocks, electrical
-rules, constraints, exceptions, placement, routing and the grid.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Placed cells, hold cells included
-     - 12,225 (3,808 hold cells)
-   * - Cell area
-     - 2,118.7 um2
-   * - Utilization, routed
-     - 68.8%
-   * - Wire length
-     - 52.2 mm
-   * - Worst setup slack, ``func``, slow, typical and fast corners
-     - +5.8, +44.0 and +62.6 ps
-   * - Worst hold slack, ``func`` at the fast corner
-     - -17.9 ps (89 endpoints)
-   * - Global route overflow and router violations
-     - 0 and 0
-   * - Sign-off groups passed
-     - placement, grid, routing, electrical, clocks, constraints, sdc,
-       exceptions
-   * - Sign-off group failed
-     - slack
-
-Hold padding on the 258 PHY inputs and the top-facing inputs raised the
-routed utilization to 68.8%, against 58% planned for the placed design. The
-89 hold misses are top-facing inputs whose window under the partition's
-port budgets is about 25 to 30 ps too short, and the output ``clk_phy_out``
-misses both setup and hold in mode ``shift`` under the 5 ns entry that
-covers every port in that mode. Both are budget questions still open.
+A ring column at each end of the band holds its 384 flops at 52% over the
+band's height, which takes 3.024 um. The eight slice columns share the rest
+of the width, (284.256 - 1.08 - 2 x 3.024) / 8 = 34.641 um each. A column
+holds a bank pair (2 x 8.36 um) and the 12.528 um channel between their pin
+edges, which gives one vertical M3 or M5 track at 70% for each signal pin of
+both banks, 29.25 um in all. The even bank of each pair is mirrored so its
+pins face east, and the odd bank keeps its pins on the west. The banks'
+y position is a multiple of 2.16 um, so their M4 pins stay on tracks.
 
 Pins
 ~~~~
@@ -690,35 +679,63 @@ We read them as ceilings and hold the skew targets as binding.
    :header-rows: 1
 
    * - Sinks
-     - Plan
-     - Stated bound
-   * - Top ``clk_core`` flops, ring flops included
+     - Aim
+     - Specification's bound
+   * - Top ``clk_core`` registers, ring flops included
+     - Mean 335 ps on placement estimates, every register under 350 ps,
+       ring flops near the domain's mean
      - 350 ps
-     - 350 ps
-   * - Top ``clk_half`` flops
-     - 350 to 420 ps, within 80 ps of the ``clk_core`` flops they exchange
+   * - Top ``clk_half`` registers
+     - Mean equal to that of the ``clk_core`` registers they exchange data
+       with, at FF
+     - 420 ps, 80 ps to those registers
+   * - Partition ``clk_core`` registers
+     - Mean equal to that of the ``clk_phy`` registers they exchange data
+       with, at SS within 8 ps, and within 100 ps of the top registers they
+       exchange data with
+     - 595 ps, 100 ps through the hierarchy
+   * - Partition ``clk_phy`` registers
+     - Within 80 ps of the partition's ``clk_core`` registers they exchange
        data with
-     - 420 ps
-   * - Partition ``clk_core`` flops
-     - Within 100 ps of the top flops they exchange data with
-     - at most 595 ps
-   * - Partition ``clk_phy`` flops
-     - Within 80 ps of the partition's ``clk_core`` flops they exchange
-       data with
-     - at most 714 ps
+     - 714 ps, 80 ps to those registers
 
-The ring flops stay at 350 ps because the neighbouring blocks' ring stages
-assume it.
+The neighbouring blocks' ring stages assume 350 ps at the ring flops, so the
+``clk_core`` tree is aimed just under that ceiling and the ring flops sit
+near the domain's mean, where the port budgets also count from. The tree
+stage sets the mean with delay buffers on the net of the ``clk_core`` pin,
+ahead of the root, on placement estimates. In top-route-17 extraction read
+the mean 15 ps under the estimate and the latest register 22 ps over the
+extracted mean. An estimated mean of 335 ps therefore lands near 320 ps,
+with the latest register near 342 ps, 8 ps under the ceiling.
+
+``clk_half`` is balanced to its ``clk_core`` partners rather than placed
+after them. A divided clock that reaches its crossing registers later than
+their ``clk_core`` partners costs hold padding on every fast-to-slow
+transfer at FF and setup on every slow-to-fast transfer at SS. Hold is
+padded at FF, so the means are made equal there, by buffers behind the
+clock select. The divider and the select scale apart from the tree between
+corners, so at SS ``clk_half`` then arrives some 10 to 15 ps after
+``clk_core``, which the 805 ps left to a ``clk_half`` capture covers (below).
+Our clock check holds the two means within 10 ps at FF.
 
 Each divider is clocked from the first level of its tree, so the divided
 trees start early by about the divider's clock-to-output delay and, for
 ``clk_phy``, the loop through the south strip. This early start is the fix
 for the hold and setup conflict on ``clk_core`` to ``clk_phy`` transfers,
-not added margin. In the partition the divider's output flop and the clock
+not added margin. At both levels the divider's output flop and the clock
 select's bypass input hang on the net of the ``clk_core`` pin, ahead of the
-tree, and delay buffers ahead of the ``clk_core`` root bring the crossing
-registers of the two clocks close together. Forwarded clocks leave from
-their own tree at the arrival of the port registers they time.
+tree. In the partition, BUFx12 delay buffers ahead of the ``clk_core`` root
+then hold back the ``clk_core`` registers until their mean at
+the crossing registers equals the ``clk_phy`` mean at SS within 8 ps. A last
+buffer stays only where it brings the means closer. Forwarded clocks leave
+from their own tree at the arrival of the port registers they time.
+
+The partition's ``clk_core`` registers arrive 195.3 ps after its own pin at
+SS (port-signoff-3). With the top's mean at 335 ps, the top's tree must
+bring ``clk_core`` to each partition pin between about 40 and 240 ps after
+the top's pin to keep the partition's registers within 100 ps of their top
+partners. The tree builder takes each partition's clock pin as a sink with
+the insertion that its timing view gives.
 
 The ``clk_phy`` loop has a budget of 160 ps at the slow corner, counted from
 the partition's ``clk_core`` pin.
@@ -742,40 +759,9 @@ the partition's ``clk_core`` pin.
      - 160
 
 The partition's constraints give ``clk_phy`` this value as its source
-latency. It is a budget, to be replaced by the measured arrival, and flat
-timing checks it. In the partition's final routed run ``clk_phy_out`` left
-its pin 115.5 ps after the ``clk_core`` pin at the slow corner (mean), about
-141 ps with the top's buffer, so the budget is pessimistic by about 20 ps.
-
-The same run measured these arrivals from the partition's ``clk_core`` pin
-(means). The crossing gap is the largest arrival difference between
-crossing registers of ``clk_core`` and ``clk_phy``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Slow corner
-     - Fast corner
-   * - Partition ``clk_core`` registers
-     - 215.5 ps (skew 6.4 ps)
-     - 124.9 ps (skew 5.8 ps)
-   * - Partition ``clk_phy`` registers, loop budget included
-     - 257.8 ps (skew 4.5 ps)
-     - 147.7 ps (skew 4.3 ps)
-   * - Crossing gap, ``func``
-     - 47.2 ps
-     - 25.8 ps
-   * - Crossing gap, ``shift``
-     -
-     - 13.2 ps
-
-Two BUFx12 delay buffers ahead of the ``clk_core`` root set that gap. Each
-such buffer also lengthens the derated clock path at both ends of every
-port path, so the flow adds only as many as a mean gap of 50 ps needs. To
-keep the partition's ``clk_core`` registers within 100 ps of the top's at
-350 ps, the top's clock must reach the partition pin between about 35 and
-235 ps after the top's own pin.
+latency (115 ps at TT, 90 ps at FF, and 110 ps at SS in ``shift``). It is a
+budget, and flat timing across both levels checks it with the real
+arrivals.
 
 Every crossing between ``clk_core`` and a divided clock has one 941 ps
 period, less the setup uncertainty of the capturing clock (3% of its
@@ -783,7 +769,60 @@ period) and up to 80 ps of skew. That leaves 833 ps for clock-to-output,
 logic and setup where ``clk_core`` captures, 805 ps where ``clk_half``
 captures and 748 ps where ``clk_phy`` captures. Our own scripts list
 every crossing register pair with its arrival difference and measure skew
-and insertion delay at both levels.
+and insertion delay at both levels, with the ring flops in a row of their
+own.
+
+
+Partition port budgets
+----------------------
+
+The partition is hardened alone, so its constraints carry port budgets
+derived from the top's. The integration notes give them as a table.
+
+On ``clk_core`` the budgets count from the partition's mean register
+arrival. Of the 913 ps left after setup uncertainty, the top takes 620 ps:
+100 ps of hierarchy skew, 70 ps of clock-to-output of the top's register,
+390 ps for up to 300 um of repeated wire across the band and 60 ps for the
+top's pin buffer and setup. That leaves 293 ps to the partition, whose pin
+buffer and register need about 100 ps. Both directions therefore get a
+maximum of 620 ps.
+
+The minimum delays come from the top's measured arrivals at FF in its last
+routed layout (top-route-17), counted as the top counts the partition's
+mean (its clock pin plus the partition's own mean insertion).
+
+- Inputs, -15 ps. The top's registers at these ports lead the partition's
+  mean by at most 30 ps, and their clock-to-output through the port buffer
+  takes at least 25 ps, so an input changes no earlier than 5 ps before the
+  mean. The budget keeps 10 ps of that as margin.
+- Outputs, -20 ps. The top's input registers capture at most 10 ps after
+  the partition's mean and keep 20 ps of hold against it.
+
+The earlier minima of -45 ps and -70 ps assumed the full 100 ps of
+hierarchy skew, and the partition padded hold against arrivals that the top
+never makes.
+
+The PHY budget of 1.5 ns stands at the top's pin, against ``phyN_clk``
+there. The top's loop buffer drives that pin and the partition's
+``clk_phy`` from one net, so the partition counts its PHY budgets from its
+``clk_phy`` port, not from its registers. The top's port buffer and strip
+wire take up to 30 ps, so an input may arrive 1,530 ps after the clock at
+the partition's pin. Outputs have 1,630 ps, which is 100 ps tighter than the
+pin needs and keeps that much for the top's side. Both minima are 0.
+
+``clk_phy_out`` leaves the partition as data of ``clk_core``, counted from
+the ``clk_core`` pin. Its output delay of 777 ps is the period less 28 ps of
+setup uncertainty and 135 ps, the 160 ps loop budget less the top's buffer
+and wire. In ``shift`` it carries ``clk_core``, whose falling edge leaves at
+half the period, so its output delay is 4,615 ps: 5 ns less 300 ps of
+uncertainty and the 85 ps shift loop budget without the top's buffer. Every
+other port has 5,000 ps in ``shift`` with a minimum of 0.
+
+The top measures the input budget itself, as the least data arrival at each
+partition input less the partition's clock pin arrival and its own mean
+insertion. Its tree and global route stages pad an input that misses it,
+and its routed stage stops when one still does. Flat timing across both
+levels checks every boundary path with the real arrivals on both sides.
 
 
 Power
@@ -804,20 +843,18 @@ kit's spacing rule needs.
 
 The static drop limit of 3% per rail is shared out because the drops of the
 two levels add. A partition may drop 1.5% from its M6 pins, and the top may
-drop 1.5% from its M7 pins to every cell, bank and partition pin. The top's
-analysis counts each bank at 2 mW, through ``macro_mw`` for the bank in use
-and a power view whose internal power is zero. It counts each partition
-with its own measured workload power, drawn at the partition's M6 supply
-pins, so the partition current through the top's straps is part of the
-top's figure. The sixteen banks draw 32 mW in all, and each partition
-5.08 mW at the workload (run port-signoff-3).
+drop 1.5% from its M7 pins to every cell, bank and partition pin, so the
+sum stays within 3% at every cell of a partition. Each level's figure comes
+from its own whole sign-off run, which holds it to 1.5% through the locked
+limits. The top's analysis counts each bank at 2 mW, through ``macro_mw``
+for the bank in use and a power view whose internal power is zero. It
+counts each partition with the workload power of the partition's own
+sign-off run, drawn at the partition's M6 supply pins, so the partition
+current through the top's straps is part of the top's figure.
 
 
 Sizes and margins
 -----------------
-
-The floorplan sizes are derived under Floorplan, beside the figures of the
-first placement run. The other main sizes and margins are these.
 
 .. list-table::
    :header-rows: 1
@@ -825,21 +862,54 @@ first placement run. The other main sizes and margins are these.
    * - Figure
      - Value
      - Source
-   * - Receive latency
-     - up to 24 of 28 ``clk_core`` cycles
-     - Count above
-   * - Receive skid depth
-     - 8 beats
-     - ``rx_ready`` round trip, below
-   * - Static drop
-     - 1.5% in a partition, 1.5% at the top
-     - Split of 3%
-   * - Insertion delay and skew
-     - As in the clock tree table
-     - Plan
+   * - Partition die
+     - 66.096 x 48.600 um (3,212 um2), 57.5% placed
+     - Outline
+   * - Top die
+     - 284.256 x 142.02 um (40,370 um2)
+     - Outline, 52% of the top's placed cells
+   * - Top's placed utilization, estimate
+     - 51.7% with 24% growth through placement
+     - Outline
+   * - Channels between partitions
+     - 6.264 um, at most 12 um
+     - Outline
+   * - Band height, floor from tracks
+     - 90.18 um, floor 51.30 um
+     - Band height
+   * - Ring column, slice column pitch, bank channel
+     - 3.024 um, 34.641 um, 12.528 um
+     - Band columns
+   * - Top ``clk_core`` insertion
+     - Mean 335 ps on estimates, every register under 350 ps
+     - Clock tree
+   * - Top ``clk_half`` insertion
+     - Mean equal to its ``clk_core`` partners at FF, at most 420 ps
+     - Clock tree
+   * - Partition ``clk_core`` against ``clk_phy``
+     - Equal means at SS within 8 ps
+     - Clock tree
+   * - ``clk_phy`` loop
+     - 160 ps at SS
+     - Clock tree
    * - Divided-clock transfer
      - 748 to 833 ps for data after uncertainty and skew
      - One ``clk_core`` period
+   * - Partition ``clk_core`` ports
+     - 620 ps max, -15 ps min in, -20 ps min out
+     - Partition port budgets
+   * - Partition PHY ports
+     - 1,530 ps in, 1,630 ps out, min 0, from the ``clk_phy`` port
+     - Partition port budgets
+   * - Static drop
+     - 1.5% in a partition, 1.5% at the top
+     - Split of 3%
+   * - Receive latency
+     - up to 24 of 28 ``clk_core`` cycles
+     - Receive latency
+   * - Receive skid depth
+     - 8 beats
+     - ``rx_ready`` round trip, below
 
 The receive skid is sized from the ``rx_ready`` round trip. ``rx_ready``
 leaves a top register and is registered again at the partition pin, so a
