@@ -50,8 +50,8 @@ NODE is written while the lanes are idle, because every flit sent carries
 it as its source and every flit received is checked against it.
 
 
-Resets
-------
+Resets and power-up
+-------------------
 
 Power-up requires ``rst_n`` and ``presetn`` to be asserted together for at
 least 4 ``clk_core`` cycles and 4 ``pclk`` cycles, with both clocks
@@ -67,46 +67,84 @@ protocol. A ``presetn`` reset alone leaves traffic running.
 
 ``fab_clk`` and every ``phyN_clk`` stop low during a core-family reset,
 after their valid outputs have been driven to 0. The fabric and the PHYs
-must tolerate a stopped clock.
+must tolerate a stopped clock. The ring keeps running through either reset.
+Both reset inputs are asynchronous and enter through two-flop
+synchronizers, so they have no input budget beyond a bound of one
+``clk_core`` period.
 
 
-Clocks and budgets
-------------------
+Interfaces and budgets
+----------------------
 
 ``clk_core`` (941 ps) comes from the chip PLL and ``pclk`` (10 ns) is
-asynchronous to it. The block forwards two kinds of clock.
+asynchronous to it. Every interface is registered next to its pins, with
+only a buffer between pin and register. The budgets are the
+specification's, as input and output delays at the block's pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock port
-     - Source
-     - Interface
-     - Input and output delay
-   * - ``fab_clk``
-     - ``clk_half`` (``clk_core`` / 2)
-     - ``fab_tx_``, ``fab_rx_``, ``fab_rtx_``
+   * - Interface
+     - Clock at the pin
+     - Input and output delay, max
+     - Min
+   * - ``phyN_`` (PHY, south edge)
+     - ``phyN_clk``, forwarded ``clk_phy`` of partition N
+     - 1,500 ps
+     - 0
+   * - ``fab_tx_``, ``fab_rx_``, ``fab_rtx_`` (fabric, north edge)
+     - ``fab_clk``, forwarded ``clk_half``
      - 850 ps
-   * - ``phy0_clk`` to ``phy3_clk``
-     - Each partition's ``clk_phy`` (``clk_core`` / 4)
-     - ``phyN_``
-     - 1.5 ns
-   * - ``clk_core`` (input)
-     - Chip PLL
-     - ``ring_``
+     - 0
+   * - ``ring_in``, ``ring_out`` (west and east edges)
+     - ``clk_core`` input
      - 470 ps
-   * - ``pclk`` (input)
-     - APB
-     - ``apb_``
-     - 5 ns
+     - 0
+   * - ``apb_`` (north edge, west end)
+     - ``pclk`` input
+     - 5,000 ps
+     - 0
 
 The PHY and fabric budgets count from the forwarded clock at its pin. Each
 forwarded clock leaves from its own tree at the arrival of the port
 registers it times, so a fabric or PHY register that captures on the
 forwarded clock sees our outputs within the budget, and our inputs are
-captured on the same edges. The minimum input and output delays are 0.
+captured on the same edges. The ring and APB budgets count from the mean
+arrival of their clock at the block's registers. ``pclk`` crosses to the
+core family only through synchronizers and qualified crossings, each bounded
+to one ``clk_core`` period. In ``shift`` every clock runs at 10 ns and every
+port has 5 ns with a minimum of 0.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
 The forwarded clocks are generated inside the block, so the chip's timing
-takes them as generated clocks of ``clk_core`` at these pins.
+takes them as generated clocks of ``clk_core`` at these pins. Each leaves as
+data of ``clk_core``, and its pin arrival is bounded from the ``clk_core``
+pin: ``fab_clk`` within 500 ps (the 420 ps ceiling of ``clk_half`` and the
+80 ps domain skew) and each ``phyN_clk`` within 714 ps (the ceiling of the
+partition's ``clk_phy`` registers, since it leaves ahead of their tree).
+
+The model writer leaves out the arc from a clock input to an output that
+carries a clock derived from it, so the view stage measures each such arc at
+the port at six loads, without derates, and writes it into the timing
+views. The top's views carry the arcs from ``clk_core`` to ``fab_clk`` and
+to each ``phyN_clk``. The partition's views carry the arc from ``clk_core``
+to ``clk_phy_out`` in the same way, and every ``phy_*`` arc against the
+clock input ``clk_phy``. The view stage fails when a view lacks any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Forwarded clock, arrival at its pin from the ``clk_core`` pin (SS)
+     - top-route-17
+     - Closure round
+   * - ``fab_clk``
+     - 410.0 ps
+     - (figure from the final run)
+   * - ``phy0_clk``
+     - 267.0 ps
+     - (figure from the final run)
 
 
 NoC ring
@@ -114,52 +152,137 @@ NoC ring
 
 ``ring_out`` is ``ring_in`` delayed by exactly two ``clk_core`` cycles,
 without reset, so the ring keeps running through a core-family reset. The
-first stage sits at the west edge and the second at the east edge. The
-ring flops have an insertion delay of 350 ps from the top's ``clk_core``
-pin, which the neighbours' ring stages assume, and the ring ports have a
-budget of 470 ps on each side.
+first stage sits at the west edge and the second at the east edge, and the
+ring ports have a budget of 470 ps on each side.
+
+The neighbours' ring stages assume 350 ps of insertion at our ring flops,
+counted from the top's ``clk_core`` pin. The specification gives 350 ps as
+the ceiling for every top ``clk_core`` register, so the tree is aimed just
+under it, and the ring flops sit near the domain's mean and under 350 ps.
+Their arrivals in the final layout are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring flops, from the ``clk_core`` pin
+     - Least
+     - Mean
+     - Largest
+   * - SS
+     - (figure from the final run)
+     - (figure from the final run)
+     - (figure from the final run)
+   * - FF
+     - (figure from the final run)
+     - (figure from the final run)
+     - (figure from the final run)
+
+
+Power and IR drop
+-----------------
+
+The static drop limit of 3% per rail is shared out as 1.5% in each
+partition and 1.5% at the top, since the drops of the two levels add. Each
+level's figure comes from its own whole sign-off run. The top's analysis
+counts each bank at 2 mW and each partition at its own workload power,
+drawn at the partition's M6 supply pins. The figures below are from the
+signed-off runs of the first sign-off, port-signoff-3 and top-signoff-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at the workload
+     - Static drop, worst rail
+     - Run
+   * - ``rlb_port``, each
+     - 5.08 mW
+     - 0.46%
+     - port-signoff-3
+   * - ``rlb_top``, partitions and banks included
+     - 83.4 mW (banks 32 mW, partitions 20.3 mW)
+     - 1.32%
+     - top-signoff-2
+   * - ``rlb_port``, each, closure round
+     - (figure from the final run)
+     - (figure from the final run)
+     - (figure from the final run)
+   * - ``rlb_top``, closure round
+     - (figure from the final run)
+     - (figure from the final run)
+     - (figure from the final run)
+
+The supply pins are on M6 at the partition and on M7 at the top, in strap
+pairs at a 10.8 um pitch centred on the core.
 
 
 Views handed over
 -----------------
 
+``make views-port`` and ``make views-top`` build each level's abstract and
+timing views, and ``make handoff`` gathers every view of both levels in
+``build/handoff/``, with the partition's port budgets and the listing of
+crossing register pairs. Each view comes from the level's final layout.
+
 .. list-table::
    :header-rows: 1
+   :widths: 20 40 40
 
    * - View
-     - ``rlb_port``
-     - ``rlb_top``
+     - Contents
+     - Left out
    * - GDS
-     - Yes
-     - Yes, with the partitions merged
+     - The partition's layout, and the top's with the four partitions
+       merged from their own GDS
+     - The banks' cells are empty, since the kit ships the bank as an
+       abstract alone
    * - LEF abstract
-     - Yes
-     - Yes
-   * - Liberty, slow, typical and fast corners
-     - Yes
-     - Yes
+     - Die, pins, and an obstruction over the die on every routing layer
+       of the level (M1 to M6 for the partition, M1 to M7 for the top)
+     - All inside wiring. The chip routes over the block on the layers
+       above
+   * - Liberty, SS, TT and FF
+     - A timing model of the level in ``func`` at that corner, from its
+       extraction, with the forwarded clocks' arcs written in
+     - ``shift``, driving cells at the pins (the chip's own drivers
+       count), and at the top the ``set_max_delay`` bounds on the ``pclk``
+       crossings and the reset inputs, so that view is tighter than the
+       layout. The bank arcs rest on the bank's typical-only timing view
+       with a doubled derate and are estimates
    * - Netlist
-     - Yes
-     - Yes
-   * - SPEF, slow, typical and fast corners
-     - Yes
-     - Yes
-   * - SDC, modes ``func`` and ``shift``
-     - Yes
-     - Yes
+     - The routed netlist, the top's after its ECO stage, with the
+       partitions and banks as instances
+     -
+   * - SPEF
+     - One extraction with the kit's rules, used at every corner
+     - The inside of the partitions and banks at the top
+   * - SDC, ``func`` and ``shift``
+     - The level's own constraints, by clock and interface
+     - Budgets that count from a clock's mean register arrival call the
+       procedure ``at_mean_arrival``, which the sign-off command's SDC
+       helpers provide. A chip flow without it takes those budgets from the
+       table below
+   * - Partition port budgets
+     - The partition's budgets as SDC and as a table, by mode and port
+       group
+     -
+   * - Crossing listing
+     - Every crossing register pair with its clock arrival difference, at
+       SS and FF, from flat timing of both levels
+     -
 
-The Makefile builds every view from a clean checkout. The partition's
-layout flow writes its GDS, abstract, netlist, Liberty and SPEF
-(``make views-port``), and its first layout has been taken that far. The
-top's views are not built yet, and no view has passed sign-off yet.
+The views handed over come from the final layouts of (figure from the final
+run), which each level's whole sign-off run judges.
 
 
 Partition port budgets
 ----------------------
 
-The partition's port budgets are derived from the top's and count from the
-partition's mean clock arrival at its registers. They are input and output
-delays in ps at the slow corner.
+The partition's budgets are derived from the top's in Ashikaga-RLB plan,
+section Partition port budgets. Top-facing ports on ``clk_core`` count from
+the partition's mean register arrival, PHY ports from the ``clk_phy`` port,
+and ``clk_phy_out`` from the ``clk_core`` pin. They are input and output
+delays in ps, the same at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -171,69 +294,49 @@ delays in ps at the slow corner.
      - Input min
      - Output min
    * - ``rx_``, ``tx_``, ``cfg_``, ``stat_``, resets, test
-     - ``clk_core``
+     - ``clk_core``, mean register arrival
      - 620
      - 620
-     - -45
-     - -70
+     - -15
+     - -20
    * - ``phy_rx_``
-     - ``clk_phy``
+     - ``clk_phy`` port
      - 1,530
      -
-     - -100
+     - 0
      -
    * - ``phy_tx_``
-     - ``clk_phy``
+     - ``clk_phy`` port
      -
      - 1,630
      -
      - 0
    * - ``clk_phy_out``
-     - ``clk_core`` at its pin
+     - ``clk_core`` pin
      -
      - 777
      -
      - 0
+   * - Every port but ``clk_phy_out``, ``shift``
+     - Mean register arrival of its clock
+     - 5,000
+     - 5,000
+     - 0
+     - 0
+   * - ``clk_phy_out``, ``shift``
+     - ``clk_core`` pin
+     -
+     - 4,615
+     -
+     - 0
 
-On ``clk_core`` the top's share of the 913 ps left after setup uncertainty
-is 620 ps: 100 ps of hierarchy skew, 70 ps of clock-to-output of the top's
-flop, 390 ps for up to 300 um of repeated wire across the band and 60 ps for
-the top's pin buffer and setup. That leaves 293 ps to the partition, whose
-pin register and buffer need about 100 ps. The minimum of -70 ps is the top's
-clock-to-output at the fast corner (25 ps) and wire (5 ps) less the 100 ps
-skew target. On the partition's inputs it is -45 ps, because the first routed
-partition could not meet hold on its top-facing inputs at -70 ps and still
-meet setup at the slow corner (run port-route-9). The top therefore brings
-each clk_core input of a partition no earlier than 45 ps before that
-partition's mean register arrival at the fast corner in ``func``, and no
-earlier than that arrival in ``shift``, whose minimum is 0. With the full
-100 ps of hierarchy skew this asks 25 ps of wire and buffers past the top's
-clock-to-output. The top's routed stage measures the budget itself: the least
-data arrival at each partition input less the partition's clock pin arrival
-and its own mean insertion, and it stops when a budget is missed.
+The top holds its side of each budget. Its routed stage measures every
+partition input against the minimum, as the least data arrival less the
+partition's clock pin arrival and its own mean insertion, and stops when one
+is missed.
 
-On the PHY ports the top's budget is 1,500 ps against ``phyN_clk`` at its
-pin, plus 30 ps for the top's port buffer and strip wire. The partition's
-own ``clk_phy`` tree may take 100 ps from its pin, which the output budget
-credits and the input budget does not. The partition therefore holds its
-PHY inputs 100 ps late against its pin clock. The top's PHY budget holds as
-long as the partition's ``clk_phy`` tree stays within 100 ps of its pin. In
-mode ``shift`` every port has 5 ns with a minimum of 0, except
-``clk_phy_out``. In shift it carries ``clk_core``, whose falling edge leaves at
-half the period, so its output delay is 4,615 ps against ``clk_core`` at its
-pin (half the period less 300 ps of uncertainty and the 85 ps shift loop budget
-without the top's buffer).
-
-``clk_phy_out`` leaves the partition as data of ``clk_core``. Its output
-delay of 777 ps is the period less 28 ps of setup uncertainty and 135 ps,
-which is the 160 ps loop budget of the plan less the 25 ps of the top's loop
-buffer and its wire.
-
-These budgets rest on estimates of wire and tree delay. The project's flat
-timing (``make flat-timing``) reads both levels' netlists and extractions
-together and times every path across the boundary with the real clock
-arrivals on both sides; its figures for each layout it ran on are in
-``runs/``. The partition's timing views carry the arc from ``clk_core`` to
-``clk_phy_out``, measured at the port at six loads and written in by the
-view script, since the model writer leaves out an output that carries a
-clock.
+These budgets rest on estimates of wire and tree delay. Our flat timing
+reads both levels' netlists and extractions together and times every path
+across the boundary with the real clock arrivals on both sides. It passed on
+the layouts of the first sign-off (own-checks-17) and its figures for the
+final layouts are (figure from the final run).
