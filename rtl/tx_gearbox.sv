@@ -26,7 +26,7 @@ module tx_gearbox
   logic                 sending;
   logic [2:0]           send_index;
   logic                 start;
-  logic                 discard;
+  logic                 head_continues;
   logic                 early_clk;
   logic [BEAT_BITS-1:0] early;
   logic [PHY_BITS-1:0]  word;
@@ -38,14 +38,16 @@ module tx_gearbox
   // Beat 0 leaves the queue when phase is 2, so that after the two build
   // stages beat k sits in the build output register while phase equals k mod 4.
   // The eight beats then leave on consecutive cycles and word 1 follows word 0
-  // on the next clk_phy edge. A head beat that does not start a flit is
-  // dropped so that framing recovers after a protocol fault.
+  // on the next clk_phy edge. A head beat that is not a beat 0 fills the next
+  // place of the flit being sent, or is dropped between flits so that framing
+  // recovers after a protocol fault. A beat 0 never fills a place, so a short
+  // flit leaves with filler and an inverted CRC, and the next flit stays whole.
   assign start = ~sending & (phase == 2'd2) & head_present & head_first;
-  assign discard = ~sending & head_present & ~head_first;
+  assign head_continues = head_present & ~head_first;
   assign issue = start | sending;
   assign issue_index = send_index;
-  assign issue_missing = sending & ~head_present;
-  assign pop = start | discard | (sending & head_present);
+  assign issue_missing = sending & ~head_continues;
+  assign pop = start | head_continues;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
