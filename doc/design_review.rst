@@ -5,11 +5,14 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and the plan was fixed where a case failed. A
 second reading of the plan against the requirements gave the cases R1 to
 R6, and the protocol models later found the faults P1 to P4 in the receive
-rules. No requirement was eased. The last column names the testbench run or
-flow run that covers each row, and says so where it is not built or not run
-yet. The full-RTL runs named there are the eleven testbench runs on the
-complete RTL in the simulator in four states (seed 1), made after the
-register fix in row 7. Earlier runs with a behavioural stand-in for the
+rules. A review of the signed-off layouts and their run records gave the
+cases L1 to L4 of the closure round, and the testbench's known weaknesses
+are the rows under Testbench. No requirement was eased. The last column
+names the testbench run or flow run that covers each row, and says so where
+it is not built or not run yet. The full-RTL runs named there are the
+testbench runs on the complete RTL in the simulator in four states
+(seed 1), made after the register fix in row 7, which each level's whole
+sign-off runs again. Earlier runs with a behavioural stand-in for the
 reorder unit are not counted here.
 
 .. list-table::
@@ -30,10 +33,11 @@ reorder unit are not counted here.
      - Eight slice columns, one for each beat, so that only the 64-bit beat
        buses and the ring cross the band. The band height comes from a
        track count.
-     - The outline plan's track count (band at least 51.84 um) and the top's
-       first global route in the first placement run, whose busiest cut used
-       60% of the free tracks with no overflow. That top used a stand-in for
-       the reorder unit, so the run is repeated on the full RTL.
+     - The outline stage's track count: 1,044 wires across the busiest
+       cut, a band floor of 51.30 um against a band of 90.18 um. Every
+       routed top on the complete RTL had no global route overflow
+       (top-route-11 to top-route-17), and the routing group of the top's
+       whole sign-off passed (top-signoff-2).
    * - 2
      - The partition link runs at exactly line rate, so one assembly
        register per port stalls when four lanes finish same-parity flits
@@ -122,9 +126,9 @@ reorder unit are not counted here.
      - The partition's view stage checks every ``phy_*`` port for its
        ``clk_phy`` arcs. All three corner views of the routed partition
        pass, and a copy with one arc moved to ``clk_core`` fails.
-       The top's early sign-off run, with the partition views present,
-       passed its check for unconstrained endpoints. Flat timing has not
-       run yet.
+       The top's whole sign-off, with the partition views, passed its
+       unconstrained-endpoint check (top-signoff-2), and flat timing across
+       both levels passed in both modes at SS and FF (own-checks-17).
    * - 10
      - At line rate each cycle of ``fab_rx_ready`` low costs a window slot
        until the lanes idle, and a full window drops flits.
@@ -169,13 +173,14 @@ reorder unit are not counted here.
        together with the hierarchy and divided-clock skews.
      - None
      - Not a fault. The insertion delays are ceilings and the skews bind,
-       which meets every stated bound. The ring flops stay at 350 ps.
-     - Clock tree reports and the crossing-pair listing at both levels.
-       The partition's flow stops when its crossing registers of
-       ``clk_core`` and ``clk_phy`` lie more than 80 ps apart. In run
-       port-route-11 they lay at most 63.0 ps apart at the slow corner and
-       35.9 ps at the fast corner. Not run at the top, and flat timing has
-       not run yet.
+       which meets every stated bound. The ring flops sit just under
+       350 ps (row L2).
+     - Our clock figures and crossing-pair listing on flat timing of both
+       levels. On the layouts of the first sign-off every pair lay within
+       its target (largest 50.7 ps between ``clk_core`` and ``clk_half``,
+       68.2 ps between ``clk_core`` and ``clk_phy``, 14.8 ps through the
+       hierarchy) and every register under its ceiling (own-checks-17).
+       Final layouts: (figure from the final run).
    * - R1
      - A restart flit overtaken on another lane by the next flit of its
        session. Under a rule that a restart flag always resets the state,
@@ -282,3 +287,195 @@ reorder unit are not counted here.
        ``reorder_pipeline`` passes with the fix. Testbench run
        ``test=window`` passes and prints ``release_cycle_drops``, the number
        of such arrivals dropped and recovered (1 in its run).
+
+
+Closure round
+-------------
+
+The signed-off layouts of both levels and their run records were read
+against the requirements and the plan, and a probe of the partition's
+testbench found one more case. Each fix below is in the plan, the
+interfaces or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - The plan kept the top's ``clk_half`` registers at 350 ps or later,
+       which no requirement asks for. In the signed-off top they arrived at
+       a mean of 349.2 ps against 310.7 ps for ``clk_core`` (own-checks-17),
+       so every ``clk_core`` to ``clk_half`` transfer, the receive flit
+       buffers into the banks among them, needed some 40 ps of hold padding
+       at FF, and the transfers the other way gave up as much setup at SS.
+       The partition carried 3,325 hold cells in 11,679, 62% of them at its
+       ports, whose hold windows assumed the full 100 ps of hierarchy skew.
+       The top grew from 39,821 synthesized cells to 79,709 routed, by
+       27,006 repair cells, 9,331 hold cells and 1,781 port buffers
+       (cells-by-class).
+     - Serious
+     - The floor is withdrawn. ``clk_half`` is balanced to its ``clk_core``
+       partners at FF (equal means), at most 420 ps. In the partition the
+       ``clk_core`` registers are balanced to their ``clk_phy`` partners
+       (equal means at SS within 8 ps). The PHY budgets count from the
+       ``clk_phy`` port, and the top-facing hold budgets come from the
+       top's measured arrivals (-15 ps in, -20 ps out). Scan chains are
+       stitched clock by clock within each stripe at both levels. The
+       top's hold repair may use delay cells next to its ports, since
+       every top port budget leaves 400 ps or more of setup at SS. The top
+       is sized from its placed cells (row L3).
+     - Our clock check holds the ``clk_half`` mean within 10 ps of the
+       ``clk_core`` mean at FF, and fails on a bad case 30 ps apart. Cells
+       by class and stage per level, before and after (cells-by-class):
+       hold cells (figure from the final run). Crossing-pair listing and
+       both levels' whole sign-off: (figure from the final run).
+   * - L2
+     - The integration notes put the ring flops at 350 ps, which the
+       neighbours' ring stages assume, but the signed-off top clocked its
+       ``clk_core`` registers at 301.5 to 332.9 ps (own-checks-17), so the
+       ring flops could clock up to 48 ps earlier than the neighbours
+       assume.
+     - Serious
+     - The ``clk_core`` tree is aimed just under the 350 ps ceiling (mean
+       335 ps on placement estimates), with the ring flops near the
+       domain's mean and under 350 ps. The clock figures give the ring
+       flops a row of their own, and the integration notes give their
+       arrivals at SS and FF.
+     - Our clock check judges every top ``clk_core`` register and ring flop
+       against 350 ps, and fails on a bad case with a register over it.
+       Ring flop arrivals, least, mean and largest at SS and FF: (figure
+       from the final run).
+   * - L3
+     - The plan did not say at which stage utilization is read. The
+       signed-off top was at 58.0% placed against 52%, because its outline
+       was sized from the synthesized cells, and our utilization check
+       judged the routed figures (67.9% and 65.3%), which hold the padding
+       of row L1.
+     - Serious
+     - Utilization is read on the placed design, after placement and its
+       repair and before the clock tree, counting taps and, at the top,
+       the banks, over the top's area. The routed figure is reported beside
+       it. The outline is derived from the top's placed cells at 52% (24%
+       growth allowed, 21.4% measured in top-route-17) around the partition
+       as hardened: 284.256 x 142.02 um (40,370 um2), 51.7% estimated. The
+       die-area goals joined the limits (partition 3,090 to 3,280 um2, top
+       38,500 to 41,000 um2).
+     - Our utilization check on the placed layouts, which fails on a bad
+       case of a placed partition at 75%: (figure from the final run). The
+       goals group of each level's whole sign-off: (figure from the final
+       run).
+   * - L4
+     - A flit of fewer than eight beats on ``tx_``, with the next flit's
+       beat 0 less than 11 ``clk_core`` cycles after its own, was completed
+       with the next flit's first beats under a good CRC, so the far end
+       could accept a flit made of two. A probe of the partition's
+       testbench, with the next beat 10 cycles after beat 0, showed it. The
+       top never sends such a flit.
+     - Minor
+     - A beat 0 never fills a place in another flit. The short flit leaves
+       spoiled, with the complement of its CRC so that the far end drops
+       it, and the next flit leaves whole (Ashikaga-RLB interfaces, section
+       Transmit beats out of rule).
+     - Partition bench run ``transmit``: short flits of 1 to 7 beats, each
+       followed by a whole flit whose beat 0 comes 1 to 10 cycles after the
+       short flit's, from every lane phase. Every short flit must leave
+       spoiled and every next flit whole with a good CRC.
+       Open as ``bench-tx-missing-beats`` until that run passes in a whole
+       sign-off of the partition: (figure from the final run).
+
+
+Testbench
+---------
+
+These rows are the testbench's known weaknesses. A row still open keeps
+its name from the list of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - ``bench-skid-overflow``
+     - No run of the top overflows a partition's receive skid, so the
+       overflow count and the probe that an overflow sets are never reached
+       from the top's pins.
+     - Minor
+     - None in the design. The top keeps ``rx_ready`` at 1 at line rate by
+       design, which row 2 requires.
+     - Partition bench run ``skid`` overflows the skid from the
+       partition's own pins and checks every whole-flit drop and
+       ``stat_rx_overflow`` pulse. Model run ``probe_on_drop`` covers the
+       probe (row P2). Open.
+   * - ``bench-spray-choice``
+     - Sign-off's bench sees only the top's pins, where a choice among free
+       ports by unequal ``tx_level`` cannot be told apart.
+     - Minor
+     - The top bench judges every spray choice from the pins: the port is
+       enabled, its stage took no flit on the three ``clk_half`` edges
+       before, and where every enabled port is busy or idle the flit goes
+       to the lowest idle port. A checker bound into each partition by the
+       bench's file list judges the choice by ``tx_level``, in the
+       simulator on the hierarchical RTL, since sign-off's bench may not
+       reach inside the design.
+     - Top bench run ``restart`` sweeps all fifteen enable masks with second
+       flits 1 to 12 ``clk_half`` cycles behind the first. The boundary
+       checker runs with the top bench on the hierarchical RTL in the
+       simulator and Verilator. Open for the choice by ``tx_level`` under
+       sign-off's bench.
+   * - ``bench-loose-runs``
+     - Runs ``core_reset`` and ``window`` and the pulse half of
+       ``two_sources`` check order, payload, no duplicate and final
+       delivery, but not each drop against the reference model.
+     - Minor
+     - None yet. The reference model releases a flit at once and cannot
+       follow the window-edge timing under backpressure.
+     - The three runs as they stand. Open.
+   * - Session wrap
+     - No run took a partner through more than one session change for a
+       source or wrapped the 4-bit session number.
+     - Minor
+     - Closed. A source now goes through 18 resets of its own, and another
+       through the integration notes' limit of 7 resets without a flit and
+       then 8 more.
+     - Top bench run ``restart``: every session of the first source is
+       delivered from 0 in order after the wrap. The second source's next
+       session is delivered after 7 resets, and after 8 more its flits are
+       dropped as older, counted in RX_DROP_OLD and never requested.
+   * - Reset against an APB acknowledge
+     - No run let a core reset start after the core side had acknowledged
+       an access and before the ``pclk`` side took the acknowledge, and the
+       specification gave no outcome for it.
+     - Minor
+     - Closed. The outcome is specified in Ashikaga-RLB interfaces, section
+       APB access: normal completion or ``apb_pslverr``, depending on which
+       the ``pclk`` side sees first, with a write in force either way.
+     - Top bench run ``apb_reset`` ends with 88 core-side accesses against a
+       core reset that falls at steps through each access and after it.
+   * - ``presetn`` pulses under sign-off
+     - The top bench's run ``presetn_pulse`` was not among the twelve runs
+       that sign-off and CI run.
+     - Minor
+     - Closed. Run ``apb`` goes on with its steps (core-side pulse sweep,
+       ``presetn`` pulses of 0.3 to 45 ns after refused writes, a write
+       refused as ``rst_n`` falls, overlapping ``rst_n`` and ``presetn``
+       pulses). ``presetn_pulse`` stays as a run of its own.
+     - Top bench run ``apb``, which fails with 16 mismatches when the held
+       write flag's reset is taken out of the APB side.
+   * - Partition mutants
+     - Two mutants of the partition survive: slot 6 of the receive skid
+       clocked on the inverted clock, and the receive gearbox's cut flag
+       inverted in its hold cycles.
+     - Minor
+     - None. Neither changes a port in a zero-delay simulation, so no test
+       at the ports can tell them apart.
+     - Mutant group of the partition's whole sign-off (port-signoff-3, 28
+       of 30 caught). Final run: (figure from the final run).
