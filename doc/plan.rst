@@ -83,11 +83,13 @@ comes nearest, so the design is built at ``NUM_PEERS`` = 32 with the
 The partition does not depend on ``NUM_PEERS`` and came out at well under
 half its estimate, mostly its 3,425 registers. The top came out at twice its
 estimate, with 4,096 receive buffer registers, a 1,024-bit bank-write select
-and the reorder state of 32 sources. From synthesis to the final layout the
-first sign-off grew by tree, hold, port and repair cells, the top's count
-doubling. The closure round cuts the hold padding at its causes (Clock tree,
-Partition port budgets), and each level's cells are counted by class at
-every stage in the run records. Fill and taps are left out of every count.
+and the reorder state of 32 sources. From synthesis to the final layout of
+the first sign-off the top doubled, by 27,006 repair cells, 9,331 hold
+cells, 1,781 port buffers and 755 tree buffers, and the partition grew by
+3,325 hold cells and a few hundred others (cells-by-class). The closure
+round cuts the hold padding at its causes (Clock tree, Partition port
+budgets) and sizes the top from its placed cells (Outline). Fill and taps
+are left out of every count.
 
 Partition units
 ~~~~~~~~~~~~~~~
