@@ -555,7 +555,7 @@ closure round it finds the figures below.
      - 1,775.0 um2
      - 7,791.6 um2
    * - Growth through placement and its repair
-     - none, the outline stays as hardened
+     - not counted, the partition places within a point of its target
      - 24% allowed (21.4% in top-route-17)
    * - Banks, 16 of 8.36 x 33.60 um
      -
