@@ -749,7 +749,8 @@ module rlb_tb;
 
   // RUN: CORE RESET
   // rst_n alone, four times in mid-traffic at different word phases, with link partners that
-  // keep running. APB reads run throughout.
+  // keep running. APB reads run throughout. After each reset's shadow every arrival goes to
+  // the reference model, whose deliveries and drop counts the design must match.
   bit     poll_stop = 1'b0;
   int     poll_errors_in_reset = 0;
 
@@ -789,7 +790,6 @@ module rlb_tb;
     configure(5'd6, 16'd64, 4'hF);
     add_source(1);
     add_source(2);
-    rx.exact = 1'b0;
     tx.frame_errors_allowed = 4;
     rx_ids = {1, 2};
     rx_cumulative = {50, 100};
@@ -824,6 +824,8 @@ module rlb_tb;
     expect_counter(ADDR_RX_CRC_ERRORS, 0, "RX_CRC_ERRORS");
     expect_counter(ADDR_RX_OVERFLOW, 0, "RX_OVERFLOW");
     expect_counter(ADDR_RX_HEADER_ERRORS, 0, "RX_HEADER_ERRORS");
+    expect_counter(ADDR_RX_DROP_OLD, rx.model.drop_old, "RX_DROP_OLD since the last core reset");
+    expect_counter(ADDR_RX_DROP_WINDOW, rx.model.drop_window, "RX_DROP_WINDOW since the last core reset");
     expect_counter(ADDR_TX_FLITS, fab_tx_count - tx_count_at_reset, "TX_FLITS");
     begin
       logic [31:0] frames;
@@ -982,6 +984,7 @@ module rlb_tb;
     configure(5'd3, 16'd64, 4'hF);
     add_source(2);
     add_source(11);
+    rx.bounding = 1'b1;
     rx_ids = {2, 11};
     rx_cumulative = {50, 100};
     fab_tx_destinations = {5'd2, 5'd11};
@@ -1015,6 +1018,7 @@ module rlb_tb;
     read_register(ADDR_RX_DROP_WINDOW, drops_after);
     figure("pulse_window_drops", longint'(16'(drops_after - drops_before)));
     expect_counter(ADDR_RX_OVERFLOW, 0, "RX_OVERFLOW");
+    check_drop_bounds();
   endtask
 
   // RUN: WINDOW
@@ -1030,6 +1034,7 @@ module rlb_tb;
     configure(5'd5, 16'd48, 4'hF);
     add_source(6);
     rx.exact = 1'b0;
+    rx.bounding = 1'b1;
     rx_ids = {6};
     rx_cumulative = {100};
     fab_tx_destinations = {5'd6};
@@ -1074,6 +1079,15 @@ module rlb_tb;
     end
     read_register(ADDR_RX_DROP_WINDOW, drops);
     figure("release_cycle_drops", longint'(16'(drops[15:0] - drops_before[15:0])));
+    check_drop_bounds();
+  endtask
+
+  task automatic check_drop_bounds();
+    logic [31:0] window_drops;
+    logic [31:0] old_drops;
+    read_register(ADDR_RX_DROP_WINDOW, window_drops);
+    read_register(ADDR_RX_DROP_OLD, old_drops);
+    rx.check_bounds(window_drops[15:0], old_drops[15:0]);
   endtask
 
   // RUN: ERRORS

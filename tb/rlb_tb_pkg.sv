@@ -7,6 +7,10 @@ package rlb_tb_pkg;
   localparam int RTX_WAIT_CYCLES = 128;   // clk_core cycles a queued request may still be leaving after fab_rtx_ready was low
   localparam int TIE_CYCLES = 16;         // arrivals this close may be granted in either order
   localparam int MAX_REPORTS = 40;
+  localparam int BOUND_EARLY = 10;        // clk_core cycles from word 1 on a lane to its grant and a release's delivery, at least
+  localparam int BOUND_LATE = 40;         // clk_core cycles from word 1 on a lane to the latest delivery it can see
+  localparam int BOUND_FLIGHT = 6;        // flits released and not yet shown on fab_rx
+  localparam int BOUND_GRANT = 16;        // clk_core cycles by which an arrival on another lane can be granted first
 
   // REPORTING
   longint      core_cycle = 0;
@@ -264,9 +268,37 @@ package rlb_tb_pkg;
     int unsigned frame_faults;
     longint      last_crc_cycle;
 
+    // Drop bounds under backpressure (see judge_bounds)
+    bit          bounding;
+    int          bound_source [$];
+    longint      bound_index [$];
+    longint      bound_cycle [$];
+    longint      progress_cycle [NUM_PEERS][$];
+    longint      progress_next [NUM_PEERS][$];
+    bit          accepted_sure [NUM_PEERS][longint];
+    bit          accepted_maybe [NUM_PEERS][longint];
+    longint      first_arrival [NUM_PEERS][longint];
+    int unsigned copies_judged [NUM_PEERS][longint];
+    bit          bound_resend [$];
+    byte         original_verdict [NUM_PEERS][longint];   // 1 surely held, 2 surely dropped
+    bit          delivered_resend [NUM_PEERS][longint];
+    int unsigned originals_checked;
+    int unsigned sure_window;
+    int unsigned sure_old;
+    int unsigned maybe_window;
+    int unsigned maybe_old;
+    int unsigned bound_judged;
+
     function new();
       model = new();
       exact = 1'b1;
+      bounding = 1'b0;
+      sure_window = 0;
+      sure_old = 0;
+      maybe_window = 0;
+      maybe_old = 0;
+      bound_judged = 0;
+      originals_checked = 0;
       foreach (arrived_max[source]) begin
         arrived_max[source] = -1;
       end
@@ -347,8 +379,18 @@ package rlb_tb_pkg;
           if (index > arrived_max[source]) begin
             arrived_max[source] = index;
           end
+          if (bounding) begin
+            bound_source.push_back(source);
+            bound_index.push_back(index);
+            bound_cycle.push_back(core_cycle);
+            bound_resend.push_back(header.resend);
+            if (!first_arrival[source].exists(index)) begin
+              first_arrival[source][index] = core_cycle;
+            end
+          end
         end
       end
+      judge_bounds(core_cycle);
       if (!exact) begin
         return;
       end
@@ -440,7 +482,138 @@ package rlb_tb_pkg;
       end else if (!crc_good(flit)) begin
         fail($sformatf("delivered flit carries a wrong CRC field: %s", flit_text(flit)));
       end
+      if (bounding) begin
+        delivered_resend[source][delivered_next[source]] = header.resend;
+        compare_original(source, delivered_next[source]);
+      end
       delivered_next[source]++;
+      progress_cycle[source].push_back(core_cycle);
+      progress_next[source].push_back(delivered_next[source]);
+      judge_bounds(core_cycle);
+    endfunction
+
+    // DROP BOUNDS
+    // Under backpressure the reference model's instant release cannot follow the window, so
+    // in these runs each arrival is judged against a range of expected numbers instead: at
+    // least the next number owed to the fabric BOUND_EARLY cycles after its word 1 reached
+    // the lane (a flit shown by then was released before the grant), and at most
+    // the one owed BOUND_LATE clk_core cycles later plus BOUND_FLIGHT flits released but not
+    // yet shown, and never past a number of which no copy had arrived BOUND_GRANT cycles
+    // after it. An arrival whose verdict is the same over the whole range is a certain
+    // drop beyond the window (RX_DROP_WINDOW), a certain old or duplicate drop (RX_DROP_OLD,
+    // a duplicate being a number with a copy surely held before), or a certain hold; any
+    // other arrival may be either drop or held. The counters must lie within the bounds.
+    function longint owed_at(int source, longint cycle);
+      longint owed;
+      owed = -1;
+      foreach (progress_cycle[source][index]) begin
+        if (progress_cycle[source][index] <= cycle) begin
+          owed = progress_next[source][index];
+        end
+      end
+      return owed;
+    endfunction
+
+    // The copy delivered shows the fate of the original: a surely held original is the copy
+    // delivered, and a surely dropped one is delivered as a resend
+    function void compare_original(int source, longint index);
+      if (!original_verdict[source].exists(index) || !delivered_resend[source].exists(index)) begin
+        return;
+      end
+      originals_checked++;
+      if (original_verdict[source][index] == 1 && delivered_resend[source][index]) begin
+        fail($sformatf("source %0d flit %0d: the original was surely held by the receive rules, but a resend was delivered",
+                       source, index));
+      end
+      if (original_verdict[source][index] == 2 && !delivered_resend[source][index]) begin
+        fail($sformatf("source %0d flit %0d: the original was surely dropped by the receive rules, but it was delivered",
+                       source, index));
+      end
+    endfunction
+
+    function void judge_bounds(longint now);
+      int     source;
+      longint index;
+      longint low;
+      longint high;
+      longint arrived_by;
+      bit     original;
+      byte    verdict;
+      while (bound_cycle.size() != 0 && (now < 0 || bound_cycle[0] + BOUND_LATE < now)) begin
+        source = bound_source.pop_front();
+        index = bound_index.pop_front();
+        original = !bound_resend.pop_front();
+        low = owed_at(source, bound_cycle[0] + BOUND_EARLY);
+        high = owed_at(source, bound_cycle[0] + BOUND_LATE);
+        arrived_by = bound_cycle.pop_front() + BOUND_GRANT;
+        verdict = 0;
+        bound_judged++;
+        if (low < 0 || high < 0) begin
+          maybe_window++;
+          maybe_old++;
+          accepted_maybe[source][index] = 1'b1;
+          continue;
+        end
+        high = high + BOUND_FLIGHT;
+
+        // Nothing is released before it arrives, and a first copy is not released before
+        // its own grant
+        for (longint number = low; number < high; number++) begin
+          if (!first_arrival[source].exists(number) || first_arrival[source][number] > arrived_by) begin
+            high = number;
+            break;
+          end
+        end
+        if (!copies_judged[source].exists(index)) begin
+          copies_judged[source][index] = 0;
+        end
+        if (copies_judged[source][index] == 0 && index < high) begin
+          high = index;
+        end
+        copies_judged[source][index]++;
+        if (index < low) begin
+          sure_old++;
+          verdict = 2;
+        end else if (index >= high + WINDOW) begin
+          sure_window++;
+          verdict = 2;
+        end else if (index >= high && index < low + WINDOW) begin
+          if (accepted_sure[source].exists(index)) begin
+            sure_old++;
+            verdict = 2;
+          end else if (accepted_maybe[source].exists(index)) begin
+            maybe_old++;
+          end else begin
+            accepted_sure[source][index] = 1'b1;
+            verdict = 1;
+          end
+        end else begin
+          maybe_old++;
+          if (index >= low + WINDOW) begin
+            maybe_window++;
+          end
+          accepted_maybe[source][index] = 1'b1;
+        end
+        if (original && verdict != 0) begin
+          original_verdict[source][index] = verdict;
+          compare_original(source, index);
+        end
+      end
+    endfunction
+
+    // The drop counters of a run with no core reset against the bounds
+    function void check_bounds(int unsigned window_drops, int unsigned old_drops);
+      judge_bounds(-1);
+      note($sformatf("drop bounds over %0d arrivals: RX_DROP_WINDOW %0d within %0d to %0d, RX_DROP_OLD %0d within %0d to %0d, %0d originals judged by the copy delivered",
+                     bound_judged, window_drops, sure_window, sure_window + maybe_window,
+                     old_drops, sure_old, sure_old + maybe_old, originals_checked));
+      if (window_drops < sure_window || window_drops > sure_window + maybe_window) begin
+        fail($sformatf("RX_DROP_WINDOW %0d outside the bounds %0d to %0d", window_drops, sure_window,
+                       sure_window + maybe_window));
+      end
+      if (old_drops < sure_old || old_drops > sure_old + maybe_old) begin
+        fail($sformatf("RX_DROP_OLD %0d outside the bounds %0d to %0d", old_drops, sure_old, sure_old + maybe_old));
+      end
     endfunction
 
     function void on_delivery(flit_t flit);
