@@ -1222,16 +1222,22 @@ module rlb_port_tb;
       end
     end
 
-    // Followed at once by a flit, which with the short one is not specified,
-    // and then a flit given to the idle partition, which leaves as given
+    // The next flit's beat 0 sooner, 1 to 10 cycles after the short flit's,
+    // from every lane phase. None of its beats may fill the short flit, which
+    // leaves spoiled, and the next flit leaves whole with a good CRC.
     for (int beats = 1; beats < 8; beats++) begin
-      flit = random_flit();
-      queue_tx_expect(flit, '0, 1'b0, LANE_UNSPECIFIED, 0);
-      queue_tx_beats(flit, 12'($urandom()), 1'($urandom()), 0, beats, 1'b1);
-      queue_tx_beats(random_flit(), 12'($urandom()), 1'($urandom()), 0, 8, 1'b1);
-      queue_tx_gap(FAULT_IDLE);
-      queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
-      queue_tx_gap(FAULT_IDLE + $urandom_range(3));
+      for (int next = beats; next <= 10; next++) begin
+        for (int wait_phase = 0; wait_phase < 4; wait_phase++) begin
+          flit = random_flit();
+          seq = 12'($urandom());
+          restart = 1'($urandom());
+          queue_tx_expect(flit, seq, restart, LANE_SPOILED, beats);
+          queue_tx_beats(flit, seq, restart, 0, beats, 1'b1);
+          queue_tx_gap(next - beats);
+          queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+          queue_tx_gap(FAULT_IDLE + wait_phase);
+        end
+      end
     end
     wait_tx_drained();
   endtask
