@@ -348,8 +348,8 @@ interfaces or the flow.
        arrivals at SS and FF.
      - Our clock check judges every top ``clk_core`` register and ring flop
        against 350 ps, and fails on a bad case with a register over it.
-       Ring flop arrivals, least, mean and largest at SS and FF: (figure
-       from the final run).
+       Ring flop arrivals, least, mean and largest at SS and FF:
+       (figure from the final run).
    * - L3
      - The plan did not say at which stage utilization is read. The
        signed-off top was at 58.0% placed against 52%, because its outline
@@ -366,9 +366,9 @@ interfaces or the flow.
        die-area goals joined the limits (partition 3,090 to 3,280 um2, top
        38,500 to 41,000 um2).
      - Our utilization check on the placed layouts, which fails on a bad
-       case of a placed partition at 75%: (figure from the final run). The
-       goals group of each level's whole sign-off: (figure from the final
-       run).
+       case of a placed partition at 75%: (figure from the final run).
+       The goals group of each level's whole sign-off:
+       (figure from the final run).
    * - L4
      - A flit of fewer than eight beats on ``tx_``, with the next flit's
        beat 0 less than 11 ``clk_core`` cycles after its own, was completed

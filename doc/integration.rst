@@ -271,8 +271,8 @@ crossing register pairs. Each view comes from the level's final layout.
        SS and FF, from flat timing of both levels
      -
 
-The views handed over come from the final layouts of (figure from the final
-run), which each level's whole sign-off run judges.
+The views handed over come from the final layouts of these runs, which each
+level's whole sign-off run judges: (figure from the final run).
 
 
 Partition port budgets

@@ -637,8 +637,10 @@ outline above meets.
      - 40,370 um2
 
 The placed utilization that this outline gives is measured on the placed
-layouts: ``rlb_port`` (figure from the final run), ``rlb_top`` (figure from
-the final run).
+layouts.
+
+- ``rlb_port``: (figure from the final run)
+- ``rlb_top``: (figure from the final run)
 
 Band columns
 ~~~~~~~~~~~~
