@@ -383,8 +383,9 @@ interfaces or the flow.
        Transmit beats out of rule).
      - Partition bench run ``transmit``: short flits of 1 to 7 beats, each
        followed by a whole flit whose beat 0 comes 1 to 10 cycles after the
-       short flit's, from every lane phase. Every short flit must leave
-       spoiled and every next flit whole with a good CRC.
+       short flit's, from every lane phase (196 cases). Every short flit
+       must leave spoiled and every next flit exactly as given with a good
+       CRC. The run fails with 21 mismatches on the RTL before the fix.
        Open as ``bench-tx-missing-beats`` until that run passes in a whole
        sign-off of the partition: (figure from the final run).
 
@@ -433,12 +434,22 @@ its name from the list of open items.
        sign-off's bench.
    * - ``bench-loose-runs``
      - Runs ``core_reset`` and ``window`` and the pulse half of
-       ``two_sources`` check order, payload, no duplicate and final
-       delivery, but not each drop against the reference model.
+       ``two_sources`` checked order, payload, no duplicate and final
+       delivery, but not each drop against the reference model, which
+       releases a flit at once and cannot follow the window-edge timing
+       under backpressure.
      - Minor
-     - None yet. The reference model releases a flit at once and cannot
-       follow the window-edge timing under backpressure.
-     - The three runs as they stand. Open.
+     - ``core_reset`` now checks every delivery and both drop counters
+       against the model from each reset's shadow on. ``window`` and
+       ``two_sources`` judge each arrival against the range of expected
+       numbers that the pins allow, with RX_DROP_WINDOW and RX_DROP_OLD
+       between the certain and the possible drops. Arrivals whose verdict
+       depends on where the expected number stands in that range, and
+       resend copies, count only in the totals.
+     - Top bench runs ``core_reset``, ``window`` and ``two_sources``. A
+       window of seven and a duplicate that overwrites its slot are caught.
+       Open for the arrivals not judged one by one (about half in
+       ``window``, under a tenth in ``two_sources``).
    * - Session wrap
      - No run took a partner through more than one session change for a
        source or wrapped the 4-bit session number.
