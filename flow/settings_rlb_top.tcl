@@ -69,6 +69,10 @@ set phy_clock_buffers {u_phy0_clock_buffer.u_buf u_phy1_clock_buffer.u_buf u_phy
 # extracted mean, so an estimated mean of 335 ps puts the latest flop near 342 ps.
 set core_insertion_aim 335
 set insertion_tolerance 5
+# The ECO stage sets the delay buffers' thresholds on the extracted layout so that the latest
+# clk_core register, ring flops included, lands as near under the ceiling as a 3 ps reserve
+# allows
+set core_largest_aim 347
 set crossing_skew_limit 80
 set hierarchy_skew_limit 100
 

@@ -16,6 +16,95 @@ set ::clock_tree_built 1
 read_scene_constraints
 read_spef $results_dir/routed.spef
 
+# CLOCK AIMS ON THE EXTRACTED LAYOUT
+# The tree stage set its delay buffers on placement estimates, which extraction reads 15 to
+# 20 ps higher. Here each combination of thresholds on the clk_core delay buffers is tried,
+# and the one that puts the latest clk_core register nearest under the aim is kept; then
+# the clk_half delay buffers take the combination that brings the mean clk_half arrival at
+# the crossing registers nearest the clk_core one at the fast corner. The buffers keep
+# their footprint and pins, and every clock behind them moves alike, so no path but those
+# that end at a port without a forwarded clock changes its slack.
+proc threshold_combinations {cells} {
+  set combinations {{}}
+  foreach cell $cells {
+    regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_property [get_cells $cell] ref_name] -> base
+    set longer {}
+    foreach combination $combinations {
+      foreach vt {SL L R} {
+        lappend longer [concat $combination [list ${base}$vt]]
+      }
+    }
+    set combinations $longer
+  }
+  return $combinations
+}
+
+proc set_masters {cells masters} {
+  set block [ord::get_db_block]
+  foreach cell $cells master $masters {
+    set inst [$block findInst $cell]
+    set touched [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $cell] [get_lib_cells */$master]
+    $inst setDoNotTouch $touched
+  }
+}
+
+proc trim_thresholds {cells score label} {
+  if {[llength $cells] == 0} {
+    error "no $label delay buffers to trim"
+  }
+  set original [lmap cell $cells {get_property [get_cells $cell] ref_name}]
+  set best_masters $original
+  set best_score [uplevel #0 $score]
+  foreach masters [threshold_combinations $cells] {
+    set_masters $cells $masters
+    set value [uplevel #0 $score]
+    puts "$label delay buffers [lmap master $masters {lindex [split $master _] end}]: score [format %.1f $value]"
+    if {$value < $best_score} {
+      set best_score $value
+      set best_masters $masters
+    }
+  }
+  set_masters $cells $best_masters
+  puts "$label delay buffers kept as $best_masters"
+  return [list $original $best_masters]
+}
+
+set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
+set skip [concat $clock_drivers [lmap cell [get_cells -filter "ref_name == rlb_port" *] {get_full_name $cell}]]
+proc largest_core_arrival {} {
+  set_mode func_slow
+  set arrivals [register_arrivals clk_core func_slow $::skip]
+  return [lindex [arrival_range $arrivals [dict keys $arrivals]] 2]
+}
+proc core_score {} {
+  set largest [largest_core_arrival]
+  puts "latest clk_core register [format %.1f $largest] ps"
+  return [expr {$largest <= $::core_largest_aim ? $::core_largest_aim - $largest : 1000 + $largest - $::core_largest_aim}]
+}
+set_mode func_slow
+set core_crossing [crossing_registers clk_core clk_half]
+set half_crossing [crossing_registers clk_half clk_core]
+proc half_score {} {
+  set_mode func_fast
+  set core [lindex [arrival_range [register_arrivals clk_core func_fast $::skip] $::core_crossing] 1]
+  set half [lindex [arrival_range [register_arrivals clk_half func_fast $::skip] $::half_crossing] 1]
+  puts "crossing means at the fast corner: clk_core [format %.1f $core] ps, clk_half [format %.1f $half] ps"
+  return [expr {abs($half - $core)}]
+}
+set core_delays [lmap cell [get_cells clk_core_delay*] {get_full_name $cell}]
+set half_delays [lmap cell [get_cells clk_half_delay*] {get_full_name $cell}]
+set clock_swaps {}
+foreach {cells score label} [list $core_delays core_score clk_core $half_delays half_score clk_half] {
+  lassign [trim_thresholds $cells $score $label] original kept
+  foreach cell $cells from $original to $kept {
+    if {$from ne $to} {
+      lappend clock_swaps [list $cell $from $to]
+    }
+  }
+}
+
 # THRESHOLD SWAP ON SETUP MISSES
 # The routed layout stays as it is: a cell on a path that misses setup at the slow corner
 # takes the next faster threshold of the same footprint and pins, RVT to LVT to SLVT, one
@@ -87,7 +176,7 @@ proc endpoint_slack {endpoint scene path_delay} {
 }
 
 set block [ord::get_db_block]
-set swaps {}
+set swaps $clock_swaps
 set misses [find_timing_paths -path_delay max -scenes func_slow -slack_max $eco_setup_reserve -group_path_count 1000 -endpoint_path_count 1]
 puts "setup endpoints under [format %.1f $eco_setup_reserve] ps at the slow corner: [llength $misses]"
 foreach path $misses {
@@ -170,7 +259,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
 read_spef $results_dir/final.spef
 report_timing_figures $results_dir/final_timing.rpt
-set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
 set figures [report_top_clocks $results_dir/final_clocks.rpt $clock_drivers $::env(PARTITION_CLOCKS)]
 report_checks -path_delay max -scenes func_slow -format full_clock -group_path_count 3 > $results_dir/final_setup.rpt
 report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/final_hold.rpt
