@@ -878,9 +878,9 @@ module rlb_tb;
   endtask
 
   // RESET AGAINST AN ACKNOWLEDGE
-  // Core-side writes and reads with rst_n falling at steps of 1.6 ns through the access and after it,
-  // so that some resets start after the core side has carried the access out and sent
-  // its acknowledge, before the pclk side completes it. An access answered without pslverr
+  // Core-side writes and reads with rst_n falling at steps of 1.6 ns through the access
+  // and after it, so that some resets start after the core side has carried the access
+  // out and sent its acknowledge, before the pclk side completes it. An access answered without pslverr
   // while its reset had already started is such a case. A write answered without pslverr
   // is in force after the reset. One answered with pslverr is in force (carried out before
   // the reset) or not (refused), since a core reset alone keeps the configuration. SESSION
