@@ -7,10 +7,10 @@ package rlb_tb_pkg;
   localparam int RTX_WAIT_CYCLES = 128;   // clk_core cycles a queued request may still be leaving after fab_rtx_ready was low
   localparam int TIE_CYCLES = 16;         // arrivals this close may be granted in either order
   localparam int MAX_REPORTS = 40;
-  localparam int BOUND_EARLY = 10;        // clk_core cycles from word 1 on a lane to its grant and a release's delivery, at least
+  localparam int BOUND_EARLY = 10;        // least clk_core cycles from word 1 on a lane to a grant and delivery
   localparam int BOUND_LATE = 40;         // clk_core cycles from word 1 on a lane to the latest delivery it can see
   localparam int BOUND_FLIGHT = 6;        // flits released and not yet shown on fab_rx
-  localparam int BOUND_GRANT = 16;        // clk_core cycles by which an arrival on another lane can be granted first
+  localparam int BOUND_GRANT = 16;        // clk_core cycles a later arrival can be granted ahead
 
   // REPORTING
   longint      core_cycle = 0;
@@ -803,11 +803,6 @@ package rlb_tb_pkg;
       enable_known.push_back(1'b0);
     endfunction
 
-    // Power-up and a default load: CONTROL is 0xF
-    function void enables_default(longint start, longint done);
-      enables_written(4'hF, start, done);
-    endfunction
-
     // The enables in force at a clk_half edge, and whether they are certain
     function bit enables_at(longint load_edge, output logic [3:0] allowed, output logic [3:0] sure);
       int change;
@@ -1014,7 +1009,7 @@ package rlb_tb_pkg;
       end
     endfunction
 
-    // Beat 0 and tx_last of a flit at a partition's tx_ ports (boundary checker)
+    // A flit's tx_last at a partition's tx_ ports, from the boundary checker
     function void on_boundary_last(longint tag, longint cycle);
       if (choice_of.exists(tag)) begin
         choice_last[choice_of[tag]] = cycle;
