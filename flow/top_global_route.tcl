@@ -13,11 +13,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route_without_overflow $results_dir/global_congestion.rpt
 
 # TIMING ON GLOBAL ROUTES
-# Hold touch-up with buffers alone: the tree stage placed the delay cells where setup has room
+# Setup only. Global routes price the clock wires higher than extraction does (the top's
+# clk_core spread reads 31 ps here against 23 ps routed), and hold repair on them put in
+# 3,621 buffers that the extracted layout did not need: without them the routed hold was
+# +8.0 ps at FF where it was +6.8 ps with them. The ECO stage mends the last hold misses.
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 
 # The partition inputs' budgets again, on global routes: at the tree stage's estimates they
