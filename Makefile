@@ -58,26 +58,127 @@ signoff: route-port gds-port views-port route-top gds-top $(BANK_POWER_VIEW)
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing view per corner, netlist, parasitics and the constraints of both
-# modes, for each level.
-HANDOFF := build/handoff
+# modes, for each level, with the partition's port budgets as a table and every crossing
+# register pair of the flat timing at SS and FF. make handoff brings the layouts, views and
+# flat timing up to date first. handoff-gather only gathers, from the folders named below,
+# so that it can gather from copies too.
+HANDOFF ?= build/handoff
+HANDOFF_PORT ?= build/flow-rlb_port
+HANDOFF_TOP ?= build/flow-rlb_top
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP)
+HANDOFF_PAIRS ?= build/own-timing
+HANDOFF_PORT_SDC ?= constraints
+HANDOFF_TOP_SDC ?= constraints
 CORNERS := slow typical fast
+READBACK_THREADS := 2
 
-handoff: gds-port views-port gds-top views-top
-	rm -rf $(HANDOFF)
+.PHONY: handoff-gather handoff-readback handoff-bad
+
+handoff: gds-port views-port gds-top views-top flat-sessions
+	$(MAKE) --no-print-directory handoff-gather
+
+# handoff_copy: source, destination
+handoff_copy = if [ -s $(1) ]; then cp $(1) $(2); else echo "missing $(1)"; status=1; fi;
+
+# handoff_stamp: stamp, the path that it names, the file handed over in its place
+# A view is handed over only with the layout that it was made from.
+handoff_stamp = if [ "$$(awk -v name="$(2)" '$$2 == name { print $$1 }' $(1))" != "$$(sha256sum < $(3) | cut -c1-64)" ]; then \
+  faults+=("$(1) was made from another $(2) than $(3)"); fi;
+
+handoff-gather:
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/rlb_port $(HANDOFF)/rlb_top; status=0; faults=(); \
 	for level in rlb_port rlb_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/flow-$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/flow-$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
-	  cp build/flow-$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/flow-$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  layout=$$([ $$level = rlb_port ] && echo $(HANDOFF_PORT) || echo $(HANDOFF_TOP)); \
+	  views=$$([ $$level = rlb_port ] && echo $(HANDOFF_PORT) || echo $(HANDOFF_TOP_VIEWS)); \
+	  $(call handoff_copy,$$layout/final.gds,$(HANDOFF)/$$level/$$level.gds) \
+	  $(call handoff_copy,$$layout/final.v,$(HANDOFF)/$$level/$$level.v) \
+	  $(call handoff_copy,$$layout/final.spef,$(HANDOFF)/$$level/$$level.spef) \
+	  $(call handoff_copy,$$views/$$level.lef,$(HANDOFF)/$$level/$$level.lef) \
 	  for corner in $(CORNERS); do \
-	    cp build/flow-$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    $(call handoff_copy,$$views/$${level}_$$corner.lib,$(HANDOFF)/$$level/) \
 	  done; \
+	  sdc=$$([ $$level = rlb_port ] && echo $(HANDOFF_PORT_SDC) || echo $(HANDOFF_TOP_SDC)); \
 	  for mode in func shift; do \
-	    cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; \
+	    $(call handoff_copy,$$sdc/$$level.$$mode.sdc,$(HANDOFF)/$$level/) \
 	  done; \
-	done
-	ls -l $(HANDOFF)/*
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(call handoff_stamp,$(HANDOFF_PORT)/views.inputs,build/flow-rlb_port/final.odb,$(HANDOFF_PORT)/final.odb) \
+	$(call handoff_stamp,$(HANDOFF_PORT)/gds.inputs,build/flow-rlb_port/final.def,$(HANDOFF_PORT)/final.def) \
+	$(call handoff_stamp,$(HANDOFF_TOP_VIEWS)/views.inputs,build/flow-rlb_top/final.odb,$(HANDOFF_TOP)/final.odb) \
+	$(call handoff_stamp,$(HANDOFF_TOP_VIEWS)/views.inputs,build/flow-rlb_port/rlb_port.lef,$(HANDOFF_PORT)/rlb_port.lef) \
+	$(call handoff_stamp,$(HANDOFF_TOP)/gds.inputs,build/flow-rlb_top/final.def,$(HANDOFF_TOP)/final.def) \
+	$(call handoff_stamp,$(HANDOFF_TOP)/gds.inputs,build/flow-rlb_port/final.gds,$(HANDOFF_PORT)/final.gds) \
+	for mode in func shift; do \
+	  $(call handoff_stamp,$(HANDOFF_PORT)/final.inputs,constraints/rlb_port.$$mode.sdc,$(HANDOFF_PORT_SDC)/rlb_port.$$mode.sdc) \
+	  $(call handoff_stamp,$(HANDOFF_TOP)/final.inputs,constraints/rlb_top.$$mode.sdc,$(HANDOFF_TOP_SDC)/rlb_top.$$mode.sdc) \
+	done; \
+	for file in $(HANDOFF_PORT)/final.v $(HANDOFF_PORT)/final.spef $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef; do \
+	  for scene in slow fast; do \
+	    [ $(HANDOFF_PAIRS)/crossing_pairs_func_$$scene.tsv -nt $$file ] || \
+	      faults+=("$(HANDOFF_PAIRS)/crossing_pairs_func_$$scene.tsv is older than $$file"); \
+	  done; \
+	done; \
+	$(PYTHON) scripts/handoff.py budgets $(HANDOFF)/rlb_port/rlb_port.func.sdc $(HANDOFF)/rlb_port/rlb_port.shift.sdc \
+	  --out $(HANDOFF)/rlb_port/rlb_port_budgets.tsv || exit 1; \
+	$(PYTHON) scripts/own_timing.py pairs $(HANDOFF_PAIRS)/crossing_pairs_func_slow.tsv $(HANDOFF_PAIRS)/crossing_pairs_func_fast.tsv \
+	  --out $(HANDOFF)/crossing_pairs.tsv > $(HANDOFF)/crossing_pairs_summary.txt || faults+=("crossing pairs over their targets"); \
+	fault_options=(); for fault in "$${faults[@]}"; do fault_options+=(--fault "$$fault"); done; \
+	$(PYTHON) scripts/handoff.py readme --dir $(HANDOFF) "$${fault_options[@]}" \
+	  --source "rlb_port final layout" $(HANDOFF_PORT)/final.def --source "rlb_top final layout" $(HANDOFF_TOP)/final.def || exit 1; \
+	ls -l $(HANDOFF) $(HANDOFF)/*/; \
+	for fault in "$${faults[@]}"; do echo "handoff: $$fault"; done; \
+	[ $${#faults[@]} -eq 0 ]
+
+# READ-BACK
+# A timing session of its own reads the hand-off back for each mode and corner: the top's
+# netlist, parasitics and constraints, with the partitions linked from their abstract and
+# that corner's timing view, two sessions side by side. A last session links the top's own
+# abstract and timing views as one cell of an empty design.
+READBACK_SCENES := func_slow shift_slow func_typical shift_typical func_fast shift_fast
+
+# readback_session: part, output folder, hand-off folder, partition view, top view at FF
+readback_session = READBACK=$(1) OUT_FILE=$(2)/readback_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+  PORT_LEF=$(3)/rlb_port/rlb_port.lef PORT_LIB=$(4) \
+  TOP_NETLIST=$(3)/rlb_top/rlb_top.v TOP_SPEF=$(3)/rlb_top/rlb_top.spef \
+  TOP_SDC=$(3)/rlb_top/rlb_top.$(firstword $(subst _, ,$(1))).sdc \
+  TOP_LEF=$(3)/rlb_top/rlb_top.lef TOP_LIB_SLOW=$(3)/rlb_top/rlb_top_slow.lib \
+  TOP_LIB_TYPICAL=$(3)/rlb_top/rlb_top_typical.lib TOP_LIB_FAST=$(5) \
+  timeout 3600 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/readback.tcl > $(2)/readback_$(1).log 2>&1
+
+readback_scene = $(call readback_session,$(1),$(HANDOFF)/readback,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_$(lastword $(subst _, ,$(1))).lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib)
+
+handoff-readback:
+	@rm -rf $(HANDOFF)/readback $(HANDOFF)/readback.txt; mkdir -p $(HANDOFF)/readback; status=0; \
+	$(foreach pair,slow typical fast, \
+	  $(call readback_scene,func_$(pair)) & first=$$!; \
+	  $(call readback_scene,shift_$(pair)) || status=1; \
+	  wait $$first || status=1;) \
+	$(call readback_scene,views) || status=1; \
+	{ \
+	  echo "Read-back of $(HANDOFF)"; echo; \
+	  echo -e "mode\tcorner\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tnot listed"; \
+	  for scene in $(READBACK_SCENES); do \
+	    grep -A1 "^mode" $(HANDOFF)/readback/readback_$$scene.txt | tail -1 | grep . || echo -e "$${scene/_/\t}\tno figures"; \
+	  done; echo; \
+	  for part in $(READBACK_SCENES) views; do \
+	    if [ -s $(HANDOFF)/readback/readback_$$part.txt ]; then grep -v "^unconstrained, not listed" $(HANDOFF)/readback/readback_$$part.txt; \
+	    else echo "READBACK FAIL $$part: no report, see $(HANDOFF)/readback/readback_$$part.log"; status=1; fi; \
+	    echo; \
+	  done; \
+	} > $(HANDOFF)/readback.txt; \
+	echo "READBACK $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(HANDOFF)/readback.txt; \
+	sed -n '1,10p' $(HANDOFF)/readback.txt; grep -h "^READBACK\|^fault" $(HANDOFF)/readback.txt; [ $$status -eq 0 ]
+
+# Bad cases: a port budget line that the table cannot read, a missing partition timing view,
+# and a top timing view whose pins are not the abstract's
+handoff-bad:
+	! $(PYTHON) scripts/handoff.py budgets tests/cases/rlb_port.budget_unparsed.sdc
+	mkdir -p $(HANDOFF)-bad
+	! $(call readback_session,func_fast,$(HANDOFF)-bad,$(HANDOFF),tests/cases/missing_rlb_port_fast.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib)
+	grep -q "missing PORT_LIB" $(HANDOFF)-bad/readback_func_fast.txt
+	! $(call readback_session,views,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_fast.lib,tests/cases/rlb_top_two_pins.lib)
+	grep -q "abstract pins not in the view" $(HANDOFF)-bad/readback_views.txt
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk
