@@ -1222,20 +1222,23 @@ module rlb_port_tb;
       end
     end
 
-    // The next flit's beat 0 sooner, 1 to 10 cycles after the short flit's,
-    // from every lane phase. None of its beats may fill the short flit, which
-    // leaves spoiled, and the next flit leaves whole with a good CRC.
+    // The next flit's beat 0 sooner, 1 to 10 cycles after the short flit's.
+    // None of its beats may fill the short flit, which leaves spoiled, and the
+    // next flit leaves whole with a good CRC. Each case lasts 53 cycles, so
+    // the four repeats start in the four lane phases.
     for (int beats = 1; beats < 8; beats++) begin
       for (int next = beats; next <= 10; next++) begin
-        for (int wait_phase = 0; wait_phase < 4; wait_phase++) begin
+        repeat (4) begin
           flit = random_flit();
           seq = 12'($urandom());
           restart = 1'($urandom());
           queue_tx_expect(flit, seq, restart, LANE_SPOILED, beats);
           queue_tx_beats(flit, seq, restart, 0, beats, 1'b1);
-          queue_tx_gap(next - beats);
+          if (next > beats) begin
+            queue_tx_gap(next - beats);
+          end
           queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
-          queue_tx_gap(FAULT_IDLE + wait_phase);
+          queue_tx_gap(FAULT_IDLE + 5 - next);
         end
       end
     end
