@@ -436,13 +436,12 @@ partition.
        It leaves spoiled with only its beat 0 as given, and the eight beats
        are discarded.
    * - Fewer than eight beats ending in ``tx_last`` (a beat missing, or
-       ``tx_last`` early), with the next beat 11 or more cycles after beat
-       0
+       ``tx_last`` early), followed by a flit at any time
      - The flit leaves spoiled, with the beats given in its first places.
-   * - Fewer than eight beats ending in ``tx_last``, with the next beat
-       sooner
-     - Not specified for this flit and the next one. The next flit given
-       to the idle partition leaves as given.
+       The next beat 0 starts a new flit even when it reaches the queue
+       while the short flit is still leaving, so none of the next flit's
+       beats fill the short one. The next flit leaves as given when its
+       eight beats come on consecutive cycles.
    * - A beat that finds 16 beats in the queue
      - The beat is lost and its flit has a beat missing, as above.
 
