@@ -10,12 +10,14 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: own-checks scan-shift scan-shift-port scan-shift-top scan-shift-bad \
   known-outputs known-outputs-port known-outputs-top known-outputs-bad \
-  vt-utilization vt-utilization-bad cell-classes cell-classes-bad own-checks-bad
+  vt-utilization vt-utilization-bad cell-classes cell-classes-bad own-checks-bad \
+  bench-boundary bench-boundary-bad
 
-own-checks: scan-shift known-outputs vt-utilization cell-classes flat-timing crossing-pairs clock-figures
+own-checks: scan-shift known-outputs vt-utilization cell-classes flat-timing crossing-pairs clock-figures \
+  bench-boundary
 
 own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad cell-classes-bad flat-timing-bad \
-  crossing-pairs-bad clock-figures-bad
+  crossing-pairs-bad clock-figures-bad bench-boundary-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. Run-time copies under each threshold's suffix let
@@ -244,3 +246,60 @@ clock-figures-bad:
 	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_no_phy.tsv
 	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_core_late.tsv
 	! $(PYTHON) scripts/own_timing.py clocks tests/cases/clock_arrivals_slow_within.tsv --balance tests/cases/clock_arrivals_half_apart.tsv
+
+# BOUNDARY CHECKER
+# Every run of design.json on the hierarchical RTL with tb/rlb_tb_port_checks.sv bound
+# into each partition. Sign-off's bench cannot hold the checker, since it may not reach
+# inside the design and its mutant runs flatten it. The runs are read from design.json,
+# and all of them together take under 20 s at four side by side, so none is left out.
+BOUNDARY_DIR := build/bench-boundary
+BOUNDARY_THREADS := 4
+BOUNDARY_TIMEOUT := 900
+BOUNDARY_SIMULATE = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1 \
+  $(addprefix -v $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+BOUNDARY_RUNS = $(PYTHON) -c 'import json; plusargs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  assert plusargs and all(arg.startswith("+test=") for arg in plusargs), plusargs; \
+  print(" ".join(arg.removeprefix("+test=") for arg in plusargs))'
+
+# boundary_runs: folder, file list
+# A run passes on simulator exit 0 and its BENCH PASS line, so a time-out, a crash or a
+# cut log fails. With no spray choice judged by tx_level in any run, the checker was
+# not bound and the target fails.
+boundary_runs = rm -f $(1)/*.log $(1)/runs.tsv && mkdir -p $(1) && \
+  runs=$$($(BOUNDARY_RUNS)) && \
+  printf '%s\n' $$runs | xargs -P $(BOUNDARY_THREADS) -I {} sh -c 'start=$$(date +%s); \
+    timeout $(BOUNDARY_TIMEOUT) $(BOUNDARY_SIMULATE) -f $(2) --top rlb_tb +test={} > $(1)/{}.log 2>&1; \
+    status=$$?; echo "simulator exit $$status after $$(($$(date +%s) - start)) s" >> $(1)/{}.log' && \
+  failed=0 && level=0 && \
+  for run in $$runs; do \
+    log=$(1)/$$run.log; verdict=pass; \
+    grep -q "^simulator exit 0 " $$log && grep -q "^BENCH PASS$$" $$log || { verdict=FAIL; failed=1; }; \
+    judged=$$(sed -n 's/.*, \([0-9]*\) exactly by tx_level$$/\1/p' $$log | tail -1); \
+    level=$$((level + $${judged:-0})); \
+    printf '%s\t%s\t%s\t%s\t%s\n' $$run $$verdict "$$(grep -c MISMATCH $$log)" "$${judged:--}" \
+      "$$(sed -n 's/^simulator exit //p' $$log)" >> $(1)/runs.tsv; \
+  done && \
+  { printf 'run\tverdict\tmismatches\tchoices by tx_level\tsimulator\n'; cat $(1)/runs.tsv; } && \
+  { grep -h -m 1 MISMATCH $(1)/*.log || true; } && \
+  [ $$failed -eq 0 ] && { [ $$level -gt 0 ] || { echo "no spray choice judged by tx_level: checker not bound"; false; }; }
+
+bench-boundary:
+	@$(call boundary_runs,$(BOUNDARY_DIR),tb/rlb_tb.f)
+
+# boundary_list: folder, RTL file, its bad copy
+# The bench's file list with the bad copy in place of the RTL file, in the build folder
+boundary_list = mkdir -p $(1) && \
+  sed 's\#^$(2)$$\#$(3)\#' rtl/rlb_top.f > $(1)/rlb_top.f && grep -qx '$(3)' $(1)/rlb_top.f && \
+  sed 's\#^-f rtl/rlb_top.f$$\#-f $(1)/rlb_top.f\#' tb/rlb_tb.f > $(1)/rlb_tb.f && \
+  grep -qx -- '-f $(1)/rlb_top.f' $(1)/rlb_tb.f && grep -qx tb/rlb_tb_port_checks.sv $(1)/rlb_tb.f
+
+# Bad cases: a transmit stage that raises tx_last on beat 6, and a spray that takes the
+# lowest free port whatever its tx_level. Each must fail, on the checker's own message.
+# The spray case passes every run without the checker.
+bench-boundary-bad:
+	@$(call boundary_list,$(BOUNDARY_DIR)/bad-short,rtl/tx_stage.sv,tests/cases/tx_stage_short_flit.sv)
+	@! ( $(call boundary_runs,$(BOUNDARY_DIR)/bad-short,$(BOUNDARY_DIR)/bad-short/rlb_tb.f) )
+	grep -q "short flit, tx_last on beat 6" $(BOUNDARY_DIR)/bad-short/*.log
+	@$(call boundary_list,$(BOUNDARY_DIR)/bad-spray,rtl/spray.sv,tests/cases/spray_level_blind.sv)
+	@! ( $(call boundary_runs,$(BOUNDARY_DIR)/bad-spray,$(BOUNDARY_DIR)/bad-spray/rlb_tb.f) )
+	grep -q "the least-occupied free enabled port is" $(BOUNDARY_DIR)/bad-spray/*.log
