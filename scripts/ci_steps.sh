@@ -24,6 +24,7 @@ step() {
 # FUNCTION
 step "bench and mutants rlb_port" signoff run signoff/rlb_port.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_port
 step "bench and mutants rlb_top" signoff run signoff/rlb_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_top
+step "boundary checker rlb_top" make --no-print-directory bench-boundary
 
 # BOTH LEVELS THROUGH GLOBAL PLACEMENT
 step "placement rlb_port" make place-port
