@@ -129,18 +129,19 @@ proc move_divider_to_net {first_net flop_name mux_name flop_master inverter_mast
 }
 
 # CLOCK MEAN TO AN AIM
-# Buffers go on the net, ahead of every load it has, while the mean that measure returns is
-# short of the aim by more than the tolerance. A last buffer that overshoots further than it
-# helps is taken out again. Then the buffers that the net drives are tried at each threshold
-# of their size, all alike, and the threshold whose mean lies nearest the aim is kept, which
-# moves the mean by a few ps where a buffer moves it by some 20. Returns the new buffers.
-proc aim_clock_mean {net measure aim tolerance buffer_cell name} {
+# Buffers go on the net, ahead of each load whose instance name matches the pattern, while
+# the mean that measure returns is short of the aim by more than the tolerance. A last
+# buffer that overshoots further than it helps is taken out again. Then the buffers that
+# the net drives are tried at each threshold of their size, all alike, and the threshold
+# whose mean lies nearest the aim is kept, which moves the mean by a few ps where a buffer
+# moves it by some 20. Returns the new buffers.
+proc aim_clock_mean {net measure aim tolerance buffer_cell name {loads_pattern *}} {
   set buffers {}
   set mean [uplevel #0 $measure]
   for {set step 0} {$step < 6 && $mean < $aim - $tolerance} {incr step} {
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [string match $loads_pattern [[$iterm getInst] getName]]} {
         lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
@@ -160,7 +161,7 @@ proc aim_clock_mean {net measure aim tolerance buffer_cell name} {
   set roots {}
   foreach iterm [$net getITerms] {
     set master_name [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^(BUF\w+_ASAP7_75t_)(R|L|SL)$} $master_name -> base]} {
+    if {[$iterm isInputSignal] && [string match $loads_pattern [[$iterm getInst] getName]] && [regexp {^(BUF\w+_ASAP7_75t_)(R|L|SL)$} $master_name -> base]} {
       lappend roots [list [[$iterm getInst] getName] $base $master_name]
     }
   }

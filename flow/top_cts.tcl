@@ -23,8 +23,25 @@ check_placement
 
 # CLOCK TREE
 # One tree from the clk_core pin over both clocks: the builder takes the registers behind
-# the divider and the clock gates, the banks behind their group gates, and the partitions'
-# clock pins with the insertion that their timing views give.
+# the divider and the clock gates and the banks behind their group gates. The partitions'
+# registers sit some 245 ps behind their clk_core pins, their own tree and the delay that
+# balances it to clk_phy, and the builder reaches the pins no sooner than 115 ps after the
+# clk_core pin. Balanced into the tree, they would hold the top's registers some 20 ps
+# over their 350 ps ceiling, so the pins leave the tree while it is built and are hung on
+# it after, where it reaches them soonest. Until then the clk_phyN clocks have no source
+# (STA-1062).
+set first_net [[$block findBTerm clk_core] getNet]
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set iterm [$inst findITerm clk_core]
+    if {[$iterm getNet] ne $first_net} {
+      error "[$inst getName]/clk_core is not on the net of the clk_core pin"
+    }
+    $iterm disconnect
+    lappend partition_clock_pins $iterm
+  }
+}
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew $clock_skew_limit
 
@@ -47,21 +64,39 @@ if {[llength $loop_buffers] > 0} {
 puts "buffers taken out of the clk_phy loops: [llength $loop_buffers]"
 
 # Divider on the net of the clk_core pin
-set first_net [[$block findBTerm clk_core] getNet]
 set divider_cells [move_divider_to_net $first_net $divider_flop $clock_mux $divider_flop_master \
   $divider_inverter_master $clock_mux_master $divider_scan_buffer]
 set clock_drivers [list [get_full_name [get_cells $divider_flop]]]
-detailed_placement
+
+# PARTITION TRUNK
+# The partitions' clock pins get a tree of their own, from a buffer on the net of the
+# clk_core pin, built for the four pins alone. It reaches them about as soon as the
+# register tree could, and their registers then lag the top's by what the pins' distance
+# from the clk_core pin costs, which the hierarchy's 100 ps allows.
+set partition_pin_names {}
+foreach iterm $partition_clock_pins {
+  $iterm connect $first_net
+  lappend partition_pin_names "[[$iterm getInst] getName]/clk_core"
+}
+set pin_box [[$block findBTerm clk_core] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_root [insert_buffer -load_pins [get_pins $partition_pin_names] -buffer_cell $clock_buffer \
+  -buffer_name partition_clock_root -net_name partition_clock \
+  -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 2.0}]]]
+set trunk_net [[[$block findInst [get_full_name $trunk_root]] findITerm Y] getNet]
+clock_tree_synthesis -clk_nets [get_nets [$trunk_net getName]] -root_buf $clock_buffer -buf_list $clock_buffer \
+  -max_skew $clock_skew_limit
 
 # INSERTION DELAY
 # The clk_core registers, ring flops included, are aimed just under the plan's 350 ps
-# ceiling at the slow corner, which the neighbours' ring stages assume, by buffers on the
-# net of the clk_core pin ahead of the root, the divider and the select. Then clk_half is
-# balanced to its clk_core partners: buffers behind the select until the mean clk_half
-# arrival at the crossing registers equals the clk_core one at the fast corner, where hold
-# is padded. The divider and the select scale apart from the tree between corners, so at
-# the slow corner clk_half then arrives some 10 ps after, which setup has room for. Both
-# aims are read on placement estimates.
+# ceiling at the slow corner, which the neighbours' ring stages assume, by buffers ahead of
+# the register tree's root. The divider, the select's bypass input and the partitions'
+# trunk stay on the net of the clk_core pin. Then clk_half is balanced to its clk_core
+# partners: buffers behind the select until the mean clk_half arrival at the crossing
+# registers equals the clk_core one at the fast corner, where hold is padded. The divider
+# and the select scale apart from the tree between corners, so at the slow corner clk_half
+# then arrives some 10 ps after, which setup has room for. Both aims are read on placement
+# estimates.
 set ::clock_tree_built 1
 read_scene_constraints
 estimate_parasitics -placement
@@ -79,12 +114,13 @@ proc crossing_mean {clock_name scene registers} {
   set_mode $scene
   return [lindex [arrival_range [register_arrivals $clock_name $scene $::skip] $registers] 1]
 }
-set delay_buffers [aim_clock_mean $first_net core_mean $core_insertion_aim $insertion_tolerance $clock_buffer clk_core_delay]
+set delay_buffers [aim_clock_mean $first_net core_mean $core_insertion_aim $insertion_tolerance $clock_buffer clk_core_delay \
+  clk*]
 set half_aim [crossing_mean clk_core func_fast $core_crossing]
 set half_net [[[[ord::get_db_block] findInst [get_full_name [get_cells $clock_mux]]] findITerm Y] getNet]
 set delay_buffers [concat $delay_buffers [aim_clock_mean $half_net [list crossing_mean clk_half func_fast $half_crossing] \
   [format %.1f $half_aim] $insertion_tolerance $clock_buffer clk_half_delay]]
-set_dont_touch [concat $divider_cells $delay_buffers]
+set_dont_touch [concat $divider_cells $delay_buffers [list $trunk_root]]
 detailed_placement
 
 # TIMING REPAIR IN EVERY SCENE

@@ -52,7 +52,8 @@ proc set_masters {cells masters} {
 
 proc trim_thresholds {cells score label} {
   if {[llength $cells] == 0} {
-    error "no $label delay buffers to trim"
+    puts "no $label delay buffers to trim"
+    return [list {} {}]
   }
   set original [lmap cell $cells {get_property [get_cells $cell] ref_name}]
   set best_masters $original
@@ -93,8 +94,8 @@ proc half_score {} {
   puts "crossing means at the fast corner: clk_core [format %.1f $core] ps, clk_half [format %.1f $half] ps"
   return [expr {abs($half - $core)}]
 }
-set core_delays [lmap cell [get_cells clk_core_delay*] {get_full_name $cell}]
-set half_delays [lmap cell [get_cells clk_half_delay*] {get_full_name $cell}]
+set core_delays [lmap cell [get_cells -quiet clk_core_delay*] {get_full_name $cell}]
+set half_delays [lmap cell [get_cells -quiet clk_half_delay*] {get_full_name $cell}]
 set clock_swaps {}
 foreach {cells score label} [list $core_delays core_score clk_core $half_delays half_score clk_half] {
   lassign [trim_thresholds $cells $score $label] original kept
