@@ -237,8 +237,10 @@ $(FLOW_PORT)/final_clocks.rpt: $(FLOW_PORT)/final.odb ;
 $(FLOW_TOP)/cts.inputs: flow/top_cts.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/placed.odb flow-stamps
 	$(content_stamp)
 
+# The tree is built with the partitions' clock pins off it, and until they are back the
+# clk_phyN clocks have no source (STA-1062).
 $(FLOW_TOP)/cts.odb: $(FLOW_TOP)/cts.inputs
-	$(call run_stage,flow/top_cts.tcl,$(TOP_BACKEND_ENV),$(TOP_BACKEND_CHECKS))
+	$(call run_stage,flow/top_cts.tcl,$(TOP_BACKEND_ENV) STAGE_ALLOW="$(TOP_BACKEND_ALLOW) STA-1062",$(TOP_BACKEND_CHECKS))
 
 $(FLOW_TOP)/global.inputs: flow/top_global_route.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/cts.odb flow-stamps
 	$(content_stamp)
