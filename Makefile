@@ -137,11 +137,12 @@ handoff-gather:
 # abstract and timing views as one cell of an empty design.
 READBACK_SCENES := func_slow shift_slow func_typical shift_typical func_fast shift_fast
 
-# readback_session: part, output folder, hand-off folder, partition view, top view at FF
+# readback_session: part, output folder, hand-off folder, partition view, top view at FF,
+# and a top SDC in place of the hand-off's
 readback_session = READBACK=$(1) OUT_FILE=$(2)/readback_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) \
   PORT_LEF=$(3)/rlb_port/rlb_port.lef PORT_LIB=$(4) \
   TOP_NETLIST=$(3)/rlb_top/rlb_top.v TOP_SPEF=$(3)/rlb_top/rlb_top.spef \
-  TOP_SDC=$(3)/rlb_top/rlb_top.$(firstword $(subst _, ,$(1))).sdc \
+  TOP_SDC=$(or $(6),$(3)/rlb_top/rlb_top.$(firstword $(subst _, ,$(1))).sdc) \
   TOP_LEF=$(3)/rlb_top/rlb_top.lef TOP_LIB_SLOW=$(3)/rlb_top/rlb_top_slow.lib \
   TOP_LIB_TYPICAL=$(3)/rlb_top/rlb_top_typical.lib TOP_LIB_FAST=$(5) \
   timeout 3600 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/readback.tcl > $(2)/readback_$(1).log 2>&1
@@ -157,7 +158,7 @@ handoff-readback:
 	$(call readback_scene,views) || status=1; \
 	{ \
 	  echo "Read-back of $(HANDOFF)"; echo; \
-	  echo -e "mode\tcorner\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tnot listed"; \
+	  echo -e "mode\tcorner\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tbehind gates held open\tnot listed"; \
 	  for scene in $(READBACK_SCENES); do \
 	    grep -A1 "^mode" $(HANDOFF)/readback/readback_$$scene.txt | tail -1 | grep . || echo -e "$${scene/_/\t}\tno figures"; \
 	  done; echo; \
@@ -171,7 +172,8 @@ handoff-readback:
 	sed -n '1,10p' $(HANDOFF)/readback.txt; grep -h "^READBACK\|^fault" $(HANDOFF)/readback.txt; [ $$status -eq 0 ]
 
 # Bad cases: a port budget line that the table cannot read, a missing partition timing view,
-# and a top timing view whose pins are not the abstract's
+# a top timing view whose pins are not the abstract's, and a shift SDC without clk_phy3,
+# whose unclocked endpoints sit behind no clock gate
 handoff-bad:
 	! $(PYTHON) scripts/handoff.py budgets tests/cases/rlb_port.budget_unparsed.sdc
 	mkdir -p $(HANDOFF)-bad
@@ -179,6 +181,8 @@ handoff-bad:
 	grep -q "missing PORT_LIB" $(HANDOFF)-bad/readback_func_fast.txt
 	! $(call readback_session,views,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_fast.lib,tests/cases/rlb_top_two_pins.lib)
 	grep -q "abstract pins not in the view" $(HANDOFF)-bad/readback_views.txt
+	! $(call readback_session,shift_fast,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_fast.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib,tests/cases/rlb_top.shift_no_phy3_clock.sdc)
+	grep -q "^unconstrained, not listed: u_port3/phy_rx_data" $(HANDOFF)-bad/readback_shift_fast.txt
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk

@@ -256,7 +256,8 @@ foreach side {max min} {
 # UNCONSTRAINED ENDPOINTS
 # As the timer counts them: endpoints without a clock or an external delay to check
 # against. An endpoint whose data is held constant in the mode is not among them. Each
-# one fails unless it is listed here with its reason.
+# one fails unless it is listed here with its reason, or in shift sits behind a clock
+# gate held open.
 set listed_endpoints {}
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained {}
@@ -268,6 +269,117 @@ foreach line [split $text "\n"] {
 if {[regexp {There are ([0-9]+) unconstrained endpoints} $text -> count] && $count != [llength $unconstrained]} {
   lappend faults "the timer counts $count unconstrained endpoints and lists [llength $unconstrained]"
 }
+
+# CLOCK GATES HELD OPEN
+# In shift, scan_en holds SE of every integrated clock gate at 1. The kit's gate gives
+# GCLK its rising edge by an arc without a condition, beside a fall-only arc whose
+# condition SE makes true, and OpenSTA 3.1.0 then disables the first. GCLK carries
+# the falling edge alone, and the registers behind the gate have no clock in this
+# session. Sign-off times them. Case analysis 0 on SE would time them, but in another
+# mode. An endpoint is taken as such only if it is a register's
+# data or scan pin whose clock pin traces back through buffers and inverters to GCLK of
+# a gate whose SE is 1 here and whose CLK carries a clock.
+proc pin_of {instance lib_pin} {
+  foreach pin [get_pins -quiet -of_objects $instance] {
+    if {[get_property $pin lib_pin_name] eq $lib_pin} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# The gate behind a register's clock pin, or a reason why there is none
+proc gate_held_open {clock_pin} {
+  set pin $clock_pin
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      return [list "" "no net at [get_full_name $pin]"]
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return [list "" "[llength $drivers] cell drivers on [get_full_name $net]"]
+    }
+    set driver [lindex $drivers 0]
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[string match ICGx* $ref]} {
+      set gate [get_full_name $cell]
+      set enable [pin_of $cell SE]
+      set clock [pin_of $cell CLK]
+      if {[get_property $driver lib_pin_name] ne "GCLK" || $enable eq "" || $clock eq ""} {
+        return [list "" "gate $gate ($ref) reached at [get_property $driver lib_pin_name]"]
+      }
+      if {[sta::pin_sim_logic_value $enable] ne "1"} {
+        return [list "" "gate $gate with SE at [sta::pin_sim_logic_value $enable]"]
+      }
+      if {[llength [get_property $clock clocks]] == 0} {
+        return [list "" "gate $gate without a clock at CLK"]
+      }
+      return [list $gate ""]
+    }
+    if {![regexp {^(BUF|INV|HB)[0-9x]} $ref]} {
+      return [list "" "clock pin reached from [get_full_name $driver] ($ref)"]
+    }
+    set pin [pin_of $cell A]
+    if {$pin eq ""} {
+      return [list "" "no input A on [get_full_name $cell] ($ref)"]
+    }
+  }
+  return [list "" "no clock gate within 32 cells of [get_full_name $clock_pin]"]
+}
+
+# A register's clock pin, from its clock, data or scan pin
+proc register_clock_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(SDFH|DFFH)} [get_property $cell ref_name]]} {
+    return ""
+  }
+  return [pin_of $cell CLK]
+}
+
+# The gate behind an endpoint, or a reason why it is not behind one. A register whose own
+# clock arrives counts only if every startpoint of its data is a register behind a gate
+# held open, since its data then has no launch here.
+proc endpoint_gate {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    return [list "" [expr {[llength [get_ports -quiet $name]] ? "a port" : "not one cell pin"}]]
+  }
+  set pin [lindex $pins 0]
+  set cell [get_cells -of_objects $pin]
+  set ref [get_property $cell ref_name]
+  if {![regexp {^(SDFH|DFFH)} $ref] || [get_property $pin lib_pin_name] ni {D SI}} {
+    return [list "" "pin [get_property $pin lib_pin_name] of $ref, not a register's data or scan pin"]
+  }
+  set clock_pin [pin_of $cell CLK]
+  if {$clock_pin eq ""} {
+    return [list "" "no clock pin on $ref"]
+  }
+  lassign [gate_held_open $clock_pin] gate why
+  if {$gate ne "" || [llength [get_property $clock_pin clocks]] == 0} {
+    return [list $gate $why]
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled]
+  if {[llength $starts] == 0} {
+    return [list "" "own clock arrives, no startpoint"]
+  }
+  foreach start $starts {
+    if {[catch {register_clock_pin $start} start_clock] || $start_clock eq ""} {
+      return [list "" "own clock arrives, startpoint [get_full_name $start] is no register"]
+    }
+    lassign [gate_held_open $start_clock] start_gate start_why
+    if {$start_gate eq ""} {
+      return [list "" "own clock arrives, startpoint [get_full_name $start]: $start_why"]
+    }
+  }
+  return [list "launch:$start_gate" ""]
+}
+
+set gated_text "behind a clock gate held open by scan_en (not timed by this session; sign-off times them)"
+set gated {}
+set launched {}
+set gates {}
 set unlisted {}
 foreach name $unconstrained {
   set reason ""
@@ -277,18 +389,44 @@ foreach name $unconstrained {
       break
     }
   }
-  if {$reason eq ""} {
-    lappend unlisted $name
-  } else {
+  if {$reason ne ""} {
     note "unconstrained, listed: $name ($reason)"
+    continue
   }
+  if {$mode eq "shift"} {
+    lassign [endpoint_gate $name] gate why
+    if {[string match launch:* $gate]} {
+      lappend launched $name
+      continue
+    }
+    if {$gate ne ""} {
+      lappend gated $name
+      dict incr gates $gate
+      continue
+    }
+  } else {
+    set why "not in shift"
+  }
+  lappend unlisted [list $name $why]
 }
-note "mode\tcorner\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tnot listed"
-note [join [concat $row [list [llength $unconstrained] [llength $unlisted]]] "\t"]
-foreach name $unlisted {
-  note "unconstrained, not listed: $name"
+if {$mode eq "shift"} {
+  note "unconstrained $gated_text: [llength $gated] endpoints behind [dict size $gates] gates,\
+    [llength $launched] more whose every startpoint is such a register"
+  set gates_file [file rootname $out_file]_gated.txt
+  set stream [open $gates_file w]
+  puts $stream "gate\tendpoints $gated_text"
+  dict for {gate count} $gates {
+    puts $stream "$gate\t$count"
+  }
+  close $stream
+}
+note "mode\tcorner\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tbehind gates held open\tnot listed"
+note [join [concat $row [list [llength $unconstrained] [expr {[llength $gated] + [llength $launched]}] [llength $unlisted]]] "\t"]
+foreach item $unlisted {
+  lassign $item name why
+  note "unconstrained, not listed: $name ($why)"
 }
 if {[llength $unlisted]} {
-  lappend faults "[llength $unlisted] unconstrained endpoints not listed"
+  lappend faults "[llength $unlisted] unconstrained endpoints neither listed nor behind a clock gate held open"
 }
 finish $faults
