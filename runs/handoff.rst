@@ -217,8 +217,11 @@ Read-back
 
 Each session is openroad with one thread, one mode at one corner: the
 partition's abstract and that corner's timing view, the top's netlist, SPEF
-and SDC, the corner's cell libraries and the banks' one view. The six took
-10 minutes, two side by side. Every session linked ``rlb_top`` with its four
+and SDC, the corner's cell libraries and the banks' one view. The figures
+below come from ``make handoff-readback`` on a copy of the hand-off folder
+(the same files, by their sha256), after the read-back learnt to count the
+endpoints behind the clock gates. Its six sessions and the one of the top's
+views took 5.5 minutes, two side by side. Every session linked ``rlb_top`` with its four
 partitions from ``rlb_port_slow``, ``_typical`` or ``_fast`` (694 pins, as in
 the abstract), its 16 banks and 205,043 physical cells without timing, and
 found no cell without a timing view and no driver without parasitics.
@@ -231,56 +234,91 @@ found no cell without a timing view and no driver without parasitics.
      - Worst setup (ps)
      - Worst hold (ps)
      - Unconstrained endpoints
+     - Behind gates held open
+     - Not listed
    * - func
      - SS
      - +57.0
      - +15.1
+     - 0
+     - 0
      - 0
    * - func
      - TT
      - +177.8
      - +7.2
      - 0
+     - 0
+     - 0
    * - func
      - FF
      - +242.4
      - +2.6
+     - 0
+     - 0
      - 0
    * - shift
      - SS
      - +217.5
      - +27.1
      - 7,021
+     - 7,016
+     - 5
    * - shift
      - TT
      - +459.3
      - +15.1
      - 7,021
+     - 7,016
+     - 5
    * - shift
      - FF
      - +592.7
      - +10.3
      - 7,021
+     - 7,016
+     - 5
 
 The top's abstract and its three timing views (of top-route-16) linked as
 one cell of an empty design with 4,023 pins in each view, as in the
 abstract, 8,016 timing arc sets, and the arcs from clk_core to ``fab_clk``
 and ``phy0_clk`` to ``phy3_clk``.
 
-The read-back fails in shift. In that mode the timer reaches the registers
-behind the clock gates with the falling edge of clk_core only: with
-``scan_en`` held at 1 the gate's output pin carries ``(clk_core v)`` and no
-rising arrival (seen on ``g_lane[0].u_rx_assemble.g_buffer[0].g_slice[0]``,
-both in openroad and in sta). The gated registers are then unclocked, and
-their scan inputs, and the inputs fed only from them, have nothing to be
-checked against: 3,989 in the receive flit buffers, 1,957 in the transmit
-slices, 705 in the hold registers and 370 elsewhere. We did not list them,
-since their shift paths are untimed. The flat timing of own-checks reads the
-same SDC in the same timer and gives the same +217.5 ps at SS in shift, so
-it is likely to leave these paths out too. We did not check it. The top's
-last whole sign-off report counts no register clock pin without a clock in
-shift. This stays open until the cause in the gate's timing model under the
-constant scan enable is settled.
+In shift every corner leaves 7,021 endpoints unconstrained. With
+``scan_en`` held at 1 the SE pin of every clock gate is 1. The kit's gate
+gives its output the rising edge by an arc without a condition, beside a
+fall-only arc whose condition SE makes true, and OpenSTA 3.1.0 (in openroad
+and in sta) then disables the first. The gate's output carries ``(clk_core
+v)`` alone, and the registers behind it have no clock in these sessions.
+The top's whole sign-off times them. The flat timing of own-checks reads the
+same SDC in the same timer, so it is likely to leave these paths out too. We
+did not check it.
+
+The read-back counts such an endpoint apart, as behind a clock gate held
+open by ``scan_en`` (not timed by this session, sign-off times them), only
+in shift and only in one of two forms:
+
+- a register's data or scan pin whose clock pin goes back through buffers
+  and inverters to a gate whose SE is 1 and whose clock input carries a
+  clock: 6,687 endpoints behind 80 of the 84 gates
+- a data or scan pin of a register with its own clock, whose every
+  startpoint is a register of the first kind, so that its data has no
+  launch: 329, such as ``g_lane[0].u_tx_stage.tx_seq[4]`` and the scan
+  inputs that follow a gated register in a chain
+
+Any other unconstrained endpoint fails. Five do at every corner, the
+forwarded clock ports ``fab_clk`` and ``phy0_clk`` to ``phy3_clk``. The func
+SDC bounds their arrival as data of clk_core, and the shift SDC gives them
+no output delay. The read-back therefore still fails in shift, on these five
+alone. They need a bound in the shift SDC or a listed reason, and we gave
+neither here.
+
+We found no honest way to time the gated registers in the read-back.
+Case analysis 0 on the gates' SE times them, but in another mode.
+``set_disable_timing`` only takes arcs away, and the timer's variable for
+arcs without a condition only disables them further. OpenSTA's present
+source keeps such an arc when the conditional arc lacks its edge, which a
+later openroad would bring.
 
 Sessions that held the three corners of a mode as scenes of one mode timed
 ``fab_clk`` from another arrival (194.8 ps against 322.9 ps in a session of
@@ -299,4 +337,10 @@ Bad cases
 - the read-back at FF with a partition timing view that is not there:
   ``missing PORT_LIB tests/cases/missing_rlb_port_fast.lib``
 - the read-back of the top's views with ``tests/cases/rlb_top_two_pins.lib``
-  at FF: 4,021 abstract pins not in the view, and no forwarded clock arcs.
+  at FF: 4,021 abstract pins not in the view, and no forwarded clock arcs
+- the read-back in shift at FF with
+  ``tests/cases/rlb_top.shift_no_phy3_clock.sdc``, the shift SDC without
+  clk_phy3 and phy3_clk: 521 endpoints neither listed nor behind a gate held
+  open, among them ``u_port3/phy_rx_data``, ``phy_rx_valid`` and
+  ``phy_rx_sof``, ``phy3_tx_*`` and the five forwarded clock ports, while
+  the 7,016 behind the gates were counted as on the hand-off's SDC.
