@@ -33,7 +33,7 @@ RTL_CLOCK_BUFFER = re.compile(r"clock_buffer\.u_buf$")
 
 # Names that the flow gives
 PORT_NAMES = re.compile(r"^(port_buffer_?\d+|partition_input_pad\d+)$")
-CLOCK_NAMES = re.compile(r"^(clkbuf_\w+|clkload\d+|delaybuf_?\d+|clk_\w+_delay\d+|clk_phy_out_driver\d*|divider_scan_out\d*)$")
+CLOCK_NAMES = re.compile(r"^(clkbuf_\w+|clkload\d+|delaybuf_?\d+|clk_\w+_delay\d+|clk_phy_out_driver\d*|divider_scan_out\d*|partition_clock_root\d*)$")
 HOLD_NAMES = re.compile(r"^hold\d+$")
 REPAIR_NAMES = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|load_slew|fanout|clone|gain|buffer|remap|input|output)\d+$")
 
