@@ -49,10 +49,13 @@ early-top: build/flow-rlb_top/placed.odb build/flow-rlb_port/rlb_port_placed_FF.
 # Both levels from the checkout to GDS and their views, then the whole sign-off of the
 # partition and of the top, then the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: route-port gds-port views-port route-top gds-top $(BANK_POWER_VIEW)
 	status=0; \
-	signoff run signoff/rlb_port.toml -j 4 || status=1; \
-	signoff run signoff/rlb_top.toml -j 4 || status=1; \
+	signoff run signoff/rlb_port.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rlb_top.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
