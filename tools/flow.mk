@@ -271,7 +271,14 @@ $(FLOW_TOP)/route.png: flow/picture.tcl $(FLOW_TOP)/final.odb
 	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/route_picture.log 2>&1
 	test -s $@
 
-route-top: $(FLOW_TOP)/final.odb $(FLOW_TOP)/route.png
+# The floorplan as built, drawn from the final DEF without wiring: partitions, banks, ring
+# flops and columns, the south strip and the band over the placed cells
+$(FLOW_TOP)/floorplan.png: flow/floorplan_picture.py $(FLOW_TOP)/final.def $(FLOW_TOP)/plan.tcl $(FLOW_PORT)/rlb_port.lef
+	$(PYTHON) flow/floorplan_picture.py --def $(FLOW_TOP)/final.def --plan $(FLOW_TOP)/plan.tcl \
+	  $(addprefix --lef ,$(ASAP7_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FLOW_PORT)/rlb_port.lef) \
+	  --width 1600 --out $@ > $(@D)/floorplan_picture.log 2>&1 || { cat $(@D)/floorplan_picture.log; exit 1; }
+
+route-top: $(FLOW_TOP)/final.odb $(FLOW_TOP)/route.png $(FLOW_TOP)/floorplan.png
 	cat $(FLOW_TOP)/final_timing.rpt $(FLOW_TOP)/final_clocks.rpt $(FLOW_TOP)/final_area.rpt
 
 # The partitions' layout comes from their own GDS. The banks have none: the kit ships the
