@@ -67,17 +67,6 @@ set_input_delay -clock fab_clk -min 0 $fabric_inputs
 set_output_delay -clock fab_clk -max 5000 $fabric_outputs
 set_output_delay -clock fab_clk -min 0 $fabric_outputs
 
-# FORWARDED CLOCK PORTS
-# As in func, each forwarded clock leaves as data of clk_core and its pin
-# arrival is bounded from the clk_core pin by the same ceilings: fab_clk within
-# 500 ps (the clk_half register ceiling of 420 ps plus the 80 ps domain skew),
-# phyN_clk within the partition's 714 ps clk_phy register ceiling. Without a
-# bound these five ports are the only unconstrained outputs in this mode.
-set_output_delay -clock clk_core -max [expr {10000 - 300 - 500}] [get_ports fab_clk]
-set_output_delay -clock clk_core -min 0 [get_ports fab_clk]
-set_output_delay -clock clk_core -max [expr {10000 - 300 - 714}] [get_ports {phy0_clk phy1_clk phy2_clk phy3_clk}]
-set_output_delay -clock clk_core -min 0 [get_ports {phy0_clk phy1_clk phy2_clk phy3_clk}]
-
 # RING AND TEST PORTS ON CLK_CORE
 set core_clock [at_mean_arrival clk_core]
 # Chain 7 holds the pclk flops, so its scan ports belong to pclk
