@@ -5,6 +5,10 @@ SHELL := /bin/bash
 
 LEVELS := rlb_port rlb_top
 
+# The ASAP7 platform of OpenROAD-flow-scripts. The machine's environment names it; where it
+# doesn't, as in a shell started empty, it is taken from its place on this machine.
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: all test ci bench early-port early-top signoff handoff clean
 
 all: test
