@@ -66,6 +66,10 @@ $(FLOW_PORT)/abstract.inputs: flow/port_abstract.tcl $(FLOW_COMMON) $(PORT_SETTI
 $(FLOW_PORT)/rlb_port_placed.lef: $(FLOW_PORT)/abstract.inputs
 	$(call run_stage,flow/port_abstract.tcl,RESULTS_DIR=$(FLOW_PORT) SDC_FILE=constraints/rlb_port.func.sdc)
 
+# The abstract stage writes the slow placed view beside the abstract. Named here, it is
+# never taken for a routed view by the pattern rule below.
+$(FLOW_PORT)/rlb_port_placed_SS.lib: $(FLOW_PORT)/rlb_port_placed.lef ;
+
 # The typical and fast placed views, each from a session of its own, serve the top's
 # early constraint check before the partition is routed.
 $(FLOW_PORT)/rlb_port_placed_TT.lib: $(FLOW_PORT)/rlb_port_placed.lef
