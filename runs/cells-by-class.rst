@@ -316,6 +316,274 @@ routed (``make vt-utilization`` on the same layouts).
 After
 -----
 
-The columns of the next runs of both levels go here, from ``make
-cell-classes`` on their layouts, beside the tables above. Those runs have
-not been made yet.
+The closure round's layouts, counted the same way (``make cell-classes``):
+the partition of port-route-13, signed off in port-signoff-4, and the top of
+top-route-18. Both were built again from an empty build folder by ``make
+signoff`` at commit b677e4a, with the same figures, and the tables below are
+from that build.
+
+.. list-table:: rlb_port, port-route-13, cells by class and stage (after)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Class
+     - synthesis
+     - placement
+     - clock tree
+     - global route
+     - routing
+     - ECO
+   * - logic
+     - 4,393
+     - 4,380
+     - 4,380
+     - 4,379
+     - 4,379
+     - no ECO stage
+   * - scan flops
+     - 0
+     - 3,421
+     - 3,421
+     - 3,421
+     - 3,421
+     - no ECO stage
+   * - other sequential
+     - 3,421
+     - 0
+     - 0
+     - 0
+     - 0
+     - no ECO stage
+   * - clock gates
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
+     - no ECO stage
+   * - port buffers
+     - 0
+     - 0
+     - 2
+     - 2
+     - 2
+     - no ECO stage
+   * - clock tree
+     - 0
+     - 0
+     - 237
+     - 237
+     - 237
+     - no ECO stage
+   * - hold cells
+     - 0
+     - 0
+     - 1,693
+     - 1,903
+     - 1,903
+     - no ECO stage
+   * - repair cells
+     - 0
+     - 320
+     - 306
+     - 307
+     - 307
+     - no ECO stage
+   * - ties
+     - 4
+     - 0
+     - 0
+     - 0
+     - 0
+     - no ECO stage
+   * - taps
+     - 0
+     - 530
+     - 530
+     - 530
+     - 530
+     - no ECO stage
+   * - cells, taps aside
+     - 7,854
+     - 8,157
+     - 10,075
+     - 10,285
+     - 10,285
+     - no ECO stage
+   * - cells and taps
+     - 7,854
+     - 8,687
+     - 10,605
+     - 10,815
+     - 10,815
+     - no ECO stage
+   * - cell area, taps aside (um2)
+     - 1,475.9
+     - 1,762.6
+     - 1,969.4
+     - 1,984.9
+     - 1,984.9
+     - no ECO stage
+   * - fill, apart
+     - 0
+     - 0
+     - 0
+     - 0
+     - 38,630
+     - no ECO stage
+
+The partition now grows from 7,854 synthesized cells to 10,285 routed, by
+2,431 where it grew by 3,809. The synthesized count fell by 16 with the
+transmit stage's change for short flits. Hold cells fell from 3,325 to 1,903
+(160.4 um2 where they took 269.5), and the cell area from 2,081.4 to
+1,984.9 um2. The clock tree has 50 more cells, the four delay buffers that
+balance ``clk_core`` to ``clk_phy`` among them. Traced as before, of the
+1,877 hold cells whose load we found, 778 pad the PHY input registers (from
+1,182), 374 the top-facing input registers (from 668), 282 the scan inputs
+(from 638), 433 the transfers from ``clk_core`` to ``clk_phy`` (from 518) and
+10 the outputs (from 200). Each class fell at its cause:
+
+- PHY inputs: the budget now counts from the ``clk_phy`` port, where the
+  specification states it, in place of the partition's register mean, so
+  the hold window no longer takes the partition's own ``clk_phy`` insertion.
+- Top-facing inputs and outputs: the budgets come from the top's measured
+  arrivals (inputs -15 ps, outputs -20 ps, from -45 and -70 ps), which the
+  flat timing of both levels confirms.
+- Crossings: ``clk_core`` is balanced to ``clk_phy`` at the partition's
+  registers (equal means within 8 ps), so a transfer between them needs
+  padding only for the spread of the two trees and their OCV.
+- Scan inputs: each stripe is stitched clock by clock, so a chain passes once
+  between the flops of ``clk_core`` and those of a divided clock.
+
+.. list-table:: rlb_top, top-route-18, cells by class and stage (after)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Class
+     - synthesis
+     - placement
+     - clock tree
+     - global route
+     - routing
+     - ECO
+   * - logic
+     - 26,755
+     - 26,755
+     - 26,755
+     - 26,755
+     - 26,755
+     - 26,755
+   * - scan flops
+     - 0
+     - 12,968
+     - 12,968
+     - 12,968
+     - 12,968
+     - 12,968
+   * - other sequential
+     - 12,968
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - clock gates
+     - 84
+     - 84
+     - 84
+     - 84
+     - 84
+     - 84
+   * - port buffers
+     - 0
+     - 0
+     - 1,855
+     - 1,866
+     - 1,866
+     - 1,866
+   * - clock tree
+     - 5
+     - 5
+     - 655
+     - 655
+     - 655
+     - 655
+   * - hold cells
+     - 0
+     - 0
+     - 2,740
+     - 2,760
+     - 2,760
+     - 2,760
+   * - repair cells
+     - 0
+     - 18,200
+     - 20,638
+     - 24,332
+     - 24,332
+     - 24,332
+   * - ties
+     - 9
+     - 1
+     - 1,024
+     - 1,024
+     - 1,024
+     - 1,024
+   * - taps
+     - 0
+     - 7,191
+     - 7,191
+     - 7,191
+     - 7,191
+     - 7,191
+   * - cells, taps aside
+     - 39,821
+     - 58,013
+     - 66,719
+     - 70,444
+     - 70,444
+     - 70,444
+   * - cells and taps
+     - 39,821
+     - 65,204
+     - 73,910
+     - 77,635
+     - 77,635
+     - 77,635
+   * - cell area, taps aside (um2)
+     - 6,553.1
+     - 9,320.9
+     - 10,084.2
+     - 10,320.7
+     - 10,320.7
+     - 10,320.7
+   * - fill, apart
+     - 0
+     - 0
+     - 0
+     - 0
+     - 339,051
+     - 339,051
+
+The top now grows from 39,821 synthesized cells to 70,444 routed, by 30,623
+where it grew by 39,888. Hold cells fell from 9,331 to 2,760 and repair
+cells from 27,006 to 24,332; port buffers rose from 1,781 to 1,866, and the
+tree has 655 cells where it had 760, since the partitions' clock pins hang
+on a trunk of their own in place of the register tree. The causes:
+
+- ``clk_half`` is balanced to its ``clk_core`` partners at the crossing
+  registers at FF, where the hold padding was put in (means of 203.4 and
+  203.2 ps at the crossing registers of the final layout, from the flow's
+  extracted clock report), in place of arriving about 40 ps later.
+- The global route stage no longer repairs hold. Its routes price the clock
+  wires higher than extraction, and the 3,621 hold cells that it put in on
+  the trial layout were not needed once extracted (hold +8.0 ps at FF
+  without them, +6.8 ps with them).
+- Hold repair may put the kit's delay cells beside the ports, whose budgets
+  leave setup to spare, in place of strings of buffers.
+- The scan stripes are stitched clock by clock, as in the partition.
+
+Repair cells are still the largest class, 18,200 of them from placement's
+timing repair, as in the first layouts. The top's placed utilization is
+51.0% and its routed one 54.6%, against 58.0% and 65.3% before (``make
+vt-utilization`` on the same layouts).
