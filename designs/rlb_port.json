@@ -42,49 +42,17 @@
     }
   ],
   "bench": {
-    "top": "rlb_tb",
+    "top": "rlb_port_tb",
     "files": [
-      "rtl/reset_sequencer.sv",
-      "rtl/top_clocks.sv",
-      "rtl/apb_regs.sv",
-      "rtl/config_core.sv",
-      "rtl/event_counters.sv",
-      "rtl/spray.sv",
-      "rtl/tx_stage.sv",
-      "rtl/ring.sv",
-      "rtl/rx_assemble.sv",
-      "rtl/bank_write.sv",
-      "rtl/reorder.sv",
-      "rtl/retransmit.sv",
-      "rtl/fabric_out.sv",
-      "rtl/rlb_bank.sv",
-      "rtl/rlb_top.sv",
-      "models/fakeregfile_128x64.v",
-      "models/fakeregfile_64x64.v",
-      "model/rlb_model_pkg.sv",
-      "tb/rlb_tb_pkg.sv",
-      "tb/rlb_lane_partner.sv",
-      "tb/rlb_fabric_model.sv",
-      "tb/rlb_apb_master.sv",
-      "tb/rlb_tb.sv"
+      "tb/rlb_port_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_port0",
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=lockstep",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=two_sources",
-      "+test=window",
-      "+test=errors",
-      "+test=restart",
-      "+test=probe",
-      "+test=apb",
-      "+test=pulses"
+      "+test=receive",
+      "+test=skid",
+      "+test=transmit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -71,11 +71,10 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# PARTITION BENCH
-# The top keeps rx_ready high at line rate, so the skid's admission and
-# overflow rules are driven from the partition's own pins.
-[[extra_bench]]
-top = "rlb_port_tb"
-files = ["tb/rlb_port_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=receive", "+test=skid", "+test=transmit"]
+# POWER
+# The partition's own bench is its design's bench, and its transmit run holds line rate in
+# both directions between these two figures, as the top's workload does at each partition.
+[power]
+workload = "test=transmit"
+from_ns = "both_ways_start_ns"
+to_ns = "both_ways_end_ns"

@@ -1105,7 +1105,9 @@ module rlb_port_tb;
     end
     wait_tx_drained();
 
-    // Both directions together
+    // Both directions together. Sign-off's power analysis of the partition reads this
+    // window, the nearest to the top's workload of line rate both ways.
+    $display("FIGURE both_ways_start_ns %0d", longint'($realtime));
     fork
       repeat (40) begin
         queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
@@ -1115,6 +1117,7 @@ module rlb_port_tb;
     join
     wait_phy_drained();
     wait_tx_drained();
+    $display("FIGURE both_ways_end_ns %0d", longint'($realtime));
 
     // Core reset in mid-burst, then traffic again
     repeat (8) begin
