@@ -211,6 +211,56 @@ is the flow's own report. Every run used 4 threads.
      - n/a
      - 67.9% and 65.3% routed utilization
      - `own-checks-17 <own-checks-17.rst>`_
+   * - port-route-13
+     - rlb_port
+     - routed, GDS, views; outline kept, clocks balanced, budgets from the top
+     - +12.1 (flow)
+     - 0
+     - +8.4 FF (flow)
+     - 0
+     - 0 router
+     - 10,285 cells, 1,984.9 um2
+     - `closure <closure.rst>`_
+   * - port-signoff-4
+     - rlb_port
+     - whole sign-off on port-route-13, passed
+     - +12.2 (sign-off)
+     - 0
+     - +8.4 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,285 cells, 1,984.9 um2
+     - `port-signoff-5 <port-signoff-5.rst>`_
+   * - top-route-18
+     - rlb_top
+     - routed, ECO, GDS; die 284.256 x 142.02 um, clock aims of the closure round
+     - +45.9 (flow)
+     - 0
+     - +1.6 FF (flow)
+     - 0
+     - 0 router
+     - 70,444 cells, 10,320.7 um2 outside the banks and partitions
+     - `closure <closure.rst>`_
+   * - port-signoff-5
+     - rlb_port
+     - make signoff from an empty build folder: both levels rebuilt, whole sign-off of the partition, passed
+     - +12.2 (sign-off)
+     - 0
+     - +8.4 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,285 cells, 1,984.9 um2
+     - `port-signoff-5 <port-signoff-5.rst>`_
+   * - own-checks-18
+     - both
+     - own checks on port-route-13 and top-route-18, passed
+     - +48.4 (flat)
+     - 0
+     - +1.6 FF (flat)
+     - n/a
+     - n/a
+     - 57.6% and 51.0% placed utilization
+     - `own-checks-18 <own-checks-18.rst>`_
 
 Both levels have been through a whole sign-off; the runs named
 port-signoff-3 and top-signoff-2 are the signed-off ones.

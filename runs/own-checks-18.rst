@@ -49,7 +49,7 @@ side at two threads each, beside a whole sign-off run of the top.
    * - Top bench with the boundary checker (make bench-boundary)
      - PASS
      - every run of the top bench with the checker bound into each
-       partition; no short flit at the partitions' tx_ ports
+       partition; no short flit at the partitions' ``tx_`` ports
 
 .. list-table:: clock arrivals from the top's clk_core pin, flat
    :header-rows: 1
