@@ -180,7 +180,10 @@ reorder unit are not counted here.
        its target (largest 50.7 ps between ``clk_core`` and ``clk_half``,
        68.2 ps between ``clk_core`` and ``clk_phy``, 14.8 ps through the
        hierarchy) and every register under its ceiling (own-checks-17).
-       Final layouts: (figure from the final run).
+       Final layouts (own-checks-18): largest 24.9 ps between ``clk_core``
+       and ``clk_half``, 10.5 ps between ``clk_core`` and ``clk_phy``,
+       60.0 ps through the hierarchy, and every register under its
+       ceiling.
    * - R1
      - A restart flit overtaken on another lane by the next flit of its
        session. Under a rule that a restart flag always resets the state,
@@ -348,8 +351,8 @@ interfaces or the flow.
        arrivals at SS and FF.
      - Our clock check judges every top ``clk_core`` register and ring flop
        against 350 ps, and fails on a bad case with a register over it.
-       Ring flop arrivals, least, mean and largest at SS and FF:
-       (figure from the final run).
+       Ring flop arrivals, least, mean and largest: 318.9, 323.7 and
+       326.2 ps at SS, 196.8, 201.1 and 203.7 ps at FF (own-checks-18).
    * - L3
      - The plan did not say at which stage utilization is read. The
        signed-off top was at 58.0% placed against 52%, because its outline
@@ -366,7 +369,8 @@ interfaces or the flow.
        die-area goals joined the limits (partition 3,090 to 3,280 um2, top
        38,500 to 41,000 um2).
      - Our utilization check on the placed layouts, which fails on a bad
-       case of a placed partition at 75%: (figure from the final run).
+       case of a placed partition at 75%: 57.6% and 51.0% placed, 64.7%
+       and 54.6% routed (own-checks-18).
        The goals group of each level's whole sign-off:
        (figure from the final run).
    * - L4
@@ -386,8 +390,8 @@ interfaces or the flow.
        short flit's, from every lane phase (196 cases). Every short flit
        must leave spoiled and every next flit exactly as given with a good
        CRC. The run fails with 21 mismatches on the RTL before the fix.
-       Open as ``bench-tx-missing-beats`` until that run passes in a whole
-       sign-off of the partition: (figure from the final run).
+       The run passes in the partition's whole sign-off (bench group of
+       port-signoff-5), and the row ``bench-tx-missing-beats`` is closed.
 
 
 Testbench

@@ -71,14 +71,14 @@ comes nearest, so the design is built at ``NUM_PEERS`` = 32 with the
      - 11,679
      - 79,709
      - 126,425
-   * - Placed design of the closure round
-     - (figure from the final run)
-     - (figure from the final run)
-     - (figure from the final run)
-   * - Final layout of the closure round
-     - (figure from the final run)
-     - (figure from the final run)
-     - (figure from the final run)
+   * - Placed design of the closure round (port-route-13, top-route-18)
+     - 8,157
+     - 58,013
+     - 90,641
+   * - Final layout of the closure round (port-route-13, top-route-18)
+     - 10,285
+     - 70,444
+     - 111,584
 
 The partition does not depend on ``NUM_PEERS`` and came out at well under
 half its estimate, mostly its 3,425 registers. The top came out at twice its
@@ -639,8 +639,8 @@ outline above meets.
 The placed utilization that this outline gives is measured on the placed
 layouts.
 
-- ``rlb_port``: (figure from the final run)
-- ``rlb_top``: (figure from the final run)
+- ``rlb_port``: 57.6% placed against 58%, 64.7% routed (own-checks-18)
+- ``rlb_top``: 51.0% placed against 52%, 54.6% routed (own-checks-18)
 
 Band columns
 ~~~~~~~~~~~~
