@@ -259,6 +259,16 @@ foreach side {max min} {
 # one fails unless it is listed here with its reason, or in shift sits behind a clock
 # gate held open.
 set listed_endpoints {}
+# In shift each forwarded clock port carries clk_core itself through its clock select, so
+# both of its edges are clk_core's, half a period apart. The shift SDC defines a generated
+# clock on each port and gives it no arrival bound: a bound as data of clk_core, as func
+# has, judges the falling edge against the rising one and misses by half a period. The
+# fabric and PHY ports are timed against these clocks in both modes.
+if {$mode eq "shift"} {
+  foreach port {fab_clk phy0_clk phy1_clk phy2_clk phy3_clk} {
+    dict set listed_endpoints $port "forwarded clock port; in shift it is clk_core through the clock select, with no arrival bound"
+  }
+}
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained {}
 foreach line [split $text "\n"] {
