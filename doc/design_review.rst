@@ -297,8 +297,10 @@ Closure round
 
 The signed-off layouts of both levels and their run records were read
 against the requirements and the plan, and a probe of the partition's
-testbench found one more case. Each fix below is in the plan, the
-interfaces or the flow.
+testbench found one more case. Rebuilding both levels from an empty build
+folder, and the notes of the partition's sign-off on what binds at a
+release, found three more (L5 to L7). Each fix below is in the plan, the
+interfaces, the flow or the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +394,41 @@ interfaces or the flow.
        CRC. The run fails with 21 mismatches on the RTL before the fix.
        The run passes in the partition's whole sign-off (bench group of
        port-signoff-5), and the row ``bench-tx-missing-beats`` is closed.
+   * - L5
+     - At a release only the design's own bench counts toward the mutant
+       bars. The partition's design bench was the top's, reaching it as
+       ``dut.u_port0``, and it caught 23 of the partition's 30 drawn
+       mutants, where 26 are needed, since the top never fills the receive
+       skid (port-signoff-5, notes of its mutant group).
+     - Major
+     - The partition's own bench is the bench of its sign-off. Its power
+       is read in the transmit run's window of line rate both ways, which
+       the bench prints as two figures. The top's bench still runs the
+       partitions in place at the top's sign-off.
+     - The partition's bench alone, by ``signoff run --only`` on the same
+       RTL: 28 of 30 and 20 of 20 caught, coverage and the gate-level runs
+       passed (runs/port-signoff-5.rst). The partition's release run.
+   * - L6
+     - ``make test`` failed from an empty build folder at the top's
+       placement: make took the partition's slow placed view for a routed
+       view by the pattern rule, routed the partition and then failed the
+       view with no corner. From an empty environment, synthesis and the
+       simulator also found no platform path.
+     - Major
+     - A rule names the slow placed view as made by the partition's
+       abstract stage, and the Makefile gives the platform path a default.
+     - The landing script in a fresh clone with an empty environment and
+       an empty HOME: passed, 975 s, beside a whole sign-off run.
+   * - L7
+     - The hand-off read-back failed in shift on the five forwarded clock
+       ports, which the shift SDC defines as clocks with no arrival bound.
+     - Minor
+     - The read-back lists them in shift with the reason: each carries
+       ``clk_core`` itself through its clock select, and a bound as data of
+       ``clk_core`` failed by 4,732.8 ps on the falling edge
+       (runs/closure.rst).
+     - ``make handoff-readback`` passes in both modes at every corner, and
+       ``make handoff-bad`` fails on each of its cases (runs/handoff.rst).
 
 
 Testbench
