@@ -190,6 +190,7 @@ handoff-bad:
 	grep -q "abstract pins not in the view" $(HANDOFF)-bad/readback_views.txt
 	! $(call readback_session,shift_fast,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_fast.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib,tests/cases/rlb_top.shift_no_phy3_clock.sdc)
 	grep -q "^unconstrained, not listed: u_port3/phy_rx_data" $(HANDOFF)-bad/readback_shift_fast.txt
+	grep -q "^unconstrained, not listed: phy3_clk " $(HANDOFF)-bad/readback_shift_fast.txt
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk

@@ -264,8 +264,12 @@ set listed_endpoints {}
 # clock on each port and gives it no arrival bound: a bound as data of clk_core, as func
 # has, judges the falling edge against the rising one and misses by half a period. The
 # fabric and PHY ports are timed against these clocks in both modes.
+# A port is listed only while the SDC defines its clock on it.
 if {$mode eq "shift"} {
   foreach port {fab_clk phy0_clk phy1_clk phy2_clk phy3_clk} {
+    if {[llength [get_clocks -quiet $port]] == 0} {
+      continue
+    }
     dict set listed_endpoints $port "forwarded clock port; in shift it is clk_core through the clock select, with no arrival bound"
   }
 }
