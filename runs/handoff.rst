@@ -5,9 +5,10 @@ We gathered the hand-off of both levels from the closure round's final
 layouts and read it back in timing sessions of its own. The layouts are the
 top of top-route-18 (after its ECO stage, final.def sha256 b6efa46e56a6) and
 the partition of port-route-13 (final.def c3c6a35694ef), both built from an
-empty build folder by ``make signoff`` at commit b677e4a. The read-back ran
-with the script that lists the five forwarded clock ports in shift (commit
-cc3f2b6). All three targets exited 0::
+empty build folder by ``make signoff`` at commit b677e4a. The read-back and
+its bad cases ran again with the script of commit 77b16cb, which lists a
+forwarded clock port in shift only while the SDC defines its clock on it,
+with the same figures. All three targets exited 0::
 
   make handoff handoff-readback handoff-bad
 
@@ -295,11 +296,12 @@ the target looks for:
   no arc from clk_core to any of the five forwarded clock ports
 - the read-back in shift at FF with
   ``tests/cases/rlb_top.shift_no_phy3_clock.sdc``, the shift SDC without
-  clk_phy3 and phy3_clk, which must leave ``u_port3/phy_rx_data`` not
-  listed. It left 520 endpoints neither listed nor behind a gate held open,
-  all of them on the fourth lane: ``u_port3/phy_rx_data``, ``phy_rx_valid``
-  and ``phy_rx_sof``, ``phy3_tx_data``, ``phy3_tx_valid`` and
-  ``phy3_tx_sof``, and ``scan_out[20]`` to ``scan_out[23]``, the ends of
-  ``u_port3``'s four chains. The 7,016
-  behind the gates were counted as on the hand-off's SDC, and the five
-  forwarded clock ports were listed.
+  clk_phy3 and phy3_clk, which must leave ``u_port3/phy_rx_data`` and the
+  port ``phy3_clk`` not listed. It left 521 endpoints neither listed nor
+  behind a gate held open, all of them on the fourth lane:
+  ``u_port3/phy_rx_data``, ``phy_rx_valid`` and ``phy_rx_sof``,
+  ``phy3_tx_data``, ``phy3_tx_valid`` and ``phy3_tx_sof``, ``scan_out[20]``
+  to ``scan_out[23]``, the ends of ``u_port3``'s four chains, and
+  ``phy3_clk``, which the read-back lists only while the SDC defines its
+  clock on it. The 7,016 behind the gates were counted as on the hand-off's
+  SDC, and the other four forwarded clock ports were listed.
