@@ -37,16 +37,16 @@ rlb_top,bench_tx_flits_per_kcycle,1000
 rlb_top,bench_window_drops,159
 rlb_top,bench_window_end_ns,16176
 rlb_top,bench_window_start_ns,1120
-rlb_top,cell_area_um2,11116.5
-rlb_top,core_area_um2,36595.8
-rlb_top,die_area_um2,37035.5
+rlb_top,cell_area_um2,10320.7
+rlb_top,core_area_um2,39910.8
+rlb_top,die_area_um2,40370
 rlb_top,excepted_endpoints,328
 rlb_top,exceptions,16
-rlb_top,hold_slack_ns,0.004765
+rlb_top,hold_slack_ns,0.000426
 rlb_top,max_delays_ns,0.941
 rlb_top,period_ns,0.941
-rlb_top,power_mw,83.3714
-rlb_top,setup_slack_ns,0.052788
+rlb_top,power_mw,80.2466
+rlb_top,setup_slack_ns,0.08699
 rlb_top,synth_cells,39821
 rlb_top,timed_endpoints,61444
-rlb_top,wire_length_um,738002
+rlb_top,wire_length_um,669985
