@@ -337,8 +337,10 @@ interfaces, the flow or the sign-off configuration.
      - Our clock check holds the ``clk_half`` mean within 10 ps of the
        ``clk_core`` mean at FF, and fails on a bad case 30 ps apart. Cells
        by class and stage per level, before and after (cells-by-class):
-       hold cells (figure from the final run). Crossing-pair listing and
-       both levels' whole sign-off: (figure from the final run).
+       hold cells 9,331 to 2,760 at the top and 3,325 to 1,903 in the
+       partition (port-route-13, top-route-18). Crossing-pair listing within
+       every target (own-checks-18), and both levels' whole sign-off passed
+       on these layouts (port-signoff-5, top-signoff-3).
    * - L2
      - The integration notes put the ring flops at 350 ps, which the
        neighbours' ring stages assume, but the signed-off top clocked its
@@ -374,7 +376,8 @@ interfaces, the flow or the sign-off configuration.
        case of a placed partition at 75%: 57.6% and 51.0% placed, 64.7%
        and 54.6% routed (own-checks-18).
        The goals group of each level's whole sign-off:
-       (figure from the final run).
+       die 3,212.3 um2 and 40,370.0 um2, both within their goals
+       (port-signoff-5, top-signoff-3).
    * - L4
      - A flit of fewer than eight beats on ``tx_``, with the next flit's
        beat 0 less than 11 ``clk_core`` cycles after its own, was completed
@@ -530,4 +533,5 @@ its name from the list of open items.
      - None. Neither changes a port in a zero-delay simulation, so no test
        at the ports can tell them apart.
      - Mutant group of the partition's whole sign-off (port-signoff-3, 28
-       of 30 caught). Final run: (figure from the final run).
+       of 30 caught). Closure round: 28 of 30 by the partition's own bench
+       alone, which is its sign-off's bench since port-signoff-6.

@@ -186,8 +186,11 @@ The static drop limit of 3% per rail is shared out as 1.5% in each
 partition and 1.5% at the top, since the drops of the two levels add. Each
 level's figure comes from its own whole sign-off run. The top's analysis
 counts each bank at 2 mW and each partition at its own workload power,
-drawn at the partition's M6 supply pins. The figures below are from the
-signed-off runs of the first sign-off, port-signoff-3 and top-signoff-2.
+drawn at the partition's M6 supply pins. The first two rows are from the
+runs of the first sign-off, port-signoff-3 and top-signoff-2, the others
+from the closure round. The partition's sign-off now reads its power in its
+own bench's window of line rate in both directions (port-signoff-6); at the
+top's workload the same layout reads 4.99 mW (port-signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -205,13 +208,13 @@ signed-off runs of the first sign-off, port-signoff-3 and top-signoff-2.
      - 1.32%
      - top-signoff-2
    * - ``rlb_port``, each, closure round
-     - (figure from the final run)
-     - (figure from the final run)
-     - (figure from the final run)
-   * - ``rlb_top``, closure round
-     - (figure from the final run)
-     - (figure from the final run)
-     - (figure from the final run)
+     - 4.77 mW
+     - 0.46%
+     - port-signoff-6
+   * - ``rlb_top``, closure round, partitions and banks included
+     - 80.2 mW (banks 32 mW, partitions 20.0 mW at 4.99 mW each)
+     - 0.98%
+     - top-signoff-3
 
 The supply pins are on M6 at the partition and on M7 at the top, in strap
 pairs at a 10.8 um pitch centred on the core.
@@ -272,8 +275,12 @@ crossing register pairs. Each view comes from the level's final layout.
        SS and FF, from flat timing of both levels
      -
 
-The views handed over come from the final layouts of these runs, which each
-level's whole sign-off run judges: (figure from the final run).
+The views handed over come from the final layouts of the closure round, the
+partition of port-route-13 and the top of top-route-18, built from an empty
+build folder by ``make signoff`` at commit b677e4a. Each level's whole
+sign-off judged the same layout: port-signoff-5 and port-signoff-6 for the
+partition, top-signoff-3 for the top, and the release runs of version 1.0
+(runs/release-1.0.rst).
 
 
 Partition port budgets
