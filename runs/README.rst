@@ -261,6 +261,16 @@ is the flow's own report. Every run used 4 threads.
      - 0 beyond a stock block
      - 70,444 cells, 10,320.7 um2 outside the banks and partitions
      - `top-signoff <top-signoff.rst>`_
+   * - port-signoff-6
+     - rlb_port
+     - whole sign-off of port-route-13 with the partition's own bench as its sign-off's, passed
+     - +12.2 (sign-off)
+     - 0
+     - +8.4 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,285 cells, 1,984.9 um2
+     - `port-signoff-5 <port-signoff-5.rst>`_
    * - own-checks-18
      - both
      - own checks on port-route-13 and top-route-18, passed

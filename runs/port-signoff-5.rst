@@ -94,5 +94,27 @@ same RTL it caught 28 of 30 and 20 of 20 and passed coverage, and with
 the transmit run's window of line rate both ways (1,244 to 1,631 ns), which
 the bench prints as two figures: 4.77 mW there against 4.99 mW at the top's
 workload. The top's bench still runs the four partitions in place at the
-top's sign-off. The next whole run of the partition, on the same layout,
-is its release run.
+top's sign-off.
+
+port-signoff-6
+--------------
+
+``signoff run signoff/rlb_port.toml -j 4 --record`` at commit 2fcdc9d,
+which holds the bench change of 7593d4b, on the same layout (10 minutes). SIGNOFF PASS, 27 checks; the run rewrote the partition's rows
+of ``runs/signoff.csv``, which no longer hold the top bench's figures.
+
+::
+
+  PASS  coverage     3 of 3 items passed, 288 s
+  PASS  power        4 of 4 items passed, 321 s
+  PASS  bench        7 of 7 items passed, 326 s
+  PASS  ir           2 of 2 items passed, 389 s
+  PASS  gatesim      6 of 6 items passed, 402 s
+  PASS  drc          3 of 3 items passed, 573 s
+  PASS  mutants      2 of 2 items passed, 607 s
+  SIGNOFF PASS rlb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup and hold are as in port-signoff-5 (+12.2 and +8.4 ps). Power is
+4.77 mW in the bench's window of line rate both ways, the drop 0.46%,
+lines and branches 100% and 100%, and mutants 28 of 30 and 20 of 20, by the
+partition's own bench.
