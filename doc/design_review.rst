@@ -410,7 +410,8 @@ interfaces, the flow or the sign-off configuration.
        partitions in place at the top's sign-off.
      - The partition's bench alone, by ``signoff run --only`` on the same
        RTL: 28 of 30 and 20 of 20 caught, coverage and the gate-level runs
-       passed (runs/port-signoff-5.rst). The partition's release run.
+       passed (runs/port-signoff-5.rst). The partition's release run,
+       port-signoff-7, passes the mutant group by its own bench.
    * - L6
      - ``make test`` failed from an empty build folder at the top's
        placement: make took the partition's slow placed view for a routed

@@ -281,6 +281,28 @@ is the flow's own report. Every run used 4 threads.
      - n/a
      - 57.6% and 51.0% placed utilization
      - `own-checks-18 <own-checks-18.rst>`_
+   * - port-signoff-7
+     - rlb_port
+     - release run (--release) at a03f3e3, passed
+     - +12.2 (sign-off)
+     - 0
+     - +8.4 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,285 cells, 1,984.9 um2
+     - `release-1.0 <release-1.0.rst>`_
+   * - top-signoff-4
+     - rlb_top
+     - release run (--release) at a03f3e3, passed
+     - +87.0 (sign-off)
+     - 0
+     - +0.4 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 70,444 cells, 10,320.7 um2 outside the banks and partitions
+     - `release-1.0 <release-1.0.rst>`_
 
-Both levels have been through a whole sign-off; the runs named
-port-signoff-3 and top-signoff-2 are the signed-off ones.
+Both levels are signed off on the closure round's layouts: port-signoff-5
+and port-signoff-6, top-signoff-3, and the release runs of version 1.0,
+port-signoff-7 and top-signoff-4. The first sign-off's runs, port-signoff-3
+and top-signoff-2, judged the earlier layouts.
