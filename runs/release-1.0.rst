@@ -40,8 +40,8 @@ was an empty folder, at commit b677e4a, on 15 cores with every run pinned to
      - every check passed
      - own-checks-18
 
-From an empty folder, without the stop, the same steps take about 100
-minutes: about 3 for synthesis, the partition and the top's placement,
+From an empty folder, without the stop, the same steps would take about
+100 minutes, an estimate from the stage times above: about 3 for synthesis, the partition and the top's placement,
 about 15 for the top's tree, routes and ECO stage, then the two sign-offs
 and the own checks.
 

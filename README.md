@@ -95,8 +95,9 @@ commits add records and documents only. The record is
   b677e4a built both levels to GDS and views and ran both whole sign-offs
   and the own checks: the partition SIGNOFF PASS (port-signoff-5), the top
   SIGNOFF PASS (top-signoff-3), every own check passed (own-checks-18).
-  Without the stop described in the record, the steps take about 100
-  minutes on 4 threads a run.
+  Without the stop described in the record, the steps would take about
+  100 minutes on 4 threads a run, an estimate from the stage times of its
+  two starts.
 - The partition's own bench then became its sign-off's bench, since at a
   release only the design's own bench counts toward the mutant bars and the
   top's bench caught 23 of its 30 (port-signoff-6, SIGNOFF PASS).
