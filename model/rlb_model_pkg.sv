@@ -3,6 +3,7 @@ package rlb_model_pkg;
 
   // SIZES
   localparam int NUM_PEERS  = rlb_pkg::NUM_PEERS;
+  localparam int NUM_PORTS  = rlb_pkg::NUM_PORTS;
   localparam int PEER_FIELD = 5;
   localparam int SEQ_BITS   = 12;
   localparam int SEQ_MOD    = 1 << SEQ_BITS;
@@ -33,7 +34,8 @@ package rlb_model_pkg;
     RX_DROP_CRC,
     RX_DROP_HEADER,
     RX_DROP_OLD,
-    RX_DROP_WINDOW
+    RX_DROP_WINDOW,
+    RX_DROP_MASKED
   } rx_verdict_t;
 
   typedef struct {
@@ -163,6 +165,7 @@ package rlb_model_pkg;
   class rx_rules;
     logic [4:0]  node;
     int unsigned gap_timeout;
+    logic [NUM_PORTS-1:0] rx_mask;   // configuration: a core-family reset keeps it
 
     bit          synced      [NUM_PEERS];
     logic [3:0]  session     [NUM_PEERS];
@@ -188,6 +191,7 @@ package rlb_model_pkg;
     function new();
       node = '0;
       gap_timeout = 'h400;
+      rx_mask = '0;
       core_reset();
     endfunction
 
@@ -226,6 +230,21 @@ package rlb_model_pkg;
     function void loss();
       for (int index = 0; index < NUM_PEERS; index++) begin
         probe[index] = 1'b1;
+      end
+    endfunction
+
+    // A flit of a port out of service is dropped whole at the header check and touches nothing
+    function rx_verdict_t arrive_on(int port, flit_t flit, bit crc_bad);
+      if (rx_mask[port]) begin
+        return RX_DROP_MASKED;
+      end
+      return arrive(flit, crc_bad);
+    endfunction
+
+    // A framing error or skid overflow of a port
+    function void loss_on(int port);
+      if (!rx_mask[port]) begin
+        loss();
       end
     endfunction
 

@@ -17,6 +17,7 @@ module config_core
   output logic [PEER_FIELD-1:0]              cfg_node,
   output logic [TIMER_BITS-1:0]              cfg_gap_timeout,
   output logic [NUM_PORTS-1:0]               cfg_port_enable,
+  output logic [NUM_PORTS-1:0]               cfg_rx_mask,
   output logic [SESSION_BITS-1:0]            cfg_session
 );
 
@@ -67,7 +68,7 @@ module config_core
     case (request_index)
       5'd1: read_value[PEER_FIELD-1:0] = cfg_node;
       5'd2: read_value[TIMER_BITS-1:0] = cfg_gap_timeout;
-      5'd3: read_value[NUM_PORTS-1:0] = cfg_port_enable;
+      5'd3: read_value[2*NUM_PORTS-1:0] = {cfg_rx_mask, cfg_port_enable};
       5'd4: read_value[SESSION_BITS-1:0] = cfg_session;
       default: begin
         for (int counter = 0; counter < NUM_COUNTERS; counter++) begin
@@ -102,11 +103,15 @@ module config_core
       cfg_node <= '0;
       cfg_gap_timeout <= GAP_TIMEOUT_DEFAULT;
       cfg_port_enable <= PORT_ENABLE_DEFAULT;
+      cfg_rx_mask <= '0;
     end else if (execute && request_write) begin
       case (request_index)
         5'd1: cfg_node <= request_wdata[PEER_FIELD-1:0];
         5'd2: cfg_gap_timeout <= request_wdata[TIMER_BITS-1:0];
-        5'd3: cfg_port_enable <= request_wdata[NUM_PORTS-1:0];
+        5'd3: begin
+          cfg_port_enable <= request_wdata[NUM_PORTS-1:0];
+          cfg_rx_mask <= request_wdata[2*NUM_PORTS-1:NUM_PORTS];
+        end
         default: begin
         end
       endcase

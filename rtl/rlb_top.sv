@@ -93,6 +93,7 @@ module rlb_top
   logic [PEER_FIELD-1:0]                   cfg_node;
   logic [TIMER_BITS-1:0]                   cfg_gap_timeout;
   logic [NUM_PORTS-1:0]                    cfg_port_enable;
+  logic [NUM_PORTS-1:0]                    cfg_rx_mask;
   logic [SESSION_BITS-1:0]                 cfg_session;
 
   // PARTITION BEATS
@@ -109,6 +110,8 @@ module rlb_top
   logic [NUM_PORTS-1:0][4:0]               tx_level;
   logic [NUM_PORTS-1:0]                    stat_rx_frame_error;
   logic [NUM_PORTS-1:0]                    stat_rx_overflow;
+  logic [NUM_PORTS-1:0]                    frame_error_event;
+  logic [NUM_PORTS-1:0]                    overflow_event;
 
   // TRANSMIT
   logic [NUM_PORTS-1:0]                    stage_free_now;
@@ -385,8 +388,13 @@ module rlb_top
     .cfg_node           (cfg_node),
     .cfg_gap_timeout    (cfg_gap_timeout),
     .cfg_port_enable    (cfg_port_enable),
+    .cfg_rx_mask        (cfg_rx_mask),
     .cfg_session        (cfg_session)
   );
+
+  // LOSSES OF PORTS IN SERVICE
+  assign frame_error_event = stat_rx_frame_error & ~cfg_rx_mask;
+  assign overflow_event = stat_rx_overflow & ~cfg_rx_mask;
 
   event_counters u_event_counters (
     .clk_core     (clk_core),
@@ -395,8 +403,8 @@ module rlb_top
     .half_rst_n   (half_rst_n),
     .crc_error    (crc_error_event),
     .header_error (header_error_event),
-    .frame_error  (stat_rx_frame_error),
-    .overflow     (stat_rx_overflow),
+    .frame_error  (frame_error_event),
+    .overflow     (overflow_event),
     .rx_release   (rx_release_event),
     .tx_accept    (tx_flit_event),
     .drop_old     (drop_old_event),
@@ -451,6 +459,7 @@ module rlb_top
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
       .cfg_node       (cfg_node),
+      .rx_mask        (cfg_rx_mask[port]),
       .rx_valid       (rx_valid[port]),
       .rx_data        (rx_data[port]),
       .rx_last        (rx_last[port]),
@@ -475,8 +484,8 @@ module rlb_top
     .buffer_granted      (buffer_granted),
     .half_edge_next      (half_edge_next),
     .crc_error           (crc_error_event),
-    .frame_error         (stat_rx_frame_error),
-    .overflow            (stat_rx_overflow),
+    .frame_error         (frame_error_event),
+    .overflow            (overflow_event),
     .probe               (probe),
     .arrival_valid       (arrival_valid),
     .arrival_source      (arrival_source),

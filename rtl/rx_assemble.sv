@@ -6,6 +6,7 @@ module rx_assemble
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic [PEER_FIELD-1:0]     cfg_node,
+  input  logic                      rx_mask,        // port out of service on receive
   input  logic                      rx_valid,
   input  logic [BEAT_BITS-1:0]      rx_data,
   input  logic                      rx_last,
@@ -59,6 +60,8 @@ module rx_assemble
   logic                 committed_next;
   logic                 target_next;
   logic                 header_bad_next;
+  logic                 masked;
+  logic                 masked_next;
   logic [1:0]           finish_ready;   // the state part of a good flit's last beat, per buffer
 
   // INPUT REGISTERS
@@ -109,10 +112,14 @@ module rx_assemble
     end
   end
 
+  // The mask is sampled once, with the header, so a masked flit is dropped
+  // whole as a bad header and a flit taken in is handled whole
   always_comb begin
     header_bad_next = header_bad;
+    masked_next = masked;
     if (in_valid & (beat_index == 3'd0)) begin
-      header_bad_next = header_check;
+      header_bad_next = header_check | rx_mask;
+      masked_next = rx_mask;
     end
   end
 
@@ -133,13 +140,15 @@ module rx_assemble
       committed <= 1'b0;
       target <= 1'b0;
       header_bad <= 1'b0;
+      masked <= 1'b0;
       crc_error <= 1'b0;
       header_error <= 1'b0;
     end else begin
-      crc_error <= completion & flit_damaged;
-      header_error <= completion & ~flit_damaged & header_bad;
+      crc_error <= completion & flit_damaged & ~masked_next;
+      header_error <= completion & ~flit_damaged & header_bad & ~masked_next;
       beat_index <= beat_index_next;
       header_bad <= header_bad_next;
+      masked <= masked_next;
       committed <= committed_next;
       target <= target_next;
     end

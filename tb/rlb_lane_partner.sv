@@ -43,7 +43,7 @@ module rlb_lane_partner (
       if (item_dead) begin
         rx.ignored.push_back(on_wire);
       end
-      rx.on_arrival(item.flit, item.corrupt, item_shadow || core_shadow);
+      rx.on_lane_arrival(int'(lane), item.flit, item.corrupt, item_shadow || core_shadow);
     end else if (idle > 0) begin
       idle--;
       rx_valid <= 1'b0;
@@ -63,11 +63,19 @@ module rlb_lane_partner (
         end
         item_shadow = core_shadow;
         item_dead = core_dead;
-        if (item.orphan) begin
+        lane_item_cycle[lane] = core_cycle;
+        if (item.noise) begin
+          if (rx.exact && !rx.model.rx_mask[lane]) begin
+            fail($sformatf("bench drove noise on lane %0d, which is in service", lane));
+          end
+          rx_valid <= 1'b1;
+          rx_sof <= 1'($urandom());
+          rx_data <= on_wire[255:0];
+        end else if (item.orphan) begin
           rx_valid <= 1'b1;
           rx_sof <= 1'b0;
           rx_data <= on_wire[511:256];
-          rx.on_partition_loss(core_shadow);
+          rx.on_partition_loss(int'(lane), core_shadow);
         end else begin
           rx_valid <= 1'b1;
           rx_sof <= 1'b1;
@@ -75,8 +83,7 @@ module rlb_lane_partner (
           lane_word0_cycle[lane] = core_cycle;
           // A word 0 alone is cut by the next cycle and reaches the top as a CRC error
           if (item.truncate) begin
-            rx.frame_faults++;
-            rx.on_arrival(item.flit, 1'b1, core_shadow);
+            rx.on_truncated(int'(lane), item.flit, core_shadow);
           end else begin
             second_word = 1'b1;
           end

@@ -189,11 +189,14 @@ package rlb_tb_pkg;
     bit    truncate;       // word 0 alone
     bit    orphan;         // word 1 alone
     bit    keep;           // not withdrawn when its source goes back to a resend
+    bit    noise;          // one random word, for a port out of service on receive
     int    gap;            // idle PHY cycles before the item
   } lane_item_t;
 
   lane_item_t lane_queue [LANES][$];
   bit         lane_hold [LANES];
+  bit         lane_closed [LANES];      // the far end has taken the lane out of its spray
+  longint     lane_item_cycle [LANES];  // clk_core cycle of the last item's first word
 
   function automatic lane_item_t item_of(flit_t flit);
     lane_item_t item;
@@ -202,15 +205,16 @@ package rlb_tb_pkg;
     item.truncate = 1'b0;
     item.orphan = 1'b0;
     item.keep = 1'b0;
+    item.noise = 1'b0;
     item.gap = 0;
     return item;
   endfunction
 
   function automatic int shortest_lane();
     int best;
-    best = 0;
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (lane_queue[lane].size() < lane_queue[best].size()) begin
+    best = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lane_closed[lane] && (best < 0 || lane_queue[lane].size() < lane_queue[best].size())) begin
         best = lane;
       end
     end
@@ -263,6 +267,9 @@ package rlb_tb_pkg;
 
     // Flits whose words the lanes drove while the block was surely in reset
     flit_t       ignored [$];
+
+    // Flits that reached a port out of service on receive
+    flit_t       masked [$];
 
     // Injected faults
     int unsigned frame_faults;
@@ -355,6 +362,27 @@ package rlb_tb_pkg;
       while (model.release_flit(source, released)) begin
         predicted[source].push_back(released);
       end
+    endfunction
+
+    // A flit of a lane whose rx_mask bit is surely set at its header check is dropped whole
+    function void on_lane_arrival(int lane, flit_t flit, bit crc_bad, bit in_shadow);
+      if (in_shadow || !model.rx_mask[lane]) begin
+        on_arrival(flit, crc_bad, in_shadow);
+        return;
+      end
+      if (model.arrive_on(lane, flit, crc_bad) != RX_DROP_MASKED) begin
+        fail($sformatf("the model handled a flit of masked lane %0d", lane));
+      end
+      masked.push_back(flit);
+    endfunction
+
+    // A word 0 cut by the next cycle reaches the top as a CRC error and a framing error
+    function void on_truncated(int lane, flit_t flit, bit in_shadow);
+      if (!in_shadow && model.rx_mask[lane]) begin
+        return;
+      end
+      frame_faults++;
+      on_arrival(flit, 1'b1, in_shadow);
     endfunction
 
     // A flit whose word 1 has just been driven on a lane
@@ -625,6 +653,11 @@ package rlb_tb_pkg;
           fail($sformatf("delivered a flit that the lanes sent during a core reset: %s", flit_text(flit)));
         end
       end
+      foreach (masked[index]) begin
+        if (masked[index] === flit) begin
+          fail($sformatf("delivered a flit that reached a port out of service on receive: %s", flit_text(flit)));
+        end
+      end
       header = header_of(flit);
       source = int'(header.source) % NUM_PEERS;
       deliveries++;
@@ -651,10 +684,13 @@ package rlb_tb_pkg;
     endfunction
 
     // A word lost inside a partition (a lone word 1)
-    function void on_partition_loss(bit in_shadow);
+    function void on_partition_loss(int lane, bit in_shadow);
+      if (!in_shadow && model.rx_mask[lane]) begin
+        return;
+      end
       frame_faults++;
       if (exact && !in_shadow) begin
-        model.loss();
+        model.loss_on(lane);
       end
     endfunction
 
