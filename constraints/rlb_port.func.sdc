@@ -1,17 +1,18 @@
 set_cmd_units -time ps -capacitance fF
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [file normalize [info script]]] grade.sdc]
 
 # CLK_CORE
-create_clock -name clk_core -period 941 [get_ports clk_core]
-set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
+create_clock -name clk_core -period $::grade_core_period [get_ports clk_core]
+set_clock_uncertainty -setup $::grade_core_setup [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # CLK_PHY_OUT
 # Defined on the clock select after the divider register, because the tree
 # builder crashes on a generated clock at the register's own output
 create_generated_clock -name clk_phy_out -source [get_ports clk_core] -divide_by 4 [get_pins u_port_clocks.u_clock_mux.u_ao/Y]
-set_clock_uncertainty -setup 113 [get_clocks clk_phy_out]
+set_clock_uncertainty -setup $::grade_phy_setup [get_clocks clk_phy_out]
 set_clock_uncertainty -hold 8 [get_clocks clk_phy_out]
 
 # CLK_PHY
@@ -19,7 +20,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_phy_out]
 # the edges of clk_phy_out. The loop lies outside this level, so clk_phy is a
 # clock of its own port, and its source latency is the budget for the path from
 # the clk_core pin through the divider, out and back, at each corner.
-create_clock -name clk_phy -period 3764 -waveform {0 1882} [get_ports clk_phy]
+create_clock -name clk_phy -period $::grade_phy_period -waveform [list 0 $::grade_half_period] [get_ports clk_phy]
 set clk_phy_loop_ps 160
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "typical"} {
   set clk_phy_loop_ps 115
@@ -28,7 +29,7 @@ if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
   set clk_phy_loop_ps 90
 }
 set_clock_latency -source $clk_phy_loop_ps [get_clocks clk_phy]
-set_clock_uncertainty -setup 113 [get_clocks clk_phy]
+set_clock_uncertainty -setup $::grade_phy_setup [get_clocks clk_phy]
 set_clock_uncertainty -hold 8 [get_clocks clk_phy]
 
 # MODE
@@ -76,5 +77,5 @@ set_output_delay {*}$core_clock -min -20 $core_outputs
 # The divided clock leaves here as data of clk_core. Its edge must reach the
 # pin 135 ps after the clk_core edge at the clk_core pin at most, the loop
 # budget of clk_phy less the top's buffer, so the bound counts from that pin.
-set_output_delay -clock clk_core -max 777 [get_ports clk_phy_out]
+set_output_delay -clock clk_core -max $::grade_clk_phy_out_max [get_ports clk_phy_out]
 set_output_delay -clock clk_core -min 0 [get_ports clk_phy_out]

@@ -1,22 +1,23 @@
 set_cmd_units -time ps -capacitance fF
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [file normalize [info script]]] grade.sdc]
 
 # CLK_CORE
-create_clock -name clk_core -period 941 [get_ports clk_core]
-set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
+create_clock -name clk_core -period $::grade_core_period [get_ports clk_core]
+set_clock_uncertainty -setup $::grade_core_setup [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # CLK_HALF
 # Defined on the clock select after the divider register, because the tree
 # builder crashes on a generated clock at the register's own output
 create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 [get_pins u_top_clocks.u_half_mux.u_ao/Y]
-set_clock_uncertainty -setup 56.5 [get_clocks clk_half]
+set_clock_uncertainty -setup $::grade_half_setup [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
 
 # FAB_CLK
 create_generated_clock -name fab_clk -source [get_pins u_top_clocks.u_half_mux.u_ao/Y] -master_clock clk_half -divide_by 1 [get_ports fab_clk]
-set_clock_uncertainty -setup 56.5 [get_clocks fab_clk]
+set_clock_uncertainty -setup $::grade_half_setup [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
 # CLK_PHY0 TO CLK_PHY3 AND PHY0_CLK TO PHY3_CLK
@@ -28,7 +29,7 @@ foreach port {0 1 2 3} {
   set buffer_pin [get_pins u_phy${port}_clock_buffer.u_buf/Y]
   create_generated_clock -name clk_phy$port -source [get_ports clk_core] -divide_by 4 $buffer_pin
   create_generated_clock -name phy${port}_clk -source $buffer_pin -master_clock clk_phy$port -divide_by 1 [get_ports phy${port}_clk]
-  set_clock_uncertainty -setup 113 [get_clocks "clk_phy$port phy${port}_clk"]
+  set_clock_uncertainty -setup $::grade_phy_setup [get_clocks "clk_phy$port phy${port}_clk"]
   set_clock_uncertainty -hold 8 [get_clocks "clk_phy$port phy${port}_clk"]
 }
 
@@ -82,9 +83,9 @@ set_output_delay -clock fab_clk -min 0 $fabric_outputs
 # arrive within the clk_half register ceiling of 420 ps plus the 80 ps domain
 # skew. phyN_clk leaves ahead of the partition's own clk_phy tree, so it must
 # arrive within that tree's 714 ps register ceiling.
-set_output_delay -clock clk_core -max [expr {941 - 28.3 - 500}] [get_ports fab_clk]
+set_output_delay -clock clk_core -max $::grade_fab_clk_max [get_ports fab_clk]
 set_output_delay -clock clk_core -min 0 [get_ports fab_clk]
-set_output_delay -clock clk_core -max [expr {941 - 28.3 - 714}] [get_ports {phy0_clk phy1_clk phy2_clk phy3_clk}]
+set_output_delay -clock clk_core -max $::grade_phy_clk_max [get_ports {phy0_clk phy1_clk phy2_clk phy3_clk}]
 set_output_delay -clock clk_core -min 0 [get_ports {phy0_clk phy1_clk phy2_clk phy3_clk}]
 
 # RING PORTS ON CLK_CORE
@@ -128,8 +129,8 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
 # pclk is asynchronous to the core family. Every crossing goes through a
 # synchronizer or is qualified by one, so it is bounded to one clk_core period
 # whatever the clock arrivals, and its hold check has no meaning.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $::grade_crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $::grade_crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # Asynchronous crossings, hold has no meaning
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Asynchronous crossings, hold has no meaning
@@ -142,6 +143,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # without which the timer counts it unconstrained under the bound.
 set_input_delay -clock clk_core 0 [get_ports {rst_n presetn}]
 set_input_delay -clock pclk 0 -add_delay [get_ports presetn]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::grade_crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous reset inputs, hold has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]

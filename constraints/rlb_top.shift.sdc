@@ -1,6 +1,7 @@
 set_cmd_units -time ps -capacitance fF
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [file normalize [info script]]] grade.sdc]
 
 # CLK_CORE
 # In shift every clock select passes clk_core, so clk_half is clk_core itself
@@ -97,8 +98,8 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # PCLK CROSSINGS
 # pclk stays asynchronous to the core family in shift, and the functional
 # crossings keep the bound of the functional mode
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $::grade_crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $::grade_crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # Asynchronous crossings, hold has no meaning
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Asynchronous crossings, hold has no meaning
@@ -111,6 +112,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # without which the timer counts it unconstrained under the bound.
 set_input_delay -clock clk_core 0 [get_ports {rst_n presetn}]
 set_input_delay -clock pclk 0 -add_delay [get_ports presetn]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::grade_crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous reset inputs, hold has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]

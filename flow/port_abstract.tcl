@@ -6,11 +6,13 @@ read_db $::env(RESULTS_DIR)/placed.odb
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # The top's own drivers stand at the pins, so the view counts none of its own.
+# The copy sources the grade from beside the original.
+set sdc_dir [file dirname [file normalize $::env(SDC_FILE)]]
 set stream [open $::env(SDC_FILE)]
 set lines {}
 foreach line [split [read $stream] "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
-    lappend lines $line
+    lappend lines [string map [list {[file dirname [file normalize [info script]]]} $sdc_dir] $line]
   }
 }
 close $stream

@@ -1,44 +1,20 @@
-include = "signoff/rlb_port.limits.toml"
+include = ["signoff/rlb_port.limits.toml", "signoff/rlb_port.common.toml"]
 design = "designs/rlb_port.json"
-related_clocks = [["clk_core", "clk_phy"]]
 
-[files]
-synth = "build/flow-synth/rlb_port/synth.v"
-def = "build/flow-rlb_port/final.def"
-gds = "build/flow-rlb_port/final.gds"
-
+# The layout closed at 889 ps, judged at the specification's 1.0625 GHz
 [[mode]]
 name = "func"
 sdc = ["constraints/rlb_port.func.sdc"]
+vars = { RLB_GRADE = "1062" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rlb_port.shift.sdc"]
+vars = { RLB_GRADE = "1062" }
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
-
-# PORT BUDGETS
-# Derived from the top's budgets in the plan, section on partition budgets.
-[[timing.port]]
-name = "phy_rx_*"
-modes = ["func"]
-input_ns = [0.0, 1.53]
-against = "pin"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "phy_tx_*"
-modes = ["func"]
-output_ns = [0.0, 1.63]
-against = "pin"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
+# CLK_PHY_OUT
+# The divided clock's edge must reach the pin 135 ps after the clk_core edge at the
+# clk_core pin, so its bound follows the period (constraints/grade.sdc).
 [[timing.port]]
 name = "clk_phy_out"
 modes = ["func"]
@@ -46,35 +22,3 @@ output_ns = [0.0, 0.777]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-[[timing.port]]
-name = "clk_phy_out"
-modes = ["shift"]
-output_ns = [0.0, 4.615]
-against = "pin"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [-0.015, 0.62]
-output_ns = [-0.02, 0.62]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# POWER
-# The partition's own bench is its design's bench, and its transmit run holds line rate in
-# both directions between these two figures, as the top's workload does at each partition.
-[power]
-workload = "test=transmit"
-from_ns = "both_ways_start_ns"
-to_ns = "both_ways_end_ns"

@@ -1,0 +1,67 @@
+related_clocks = [["clk_core", "clk_phy"]]
+
+# The layout under judgement; a run on a copy of it names the copy with -D
+[vars]
+port_def = "build/flow-rlb_port/final.def"
+port_gds = "build/flow-rlb_port/final.gds"
+
+[files]
+synth = "build/flow-synth/rlb_port/synth.v"
+def = "$port_def"
+gds = "$port_gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+
+# PORT BUDGETS
+# Derived from the top's budgets in the plan, section on partition budgets.
+[[timing.port]]
+name = "phy_rx_*"
+modes = ["func"]
+input_ns = [0.0, 1.53]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "phy_tx_*"
+modes = ["func"]
+output_ns = [0.0, 1.63]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_phy_out"
+modes = ["shift"]
+output_ns = [0.0, 4.615]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.015, 0.62]
+output_ns = [-0.02, 0.62]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# POWER
+# The partition's own bench is its design's bench, and its transmit run holds line rate in
+# both directions between these two figures, as the top's workload does at each partition.
+[power]
+workload = "test=transmit"
+from_ns = "both_ways_start_ns"
+to_ns = "both_ways_end_ns"

@@ -1,0 +1,13 @@
+include = ["signoff/rlb_top_1125.limits.toml", "signoff/rlb_top.common.toml"]
+design = "designs/rlb_top_1125.json"
+
+# The same layout, judged at the 1.125 GHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/rlb_top.func.sdc"]
+vars = { RLB_GRADE = "1125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlb_top.shift.sdc"]
+vars = { RLB_GRADE = "1125" }
