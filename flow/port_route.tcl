@@ -24,22 +24,17 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
+write_db $results_dir/routed.odb
+write_def $results_dir/routed.def
 
-# SIGN-OFF VIEW OF THE ROUTE
+# EXTRACTION FOR THE THRESHOLD SWAPS
 # Extraction comes after the database is written, since it drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-report_timing_figures $results_dir/final_timing.rpt
-set crossing_gap [report_clock_figures $results_dir/final_clocks.rpt [list [get_full_name [get_cells $divider_flop]]]]
-report_checks -path_delay max -scenes func_slow -format full_clock -group_path_count 3 > $results_dir/final_setup.rpt
-report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/final_hold.rpt
-report_design_area > $results_dir/final_area.rpt
+write_spef $results_dir/routed.spef
+read_spef $results_dir/routed.spef
+report_timing_figures $results_dir/routed_timing.rpt
 
 # STAGE CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
-gate_stage $results_dir/final_checks.rpt [crossing_gap_faults $crossing_gap $crossing_skew_limit]
+gate_stage $results_dir/routed_checks.rpt

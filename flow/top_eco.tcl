@@ -1,6 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/threshold_swaps.tcl
 source $flow_dir/settings_rlb_top.tcl
 
 # Setup slack sought by the threshold swaps at the slow corner, and the hold slack and budget
@@ -106,36 +107,13 @@ foreach {cells score label} [list $core_delays core_score clk_core $half_delays 
   }
 }
 
-# THRESHOLD SWAP ON SETUP MISSES
-# The routed layout stays as it is: a cell on a path that misses setup at the slow corner
-# takes the next faster threshold of the same footprint and pins, RVT to LVT to SLVT, one
-# cell at a time from the slowest. A swap is kept only while every partition input stays
-# within its hold budget plus the reserve and the path's hold holds at the fast corner,
-# since the pads that keep the shift budget sit on the same nets.
-proc faster_master {master_name} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match "*$from" $master_name]} {
-      return [string range $master_name 0 end-[string length $from]]$to
-    }
-  }
-  return {}
-}
-
-proc slower_master {master_name} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match "*$from" $master_name]} {
-      return [string range $master_name 0 end-[string length $from]]$to
-    }
-  }
-  return {}
-}
-
-proc worst_path_slack {scenes path_delay} {
-  set worst 1e30
-  foreach path [find_timing_paths -path_delay $path_delay -scenes $scenes -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
+# THRESHOLD SWAPS
+# Setup misses first. A swap is kept only while every partition input stays within its hold
+# budget plus the reserve and the path's hold holds at the fast corner, since the pads that
+# keep the shift budget sit on the same nets. Then hold misses, as long as setup keeps its
+# floor.
+proc partition_inputs_kept {endpoint} {
+  return [inputs_within_budgets $::partition_input_budgets $::eco_hold_reserve $::env(PARTITION_CLOCKS)]
 }
 
 proc inputs_within_budgets {budgets reserve partition_clock_report} {
@@ -148,108 +126,10 @@ proc inputs_within_budgets {budgets reserve partition_clock_report} {
   return 1
 }
 
-proc path_cells {path {registers 0}} {
-  set block [ord::get_db_block]
-  set delays {}
-  set previous {}
-  foreach point [get_property $path points] {
-    set arrival [get_property $point arrival]
-    set pin_name [get_full_name [get_property $point pin]]
-    if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name]} {
-      set inst [$block findInst $inst_name]
-      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
-      if {$term ne "NULL" && [$term isOutputSignal] && ($registers || ![[$inst getMaster] isSequential])} {
-        # A path's first point is its launching register's output, whose delay is not parted here
-        lappend delays [list $inst_name [expr {$previous eq "" ? 0.0 : $arrival - $previous}]]
-      }
-    }
-    set previous $arrival
-  }
-  return [lsort -real -decreasing -index 1 $delays]
-}
-
-proc endpoint_slack {endpoint scene path_delay} {
-  set paths [find_timing_paths -path_delay $path_delay -scenes $scene -to $endpoint]
-  if {[llength $paths] == 0} {
-    return 1e30
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-set block [ord::get_db_block]
 set swaps $clock_swaps
-set misses [find_timing_paths -path_delay max -scenes func_slow -slack_max $eco_setup_reserve -group_path_count 1000 -endpoint_path_count 1]
-puts "setup endpoints under [format %.1f $eco_setup_reserve] ps at the slow corner: [llength $misses]"
-foreach path $misses {
-  set endpoint [get_property $path endpoint]
-  set name [get_full_name $endpoint]
-  foreach row [path_cells $path] {
-    set cell_name [lindex $row 0]
-    while {[endpoint_slack $endpoint func_slow max] < $eco_setup_reserve} {
-      set inst [$block findInst $cell_name]
-      set old_master [[$inst getMaster] getName]
-      set new_master [faster_master $old_master]
-      if {$new_master eq ""} {
-        break
-      }
-      set touched [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      replace_cell [get_cells $cell_name] [get_lib_cells */$new_master]
-      if {![inputs_within_budgets $partition_input_budgets $eco_hold_reserve $::env(PARTITION_CLOCKS)]
-          || [endpoint_slack $endpoint func_fast min] < $eco_hold_reserve
-          || [endpoint_slack $endpoint shift_fast min] < $eco_hold_reserve} {
-        replace_cell [get_cells $cell_name] [get_lib_cells */$old_master]
-        $inst setDoNotTouch $touched
-        break
-      }
-      $inst setDoNotTouch $touched
-      lappend swaps [list $cell_name $old_master $new_master]
-    }
-  }
-  puts "[format %.1f [endpoint_slack $endpoint func_slow max]] ps at $name"
-}
-
-# THRESHOLD SWAP ON HOLD MISSES
-# A cell on a path that misses hold at the fast corner, its launching register included,
-# takes the next slower threshold, SLVT to LVT to RVT, one cell at a time from the slowest,
-# as long as setup keeps a floor at the slow corner over the whole design.
-set misses [find_timing_paths -path_delay min -scenes {func_fast shift_fast} -slack_max $eco_hold_reserve -group_path_count 1000 -endpoint_path_count 1]
-puts "hold endpoints under [format %.1f $eco_hold_reserve] ps at the fast corner: [llength $misses]"
-set setup_floor [expr {min($eco_hold_setup_floor, [worst_path_slack func_slow max])}]
-foreach path $misses {
-  set endpoint [get_property $path endpoint]
-  foreach row [path_cells $path 1] {
-    set cell_name [lindex $row 0]
-    while {min([endpoint_slack $endpoint func_fast min], [endpoint_slack $endpoint shift_fast min]) < $eco_hold_reserve} {
-      set inst [$block findInst $cell_name]
-      set old_master [[$inst getMaster] getName]
-      set new_master [slower_master $old_master]
-      if {$new_master eq ""} {
-        break
-      }
-      set touched [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      replace_cell [get_cells $cell_name] [get_lib_cells */$new_master]
-      if {[worst_path_slack func_slow max] < $setup_floor} {
-        puts "kept $cell_name as $old_master: setup would fall under [format %.1f $setup_floor] ps"
-        replace_cell [get_cells $cell_name] [get_lib_cells */$old_master]
-        $inst setDoNotTouch $touched
-        break
-      }
-      $inst setDoNotTouch $touched
-      lappend swaps [list $cell_name $old_master $new_master]
-    }
-  }
-  puts "[format %.1f [expr {min([endpoint_slack $endpoint func_fast min], [endpoint_slack $endpoint shift_fast min])}]] ps hold at [get_full_name $endpoint]"
-}
-
-set stream [open $results_dir/eco_swaps.rpt w]
-puts $stream "cell\tfrom\tto"
-foreach swap $swaps {
-  puts $stream [join $swap "\t"]
-}
-close $stream
-puts "threshold swaps: [llength $swaps], listed in $results_dir/eco_swaps.rpt"
+lappend swaps {*}[swap_for_setup $eco_setup_reserve $eco_hold_reserve {func_fast shift_fast} partition_inputs_kept]
+lappend swaps {*}[swap_for_hold $eco_hold_reserve {func_fast shift_fast} $eco_hold_setup_floor]
+write_swaps $results_dir/eco_swaps.rpt $swaps
 
 # FINAL DATABASE
 # The swapped cells keep their footprint and pins, so placement and wires stay valid.
