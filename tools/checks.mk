@@ -13,8 +13,10 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
   vt-utilization vt-utilization-bad cell-classes cell-classes-bad own-checks-bad \
   bench-boundary bench-boundary-bad
 
+# The flat timing and the figures that it writes are judged at both grades.
 own-checks: scan-shift known-outputs vt-utilization cell-classes flat-timing crossing-pairs clock-figures \
   bench-boundary
+	$(MAKE) --no-print-directory flat-timing crossing-pairs clock-figures OWN_GRADE=1062
 
 own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad cell-classes-bad flat-timing-bad \
   crossing-pairs-bad clock-figures-bad bench-boundary-bad
@@ -147,7 +149,7 @@ vt-utilization-bad:
 # layout is its final one.
 PORT_CLASS_STAGES ?= --synth $(PORT_SYNTH_NETLIST) --stage placement=$(PORT_PLACED_DEF) \
   --stage "clock tree=$(FINAL_PORT_DIR)/cts.def" --stage "global route=$(FINAL_PORT_DIR)/global.def" \
-  --stage routing=$(PORT_FINAL_DEF) --absent "ECO=no ECO stage"
+  --stage routing=$(FINAL_PORT_DIR)/routed.def --stage ECO=$(PORT_FINAL_DEF)
 TOP_CLASS_STAGES ?= --synth $(TOP_SYNTH_NETLIST) --stage placement=$(TOP_PLACED_DEF) \
   --stage "clock tree=$(FINAL_TOP_DIR)/cts.def" --stage "global route=$(FINAL_TOP_DIR)/global.def" \
   --stage routing=$(FINAL_TOP_DIR)/routed.def --stage ECO=$(TOP_FINAL_DEF)
@@ -176,8 +178,10 @@ cell-classes-bad:
 # endpoints and unclocked register clock pins. The functional scenes also write every
 # register's clock arrival and every crossing register pair, which crossing-pairs and
 # clock-figures judge. The four sessions run side by side with one thread each, four in all.
+# The sessions read the constraints of the grade OWN_GRADE, 1125 unless given.
 STA ?= sta
-TIMING_DIR := build/own-timing
+OWN_GRADE ?= 1125
+TIMING_DIR := build/own-timing-$(OWN_GRADE)
 TIMING_THREADS := 4
 FINAL_PORT_DIR ?= $(PLACED_PORT_DIR)
 FINAL_TOP_DIR ?= $(PLACED_TOP_DIR)
@@ -190,7 +194,7 @@ FLAT_SCENES := func_slow func_fast shift_slow shift_fast
 FLAT_FIGURES := $(foreach scene,$(FLAT_SCENES),$(TIMING_DIR)/flat_$(scene).tsv)
 FLAT_ENDPOINTS := $(foreach scene,$(FLAT_SCENES),$(TIMING_DIR)/endpoints_$(scene).tsv)
 FLAT_LISTED := scripts/flat_listed_endpoints.tsv
-FLAT_INPUTS := scripts/flat_timing.tcl flow/checks.tcl flow/backend.tcl $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+FLAT_INPUTS := scripts/flat_timing.tcl flow/checks.tcl flow/backend.tcl $(FLAT_SDC_DIR)/grade.sdc $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
   $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF)
 
 # flat_session: scene, output folder, partition SPEF, and CLOCK_FIGURES=1 or nothing
@@ -199,7 +203,7 @@ flat_session = mkdir -p $(2) && \
   MODE=$(call flat_mode,$(1)) CORNER=$(word 2,$(subst _, ,$(1))) PLATFORM_DIR=$(KIT_DIR) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(3) \
   TOP_SDC=$(FLAT_SDC_DIR)/rlb_top.$(call flat_mode,$(1)).sdc PORT_SDC=$(FLAT_SDC_DIR)/rlb_port.$(call flat_mode,$(1)).sdc \
-  OUT_DIR=$(2) $(4) timeout 2400 $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+  RLB_GRADE=$(OWN_GRADE) OUT_DIR=$(2) $(4) timeout 2400 $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
   > $(2)/flat_$(1).log 2>&1
 
 $(TIMING_DIR)/flat_func_%.tsv: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/rlb_top.func.sdc $(FLAT_SDC_DIR)/rlb_port.func.sdc

@@ -10,7 +10,7 @@ TOP_SYNTH := build/flow-synth/rlb_top/synth.v
 
 # Four threads a run, so that two runs side by side take eight cores
 FLOW_THREADS := 4
-FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_THREADS) LIB_CORNER=SS
+FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_THREADS) LIB_CORNER=SS RLB_GRADE=$(FLOW_GRADE)
 
 # A stage ends non-zero on any name in the constraints that matches nothing, on a
 # dropped or guessed setting, and on the stage checks of the scripts themselves.
@@ -48,19 +48,19 @@ $(FLOW_TOP)/plan.tcl: $(FLOW_TOP)/plan.inputs
 	$(call run_stage,flow/plan.tcl,RESULTS_DIR=$(FLOW_TOP) PORT_NETLIST=$(PORT_SYNTH) TOP_NETLIST=$(TOP_SYNTH))
 
 # PARTITION
-$(FLOW_PORT)/floorplan.inputs: flow/port_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_TOP)/plan.tcl $(PORT_SYNTH) constraints/rlb_port.func.sdc flow-stamps
+$(FLOW_PORT)/floorplan.inputs: flow/port_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_TOP)/plan.tcl $(PORT_SYNTH) constraints/grade.sdc constraints/rlb_port.func.sdc flow-stamps
 	$(content_stamp)
 
 $(FLOW_PORT)/floorplan.odb: $(FLOW_PORT)/floorplan.inputs
 	$(call run_stage,flow/port_floorplan.tcl,RESULTS_DIR=$(FLOW_PORT) PLAN_FILE=$(FLOW_TOP)/plan.tcl NETLIST=$(PORT_SYNTH) SDC_FILE=constraints/rlb_port.func.sdc)
 
-$(FLOW_PORT)/placed.inputs: flow/port_place.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/floorplan.odb constraints/rlb_port.func.sdc flow-stamps
+$(FLOW_PORT)/placed.inputs: flow/port_place.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/floorplan.odb constraints/grade.sdc constraints/rlb_port.func.sdc flow-stamps
 	$(content_stamp)
 
 $(FLOW_PORT)/placed.odb: $(FLOW_PORT)/placed.inputs
 	$(call run_stage,flow/port_place.tcl,RESULTS_DIR=$(FLOW_PORT) SDC_FILE=constraints/rlb_port.func.sdc,$(PLACED_CHECKS))
 
-$(FLOW_PORT)/abstract.inputs: flow/port_abstract.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/placed.odb constraints/rlb_port.func.sdc flow-stamps
+$(FLOW_PORT)/abstract.inputs: flow/port_abstract.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/placed.odb constraints/grade.sdc constraints/rlb_port.func.sdc flow-stamps
 	$(content_stamp)
 
 $(FLOW_PORT)/rlb_port_placed.lef: $(FLOW_PORT)/abstract.inputs
@@ -95,13 +95,13 @@ TOP_VIEWS := $(FLOW_PORT)/rlb_port_placed.lef $(FLOW_PORT)/rlb_port_placed_SS.li
 TOP_ENV := RESULTS_DIR=$(FLOW_TOP) PLAN_FILE=$(FLOW_TOP)/plan.tcl SDC_FILE=constraints/rlb_top.func.sdc \
   PARTITION_LEF=$(FLOW_PORT)/rlb_port_placed.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_placed_SS.lib STAGE_ALLOW="$(TOP_VIEW_ALLOW)"
 
-$(FLOW_TOP)/floorplan.inputs: flow/top_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/plan.tcl $(TOP_SYNTH) constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
+$(FLOW_TOP)/floorplan.inputs: flow/top_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/plan.tcl $(TOP_SYNTH) constraints/grade.sdc constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
 	$(content_stamp)
 
 $(FLOW_TOP)/floorplan.odb: $(FLOW_TOP)/floorplan.inputs
 	$(call run_stage,flow/top_floorplan.tcl,$(TOP_ENV) NETLIST=$(TOP_SYNTH))
 
-$(FLOW_TOP)/placed.inputs: flow/top_place.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/floorplan.odb constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
+$(FLOW_TOP)/placed.inputs: flow/top_place.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/floorplan.odb constraints/grade.sdc constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
 	$(content_stamp)
 
 $(FLOW_TOP)/placed.odb: $(FLOW_TOP)/placed.inputs
@@ -140,7 +140,7 @@ check-floorplan: $(FLOW_PORT)/placed.odb $(FLOW_TOP)/placed.odb
 # PARTITION CLOCK TREE, ROUTE AND VIEWS
 # After the tree every stage times each mode at the corners where it binds, each scene with
 # the constraints read for its own corner.
-PORT_SDCS := constraints/rlb_port.func.sdc constraints/rlb_port.shift.sdc
+PORT_SDCS := constraints/grade.sdc constraints/rlb_port.func.sdc constraints/rlb_port.shift.sdc
 PORT_SCENES := SCENES="func slow func fast shift fast" \
   SDC_FILES="func constraints/rlb_port.func.sdc shift constraints/rlb_port.shift.sdc"
 PORT_VIEW_CORNERS := slow typical fast
@@ -167,11 +167,19 @@ $(FLOW_PORT)/global.odb: $(FLOW_PORT)/global.inputs
 # technology LEF gives M5 and the pad layer density limits that no routing step holds
 # (DRT-9890); sign-off judges density only when asked, and the partition's metal is
 # checked by the kit's deck there.
-$(FLOW_PORT)/final.inputs: flow/port_route.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/global.odb $(PORT_SDCS) flow-stamps
+$(FLOW_PORT)/routed.inputs: flow/port_route.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/global.odb $(PORT_SDCS) flow-stamps
+	$(content_stamp)
+
+$(FLOW_PORT)/routed.odb: $(FLOW_PORT)/routed.inputs
+	$(call run_stage,flow/port_route.tcl,RESULTS_DIR=$(FLOW_PORT) $(PORT_SCENES) STAGE_ALLOW=DRT-9890,$(PLACED_CHECKS) routed route_violations)
+
+# ECO on the routed layout: threshold swaps for the last setup and hold misses, then the
+# final database, netlist and extraction
+$(FLOW_PORT)/final.inputs: flow/port_eco.tcl flow/threshold_swaps.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/routed.odb $(PORT_SDCS) flow-stamps
 	$(content_stamp)
 
 $(FLOW_PORT)/final.odb: $(FLOW_PORT)/final.inputs
-	$(call run_stage,flow/port_route.tcl,RESULTS_DIR=$(FLOW_PORT) $(PORT_SCENES) STAGE_ALLOW=DRT-9890,$(PLACED_CHECKS) routed route_violations)
+	$(call run_stage,flow/port_eco.tcl,RESULTS_DIR=$(FLOW_PORT) $(PORT_SCENES),$(PLACED_CHECKS) routed)
 
 $(FLOW_PORT)/final.def: $(FLOW_PORT)/final.odb ;
 
@@ -198,7 +206,7 @@ gds-port: $(FLOW_PORT)/final.gds
 # VIEWS
 # The abstract and each corner's timing view come from sessions of their own, each view with
 # its corner's libraries alone.
-$(FLOW_PORT)/views.inputs: flow/port_lef.tcl flow/port_liberty.tcl flow/views.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/final.odb constraints/rlb_port.func.sdc flow-stamps
+$(FLOW_PORT)/views.inputs: flow/port_lef.tcl flow/port_liberty.tcl flow/views.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/final.odb constraints/grade.sdc constraints/rlb_port.func.sdc flow-stamps
 	$(content_stamp)
 
 $(FLOW_PORT)/rlb_port.lef: $(FLOW_PORT)/views.inputs
@@ -225,7 +233,7 @@ TOP_BACKEND_ALLOW := $(TOP_VIEW_ALLOW) STA-9738
 # stages end on every register clocked and on their own check, which stops on any endpoint
 # without slack and passes only inputs that reach no cell.
 TOP_BACKEND_CHECKS := clocked
-TOP_SDCS := constraints/rlb_top.func.sdc constraints/rlb_top.shift.sdc
+TOP_SDCS := constraints/grade.sdc constraints/rlb_top.func.sdc constraints/rlb_top.shift.sdc
 TOP_BACKEND_VIEWS := $(FLOW_PORT)/rlb_port.lef $(FLOW_PORT)/rlb_port_slow.lib $(FLOW_PORT)/rlb_port_fast.lib $(FLOW_PORT)/final_clocks.rpt
 TOP_BACKEND_ENV := RESULTS_DIR=$(FLOW_TOP) SCENES="func slow func fast shift fast" \
   SDC_FILES="func constraints/rlb_top.func.sdc shift constraints/rlb_top.shift.sdc" \
@@ -262,7 +270,7 @@ $(FLOW_TOP)/routed.odb: $(FLOW_TOP)/routed.inputs
 
 # ECO on the routed layout: threshold swaps for the last setup misses, then the final
 # database, netlist and extraction
-$(FLOW_TOP)/final.inputs: flow/top_eco.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/routed.odb flow-stamps
+$(FLOW_TOP)/final.inputs: flow/top_eco.tcl flow/threshold_swaps.tcl $(TOP_BACKEND_COMMON) $(FLOW_TOP)/routed.odb flow-stamps
 	$(content_stamp)
 
 $(FLOW_TOP)/final.odb: $(FLOW_TOP)/final.inputs
@@ -305,7 +313,7 @@ gds-top: $(FLOW_TOP)/final.gds
 # own with that corner's libraries and the partition's view of that corner.
 TOP_HANDOFF_VIEWS := $(FLOW_TOP)/rlb_top.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(FLOW_TOP)/rlb_top_$(corner).lib)
 
-$(FLOW_TOP)/views.inputs: flow/top_lef.tcl flow/top_liberty.tcl flow/views.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/final.odb constraints/rlb_top.func.sdc $(PORT_VIEWS) flow-stamps
+$(FLOW_TOP)/views.inputs: flow/top_lef.tcl flow/top_liberty.tcl flow/views.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/final.odb constraints/grade.sdc constraints/rlb_top.func.sdc $(PORT_VIEWS) flow-stamps
 	$(content_stamp)
 
 $(FLOW_TOP)/rlb_top.lef: $(FLOW_TOP)/views.inputs
@@ -322,69 +330,3 @@ $(FLOW_TOP)/rlb_top_%.lib: $(FLOW_TOP)/views.inputs
 	  SDC_FILE=constraints/rlb_top.func.sdc PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_$*.lib STAGE_ALLOW=LPN-0006)
 
 views-top: $(TOP_HANDOFF_VIEWS)
-
-# RECEIVE MASK ECO
-# The receive mask of release 1.1 is a stage on the released top's final database. It reads
-# that database and the reference netlist, adds the cells on free sites, routes the nets it
-# changed and times both modes at the three corners. Its results sit beside the released
-# top's, which stay as they are.
-ECO_TOP := build/eco/flow-rlb_top
-ECO_SCENES := func slow func typical func fast shift slow shift typical shift fast
-ECO_ENV := RESULTS_DIR=$(ECO_TOP) START_DB=$(FLOW_TOP)/final.odb REFERENCE_NETLIST=$(ECO_SYNTH_DIR)/synth.v \
-  SCENES="$(ECO_SCENES)" SDC_FILES="func constraints/rlb_top.func.sdc shift constraints/rlb_top.shift.sdc" \
-  PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef \
-  PARTITION_LIBS="slow $(FLOW_PORT)/rlb_port_slow.lib typical $(FLOW_PORT)/rlb_port_typical.lib fast $(FLOW_PORT)/rlb_port_fast.lib" \
-  PARTITION_CLOCKS=$(FLOW_PORT)/final_clocks.rpt STAGE_ALLOW="$(TOP_BACKEND_ALLOW) DRT-9890"
-
-.PHONY: route-eco gds-eco views-eco
-
-$(ECO_TOP)/final.inputs: flow/top_rx_mask_eco.tcl $(TOP_BACKEND_COMMON) $(FLOW_PORT)/rlb_port_typical.lib $(FLOW_TOP)/final.odb $(ECO_SYNTH_DIR)/synth.v flow-stamps
-	$(content_stamp)
-
-$(ECO_TOP)/final.odb: $(ECO_TOP)/final.inputs
-	$(call run_stage,flow/top_rx_mask_eco.tcl,$(ECO_ENV),$(TOP_BACKEND_CHECKS) routed route_violations)
-
-$(ECO_TOP)/final.def: $(ECO_TOP)/final.odb ;
-
-$(ECO_TOP)/route.png: flow/picture.tcl $(ECO_TOP)/final.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port.lef PICTURE_DEF=$(ECO_TOP)/final.def PICTURE_NETS=1 \
-	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/route_picture.log 2>&1
-	test -s $@
-
-# The floorplan as built, with the added cells marked
-$(ECO_TOP)/floorplan.png: flow/floorplan_picture.py $(ECO_TOP)/final.def $(FLOW_TOP)/plan.tcl $(FLOW_PORT)/rlb_port.lef
-	$(PYTHON) flow/floorplan_picture.py --def $(ECO_TOP)/final.def --plan $(FLOW_TOP)/plan.tcl --mark $(ECO_TOP)/eco_cells.rpt \
-	  $(addprefix --lef ,$(ASAP7_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FLOW_PORT)/rlb_port.lef) \
-	  --width 1600 --out $@ > $(@D)/floorplan_picture.log 2>&1 || { cat $(@D)/floorplan_picture.log; exit 1; }
-
-route-eco: $(ECO_TOP)/final.odb $(ECO_TOP)/route.png $(ECO_TOP)/floorplan.png
-	cat $(ECO_TOP)/final_timing.rpt $(ECO_TOP)/final_clocks.rpt $(ECO_TOP)/eco_paths.rpt
-
-$(ECO_TOP)/gds.inputs: flow/merge_gds.py $(ECO_TOP)/final.def $(FLOW_PORT)/final.gds $(FLOW_PORT)/rlb_port.lef flow-stamps
-	$(content_stamp)
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
-	$(PYTHON) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(ASAP7_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FLOW_PORT)/rlb_port.lef) \
-	  $(addprefix --gds ,$(ASAP7_GDS) $(FLOW_PORT)/final.gds) --allow-empty 'fakeregfile_.*' \
-	  --def $(ECO_TOP)/final.def --top rlb_top --out $@ > $(ECO_TOP)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
-
-gds-eco: $(ECO_TOP)/final.gds
-
-ECO_HANDOFF_VIEWS := $(ECO_TOP)/rlb_top.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(ECO_TOP)/rlb_top_$(corner).lib)
-
-$(ECO_TOP)/views.inputs: flow/top_lef.tcl flow/top_liberty.tcl flow/views.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(ECO_TOP)/final.odb constraints/rlb_top.func.sdc $(PORT_VIEWS) flow-stamps
-	$(content_stamp)
-
-$(ECO_TOP)/rlb_top.lef: $(ECO_TOP)/views.inputs
-	$(call run_stage,flow/top_lef.tcl,RESULTS_DIR=$(ECO_TOP) VIEW_DIR=$(ECO_TOP) PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef LIB_CORNER=SS)
-
-$(ECO_TOP)/rlb_top_slow.lib: LIB_CORNER_OF = SS
-$(ECO_TOP)/rlb_top_typical.lib: LIB_CORNER_OF = TT
-$(ECO_TOP)/rlb_top_fast.lib: LIB_CORNER_OF = FF
-$(ECO_TOP)/rlb_top_%.lib: $(ECO_TOP)/views.inputs
-	$(call run_stage,flow/top_liberty.tcl,RESULTS_DIR=$(ECO_TOP) VIEW_DIR=$(ECO_TOP) LIB_CORNER=$(LIB_CORNER_OF) SIGNOFF_ROLE=$* \
-	  SDC_FILE=constraints/rlb_top.func.sdc PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_$*.lib STAGE_ALLOW=LPN-0006)
-
-views-eco: $(ECO_HANDOFF_VIEWS)

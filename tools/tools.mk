@@ -6,6 +6,11 @@ comma := ,
 space := $(eval) $(eval)
 
 SYNTH_DIR := build/flow-synth
+
+# SPEED GRADE
+# Both levels are synthesized, placed and routed at the 1.125 GHz grade, and the one
+# layout of each level is signed off at both grades.
+FLOW_GRADE := 1125
 EQCHECK_DIR := build/eqcheck
 
 PORT_SOURCES := $(shell cat rtl/rlb_port.f)
@@ -26,34 +31,22 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: synth-port synth-top synth-eco equivalence-port
+.PHONY: synth-port synth-top equivalence-port
 
 # SYNTHESIS
 synth-port: $(SYNTH_DIR)/rlb_port/synth.v
 
 synth-top: $(SYNTH_DIR)/rlb_top/synth.v
 
-$(SYNTH_DIR)/rlb_port/synth.v: tools/synth.tcl rtl/rlb_port.f $(PORT_SOURCES) constraints/rlb_port.func.sdc
+$(SYNTH_DIR)/rlb_port/synth.v: tools/synth.tcl rtl/rlb_port.f $(PORT_SOURCES) constraints/grade.sdc constraints/rlb_port.func.sdc
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl rlb_port $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	RLB_GRADE=$(FLOW_GRADE) $(GATESYN) tools/synth.tcl rlb_port $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep "FLOW-040" $(@D)/synth.log
 
-$(SYNTH_DIR)/rlb_top/synth.v: tools/synth.tcl rtl/rlb_port.f rtl/rlb_top.f $(TOP_SOURCES) constraints/rlb_top.func.sdc $(PORT_LIB)
+$(SYNTH_DIR)/rlb_top/synth.v: tools/synth.tcl rtl/rlb_port.f rtl/rlb_top.f $(TOP_SOURCES) constraints/grade.sdc constraints/rlb_top.func.sdc $(PORT_LIB)
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl rlb_top $(@D) $(PORT_LIB) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	RLB_GRADE=$(FLOW_GRADE) $(GATESYN) tools/synth.tcl rlb_top $(@D) $(PORT_LIB) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep "FLOW-040" $(@D)/synth.log
-
-# The patched RTL of release 1.1, synthesized in its copy with the released script, is the
-# reference netlist of the receive mask's layout stage and of its sign-off.
-ECO_SYNTH_DIR := build/eco/synth
-
-$(ECO_SYNTH_DIR)/synth.v: tools/synth.tcl build/eco/src/patched
-	mkdir -p $(@D)
-	cd build/eco/src && $(GATESYN) $(abspath tools/synth.tcl) rlb_top $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep "FLOW-040" $(@D)/synth.log
-
-synth-eco: $(ECO_SYNTH_DIR)/synth.v
 
 # EQUIVALENCE
 # eqcheck refuses paths through the build link and inputs in its own folder,
