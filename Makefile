@@ -9,7 +9,7 @@ LEVELS := rlb_port rlb_top
 # doesn't, as in a shell started empty, it is taken from its place on this machine.
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test ci bench early-port early-top signoff signoff-1.0 handoff clean eco-sources own-checks-eco
+.PHONY: all test ci bench early-port early-top signoff handoff clean
 
 all: test
 
@@ -21,9 +21,12 @@ include tools/tools.mk
 test ci:
 	bash scripts/ci_steps.sh
 
+# Each level's bench at both grades
+CONFIGURATIONS := rlb_port rlb_port_1125 rlb_top rlb_top_1125
+
 bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out build/signoff-bench/$$level || exit 1; \
+	for configuration in $(CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml -j 4 --only lock,design,bench --out build/signoff-bench/$$configuration || exit 1; \
 	done
 
 # BANK POWER VIEW
@@ -37,8 +40,11 @@ $(BANK_POWER_VIEW): scripts/bank_power_view.py
 
 # CONSTRAINTS BEFORE ROUTING
 # Each level is judged on its placed layout.
+# Each level's placed layout against the constraints of both grades
 early-port: build/flow-rlb_port/placed.odb
-	signoff run signoff/rlb_port.toml -j 4 --early build/flow-rlb_port/placed.def --out build/signoff-early/rlb_port
+	for configuration in rlb_port rlb_port_1125; do \
+	  signoff run signoff/$$configuration.toml -j 4 --early build/flow-rlb_port/placed.def --out build/signoff-early/$$configuration || exit 1; \
+	done
 
 # The top's early run reads the partition's placed views, so CI needs no routed partition.
 PORT_PLACED_VIEWS := -D port_lef=build/flow-rlb_port/rlb_port_placed.lef \
@@ -47,47 +53,24 @@ PORT_PLACED_VIEWS := -D port_lef=build/flow-rlb_port/rlb_port_placed.lef \
   -D port_fast=build/flow-rlb_port/rlb_port_placed_FF.lib
 
 early-top: build/flow-rlb_top/placed.odb build/flow-rlb_port/rlb_port_placed_FF.lib $(BANK_POWER_VIEW)
-	signoff run signoff/rlb_top.toml -j 4 $(PORT_PLACED_VIEWS) --early build/flow-rlb_top/placed.def --out build/signoff-early/rlb_top
+	for configuration in rlb_top rlb_top_1125; do \
+	  signoff run signoff/$$configuration.toml -j 4 $(PORT_PLACED_VIEWS) --early build/flow-rlb_top/placed.def --out build/signoff-early/$$configuration || exit 1; \
+	done
 
 # WHOLE SIGN-OFF
-# Both levels from the checkout to GDS and their views, then the whole sign-off of the
-# partition and of the top, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
-# SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv.
+# Both levels from the checkout to GDS and their views, then the whole sign-off of each
+# layout at the specification's 1.0625 GHz and at the 1.125 GHz grade, then the project's
+# own checks at both grades. Every step runs, and the target fails at the end if any of
+# them failed. SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# From release 1.1 the top is the released top with the receive mask ECO on it, and the
-# whole sign-off judges that top. The released top's own configuration can still be run.
-signoff: route-port gds-port views-port route-top gds-top route-eco gds-eco views-eco $(BANK_POWER_VIEW) eco-sources
+signoff: route-port gds-port views-port route-top gds-top views-top $(BANK_POWER_VIEW)
 	status=0; \
-	signoff run signoff/rlb_port.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/rlb_top_eco.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
+	for configuration in $(CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
-
-signoff-1.0: route-port gds-port views-port route-top gds-top $(BANK_POWER_VIEW)
-	status=0; \
-	signoff run signoff/rlb_port.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/rlb_top.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
-
-# OWN CHECKS ON THE ECO TOP
-# The same checks, on the receive mask ECO's layout, netlist and synthesis. The chains are
-# traced from the ECO's final database, since the stage stitched the new flops into them.
-# Utilization is read on the released top's placed layout, to which the ECO adds 97 cells,
-# and on the ECO's final layout beside it.
-ECO_LAYOUT := build/eco/flow-rlb_top
-ECO_OWN_VARIABLES := OWN_DIR=build/own-checks-eco TIMING_DIR=build/own-timing-eco \
-  FINAL_TOP_DIR=$(ECO_LAYOUT) TOP_SCAN_DB=$(ECO_LAYOUT)/final.odb TOP_SYNTH_NETLIST=build/eco/synth/synth.v \
-  TOP_PLACED_DEF=build/flow-rlb_top/placed.def \
-  TOP_CLASS_STAGES='--synth build/eco/synth/synth.v --stage placement=build/flow-rlb_top/placed.def \
-    --stage "clock tree=build/flow-rlb_top/cts.def" --stage "global route=build/flow-rlb_top/global.def" \
-    --stage routing=build/flow-rlb_top/routed.def --stage ECO=build/flow-rlb_top/final.def \
-    --stage "receive mask ECO=$(ECO_LAYOUT)/final.def"'
-
-own-checks-eco: route-eco eco-sources
-	$(MAKE) --no-print-directory own-checks $(ECO_OWN_VARIABLES)
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing view per corner, netlist, parasitics and the constraints of both
@@ -95,13 +78,13 @@ own-checks-eco: route-eco eco-sources
 # register pair of the flat timing at SS and FF. make handoff brings the layouts, views and
 # flat timing up to date first. handoff-gather only gathers, from the folders named below,
 # so that it can gather from copies too.
-# From release 1.1 the top handed over is the receive mask ECO's.
 HANDOFF ?= build/handoff
 HANDOFF_PORT ?= build/flow-rlb_port
-HANDOFF_TOP ?= build/eco/flow-rlb_top
+HANDOFF_TOP ?= build/flow-rlb_top
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP)
-HANDOFF_PAIRS ?= build/own-timing-eco
-TOP_LAYOUT := build/eco/flow-rlb_top
+HANDOFF_PAIRS ?= build/own-timing
+TOP_LAYOUT := build/flow-rlb_top
+GRADES := 1062 1125
 HANDOFF_PORT_SDC ?= constraints
 HANDOFF_TOP_SDC ?= constraints
 CORNERS := slow typical fast
@@ -109,8 +92,8 @@ READBACK_THREADS := 2
 
 .PHONY: handoff-gather handoff-readback handoff-bad
 
-handoff: gds-port views-port gds-eco views-eco
-	$(MAKE) --no-print-directory flat-sessions $(ECO_OWN_VARIABLES)
+handoff: gds-port views-port gds-top views-top
+	for grade in $(GRADES); do $(MAKE) --no-print-directory flat-sessions OWN_GRADE=$$grade || exit 1; done
 	$(MAKE) --no-print-directory handoff-gather
 
 # handoff_copy: source, destination
@@ -220,25 +203,6 @@ handoff-bad:
 	! $(call readback_session,shift_fast,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_fast.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib,tests/cases/rlb_top.shift_no_phy3_clock.sdc)
 	grep -q "^unconstrained, not listed: u_port3/phy_rx_data" $(HANDOFF)-bad/readback_shift_fast.txt
 	grep -q "^unconstrained, not listed: phy3_clk " $(HANDOFF)-bad/readback_shift_fast.txt
-
-# RELEASE 1.1 SOURCES
-# The released RTL, bench and models stay as they are. Each change of release 1.1 is a patch
-# in eco/, applied to a copy in the build folder, which the receive mask's synthesis, layout
-# stage and sign-off read.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model models constraints
-
-$(ECO_SRC)/sources.inputs: $(ECO_PATCHES) $(filter-out tb/gate model/murphi,$(wildcard $(addsuffix /*,$(ECO_COPIED)) tb/gate/* model/murphi/*)) flow-stamps
-	$(content_stamp)
-
-$(ECO_SRC)/patched: $(ECO_SRC)/sources.inputs
-	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-eco-sources: $(ECO_SRC)/patched
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk

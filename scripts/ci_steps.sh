@@ -24,11 +24,11 @@ step() {
 # FUNCTION
 step "bench and mutants rlb_port" signoff run signoff/rlb_port.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_port
 step "bench and mutants rlb_top" signoff run signoff/rlb_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_top
+step "bench rlb_port_1125" signoff run signoff/rlb_port_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port_1125
+step "bench rlb_top_1125" signoff run signoff/rlb_top_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top_1125
 step "boundary checker rlb_top" make --no-print-directory bench-boundary
-step "patched sources rlb_top_eco" make --no-print-directory eco-sources
-step "bench rlb_top_eco" signoff run signoff/rlb_top_eco.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top_eco
 
-# BOTH LEVELS THROUGH GLOBAL PLACEMENT
+# BOTH LEVELS THROUGH GLOBAL PLACEMENT, AT THE 1.125 GHZ GRADE
 step "placement rlb_port" make place-port
 step "placement rlb_top" make place-top
 step "equivalence rlb_port" make equivalence-port
