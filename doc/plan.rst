@@ -4,8 +4,10 @@ Ashikaga-RLB plan
 Ashikaga-RLB sprays flits from the fabric over four 68 Gb/s lanes and puts
 the flits that arrive back in order for each source peer. Sixteen copies
 serve one accelerator, one for each scale-up link group. The block is built
-in ASAP7 for 1.0625 GHz at the slow corner. A 384-bit segment of the die's
-NoC ring also passes through it from west to east.
+in ASAP7 for 1.0625 GHz at the slow corner. From release 2.0 the same
+layout also serves a 1.125 GHz grade, at which each lane carries 72 Gb/s
+(section Release 2.0: the 1.125 GHz grade). A 384-bit segment of the die's
+NoC ring also passes through the block from west to east.
 
 The ports, flit format, registers and receive rules are specified in
 Ashikaga-RLB interfaces.
@@ -182,37 +184,45 @@ Clocks
 
    * - Clock
      - Source
-     - Period
+     - Period, 1.0625 GHz
+     - Period, 1.125 GHz grade
      - Used in
    * - ``clk_core``
      - Top input from the chip PLL
      - 941 ps
+     - 889 ps
      - Both levels
    * - ``clk_half``
      - ``clk_core`` divided by two at the top
      - 1,882 ps
+     - 1,778 ps
      - Top
    * - ``clk_phy``
      - ``clk_core`` divided by four in each partition
      - 3,764 ps
+     - 3,556 ps
      - Both levels (``clk_phy0`` to ``clk_phy3`` at the top)
    * - ``pclk``
      - Top input, asynchronous to the rest
+     - 10 ns
      - 10 ns
      - Top
    * - ``fab_clk``
      - ``clk_half`` forwarded on a top output
      - 1,882 ps
+     - 1,778 ps
      - Fabric interface
    * - ``phy0_clk`` to ``phy3_clk``
      - Each partition's ``clk_phy`` forwarded to its lane
      - 3,764 ps
+     - 3,556 ps
      - PHY interface
 
 ``clk_core``, ``clk_half`` and ``clk_phy`` form one synchronous family. No
 multicycle or false path is used between them, so every gearbox, staging
 and bank-write transfer between ``clk_core`` and a divided clock is timed in
-one 941 ps period, whichever side launches. ``pclk`` crosses only through
+one ``clk_core`` period, whichever side launches. That is 941 ps at
+1.0625 GHz and 889 ps at the 1.125 GHz grade. ``pclk`` crosses only through
 two-flop synchronizers (``rlb_sync``) and held-data crossings, each bounded
 by ``set_max_delay`` of one ``clk_core`` period.
 
@@ -258,7 +268,7 @@ has room for all eight. The partition's ``tx_build`` writes the source,
 session, sequence and restart fields into beat 0 and the CRC into beat 7,
 and ``tx_gearbox`` sends the flit as two PHY words. Four lanes at one flit
 per four ``clk_half`` cycles each carry one flit per ``clk_half`` cycle,
-which is the fabric rate (272 Gb/s).
+which is the fabric rate (272 Gb/s, and 288 Gb/s at the 1.125 GHz grade).
 
 The top always gives a partition eight beats. A flit that reaches a
 partition with fewer than eight beats leaves spoiled, with the complement
@@ -719,7 +729,8 @@ transfer at FF and setup on every slow-to-fast transfer at SS. Hold is
 padded at FF, so the means are made equal there, by buffers behind the
 clock select. The divider and the select scale apart from the tree between
 corners, so at SS ``clk_half`` then arrives some 10 to 15 ps after
-``clk_core``, which the 805 ps left to a ``clk_half`` capture covers (below).
+``clk_core``, which the 805 ps left to a ``clk_half`` capture covers (756 ps
+at 889 ps, below).
 Our clock check holds the two means within 10 ps at FF.
 
 Each divider is clocked from the first level of its tree, so the divided
@@ -767,11 +778,28 @@ latency (115 ps at TT, 90 ps at FF, and 110 ps at SS in ``shift``). It is a
 budget, and flat timing across both levels checks it with the real
 arrivals.
 
-Every crossing between ``clk_core`` and a divided clock has one 941 ps
-period, less the setup uncertainty of the capturing clock (3% of its
-period) and up to 80 ps of skew. That leaves 833 ps for clock-to-output,
-logic and setup where ``clk_core`` captures, 805 ps where ``clk_half``
-captures and 748 ps where ``clk_phy`` captures. Our own scripts list
+Every crossing between ``clk_core`` and a divided clock has one
+``clk_core`` period, less the setup uncertainty of the capturing clock (3%
+of its period) and up to 80 ps of skew. That leaves the time below for
+clock-to-output, logic and setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capturing clock
+     - 941 ps, 1.0625 GHz
+     - 889 ps, 1.125 GHz grade
+   * - ``clk_core``
+     - 833 ps
+     - 782 ps
+   * - ``clk_half``
+     - 805 ps
+     - 756 ps
+   * - ``clk_phy``
+     - 748 ps
+     - 702 ps
+
+Our own scripts list
 every crossing register pair with its arrival difference and measure skew
 and insertion delay at both levels, with the ring flops in a row of their
 own.
@@ -781,19 +809,25 @@ Partition port budgets
 ----------------------
 
 The partition is hardened alone, so its constraints carry port budgets
-derived from the top's. The integration notes give them as a table.
+derived from the top's. We derive them at the 1.125 GHz grade's 889 ps,
+where they are tightest, and hand the same budgets over for both grades.
+The integration notes give them as a table.
 
 On ``clk_core`` the budgets count from the partition's mean register
-arrival. Of the 913 ps left after setup uncertainty, the top takes 620 ps:
-100 ps of hierarchy skew, 70 ps of clock-to-output of the top's register,
-390 ps for up to 300 um of repeated wire across the band and 60 ps for the
-top's pin buffer and setup. That leaves 293 ps to the partition, whose pin
-buffer and register need about 100 ps. Both directions therefore get a
-maximum of 620 ps.
+arrival. Of the 862.3 ps left after setup uncertainty at 889 ps, the top
+takes 620 ps: 100 ps of hierarchy skew, 70 ps of clock-to-output of the
+top's register, 390 ps for up to 300 um of repeated wire across the band
+and 60 ps for the top's pin buffer and setup. These are times that do not
+shrink with the period, so the top keeps 620 ps at both grades. That leaves
+242.3 ps to the partition, whose pin buffer and register need about
+100 ps. Both directions therefore get a maximum of 620 ps. At 941 ps,
+913 ps are left and the partition's share is 293 ps.
 
-The minimum delays come from the top's measured arrivals at FF in its last
-routed layout (top-route-17), counted as the top counts the partition's
-mean (its clock pin plus the partition's own mean insertion).
+The minimum delays come from hold, which does not depend on the period, so
+they are the same at both grades. They were set from the top's arrivals at
+FF in its routed layout top-route-17 (release 1.0), counted as the top
+counts the partition's mean (its clock pin plus the partition's own mean
+insertion).
 
 - Inputs, -15 ps. The top's registers at these ports lead the partition's
   mean by at most 30 ps, and their clock-to-output through the port buffer
@@ -807,26 +841,31 @@ hierarchy skew, and the partition padded hold against arrivals that the top
 never makes.
 
 The PHY budget of 1.5 ns stands at the top's pin, against ``phyN_clk``
-there. The top's loop buffer drives that pin and the partition's
-``clk_phy`` from one net, so the partition counts its PHY budgets from its
-``clk_phy`` port, not from its registers. The top's port buffer and strip
-wire take up to 30 ps, so an input may arrive 1,530 ps after the clock at
-the partition's pin. Outputs have 1,630 ps, which is 100 ps tighter than the
-pin needs and keeps that much for the top's side. Both minima are 0.
+there, and stays in ns at both grades. The top's loop buffer drives that
+pin and the partition's ``clk_phy`` from one net, so the partition counts
+its PHY budgets from its ``clk_phy`` port, not from its registers. The
+top's port buffer and strip wire take up to 30 ps, so an input may arrive
+1,530 ps after the clock at the partition's pin. Outputs have 1,630 ps,
+which is 100 ps tighter than the pin needs and keeps that much for the
+top's side. Both minima are 0.
 
 ``clk_phy_out`` leaves the partition as data of ``clk_core``, counted from
-the ``clk_core`` pin. Its output delay of 777 ps is the period less 28 ps of
-setup uncertainty and 135 ps, the 160 ps loop budget less the top's buffer
-and wire. In ``shift`` it carries ``clk_core``, whose falling edge leaves at
-half the period, so its output delay is 4,615 ps: 5 ns less 300 ps of
+the ``clk_core`` pin. Its output delay is the ``clk_core`` period less its
+setup uncertainty and 135 ps (the 160 ps loop budget less the top's buffer
+and wire), floored to 1 ps. That gives 727 ps at 889 ps and 777 ps at
+941 ps, and it is the only partition budget that follows the period. In
+``shift`` the port carries ``clk_core``, whose falling edge leaves at half
+the period, so its output delay is 4,615 ps: 5 ns less 300 ps of
 uncertainty and the 85 ps shift loop budget without the top's buffer. Every
-other port has 5,000 ps in ``shift`` with a minimum of 0.
+other port has 5,000 ps in ``shift`` with a minimum of 0. The ``shift``
+budgets are the same at both grades.
 
 The top measures the input budget itself, as the least data arrival at each
 partition input less the partition's clock pin arrival and its own mean
 insertion. Its tree and global route stages pad an input that misses it,
-and its routed stage stops when one still does. Flat timing across both
-levels checks every boundary path with the real arrivals on both sides.
+and its routed stage and its threshold-swap stage stop when one still does.
+Flat timing across both levels checks every boundary path with the real
+arrivals on both sides.
 
 
 Power
@@ -897,13 +936,17 @@ Sizes and margins
      - 160 ps at SS
      - Clock tree
    * - Divided-clock transfer
-     - 748 to 833 ps for data after uncertainty and skew
+     - 748 to 833 ps for data after uncertainty and skew, 702 to 782 ps at
+       889 ps
      - One ``clk_core`` period
    * - Partition ``clk_core`` ports
      - 620 ps max, -15 ps min in, -20 ps min out
      - Partition port budgets
    * - Partition PHY ports
      - 1,530 ps in, 1,630 ps out, min 0, from the ``clk_phy`` port
+     - Partition port budgets
+   * - Partition ``clk_phy_out``, ``func``
+     - 727 ps at 889 ps, 777 ps at 941 ps, from the ``clk_core`` pin
      - Partition port budgets
    * - Static drop
      - 1.5% in a partition, 1.5% at the top
@@ -927,17 +970,20 @@ the lane idles, which is why the top keeps ``rx_ready`` high with two flit
 buffers per port.
 
 
-Release 1.1: receive mask by ECO
---------------------------------
+Release 1.1: receive mask
+-------------------------
 
-Release 1.1 adds CONTROL.rx_mask (Ashikaga-RLB interfaces, section Receive
-mask). Release 1.0's RTL and scripts stay as they are, and make still builds
-its database. The change comes as a patch of the RTL (``eco/``), which make
-applies to a copy, and as a layout stage on the released top's final
-database.
+Release 1.1 added CONTROL.rx_mask (Ashikaga-RLB interfaces, section Receive
+mask) as a functional ECO on the signed-off release 1.0, whose RTL stayed
+locked. The change came as patches of the RTL, the testbench and the
+reference model, which make applied to a copy, and as a layout stage on the
+final database of the released top (top-route-18). That stage added 98
+cells on free sites and rerouted 214 nets. It moved or removed no start
+cell and kept the pins, the outline and the clock tree, with the eight new
+registers as the only new sinks (top-eco-1). The ECO's whole sign-off
+passed with its own frozen figures (top-eco-signoff-2).
 
-RTL change
-~~~~~~~~~~
+The mask sits in the RTL as follows.
 
 - ``config_core`` holds the four mask bits, loaded with ``port_enable`` on a
   CONTROL write, cleared with the other defaults and read back in bits
@@ -950,66 +996,237 @@ RTL change
   ``stat_rx_overflow`` with its bit, ahead of the probe gather in
   ``bank_write`` and of ``event_counters``.
 
-Layout stage
-~~~~~~~~~~~~
+From release 2.0 the mask is part of ``rtl/``, ``tb/`` and the reference
+model, exactly as the patches gave it, and the top is built by the normal
+flow. The patches, the ECO's layout stage and its sign-off configuration
+have left the build. Release 1.1 is rebuilt from its own commit, cd504cc,
+with ``make signoff`` (release-1.1). The plan at that commit describes the
+ECO's layout stage and the goals of its frozen figures.
 
-The stage (``flow/top_rx_mask_eco.tcl``) reads the released top and the
-synthesis of the patched RTL, which is the reference netlist. It checks that
-the reference's new registers are exactly the eight of the change, then
-builds the change at the pins of registers and partitions whose names both
-netlists share.
 
-- Each changed register keeps its logic, and one gate between its ``D`` pin
-  and that logic adds the mask term. These are ``header_bad``, both
-  ``finish_ready`` bits, ``crc_error`` and ``header_error`` of each lane,
-  and ``response_data`` [7:4].
-- The new registers are scan flops of the same cell as the register beside
-  them, on that register's clock leaf and scan enable, and stitched into the
-  chain just ahead of it.
-- The mask terms are rebuilt from the registers that the configuration's
-  own logic reads.
-- Each mask bit crosses the band to its lane and partition through two
-  buffers, one beside its register and one near its loads. A first stage
-  run without them left the bits on a single flop output with seven loads
-  across the band (a 758 ps slew), and the probe gather missed setup by
-  169 ps. The synchronized ``rst_n``, which the defaults term reads, leaves
-  a single flop in the south strip and gets a buffer beside it, since the
-  first whole sign-off found its slew at 345 ps against 320 ps.
-- New registers and nets are named with their brackets escaped, as the
-  database holds the released names, so that extraction links their pins.
-- New cells start at the mean place of the pins they connect to, and the
-  detailed placement puts them on the nearest free sites with every start
-  cell held. Fill gives way and is laid again after the route.
-- The touched nets lose their wires and the detailed router routes them,
-  keeping every other wire.
+Release 2.0: the 1.125 GHz grade
+--------------------------------
 
-Frozen figures
+Release 2.0 adds a faster grade of the same block. ``clk_core`` runs at
+1.125 GHz (889 ps), so ``clk_half`` runs at 562.5 MHz and ``clk_phy`` at
+281.25 MHz, each lane carries 72 Gb/s and the fabric 288 Gb/s each way.
+Nothing else of the specification moves. This section carries the fixes of
+the grade's design review (Design review, rows 23 to 27).
+
+One layout per level serves both grades. Both levels are synthesized, placed
+and routed at 889 ps, and a threshold-swap stage on each level's routed
+database writes its final database. Each final layout is signed off twice,
+against the specification's limits at 1.0625 GHz (configurations
+``rlb_port`` and ``rlb_top``) and against the grade's (``rlb_port_1125`` and
+``rlb_top_1125``), whose limits differ only in the clock periods, their
+uncertainties and the bound on the ``pclk`` crossings. Setup at 941 ps
+follows from setup at 889 ps, and every crossing has a zero-cycle hold
+relation, so hold does not depend on the period. Both runs are still made,
+because port budgets, clocks and the record are judged per configuration.
+
+Grade table
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 1.0625 GHz, the specification
+     - 1.125 GHz grade
+   * - ``clk_core`` period
+     - 941 ps
+     - 889 ps
+   * - ``clk_half`` and ``fab_clk`` period
+     - 1,882 ps
+     - 1,778 ps
+   * - ``clk_phy`` and ``phyN_clk`` period
+     - 3,764 ps
+     - 3,556 ps
+   * - Setup uncertainty of ``clk_core``, ``clk_half`` and ``clk_phy``,
+       3% of the period rounded up to 0.1 ps
+     - 28.3, 56.5 and 113.0 ps
+     - 26.7, 53.4 and 106.7 ps
+   * - Bound on a ``pclk`` crossing or a reset input (``set_max_delay``),
+       in ``func`` and ``shift``
+     - 941 ps
+     - 889 ps
+   * - ``clk_phy_out`` output delay in ``func``, the period less the setup
+       uncertainty and 135 ps, floored to 1 ps
+     - 777 ps
+     - 727 ps
+   * - ``fab_clk`` output delay, the period less the setup uncertainty and
+       500 ps
+     - 412.7 ps
+     - 362.3 ps
+   * - ``phyN_clk`` output delay, the period less the setup uncertainty and
+       714 ps
+     - 198.7 ps
+     - 148.3 ps
+   * - Hold uncertainty, OCV, corners
+     - 8 ps, 5%, SS, TT and FF
+     - The same
+   * - ``pclk``
+     - 10 ns
+     - The same
+   * - ``shift``
+     - Every clock at 10 ns, dividers bypassed
+     - The same, but for the ``pclk`` crossing and reset bound above
+   * - Port budgets of the top (PHY, fabric, ring, APB)
+     - 1.5, 0.85, 0.47 and 5 ns
+     - The same, in ns
+   * - Port budgets of the partition
+     - Section Partition port budgets
+     - The same, but for ``clk_phy_out`` above
+   * - Skew, insertion delay, outline, layers, IR drop, SLVT share,
+       utilization
+     - As specified
+     - The same
+   * - Receive latency, ring latency, throughput
+     - At most 28 and exactly 2 ``clk_core`` cycles, one flit per
+       ``clk_half`` cycle each way
+     - The same, in cycles
+
+The bounds on ``fab_clk`` and ``phyN_clk`` keep the same pin arrival in ps
+at both grades, 500 ps and 714 ps after the ``clk_core`` edge at its pin.
+Every number in the constraints that follows from a period is derived from
+it in ``constraints/grade.sdc`` and nowhere else, for the grade that
+``RLB_GRADE`` names (1062 or 1125). No mode constraint writes such a number
+itself, because a figure left at its 941 ps value fails the grade by the
+period change. The sign-off configurations state each grade's clock limits
+and the ``clk_phy_out`` bound of their port check on their own.
+
+Starting point
 ~~~~~~~~~~~~~~
 
-The ECO's sign-off keeps the start's placement, pins, pin order, outline,
-ports and clock tree, with the eight new registers as the only new sinks.
-Its goals come from the change list above.
+The grade starts from release 1.1 with the receive mask in ``rtl/``,
+``tb/`` and the reference model. The testbench and the reference model are
+locked as folded, before any timing work, so that no bench run is weakened
+to reach the speed. The RTL changes only by the pipeline registers that the
+last lever below allows.
+
+What each path loses
+~~~~~~~~~~~~~~~~~~~~
+
+A path inside one clock loses that clock's period change less its setup
+uncertainty change. A transfer between ``clk_core`` and a divided clock
+keeps one ``clk_core`` period, less the uncertainty of the capturing clock.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Goal
-     - Count from the change
-   * - ``cells_added``
-     - at most 100
-     - 8 registers, 9 shared configuration gates and a buffer on the
-       synchronized reset, 4 x 6 per mask bit (4 gates and 2 buffers),
-       4 x 12 per lane and 8 loss gates, 98 in all
-   * - ``cells_removed``
-     - 0
-     - No start cell goes
-   * - ``cells_moved``
-     - 0
-     - No start cell moves
-   * - ``nets_rerouted``
-     - at most 220
-     - 98 new nets, about 90 start nets that gain or lose a pin (register
-       outputs read by the new gates, the changed ``D`` nets, the partition
-       outputs, the clock leaves, scan enables and scan links), and room for
-       the router's own repairs
+   * - Path
+     - Lost at 889 ps
+   * - Inside ``clk_core``
+     - 50.4 ps
+   * - Inside ``clk_half``
+     - 100.9 ps
+   * - Inside ``clk_phy``
+     - 201.7 ps
+   * - ``clk_core`` to or from a divided clock, captured on ``clk_core``
+     - 50.4 ps
+   * - ``clk_core`` to a divided clock, captured on ``clk_half`` or
+       ``clk_phy``
+     - 48.9 ps or 45.7 ps
+
+A port path loses its clock's whole change on our side of the pin, because
+its budget outside stays in ns. A ``clk_half`` or ``clk_phy`` path with less
+than 101 ps or 202 ps of slack at 941 ps misses at the grade even where the
+``clk_core`` paths pass. The first step is to time release 1.1's final
+layouts with the grade's constraints and sort the failing endpoints by
+clock, class and miss, so that each lever below is aimed at the paths it
+can close.
+
+Levers
+~~~~~~
+
+We use the levers in this order, and take a path to the next one only when
+the one before cannot close it.
+
+1. Threshold. A swap to a faster threshold keeps the footprint, so it comes
+   first, at placement and in the threshold-swap stage on the routed
+   database of each level (``flow/threshold_swaps.tcl``, run by
+   ``flow/port_eco.tcl`` and ``flow/top_eco.tcl``). The released layouts
+   use SLVT for 0.3% of the partition's cells and 5.2% of the top's
+   (own-checks-18, own-checks-20) against the limit of 28% of cells, and
+   LVT does not count against that limit. The leakage that the swaps add is
+   measured at the workload.
+2. Sizing and placement. Placement and its repair run at the grade's
+   period, so the repair sizes for 889 ps from the start. The outline does
+   not change. The partition places at 57.6% against its 58% target
+   (own-checks-18), about 12 um2 of cells below it, so added area is
+   watched at placement against the utilization targets as read on the
+   placed design.
+3. Clock tree. The divided trees stay balanced to their ``clk_core``
+   partners at the crossing registers (equal means, within 80 ps at every
+   pair), and no register is skewed past the 80 ps domain target or the
+   100 ps hierarchy target to borrow time.
+4. RTL. A path that still misses gets a pipeline register, with the failing
+   path from the timing report as its written reason, in a stage that holds
+   no protocol state. That is ahead of the bank-write grant in
+   ``rx_assemble``, after the bank read in ``fabric_out``, in the
+   partition's datapaths or on the transmit side.
+
+No register goes into the loop from the bank-write grant and duplicate
+check through the bitmap update to the release. A register there moves the
+cycle from which a written slot is seen in the bitmap, so a resend granted
+one cycle after its original would be accepted again and overwrite a held
+flit. The pipeline model checks that loop as it is built, and the locked
+bench cannot take the directed test that a change there needs. A path
+inside the loop that cannot close stays a listed miss.
+
+The receive latency has 4 ``clk_core`` cycles to spare (24 of 28). A
+``clk_core`` register costs one cycle, or two where it moves a flit past a
+``clk_half`` edge, a ``clk_half`` register costs two and a ``clk_phy``
+register four. At most two registers therefore fit on the receive path, and
+a ``clk_phy`` register fits only alone. The ring stays at exactly two
+stages. Every change keeps the function of release 1.1, so the locked bench
+passes, and equivalence is proved where the change is a retiming. The
+specification then gives the new cycle counts, and the drain time of 128
+cycles is derived again from them (Ashikaga-RLB interfaces, section Taking
+a lane out of service).
+
+Crossings and scan
+~~~~~~~~~~~~~~~~~~
+
+Gearbox and bank-write transfers get one 889 ps period at the grade,
+whichever clock launches (section Clock tree). The divided clocks arrive
+late by the divider's flop, and in each partition by the ``clk_phy`` loop as
+well. This pulls hold on fast-to-slow transfers at FF against setup on
+slow-to-fast transfers at SS, and the window between them narrows by about
+50 ps at the grade. The early divider clock stays the fix. The scan inputs
+that pass through the top to the partitions carry a 470 ps budget in
+``func`` and hold padding for ``shift``. A faster cell on that padding
+breaks shift hold, so this class of paths is closed in both modes together.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's port budgets are derived at 889 ps in section Partition
+port budgets. Of a ``clk_core`` period, 862.3 ps are left after setup
+uncertainty, and the top's 620 ps are times that do not shrink, so the
+partition's share falls from 293 ps to 242.3 ps. That is still over the
+100 ps it needs, and the maxima of 620 ps stay. The minima (-15 ps in,
+-20 ps out) come from hold, which does not depend on the period. The PHY
+budgets (1,530 ps in, 1,630 ps out) rest on the PHY's 1.5 ns, which stays
+in ns, and the ``shift`` budgets (5,000 ps, and 4,615 ps on
+``clk_phy_out``) on the 10 ns shift clock. Only the ``func`` bound on
+``clk_phy_out`` follows the period, 777 ps at 941 ps and 727 ps at 889 ps.
+These budgets are handed over for both grades. The top's measured arrivals
+at the partition's ports in the final layouts at 889 ps will be given
+beside them, in the integration notes' budget table.
+
+Power
+~~~~~
+
+The workload at 889 ps raises dynamic power by about 6%, the ratio of the
+periods, and every threshold swap adds leakage. Power and static drop are
+measured at the grade's workload, with each bank at 2 mW and each partition
+at its own figure, and the drop stays within 1.5% at each level.
+
+Hand-off
+~~~~~~~~
+
+The hand-off gives the constraints per level, mode and grade, the
+partition's budgets, a Liberty view per corner and the crossing listing at
+both grades. The integration notes say which figures hold at which grade.
