@@ -25,7 +25,7 @@ Top ports
    * - ``clk_core``
      - in
      -
-     - Core clock, 941 ps
+     - Core clock, 941 ps (889 ps at the 1.125 GHz grade)
    * - ``pclk``
      - in
      -
@@ -82,11 +82,12 @@ Top ports
    * - ``phyN_clk``
      - out
      -
-     - Lane N's ``clk_phy``, forwarded, 3,764 ps
+     - Lane N's ``clk_phy``, forwarded, 3,764 ps (3,556 ps at the 1.125 GHz
+       grade)
    * - ``fab_clk``
      - out
      -
-     - ``clk_half`` forwarded, 1,882 ps
+     - ``clk_half`` forwarded, 1,882 ps (1,778 ps at the 1.125 GHz grade)
    * - ``fab_tx_valid``
      - in
      - ``fab_clk``
@@ -166,6 +167,43 @@ Top ports
 
 Every port is registered next to its pin, with only a buffer between the
 pin and the flop, ``ready`` included.
+
+Speed grades
+~~~~~~~~~~~~
+
+The design runs at the specification's 1.0625 GHz and at a 1.125 GHz grade.
+A lane takes one PHY word in each ``clk_phy`` cycle and never stalls its
+PHY, so both ends of a lane must run the same grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0625 GHz
+     - 1.125 GHz grade
+   * - ``clk_core`` period
+     - 941 ps
+     - 889 ps
+   * - ``clk_half`` and ``fab_clk`` period
+     - 1,882 ps
+     - 1,778 ps
+   * - ``clk_phy`` and ``phyN_clk`` period
+     - 3,764 ps
+     - 3,556 ps
+   * - Lane rate, each direction
+     - 68 Gb/s
+     - 72 Gb/s
+   * - Fabric rate, each way
+     - 272 Gb/s
+     - 288 Gb/s
+
+Every figure that this specification gives in cycles holds at both grades.
+An in-order flit takes at most 28 ``clk_core`` cycles without contention,
+from word 0 at the partition's PHY pins to ``fab_rx_valid`` with that flit
+(the RTL's pipeline counts up to 24, Ashikaga-RLB plan, section Receive
+latency). ``ring_out`` follows ``ring_in`` by exactly two ``clk_core``
+cycles. Throughput is one flit per ``clk_half`` cycle in each direction,
+which is four lanes at line rate.
 
 
 Partition ports
@@ -681,8 +719,15 @@ when its write takes effect, counted in the far end's ``clk_core`` cycles.
      - 94
 
 The specification rounds 94 up to 128 cycles. Both ends run ``clk_core``
-from their own PLLs at the same frequency, so a cycle count holds at either
-end.
+from their own PLLs at the same frequency, since they run the same grade,
+so a cycle count holds at either end.
+
+Every step above is counted in ``clk_core`` cycles of the present RTL, and
+only the lane's own delay is a time. The drain time therefore holds at both
+grades. Its 128 cycles are 120.4 ns at 941 ps and 113.8 ns at 889 ps, and
+the lane's own delay is the same at both, so a wait of 120.4 ns plus the
+lane's own delay covers either grade. A pipeline register added to the RTL
+for the grade changes the counts, and the drain time is then derived again.
 
 If the mask is set before the lane has drained, the flits that the far end
 still sends on it are lost. They set no probe, so a source recovers a lost
