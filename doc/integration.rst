@@ -100,13 +100,80 @@ synchronizers, so they have no input budget beyond a bound of one
 ``clk_core`` period.
 
 
+Speed grades
+------------
+
+One design serves two speed grades, the specification's 1.0625 GHz and a
+1.125 GHz grade, set by the ``clk_core`` frequency that the chip's PLL
+gives. Both ends of a lane run the same grade (Ashikaga-RLB interfaces,
+section Speed grades).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 1.0625 GHz
+     - 1.125 GHz grade
+   * - ``clk_core``
+     - 941 ps
+     - 889 ps
+   * - ``clk_half`` and ``fab_clk``
+     - 1,882 ps
+     - 1,778 ps
+   * - ``clk_phy`` and ``phyN_clk``
+     - 3,764 ps
+     - 3,556 ps
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+
+One layout per level serves both grades. It is closed at 889 ps and signed
+off against the limits of each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Holds at
+   * - The layout of each level, and its netlist, GDS, LEF abstract, SPEF
+       and Liberty views
+     - Both grades
+   * - Budgets at the block's pins (PHY, fabric, ring, APB), and the
+       forwarded clocks' pin arrival bounds of 500 ps and 714 ps
+     - Both grades
+   * - The partition's port budgets, but for the ``func`` bound on
+       ``clk_phy_out``
+     - Both grades
+   * - Receive latency, ring latency, throughput and the drain time, in
+       cycles
+     - Both grades
+   * - The constraints of each level and mode
+     - Each grade
+   * - The ``func`` bound on ``clk_phy_out``, and with it the partition's
+       budget table
+     - Each grade, 777 ps and 727 ps
+   * - The crossing listing and the timing margins
+     - Each grade
+   * - Power and static drop, at the grade's workload
+     - Each grade
+
+Every number in the constraints that follows from a period comes from
+``constraints/grade.sdc``, for the grade that ``RLB_GRADE`` names (1062 or
+1125). The hand-off folder gives the SDC per level, mode and grade, each a
+self-contained copy with the grade's values written in, so a chip flow needs
+no ``RLB_GRADE``. The figures below from the runs of releases 1.0 and 1.1
+are at 1.0625 GHz.
+
+
 Interfaces and budgets
 ----------------------
 
-``clk_core`` (941 ps) comes from the chip PLL and ``pclk`` (10 ns) is
-asynchronous to it. Every interface is registered next to its pins, with
-only a buffer between pin and register. The budgets are the
-specification's, as input and output delays at the block's pins.
+``clk_core`` (941 ps, or 889 ps at the 1.125 GHz grade) comes from the chip
+PLL and ``pclk`` (10 ns) is asynchronous to it. Every interface is
+registered next to its pins, with only a buffer between pin and register.
+The budgets are the specification's, as input and output delays at the
+block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +215,10 @@ Forwarded clocks
 The forwarded clocks are generated inside the block, so the chip's timing
 takes them as generated clocks of ``clk_core`` at these pins. Each leaves as
 data of ``clk_core``, and its pin arrival is bounded from the ``clk_core``
-pin: ``fab_clk`` within 500 ps (the 420 ps ceiling of ``clk_half`` and the
-80 ps domain skew) and each ``phyN_clk`` within 714 ps (the ceiling of the
-partition's ``clk_phy`` registers, since it leaves ahead of their tree).
+pin, by the same figure at both grades. ``fab_clk`` arrives within 500 ps
+(the 420 ps ceiling of ``clk_half`` and the 80 ps domain skew) and each
+``phyN_clk`` within 714 ps (the ceiling of the partition's ``clk_phy``
+registers, since it leaves ahead of their tree).
 
 The model writer leaves out the arc from a clock input to an output that
 carries a clock derived from it, so the view stage measures each such arc at
@@ -165,8 +233,8 @@ clock input ``clk_phy``. The view stage fails when a view lacks any of them.
 
    * - Forwarded clock, arrival at its pin from the ``clk_core`` pin (SS)
      - top-route-17
-     - top-route-18
-     - top-eco-1
+     - top-route-18, release 1.0
+     - top-eco-1, release 1.1
    * - ``fab_clk``
      - 410.0 ps
      - 397.2 ps
@@ -194,8 +262,8 @@ The neighbours' ring stages assume 350 ps of insertion at our ring flops,
 counted from the top's ``clk_core`` pin. The specification gives 350 ps as
 the ceiling for every top ``clk_core`` register, so the tree is aimed just
 under it, and the ring flops sit near the domain's mean and under 350 ps.
-Their arrivals in the final layout of top-route-18, from flat timing of
-both levels (own-checks-18), are these.
+Their arrivals in release 1.0's final layout, top-route-18, from flat
+timing of both levels (own-checks-18), are these.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +281,9 @@ both levels (own-checks-18), are these.
      - 201.1 ps
      - 203.7 ps
 
-The receive mask ECO adds no cell to the ring or its clock, and its layout
-gives the same arrivals to within 0.1 ps (own-checks-20).
+In release 1.1 the receive mask ECO added no cell to the ring or its
+clock, and its layout (top-eco-1) gave the same arrivals to within 0.1 ps
+(own-checks-20).
 
 
 Power and IR drop
@@ -225,8 +294,10 @@ partition and 1.5% at the top, since the drops of the two levels add. Each
 level's figure comes from its own whole sign-off run. The top's analysis
 counts each bank at 2 mW and each partition at its own workload power,
 drawn at the partition's M6 supply pins. The first two rows are from the
-runs of the first sign-off, port-signoff-3 and top-signoff-2, the others
-from the closure round. The partition's sign-off reads its power in its own
+runs of the first sign-off, port-signoff-3 and top-signoff-2, the next two
+from the closure round and the last two from release 1.1, all at
+1.0625 GHz. Power and drop at the 1.125 GHz grade come from the grade's own
+sign-off runs. The partition's sign-off reads its power in its own
 bench's window of line rate in both directions. That window held about 410
 ``clk_core`` cycles in port-signoff-6 (4.77 mW), and 4,096 cycles from
 port-signoff-8 on (5.59 mW). At the top's workload the same layout reads
@@ -259,7 +330,8 @@ port-signoff-8 on (5.59 mW). At the top's workload the same layout reads
      - 5.59 mW
      - 0.53%
      - port-signoff-8
-   * - ``rlb_top`` with the receive mask ECO, partitions and banks included
+   * - ``rlb_top``, release 1.1 with the receive mask ECO, partitions and
+       banks included
      - 82.6 mW (banks 32 mW, partitions 22.3 mW at 5.59 mW each)
      - 0.98%
      - top-eco-signoff-2
@@ -277,8 +349,9 @@ Views handed over
 
 ``make views-port`` and ``make views-top`` build each level's abstract and
 timing views, and ``make handoff`` gathers every view of both levels in
-``build/handoff/``, with the partition's port budgets and the listing of
-crossing register pairs. Each view comes from the level's final layout.
+``build/handoff/``, with the constraints, the partition's port budgets and
+the listing of crossing register pairs for each grade. Each view comes from
+the level's final layout and serves both grades.
 
 .. list-table::
    :header-rows: 1
@@ -306,25 +379,26 @@ crossing register pairs. Each view comes from the level's final layout.
        layout. The bank arcs rest on the bank's typical-only timing view
        with a doubled derate and are estimates
    * - Netlist
-     - The routed netlist, the top's after its ECO stage, with the
-       partitions and banks as instances
+     - The routed netlist after the level's threshold-swap stage, at the
+       top with the partitions and banks as instances
      -
    * - SPEF
      - One extraction with the kit's rules, used at every corner
      - The inside of the partitions and banks at the top
-   * - SDC, ``func`` and ``shift``
-     - The level's own constraints, by clock and interface
+   * - SDC, ``func`` and ``shift``, for each grade
+     - The level's own constraints, by clock and interface, with the
+       grade's values written in
      - Budgets that count from a clock's mean register arrival call the
        procedure ``at_mean_arrival``, which the sign-off command's SDC
        helpers provide. A chip flow without it takes those budgets from the
        table below
    * - Partition port budgets
-     - The partition's budgets as SDC and as a table, by mode and port
-       group
+     - The partition's budgets as SDC and as a table, by grade, mode and
+       port group
      -
    * - Crossing listing
      - Every crossing register pair with its clock arrival difference, at
-       SS and FF, from flat timing of both levels
+       SS and FF, from flat timing of both levels, for each grade
      -
 
 In ``shift`` the SDC holds ``scan_en`` at 1, which opens every clock gate
@@ -333,23 +407,26 @@ passes the rising clock edge by an arc without a condition, beside a
 fall-only arc whose condition SE then makes true. OpenSTA 3.1.0 (openroad
 and sta) disables the first arc in that case, so read alone there the SDC
 leaves the registers behind the gates without a clock and their endpoints
-unchecked, 7,016 of the top in the hand-off read-back (runs/handoff.rst) and
-25,296 in flat timing of both levels (own-checks-19). Holding ENA at 1
-instead gives the same result.
+unchecked, 7,016 of the top in the hand-off read-backs of releases 1.0 and
+1.1 (runs/handoff.rst) and 25,296 in flat timing of both levels of release
+1.0 (own-checks-19). Holding ENA at 1 instead gives the same result.
 Sign-off times these registers. Our flat timing sets SE to 0 at each such
 gate's own pin after reading the SDC, so that the timer takes the
 unconditional arc as in ``func``, while every scan flop keeps its SE at 1.
 Every register then has its clock in ``shift``. A chip flow on the same
 timer needs the same step, since the SDC does not carry it.
 
-From release 1.1 the views handed over are the partition of port-route-13
-and the top of top-eco-1, the receive mask ECO on the released top of
-top-route-18. The ECO adds 98 cells and keeps every pin, port, the outline
-and the placement of the released top, so its abstract is the released
-one and its timing views differ only on paths through the new logic. The
-partition's whole sign-off judged its layout in port-signoff-8 and the ECO
-top's in top-eco-signoff-2. Release 1.0 handed over the top of
-top-route-18 (runs/release-1.0.rst).
+From release 2.0 the views handed over come from the final layouts of the
+normal flow, closed at 889 ps. Each level is synthesized, placed and routed
+at the 1.125 GHz grade, and its threshold-swap stage writes the final
+database. The whole sign-off of each level judges that one layout at both
+grades (``rlb_port`` and ``rlb_port_1125``, ``rlb_top`` and
+``rlb_top_1125``), and the run records name the layouts and runs.
+
+Release 1.1 handed over the partition of port-route-13 and the top of
+top-eco-1, the receive mask ECO on the released top of top-route-18, which
+port-signoff-8 and top-eco-signoff-2 judged (runs/release-1.1.rst). Release
+1.0 handed over the top of top-route-18 (runs/release-1.0.rst).
 
 
 Partition port budgets
@@ -359,7 +436,8 @@ The partition's budgets are derived from the top's in Ashikaga-RLB plan,
 section Partition port budgets. Top-facing ports on ``clk_core`` count from
 the partition's mean register arrival, PHY ports from the ``clk_phy`` port,
 and ``clk_phy_out`` from the ``clk_core`` pin. They are input and output
-delays in ps, the same at every corner.
+delays in ps, the same at every corner. They are handed over for both
+grades, and only the ``func`` bound on ``clk_phy_out`` follows the period.
 
 .. list-table::
    :header-rows: 1
@@ -388,10 +466,16 @@ delays in ps, the same at every corner.
      - 1,630
      -
      - 0
-   * - ``clk_phy_out``
+   * - ``clk_phy_out``, 1.0625 GHz
      - ``clk_core`` pin
      -
      - 777
+     -
+     - 0
+   * - ``clk_phy_out``, 1.125 GHz grade
+     - ``clk_core`` pin
+     -
+     - 727
      -
      - 0
    * - Every port but ``clk_phy_out``, ``shift``
@@ -407,20 +491,22 @@ delays in ps, the same at every corner.
      -
      - 0
 
-The top holds its side of each budget. Its routed stage measures every
-partition input against the minimum, as the least data arrival less the
-partition's clock pin arrival and its own mean insertion, and stops when one
-is missed.
+The top holds its side of each budget. Its routed stage and its
+threshold-swap stage measure every partition input against the minimum, as
+the least data arrival less the partition's clock pin arrival and its own
+mean insertion, and stop when one is missed.
 
 These budgets rest on estimates of wire and tree delay. Our flat timing
 reads both levels' netlists and extractions together and times every path
-across the boundary with the real clock arrivals on both sides. It passed on
-the layouts of the first sign-off (own-checks-17), and on the final layouts
-(own-checks-18) it reads worst setup +48.4 ps at SS and worst hold +1.6 ps
-at FF in func, with hold on the paths across the boundary at +13.9 ps at FF
-and inside the partitions at +8.4 ps. With the registers behind the clock
-gates timed in ``shift`` as well (own-checks-19), shift reads worst setup
-+256.1 ps at SS and worst hold +1.6 ps at FF, on the same hold path as func.
+across the boundary with the real clock arrivals on both sides, at each
+grade. It passed on the layouts of the first sign-off (own-checks-17), and
+on release 1.0's final layouts (own-checks-18) it read worst setup
++48.4 ps at SS and worst hold +1.6 ps at FF in func, with hold on the paths
+across the boundary at +13.9 ps at FF and inside the partitions at
++8.4 ps. With the registers behind the clock gates timed in ``shift`` as
+well (own-checks-19), shift read worst setup +256.1 ps at SS and worst hold
++1.6 ps at FF, on the same hold path as func. On release 1.1's layouts func
+setup read +13.4 ps at SS (own-checks-20).
 These figures are estimates, since the paths to and from the banks among
 them rest on the bank's typical-only timing view under a doubled derate. The
 worst paths themselves do not pass through a bank.
