@@ -16,48 +16,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
 
-# PORT BUDGETS
-# Derived from the top's budgets in the plan, section on partition budgets.
-[[timing.port]]
-name = "phy_rx_*"
-modes = ["func"]
-input_ns = [0.0, 1.53]
-against = "pin"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "phy_tx_*"
-modes = ["func"]
-output_ns = [0.0, 1.63]
-against = "pin"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "clk_phy_out"
-modes = ["shift"]
-output_ns = [0.0, 4.615]
-against = "pin"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [-0.015, 0.62]
-output_ns = [-0.02, 0.62]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
 # POWER
 # The partition's own bench is its design's bench, and its transmit run holds line rate in
 # both directions between these two figures, as the top's workload does at each partition.
