@@ -73,11 +73,13 @@ signoff: route-port gds-port views-port route-top gds-top views-top $(BANK_POWER
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, abstract, a timing view per corner, netlist, parasitics and the constraints of both
-# modes, for each level, with the partition's port budgets as a table and every crossing
-# register pair of the flat timing at SS and FF. make handoff brings the layouts, views and
-# flat timing up to date first. handoff-gather only gathers, from the folders named below,
-# so that it can gather from copies too.
+# GDS, abstract, a timing view per corner, netlist and parasitics for each level, which
+# serve both speed grades, and for each grade the constraints of both modes of each level,
+# the partition's port budgets as a table and every crossing register pair of the flat
+# timing at SS and FF. make handoff brings the layouts, views and flat timing of both grades
+# up to date first. handoff-gather only gathers, from the folders named below, so that it
+# can gather from copies too. The crossing pairs of a grade lie in HANDOFF_PAIRS-GRADE,
+# where the flat sessions of that grade write them.
 HANDOFF ?= build/handoff
 HANDOFF_PORT ?= build/flow-rlb_port
 HANDOFF_TOP ?= build/flow-rlb_top
@@ -88,7 +90,6 @@ GRADES := 1062 1125
 HANDOFF_PORT_SDC ?= constraints
 HANDOFF_TOP_SDC ?= constraints
 CORNERS := slow typical fast
-READBACK_THREADS := 2
 
 .PHONY: handoff-gather handoff-readback handoff-bad
 
@@ -104,6 +105,10 @@ handoff_copy = if [ -s $(1) ]; then cp $(1) $(2); else echo "missing $(1)"; stat
 handoff_stamp = if [ "$$(awk -v name="$(2)" '$$2 == name { print $$1 }' $(1))" != "$$(sha256sum < $(3) | cut -c1-64)" ]; then \
   faults+=("$(1) was made from another $(2) than $(3)"); fi;
 
+# Each SDC is handed over once per grade, with the grade's values written in, so that it
+# needs no RLB_GRADE. The layouts and views were made from the SDC and the grade file
+# named, and the crossing pairs of each grade are newer than the netlists, parasitics and
+# constraints that they were timed with.
 handoff-gather:
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/rlb_port $(HANDOFF)/rlb_top; status=0; faults=(); \
 	for level in rlb_port rlb_top; do \
@@ -118,7 +123,10 @@ handoff-gather:
 	  done; \
 	  sdc=$$([ $$level = rlb_port ] && echo $(HANDOFF_PORT_SDC) || echo $(HANDOFF_TOP_SDC)); \
 	  for mode in func shift; do \
-	    $(call handoff_copy,$$sdc/$$level.$$mode.sdc,$(HANDOFF)/$$level/) \
+	    for grade in $(GRADES); do \
+	      $(PYTHON) scripts/handoff.py sdc $$sdc/$$level.$$mode.sdc --grade $$grade --grade-file $$sdc/grade.sdc \
+	        --out $(HANDOFF)/$$level/$$level.$$mode.$$grade.sdc || status=1; \
+	    done; \
 	  done; \
 	done; \
 	[ $$status -eq 0 ] || exit 1; \
@@ -132,75 +140,118 @@ handoff-gather:
 	  $(call handoff_stamp,$(HANDOFF_PORT)/final.inputs,constraints/rlb_port.$$mode.sdc,$(HANDOFF_PORT_SDC)/rlb_port.$$mode.sdc) \
 	  $(call handoff_stamp,$(HANDOFF_TOP)/final.inputs,constraints/rlb_top.$$mode.sdc,$(HANDOFF_TOP_SDC)/rlb_top.$$mode.sdc) \
 	done; \
-	for file in $(HANDOFF_PORT)/final.v $(HANDOFF_PORT)/final.spef $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef; do \
-	  for scene in slow fast; do \
-	    [ $(HANDOFF_PAIRS)/crossing_pairs_func_$$scene.tsv -nt $$file ] || \
-	      faults+=("$(HANDOFF_PAIRS)/crossing_pairs_func_$$scene.tsv is older than $$file"); \
+	$(call handoff_stamp,$(HANDOFF_PORT)/final.inputs,constraints/grade.sdc,$(HANDOFF_PORT_SDC)/grade.sdc) \
+	$(call handoff_stamp,$(HANDOFF_PORT)/views.inputs,constraints/grade.sdc,$(HANDOFF_PORT_SDC)/grade.sdc) \
+	$(call handoff_stamp,$(HANDOFF_TOP)/final.inputs,constraints/grade.sdc,$(HANDOFF_TOP_SDC)/grade.sdc) \
+	$(call handoff_stamp,$(HANDOFF_TOP_VIEWS)/views.inputs,constraints/grade.sdc,$(HANDOFF_TOP_SDC)/grade.sdc) \
+	for grade in $(GRADES); do \
+	  for file in $(HANDOFF_PORT)/final.v $(HANDOFF_PORT)/final.spef $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef \
+	    $(HANDOFF_PORT_SDC)/rlb_port.func.sdc $(HANDOFF_TOP_SDC)/rlb_top.func.sdc $(HANDOFF_TOP_SDC)/grade.sdc; do \
+	    for scene in slow fast; do \
+	      [ $(HANDOFF_PAIRS)-$$grade/crossing_pairs_func_$$scene.tsv -nt $$file ] || \
+	        faults+=("$(HANDOFF_PAIRS)-$$grade/crossing_pairs_func_$$scene.tsv is older than $$file"); \
+	    done; \
 	  done; \
 	done; \
-	$(PYTHON) scripts/handoff.py budgets $(HANDOFF)/rlb_port/rlb_port.func.sdc $(HANDOFF)/rlb_port/rlb_port.shift.sdc \
-	  --out $(HANDOFF)/rlb_port/rlb_port_budgets.tsv || exit 1; \
-	$(PYTHON) scripts/own_timing.py pairs $(HANDOFF_PAIRS)/crossing_pairs_func_slow.tsv $(HANDOFF_PAIRS)/crossing_pairs_func_fast.tsv \
-	  --out $(HANDOFF)/crossing_pairs.tsv > $(HANDOFF)/crossing_pairs_summary.txt || faults+=("crossing pairs over their targets"); \
+	for grade in $(GRADES); do \
+	  $(PYTHON) scripts/handoff.py budgets $(HANDOFF)/rlb_port/rlb_port.func.$$grade.sdc $(HANDOFF)/rlb_port/rlb_port.shift.$$grade.sdc \
+	    --out $(HANDOFF)/rlb_port/rlb_port_budgets_$$grade.tsv || exit 1; \
+	  $(PYTHON) scripts/own_timing.py pairs $(HANDOFF_PAIRS)-$$grade/crossing_pairs_func_slow.tsv $(HANDOFF_PAIRS)-$$grade/crossing_pairs_func_fast.tsv \
+	    --out $(HANDOFF)/crossing_pairs_$$grade.tsv > $(HANDOFF)/crossing_pairs_summary_$$grade.txt \
+	    || faults+=("crossing pairs at grade $$grade failed, see $(HANDOFF)/crossing_pairs_summary_$$grade.txt"); \
+	done; \
 	fault_options=(); for fault in "$${faults[@]}"; do fault_options+=(--fault "$$fault"); done; \
-	$(PYTHON) scripts/handoff.py readme --dir $(HANDOFF) "$${fault_options[@]}" \
-	  --source "rlb_port final layout" $(HANDOFF_PORT)/final.def --source "rlb_top final layout" $(HANDOFF_TOP)/final.def || exit 1; \
+	$(PYTHON) scripts/handoff.py readme --dir $(HANDOFF) $(addprefix --grade ,$(GRADES)) --grade-file $(HANDOFF_TOP_SDC)/grade.sdc \
+	  "$${fault_options[@]}" --source "rlb_port final layout" $(HANDOFF_PORT)/final.def \
+	  --source "rlb_top final layout" $(HANDOFF_TOP)/final.def || exit 1; \
 	ls -l $(HANDOFF) $(HANDOFF)/*/; \
 	for fault in "$${faults[@]}"; do echo "handoff: $$fault"; done; \
 	[ $${#faults[@]} -eq 0 ]
 
 # READ-BACK
-# A timing session of its own reads the hand-off back for each mode and corner: the top's
-# netlist, parasitics and constraints, with the partitions linked from their abstract and
-# that corner's timing view, two sessions side by side. A last session links the top's own
-# abstract and timing views as one cell of an empty design.
+# A timing session of its own reads the hand-off back for each grade, mode and corner: the
+# top's netlist, parasitics and that grade's constraints, with the partitions linked from
+# their abstract and that corner's timing view. The four sessions of a corner run side by
+# side with one thread each. RLB_GRADE is taken out of their environment, so that an SDC
+# that still needs it fails. A last session links the top's own abstract and timing views,
+# which serve both grades, as one cell of an empty design.
 READBACK_SCENES := func_slow shift_slow func_typical shift_typical func_fast shift_fast
 
 # readback_session: part, output folder, hand-off folder, partition view, top view at FF,
-# and a top SDC in place of the hand-off's
-readback_session = READBACK=$(1) OUT_FILE=$(2)/readback_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+# top SDC, grade
+readback_session = READBACK=$(1) GRADE=$(7) OUT_FILE=$(2)/readback_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) \
   PORT_LEF=$(3)/rlb_port/rlb_port.lef PORT_LIB=$(4) \
-  TOP_NETLIST=$(3)/rlb_top/rlb_top.v TOP_SPEF=$(3)/rlb_top/rlb_top.spef \
-  TOP_SDC=$(or $(6),$(3)/rlb_top/rlb_top.$(firstword $(subst _, ,$(1))).sdc) \
+  TOP_NETLIST=$(3)/rlb_top/rlb_top.v TOP_SPEF=$(3)/rlb_top/rlb_top.spef TOP_SDC=$(6) \
   TOP_LEF=$(3)/rlb_top/rlb_top.lef TOP_LIB_SLOW=$(3)/rlb_top/rlb_top_slow.lib \
   TOP_LIB_TYPICAL=$(3)/rlb_top/rlb_top_typical.lib TOP_LIB_FAST=$(5) \
-  timeout 3600 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/readback.tcl > $(2)/readback_$(1).log 2>&1
+  env -u RLB_GRADE timeout 3600 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/readback.tcl > $(2)/readback_$(1).log 2>&1
 
-readback_scene = $(call readback_session,$(1),$(HANDOFF)/readback,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_$(lastword $(subst _, ,$(1))).lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib)
+# readback_scene: scene, grade
+readback_mode = $(firstword $(subst _, ,$(1)))
+readback_corner = $(lastword $(subst _, ,$(1)))
+readback_scene = $(call readback_session,$(1),$(HANDOFF)/readback/$(2),$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_$(call readback_corner,$(1)).lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib,$(HANDOFF)/rlb_top/rlb_top.$(call readback_mode,$(1)).$(2).sdc,$(2))
 
 handoff-readback:
-	@rm -rf $(HANDOFF)/readback $(HANDOFF)/readback.txt; mkdir -p $(HANDOFF)/readback; status=0; \
-	$(foreach pair,slow typical fast, \
-	  $(call readback_scene,func_$(pair)) & first=$$!; \
-	  $(call readback_scene,shift_$(pair)) || status=1; \
-	  wait $$first || status=1;) \
-	$(call readback_scene,views) || status=1; \
+	@rm -rf $(HANDOFF)/readback $(HANDOFF)/readback.txt; mkdir -p $(addprefix $(HANDOFF)/readback/,$(GRADES)); status=0; \
+	$(foreach corner,$(CORNERS), \
+	  sessions=(); \
+	  $(foreach grade,$(GRADES),$(foreach mode,func shift,$(call readback_scene,$(mode)_$(corner),$(grade)) & sessions+=($$!);)) \
+	  for session in "$${sessions[@]}"; do wait $$session || status=1; done;) \
+	$(call readback_session,views,$(HANDOFF)/readback,$(HANDOFF),,$(HANDOFF)/rlb_top/rlb_top_fast.lib,,) || status=1; \
 	{ \
 	  echo "Read-back of $(HANDOFF)"; echo; \
-	  echo -e "mode\tcorner\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tbehind gates held open\tnot listed"; \
-	  for scene in $(READBACK_SCENES); do \
-	    grep -A1 "^mode" $(HANDOFF)/readback/readback_$$scene.txt | tail -1 | grep . || echo -e "$${scene/_/\t}\tno figures"; \
+	  echo -e "grade\tmode\tcorner\tclk_core period (ps)\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tbehind gates held open\tnot listed"; \
+	  for grade in $(GRADES); do \
+	    for scene in $(READBACK_SCENES); do \
+	      grep -A1 "^grade" $(HANDOFF)/readback/$$grade/readback_$$scene.txt 2>/dev/null | tail -1 | grep . \
+	        || echo -e "$$grade\t$${scene/_/\t}\t\tno figures"; \
+	    done; \
 	  done; echo; \
-	  for part in $(READBACK_SCENES) views; do \
-	    if [ -s $(HANDOFF)/readback/readback_$$part.txt ]; then grep -v "^unconstrained, not listed" $(HANDOFF)/readback/readback_$$part.txt; \
-	    else echo "READBACK FAIL $$part: no report, see $(HANDOFF)/readback/readback_$$part.log"; status=1; fi; \
+	  for grade in $(GRADES); do \
+	    verdict=PASS; \
+	    for scene in $(READBACK_SCENES); do \
+	      grep -q "^READBACK PASS " $(HANDOFF)/readback/$$grade/readback_$$scene.txt 2>/dev/null || verdict=FAIL; \
+	    done; \
+	    echo "grade $$grade, $(words $(READBACK_SCENES)) scenes: $$verdict"; \
+	  done; \
+	  echo "views, both grades: $$(grep -q '^READBACK PASS ' $(HANDOFF)/readback/readback_views.txt 2>/dev/null && echo PASS || echo FAIL)"; \
+	  echo; \
+	  for report in $(foreach grade,$(GRADES),$(addprefix $(grade)/readback_,$(READBACK_SCENES))) readback_views; do \
+	    if [ -s $(HANDOFF)/readback/$$report.txt ]; then grep -v "^unconstrained, not listed" $(HANDOFF)/readback/$$report.txt; \
+	    else echo "READBACK FAIL $$report: no report, see $(HANDOFF)/readback/$$report.log"; status=1; fi; \
 	    echo; \
 	  done; \
+	  echo "READBACK $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	} > $(HANDOFF)/readback.txt; \
-	echo "READBACK $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" >> $(HANDOFF)/readback.txt; \
-	sed -n '1,10p' $(HANDOFF)/readback.txt; grep -h "^READBACK\|^fault" $(HANDOFF)/readback.txt; [ $$status -eq 0 ]
+	sed -n '3,/^$$/p' $(HANDOFF)/readback.txt; grep -h "^grade [0-9]*, \|^views, \|^fault\|^READBACK" $(HANDOFF)/readback.txt; \
+	[ $$status -eq 0 ]
 
-# Bad cases: a port budget line that the table cannot read, a missing partition timing view,
-# a top timing view whose pins are not the abstract's, and a shift SDC without clk_phy3,
-# whose unclocked endpoints sit behind no clock gate
+# Bad cases: a port budget line that the table cannot read; an SDC that names a grade value
+# the grade file does not set, one that reads a grade value by a command, and a grade that
+# the grade file does not know, each of which must leave no SDC; a missing partition timing
+# view; a top timing view whose pins are not the abstract's; a top SDC that still sources
+# the grade file, read without RLB_GRADE; and a shift SDC without clk_phy3, whose unclocked
+# endpoints sit behind no clock gate
+HANDOFF_BAD_GRADE := $(lastword $(GRADES))
+
+# handoff_bad_sdc: SDC, grade, text of the failure
+handoff_bad_sdc = rm -f $(HANDOFF)-bad/bad.sdc && \
+  { ! $(PYTHON) scripts/handoff.py sdc $(1) --grade $(2) --grade-file constraints/grade.sdc --out $(HANDOFF)-bad/bad.sdc \
+    2> $(HANDOFF)-bad/sdc.log; } && cat $(HANDOFF)-bad/sdc.log && grep -qF "$(3)" $(HANDOFF)-bad/sdc.log && [ ! -e $(HANDOFF)-bad/bad.sdc ]
+
 handoff-bad:
 	! $(PYTHON) scripts/handoff.py budgets tests/cases/rlb_port.budget_unparsed.sdc
 	mkdir -p $(HANDOFF)-bad
-	! $(call readback_session,func_fast,$(HANDOFF)-bad,$(HANDOFF),tests/cases/missing_rlb_port_fast.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib)
+	$(call handoff_bad_sdc,tests/cases/rlb_port.func_unknown_grade.sdc,1125,unknown grade values: line 8 ::grade_core_jitter)
+	$(call handoff_bad_sdc,tests/cases/rlb_top.func_grade_by_set.sdc,1062,grade references left: line 13: set_max_delay [set ::grade_crossing_bound])
+	$(call handoff_bad_sdc,constraints/rlb_top.func.sdc,1000,constraints/grade.sdc at grade 1000: RLB_GRADE 1000)
+	! $(call readback_session,func_fast,$(HANDOFF)-bad,$(HANDOFF),tests/cases/missing_rlb_port_fast.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib,$(HANDOFF)/rlb_top/rlb_top.func.$(HANDOFF_BAD_GRADE).sdc,$(HANDOFF_BAD_GRADE))
 	grep -q "missing PORT_LIB" $(HANDOFF)-bad/readback_func_fast.txt
-	! $(call readback_session,views,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_fast.lib,tests/cases/rlb_top_two_pins.lib)
+	! $(call readback_session,views,$(HANDOFF)-bad,$(HANDOFF),,tests/cases/rlb_top_two_pins.lib,,)
 	grep -q "abstract pins not in the view" $(HANDOFF)-bad/readback_views.txt
-	! $(call readback_session,shift_fast,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_fast.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib,tests/cases/rlb_top.shift_no_phy3_clock.sdc)
+	! $(call readback_session,func_slow,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_slow.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib,$(HANDOFF_TOP_SDC)/rlb_top.func.sdc,$(HANDOFF_BAD_GRADE))
+	grep -q "^fault: read_sdc .*RLB_GRADE is not set" $(HANDOFF)-bad/readback_func_slow.txt
+	! $(call readback_session,shift_fast,$(HANDOFF)-bad,$(HANDOFF),$(HANDOFF)/rlb_port/rlb_port_fast.lib,$(HANDOFF)/rlb_top/rlb_top_fast.lib,tests/cases/rlb_top.shift_no_phy3_clock.sdc,1062)
 	grep -q "^unconstrained, not listed: u_port3/phy_rx_data" $(HANDOFF)-bad/readback_shift_fast.txt
 	grep -q "^unconstrained, not listed: phy3_clk " $(HANDOFF)-bad/readback_shift_fast.txt
 

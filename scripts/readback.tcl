@@ -2,16 +2,19 @@
 # One part a session: READBACK names a scene, a mode (func or shift) at one corner (slow,
 # typical or fast), for the top timed with the partitions linked from their abstract and
 # that corner's timing view, or views for the top's own abstract and timing views in an
-# empty design. Every file is named by the environment, so that the same script reads the
-# hand-off folder or a copy. One scene a session, since a session that held the three
-# corners of a mode as scenes of one mode timed the forwarded clocks from other arrivals
-# (fab_clk at 194.8 ps where a session of its own gives 322.9 ps, shift at SS).
+# empty design. GRADE names the speed grade of the scene's SDC for the report. Every file
+# is named by the environment, so that the same script reads the hand-off folder or a
+# copy. One scene a session, since a session that held the three corners of a mode as
+# scenes of one mode timed the forwarded clocks from other arrivals (fab_clk at 194.8 ps
+# where a session of its own gives 322.9 ps, shift at SS).
 set corners {slow typical fast}
 set part [expr {[info exists ::env(READBACK)] ? $::env(READBACK) : ""}]
 lassign [split $part _] mode corner
 if {$part ne "views" && ($mode ni {func shift} || $corner ni $corners)} {
   error "read-back: READBACK is '$part', not views or a mode and corner such as func_slow"
 }
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "-"}]
+set label [expr {$grade eq "-" ? $part : "$part at grade $grade"}]
 set out_file $::env(OUT_FILE)
 file mkdir [file dirname $out_file]
 file delete $out_file
@@ -24,11 +27,11 @@ proc note {line} {
 }
 
 proc finish {faults} {
-  global report out_file part
+  global report out_file label
   foreach fault $faults {
     note "fault: $fault"
   }
-  note "READBACK [expr {[llength $faults] ? "FAIL" : "PASS"}] $part"
+  note "READBACK [expr {[llength $faults] ? "FAIL" : "PASS"}] $label"
   set stream [open $out_file w]
   puts $stream [join $report "\n"]
   close $stream
@@ -229,15 +232,22 @@ foreach kind {unannotated {partially unannotated}} {
 # Read as the flow reads them after the tree, so that the port budgets take their
 # reference register from the propagated arrivals
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+if {[catch {read_sdc $::env(TOP_SDC)} message]} {
+  finish [list "read_sdc $::env(TOP_SDC): $message"]
+}
 set_propagated_clock [all_clocks]
+set core_clock [get_clocks -quiet clk_core]
+if {[llength $core_clock] != 1} {
+  finish [list "the SDC defines no clock clk_core"]
+}
+set core_period [format %g [get_property $core_clock period]]
 
 # SETUP AND HOLD
 # Worst slack over every path group, in ps, and the worst paths of each group beside the
 # report
 set paths_file [file rootname $out_file]_paths.txt
 file delete $paths_file
-set row [list $mode $corner]
+set row [list $grade $mode $corner $core_period]
 foreach side {max min} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
@@ -434,7 +444,7 @@ if {$mode eq "shift"} {
   }
   close $stream
 }
-note "mode\tcorner\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tbehind gates held open\tnot listed"
+note "grade\tmode\tcorner\tclk_core period (ps)\tsetup worst (ps)\thold worst (ps)\tunconstrained endpoints\tbehind gates held open\tnot listed"
 note [join [concat $row [list [llength $unconstrained] [expr {[llength $gated] + [llength $launched]}] [llength $unlisted]]] "\t"]
 foreach item $unlisted {
   lassign $item name why
