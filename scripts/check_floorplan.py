@@ -45,6 +45,7 @@ ASPECT_TOLERANCE = 0.10
 CHANNEL_LIMIT = 12.0
 BANK_MASTER = "fakeregfile_128x64"
 PARTITION_MASTER = "rlb_port"
+RING_FLOPS = 384
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -319,6 +320,32 @@ def check_macros(report, level, design, sizes, plan):
             report.check(f"pin {name} column", left <= pin["x"] <= left + pitch, f"at x {pin['x']:.2f}")
 
 
+def check_ring(report, level, design, sizes, plan):
+    """Each ring stage's flops inside its column at the die's west or east edge, across the band."""
+    if level != "rlb_top":
+        return
+    x0, y0, x1, y1 = design["die"]
+    margin, column = float(plan["top_margin"]), float(plan["ring_column"])
+    band_low = float(plan["band_bottom"])
+    band_high = float(plan["band_bottom"]) + float(plan["band_height"]) - margin
+    columns = {"west": (x0 + margin, x0 + margin + column), "east": (x1 - margin - column, x1 - margin)}
+    for side, (low, high) in columns.items():
+        flops = {name: cell for name, cell in design["components"].items()
+                 if name.startswith(f"u_ring_{side}.") and cell["master"].startswith(("SDFH", "DFFH"))}
+        report.check(f"ring {side} flops", len(flops) == RING_FLOPS, f"{len(flops)} found, {RING_FLOPS} planned")
+        outside = []
+        for name, cell in sorted(flops.items()):
+            if cell["status"] == "UNPLACED" or cell["master"] not in sizes:
+                outside.append((name, "unplaced or of unknown size"))
+                continue
+            width, height = sizes[cell["master"]]
+            gap = max(low - cell["x"], cell["x"] + width - high, band_low - cell["y"], cell["y"] + height - band_high, 0.0)
+            if gap > 1e-6:
+                outside.append((name, f"{gap:.3f} um outside"))
+        report.check(f"ring {side} flops in their column", not outside,
+                     f"{len(outside)} outside {low:.3f} to {high:.3f} um, such as {outside[0][0]} ({outside[0][1]})" if outside else "")
+
+
 def check_keepouts(report, level, design, sizes):
     components = design["components"]
     x0, y0, x1, y1 = design["die"]
@@ -438,7 +465,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--only", action="append", default=[],
-                        choices=["settings", "utilization", "pins", "supply", "macros", "keepouts", "scan"])
+                        choices=["settings", "utilization", "pins", "supply", "macros", "keepouts", "scan", "ring"])
     arguments = parser.parse_args()
 
     targets = TARGETS[arguments.level]
@@ -447,7 +474,7 @@ def main():
     design = read_def(arguments.def_file)
     sizes = read_lef_sizes(arguments.lef)
     report = Report()
-    wanted = set(arguments.only) or {"settings", "utilization", "pins", "supply", "macros", "keepouts", "scan"}
+    wanted = set(arguments.only) or {"settings", "utilization", "pins", "supply", "macros", "keepouts", "scan", "ring"}
 
     if "settings" in wanted:
         check_settings(report, design, settings, targets)
@@ -459,6 +486,8 @@ def main():
         check_supply(report, design, targets)
     if "macros" in wanted:
         check_macros(report, arguments.level, design, sizes, plan)
+    if "ring" in wanted:
+        check_ring(report, arguments.level, design, sizes, plan)
     if "keepouts" in wanted:
         check_keepouts(report, arguments.level, design, sizes)
     if "scan" in wanted:
