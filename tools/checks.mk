@@ -10,15 +10,15 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: own-checks scan-shift scan-shift-port scan-shift-top scan-shift-bad \
   known-outputs known-outputs-port known-outputs-top known-outputs-bad \
-  vt-utilization vt-utilization-bad cell-classes cell-classes-bad own-checks-bad \
+  vt-utilization vt-utilization-bad cell-classes cell-classes-bad own-checks-bad ring-columns ring-columns-bad \
   bench-boundary bench-boundary-bad
 
 # The flat timing and the figures that it writes are judged at both grades.
-own-checks: scan-shift known-outputs vt-utilization cell-classes flat-timing crossing-pairs clock-figures \
+own-checks: scan-shift known-outputs vt-utilization ring-columns cell-classes flat-timing crossing-pairs clock-figures \
   bench-boundary
 	$(MAKE) --no-print-directory flat-timing crossing-pairs clock-figures OWN_GRADE=1062
 
-own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad cell-classes-bad flat-timing-bad \
+own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad ring-columns-bad cell-classes-bad flat-timing-bad \
   crossing-pairs-bad clock-figures-bad bench-boundary-bad
 
 # CELL MODELS
@@ -142,6 +142,22 @@ vt-utilization-bad:
 	! $(PYTHON) scripts/vt_utilization.py --port-final-def tests/cases/vt_slvt_heavy.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_components_cut.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_placed_over.def --lef $(SIZE_LEFS)
+
+# RING COLUMNS
+# Each ring stage's flops stay in their column at the die's edge through every stage, as
+# the placed layout has them. The bad case has an east flop 3.19 um west of its column.
+RING_LEFS := $(addprefix --lef ,$(SIZE_LEFS))
+
+ring-columns:
+	$(PYTHON) scripts/check_floorplan.py --level rlb_top --def $(TOP_FINAL_DEF) --settings flow/settings_rlb_top.tcl \
+	  --plan $(PLACED_TOP_DIR)/plan.tcl $(RING_LEFS) --only ring
+
+ring-columns-bad:
+	mkdir -p $(OWN_DIR)/bad-ring
+	! $(PYTHON) scripts/check_floorplan.py --level rlb_top --def tests/cases/ring_flop_outside.def --settings flow/settings_rlb_top.tcl \
+	  --plan $(PLACED_TOP_DIR)/plan.tcl $(RING_LEFS) --only ring > $(OWN_DIR)/bad-ring/ring.log
+	cat $(OWN_DIR)/bad-ring/ring.log
+	grep -q "FAIL ring east flops in their column: 1 outside" $(OWN_DIR)/bad-ring/ring.log
 
 # CELLS BY CLASS
 # Every instance of each stage's layout, and of the synthesized netlist, counted by class,
