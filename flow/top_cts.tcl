@@ -10,6 +10,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# RING FLOPS
+# The placed layout holds the ring stages in their columns, but the regions that held
+# them there go before the placed database is written. Locked from here on, the flops
+# keep their places through every later legalization, which would otherwise push east
+# flops out of their column.
+set ring_flops 0
+foreach inst [$block getInsts] {
+  if {[string match {u_ring_[we]*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus LOCKED
+    incr ring_flops
+  }
+}
+puts "ring flops locked: $ring_flops"
+
 # PORT BUFFERS
 set_dont_touch [buffer_bare_ports $port_buffer $unbuffered_ports]
 
