@@ -62,12 +62,14 @@ early-top: build/flow-rlb_top/placed.odb build/flow-rlb_port/rlb_port_placed_FF.
 # layout at the specification's 1.0625 GHz and at the 1.125 GHz grade, then the project's
 # own checks at both grades. Every step runs, and the target fails at the end if any of
 # them failed. SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv.
+# SIGNOFF_JOBS sets the cores of each run, four or eight.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 
 signoff: route-port gds-port views-port route-top gds-top views-top $(BANK_POWER_VIEW)
 	status=0; \
 	for configuration in $(CONFIGURATIONS); do \
-	  signoff run signoff/$$configuration.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$$configuration.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
