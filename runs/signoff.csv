@@ -14,6 +14,21 @@ rlb_port,setup_slack_ns,0.012174
 rlb_port,synth_cells,7854
 rlb_port,timed_endpoints,14430
 rlb_port,wire_length_um,48959.3
+rlb_port_1125,bench_both_ways_end_ns,5183
+rlb_port_1125,bench_both_ways_start_ns,1541
+rlb_port_1125,bench_cycles,22624
+rlb_port_1125,cell_area_um2,1989.51
+rlb_port_1125,core_area_um2,3079.3
+rlb_port_1125,die_area_um2,3201.77
+rlb_port_1125,excepted_endpoints,0
+rlb_port_1125,exceptions,4
+rlb_port_1125,hold_slack_ns,0.008041
+rlb_port_1125,period_ns,0.889
+rlb_port_1125,power_mw,5.98335
+rlb_port_1125,setup_slack_ns,0.013971
+rlb_port_1125,synth_cells,7856
+rlb_port_1125,timed_endpoints,14430
+rlb_port_1125,wire_length_um,48434.3
 rlb_top,bench_cycles,18766
 rlb_top,bench_lockstep_rx_flits_per_kcycle,1000
 rlb_top,bench_pulse_rx_flits_per_kcycle,870
@@ -40,29 +55,3 @@ rlb_top,setup_slack_ns,0.08699
 rlb_top,synth_cells,39821
 rlb_top,timed_endpoints,61444
 rlb_top,wire_length_um,669985
-rlb_top_eco,bench_cycles,18766
-rlb_top_eco,bench_lockstep_rx_flits_per_kcycle,1000
-rlb_top_eco,bench_pulse_rx_flits_per_kcycle,870
-rlb_top_eco,bench_pulse_window_drops,112
-rlb_top_eco,bench_release_cycle_drops,1
-rlb_top_eco,bench_resync_lost_flits,1
-rlb_top_eco,bench_ring_latency_cycles,2
-rlb_top_eco,bench_rx_flits_per_kcycle,1000
-rlb_top_eco,bench_rx_latency_cycles,24
-rlb_top_eco,bench_tx_flits_per_kcycle,1000
-rlb_top_eco,bench_window_drops,159
-rlb_top_eco,bench_window_end_ns,16176
-rlb_top_eco,bench_window_start_ns,1120
-rlb_top_eco,cell_area_um2,10332.8
-rlb_top_eco,core_area_um2,39910.8
-rlb_top_eco,die_area_um2,40370
-rlb_top_eco,excepted_endpoints,344
-rlb_top_eco,exceptions,16
-rlb_top_eco,hold_slack_ns,0.000426
-rlb_top_eco,max_delays_ns,0.941
-rlb_top_eco,period_ns,0.941
-rlb_top_eco,power_mw,82.6433
-rlb_top_eco,setup_slack_ns,0.033764
-rlb_top_eco,synth_cells,39815
-rlb_top_eco,timed_endpoints,61476
-rlb_top_eco,wire_length_um,672508
