@@ -2,18 +2,18 @@ name,figure,value
 rlb_port,bench_both_ways_end_ns,5486
 rlb_port,bench_both_ways_start_ns,1631
 rlb_port,bench_cycles,22624
-rlb_port,cell_area_um2,1984.86
-rlb_port,core_area_um2,3089.56
-rlb_port,die_area_um2,3212.27
+rlb_port,cell_area_um2,1989.51
+rlb_port,core_area_um2,3079.3
+rlb_port,die_area_um2,3201.77
 rlb_port,excepted_endpoints,0
 rlb_port,exceptions,4
-rlb_port,hold_slack_ns,0.008377
+rlb_port,hold_slack_ns,0.008041
 rlb_port,period_ns,0.941
-rlb_port,power_mw,5.58507
-rlb_port,setup_slack_ns,0.012174
-rlb_port,synth_cells,7854
+rlb_port,power_mw,5.65291
+rlb_port,setup_slack_ns,0.013971
+rlb_port,synth_cells,7856
 rlb_port,timed_endpoints,14430
-rlb_port,wire_length_um,48959.3
+rlb_port,wire_length_um,48434.3
 rlb_port_1125,bench_both_ways_end_ns,5183
 rlb_port_1125,bench_both_ways_start_ns,1541
 rlb_port_1125,bench_cycles,22624
