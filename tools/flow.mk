@@ -233,10 +233,10 @@ TOP_BACKEND_ALLOW := $(TOP_VIEW_ALLOW) STA-9738
 # stages end on every register clocked and on their own check, which stops on any endpoint
 # without slack and passes only inputs that reach no cell.
 TOP_BACKEND_CHECKS := clocked
-TOP_SDCS := constraints/grade.sdc constraints/rlb_top.func.sdc constraints/rlb_top.shift.sdc
+TOP_SDCS := constraints/grade.sdc constraints/rlb_top.func.sdc constraints/rlb_top.shift.sdc constraints/rlb_top.shift_repair.sdc
 TOP_BACKEND_VIEWS := $(FLOW_PORT)/rlb_port.lef $(FLOW_PORT)/rlb_port_slow.lib $(FLOW_PORT)/rlb_port_fast.lib $(FLOW_PORT)/final_clocks.rpt
 TOP_BACKEND_ENV := RESULTS_DIR=$(FLOW_TOP) SCENES="func slow func fast shift fast" \
-  SDC_FILES="func constraints/rlb_top.func.sdc shift constraints/rlb_top.shift.sdc" \
+  SDC_FILES="func constraints/rlb_top.func.sdc shift constraints/rlb_top.shift_repair.sdc" \
   PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef \
   PARTITION_LIBS="slow $(FLOW_PORT)/rlb_port_slow.lib fast $(FLOW_PORT)/rlb_port_fast.lib" \
   PARTITION_CLOCKS=$(FLOW_PORT)/final_clocks.rpt STAGE_ALLOW="$(TOP_BACKEND_ALLOW)"
