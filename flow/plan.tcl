@@ -191,6 +191,15 @@ for {set step 0} {$step < 200} {incr step} {
   set die_area [expr {$die_area * 1.01}]
 }
 
+# The partition's outline is frozen since release 1.0, so a later synthesis keeps it as long
+# as it holds the partition's cells at its utilization.
+lassign $port_frozen_die port_die_width port_die_height
+set port_core_width [expr {$port_die_width - 2 * $port_margin}]
+set port_core_height [expr {$port_die_height - 2 * $port_margin}]
+if {$port_core_area * (1.0 + $tap_share) > $port_core_width * $port_core_height} {
+  error "the frozen partition outline of $port_frozen_die um no longer holds its cells at [expr {100 * $port_utilization}]%"
+}
+
 # The top's own cells grow through placement's repair, so the die holds the top at its
 # utilization on placed cells, the partitions as they are, and the band's track count.
 set top_placed_area [expr {($top_cell_area * $placement_growth + $bank_area) * (1.0 + $tap_share)}]
@@ -215,6 +224,17 @@ for {set step 0} {$step < 200} {incr step} {
 if {$band_height < $band_min || $step == 200} {
   error "no outline gives the band its $band_min um at the top's utilization"
 }
+
+# The top's outline is frozen too, and may not be smaller than the one just found.
+lassign $top_frozen_die frozen_width frozen_height
+if {$frozen_width < $top_die_width || $frozen_height < $top_die_height} {
+  error "the frozen top outline of $top_frozen_die um is smaller than the [format %.3f $top_die_width] x [format %.3f $top_die_height] um that the design needs"
+}
+set top_die_width $frozen_width
+set top_die_height $frozen_height
+set channel [expr {($top_die_width - 2 * $top_margin - 4 * $port_die_width) / 3.0}]
+set band_height [expr {$top_die_height - 2 * $top_margin - $strip_height - $port_die_height}]
+set top_own_area [expr {$top_die_width * $top_die_height - 4 * $port_die_width * $port_die_height}]
 if {$channel > $channel_limit} {
   error "channel of $channel um is over the limit"
 }

@@ -1,5 +1,7 @@
 # FLOORPLAN
 set utilization 0.58
+# The outline at RTL freeze, width and height (um)
+set port_frozen_die {66.096 48.6}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 

@@ -1,5 +1,7 @@
 # FLOORPLAN
 set utilization 0.52
+# The outline at RTL freeze, width and height (um)
+set top_frozen_die {284.256 142.02}
 # Placement's repair grew the top's synthesized cells by 21.4% in run top-route-17, and the
 # outline allows 24%, since the top's utilization is judged on the placed design
 set placement_growth 1.24
