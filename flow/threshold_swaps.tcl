@@ -1,10 +1,17 @@
 # THRESHOLD SWAPS ON A ROUTED LAYOUT
 # A swap changes a cell to another threshold of the same footprint and pins, so placement
 # and wires stay valid and only a new GDS follows.
+# The weak sizes stay out of every swap, as they stay out of new cells (setup.tcl), and the
+# hold cells keep the threshold that hold repair gave them.
+proc barred_master {master_name} {
+  return [expr {[string match {*x1p*_ASAP7*} $master_name] || [string match {*xp*_ASAP7*} $master_name]}]
+}
+
 proc faster_master {master_name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match "*$from" $master_name]} {
-      return [string range $master_name 0 end-[string length $from]]$to
+      set master [string range $master_name 0 end-[string length $from]]$to
+      return [expr {[barred_master $master] ? "" : $master}]
     }
   }
   return {}
@@ -13,7 +20,8 @@ proc faster_master {master_name} {
 proc slower_master {master_name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match "*$from" $master_name]} {
-      return [string range $master_name 0 end-[string length $from]]$to
+      set master [string range $master_name 0 end-[string length $from]]$to
+      return [expr {[barred_master $master] ? "" : $master}]
     }
   }
   return {}
@@ -71,11 +79,18 @@ proc swap_master {cell_name master_name} {
 proc swap_for_setup {setup_reserve hold_reserve hold_scenes keep_check} {
   set block [ord::get_db_block]
   set swaps {}
+  # A swap leaves the timer's path objects stale, so the endpoints are taken first and each
+  # path is found again when its turn comes.
   set misses [find_timing_paths -path_delay max -scenes func_slow -slack_max $setup_reserve -group_path_count 1000 -endpoint_path_count 1]
   puts "setup endpoints under [format %.1f $setup_reserve] ps at the slow corner: [llength $misses]"
-  foreach path $misses {
-    set endpoint [get_property $path endpoint]
-    foreach row [path_cells $path] {
+  set endpoints [lmap path $misses {get_property $path endpoint}]
+  foreach endpoint $endpoints {
+    set name [get_full_name $endpoint]
+    set paths [find_timing_paths -path_delay max -scenes func_slow -to $endpoint]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    foreach row [path_cells [lindex $paths 0]] {
       set cell_name [lindex $row 0]
       while {[endpoint_slack $endpoint func_slow max] < $setup_reserve} {
         set old_master [[[$block findInst $cell_name] getMaster] getName]
@@ -97,7 +112,7 @@ proc swap_for_setup {setup_reserve hold_reserve hold_scenes keep_check} {
         lappend swaps [list $cell_name $old_master $new_master]
       }
     }
-    puts "[format %.1f [endpoint_slack $endpoint func_slow max]] ps at [get_full_name $endpoint]"
+    puts "[format %.1f [endpoint_slack $endpoint func_slow max]] ps at $name"
   }
   return $swaps
 }
@@ -112,9 +127,14 @@ proc swap_for_hold {hold_reserve hold_scenes setup_floor} {
   set misses [find_timing_paths -path_delay min -scenes $hold_scenes -slack_max $hold_reserve -group_path_count 1000 -endpoint_path_count 1]
   puts "hold endpoints under [format %.1f $hold_reserve] ps at the fast corner: [llength $misses]"
   set floor [expr {min($setup_floor, [worst_path_slack func_slow max])}]
-  foreach path $misses {
-    set endpoint [get_property $path endpoint]
-    foreach row [path_cells $path 1] {
+  set endpoints [lmap path $misses {get_property $path endpoint}]
+  foreach endpoint $endpoints {
+    set name [get_full_name $endpoint]
+    set paths [find_timing_paths -path_delay min -scenes $hold_scenes -to $endpoint]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    foreach row [path_cells [lindex $paths 0] 1] {
       set cell_name [lindex $row 0]
       while {[endpoint_hold_slack $endpoint $hold_scenes] < $hold_reserve} {
         set old_master [[[$block findInst $cell_name] getMaster] getName]
@@ -131,7 +151,7 @@ proc swap_for_hold {hold_reserve hold_scenes setup_floor} {
         lappend swaps [list $cell_name $old_master $new_master]
       }
     }
-    puts "[format %.1f [endpoint_hold_slack $endpoint $hold_scenes]] ps hold at [get_full_name $endpoint]"
+    puts "[format %.1f [endpoint_hold_slack $endpoint $hold_scenes]] ps hold at $name"
   }
   return $swaps
 }
