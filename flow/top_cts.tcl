@@ -134,7 +134,39 @@ set half_aim [crossing_mean clk_core func_fast $core_crossing]
 set half_net [[[[ord::get_db_block] findInst [get_full_name [get_cells $clock_mux]]] findITerm Y] getNet]
 set delay_buffers [concat $delay_buffers [aim_clock_mean $half_net [list crossing_mean clk_half func_fast $half_crossing] \
   [format %.1f $half_aim] $insertion_tolerance $clock_buffer clk_half_delay]]
-set_dont_touch [concat $divider_cells $delay_buffers [list $trunk_root]]
+
+# SHIFT BALANCE
+# In shift the select passes clk_core on its bypass input and the divider drops out, so the
+# clk_half registers would lead the clk_core ones by the divider's delay, some 40 ps at FF,
+# and pull the register that the port budgets count from ahead of the rest. Buffers ahead
+# of the bypass input bring the mean of those registers to the clk_core registers' mean at
+# the fast corner in shift. Func never passes the bypass input.
+set half_registers [dict keys [register_arrivals clk_half func_fast $skip]]
+set core_registers [dict keys [register_arrivals clk_core func_fast $skip]]
+proc shift_gap {} {
+  set_mode shift_fast
+  set arrivals [register_arrivals clk_core shift_fast $::skip]
+  return [expr {[lindex [arrival_range $arrivals $::core_registers] 1] - [lindex [arrival_range $arrivals $::half_registers] 1]}]
+}
+set gap [shift_gap]
+puts "shift: clk_half registers lead the clk_core registers by [format %.1f $gap] ps at the fast corner"
+set bypass_buffers {}
+while {$gap > $insertion_tolerance && [llength $bypass_buffers] < 6} {
+  set buffer [insert_buffer -load_pins [get_pins $clock_mux/B1] -buffer_cell $clock_buffer -buffer_name clk_half_bypass_delay]
+  estimate_parasitics -placement
+  set next [shift_gap]
+  if {-$next > $gap} {
+    remove_buffers [get_full_name $buffer]
+    estimate_parasitics -placement
+    break
+  }
+  lappend bypass_buffers $buffer
+  set gap $next
+}
+puts "shift: [llength $bypass_buffers] buffers ahead of the bypass input, clk_half registers [format %.1f $gap] ps ahead"
+set_mode func_slow
+
+set_dont_touch [concat $divider_cells $delay_buffers $bypass_buffers [list $trunk_root]]
 detailed_placement
 
 # TIMING REPAIR IN EVERY SCENE
