@@ -8,7 +8,8 @@ R6, and the protocol models later found the faults P1 to P4 in the receive
 rules. A review of the signed-off layouts and their run records gave the
 cases L1 to L4 of the closure round, and the testbench's known weaknesses
 are the rows under Testbench. The receive mask of release 1.1 had a review
-of its own, rows 17 to 22. No requirement was eased. The last column
+of its own, rows 17 to 22, and the 1.125 GHz grade of release 2.0 rows 23
+to 27. No requirement was eased. The last column
 names the testbench run or flow run that covers each row, and says so where
 it is not built or not run yet. The full-RTL runs named there are the
 testbench runs on the complete RTL in the simulator in four states
@@ -640,3 +641,99 @@ the mask before the RTL patch was written.
      - The ECO's whole sign-off: ``equiv`` against the synthesis of the
        patched RTL and ``rtl`` against the patched RTL, both with every
        register proved.
+
+From release 2.0 the mask is part of the RTL, the bench and the reference
+model, so the ECO bench runs named in rows 17 to 21 are runs of the top's
+bench, and the proofs of row 22 are the ``equiv`` and ``rtl`` checks of the
+top's whole sign-off.
+
+
+Release 2.0
+-----------
+
+The first form of the plan for the 1.125 GHz grade was read against the
+requirements by a reader who had only those and the plan, with the released
+project's run records as background. The plan's section on release 2.0
+carries each fix. No RTL register was added for the grade, so the rows that
+bound RTL changes hold by there being none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 23
+     - The first form allowed a pipeline register anywhere once the locked
+       bench passed. A ``clk_half`` register ahead of the bank pins makes a
+       bitmap bit set at write completion visible one cycle later, so a
+       resend granted one cycle after its original is accepted, completes
+       against the next sequence number and delivers stale data while the
+       real flit is dropped as a duplicate. Only a resend granted exactly one
+       cycle after its original shows it, which the locked bench cannot
+       drive.
+     - Serious
+     - No register in the loop from the bank-write grant and duplicate check
+       through the bitmap update to the release. Registers only ahead of the
+       grant (``rx_assemble``), after the bank read (``fabric_out``), in the
+       partition's datapaths or on the transmit side; a path in the loop
+       that cannot close stays a listed miss.
+     - No RTL change was needed: both levels closed at 889 ps by synthesis
+       and repair at the grade's period, threshold swaps, the shift clock
+       balance and the outline kept (grade-route-1 to 6). The loop's
+       nearest path, the bank-write grant, had +57.7 ps at 889 ps already
+       in release 1.1 (grade-1125-measure).
+   * - 24
+     - The first form counted every path's loss at 52 ps. A ``clk_half``
+       path loses 100.9 ps and a ``clk_phy`` path 201.8 ps.
+     - Minor
+     - The loss per clock is stated, and the first step times the released
+       layouts at the grade and sorts the misses by clock and class.
+     - grade-1125-measure: every register path lost its clock's planned
+       amount (50.4, 100.9 and 201.7 ps; 48.9 and 45.7 ps where the divided
+       clock captures). Every miss was a ``clk_core`` path in func at SS: the
+       core reset's repeater chain (top -16.6 ps, flat -37.0 ps) and one
+       scan input through the top (flat -2.0 ps).
+   * - 25
+     - "Four cycles to spare" read as four registers, where a ``clk_half``
+       register costs two ``clk_core`` cycles and a ``clk_phy`` register
+       four.
+     - Minor
+     - The latency budget is stated per clock; at most two registers fit.
+     - No register was added, so the cycle counts are those of release 1.1.
+       The locked bench at 889 ps measures a receive latency of 24 cycles
+       and a ring latency of 2 (``signoff run --only lock,design,bench`` of
+       both grade configurations, in CI).
+   * - 26
+     - Numbers written from the 941 ps period in the constraints (the
+       output delay on the partition's ``clk_phy_out``, the bounds on
+       ``fab_clk`` and ``phyN_clk``) fail the partition's run at 889 ps by
+       about 20 ps if left literal.
+     - Minor
+     - ``constraints/grade.sdc`` derives every number that follows from a
+       period, per grade (``RLB_GRADE``), and every constraint file takes
+       them from it. At 1062 the constraints read back identical to release
+       1.1's.
+     - Both grades' ``sdc`` and ``slack`` checks in each level's whole
+       sign-off (port-signoff-12 and 13, and the top's runs named in the
+       README).
+   * - 27
+     - The partition places at 57.6% against its 58% target, and sizing at
+       889 ps in the same outline can push it over. The scan inputs that
+       pass through the top carry a 470 ps func budget over hold padding
+       for shift, so a faster cell there breaks shift hold.
+     - Minor
+     - Threshold swaps first, added area watched at placement, the outline
+       kept. The scan pass-through paths are closed in both modes together.
+     - The partition placed at 57.7% of the outline of RTL freeze (own
+       check), which the plan now keeps, having come out 0.216 um narrower
+       in the first three runs. The scan inputs through the top ended -28.8
+       ps routed in func in grade-route-4 and needed 109 swaps; the cause
+       was the shift clock, in which the bypassed ``clk_half`` registers led
+       the rest by 34 ps and drew the port budgets' reference ahead, which
+       asked for more hold padding than func had room for. The tree stage
+       now balances them in shift too (grade-route-5 on).
+
