@@ -329,3 +329,40 @@ registers behind the gates stay untimed in it, as the integration notes
 say. Setup at SS in func fell from +86.4 ps in release 1.0's read-back to
 +13.4 ps, on the core
 reset's repeater chain, as in the flat timing of the ECO top.
+
+
+Release 2.0
+-----------
+
+From release 2.0 the hand-off holds both grades. ``make handoff`` at
+commit bb1085a gathered the final layouts of grade-route-6 (the partition
+of grade-route-4) with their views, the SDC of each level per mode and
+grade as self-contained files (``LEVEL.MODE.1062.sdc`` and
+``LEVEL.MODE.1125.sdc``, the grade file's values written in), the
+partition's budget table per grade (``rlb_port_budgets_1062.tsv`` and
+``_1125.tsv``, which differ only in the ``clk_phy_out`` bound, 777 and 727
+ps) and the crossing listing at both grades. ``make handoff``,
+``make handoff-readback`` and ``make handoff-bad`` each exited 0; every bad
+case failed on its own message, among them a top SDC that still needs
+``RLB_GRADE`` and an unknown grade.
+
+The read-back, one session per grade, mode and corner with the partitions
+linked from their abstract and timing views (build/handoff/readback.txt)::
+
+  grade  mode   corner   period  setup   hold   unconstrained  behind gates
+  1062   func   slow       941    91.8   13.8       0             0
+  1062   func   fast       941   270.3    3.8       0             0
+  1062   shift  fast     10000   612.7    3.8    7021          7016
+  1125   func   slow       889    41.4   13.8       0             0
+  1125   func   typical    889   157.2    8.2       0             0
+  1125   func   fast       889   219.9    3.8       0             0
+  1125   shift  slow     10000   192.0   13.8    7021          7016
+  1125   shift  fast     10000   560.7    3.8    7021          7016
+  grade 1062, 6 scenes: PASS
+  grade 1125, 6 scenes: PASS
+  views, both grades: PASS
+
+The crossing listing holds 35,528 ``clk_core`` and ``clk_half`` pairs,
+2,088 ``clk_core`` and ``clk_phy`` pairs and 696 pairs across the
+hierarchy, the same at both grades; the largest differences are 15.2, 21.3
+and 34.1 ps at SS against 80, 80 and 100.
