@@ -438,6 +438,10 @@ the partition's mean register arrival, PHY ports from the ``clk_phy`` port,
 and ``clk_phy_out`` from the ``clk_core`` pin. They are input and output
 delays in ps, the same at every corner. They are handed over for both
 grades, and only the ``func`` bound on ``clk_phy_out`` follows the period.
+In the final layouts (grade-route-6) the top's data reach the partition's
+inputs no sooner than 15.0 ps after its mean register arrival in ``func``
+and 10.3 ps in ``shift`` at FF, and every path across the boundary keeps at
+least 23.3 ps of setup at SS at 889 ps in the flat timing (own-checks-24).
 
 .. list-table::
    :header-rows: 1

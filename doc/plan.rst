@@ -1212,9 +1212,12 @@ budgets (1,530 ps in, 1,630 ps out) rest on the PHY's 1.5 ns, which stays
 in ns, and the ``shift`` budgets (5,000 ps, and 4,615 ps on
 ``clk_phy_out``) on the 10 ns shift clock. Only the ``func`` bound on
 ``clk_phy_out`` follows the period, 777 ps at 941 ps and 727 ps at 889 ps.
-These budgets are handed over for both grades. The top's measured arrivals
-at the partition's ports in the final layouts at 889 ps will be given
-beside them, in the integration notes' budget table.
+These budgets are handed over for both grades. In the final layouts at
+889 ps (grade-route-6) the top's data reach the partition's inputs no
+sooner than 15.0 ps after the partition's mean register arrival in
+``func`` and 10.3 ps in ``shift`` at FF, against -15 ps and 0, and every
+path across the boundary keeps at least 23.3 ps of setup at SS in the flat
+timing (own-checks-24).
 
 Power
 ~~~~~
