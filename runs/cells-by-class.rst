@@ -16,8 +16,10 @@ instance that no class takes stops the count.
   (``port_buffer``) and the pads on the partitions' inputs at the top
   (``partition_input_pad``).
 - The clock tree holds the tree builder's buffers, the delay buffers ahead of
-  the roots, the divider's scan buffer, the partition's ``clk_phy_out``
-  driver and, at the top, the five clock buffers that the RTL places.
+  the roots and ahead of the top's clock select's bypass input
+  (``clk_half_bypass_delay*``), the divider's scan buffer, the partition's
+  ``clk_phy_out`` driver and, at the top, the five clock buffers that the
+  RTL places.
 - Hold cells are the cells that hold repair inserts, with the kit's delay
   cells wherever a repair left one.
 - Repair cells are the buffers and the odd gate that placement's timing
@@ -38,8 +40,9 @@ check names this column ECO.
 Layouts
 -------
 
-The release 2.0 layouts (grade-route-2) are those of both levels closed at
-889 ps, in ``build/flow-rlb_port`` and ``build/flow-rlb_top``, with the
+The release 2.0 layouts (grade-route-6 top, grade-route-4 partition) are
+the final layouts of both levels closed at 889 ps, in
+``build/flow-rlb_port`` and ``build/flow-rlb_top``, with the
 netlists that synthesis wrote at the 1.125 GHz grade. Their counts are
 those of ``make cell-classes`` on them, whose log names each input by its
 sha256:
@@ -55,20 +58,20 @@ sha256:
      - a1395a2223f9
      - cd0772035692
    * - placement (``placed.def``)
-     - d5f4a5c70dc9
-     - b1d51e279999
+     - a5d263016dd1
+     - c65c9fb7fbf6
    * - clock tree (``cts.def``)
-     - 0a08997179a1
-     - 1ccfa95481ea
+     - 089522320023
+     - 58effcb7c227
    * - global route (``global.def``)
-     - 8edb2a01594a
-     - 88afd639ee28
+     - 8e8126de9427
+     - 7d1d23fe53e6
    * - routing (``routed.def``)
-     - 193372756b2e
-     - bff9652059d3
+     - f1450f3e31a4
+     - 88d0880fe11b
    * - final (``final.def``)
-     - 193372756b2e
-     - 3ceb745b6fe3
+     - f1450f3e31a4
+     - bbb1923b9d5a
 
 The partition's swap stage found nothing to swap, so its final DEF is its
 routed one, byte for byte.
@@ -89,7 +92,7 @@ synthesis of 39,821 cells. In the ECO's final layout its 98 cells count as
 Partition
 ---------
 
-.. list-table:: rlb_port, release 2.0 layouts (grade-route-2), cells by class and stage, release 1.1 in parentheses
+.. list-table:: rlb_port, release 2.0 layouts (grade-route-6 top, grade-route-4 partition), cells by class and stage, release 1.1 in parentheses
    :header-rows: 1
    :stub-columns: 1
 
@@ -102,11 +105,11 @@ Partition
      - final
    * - logic
      - 4,395 (4,393)
-     - 4,383 (4,380)
-     - 4,382 (4,380)
-     - 4,382 (4,379)
-     - 4,382 (4,379)
-     - 4,382 (4,379)
+     - 4,384 (4,380)
+     - 4,380 (4,380)
+     - 4,380 (4,379)
+     - 4,380 (4,379)
+     - 4,380 (4,379)
    * - scan flops
      - 0 (0)
      - 3,421 (3,421)
@@ -138,24 +141,24 @@ Partition
    * - clock tree
      - 0 (0)
      - 0 (0)
-     - 256 (237)
-     - 256 (237)
-     - 256 (237)
-     - 256 (237)
+     - 203 (237)
+     - 203 (237)
+     - 203 (237)
+     - 203 (237)
    * - hold cells
      - 0 (0)
      - 0 (0)
-     - 1,593 (1,693)
-     - 1,822 (1,903)
-     - 1,822 (1,903)
-     - 1,822 (1,903)
+     - 1,613 (1,693)
+     - 1,840 (1,903)
+     - 1,840 (1,903)
+     - 1,840 (1,903)
    * - repair cells
      - 0 (0)
-     - 382 (320)
-     - 386 (306)
-     - 387 (307)
-     - 387 (307)
-     - 387 (307)
+     - 373 (320)
+     - 358 (306)
+     - 360 (307)
+     - 360 (307)
+     - 360 (307)
    * - ties
      - 4 (4)
      - 0 (0)
@@ -172,43 +175,43 @@ Partition
      - 530 (530)
    * - cells, taps aside
      - 7,856 (7,854)
-     - 8,222 (8,157)
-     - 10,076 (10,075)
-     - 10,306 (10,285)
-     - 10,306 (10,285)
-     - 10,306 (10,285)
+     - 8,214 (8,157)
+     - 10,013 (10,075)
+     - 10,242 (10,285)
+     - 10,242 (10,285)
+     - 10,242 (10,285)
    * - cells and taps
      - 7,856 (7,854)
-     - 8,752 (8,687)
-     - 10,606 (10,605)
-     - 10,836 (10,815)
-     - 10,836 (10,815)
-     - 10,836 (10,815)
+     - 8,744 (8,687)
+     - 10,543 (10,605)
+     - 10,772 (10,815)
+     - 10,772 (10,815)
+     - 10,772 (10,815)
    * - cell area, taps aside (um2)
      - 1,475.9 (1,475.9)
-     - 1,767.8 (1,762.6)
-     - 1,971.0 (1,969.4)
-     - 1,989.5 (1,984.9)
-     - 1,989.5 (1,984.9)
-     - 1,989.5 (1,984.9)
+     - 1,767.2 (1,762.6)
+     - 1,957.2 (1,969.4)
+     - 1,975.5 (1,984.9)
+     - 1,975.5 (1,984.9)
+     - 1,975.5 (1,984.9)
    * - fill, apart
      - 0 (0)
      - 0 (0)
      - 0 (0)
      - 0 (0)
-     - 38,134 (38,630)
-     - 38,134 (38,630)
+     - 38,945 (38,630)
+     - 38,945 (38,630)
 
-The partition has 10,306 cells in release 2.0 against 10,285, with 1,822
-hold cells against 1,903, 387 repair cells against 307 and 256 clock tree
-cells against 237. Its cell area is 1,989.5 um2 against 1,984.9, and its
-placed utilization 57.9% against 57.6%, under the 58% target (``make
+The partition has 10,242 cells in release 2.0 against 10,285, with 1,840
+hold cells against 1,903, 360 repair cells against 307 and 203 clock tree
+cells against 237. Its cell area is 1,975.5 um2 against 1,984.9, and its
+placed utilization 57.7% against 57.6%, under the 58% target (``make
 vt-utilization`` on the same layouts).
 
 Top
 ---
 
-.. list-table:: rlb_top, release 2.0 layouts (grade-route-2), cells by class and stage, release 1.1 in parentheses
+.. list-table:: rlb_top, release 2.0 layouts (grade-route-6 top, grade-route-4 partition), cells by class and stage, release 1.1 in parentheses
    :header-rows: 1
    :stub-columns: 1
 
@@ -222,10 +225,10 @@ Top
    * - logic
      - 26,504 (26,741)
      - 26,504 (26,755)
-     - 26,504 (26,755)
-     - 26,504 (26,755)
-     - 26,504 (26,755)
-     - 26,504 (26,845)
+     - 26,503 (26,755)
+     - 26,499 (26,755)
+     - 26,499 (26,755)
+     - 26,499 (26,845)
    * - scan flops
      - 0 (0)
      - 12,976 (12,968)
@@ -250,31 +253,31 @@ Top
    * - port buffers
      - 0 (0)
      - 0 (0)
-     - 1,816 (1,855)
-     - 1,844 (1,866)
-     - 1,844 (1,866)
-     - 1,844 (1,866)
+     - 1,767 (1,855)
+     - 1,794 (1,866)
+     - 1,794 (1,866)
+     - 1,794 (1,866)
    * - clock tree
      - 5 (5)
      - 5 (5)
-     - 655 (655)
-     - 655 (655)
-     - 655 (655)
-     - 655 (655)
+     - 654 (655)
+     - 654 (655)
+     - 654 (655)
+     - 654 (655)
    * - hold cells
      - 0 (0)
      - 0 (0)
-     - 2,916 (2,740)
-     - 3,146 (2,760)
-     - 3,146 (2,760)
-     - 3,146 (2,760)
+     - 3,418 (2,740)
+     - 3,479 (2,760)
+     - 3,479 (2,760)
+     - 3,479 (2,760)
    * - repair cells
      - 0 (0)
-     - 17,647 (18,200)
-     - 18,012 (20,638)
-     - 23,562 (24,332)
-     - 23,562 (24,332)
-     - 23,562 (24,332)
+     - 17,995 (18,200)
+     - 20,050 (20,638)
+     - 23,247 (24,332)
+     - 23,247 (24,332)
+     - 23,247 (24,332)
    * - ties
      - 9 (9)
      - 1 (1)
@@ -291,40 +294,42 @@ Top
      - 7,191 (7,191)
    * - cells, taps aside
      - 39,578 (39,815)
-     - 57,217 (58,013)
-     - 63,987 (66,719)
-     - 69,795 (70,444)
-     - 69,795 (70,444)
-     - 69,795 (70,542)
+     - 57,565 (58,013)
+     - 66,476 (66,719)
+     - 69,757 (70,444)
+     - 69,757 (70,444)
+     - 69,757 (70,542)
    * - cells and taps
      - 39,578 (39,815)
-     - 64,408 (65,204)
-     - 71,178 (73,910)
-     - 76,986 (77,635)
-     - 76,986 (77,635)
-     - 76,986 (77,733)
+     - 64,756 (65,204)
+     - 73,667 (73,910)
+     - 76,948 (77,635)
+     - 76,948 (77,635)
+     - 76,948 (77,733)
    * - cell area, taps aside (um2)
      - 6,544.8 (6,552.1)
-     - 9,221.0 (9,320.9)
-     - 10,295.8 (10,084.2)
-     - 10,423.6 (10,320.7)
-     - 10,423.6 (10,320.7)
-     - 10,423.6 (10,332.8)
+     - 9,281.3 (9,320.9)
+     - 10,116.1 (10,084.2)
+     - 10,329.4 (10,320.7)
+     - 10,329.4 (10,320.7)
+     - 10,329.4 (10,332.8)
    * - fill, apart
      - 0 (0)
      - 0 (0)
      - 0 (0)
      - 0 (0)
-     - 337,010 (339,051)
-     - 337,010 (338,639)
+     - 338,361 (339,051)
+     - 338,361 (338,639)
 
-The top has 69,795 cells in release 2.0 against 70,542 in release 1.1's
-final top, with 3,146 hold cells against 2,760, 23,562 repair cells against
-24,332 and 1,844 port buffers against 1,866. The clock tree keeps its 655
-cells. The cell area is 10,423.6 um2 against 10,332.8, 90.8 um2 more,
-although 747 cells fewer: flops 30.5, hold cells 22.2, logic 20.2 and
-repair cells 16.6 um2 more. The placed utilization is 50.5% against 51.0%
-and the routed one 54.9% against 54.6% (``make vt-utilization``).
+The top has 69,757 cells in release 2.0 against 70,542 in release 1.1's
+final top, with 3,479 hold cells against 2,760, 23,247 repair cells against
+24,332 and 1,794 port buffers against 1,866. The clock tree has 654 cells
+against 655, the two delay buffers ahead of the clock select's bypass input
+among them. The cell area is 10,329.4 um2 against 10,332.8, 3.4 um2 less
+with 785 cells fewer: hold cells 43.4, flops 15.7 and logic 9.3 um2 more,
+repair cells 65.1 and port buffers 5.2 um2 less. The placed utilization is
+50.8% against 51.0% and the routed one 54.6% against 54.6% (``make
+vt-utilization``).
 
 Threshold mix
 -------------
@@ -335,13 +340,13 @@ logic, scan flops, clock gates, port buffers, clock tree, hold cells,
 repair cells and ties. Taps, fill, banks and partitions are left out. Each
 instance takes its class from the rules of ``scripts/cell_classes.py``, read
 on the same DEFs, so the totals equal those of the class check, and the
-final SLVT counts equal those of ``make vt-utilization`` (71 and 6,784 in
+final SLVT counts equal those of ``make vt-utilization`` (68 and 3,723 in
 release 2.0, 30 and 3,644 in release 1.1). The share is against the
 specification's limit of 28% of cells. Release 1.1's partition has no swap
 stage, so its final row repeats its routed one, and its top's final row is
 the receive mask ECO.
 
-.. list-table:: rlb_port, threshold mix by stage, release 2.0 (grade-route-2), release 1.1 in parentheses
+.. list-table:: rlb_port, threshold mix by stage, release 2.0 (grade-route-6 top, grade-route-4 partition), release 1.1 in parentheses
    :header-rows: 1
    :stub-columns: 1
 
@@ -352,37 +357,37 @@ the receive mask ECO.
      - cells
      - SLVT share
    * - placement
-     - 26 (16)
-     - 909 (670)
-     - 7,287 (7,471)
-     - 8,222 (8,157)
+     - 24 (16)
+     - 891 (670)
+     - 7,299 (7,471)
+     - 8,214 (8,157)
      - 0.3% (0.2%)
    * - clock tree
-     - 64 (34)
-     - 1,162 (930)
-     - 8,850 (9,111)
-     - 10,076 (10,075)
+     - 65 (34)
+     - 1,097 (930)
+     - 8,851 (9,111)
+     - 10,013 (10,075)
      - 0.6% (0.3%)
    * - global route
-     - 71 (30)
-     - 1,096 (930)
-     - 9,139 (9,325)
-     - 10,306 (10,285)
+     - 68 (30)
+     - 1,094 (930)
+     - 9,080 (9,325)
+     - 10,242 (10,285)
      - 0.7% (0.3%)
    * - routing
-     - 71 (30)
-     - 1,096 (930)
-     - 9,139 (9,325)
-     - 10,306 (10,285)
+     - 68 (30)
+     - 1,094 (930)
+     - 9,080 (9,325)
+     - 10,242 (10,285)
      - 0.7% (0.3%)
    * - final
-     - 71 (30)
-     - 1,096 (930)
-     - 9,139 (9,325)
-     - 10,306 (10,285)
+     - 68 (30)
+     - 1,094 (930)
+     - 9,080 (9,325)
+     - 10,242 (10,285)
      - 0.7% (0.3%)
 
-.. list-table:: rlb_top, threshold mix by stage, release 2.0 (grade-route-2), release 1.1 in parentheses
+.. list-table:: rlb_top, threshold mix by stage, release 2.0 (grade-route-6 top, grade-route-4 partition), release 1.1 in parentheses
    :header-rows: 1
    :stub-columns: 1
 
@@ -393,38 +398,38 @@ the receive mask ECO.
      - cells
      - SLVT share
    * - placement
-     - 2,634 (946)
-     - 4,869 (2,424)
-     - 49,714 (54,643)
-     - 57,217 (58,013)
-     - 4.6% (1.6%)
+     - 2,925 (946)
+     - 3,542 (2,424)
+     - 51,098 (54,643)
+     - 57,565 (58,013)
+     - 5.1% (1.6%)
    * - clock tree
-     - 5,987 (2,453)
-     - 6,259 (3,808)
-     - 51,741 (60,458)
-     - 63,987 (66,719)
-     - 9.4% (3.7%)
+     - 3,923 (2,453)
+     - 6,033 (3,808)
+     - 56,520 (60,458)
+     - 66,476 (66,719)
+     - 5.9% (3.7%)
    * - global route
-     - 6,789 (3,645)
-     - 7,572 (4,808)
-     - 55,434 (61,991)
-     - 69,795 (70,444)
-     - 9.7% (5.2%)
+     - 3,726 (3,645)
+     - 6,178 (4,808)
+     - 59,853 (61,991)
+     - 69,757 (70,444)
+     - 5.3% (5.2%)
    * - routing
-     - 6,789 (3,645)
-     - 7,572 (4,808)
-     - 55,434 (61,991)
-     - 69,795 (70,444)
-     - 9.7% (5.2%)
+     - 3,726 (3,645)
+     - 6,178 (4,808)
+     - 59,853 (61,991)
+     - 69,757 (70,444)
+     - 5.3% (5.2%)
    * - final
-     - 6,784 (3,644)
-     - 7,574 (4,807)
-     - 55,437 (62,091)
-     - 69,795 (70,542)
-     - 9.7% (5.2%)
+     - 3,723 (3,644)
+     - 6,179 (4,807)
+     - 59,855 (62,091)
+     - 69,757 (70,542)
+     - 5.3% (5.2%)
 
-Over the design, the top and four partitions, the final SLVT share is 6.4%
-(7,068 of 111,019 cells) against 3.4% (3,764 of 111,682), from ``make
+Over the design, the top and four partitions, the final SLVT share is 3.6%
+(3,995 of 110,725 cells) against 3.4% (3,764 of 111,682), from ``make
 vt-utilization``. The SLVT cells of the final layouts sit in these classes.
 Hold cells and port buffers are RVT at both levels in both releases, and
 the top's ties are LVT.
@@ -439,34 +444,34 @@ the top's ties are LVT.
      - rlb_top 2.0
      - rlb_top 1.1
    * - logic
-     - 29
+     - 21
      - 7
-     - 3,514
+     - 2,027
      - 1,642
    * - repair cells
-     - 18
+     - 17
      - 2
-     - 2,250
+     - 886
      - 1,272
    * - scan flops
-     - 7
+     - 6
      - 5
-     - 313
+     - 124
      - 20
    * - clock gates
-     - 16
+     - 23
      - 15
-     - 64
+     - 41
      - 64
    * - clock tree
      - 1
      - 1
-     - 643
+     - 645
      - 646
    * - total
-     - 71
+     - 68
      - 30
-     - 6,784
+     - 3,723
      - 3,644
 
 We also compared each stage's DEF with its input by instance name and
@@ -485,18 +490,18 @@ top, the 1.0 synthesis it was placed from). Routing changes no cell.
      - 1.1 faster
      - 1.1 slower
    * - rlb_port, placement
-     - 154
-     - 22
+     - 158
+     - 18
      - 80
      - 16
    * - rlb_port, clock tree
-     - 29
-     - 37
+     - 27
+     - 41
      - 12
      - 1
    * - rlb_port, global route
-     - 4
-     - 60
+     - 3
+     - 1
      - 0
      - 0
    * - rlb_port, final
@@ -505,23 +510,23 @@ top, the 1.0 synthesis it was placed from). Routing changes no cell.
      - no stage
      - no stage
    * - rlb_top, placement
-     - 3,333
-     - 277
+     - 3,568
+     - 334
      - 1,631
      - 578
    * - rlb_top, clock tree
-     - 4,865
-     - 1,260
+     - 3,517
+     - 1,652
      - 921
      - 106
    * - rlb_top, global route
-     - 1,008
-     - 1,150
+     - 1,208
+     - 2,186
      - 1,154
      - 291
    * - rlb_top, final
      - 0
-     - 6
+     - 3
      - 0
      - 3
 
@@ -554,25 +559,26 @@ check that setup repair makes on its own changes is listed with it.
      - 1 cell resized
    * - rlb_port, clock tree
      - setup repair
-     - 42 buffers in, 39 out, 53 cells resized (5 up, 13 down, 35 threshold)
+     - 11 buffers in, 30 out, 337 cells resized (101 up, 109 down, 127
+       threshold); by its estimate ``clk_phy_out`` stays 0.9 ps short
      - 20 buffers in, 34 out, none resized
    * - rlb_port, clock tree
      - hold repair, two passes
-     - 1,120 and 473 hold buffers, 8 cells resized
+     - 1,129 and 484 hold buffers, 1 cell resized
      - 1,269 and 424 hold buffers, none resized
    * - rlb_port, global route
      - design repair
-     - nothing
+     - 1 cell resized
      - nothing
    * - rlb_port, global route
      - setup repair
-     - 1 buffer in, 101 cells resized (92 up, 6 down, 3 threshold), and 8
-       hold buffers with 10 cells resized in its hold check
+     - 2 buffers in, 90 cells resized (85 up, 1 down, 4 threshold), and 3
+       hold buffers with 2 cells resized in its hold check
      - 1 buffer in, 1 out, none resized, and 9 hold buffers with 4 cells
        resized in its hold check
    * - rlb_port, global route
      - hold repair
-     - 221 hold buffers, 74 cells resized
+     - 224 hold buffers, 9 cells resized
      - 201 hold buffers, 10 cells resized
    * - rlb_port, final
      - threshold swaps (``eco_swaps.rpt``)
@@ -581,51 +587,57 @@ check that setup repair makes on its own changes is listed with it.
      - no such stage
    * - rlb_top, clock tree
      - design repair before the tree
-     - 332 buffers on 173 nets, 27 cells resized, 177 long wires
+     - 230 buffers on 135 nets, 17 cells resized, 135 long wires
      - 295 buffers on 161 nets, 29 cells resized, 163 long wires
    * - rlb_top, clock tree
      - design repair after the tree
-     - 35 buffers, 14 cells resized
+     - 34 buffers, 13 cells resized
      - 28 buffers, 12 cells resized
    * - rlb_top, clock tree
      - setup repair
-     - no buffer in or out, 18,899 cells resized (8,718 up, 3,805 down,
-       6,376 threshold), and 74 hold buffers with 1 cell resized in its
-       hold check
+     - 2,842 buffers in, 1,051 out, 19,278 cells resized (8,452 up, 5,463
+       down, 5,363 threshold), and 65 hold buffers in its hold check
      - 3,354 buffers in, 1,236 out, none resized, and 46 hold buffers in
        its hold check
    * - rlb_top, clock tree
      - hold repair
-     - 2,840 hold buffers, 33 cells resized
+     - 3,351 hold buffers, 3 cells resized
      - 2,691 hold buffers, 28 cells resized
    * - rlb_top, clock tree
      - partition input pads
-     - 24
+     - 6
      - 50
    * - rlb_top, global route
      - design repair
-     - 5,544 buffers on 4,294 nets, 4,317 cells resized, 2,568 long wires
+     - 3,219 buffers on 3,144 nets, 3,123 cells resized, 1,241 long wires
      - 3,694 buffers on 3,647 nets, 3,590 cells resized, 1,561 long wires
    * - rlb_top, global route
      - setup repair
-     - no buffer in or out, 2,168 cells resized (224 up, 623 down, 1,321
-       threshold), and 15 hold buffers in its hold check
+     - 73 buffers in, 104 out, 2,841 cells resized (812 up, 701 down, 1,328
+       threshold), and 9 hold buffers in its hold check
      - nothing
    * - rlb_top, global route
      - partition input pads
-     - 28
+     - 27 (19, 4 and 4 in three rounds)
      - 11
    * - rlb_top, final
      - threshold swaps (``eco_swaps.rpt``)
-     - 6 clock delay buffers to slower thresholds (3 SLVT to LVT, 2 SLVT to
-       RVT, 1 LVT to RVT), no setup end under 10 ps at SS and no hold end
-       under 2 ps at FF
+     - 3 ``clk_core`` delay buffers to slower thresholds (1 SLVT to LVT, 2
+       SLVT to RVT), no setup end under 10 ps at SS and no hold end under 2
+       ps at FF
      - in the released top's stage, 3 clock delay buffers to slower
        thresholds (1 SLVT to LVT, 2 LVT to RVT)
 
-The top's global route stage has no hold repair of its own. Its hold cells
-still rise by 230 in release 2.0 and by 20 in release 1.1, of which the
-logs name only the 15 of the 2.0 setup repair's hold check.
+The tree stage's hold cells are those that the logs name at both levels:
+the partition's 1,613 are its two passes, and the top's 3,418 are the hold
+repair's 3,351 and the setup repair's 65, with two of placement's repair
+buffers that the stage resized into the kit's delay cells. The top's global
+route stage has no hold repair of its own. Its hold cells still rise by 61
+in release 2.0 and by 20 in release 1.1. The logs name 9 of the 2.0 ones,
+those of the setup repair's hold check. The other 52 are numbered straight
+after the design repair's 3,219 buffers and before the setup repair's own
+cells; the design repair's log says that a mode which had met before it
+misses after it and is repaired, and counts no cell for that.
 
 Hold cells by what they pad
 ---------------------------
@@ -643,48 +655,56 @@ counts as other.
      - 2.0
      - 1.1
    * - rlb_port, PHY input registers (``u_rx_gearbox.pin_*``)
-     - 919
+     - 941
      - 778
    * - rlb_port, top-facing input registers (``u_tx_queue.pin_*``,
        ``node``, ``session``)
-     - 389
+     - 388
      - 366
    * - rlb_port, ``clk_core`` to ``clk_phy`` transfers
        (``u_tx_gearbox.phy_tx_data``, ``u_rx_gearbox.word``)
-     - 316
+     - 321
      - 434
    * - rlb_port, scan inputs of flops
-     - 174
+     - 168
      - 300
    * - rlb_port, output ports
-     - 8
+     - 11
      - 13
    * - rlb_port, other
-     - 16
+     - 11
      - 12
-   * - rlb_top, bank pins
-     - 969
-     - 688
    * - rlb_top, scan inputs of flops
-     - 812
+     - 1,194
      - 895
+   * - rlb_top, bank pins
+     - 1,047
+     - 688
    * - rlb_top, west ring input registers (``u_ring_west.ring_q``)
-     - 789
+     - 778
      - 768
    * - rlb_top, ``clk_half`` to ``clk_core`` transmit stage
        (``u_tx_stage.tx_data``, ``tx_seq``)
-     - 353
+     - 253
      - 349
+   * - rlb_top, fabric input registers (``u_spray.input_data``)
+     - 124
+     - 3
+   * - rlb_top, partition receive outputs (``u_rx_assemble.in_data``)
+     - 27
+     - 3
    * - rlb_top, output ports
-     - 158
+     - 16
      - 1
    * - rlb_top, other
-     - 65
-     - 59
+     - 40
+     - 53
 
-Of the top's 158 at output ports, 140 pad ``ring_out``, 16 ``scan_out``
-and 2 ``fab_rtx_seq``. No hold cell padded ``ring_out`` at the tree stage
-or in release 1.1, so all 140 came in the global route stage.
+Of the top's 16 at output ports, 15 pad ``ring_out`` and 1 ``fab_rtx_seq``,
+and all 16 are in place from the tree stage; the partition's 11 pad
+``scan_out`` (9), ``stat_rx_frame_error`` and ``rx_valid``. The 61 hold
+cells of the top's global route stage pad scan inputs (32), bank pins (10),
+west ring inputs (10) and the transmit stage (9).
 
 
 Causes
@@ -692,9 +712,13 @@ Causes
 
 Release 2.0 synthesizes the RTL of release 1.1's final top, with the
 receive mask folded in, and the partition's RTL is unchanged. The hold
-constraints are the same at both grades, since only the numbers that follow
-from the period moved. The differences therefore come from synthesis and
-layout at 889 ps.
+constraints that sign-off reads are the same at both grades, since only the
+numbers that follow from the period moved. The layout stages of the top
+read the shift constraints with the minimum input delay of the ring inputs
+and of the top's own scan chains 0 to 6 tightened by 10 ps
+(``constraints/rlb_top.shift_repair.sdc``), which release 1.1's did not.
+The differences therefore come from synthesis and layout at 889 ps, and at
+the top from that hold aim.
 
 - Synthesis at 889 ps maps the top to 39,578 cells against 39,815 at 941
   ps, with the same 12,976 flops and 237 logic cells fewer, of other
@@ -703,49 +727,55 @@ layout at 889 ps.
   AO32 and 351 more AND2, among others). Its area is 6,544.8
   um2 against 6,552.1, and it holds 787 SLVT cells against 737. The
   partition's synthesis gives 2 cells more at the same area.
-- Placement's repair leaves 17,647 repair cells at the top against 18,200,
-  and placement changes 3,333 cells to a faster threshold alone against
-  1,631, so the placed SLVT share is 4.6% against 1.6%.
-- At the top's tree stage, setup repair sized in place of buffering. It
-  resized 18,899 cells, 6,376 of them to another threshold alone, and
-  moved no buffer, where release 1.1's took 1,236 buffers out and put 3,354
-  in. By its log it sized mostly cells on paths that already met. Between
-  the DEFs the stage changed 4,865 cells to a faster threshold alone (4,330
-  logic, 459 repair cells and 76 flops) against 921. After it the repair
-  cells stand at 18,012 against 20,638, the cell area at 10,295.8 um2
-  against 10,084.2, and the SLVT share at 9.4% against 3.7%.
-- On global routes the top's design repair found 2,568 long wires against
-  1,561 and put in 5,544 buffers against 3,694, so the repair cells end 770
-  fewer than in release 1.1 (23,562 against 24,332). Its setup repair
-  resized 2,168 cells, 1,321 of them to another threshold alone, where
-  release 1.1's changed none. The top's final SLVT share is 9.7% against
-  5.2%, with 1,872 more SLVT logic cells, 978 more SLVT repair cells and 293
-  more SLVT flops.
-- Hold cells at the top rise by 386. The tree stage's hold repair, which
-  runs after setup repair, put in 2,840 hold buffers against 2,691, and the
-  global route stage 230 against 20, 140 of them on ``ring_out``. By what
-  they pad, the bank pins take 281 more, ``ring_out`` 140 and the west ring
-  inputs 21 more, while the scan inputs take 83 fewer. The logs do not say
-  which step put in the global route stage's hold cells beyond its 15.
-- In the partition the tree builder put in 226 buffers on ``clk_core`` and
-  24 on ``clk_phy`` against 208 and 23 (``cts.log`` of each release), so
-  the clock tree has 19 cells more. Its setup repairs changed 38 cells to
-  another threshold alone by their logs (35 at the tree stage, 3 on global
+- Placement's repair leaves 17,995 repair cells at the top against 18,200,
+  and placement changes 3,568 cells to a faster threshold alone against
+  1,631, so the placed SLVT share is 5.1% against 1.6%.
+- At the top's tree stage, setup repair resized 19,278 cells, 5,363 of them
+  to another threshold alone, and took 1,051 buffers out and put 2,842 in,
+  where release 1.1's resized none and took 1,236 out and put 3,354 in. By
+  its log it sized mostly cells on paths that already met. Between the
+  DEFs the stage changed 3,517 cells to a faster threshold alone (3,334
+  logic, 95 flops and 88 repair cells) and 1,652 to a slower one, against
+  921 and 106. After it the repair cells stand at 20,050 against 20,638,
+  the cell area at 10,116.1 um2 against 10,084.2, and the SLVT share at
+  5.9% against 3.7%.
+- On global routes the top's design repair found 1,241 long wires against
+  1,561 and put in 3,219 buffers against 3,694, so the repair cells end
+  1,085 fewer than in release 1.1 (23,247 against 24,332). Its setup repair
+  resized 2,841 cells, 1,328 of them to another threshold alone, where
+  release 1.1's changed none, and between the DEFs the stage changed 2,186
+  cells to a slower threshold alone and 1,208 to a faster one, so the SLVT
+  share falls from 5.9% to 5.3%. The top's final SLVT share is 5.3% against
+  5.2%, with 385 more SLVT logic cells and 104 more SLVT flops, and 386
+  fewer SLVT repair cells and 23 fewer SLVT clock gates.
+- Hold cells at the top rise by 719. The tree stage's hold repair, which
+  runs after setup repair, put in 3,351 hold buffers against 2,691, the
+  setup repair's hold check 65 against 46, and the global route stage 61
+  against 20. By what they pad, the bank pins take 359 more, the scan
+  inputs 299 more, the fabric input registers 121 more, the partition's
+  receive outputs 24 more and the output ports 15 more (``ring_out``),
+  while the transmit stage takes 96 fewer. We have not traced how many of
+  them the shift hold aim on the top's own inputs accounts for. The logs do
+  not say which step put in 52 of the global route stage's 61.
+- In the partition the tree builder put in 175 buffers on ``clk_core`` and
+  22 on ``clk_phy`` against 208 and 23 (``cts.log`` of each release), so
+  the clock tree has 34 cells fewer. Its setup repairs changed 131 cells to
+  another threshold alone by their logs (127 at the tree stage, 4 on global
   routes), where release 1.1's resized none, and its SLVT share stays under
-  1%. Hold cells
-  fall by 81. The PHY inputs take 141 more and the top-facing inputs 23
-  more, while the transfers from ``clk_core`` to ``clk_phy`` take 118 fewer
-  and the scan inputs 126 fewer.
+  1%. Hold cells fall by 63. The PHY inputs take 163 more and the
+  top-facing inputs 22 more, while the transfers from ``clk_core`` to
+  ``clk_phy`` take 113 fewer and the scan inputs 132 fewer.
 - The final stages swap little. The partition's found no setup end under
-  10 ps and no hold end under 2 ps and swapped nothing. The top's set six of
-  its seven clock delay buffers to slower thresholds on the extracted
-  layout, which puts the latest ``clk_core`` register at 347.0 ps at SS,
-  its aim under the 350 ps ceiling, and the ``clk_half`` crossing mean next
-  to the ``clk_core`` one at FF (``build/flow-rlb_top/final.log`` and
-  ``final_clocks.rpt``). This takes 5
+  10 ps and no hold end under 2 ps and swapped nothing. The top's set three
+  of its four ``clk_core`` delay buffers to slower thresholds on the
+  extracted layout, which puts the latest ``clk_core`` register at 346.3 ps
+  at SS, next to its aim of 347 ps under the 350 ps ceiling, and kept the
+  three ``clk_half`` delay buffers at SLVT, with the ``clk_half`` crossing
+  mean at 206.4 ps next to the ``clk_core`` one at 205.9 ps at FF
+  (``build/flow-rlb_top/final.log`` and ``final_clocks.rpt``). This takes 3
   SLVT cells out. It found no setup or hold end to swap for.
 
-The counts of the first signed-off layouts (port-signoff-3, top-route-17)
-and of the closure round (port-route-13, top-route-18), with their hold
-cells traced by cause, are in this record's earlier versions (commits
-d680035 and 1f18e8d).
+The counts of the first signed-off layouts (port-signoff-3, top-route-17),
+of the closure round (port-route-13, top-route-18), with their hold cells
+traced by cause, and of the grade-route-2 layouts are in this record's
+earlier versions (commits d680035, 1f18e8d and 0de70c0).
