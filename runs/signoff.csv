@@ -55,3 +55,29 @@ rlb_top,setup_slack_ns,0.08699
 rlb_top,synth_cells,39821
 rlb_top,timed_endpoints,61444
 rlb_top,wire_length_um,669985
+rlb_top_1125,bench_cycles,18828
+rlb_top_1125,bench_lockstep_rx_flits_per_kcycle,1000
+rlb_top_1125,bench_pulse_rx_flits_per_kcycle,853
+rlb_top_1125,bench_pulse_window_drops,123
+rlb_top_1125,bench_release_cycle_drops,1
+rlb_top_1125,bench_resync_lost_flits,3
+rlb_top_1125,bench_ring_latency_cycles,2
+rlb_top_1125,bench_rx_flits_per_kcycle,1000
+rlb_top_1125,bench_rx_latency_cycles,24
+rlb_top_1125,bench_tx_flits_per_kcycle,1000
+rlb_top_1125,bench_window_drops,161
+rlb_top_1125,bench_window_end_ns,15292
+rlb_top_1125,bench_window_start_ns,1068
+rlb_top_1125,cell_area_um2,10329.4
+rlb_top_1125,core_area_um2,39910.8
+rlb_top_1125,die_area_um2,40370
+rlb_top_1125,excepted_endpoints,344
+rlb_top_1125,exceptions,16
+rlb_top_1125,hold_slack_ns,0.003911
+rlb_top_1125,max_delays_ns,0.889
+rlb_top_1125,period_ns,0.889
+rlb_top_1125,power_mw,83.6638
+rlb_top_1125,setup_slack_ns,0.039445
+rlb_top_1125,synth_cells,39578
+rlb_top_1125,timed_endpoints,61476
+rlb_top_1125,wire_length_um,676101
