@@ -745,6 +745,17 @@ the crossing registers equals the ``clk_phy`` mean at SS within 8 ps. A last
 buffer stays only where it brings the means closer. Forwarded clocks leave
 from their own tree at the arrival of the port registers they time.
 
+In ``shift`` the select passes ``clk_core`` on its bypass input and the
+divider drops out, so the top's ``clk_half`` registers would lead the
+``clk_core`` ones by the divider's delay, 34 ps at FF. The port budgets
+count from the register nearest the mean, so that lead draws the reference
+of the top's inputs ahead in ``shift`` and asks for hold padding on the scan
+inputs that pass through to the partitions, which their 470 ps budget in
+``func`` has no room for at 889 ps. From release 2.0 the top's tree stage
+puts buffers ahead of the bypass input until the two means at FF in
+``shift`` lie within 5 ps (two buffers, 4.7 ps in grade-route-6). ``func``
+never passes that input.
+
 The partition's ``clk_core`` registers arrive 195.3 ps after its own pin at
 SS (port-signoff-3). With the top's mean at 335 ps, the top's tree must
 bring ``clk_core`` to each partition pin between about 40 and 240 ps after
