@@ -79,6 +79,6 @@ Excerpt of ``build/own-timing-1125/flat_timing.txt``::
   shift_fast  hold   all                   3.8   0.0
   flat: PASS
 
-Not run here: the bad cases (``make own-checks-bad``), which were run once
-per check when each check was written and for the ring check in this
-release.
+``make own-checks-bad`` ran at the same commit and exited 0: every bad
+case failed as required, the new ring column case among them (an east flop
+3.19 um west of its column).
