@@ -34,7 +34,7 @@ rlb_top,bench_lockstep_rx_flits_per_kcycle,1000
 rlb_top,bench_pulse_rx_flits_per_kcycle,870
 rlb_top,bench_pulse_window_drops,112
 rlb_top,bench_release_cycle_drops,1
-rlb_top,bench_resync_lost_flits,3
+rlb_top,bench_resync_lost_flits,1
 rlb_top,bench_ring_latency_cycles,2
 rlb_top,bench_rx_flits_per_kcycle,1000
 rlb_top,bench_rx_latency_cycles,24
@@ -42,19 +42,19 @@ rlb_top,bench_tx_flits_per_kcycle,1000
 rlb_top,bench_window_drops,159
 rlb_top,bench_window_end_ns,16176
 rlb_top,bench_window_start_ns,1120
-rlb_top,cell_area_um2,10320.7
+rlb_top,cell_area_um2,10329.4
 rlb_top,core_area_um2,39910.8
 rlb_top,die_area_um2,40370
-rlb_top,excepted_endpoints,328
+rlb_top,excepted_endpoints,344
 rlb_top,exceptions,16
-rlb_top,hold_slack_ns,0.000426
+rlb_top,hold_slack_ns,0.003911
 rlb_top,max_delays_ns,0.941
 rlb_top,period_ns,0.941
-rlb_top,power_mw,80.2466
-rlb_top,setup_slack_ns,0.08699
-rlb_top,synth_cells,39821
-rlb_top,timed_endpoints,61444
-rlb_top,wire_length_um,669985
+rlb_top,power_mw,82.0779
+rlb_top,setup_slack_ns,0.089845
+rlb_top,synth_cells,39578
+rlb_top,timed_endpoints,61476
+rlb_top,wire_length_um,676101
 rlb_top_1125,bench_cycles,18828
 rlb_top_1125,bench_lockstep_rx_flits_per_kcycle,1000
 rlb_top_1125,bench_pulse_rx_flits_per_kcycle,853
