@@ -295,9 +295,9 @@ level's figure comes from its own whole sign-off run. The top's analysis
 counts each bank at 2 mW and each partition at its own workload power,
 drawn at the partition's M6 supply pins. The first two rows are from the
 runs of the first sign-off, port-signoff-3 and top-signoff-2, the next two
-from the closure round and the last two from release 1.1, all at
-1.0625 GHz. Power and drop at the 1.125 GHz grade come from the grade's own
-sign-off runs. The partition's sign-off reads its power in its own
+from the closure round and the next two from release 1.1, all at
+1.0625 GHz. The last four are release 2.0's layouts at both grades, each
+grade from its own sign-off runs. The partition's sign-off reads its power in its own
 bench's window of line rate in both directions. That window held about 410
 ``clk_core`` cycles in port-signoff-6 (4.77 mW), and 4,096 cycles from
 port-signoff-8 on (5.59 mW). At the top's workload the same layout reads
@@ -335,6 +335,22 @@ port-signoff-8 on (5.59 mW). At the top's workload the same layout reads
      - 82.6 mW (banks 32 mW, partitions 22.3 mW at 5.59 mW each)
      - 0.98%
      - top-eco-signoff-2
+   * - ``rlb_port``, each, release 2.0 at 1.0625 GHz
+     - 5.52 mW
+     - 0.65%
+     - port-signoff-13
+   * - ``rlb_top``, release 2.0 at 1.0625 GHz, partitions and banks included
+     - 82.1 mW (banks and partitions 54.1 mW)
+     - 1.00%
+     - top-signoff-6
+   * - ``rlb_port``, each, release 2.0 at 1.125 GHz
+     - 5.85 mW
+     - 0.69%
+     - port-signoff-12
+   * - ``rlb_top``, release 2.0 at 1.125 GHz, partitions and banks included
+     - 83.7 mW (banks and partitions 54.1 mW)
+     - 1.06%
+     - top-signoff-5
 
 The top's rows are estimates. Its analysis takes each partition as its
 abstract, with the partition's own power drawn at its supply pins, and each

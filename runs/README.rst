@@ -395,6 +395,162 @@ is the flow's own report. Every run used 4 threads.
      - 51.0% placed (released placement), 54.6% routed
      - `release-1.1 <release-1.1.rst>`_
 
+   * - grade-1125-measure
+     - both
+     - release 1.1 layouts timed at 889 ps, sign-off timing and flat
+     - -16.6 top, +9.4 rlb_port, -37.0 flat (889 ps)
+     - -91.6 top, -292.3 flat
+     - unchanged
+     - n/a
+     - n/a
+     - release 1.1's
+     - `grade-1125-measure <grade-1125-measure.rst>`_
+   * - grade-route-1
+     - both
+     - routed at 889 ps
+     - +14.1 (rlb_port), +14.6 (rlb_top, flow)
+     - 0
+     - +9.0 and +5.3 FF
+     - 0
+     - 0 router
+     - 57.9% and 50.5% placed
+     - `grade-1125-closure <grade-1125-closure.rst>`_
+   * - port-signoff-10
+     - rlb_port
+     - whole sign-off, rlb_port_1125, on grade-route-1's partition, passed
+     - +14.0 (sign-off)
+     - 0
+     - +8.0 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,306 cells
+     - `grade-1125-closure <grade-1125-closure.rst>`_
+   * - grade-route-2
+     - rlb_top
+     - routed, ring flops locked
+     - +29.8 (flow)
+     - 0
+     - +7.0 FF (flow); shift -12.4 FF (own, flat)
+     - 0
+     - 0 router
+     - 50.5% placed
+     - `grade-1125-closure <grade-1125-closure.rst>`_
+   * - own-checks-22
+     - both
+     - own checks on grade-route-2, stopped at the flat timing
+     - +43.8 (flat, 889 ps)
+     - 0
+     - -12.4 FF in shift (flat)
+     - n/a
+     - n/a
+     - 57.9% and 50.5% placed
+     - `own-checks-24 <own-checks-24.rst>`_
+   * - grade-route-3
+     - rlb_top
+     - routed, shift hold aimed at sign-off's reference
+     - +35.2 (flow)
+     - 0
+     - +6.6 FF (flow)
+     - 0
+     - 0 router
+     - n/a
+     - `grade-1125-closure <grade-1125-closure.rst>`_
+   * - port-signoff-11
+     - rlb_port
+     - whole sign-off, rlb_port, on the same partition, passed
+     - +14.0 (sign-off)
+     - 0
+     - +8.0 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,306 cells
+     - `grade-1125-closure <grade-1125-closure.rst>`_
+   * - grade-route-4
+     - both
+     - routed on the outline of RTL freeze
+     - +10.4 (rlb_port), +10.2 after 109 swaps (rlb_top, flow); -11.1 (flat)
+     - -720.9 (flat)
+     - +6.9 and +2.6 FF
+     - 0
+     - 0 router
+     - 57.7% and 50.8% placed
+     - `grade-1125-closure <grade-1125-closure.rst>`_
+   * - port-signoff-12
+     - rlb_port
+     - whole sign-off, rlb_port_1125, final partition, passed, recorded
+     - +10.7 (sign-off)
+     - 0
+     - +6.9 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,242 cells, 1,975.5 um2
+     - `signoff-2.0 <signoff-2.0.rst>`_
+   * - port-signoff-13
+     - rlb_port
+     - whole sign-off, rlb_port, final partition, passed, recorded
+     - +10.7 (sign-off)
+     - 0
+     - +6.9 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,242 cells, 1,975.5 um2
+     - `signoff-2.0 <signoff-2.0.rst>`_
+   * - grade-route-5
+     - rlb_top
+     - routed, clk_half balanced in shift
+     - +18.8 (flow); -2.1 (flat, one ring input)
+     - -2.1 (flat)
+     - +2.8 FF (flow)
+     - 0
+     - 0 router
+     - 50.8% placed
+     - `grade-1125-closure <grade-1125-closure.rst>`_
+   * - grade-route-6
+     - rlb_top
+     - routed, final top of release 2.0
+     - +44.0 (flow)
+     - 0
+     - +3.7 FF (flow)
+     - 0
+     - 0 router
+     - 50.8% placed, 54.6% routed
+     - `grade-1125-closure <grade-1125-closure.rst>`_
+   * - own-checks-24
+     - both
+     - own checks on the final layouts at both grades, passed
+     - +23.3 at 889 ps, +73.7 at 941 ps (flat)
+     - 0
+     - +3.8 FF (flat, both modes)
+     - n/a
+     - n/a
+     - 57.7% and 50.8% placed
+     - `own-checks-24 <own-checks-24.rst>`_
+   * - top-signoff-5
+     - rlb_top
+     - whole sign-off, rlb_top_1125, final top, passed, recorded (8 cores)
+     - +39.4 (sign-off, estimate)
+     - 0
+     - +3.9 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 69,757 cells, 10,329.4 um2 outside the banks and partitions
+     - `signoff-2.0 <signoff-2.0.rst>`_
+   * - top-signoff-6
+     - rlb_top
+     - whole sign-off, rlb_top, final top, passed, recorded (8 cores)
+     - +89.8 (sign-off, estimate)
+     - 0
+     - +3.9 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 69,757 cells, 10,329.4 um2 outside the banks and partitions
+     - `signoff-2.0 <signoff-2.0.rst>`_
+
+Release 2.0's layouts are signed off at both grades in port-signoff-12
+and 13 and top-signoff-5 and 6, with their figures recorded; its release
+runs have not been made. Runs from grade-1125-measure on used 4 threads
+for the flow and the partition's sign-off and 8 for the top's.
+
 Release 1.1 is signed off in port-signoff-9 and top-eco-signoff-3, the
 release runs from a fresh clone, after port-signoff-8 and top-eco-signoff-2
 recorded the figures. Both levels of release 1.0 were signed off on the
