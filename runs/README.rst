@@ -547,8 +547,10 @@ is the flow's own report. Every run used 4 threads.
      - `signoff-2.0 <signoff-2.0.rst>`_
 
 Release 2.0's layouts are signed off at both grades in port-signoff-12
-and 13 and top-signoff-5 and 6, with their figures recorded; its release
-runs have not been made. Runs from grade-1125-measure on used 4 threads
+and 13 and top-signoff-5 and 6, with their figures recorded. The release
+bars ran on three configurations in a fresh clone (release-2.0: rlb_port
+and rlb_port_1125 SIGNOFF PASS, rlb_top_1125 SIGNOFF PASS); the
+release run of the whole make signoff has not been made. Runs from grade-1125-measure on used 4 threads
 for the flow and the partition's sign-off and 8 for the top's.
 
 Release 1.1 is signed off in port-signoff-9 and top-eco-signoff-3, the

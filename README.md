@@ -17,10 +17,12 @@ receive mask folded into the sources. One layout per level is closed at
 889 ps. Both levels are **signed off at both grades** in their whole
 sign-off runs with the figures recorded: `rlb_port` and `rlb_port_1125`
 SIGNOFF PASS (port-signoff-13 and 12), `rlb_top` and `rlb_top_1125`
-SIGNOFF PASS (top-signoff-6 and 5), each with the four partitions as hardened blocks, and every own check passes at both grades
-(own-checks-24). The release runs with the release bars from a fresh clone
-have not been made yet; the release section below says what stands and
-what is open.
+SIGNOFF PASS (top-signoff-6 and 5), each with the four partitions as
+hardened blocks, and every own check passes at both grades
+(own-checks-24). With the release bars, in a fresh clone built from an
+empty folder, `rlb_port`, `rlb_port_1125` and `rlb_top_1125` gave
+SIGNOFF PASS and `rlb_top` was not run (runs/release-2.0.rst). The
+release section below says what stands and what is open.
 
 The figures below come from the runs named beside each. The layouts are
 those of grade-route-6: the partition of grade-route-4, unchanged since, and
@@ -135,6 +137,12 @@ What changed since 1.1:
 - The partition's port budgets are derived again at 889 ps and handed over
   for both grades; the hand-off gives the SDC per level, mode and grade.
 
+With the release bars, in the fresh clone at bb1085a brought forward to
+72a86e3 by a pull that changes no build input (runs/release-2.0.rst):
+`rlb_port` and `rlb_port_1125` SIGNOFF PASS (28 checks, record 17 of 17,
+316 and 325 s at 8 cores), `rlb_top_1125` SIGNOFF PASS, 30 checks, record 28 of 28; `rlb_top` was not run
+for lack of time.
+
 Verdicts (whole runs, figures recorded, in the working checkout):
 
 | Run | Command | Verdict |
@@ -147,7 +155,7 @@ Verdicts (whole runs, figures recorded, in the working checkout):
 
 The records are [runs/signoff-2.0.rst](runs/signoff-2.0.rst),
 [runs/grade-1125-closure.rst](runs/grade-1125-closure.rst),
-[runs/grade-1125-measure.rst](runs/grade-1125-measure.rst) and
+[runs/grade-1125-measure.rst](runs/grade-1125-measure.rst), [runs/release-2.0.rst](runs/release-2.0.rst) and
 [runs/own-checks-24.rst](runs/own-checks-24.rst).
 
 ## Release 1.1
@@ -190,12 +198,14 @@ is [runs/release-1.0.rst](runs/release-1.0.rst).
 Those that a check judges are also rows of `signoff/pending`, with their
 reasons.
 
-- The release runs of version 2.0, `make signoff SIGNOFF_ARGS=--release`
-  from a fresh clone with an empty build folder and HOME, have not been
-  made. They compare each run's figures with the record, so they follow the
-  four recording runs, and the two together did not fit into the time of
-  this work. The recording runs above passed every check, but without the
-  release bars, which were not applied to release 2.0's layouts.
+- The release run of version 2.0 as the plan asks for it, `make signoff
+  SIGNOFF_ARGS=--release` from a fresh clone with an empty build folder and
+  HOME at the release commit, has not been made. It compares each run's
+  figures with the record, so it follows the four recording runs, and the
+  two together did not fit into the time of this work. In its place the
+  release bars ran on three of the four configurations in a fresh clone
+  whose build ran from empty (runs/release-2.0.rst); `rlb_top` with the
+  release bars, and the own checks in that clone, are still to run.
 - The testbench's known weaknesses (`signoff/pending`): no top-level run
   reaches a partition's receive skid overflow, which the partition's own
   bench drives, so the gate that keeps a masked port's overflow out of
