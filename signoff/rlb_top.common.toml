@@ -25,12 +25,15 @@ lib = { slow = "build/views/fakeregfile_128x64_power.lib", fast = "build/views/f
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 
-# The early run before the partition is routed points these at its placed views.
+# The early run before the partition is routed points these at its placed views. Each
+# configuration names the partition's sign-off at its own grade, whose verdict the levels
+# check reads and whose power each copy counts with (port_run).
 [[macro]]
 name = "rlb_port"
 lef = "$port_lef"
 gds = "build/flow-rlb_port/final.gds"
 lib = { slow = "$port_slow", fast = "$port_fast", typical = "$port_typical" }
+report = "build/signoff/$port_run/report.json"
 
 [[crossing]]
 scheme = "synchroniser"

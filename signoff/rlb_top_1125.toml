@@ -1,6 +1,10 @@
 include = ["signoff/rlb_top_1125.limits.toml", "signoff/rlb_top.common.toml"]
 design = "designs/rlb_top_1125.json"
 
+# The partition's sign-off at the same grade
+[vars]
+port_run = "rlb_port_1125"
+
 # The same layout, judged at the 1.125 GHz grade
 [[mode]]
 name = "func"
