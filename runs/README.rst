@@ -545,6 +545,17 @@ is the flow's own report. Every run used 4 threads.
      - 0 beyond a stock block
      - 69,757 cells, 10,329.4 um2 outside the banks and partitions
      - `signoff-2.0 <signoff-2.0.rst>`_
+   * - top-signoff-7
+     - rlb_top
+     - whole sign-off, rlb_top_1125, final top, the partitions counted at
+       their 889 ps power, passed, recorded (8 cores)
+     - +39.4 (sign-off, estimate)
+     - 0
+     - +3.9 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 69,757 cells, 10,329.4 um2 outside the banks and partitions
+     - `signoff-2.0 <signoff-2.0.rst>`_
 
 Release 2.0's layouts are signed off at both grades in port-signoff-12
 and 13 and top-signoff-5 and 6, with their figures recorded. The release

@@ -20,7 +20,7 @@ applicable in a recording run.
      - rlb_port, 941 ps (port-signoff-13)
      - rlb_port_1125 (port-signoff-12)
      - rlb_top, 941 ps (top-signoff-6)
-     - rlb_top_1125 (top-signoff-5)
+     - rlb_top_1125 (top-signoff-7; top-signoff-5 before it)
    * - Verdict
      - SIGNOFF PASS, 27 checks
      - SIGNOFF PASS, 27 checks
@@ -40,7 +40,8 @@ applicable in a recording run.
      - 5.52
      - 5.85
      - 82.08, of which banks and partitions 54.15
-     - 83.66, of which banks and partitions 54.15
+     - 84.96, of which banks and partitions 55.44 (top-signoff-5:
+       83.66, the partitions counted at 941 ps)
    * - Leakage at TT (uW)
      - 6.2
      - 6.2
@@ -95,6 +96,41 @@ Excerpt of top-signoff-5::
   PASS  slack        36 of 36 items passed, 345 s
   PASS  drc          3 of 3 items passed, 1053 s
   PASS  mutants      2 of 2 items passed, 1168 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS rlb_top_1125: 29 passed; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+The partitions at the grade's own power (top-signoff-7)
+-------------------------------------------------------
+
+The levels check takes each partition's verdict, and the power it counts
+each copy with, from the partition's sign-off report. With no report named,
+it read the latest one under ``build/signoff``, so top-signoff-5 counted the
+partitions at the 5.52 mW of their 941 ps run (port-signoff-13), and a
+make signoff that ran both grades in turn counted the top at 941 ps with
+the 5.85 mW of the 889 ps run: the first release run at cf24df7 gave
+rlb_top SIGNOFF PASS with 83.37 mW (runs/release-2.0.rst). Since commit
+8f4bce3 each top configuration names the partition's run of its own grade
+(``port_run`` in ``signoff/rlb_top.toml`` and ``signoff/rlb_top_1125.toml``).
+The top at 941 ps, recorded after port-signoff-13, already counted 5.52 mW
+and keeps its figures (top-signoff-6).
+
+top-signoff-7 recorded the top at 889 ps again on the same layouts, after a
+build from an empty folder in the working checkout at 8f4bce3 (both final
+DEFs byte for byte as above) and a run of ``rlb_port_1125`` without
+recording (SIGNOFF PASS, 28 checks, record 17 of 17, 5.847 mW, 317 s)::
+
+  signoff run signoff/rlb_top_1125.toml -j 8 --record
+
+It gave SIGNOFF PASS, 29 checks, in 2,420 s. Every recorded figure is as in
+top-signoff-5 but power, now 84.96 mW, of which the banks and the four
+partitions 55.44 mW. The drop stays 1.06% (7.39 mV on VDD)::
+
+  PASS  power        4 of 4 items passed, 711 s
+        note: each rlb_port counts with the 5.847 mW of its own run
+  PASS  ir           2 of 2 items passed, 873 s
+  PASS  levels       1 of 1 items passed, 0 s
+        (build/signoff/rlb_port_1125/report.json says PASS)
   PASS  goals        7 of 7 items passed, 0 s
   SIGNOFF PASS rlb_top_1125: 29 passed; not applicable: frozen, antenna,
   rebuilt, faults, record

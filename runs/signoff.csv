@@ -76,7 +76,7 @@ rlb_top_1125,exceptions,16
 rlb_top_1125,hold_slack_ns,0.003911
 rlb_top_1125,max_delays_ns,0.889
 rlb_top_1125,period_ns,0.889
-rlb_top_1125,power_mw,83.6638
+rlb_top_1125,power_mw,84.9554
 rlb_top_1125,setup_slack_ns,0.039445
 rlb_top_1125,synth_cells,39578
 rlb_top_1125,timed_endpoints,61476
