@@ -348,9 +348,9 @@ port-signoff-8 on (5.59 mW). At the top's workload the same layout reads
      - 0.69%
      - port-signoff-12
    * - ``rlb_top``, release 2.0 at 1.125 GHz, partitions and banks included
-     - 83.7 mW (banks and partitions 54.1 mW)
+     - 85.0 mW (banks and partitions 55.4 mW, each partition at 5.85 mW)
      - 1.06%
-     - top-signoff-5
+     - top-signoff-7
 
 The top's rows are estimates. Its analysis takes each partition as its
 abstract, with the partition's own power drawn at its supply pins, and each

@@ -17,7 +17,7 @@ receive mask folded into the sources. One layout per level is closed at
 889 ps. Both levels are **signed off at both grades** in their whole
 sign-off runs with the figures recorded: `rlb_port` and `rlb_port_1125`
 SIGNOFF PASS (port-signoff-13 and 12), `rlb_top` and `rlb_top_1125`
-SIGNOFF PASS (top-signoff-6 and 5), each with the four partitions as
+SIGNOFF PASS (top-signoff-6 and 7), each with the four partitions as
 hardened blocks, and every own check passes at both grades
 (own-checks-24). With the release bars, in a fresh clone built from an
 empty folder, `rlb_port`, `rlb_port_1125` and `rlb_top_1125` gave
@@ -42,22 +42,22 @@ top. Sign-off at 1.0625 GHz uses `signoff/rlb_port.toml` and
 
 | Target | Specification | 1.0625 GHz (941 ps) | 1.125 GHz grade (889 ps) | Runs |
 |---|---|---|---|---|
-| clk_core period | 941 ps; 889 ps at the grade | rlb_port: setup +10.7 ps, hold +6.9 ps (sign-off, both modes, SS/TT/FF); rlb_top: setup +89.8 ps in func and +250.0 ps in shift, hold +3.9 ps at FF in both modes (sign-off, SS/TT/FF, estimate) (sign-off, estimate); flat across the hierarchy: setup +73.7 ps SS, hold +3.8 ps FF, both modes (own, estimate) | rlb_port: setup +10.7 ps, hold +6.9 ps; rlb_top: setup +39.4 ps in func and +198.0 ps in shift, hold +3.9 ps at FF in both modes (sign-off, SS/TT/FF, estimate); flat: setup +23.3 ps SS, hold +3.8 ps FF, both modes (own, estimate) | port-signoff-13, 12; top-signoff-6, 5; own-checks-24 |
+| clk_core period | 941 ps; 889 ps at the grade | rlb_port: setup +10.7 ps, hold +6.9 ps (sign-off, both modes, SS/TT/FF); rlb_top: setup +89.8 ps in func and +250.0 ps in shift, hold +3.9 ps at FF in both modes (sign-off, SS/TT/FF, estimate) (sign-off, estimate); flat across the hierarchy: setup +73.7 ps SS, hold +3.8 ps FF, both modes (own, estimate) | rlb_port: setup +10.7 ps, hold +6.9 ps; rlb_top: setup +39.4 ps in func and +198.0 ps in shift, hold +3.9 ps at FF in both modes (sign-off, SS/TT/FF, estimate); flat: setup +23.3 ps SS, hold +3.8 ps FF, both modes (own, estimate) | port-signoff-13, 12; top-signoff-6, 7; own-checks-24 |
 | clk_half, clk_phy | twice and four times the period | met in both levels' sign-off and flat | met in both levels' sign-off and flat | the same |
-| Receive and transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 each way (sign-off bench, workload run) | 1,000 each way | top-signoff-6, 5 |
-| Receive latency, ring latency | at most 28, exactly 2 clk_core cycles | 24, 2 (sign-off bench, latency run) | 24, 2 | top-signoff-6, 5 |
+| Receive and transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 each way (sign-off bench, workload run) | 1,000 each way | top-signoff-6, 7 |
+| Receive latency, ring latency | at most 28, exactly 2 clk_core cycles | 24, 2 (sign-off bench, latency run) | 24, 2 | top-signoff-6, 7 |
 | Skew between clk_core and a divided clock at crossing registers | 80 ps | largest pair: clk_core and clk_half 15.2 ps SS, 13.3 ps FF (estimate, at a bank's clock pin); clk_core and clk_phy 21.3 ps SS, 3.1 ps FF (own, flat) | the same layout and arrivals | own-checks-24 |
 | Skew through the hierarchy | 100 ps | largest pair 34.1 ps SS, 18.8 ps FF (own, flat) | the same | own-checks-24 |
 | Insertion delay, top flops | clk_core at most 350 ps, clk_half at most 420 ps; the plan balances clk_half to clk_core | clk_core 328.3 to 346.4 ps, mean 338.0; ring flops 329.4 to 338.0 ps; clk_half 327.8 to 348.3 ps, 0.1 ps from the clk_core mean at FF (own, flat) | the same | own-checks-24 |
 | Insertion delay, partition flops | clk_core at most 595 ps, clk_phy at most 714 ps | clk_core 353.3 to 368.0 ps, clk_phy 369.2 to 383.3 ps from the top's pin (own, flat) | the same | own-checks-24 |
 | Utilization, placed | partitions 58%, top 52% | rlb_port 57.7%, rlb_top 50.8% (own, judged); 64.4% and 54.6% routed (reported) | the same | own-checks-24 |
-| Outline | about 2:1, channels at most 12 um; die-area goals 3,090 to 3,280 um2 and 38,500 to 41,000 um2 | rlb_top 284.256 x 142.02 um (40,370 um2), channels 6.264 um; rlb_port 66.096 x 48.6 um (3,212.3 um2), as at RTL freeze; both goals passed (sign-off) | the same | port-signoff-12, 13; top-signoff-5, 6 |
+| Outline | about 2:1, channels at most 12 um; die-area goals 3,090 to 3,280 um2 and 38,500 to 41,000 um2 | rlb_top 284.256 x 142.02 um (40,370 um2), channels 6.264 um; rlb_port 66.096 x 48.6 um (3,212.3 um2), as at RTL freeze; both goals passed (sign-off) | the same | port-signoff-12, 13; top-signoff-6, 7 |
 | Layers | partitions M1-M6, top M1-M7 | routed within them (sign-off) | the same | the same |
 | SLVT share | at most 28% of cells | rlb_port 0.7%, rlb_top 5.3%, design 3.6% (own, routed; 0.3%, 5.2% and 3.4% in release 1.1) | the same | own-checks-24 |
-| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.65%; rlb_top 1.00% with the partitions at their own figure and the banks at 2 mW each (sign-off, estimate) | rlb_port 0.69%; rlb_top 1.06% | port-signoff-13, 12; top-signoff-6, 5 |
+| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.65%; rlb_top 1.00% with the partitions at their own figure and the banks at 2 mW each (sign-off, estimate) | rlb_port 0.69%; rlb_top 1.06% | port-signoff-13, 12; top-signoff-6, 7 |
 | DRC, LVS | no error beyond a stock block's | rlb_port 0 beyond stock, LVS passed; rlb_top 0 beyond stock (40,143 stock markers), LVS passed with the partitions and banks as blocks (sign-off). The kit has no LVS deck, so sign-off traces the GDS metal to the cells' pins | the same | the same |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | rlb_port 100% and 100%, 28 of 30, 20 of 20 by its own bench; rlb_top 98.7% and 98.3%, 29 of 30, 19 of 20 | the same | the same |
-| Power | not stated | rlb_port 5.52 mW over 4,096 clk_core cycles of line rate both ways; rlb_top 82.1 mW, of which the banks and the partitions 54.1 mW; leakage 96.9 uW at TT (sign-off, estimate) | rlb_port 5.85 mW, of which leakage 6.2 uW at TT (5.7 uW in release 1.1); rlb_top 83.7 mW, of which the banks 32 mW and the partitions at their own figure 22.2 mW; leakage 96.9 uW at TT (92.9 uW in release 1.1) | port-signoff-13, 12; top-signoff-6, 5 |
+| Power | not stated | rlb_port 5.52 mW over 4,096 clk_core cycles of line rate both ways; rlb_top 82.1 mW, of which the banks and the partitions 54.1 mW; leakage 96.9 uW at TT (sign-off, estimate) | rlb_port 5.85 mW, of which leakage 6.2 uW at TT (5.7 uW in release 1.1); rlb_top 85.0 mW, of which the banks and the partitions 55.4 mW, each partition at its own 5.85 mW; leakage 96.9 uW at TT (92.9 uW in release 1.1) | port-signoff-13, 12; top-signoff-6, 7 |
 | Cells | about 103,000 placed | 90,421 at placement, 110,725 routed (4 x 10,242 + 69,757), taps and fill aside; 71,002 synthesized (4 x 7,856 + 39,578) | the same | own-checks-24 |
 
 ## Building
@@ -149,8 +149,9 @@ Verdicts (whole runs, figures recorded, in the working checkout):
 |---|---|---|
 | port-signoff-12 | `signoff run signoff/rlb_port_1125.toml -j 4 --record` | SIGNOFF PASS, 27 checks |
 | port-signoff-13 | `signoff run signoff/rlb_port.toml -j 4 --record` | SIGNOFF PASS, 27 checks |
-| top-signoff-5 | `signoff run signoff/rlb_top_1125.toml -j 8 --record` | SIGNOFF PASS, 29 checks |
+| top-signoff-5 | `signoff run signoff/rlb_top_1125.toml -j 8 --record` | SIGNOFF PASS, 29 checks; its power (83.7 mW) counted the partitions at their 941 ps figure, and top-signoff-7 replaced it |
 | top-signoff-6 | `signoff run signoff/rlb_top.toml -j 8 --record` | SIGNOFF PASS, 29 checks |
+| top-signoff-7 | `signoff run signoff/rlb_top_1125.toml -j 8 --record`, the partitions counted at their own grade's power | SIGNOFF PASS, 29 checks |
 | own-checks-24 | `make own-checks` | every check passed at both grades |
 
 The records are [runs/signoff-2.0.rst](runs/signoff-2.0.rst),
@@ -217,7 +218,7 @@ reasons.
   numbers rather than one by one (`bench-loose-runs`); no run can show a
   core reset reaching the `pclk` side ahead of the acknowledge of an access
   already carried out (`bench-apb-reset-order`).
-- Surviving mutants, each with its reason. At the top (top-signoff-5, 6): 21,
+- Surviving mutants, each with its reason. At the top (top-signoff-6, 7): 21,
   `u_port1.reset_n` stuck at 1 in the logic of `stat_rx_frame_error`,
   changes no output of the top, since the reset sequencer starts every
   reset at a lane phase at which the partition's gearbox holds no framing
