@@ -556,12 +556,65 @@ is the flow's own report. Every run used 4 threads.
      - 0 beyond a stock block
      - 69,757 cells, 10,329.4 um2 outside the banks and partitions
      - `signoff-2.0 <signoff-2.0.rst>`_
+   * - port-signoff-14
+     - rlb_port
+     - release run, rlb_port, release bars, passed, record 17 of 17 (8 cores)
+     - +10.7 (sign-off)
+     - 0
+     - +6.9 FF (sign-off)
+     - 0
+     - 0
+     - 10,242 cells
+     - `release-2.0 <release-2.0.rst>`_
+   * - port-signoff-15
+     - rlb_port
+     - release run, rlb_port_1125, release bars, passed, record 17 of 17 (8 cores)
+     - +10.7 (sign-off)
+     - 0
+     - +6.9 FF (sign-off)
+     - 0
+     - 0
+     - 10,242 cells
+     - `release-2.0 <release-2.0.rst>`_
+   * - top-signoff-8
+     - rlb_top
+     - release run, rlb_top, release bars, passed, record 28 of 28 (8 cores)
+     - +89.8 (sign-off, estimate)
+     - 0
+     - +3.9 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 69,757 cells, 10,329.4 um2 outside the banks and partitions
+     - `release-2.0 <release-2.0.rst>`_
+   * - top-signoff-9
+     - rlb_top
+     - release run, rlb_top_1125, release bars, passed, record 28 of 28 (8 cores)
+     - +39.4 (sign-off, estimate)
+     - 0
+     - +3.9 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 69,757 cells, 10,329.4 um2 outside the banks and partitions
+     - `release-2.0 <release-2.0.rst>`_
+   * - own-checks-25
+     - both
+     - release run, own checks at both grades, passed
+     - +23.3 at 889 ps, +73.7 at 941 ps (flat)
+     - 0
+     - +3.8 FF (flat, both modes)
+     - n/a
+     - n/a
+     - 57.7% and 50.8% placed
+     - `release-2.0 <release-2.0.rst>`_
 
 Release 2.0's layouts are signed off at both grades in port-signoff-12
-and 13 and top-signoff-5 and 6, with their figures recorded. The release
-bars ran on three configurations in a fresh clone (release-2.0: rlb_port
-and rlb_port_1125 SIGNOFF PASS, rlb_top_1125 SIGNOFF PASS); the
-release run of the whole make signoff has not been made. Runs from grade-1125-measure on used 4 threads
+and 13 and top-signoff-6 and 7, with their figures recorded (top-signoff-7
+replaced top-signoff-5, whose power counted the partitions at their 941 ps
+figure). Release 2.0 is commit 4358e80: from a fresh clone with an empty
+build folder and HOME, make signoff with the release bars gave
+port-signoff-14 and 15 and top-signoff-8 and 9, all SIGNOFF PASS with
+every figure within the record, and own-checks-25, every check passed
+(release-2.0). Runs from grade-1125-measure on used 4 threads
 for the flow and the partition's sign-off and 8 for the top's.
 
 Release 1.1 is signed off in port-signoff-9 and top-eco-signoff-3, the

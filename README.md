@@ -12,17 +12,17 @@ specification's, and at 1.125 GHz (889 ps, 72 Gb/s a lane).
 
 ![Floorplan of the top as built in release 2.0 (grade-route-6): the four partitions along the south edge, the sixteen banks in the band above them by beat column, the ring flop columns at the west and east edges and the south strip; routing hidden](runs/images/grade-route-6.png)
 
-Release 2.0 adds the 1.125 GHz grade on the RTL of release 1.1, with the
-receive mask folded into the sources. One layout per level is closed at
-889 ps. Both levels are **signed off at both grades** in their whole
-sign-off runs with the figures recorded: `rlb_port` and `rlb_port_1125`
-SIGNOFF PASS (port-signoff-13 and 12), `rlb_top` and `rlb_top_1125`
-SIGNOFF PASS (top-signoff-6 and 7), each with the four partitions as
-hardened blocks, and every own check passes at both grades
-(own-checks-24). With the release bars, in a fresh clone built from an
-empty folder, `rlb_port`, `rlb_port_1125` and `rlb_top_1125` gave
-SIGNOFF PASS and `rlb_top` was not run (runs/release-2.0.rst). The
-release section below says what stands and what is open.
+Release 2.0 is commit 4358e80. It adds the 1.125 GHz grade on the RTL of
+release 1.1, with the receive mask folded into the sources. One layout per
+level is closed at 889 ps. Both levels are **signed off at both grades**:
+from a fresh clone with an empty build folder and HOME, `make signoff
+SIGNOFF_ARGS=--release` gave `rlb_port` and `rlb_port_1125` SIGNOFF PASS
+(port-signoff-14 and 15), `rlb_top` and `rlb_top_1125` SIGNOFF PASS
+(top-signoff-8 and 9), each top with the four partitions as hardened
+blocks, every figure within the record of port-signoff-13 and 12 and
+top-signoff-6 and 7, and every own check passed at both grades
+(own-checks-25; runs/release-2.0.rst). The release section below says
+what stands and what is open.
 
 The figures below come from the runs named beside each. The layouts are
 those of grade-route-6: the partition of grade-route-4, unchanged since, and
@@ -73,7 +73,7 @@ from a period; each sign-off configuration sets it for its modes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: testbench and mutants on both levels at 1.0625 GHz, the lock, design and bench groups of both 1.125 GHz configurations, the top bench with the boundary checker, both levels through global placement at 889 ps, equivalence of the placed partition, early constraint checks at both grades, floorplan, ring column and scan targets (about 20 minutes: 1,195 s from a fresh clone with an empty environment, beside a whole sign-off run) |
+| `make test` | the landing checks: testbench and mutants on both levels at 1.0625 GHz, the lock, design and bench groups of both 1.125 GHz configurations, the top bench with the boundary checker, both levels through global placement at 889 ps, equivalence of the placed partition, early constraint checks at both grades, floorplan, ring column and scan targets (about 20 minutes: 1,228 s from a fresh clone with an empty environment at 8f4bce3, beside a whole sign-off run) |
 | `make bench` | `signoff run --only lock,design,bench` of all four configurations |
 | `make model` | the protocol models (needs the Debian package `rumur`), outside CI |
 | `make place-port`, `make place-top` | each level through global placement |
@@ -93,16 +93,18 @@ cd504cc` (or `a03f3e3`), then `make signoff`.
 
 ## Release 2.0
 
-Release 2.0 is not made yet. Its layouts were built from commit bb1085a,
-and no later commit changes an input of the build (the two flow variants of
-the constraints that 65843f1 removed were read by no stage), so the last
-commit of this work, which holds the records, is the candidate. A fresh
-clone at bb1085a with an empty build folder and an empty HOME rebuilt both
-final layouts byte for byte (final DEF) in 568 s, beside other runs. The release runs, `make signoff
-SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` from such a clone, compare each
-run's figures with the record, so they can only follow the recording runs
-below, and the top's whole sign-off takes about 40 minutes on this
-machine, bound by its slow-corner timing sessions.
+Version 2.0 is commit 4358e80. In a fresh clone of it, with `build/` a
+link to an empty folder and an empty environment and HOME, on this machine
+(15 cores, 47 GB), `make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`
+ended with exit status 0 in 7,094 s (1 h 58 min), peak resident memory
+about 9.0 GiB: the build from empty to both levels' GDS and views 598 s,
+with both final DEFs byte for byte as the recorded layouts; `rlb_port`
+378 s and `rlb_port_1125` 349 s, SIGNOFF PASS, 28 checks, record 17 of
+17; `rlb_top` 2,518 s and `rlb_top_1125` 2,506 s, SIGNOFF PASS, 30
+checks, record 28 of 28, goals 7 of 7; the own checks at both grades
+745 s, every check passed (runs/release-2.0.rst). The top's whole
+sign-off is bound by its slow-corner timing sessions. Later commits add
+records and documents only.
 
 What changed since 1.1:
 
@@ -137,13 +139,15 @@ What changed since 1.1:
 - The partition's port budgets are derived again at 889 ps and handed over
   for both grades; the hand-off gives the SDC per level, mode and grade.
 
-With the release bars, in the fresh clone at bb1085a brought forward to
-72a86e3 by a pull that changes no build input (runs/release-2.0.rst):
-`rlb_port` and `rlb_port_1125` SIGNOFF PASS (28 checks, record 17 of 17,
-316 and 325 s at 8 cores), `rlb_top_1125` SIGNOFF PASS, 30 checks, record 28 of 28; `rlb_top` was not run
-for lack of time.
+The first start of that make, at cf24df7, found that the top's levels
+check took the partition's report from the latest run under
+`build/signoff`, so the top at 941 ps counted each partition at its 889 ps
+power (83.37 mW against 82.08 mW recorded, within the record's tolerance).
+Each top configuration now names the partition's run of its own grade
+(`port_run`), and top-signoff-7 recorded the top at 889 ps again with the
+partitions at 5.85 mW: 85.0 mW instead of the 83.7 mW of top-signoff-5.
 
-Verdicts (whole runs, figures recorded, in the working checkout):
+Verdicts (whole runs; the recording runs in the working checkout, the release runs in the fresh clone):
 
 | Run | Command | Verdict |
 |---|---|---|
@@ -153,6 +157,9 @@ Verdicts (whole runs, figures recorded, in the working checkout):
 | top-signoff-6 | `signoff run signoff/rlb_top.toml -j 8 --record` | SIGNOFF PASS, 29 checks |
 | top-signoff-7 | `signoff run signoff/rlb_top_1125.toml -j 8 --record`, the partitions counted at their own grade's power | SIGNOFF PASS, 29 checks |
 | own-checks-24 | `make own-checks` | every check passed at both grades |
+| port-signoff-14, 15 | `make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` at 4358e80: `rlb_port`, `rlb_port_1125` | SIGNOFF PASS, 28 checks, record 17 of 17 each |
+| top-signoff-8, 9 | the same make: `rlb_top`, `rlb_top_1125` | SIGNOFF PASS, 30 checks, record 28 of 28 each |
+| own-checks-25 | the same make: the own checks at both grades | every check passed |
 
 The records are [runs/signoff-2.0.rst](runs/signoff-2.0.rst),
 [runs/grade-1125-closure.rst](runs/grade-1125-closure.rst),
@@ -199,14 +206,6 @@ is [runs/release-1.0.rst](runs/release-1.0.rst).
 Those that a check judges are also rows of `signoff/pending`, with their
 reasons.
 
-- The release run of version 2.0 as the plan asks for it, `make signoff
-  SIGNOFF_ARGS=--release` from a fresh clone with an empty build folder and
-  HOME at the release commit, has not been made. It compares each run's
-  figures with the record, so it follows the four recording runs, and the
-  two together did not fit into the time of this work. In its place the
-  release bars ran on three of the four configurations in a fresh clone
-  whose build ran from empty (runs/release-2.0.rst); `rlb_top` with the
-  release bars, and the own checks in that clone, are still to run.
 - The testbench's known weaknesses (`signoff/pending`): no top-level run
   reaches a partition's receive skid overflow, which the partition's own
   bench drives, so the gate that keeps a masked port's overflow out of
