@@ -257,6 +257,30 @@ handoff-bad:
 	grep -q "^unconstrained, not listed: u_port3/phy_rx_data" $(HANDOFF)-bad/readback_shift_fast.txt
 	grep -q "^unconstrained, not listed: phy3_clk " $(HANDOFF)-bad/readback_shift_fast.txt
 
+# RELEASE 2.2 SOURCES
+# The metal-only revision keeps rtl/, tb/ and model/ as released. Its changes are patches in
+# eco/, applied to a copy in the build folder, which its synthesis, proofs and sign-off read.
+# A patch must apply exactly, without fuzz, or the copy is not made.
+METAL_SRC := build/metal/src
+METAL_PATCHES := $(sort $(wildcard eco/*.patch))
+METAL_COPIED := rtl tb model models constraints
+
+.PHONY: metal-sources
+
+$(METAL_SRC)/sources.inputs: $(METAL_PATCHES) $(shell find $(METAL_COPIED) -type f) flow-stamps
+	$(content_stamp)
+
+$(METAL_SRC)/patched: $(METAL_SRC)/sources.inputs
+	rm -rf $(addprefix $(METAL_SRC)/,$(METAL_COPIED)) $@
+	cp -r $(METAL_COPIED) $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(METAL_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	touch $@
+
+metal-sources: $(METAL_SRC)/patched
+
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk
 
