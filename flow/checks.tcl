@@ -7,6 +7,10 @@ proc unconstrained_endpoints {} {
     set dead_ends $::dead_end_pins
   }
   foreach pin [sta::endpoints] {
+    # A spare flop has its clock tied and its output open
+    if {[string match spare_* [get_full_name $pin]]} {
+      continue
+    }
     if {[get_property $pin slack_max] > 1e30 && [get_full_name $pin] ni $dead_ends} {
       lappend faults "unconstrained endpoint [get_full_name $pin]"
     }

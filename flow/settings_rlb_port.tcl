@@ -5,6 +5,23 @@ set port_frozen_die {66.096 48.6}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
+# SPARE CELLS
+# Seven groups of a reduced mix, no flop and no XOR, since the partition has about 9 um2 below
+# its placed target. Rows of two, three and two groups put every row site within 20 um.
+set spare_mix {
+  inv INVx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  and4 AND4x1_ASAP7_75t_R
+}
+set spare_group_rows 1
+set spare_pitch_x 33.0
+set spare_pitch_y 19.75
+set spare_reach 20.0
+
 # PINS
 # Each edge lists its pins from west to east, and the centre pins split it in two halves.
 set pin_layer M5

@@ -12,6 +12,28 @@ set tap_master TAPCELL_ASAP7_75t_R
 set bank_master fakeregfile_128x64
 set partition_master rlb_port
 
+# SPARE CELLS
+# Logic in RVT as synthesis maps it, the flop in LVT as every flop of the level. A group
+# takes two rows, so that it fits the channels between the partitions.
+set spare_mix {
+  inv_0 INVx1_ASAP7_75t_R
+  inv_1 INVx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R
+  and4 AND4x1_ASAP7_75t_R
+  or4 OR4x1_ASAP7_75t_R
+  xor2 XOR2x1_ASAP7_75t_R
+  buf BUFx4f_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_L
+}
+set spare_group_rows 2
+set spare_pitch_x 24.0
+set spare_pitch_y 12.0
+set spare_reach 20.0
+
 # PINS
 set pins_north {apb_* pclk presetn rst_n clk_core test_mode scan_en scan_in* scan_out* fab_*}
 set pins_north_centre {clk_core pclk rst_n presetn}

@@ -106,6 +106,22 @@ foreach inst $partitions {
   incr index
 }
 
+# SPARE CELLS
+# Placed once the cells have found their area, fixed, so that placement and every later
+# repair work around them
+source $flow_dir/spares.tcl
+place_spare_groups $spare_mix $spare_group_rows $spare_pitch_x $spare_pitch_y $spare_reach $results_dir/spares.rpt
+global_connect
+lassign [spare_coverage [spare_group_boxes] 1.0] spare_distance spare_worst_at
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spare_distance [expr {double($spare_distance) / $dbu}]
+set spare_worst_at [lmap value $spare_worst_at {format %.3f [expr {double($value) / $dbu}]}]
+puts [format "largest distance from a row site to a spare group: %.1f um at %s" $spare_distance $spare_worst_at]
+set spare_faults {}
+if {$spare_distance > $spare_reach} {
+  lappend spare_faults [format "a row site at %s lies %.1f um from the nearest spare group, over %.1f um" $spare_worst_at $spare_distance $spare_reach]
+}
+
 # Placement again with the chains in, then legal rows for the stage checks
 global_placement -timing_driven -density $density -incremental
 detailed_placement
@@ -148,4 +164,4 @@ write_verilog $results_dir/placed.v
 # STAGE CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
-gate_stage $results_dir/place_checks.rpt
+gate_stage $results_dir/place_checks.rpt $spare_faults
