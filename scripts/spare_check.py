@@ -309,6 +309,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a level's spare cell groups to the plan: contents, ties, coverage and area.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF of rlb_port or rlb_top")
     parser.add_argument("--lef", action="extend", nargs="+", required=True, help="technology, cell and bank LEFs")
+    parser.add_argument("--level", choices=sorted(MIXES), help="the level that the DEF must hold")
     parser.add_argument("--map", help="spare map to write: each group's cells, masters and places")
     arguments = parser.parse_args()
 
@@ -317,6 +318,8 @@ def main():
         level, components, spare_pins, tie_nets = read_def(arguments.def_path)
         if level not in MIXES:
             raise InputError(f"{arguments.def_path}: design {level}, rlb_port or rlb_top expected")
+        if arguments.level and level != arguments.level:
+            raise InputError(f"{arguments.def_path}: design {level}, {arguments.level} expected")
         print(f"input {level} {arguments.def_path} sha256 {digest(arguments.def_path)}")
 
         centres = []

@@ -11,15 +11,15 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 .PHONY: own-checks scan-shift scan-shift-port scan-shift-top scan-shift-bad \
   known-outputs known-outputs-port known-outputs-top known-outputs-bad \
   vt-utilization vt-utilization-bad cell-classes cell-classes-bad own-checks-bad ring-columns ring-columns-bad \
-  bench-boundary bench-boundary-bad
+  bench-boundary bench-boundary-bad spare-check spare-check-bad
 
 # The flat timing and the figures that it writes are judged at both grades.
-own-checks: scan-shift known-outputs vt-utilization ring-columns cell-classes flat-timing crossing-pairs clock-figures \
-  bench-boundary
+own-checks: scan-shift known-outputs vt-utilization spare-check ring-columns cell-classes flat-timing crossing-pairs \
+  clock-figures bench-boundary
 	$(MAKE) --no-print-directory flat-timing crossing-pairs clock-figures OWN_GRADE=1062
 
-own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad ring-columns-bad cell-classes-bad flat-timing-bad \
-  crossing-pairs-bad clock-figures-bad bench-boundary-bad
+own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad spare-check-bad ring-columns-bad cell-classes-bad \
+  flat-timing-bad crossing-pairs-bad clock-figures-bad bench-boundary-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. Run-time copies under each threshold's suffix let
@@ -142,6 +142,48 @@ vt-utilization-bad:
 	! $(PYTHON) scripts/vt_utilization.py --port-final-def tests/cases/vt_slvt_heavy.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_components_cut.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_placed_over.def --lef $(SIZE_LEFS)
+
+# SPARE CELLS
+# Each level's spare groups on its placed and final layouts: each group's cells and ties,
+# every standard cell within 20 um of a group, the partition's spares at most 7 um2 and the
+# top's 0.5 to 2% of its standard-cell area. Each layout's spare map goes beside its log.
+SPARE_DIR := $(OWN_DIR)/spares
+SPARE_LAYOUTS = rlb_port:placed:$(PORT_PLACED_DEF) rlb_port:final:$(PORT_FINAL_DEF) \
+  rlb_top:placed:$(TOP_PLACED_DEF) rlb_top:final:$(TOP_FINAL_DEF)
+
+spare-check:
+	mkdir -p $(SPARE_DIR)
+	status=0; \
+	for layout in $(SPARE_LAYOUTS); do \
+	  level=$$(echo $$layout | cut -d: -f1); stage=$$(echo $$layout | cut -d: -f2); def=$$(echo $$layout | cut -d: -f3); \
+	  rm -f $(SPARE_DIR)/spares_$${level}_$$stage.tsv; \
+	  $(PYTHON) scripts/spare_check.py --level $$level --def $$def --lef $(SIZE_LEFS) \
+	    --map $(SPARE_DIR)/spares_$${level}_$$stage.tsv > $(SPARE_DIR)/spares_$${level}_$$stage.log || status=1; \
+	  cat $(SPARE_DIR)/spares_$${level}_$$stage.log; \
+	done; \
+	[ $$status -eq 0 ]
+
+# spare_bad: case, the fault that it must give and no other
+SPARE_BAD_DIR := $(OWN_DIR)/bad-spares
+spare_bad = $(PYTHON) tests/cases/spare_layouts.py $(1) > $(SPARE_BAD_DIR)/$(1).def && \
+  { ! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD_DIR)/$(1).def --lef $(SIZE_LEFS) > $(SPARE_BAD_DIR)/$(1).log; } && \
+  cat $(SPARE_BAD_DIR)/$(1).log && grep -q "^FAULT $(2)" $(SPARE_BAD_DIR)/$(1).log && \
+  ! grep "^FAULT" $(SPARE_BAD_DIR)/$(1).log | grep -v "^FAULT $(2)"
+
+# Bad cases: a group gone, which leaves the west edge out of reach; twelve partition groups;
+# a top group too small a share of the top's cells; a group without its four-input AND; no
+# groups; a group whose AND has its inputs off the tie net; and a DEF cut in its components
+spare-check-bad:
+	mkdir -p $(SPARE_BAD_DIR)
+	$(call spare_bad,port_group_missing,rlb_port: [0-9]* standard cells farther than 20 um from every group)
+	$(call spare_bad,port_area_over,rlb_port: spare area 7.17 um2 above 7.0 um2)
+	$(call spare_bad,top_share_under,rlb_top: spare share 0.474% of the standard-cell area outside 0.5% to 2.0%)
+	$(call spare_bad,port_class_missing,group 3: no and4 spare)
+	$(call spare_bad,port_no_groups,rlb_port: no spare groups)
+	$(call spare_bad,port_tie_split,spare_2_and4/[ABCD] on rebuffer7)
+	! $(PYTHON) scripts/spare_check.py --def tests/cases/vt_components_cut.def --lef $(SIZE_LEFS) > $(SPARE_BAD_DIR)/cut.log
+	cat $(SPARE_BAD_DIR)/cut.log
+	grep -q "^FAULT tests/cases/vt_components_cut.def: no complete COMPONENTS section" $(SPARE_BAD_DIR)/cut.log
 
 # RING COLUMNS
 # Each ring stage's flops stay in their column at the die's edge through every stage, as
