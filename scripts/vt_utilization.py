@@ -17,6 +17,8 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+# Spare cells count in the area like any other cell, and their share is printed beside it
+SPARE = re.compile(r"^spare_\d+_")
 
 
 class InputError(Exception):
@@ -52,22 +54,22 @@ def read_def(path):
 
     rows = re.findall(r"^ROW \S+ (\S+) -?\d+ -?\d+ \S+ DO (\d+) BY (\d+)", text, re.M)
 
-    masters = []
+    components = []
     body = section.group(2)
     statements = [part.strip() for part in body.split(";") if part.strip()]
     for statement in statements:
         match = re.match(r"^- (\S+) (\S+)", statement)
         if not match:
             raise InputError(f"{path}: unparsed component '{statement[:60]}'")
-        masters.append(match.group(2))
-    if len(masters) != int(section.group(1)):
-        raise InputError(f"{path}: {len(masters)} components against the count of {section.group(1)}")
-    return {"die": (x1 - x0) * (y1 - y0), "rows": rows, "masters": masters}
+        components.append((match.group(1), match.group(2)))
+    if len(components) != int(section.group(1)):
+        raise InputError(f"{path}: {len(components)} components against the count of {section.group(1)}")
+    return {"die": (x1 - x0) * (y1 - y0), "rows": rows, "components": components}
 
 
 def measure(level, path, sizes):
     design = read_def(path)
-    missing = sorted({master for master in design["masters"] if master not in sizes})
+    missing = sorted({master for _, master in design["components"] if master not in sizes})
     if missing:
         raise InputError(f"{path}: no LEF size for {', '.join(missing[:5])}")
 
@@ -75,7 +77,9 @@ def measure(level, path, sizes):
     slvt = 0
     area = 0.0
     partitions = 0.0
-    for master in design["masters"]:
+    spares = 0
+    spare_area = 0.0
+    for name, master in design["components"]:
         width, height = sizes[master]
         if master == PARTITION_MASTER:
             partitions += width * height
@@ -83,6 +87,9 @@ def measure(level, path, sizes):
         if FILL.match(master):
             continue
         area += width * height
+        if SPARE.match(name):
+            spares += 1
+            spare_area += width * height
         if STANDARD_CELL.search(master) and not PHYSICAL.match(master):
             cells += 1
             slvt += bool(SLVT.search(master))
@@ -101,7 +108,7 @@ def measure(level, path, sizes):
         available = design["die"] - partitions
     if cells == 0:
         raise InputError(f"{path}: no standard cells")
-    return {"cells": cells, "slvt": slvt, "area": area, "available": available}
+    return {"cells": cells, "slvt": slvt, "area": area, "available": available, "spares": spares, "spare_area": spare_area}
 
 
 SITES = {}
@@ -172,7 +179,8 @@ def main():
         print(f"FAULT {error}")
         return 1
 
-    print("level\tstage\tcells\tSLVT cells\tSLVT share\tlimit\tcell area (um2)\tarea (um2)\tutilization\ttarget")
+    print("level\tstage\tcells\tSLVT cells\tSLVT share\tlimit\tcell area (um2)\tarea (um2)\tutilization\ttarget\t"
+          "spare cells\tspare area (um2)\tutilization by spares")
     for stage, judged in STAGES:
         for level in UTILIZATION:
             if (level, stage) not in results:
@@ -182,7 +190,8 @@ def main():
             utilization = result["area"] / result["available"]
             target = f"{UTILIZATION[level]:.2f}" if judged else "reported"
             print(f"{level}\t{stage}\t{result['cells']}\t{result['slvt']}\t{share:.3f}\t{SLVT_LIMIT:.2f}\t{result['area']:.1f}\t"
-                  f"{result['available']:.1f}\t{utilization:.3f}\t{target}")
+                  f"{result['available']:.1f}\t{utilization:.3f}\t{target}\t{result['spares']}\t{result['spare_area']:.2f}\t"
+                  f"{result['spare_area'] / result['available']:.4f}")
             if share > SLVT_LIMIT:
                 faults.append(f"{level} {stage} SLVT share {share:.3f} above {SLVT_LIMIT:.2f}")
             if judged and utilization > UTILIZATION[level]:
