@@ -118,7 +118,8 @@ known-outputs-bad: $(CELL_MODELS)
 # SLVT SHARE AND UTILIZATION
 # Utilization is judged on the placed layouts, after placement and its repair and before
 # the clock tree, and the routed figure is printed beside it. The SLVT share is judged on
-# both. Each top takes the partition footprint from the abstract that its stage read.
+# both. Each top takes the partition footprint from the abstract that its stage read. The
+# spares count in the cell area, and their own area is printed beside it.
 PORT_PLACED_DEF ?= $(PLACED_PORT_DIR)/placed.def
 TOP_PLACED_DEF ?= $(PLACED_TOP_DIR)/placed.def
 PORT_FOOTPRINT_LEF ?= $(PLACED_PORT_DIR)/rlb_port_placed.lef
@@ -136,12 +137,17 @@ vt-utilization:
 	  status=$$?; cat $(OWN_DIR)/vt_utilization.tsv; [ $$status -eq 0 ]
 
 # Bad cases: a partition with 44% SLVT cells, placed and routed, a DEF cut inside its
-# components, and a placed partition at 70%
+# components, a placed partition at 70%, and one at 51.6% whose spare group takes it to 62.2%
 vt-utilization-bad:
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_slvt_heavy.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-final-def tests/cases/vt_slvt_heavy.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_components_cut.def --lef $(SIZE_LEFS)
 	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_placed_over.def --lef $(SIZE_LEFS)
+	mkdir -p $(OWN_DIR)/bad-utilization
+	! $(PYTHON) scripts/vt_utilization.py --port-def tests/cases/vt_spares_over.def --lef $(SIZE_LEFS) \
+	  > $(OWN_DIR)/bad-utilization/spares_over.log
+	cat $(OWN_DIR)/bad-utilization/spares_over.log
+	grep -q "^FAULT rlb_port placed utilization 0.622 above 0.58" $(OWN_DIR)/bad-utilization/spares_over.log
 
 # SPARE CELLS
 # Each level's spare groups on its placed and final layouts: each group's cells and ties,
