@@ -27,6 +27,10 @@ instance that no class takes stops the count.
 - Ties, taps and fill are known by their masters. Taps stay out of the cell
   counts, as in the table of targets, and fill is counted apart, as are the
   banks and partitions at the top.
+- Spares are the cells of the spare groups of release 2.1, known by their
+  names (``spare_<group>_<function>``) whatever their master, so that a
+  spare tie cell is no tie and a spare flop no scan flop. They count among
+  the cells. The release 2.0 layouts below hold none.
 
 Each stage's column counts the DEF that the stage writes. The global route
 stage sits between the tree and detailed routing and repairs again on the

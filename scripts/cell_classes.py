@@ -8,7 +8,7 @@ from pathlib import Path
 # CLASSES
 # Rows in table order. The cell totals leave out taps and the classes kept apart.
 CLASSES = ["logic", "scan flops", "other sequential", "clock gates", "port buffers", "clock tree",
-           "hold cells", "repair cells", "ties", "taps"]
+           "hold cells", "repair cells", "ties", "spares", "taps"]
 APART = ["fill", "banks", "partitions"]
 NOT_IN_CELLS = {"taps"}
 
@@ -39,6 +39,10 @@ HOLD_NAMES = re.compile(r"^hold\d+$")
 ECO_LOGIC_NAMES = re.compile(r"^rx_mask_\w+$")
 REPAIR_NAMES = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|load_slew|fanout|clone|gain|buffer|remap|input|output)\d+$")
 
+# The spare groups: spare_<group>_<function>, the tie and the flop among them, whatever the
+# cell's master. A spare keeps its name when a metal revision takes it into the logic.
+SPARE_NAMES = re.compile(r"^spare_\d+_(inv(_\d+)?|nand2|nor2|aoi21|oai21|xor2|and4|or4|buf|flop|tie)$")
+
 # The tie repair names each new tie after the cell it feeds, with a number
 TIE_REPAIR = re.compile(r"_\d+$")
 TAP_NAMES = re.compile(r"^(PHY_EDGE_ROW_|TAP_TAPCELL_ROW_|TAP_)")
@@ -61,10 +65,12 @@ def classify(name, master, partition):
     base = STANDARD_CELL.sub("", master)
     rtl_clock = synth and bool(RTL_CLOCK_BUFFER.search(name))
     plain_synth = synth and not rtl_clock and not TIE.match(base)
+    spare = standard and bool(SPARE_NAMES.match(name))
     takes = {
         "fill": bool(FILL.match(base)),
         "taps": bool(TAP.match(base)),
-        "ties": bool(TIE.match(base)),
+        "ties": bool(TIE.match(base)) and not spare,
+        "spares": spare,
         "banks": bool(BANK.match(master)),
         "partitions": master == partition,
         "port buffers": bool(PORT_NAMES.match(name)),
