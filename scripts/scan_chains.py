@@ -4,6 +4,9 @@ import re
 import sys
 from pathlib import Path
 
+# A spare flop's clock is tied, and it sits on no chain until a revision takes it
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
+SPARE_REASON = "a spare flop's clock is tied and it sits on no chain until a revision takes it"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.=:#]")
 PORT_BIT = re.compile(r"^(\w+)\[(\d+)\]$")
 
@@ -251,32 +254,34 @@ class Tracer:
             return
         seen.add(net)
         if module.ports.get(net) == "output" and net.startswith("scan_out"):
-            stops.append(("port", net, net, 0, inverters, []))
+            stops.append(("port", net, net, 0, inverters, [], []))
             return
         loads, pins_of = self.graph(module)
         for master, name, pin in loads.get(net, []):
             if master == "assign":
                 self.next_stops(module, name, inverters, seen, stops)
             elif master in self.modules:
-                for port, flops, more, path in self.trace_port(master, pin):
+                for port, flops, more, path, inner_names in self.trace_port(master, pin):
                     out_net = pins_of[name][1].get(port)
                     if out_net is None:
                         continue
                     segment = [(name, pin, port, flops, more)] + path
+                    through = [f"{name}.{flop}" for flop in inner_names]
                     before = len(stops)
                     self.next_stops(module, out_net, inverters + more, seen, stops)
                     for index in range(before, len(stops)):
-                        kind, stop, where, count, parity, inner = stops[index]
-                        stops[index] = (kind, stop, where, count + flops, parity, segment + inner)
+                        kind, stop, where, count, parity, inner, names = stops[index]
+                        stops[index] = (kind, stop, where, count + flops, parity, segment + inner, through + names)
             elif pin == "SI" and master.startswith("SDF"):
-                stops.append(("flop", name, pins_of[name][1].get("QN"), 1, inverters, []))
+                stops.append(("flop", name, pins_of[name][1].get("QN"), 1, inverters, [], []))
             elif master.startswith(("BUF", "HB")) and pin == "A":
                 self.next_stops(module, pins_of[name][1].get("Y"), inverters, seen, stops)
             elif master.startswith("INV") and pin == "A":
                 self.next_stops(module, pins_of[name][1].get("Y"), inverters + 1, seen, stops)
 
     def trace_from(self, module, net):
-        """Returns (output port, flops, inverters, flop names, partition segments) for the chain that starts on net."""
+        """Returns (output port, flops, inverters, flop names, partition segments) for the chain that starts on net.
+        The names of flops inside other modules carry their instance paths."""
         flops = 0
         inverters = 0
         names = []
@@ -290,10 +295,11 @@ class Tracer:
             if len(stops) > 1:
                 where = ", ".join(stop[1] for stop in stops[:4])
                 raise NetlistError(f"{module.name}: chain forks after {flops} flops to {where}")
-            kind, stop, next_net, count, parity, inner = stops[0]
+            kind, stop, next_net, count, parity, inner, through = stops[0]
             flops += count
             inverters += parity
             segments.extend(inner)
+            names.extend(through)
             if kind == "port":
                 return stop, flops, inverters, names, segments
             if stop in visited:
@@ -309,21 +315,22 @@ class Tracer:
         if key not in self.memo:
             module = self.modules[master]
             try:
-                out_port, flops, inverters, _, segments = self.trace_from(module, port)
-                self.memo[key] = [(out_port, flops, inverters, segments)]
+                out_port, flops, inverters, names, segments = self.trace_from(module, port)
+                self.memo[key] = [(out_port, flops, inverters, segments, names)]
             except NetlistError:
                 self.memo[key] = []
         return self.memo[key]
 
 
-def scan_flops(modules, name):
-    total = 0
-    for master, _, _ in modules[name].instances:
+def scan_flops(modules, name, prefix=""):
+    """Path and instance name of every scan flop below module name."""
+    flops = []
+    for master, instance, _ in modules[name].instances:
         if master.startswith("SDF"):
-            total += 1
+            flops.append((prefix + instance, instance))
         elif master in modules:
-            total += scan_flops(modules, master)
-    return total
+            flops.extend(scan_flops(modules, master, f"{prefix}{instance}."))
+    return flops
 
 
 def trace(arguments):
@@ -340,13 +347,15 @@ def trace(arguments):
     faults = []
     rows = []
     on_chains = 0
+    chained = {}
     for scan_in in inputs:
         index = int(PORT_BIT.match(scan_in).group(2))
         try:
-            out_port, flops, inverters, _, segments = tracer.trace_from(top, scan_in)
+            out_port, flops, inverters, names, segments = tracer.trace_from(top, scan_in)
         except NetlistError as error:
             faults.append(f"chain {index}: {error}")
             continue
+        chained.update((name, index) for name in names)
         if out_port != f"scan_out[{index}]":
             faults.append(f"chain {index}: scan_in[{index}] reaches {out_port}")
         on_chains += flops
@@ -361,9 +370,19 @@ def trace(arguments):
         polarity = (flops + inverters) % 2
         rows.append((index, out_port, flops, inverters, polarity, through))
 
-    total = scan_flops(modules, arguments.top)
-    if not faults and on_chains != total:
-        faults.append(f"{on_chains} flops on chains, {total} scan flops in the netlist")
+    # Every scan flop but the spares must be on a chain, and no spare may be
+    flops = scan_flops(modules, arguments.top)
+    spares = sorted(path for path, instance in flops if SPARE_FLOP.match(instance))
+    total = len(flops) - len(spares)
+    for spare in spares:
+        if spare in chained:
+            faults.append(f"spare flop {spare} sits on chain {chained[spare]}")
+    if not faults:
+        off = sorted(path for path, instance in flops if not SPARE_FLOP.match(instance) and path not in chained)
+        if off:
+            faults.append(f"{len(off)} flops off every chain: {', '.join(off[:10])}{' and more' if len(off) > 10 else ''}")
+        elif on_chains != total:
+            faults.append(f"{on_chains} flops on chains, {total} scan flops in the netlist besides the spares")
 
     with open(arguments.out, "w") as stream:
         stream.write("chain\tscan_out\tflops\tinverters\tinverted\tthrough\n")
@@ -371,7 +390,11 @@ def trace(arguments):
             stream.write("\t".join(str(value) for value in row) + "\n")
     for row in rows:
         print(f"chain {row[0]:2d}  {row[2]:5d} flops  {row[3]} inverters  {'inverted' if row[4] else 'same polarity'}  {row[5]}")
-    print(f"{on_chains} flops on {len(rows)} chains, {total} scan flops in {arguments.top}")
+    left_out = [spare for spare in spares if spare not in chained]
+    print(f"{on_chains} flops on {len(rows)} chains, {len(flops)} scan flops in {arguments.top}, {len(spares)} of them spares")
+    print(f"spare flops left out of the chains by name: {len(left_out)}, because {SPARE_REASON}")
+    for start in range(0, len(left_out), 8):
+        print(f"  left out: {' '.join(left_out[start:start + 8])}")
     for fault in faults:
         print(f"FAULT {fault}")
     return 1 if faults else 0
