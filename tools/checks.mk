@@ -43,6 +43,8 @@ SIMULATE = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS
 # Each level's netlist is written from its placed database, after the chains were
 # stitched. The top's run takes the partition's own scan netlist for every copy. A routed
 # database given in its place, as the ECO top's, is written without its tap and fill cells.
+# Every scan flop must be on a chain but the spare flops (spare_<group>_flop), which the
+# trace names and leaves out.
 PORT_SCAN_DB ?= $(PLACED_PORT_DIR)/placed.odb
 TOP_SCAN_DB ?= $(PLACED_TOP_DIR)/placed.odb
 PORT_SCAN_NETLIST ?= $(OWN_DIR)/rlb_port/scan.v
@@ -83,9 +85,13 @@ scan-shift-port: $(CELL_MODELS) $(PORT_SCAN_NETLIST)
 scan-shift-top: $(CELL_MODELS) $(PORT_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 	@$(call scan_run,$(OWN_DIR)/rlb_top,rlb_top,24,$(TOP_SCAN_NETLIST) $(PORT_SCAN_NETLIST),-DSCAN_TOP,all pclk core,7,--partition-base 8)
 
-# The bad case ties one flop's scan enable low: its chain must fail
+# The bad cases: one flop's scan enable tied low, whose chain must fail; and a spare flop,
+# which is left out by name, beside a flop on no chain, which must fail by name
 scan-shift-bad: $(CELL_MODELS)
 	@! ( $(call scan_run,$(OWN_DIR)/bad-scan,rlb_port,4,tests/cases/scan_port_se_low.v,,all,) )
+	@! ( $(call scan_run,$(OWN_DIR)/bad-scan-off,rlb_port,4,tests/cases/scan_port_flop_off_chain.v,,all,) )
+	grep -q "^FAULT 1 flops off every chain: flop_7$$" $(OWN_DIR)/bad-scan-off/trace.log
+	grep -q "^  left out: spare_0_flop$$" $(OWN_DIR)/bad-scan-off/trace.log
 
 # KNOWN OUTPUTS AFTER RESET
 # Synthesized netlists from an unknown start. Every control output must be known within
