@@ -35,6 +35,7 @@ TOP_MIX = {
 }
 MIXES = {"rlb_port": PARTITION_MIX, "rlb_top": TOP_MIX}
 TIE_SLOT = "tie"
+TIE_NET = re.compile(r"^spare_(\d+)_tie$")
 SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+(?:_\d+)?)$")
 COPY_NUMBER = re.compile(r"_\d+$")
 
@@ -129,7 +130,7 @@ def read_def(path):
         for instance, pin in pins:
             if instance.startswith("spare_"):
                 spare_pins.setdefault((instance, pin), []).append(current)
-        if re.match(r"^spare_\d+_tie$", current):
+        if TIE_NET.match(current):
             tie_nets[current] = list(pins)
 
     with open(path) as stream:
