@@ -82,7 +82,7 @@ from a period; each sign-off configuration sets it for its modes.
 | `make signoff` | both levels from the checkout to GDS and views, the whole `signoff run` of `rlb_port`, `rlb_port_1125`, `rlb_top` and `rlb_top_1125`, and the own checks at both grades (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS=8` gives each run eight cores) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist and SPEF of both levels, the SDC per level, mode and grade, the partition's budget table and the crossing listing at both grades in `build/handoff/` |
 | `make handoff-readback`, `make handoff-bad` | the hand-off read back in a timing session per grade, mode and corner, and its bad cases, which must fail |
-| `make own-checks` | scan shift through every chain, known outputs after reset, flat timing across the hierarchy at SS and FF in both modes with every endpoint listed, every crossing register pair against its skew target and insertion and skew per clock and level, each at 889 ps and again at 941 ps, SLVT share and utilization, ring flops in their columns, each level's cells by class and stage, and the top bench with the boundary checker |
+| `make own-checks` | scan shift through every chain, known outputs after reset, flat timing across the hierarchy at SS and FF in both modes with every endpoint listed, every crossing register pair against its skew target and insertion and skew per clock and level, each at 889 ps and again at 941 ps, SLVT share and utilization, the spare groups of each level on its placed and final layouts (contents, ties, reach of every cell within 20 um, area and share) with the spare map, ring flops in their columns, each level's cells by class and stage, and the top bench with the boundary checker |
 | `make own-checks-bad` | each own check on its bad inputs in `tests/cases/`, each of which must fail |
 
 `build/` holds every result and is never committed. Stages rerun only when the
