@@ -372,7 +372,8 @@ def trace(arguments):
 
     # Every scan flop but the spares must be on a chain, and no spare may be
     flops = scan_flops(modules, arguments.top)
-    spares = sorted(path for path, instance in flops if SPARE_FLOP.match(instance))
+    spares = sorted((path for path, instance in flops if SPARE_FLOP.match(instance)),
+                    key=lambda path: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", path)])
     total = len(flops) - len(spares)
     for spare in spares:
         if spare in chained:
