@@ -330,3 +330,67 @@ $(FLOW_TOP)/rlb_top_%.lib: $(FLOW_TOP)/views.inputs
 	  SDC_FILE=constraints/rlb_top.func.sdc PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_$*.lib STAGE_ALLOW=LPN-0006)
 
 views-top: $(TOP_HANDOFF_VIEWS)
+
+# METAL-ONLY ROUTE
+# The revision's edited top, as a database or a DEF, and the nets that its edit changed,
+# one a line. The stage routes those nets alone and holds every other net's wiring as it
+# is. The router ends on its own checks of wiring and markers, and lets the density message
+# pass for the reason given at the partition.
+METAL_LAYOUT_DIR ?= build/metal/layout
+METAL_START_DEF ?= $(FLOW_TOP)/final.def
+METAL_EDITED ?= $(METAL_LAYOUT_DIR)/edited.odb
+METAL_CHANGED_NETS ?= $(METAL_LAYOUT_DIR)/changed_nets.txt
+METAL_PARTITION_LEF ?= $(FLOW_PORT)/rlb_port.lef
+
+.PHONY: metal-route metal-route-bad wiring-diff-bad
+
+$(METAL_LAYOUT_DIR)/metal_route.inputs: flow/top_metal_route.tcl flow/metal_route.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(METAL_EDITED) $(METAL_CHANGED_NETS) flow-stamps
+	$(content_stamp)
+
+$(METAL_LAYOUT_DIR)/metal_routed.odb: $(METAL_LAYOUT_DIR)/metal_route.inputs
+	$(call run_stage,flow/top_metal_route.tcl,RESULTS_DIR=$(METAL_LAYOUT_DIR) METAL_EDITED=$(METAL_EDITED) \
+	  METAL_CHANGED_NETS=$(METAL_CHANGED_NETS) PARTITION_LEF=$(METAL_PARTITION_LEF) STAGE_ALLOW=DRT-9890,routed route_violations)
+
+$(METAL_LAYOUT_DIR)/metal_routed.def: $(METAL_LAYOUT_DIR)/metal_routed.odb ;
+
+# The stage must fail on a list that leaves out one changed net, whose old wire then
+# reaches a pin that it lost: the bad list is the real one without its first net.
+METAL_BAD_DIR = $(METAL_LAYOUT_DIR)/bad
+
+metal-route-bad: $(METAL_EDITED) $(METAL_CHANGED_NETS)
+	mkdir -p $(METAL_BAD_DIR)
+	rm -f $(METAL_BAD_DIR)/metal_route_checks.rpt
+	tail -n +2 $(METAL_CHANGED_NETS) > $(METAL_BAD_DIR)/changed_nets.txt
+	! $(MAKE) --no-print-directory $(METAL_BAD_DIR)/metal_routed.odb METAL_LAYOUT_DIR=$(METAL_BAD_DIR) \
+	  METAL_EDITED=$(METAL_EDITED) METAL_CHANGED_NETS=$(METAL_BAD_DIR)/changed_nets.txt \
+	  METAL_PARTITION_LEF=$(METAL_PARTITION_LEF) > $(METAL_BAD_DIR)/make.log 2>&1
+	cat $(METAL_BAD_DIR)/metal_route_checks.rpt
+	grep -q "^the design holds [1-9][0-9]* markers" $(METAL_BAD_DIR)/metal_route_checks.rpt
+
+# WIRING CHECK
+# Against the start: only listed nets may have other wiring or pins, and no cell, fill
+# cell, supply net, port or header statement may differ.
+$(METAL_LAYOUT_DIR)/metal_wiring.tsv: scripts/def_wiring_diff.py $(METAL_START_DEF) $(METAL_LAYOUT_DIR)/metal_routed.def $(METAL_CHANGED_NETS)
+	$(PYTHON) scripts/def_wiring_diff.py --start $(METAL_START_DEF) --final $(METAL_LAYOUT_DIR)/metal_routed.def \
+	  --changed $(METAL_CHANGED_NETS) --report $@ > $(METAL_LAYOUT_DIR)/metal_wiring.log; \
+	  status=$$?; cat $(METAL_LAYOUT_DIR)/metal_wiring.log; exit $$status
+
+metal-route: $(METAL_LAYOUT_DIR)/metal_wiring.tsv
+	cat $(METAL_LAYOUT_DIR)/metal_route.rpt
+
+# The check passes on a small start and a route of its two listed nets, and must fail on
+# the same route with a neighbour's wire moved or a fill cell moved (exit status 1), and on
+# a DEF cut inside its nets (exit status 2), each with its own fault.
+WIRING_BAD_DIR := build/wiring-diff-bad
+WIRING_CASE = $(PYTHON) scripts/def_wiring_diff.py --start tests/cases/wiring_start.def --changed tests/cases/wiring_changed_nets.txt --final
+
+# wiring_bad: case, exit status, fault
+wiring_bad = $(WIRING_CASE) tests/cases/$(1).def > $(WIRING_BAD_DIR)/$(1).log; status=$$?; cat $(WIRING_BAD_DIR)/$(1).log; \
+  test $$status -eq $(2) && grep -q '^FAIL $(3)$$' $(WIRING_BAD_DIR)/$(1).log
+
+wiring-diff-bad:
+	mkdir -p $(WIRING_BAD_DIR)
+	$(WIRING_CASE) tests/cases/wiring_rerouted.def
+	$(call wiring_bad,wiring_neighbour_moved,1,nets with other wiring outside the changed list: 1: data_out)
+	$(call wiring_bad,wiring_fill_moved,1,cells moved: FILLER_0_2)
+	$(call wiring_bad,wiring_cut,2,unreadable DEF: .*: ends inside the NETS section)
