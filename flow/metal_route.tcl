@@ -2,9 +2,8 @@
 # Routes the named nets of a routed design and no other. Every other net with wiring is
 # held with its wire type set to FIXED during the route and gets its own type back after
 # it, so that its wiring and its DEF text stay exactly as they were. Without the hold the
-# router moves neighbours to make way. The route runs without timing, and the revision's
-# timing stage judges it. A listed net that the edit removed is reported as such. Returns
-# the faults, and writes the nets, markers and figures to the results folder.
+# router moves neighbours to make way. A listed net that the edit removed is reported as
+# such. Returns the faults, and writes the nets, markers and figures to the results folder.
 proc route_changed_nets {names results_dir bottom_layer top_layer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -32,8 +32,8 @@ write_def $results_dir/metal_routed.def
 write_verilog $results_dir/metal_routed.v
 
 # STAGE CHECKS
-# No constraints are read here, so the checks are the route's own and the supply
-# connections.
+# No constraints are read here, so the route ran without timing and the checks are the
+# route's own and the supply connections. The revision's timing stage judges the result.
 set faults [concat $faults [unconnected_supplies]]
 set stream [open $results_dir/metal_route_checks.rpt w]
 foreach fault $faults {
