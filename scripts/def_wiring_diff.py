@@ -275,7 +275,7 @@ def main():
     try:
         start = read_def(args.start)
         final = read_def(args.final)
-    except DefError as error:
+    except (DefError, UnicodeDecodeError) as error:
         print(f"FAIL unreadable DEF: {error}")
         return 2
     if start["design"] != final["design"]:
