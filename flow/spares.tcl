@@ -1,7 +1,9 @@
 # SPARE CELL GROUPS
 # Each group is a block of abutted cells in one row or more, every input on the group's tie
-# cell and every output open. The groups stand on a staggered grid whose rows are spare_pitch_y apart
-# and whose points are spare_pitch_x apart in a row, every other row shifted by half a pitch.
+# cell and every output open. The tie net is spare_<group>_low, since a netlist may not give
+# a net and the tie cell one name. The groups stand on a staggered grid whose rows are
+# spare_pitch_y apart and whose points are spare_pitch_x apart in a row, every other row
+# shifted by half a pitch.
 # A point goes to the nearest free run of sites in the rows, and is dropped where that lies
 # outside its own cell of the grid, inside a macro or partition.
 
@@ -281,7 +283,7 @@ proc place_spare_groups {mix height pitch_x pitch_y reach report_file} {
   set line_y [lsort -integer [dict keys $rows_by_line]]
   foreach place [lsort -integer -index 0 [lsort -integer -index 1 $places]] {
     lassign $place y_low left line
-    set tie_net [odb::dbNet_create $block "spare_${group_index}_tie"]
+    set tie_net [odb::dbNet_create $block "spare_${group_index}_low"]
     set cells {}
     for {set offset 0} {$offset < $height} {incr offset} {
       set y [lindex $line_y [expr {$line + $offset}]]

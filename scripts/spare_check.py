@@ -35,7 +35,7 @@ TOP_MIX = {
 }
 MIXES = {"rlb_port": PARTITION_MIX, "rlb_top": TOP_MIX}
 TIE_SLOT = "tie"
-TIE_NET = re.compile(r"^spare_(\d+)_tie$")
+TIE_NET = re.compile(r"^spare_(\d+)_low$")
 SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+(?:_\d+)?)$")
 COPY_NUMBER = re.compile(r"_\d+$")
 
@@ -280,7 +280,7 @@ def check_spares(level, components, spare_pins, tie_nets, sizes, directions):
             faults.append(f"group {group}: spread over {x1 - x0:.3f} x {y1 - y0:.3f} um, cells {width:.3f} um wide in all")
 
         # Tie and open outputs
-        tie_net = f"spare_{group}_tie"
+        tie_net = f"spare_{group}_low"
         expected_pins = set()
         for slot, (name, master, x, y, orientation, box) in sorted(cells.items(), key=lambda item: item[1][3:1:-1]):
             state = "free"

@@ -50,7 +50,7 @@ def group_lines(index, x, y, mix, moved=None):
         components.append(f"    - {name} {master} + FIXED ( {x} {y} ) N ;")
         (moved_pins if slot == moved else pins).extend(f"( {name} {pin} )" for pin in inputs)
         x += width
-    nets = [f"    - spare_{index}_tie {' '.join(pins)} + USE SIGNAL ;"]
+    nets = [f"    - spare_{index}_low {' '.join(pins)} + USE SIGNAL ;"]
     if moved_pins:
         nets.append(f"    - rebuffer7 {' '.join(moved_pins)} + USE SIGNAL ;")
     return components, nets
