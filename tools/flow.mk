@@ -336,7 +336,7 @@ views-top: $(TOP_HANDOFF_VIEWS)
 # one a line. The stage routes those nets alone and holds every other net's wiring as it
 # is. The router ends on its own checks of wiring and markers, and lets the density message
 # pass for the reason given at the partition.
-METAL_LAYOUT_DIR ?= build/metal/layout
+METAL_LAYOUT_DIR ?= build/metal/flow-rlb_top
 METAL_START_DEF ?= $(FLOW_TOP)/final.def
 METAL_EDITED ?= $(METAL_LAYOUT_DIR)/edited.odb
 METAL_CHANGED_NETS ?= $(METAL_LAYOUT_DIR)/changed_nets.txt
@@ -394,3 +394,82 @@ wiring-diff-bad:
 	$(call wiring_bad,wiring_neighbour_moved,1,nets with other wiring outside the changed list: 1: data_out)
 	$(call wiring_bad,wiring_fill_moved,1,cells moved: FILLER_0_2)
 	$(call wiring_bad,wiring_cut,2,unreadable DEF: .*: ends inside the NETS section)
+
+# METAL-ONLY REVISION OF THE TOP
+# Release 2.1's final top with the change of release 2.2 built from its spares. The changed
+# registers come from a comparison of the patched synthesis with the released one; the edit
+# stage rebuilds their logic from spares, the route stage above routes the nets it changed,
+# and the final stage extracts and times both modes at the three corners.
+METAL_TOP := $(METAL_LAYOUT_DIR)
+METAL_REFERENCE := $(METAL_SYNTH_DIR)/rlb_top/synth.v
+METAL_SCENES := func slow func typical func fast shift slow shift typical shift fast
+METAL_ENV := RESULTS_DIR=$(METAL_TOP) START_DB=$(FLOW_TOP)/final.odb REFERENCE_NETLIST=$(METAL_REFERENCE) \
+  CHANGED_REGISTERS=$(METAL_TOP)/changed_registers.txt SCENES="$(METAL_SCENES)" \
+  SDC_FILES="func constraints/rlb_top.func.sdc shift constraints/rlb_top.shift.sdc" \
+  PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef \
+  PARTITION_LIBS="slow $(FLOW_PORT)/rlb_port_slow.lib typical $(FLOW_PORT)/rlb_port_typical.lib fast $(FLOW_PORT)/rlb_port_fast.lib" \
+  PARTITION_CLOCKS=$(FLOW_PORT)/final_clocks.rpt STAGE_ALLOW="$(TOP_BACKEND_ALLOW)"
+
+.PHONY: metal-top gds-metal views-metal
+
+$(METAL_TOP)/changed_registers.txt: scripts/changed_registers.py $(TOP_SYNTH) $(METAL_REFERENCE)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/changed_registers.py $(TOP_SYNTH) $(METAL_REFERENCE) --out $@ $(addprefix --lib ,$(ASAP7_SS_LIBS)) \
+	  > $(@D)/changed_registers.log || { cat $(@D)/changed_registers.log; rm -f $@; exit 1; }
+	cat $(@D)/changed_registers.log
+
+$(METAL_TOP)/edited.inputs: flow/top_metal.tcl $(TOP_BACKEND_COMMON) $(FLOW_PORT)/rlb_port_typical.lib $(FLOW_TOP)/final.odb \
+  $(METAL_REFERENCE) $(METAL_TOP)/changed_registers.txt flow-stamps
+	$(content_stamp)
+
+$(METAL_TOP)/edited.odb: $(METAL_TOP)/edited.inputs
+	$(call run_stage,flow/top_metal.tcl,$(METAL_ENV),)
+
+$(METAL_TOP)/changed_nets.txt: $(METAL_TOP)/edited.odb ;
+
+$(METAL_TOP)/final.inputs: flow/top_metal_final.tcl flow/threshold_swaps.tcl $(TOP_BACKEND_COMMON) $(FLOW_PORT)/rlb_port_typical.lib \
+  $(METAL_TOP)/metal_routed.odb flow-stamps
+	$(content_stamp)
+
+$(METAL_TOP)/final.odb: $(METAL_TOP)/final.inputs
+	$(call run_stage,flow/top_metal_final.tcl,$(METAL_ENV),$(TOP_BACKEND_CHECKS) routed)
+
+$(METAL_TOP)/final.def: $(METAL_TOP)/final.odb ;
+
+$(METAL_TOP)/route.png: flow/picture.tcl $(METAL_TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS=$(FLOW_PORT)/rlb_port.lef PICTURE_DEF=$(METAL_TOP)/final.def PICTURE_NETS=1 \
+	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/route_picture.log 2>&1
+	test -s $@
+
+metal-top: $(METAL_TOP)/final.odb $(METAL_TOP)/metal_wiring.tsv $(METAL_TOP)/route.png
+	cat $(METAL_TOP)/metal_cells.rpt $(METAL_TOP)/metal_route.rpt $(METAL_TOP)/final_timing.rpt $(METAL_TOP)/metal_paths.rpt
+
+$(METAL_TOP)/gds.inputs: flow/merge_gds.py $(METAL_TOP)/final.def $(FLOW_PORT)/final.gds $(FLOW_PORT)/rlb_port.lef flow-stamps
+	$(content_stamp)
+
+$(METAL_TOP)/final.gds: $(METAL_TOP)/gds.inputs
+	$(PYTHON) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(ASAP7_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FLOW_PORT)/rlb_port.lef) \
+	  $(addprefix --gds ,$(ASAP7_GDS) $(FLOW_PORT)/final.gds) --allow-empty 'fakeregfile_.*' \
+	  --def $(METAL_TOP)/final.def --top rlb_top --out $@ > $(METAL_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(METAL_TOP)/gds.log; exit 1; }
+
+gds-metal: $(METAL_TOP)/final.gds
+
+METAL_HANDOFF_VIEWS := $(METAL_TOP)/rlb_top.lef $(foreach corner,$(PORT_VIEW_CORNERS),$(METAL_TOP)/rlb_top_$(corner).lib)
+
+$(METAL_TOP)/views.inputs: flow/top_lef.tcl flow/top_liberty.tcl flow/views.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(METAL_TOP)/final.odb \
+  constraints/grade.sdc constraints/rlb_top.func.sdc $(PORT_VIEWS) flow-stamps
+	$(content_stamp)
+
+$(METAL_TOP)/rlb_top.lef: $(METAL_TOP)/views.inputs
+	$(call run_stage,flow/top_lef.tcl,RESULTS_DIR=$(METAL_TOP) VIEW_DIR=$(METAL_TOP) PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef LIB_CORNER=SS)
+
+$(METAL_TOP)/rlb_top_slow.lib: LIB_CORNER_OF = SS
+$(METAL_TOP)/rlb_top_typical.lib: LIB_CORNER_OF = TT
+$(METAL_TOP)/rlb_top_fast.lib: LIB_CORNER_OF = FF
+$(METAL_TOP)/rlb_top_%.lib: $(METAL_TOP)/views.inputs
+	$(call run_stage,flow/top_liberty.tcl,RESULTS_DIR=$(METAL_TOP) VIEW_DIR=$(METAL_TOP) LIB_CORNER=$(LIB_CORNER_OF) SIGNOFF_ROLE=$* \
+	  SDC_FILE=constraints/rlb_top.func.sdc PARTITION_LEF=$(FLOW_PORT)/rlb_port.lef PARTITION_LIB=$(FLOW_PORT)/rlb_port_$*.lib STAGE_ALLOW=LPN-0006)
+
+views-metal: $(METAL_HANDOFF_VIEWS)
