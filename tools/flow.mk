@@ -54,7 +54,7 @@ $(FLOW_PORT)/floorplan.inputs: flow/port_floorplan.tcl flow/pins.tcl $(FLOW_COMM
 $(FLOW_PORT)/floorplan.odb: $(FLOW_PORT)/floorplan.inputs
 	$(call run_stage,flow/port_floorplan.tcl,RESULTS_DIR=$(FLOW_PORT) PLAN_FILE=$(FLOW_TOP)/plan.tcl NETLIST=$(PORT_SYNTH) SDC_FILE=constraints/rlb_port.func.sdc)
 
-$(FLOW_PORT)/placed.inputs: flow/port_place.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/floorplan.odb constraints/grade.sdc constraints/rlb_port.func.sdc flow-stamps
+$(FLOW_PORT)/placed.inputs: flow/port_place.tcl flow/spares.tcl $(FLOW_COMMON) $(PORT_SETTINGS) $(FLOW_PORT)/floorplan.odb constraints/grade.sdc constraints/rlb_port.func.sdc flow-stamps
 	$(content_stamp)
 
 $(FLOW_PORT)/placed.odb: $(FLOW_PORT)/placed.inputs
@@ -101,7 +101,7 @@ $(FLOW_TOP)/floorplan.inputs: flow/top_floorplan.tcl flow/pins.tcl $(FLOW_COMMON
 $(FLOW_TOP)/floorplan.odb: $(FLOW_TOP)/floorplan.inputs
 	$(call run_stage,flow/top_floorplan.tcl,$(TOP_ENV) NETLIST=$(TOP_SYNTH))
 
-$(FLOW_TOP)/placed.inputs: flow/top_place.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/floorplan.odb constraints/grade.sdc constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
+$(FLOW_TOP)/placed.inputs: flow/top_place.tcl flow/spares.tcl $(FLOW_COMMON) $(TOP_SETTINGS) $(FLOW_TOP)/floorplan.odb constraints/grade.sdc constraints/rlb_top.func.sdc $(TOP_VIEWS) flow-stamps
 	$(content_stamp)
 
 $(FLOW_TOP)/placed.odb: $(FLOW_TOP)/placed.inputs
