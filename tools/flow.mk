@@ -441,8 +441,13 @@ $(METAL_TOP)/route.png: flow/picture.tcl $(METAL_TOP)/final.odb
 	  PICTURE_WIDTH=1200 PICTURE_FILE=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/route_picture.log 2>&1
 	test -s $@
 
-metal-top: $(METAL_TOP)/final.odb $(METAL_TOP)/metal_wiring.tsv $(METAL_TOP)/route.png
-	cat $(METAL_TOP)/metal_cells.rpt $(METAL_TOP)/metal_route.rpt $(METAL_TOP)/final_timing.rpt $(METAL_TOP)/metal_paths.rpt
+# The same extraction timed at the specification's 1.0625 GHz as well
+$(METAL_TOP)/final_timing_1062.rpt: flow/top_metal_timing.tcl $(METAL_TOP)/final.odb
+	$(call run_stage,flow/top_metal_timing.tcl,$(METAL_ENV) RLB_GRADE=1062,$(TOP_BACKEND_CHECKS))
+
+metal-top: $(METAL_TOP)/final.odb $(METAL_TOP)/final_timing_1062.rpt $(METAL_TOP)/metal_wiring.tsv $(METAL_TOP)/route.png
+	cat $(METAL_TOP)/metal_cells.rpt $(METAL_TOP)/metal_route.rpt $(METAL_TOP)/final_timing.rpt $(METAL_TOP)/final_timing_1062.rpt \
+	  $(METAL_TOP)/metal_paths.rpt
 
 $(METAL_TOP)/gds.inputs: flow/merge_gds.py $(METAL_TOP)/final.def $(FLOW_PORT)/final.gds $(FLOW_PORT)/rlb_port.lef flow-stamps
 	$(content_stamp)
