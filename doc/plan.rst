@@ -6,7 +6,9 @@ the flits that arrive back in order for each source peer. Sixteen copies
 serve one accelerator, one for each scale-up link group. The block is built
 in ASAP7 for 1.0625 GHz at the slow corner. From release 2.0 the same
 layout also serves a 1.125 GHz grade, at which each lane carries 72 Gb/s
-(section Release 2.0: the 1.125 GHz grade). A 384-bit segment of the die's
+(section Release 2.0: the 1.125 GHz grade). Release 2.1 places spare cells
+in both levels, and release 2.2 is a metal-only revision of the top built
+from them (section Releases 2.1 and 2.2). A 384-bit segment of the die's
 NoC ring also passes through the block from west to east.
 
 The ports, flit format, registers and receive rules are specified in
@@ -968,6 +970,17 @@ Sizes and margins
    * - Receive skid depth
      - 8 beats
      - ``rx_ready`` round trip, below
+   * - Spare grid, ``rlb_port``
+     - 33.0 x 19.75 um, staggered, seven groups in rows of 2, 3 and 2
+     - Grid and reach
+   * - Spare grid, ``rlb_top``
+     - 24 x 12 um, staggered, and a group wherever macros leave a row site
+       beyond 20 um
+     - Grid and reach
+   * - Spare area
+     - At most 7 um2 in a partition, 0.5 to 2% of the top's standard-cell
+       area
+     - Spare area
 
 The receive skid is sized from the ``rx_ready`` round trip. ``rx_ready``
 leaves a top register and is registered again at the partition pin, so a
@@ -1244,3 +1257,361 @@ Hand-off
 The hand-off gives the constraints per level, mode and grade, the
 partition's budgets, a Liberty view per corner and the crossing listing at
 both grades. The integration notes say which figures hold at which grade.
+
+
+Releases 2.1 and 2.2: spare cells and a metal-only revision
+-----------------------------------------------------------
+
+Release 2.0 is signed off at both grades, but its layouts hold no spare
+cells, so any change after tape-out would need every mask again. Release
+2.1 is the tape-out base. It is release 2.0's RTL and flow with groups of
+spare cells in both levels, closed again at 889 ps and signed off in all
+four configurations. Release 2.2 is a metal-only revision of the 2.1 top. It
+makes a small functional change from spares and wiring alone, with no cell
+added, moved, removed or resized and the fill kept. The RTL stays locked as
+released in 2.0, and so do the testbench and the reference model. This
+section carries the fixes of the review of both releases (Design review,
+rows 28 to 33).
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is a block of abutted cells. Every input of the group, and
+the output of its tie cell, is on the group's own net ``spare_<group>_low``,
+and every other output is open. The cells are named
+``spare_<group>_<function>``, so a revision can find them by query and
+every check can tell them from the logic.
+
+Each group holds the functions that a small change needs. We took them from
+the two levels' synthesized netlists, in which inverters, two-input NAND and
+NOR, AOI21 and OAI21 carry most of the random logic, and from what the
+changes of releases 1.1 and 2.2 needed. Release 1.1 added registers (eight)
+and small gates of those kinds, and release 2.2 needs a few such gates and
+a 16-bit all-ones decode. A strong buffer serves a long changed net.
+Every size is one that synthesis and the flow allow, so no ``xp`` size is
+used. The four-input NAND and NOR exist in the kit only at ``xp`` sizes, so
+a wide decode uses AND4x1 or OR4x1. The logic cells are RVT, as synthesis
+maps the logic, and the top's flop is LVT, as synthesis maps every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``rlb_port``
+     - ``rlb_top``
+   * - Cells
+     - INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND4x1, TIELOx1, all RVT
+     - INVx1 twice, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, AND4x1,
+       OR4x1, BUFx4f, TIELOx1, all RVT, and SDFHx1 in LVT
+   * - Rows
+     - 1
+     - 2
+   * - Size
+     - 2.214 x 0.27 um, 0.598 um2
+     - 2.754 x 0.54 um, 1.400 um2
+
+The partition's group is the reduced mix, with no flop, no XOR, no OR4 and
+no buffer, because its area is sized from the partition's headroom (Spare
+area, below). The top's group takes two rows so that it fits the channels
+between the partitions and the south strip.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Every standard cell of a level must lie within 20 um (Manhattan) of a
+group, so that a change finds its gates near the logic it changes. The
+groups stand on a staggered grid. Its points lie ``px`` apart in a row,
+its rows lie ``py`` apart, and every other row is shifted by ``px / 2``.
+Between two rows the farthest point from the grid lies on the line where
+the distances to the two rows' nearest points are equal, at
+``(px / 2 + py) / 2``, which is never more than ``max(px / 2, py)``. The
+groups' own width only shortens this.
+
+- In ``rlb_port`` the core is 65.0 x 47.5 um. With ``px`` = 33.0 um and
+  ``py`` = 19.75 um the grid has three rows, at the core's centre and
+  19.75 um above and below it. The outer rows hold two groups each, 16.5 um
+  either side of the centre line, and the middle row three, at the centre
+  and at the west and east edges, so seven groups in all. In the open the
+  grid reaches every point within 18.1 um. The farthest row site lies on
+  the north edge midway between the two north groups, 18.9 um from the
+  nearer one (spares-route-1).
+- At the top ``px`` = 24 um and ``py`` = 12 um give 12 um in the open. The
+  rest of the 20 um is for the banks and the partitions, which take the
+  grid points that fall on them, and for the rows beside a bank, which
+  must reach a group above, below or across it. Where a row site is still
+  beyond 20 um, the stage adds a group at the nearest free place to it,
+  until no such site is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rlb_port``
+     - ``rlb_top``
+   * - Grid points taken by macros and partitions (spares-route-1)
+     - 0
+     - 30
+   * - Groups added within reach (spares-route-1)
+     - 0
+     - 1
+   * - Groups, spare cells (spares-route-1)
+     - 7, 49
+     - 134, 1,608
+   * - Farthest row site from a group, placement stage (spares-route-1)
+     - 18.9 um
+     - 17.0 um
+   * - Farthest standard cell from a group, placed and final layouts
+       (own-checks-26)
+     - 19.0 and 19.1 um
+     - 16.0 and 16.3 um
+
+Where the groups go
+~~~~~~~~~~~~~~~~~~~
+
+The groups cover each level's standard-cell area. In the partition that is
+the whole core. At the top it is the band above the partitions, the
+channels between them and the south strip. A top group is 2.754 um wide and
+two rows tall, so it fits the channels (6.264 um, section Outline) and the
+eight rows of the strip. In spares-route-1 the top has 109 groups in the
+band, 12 in the channels and 13 in the strip.
+
+The spare stage runs in each level's placement stage, after the first
+global placement and the scan stitching and before the incremental
+placement. A grid point goes to the nearest free run of sites and is
+dropped where that run lies outside the point's own cell of the grid or
+inside a macro or a partition. The stage then measures the reach along
+the middle of every row at 1 um steps, and the placement stage fails on a
+site beyond 20 um.
+
+Ties, placement and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every group has one tie cell, and every input of the group is on that
+  tie's net. Outputs are open.
+- The cells are placed FIRM, so the incremental placement, the legalizer
+  and every later stage work around them.
+- Every combinational spare, the tie included, is dont_touch, so no repair
+  sizes, buffers or removes it.
+- The top's flop is not dont_touch, because the tree builder stops on an
+  untouchable register. Its clock pin is on the tie net, so it is no sink of
+  any tree, and its output is open, so no timing path and no repair reaches
+  it. The stage check for unconstrained endpoints leaves out the spare
+  flops for the same reason.
+- The spare stage runs after the chains are stitched, so no chain takes a
+  spare flop. Our scan shift check names every flop on each chain and lists
+  the spare flops (``spare_<group>_flop``) apart, with the reason, and fails
+  on a spare flop found on a chain.
+- The cells by class count the spares in a class of their own, whatever
+  their master.
+
+Our spare check holds each level's placed and final layouts to this plan:
+each group's cells and masters, its ties and open outputs, the reach of
+every standard cell, the partition's spare area and the top's share. It
+writes the spare map that the hand-off carries.
+
+Spare area
+~~~~~~~~~~
+
+The partition has little room. Its placed layout of release 2.0 held
+1,767.2 um2 of cells and 15.5 um2 of taps in 3,089.6 um2 of rows, 57.7%
+against the 58% target (cells-by-class, own-checks-25), which leaves
+9.3 um2. Placement repair alone moved its placed cell area by 4.6 um2
+between releases 1.1 and 2.0 (1,762.6 to 1,767.2 um2, cells-by-class), so
+the spares take at most about 7 um2. A group of the first mix at allowed
+sizes took 1.36 um2, and the seven groups that the reach needs would have
+taken 9.5 um2, 58.01%. Seven groups of the reduced mix take 4.18 um2.
+
+The top placed at 50.8% in release 2.0 (own-checks-25), about 330 um2 below
+its 52% target, so its spares take 0.5 to 2% of its standard-cell area
+(spares included, taps, fill and banks aside). The placed utilization,
+spares included, stays at or under 58% and 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rlb_port``
+     - ``rlb_top``
+   * - Spare area
+     - 4.18 um2, limit 7 um2
+     - 187.56 um2
+   * - Share of the standard-cell area, placed and final
+     - 0.24% and 0.21%
+     - 1.98% and 1.81%, limits 0.5% and 2%
+   * - Placed utilization, spares included
+     - 57.8% against 58%
+     - 51.5% against 52%
+   * - Run
+     - own-checks-26
+     - own-checks-26
+
+The top's share sits near its upper limit because its pitch is set by the
+reach around the banks, not by the area. The spare check fails a partition
+over 7 um2 and a top outside 0.5 to 2%.
+
+Closure of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's closure figures are the reference: the same flow, the same
+grade and no RTL change, with only the spare stage added. Both levels are
+placed, routed and closed at 889 ps as in release 2.0 (spares-route-1), and
+each final layout is signed off in both of its configurations
+(port-signoff-16 and 17, top-signoff-10 and 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's own timing of the final layout at 889 ps, setup at SS and
+       hold at FF in both modes
+     - Release 2.0 (grade-route-4, grade-route-6)
+     - Release 2.1 (spares-route-1)
+   * - ``rlb_port``
+     - +10.4 ps, +6.9 ps
+     - +11.5 ps, +9.2 ps
+   * - ``rlb_top``
+     - +44.0 ps, +3.3 ps
+     - +37.5 ps, +6.9 ps
+
+Metal-only revision (2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change has three items. Ashikaga-RLB interfaces, section Registers,
+gives the register view.
+
+- ID reads 0x524C4202. Its low byte is the layout revision and steps with
+  every metal revision.
+- GAP_TIMEOUT loads 0x0200 at power-up instead of 0x0400, so retransmit
+  requests start after 512 ``clk_half`` cycles before software has written
+  the register.
+- RTX_REQUESTS stops at 0xFFFF instead of wrapping and stays there until a
+  core-family reset clears it. The other counters keep wrapping.
+
+The RTL change (the two constants in ``rlb_pkg`` and the counter in
+``event_counters``) and the bench change are patches in ``eco/`` that make
+applies to a copy, so ``rtl/`` and ``tb/`` stay as released. The package is
+also the partition's first file, so the partition's unchanged 2.1 layout is
+signed off again on the patched sources at both grades, and the revised
+top's levels check names those runs. The patched RTL's synthesis is the
+reference netlist for equivalence, and the final netlist is also proved
+against the patched RTL.
+
+The bench already has twelve runs, its most, so the saturation check goes
+into the probe run. With GAP_TIMEOUT at 1 and a gap held by each of eight
+sources, it takes RTX_REQUESTS to 4,096 and reads it back exactly, then a
+core reset clears it. All ones needs 65,535 requests at one per
+``clk_half`` cycle at most, about 131,000 ``clk_core`` cycles, against a
+longest run of 150,000 cycles and a budget of 40 s for all runs together on
+the netlists, so the run stops at 4,096. A formal property on the patched
+counters, among our own checks, proves from any start state, by induction,
+that RTX_REQUESTS steps by each request until all ones, stays there and is
+cleared by a core-family reset, and that every other counter wraps. The
+bench therefore never reads 0xFFFF, and the stop there rests on the proof.
+The run record gives what the request storm adds to the probe run on the
+netlists.
+
+Finding the changed logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the edit, a comparison of the patched synthesis with the base
+synthesis of 2.1 finds the changed registers. Every register output, port and macro output is a free input of both
+netlists, driven by the same random patterns in blocks of different
+densities of ones, so that a wide decode such as an all-ones count is
+reached. Each register's next state is evaluated through the cells' Liberty
+functions, and a register whose next state differs in any pattern is
+listed. The list must be exactly the 20 registers of the three items:
+read-data bits 0 and 1 of the APB side, GAP_TIMEOUT bits 9 and 10 in
+``config_core``, and the 16 bits of RTX_REQUESTS. Equal results over the
+patterns prove nothing, so the edit stage also checks that both netlists
+hold the same registers and that the list is exactly the registers it
+rebuilds, and stops otherwise. Equivalence is left to sign-off.
+
+Building the change from spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new gate takes the nearest free spare of its function, found by query
+and measured from the pins of the nets it joins. The stage clears
+dont_touch on exactly the spares that it takes, moves their inputs off the
+tie net, and puts an input that the change leaves unused back on its
+group's tie net. The old logic stays in place with its outputs unloaded.
+
+- ID. Each read-data bit loads the response bit while the response load
+  (active low) is asserted, or the ID bit while the ID load (active low)
+  is. Bit 0 is rebuilt as a NOR2 and bit 1 as an OAI21 on the inputs of the
+  old gates: the response bit's inverted output and the two loads. Bit 0
+  keeps its response term only, and bit 1 gains the ID term.
+- GAP_TIMEOUT. Bits 9 and 10 take their power-up value through
+  ``defaults``, the side input of the load term. The new bit 9 is the old
+  next state ORed with ``defaults`` (a NOR2 and an inverter), so it loads
+  1, and the new bit 10 is the old next state with ``defaults`` masked off
+  (an inverter and a NOR2), so it loads 0. Every write and every other rule
+  of the configuration in force is unchanged.
+- RTX_REQUESTS. Four OR4 take the inverted outputs of the 16 counter bits,
+  four each, and a fifth OR4 combines them, so its output is 1 while any
+  bit is 0. A spare inverter turns it into an all-ones flag. The counter
+  adds the request register's output, which until now an inverter drove
+  from the register's inverted output. A NOR2 of that inverted output and
+  the all-ones flag drives the increment net in the old inverter's place,
+  so a request is counted only while the count is below all ones.
+
+A hold or slew problem on a changed net is fixed with spares (a buffer or a
+pair of inverters) or by rerouting, never by a new cell. The stage writes
+the spares taken with their places and distances, and the list of nets whose
+pins it changed: the read-data registers' inputs, the two GAP_TIMEOUT bits'
+next-state nets, the 16 counter bits' outputs, the increment net, the new
+nets between spares and the tie nets of the groups taken, about 40 in all.
+The record of the stage's first full run (metal-1) gives the spares taken,
+the nets touched and the nets rerouted.
+
+Route and layers
+~~~~~~~~~~~~~~~~
+
+The route stage routes the changed nets alone. Their old wires are taken
+out, and every other net keeps its wiring, held as FIXED during the route
+and given its own wire type back afterwards. The router would otherwise
+move neighbours to make way, as in the 1.1 ECO, which rerouted 30 nets
+beyond the 184 that it touched (top-eco-1). The stage fails on a router marker, on a marker in the
+whole design after the route and on a changed net without a wire. A wiring
+check then compares the routed DEF with the start DEF and fails on any
+added, removed, moved or resized cell (fill included), on a net outside the
+list whose wiring or pins changed, and on a changed net that kept its old
+wiring.
+
+The new wires may use any signal layer of the top, so the layers named as
+changing are every layer that a signal wire of the top can touch and the
+vias between them: M1 to M7 and V1 to V6. The base layers, V7, M8, V8, M9
+and every supply shape stay as they are.
+
+Sign-off of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage extracts the routed result and times both modes at SS, TT
+and FF at both grades, with the paths into the rebuilt registers reported
+apart, and fails on any miss. GDS and views are written from its database. Four configurations judge the revision, each with its
+level's locked limits at its grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Layout and sources
+     - Grade
+   * - ``rlb_port_metal``
+     - 2.1 partition, patched sources
+     - 1.0625 GHz
+   * - ``rlb_port_metal_1125``
+     - 2.1 partition, patched sources
+     - 1.125 GHz
+   * - ``rlb_top_metal``
+     - revised top, patched sources
+     - 1.0625 GHz
+   * - ``rlb_top_metal_1125``
+     - revised top, patched sources
+     - 1.125 GHz
+
+The top's configurations have a ``[frozen]`` table. It starts from the 2.1
+final top and keeps the base layers, the pins and their order, the outline,
+the ports and the clock tree, and it names the changing layers above with
+their reason. Their goals on the frozen figures are cells added, removed,
+moved and resized all 0, and nets rerouted at most 60, against about 40
+touched. The runs are port-metal-signoff-1 and 2 and top-metal-signoff-1
+and 2, after the stage's first full run (metal-1).
