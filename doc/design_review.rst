@@ -8,8 +8,9 @@ R6, and the protocol models later found the faults P1 to P4 in the receive
 rules. A review of the signed-off layouts and their run records gave the
 cases L1 to L4 of the closure round, and the testbench's known weaknesses
 are the rows under Testbench. The receive mask of release 1.1 had a review
-of its own, rows 17 to 22, and the 1.125 GHz grade of release 2.0 rows 23
-to 27. No requirement was eased. The last column
+of its own, rows 17 to 22, the 1.125 GHz grade of release 2.0 rows 23
+to 27, and the spare cells and metal-only revision of releases 2.1 and 2.2
+rows 28 to 33. No requirement was eased. The last column
 names the testbench run or flow run that covers each row, and says so where
 it is not built or not run yet. The full-RTL runs named there are the
 testbench runs on the complete RTL in the simulator in four states
@@ -737,3 +738,123 @@ bound RTL changes hold by there being none.
        asked for more hold padding than func had room for. The tree stage
        now balances them in shift too (grade-route-5 on).
 
+
+Releases 2.1 and 2.2
+--------------------
+
+The first form of the plan for the spare cells of release 2.1 and the
+metal-only revision of release 2.2 was read against the requirements by a
+reader who had only those and the plan, with the released project's
+documents, the three RTL files that the change touches and its run records
+as background. The plan's section on releases 2.1 and 2.2 carries each fix.
+The reader also checked, as estimates, that the three items fit in about 15
+spares with no flop, their timing at 889 ps and hold at FF, the reset and
+APB rules of the items, the top's utilization with spares and the fit of a
+group in the south strip and the channels, and found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 28
+     - The partition placed 1,767.2 um2 of cells and 15.5 um2 of taps in
+       3,089.6 um2 of rows, 57.70% against its 58% target, so 9.3 um2 was
+       free. A group of the first mix at allowed sizes takes 1.36 um2, and
+       reaching the whole 65.0 x 47.5 um core within 20 um takes seven
+       groups, 9.5 um2 and 58.01%, which fails the utilization check. The
+       first form's share of 0.5 to 2% of cell area gives 57.99 to 59.0%,
+       and placement repair alone moved the partition's area by 4.6 um2
+       between releases 1.1 and 2.0.
+     - Serious
+     - The partition's spares are sized from its headroom, at most about
+       7 um2, as seven groups of a reduced mix with no flop and no XOR. The
+       share of 0.5 to 2% holds at the top only, which had about 330 um2
+       below 52%. The placed utilization, spares included, stays at or
+       under 58% and 52%.
+     - Our utilization check on the placed layouts with spares reads the
+       partition at 57.8% with 4.18 um2 of spares and the top at 51.5% with
+       187.56 um2 (own-checks-26). Our spare check on the placed and final
+       layouts reads the top's spares at 1.98% and 1.81% of its
+       standard-cell area and every standard cell within 19.1 um of a group
+       in the partition and 16.3 um at the top (own-checks-26). A partition
+       with twelve groups (7.17 um2) and a top at 0.47% fail the spare
+       check, and a spare group that takes a placed partition from 51.6%
+       to 62.2% fails the utilization check.
+   * - 29
+     - Combinational spares are dont_touch in the database, and the placer
+       and router refuse to connect or disconnect a pin of a dont_touch
+       instance, so the metal-only stage stops at its first reconnection.
+     - Minor
+     - The stage clears dont_touch on exactly the spares that it takes. The
+       frozen base layers then show that no other cell changed.
+     - The edit stage lists every spare that it takes (metal-1). The wiring
+       check after the route fails on any cell added, removed, moved or
+       resized, fill included, and its bad case with a moved fill cell
+       fails. The frozen check of top-metal-signoff-1 and 2.
+   * - 30
+     - The first mix named a four-input NAND or NOR, which the kit has only
+       at ``xp`` sizes, and synthesis and the flow bar every ``xp`` size.
+       The 16-bit all-ones decode of the RTX_REQUESTS change needs
+       four-input gates.
+     - Minor
+     - The groups hold AND4x1, and at the top OR4x1, which exist at x1.
+     - The spare check holds every group to its masters on the placed and
+       final layouts of both levels (own-checks-26), and its bad case of a
+       group without its AND4 fails. The revision's edit builds the decode
+       from OR4x1 spares and lists them (metal-1).
+   * - 31
+     - ID_VALUE and GAP_TIMEOUT_DEFAULT are constants of ``rlb_pkg``, which
+       is also the partition's first file. The patch changes the
+       partition's sources, so the top's levels check fails against the
+       partition's 2.1 run.
+     - Minor
+     - The patch changes the package where the constants live, and the
+       partition's unchanged 2.1 layout is signed off again on the patched
+       sources at both grades (``rlb_port_metal`` and
+       ``rlb_port_metal_1125``). The revised top's levels check names those
+       runs.
+     - The partition's two runs on the patched sources (port-metal-signoff-1
+       and 2) and the levels check of both revised top configurations
+       (top-metal-signoff-1 and 2).
+   * - 32
+     - The first form set the goal for rerouted nets to the plan's estimate
+       without a number, so the configuration could not be written before
+       the run. The router also reroutes nets beyond those changed (30
+       beyond 184 in the 1.1 ECO), so the changing layers would be the
+       router's choice.
+     - Minor
+     - About 40 nets are touched, and the goal is at most 60 rerouted. The
+       changing layers (M1 to M7 and V1 to V6) are named before the run,
+       and the route holds every other net's wiring as it is.
+     - The route stage holds every other net's wiring as FIXED and fails on
+       a router marker. The wiring check fails on a net outside the list
+       whose wiring or pins changed, and its bad cases (a moved neighbour,
+       a moved fill cell, a DEF cut inside its nets) each fail with their
+       own fault. The nets rerouted in metal-1, and the goals and frozen
+       check of top-metal-signoff-1 and 2.
+   * - 33
+     - The bench already has twelve runs, its maximum, so a new run for the
+       saturation fails the design check. Reaching 0xFFFF takes 65,535
+       requests at one per ``clk_half`` cycle at most, about 131,000
+       ``clk_core`` cycles, against a longest run of 150,000 and a budget
+       of 40 s for all runs together on the netlists.
+     - Minor
+     - The check goes into an existing run, whose added cost on the
+       netlists is measured. Where it does not fit, a formal property on
+       the patched counters proves the saturation and the clear among our
+       own checks, the run checks what it reaches, and the gap is listed.
+     - The probe run's request storm takes RTX_REQUESTS to 4,096 at one
+       request per ``clk_half`` cycle, reads it back exactly and checks
+       the clear by a core reset. ``make saturation-proof`` proves from any
+       start state, by induction, that RTX_REQUESTS steps until all ones,
+       stays there and is cleared by a core-family reset, and that every
+       other counter wraps. ``make saturation-proof-bad`` runs the released
+       counter, one that keeps all ones through a core reset and one whose
+       TX_FLITS saturates too, and each must fail on its own assertion. The
+       bench never reaches 0xFFFF. The run record gives the storm's cost on
+       the netlists.
