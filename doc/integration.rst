@@ -416,6 +416,10 @@ the level's final layout and serves both grades.
      - Every crossing register pair with its clock arrival difference, at
        SS and FF, from flat timing of both levels, for each grade
      -
+   * - Spare map, from release 2.1
+     - Every spare cell of the level, one line a cell, in
+       ``build/handoff/<level>/<level>_spares.tsv``
+     - At the top, the partitions' spares, which the partition's map gives
 
 In ``shift`` the SDC holds ``scan_en`` at 1, which opens every clock gate
 at its SE pin, and it says nothing more about the gates. The kit's gate
@@ -439,10 +443,135 @@ database. The whole sign-off of each level judges that one layout at both
 grades (``rlb_port`` and ``rlb_port_1125``, ``rlb_top`` and
 ``rlb_top_1125``), and the run records name the layouts and runs.
 
+Release 2.1 hands over both levels' views at both grades, as release 2.0
+did, from the layouts of spares-route-1, which port-signoff-16 and 17 and
+top-signoff-10 and 11 judge. Each level now holds groups of spare cells for
+later metal revisions (Ashikaga-RLB plan, section Releases 2.1 and 2.2),
+and the hand-off adds each level's spare map. ``make handoff`` puts it in
+``build/handoff/<level>/<level>_spares.tsv``, as our spare check writes it
+from the level's final DEF. Its columns are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``group``
+     - Group number
+   * - ``cell``
+     - Instance name, ``spare_<group>_<function>``, with a copy number
+       where a group holds two cells of one function
+   * - ``function``
+     - ``inv``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``,
+       ``and4``, ``or4``, ``buf``, ``flop`` or ``tie``
+   * - ``master``
+     - Kit cell
+   * - ``x_um``, ``y_um``
+     - Lower left corner in the level's own coordinates
+   * - ``orientation``
+     - Row orientation
+   * - ``state``
+     - ``free`` while every input is on the group's tie net
+       (``spare_<group>_low``) and every output is open, ``connected``
+       once a revision has taken the cell
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups (spares-route-1)
+     - Cells of a group
+   * - ``rlb_port``
+     - 7, 49 cells, 4.18 um2
+     - INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND4x1, TIELOx1, all RVT
+   * - ``rlb_top``
+     - 134, 1,608 cells, 187.56 um2
+     - INVx1 twice, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, AND4x1,
+       OR4x1, BUFx4f, TIELOx1, all RVT, and SDFHx1 in LVT
+
+Every standard cell lies within 20 um of a group at each level. The spares
+are fixed, and the combinational ones are dont_touch, so a chip flow that
+reads the netlist must keep them and their tie nets. The top's spare flops
+(``spare_<group>_flop``) have every input on the tie net, their clock pin
+included, and sit on no scan chain, so a chip flow that lists unclocked
+registers finds them. The spares add no port, arc or constraint to any
+view.
+
 Release 1.1 handed over the partition of port-route-13 and the top of
 top-eco-1, the receive mask ECO on the released top of top-route-18, which
 port-signoff-8 and top-eco-signoff-2 judged (runs/release-1.1.rst). Release
 1.0 handed over the top of top-route-18 (runs/release-1.0.rst).
+
+
+Metal-only revision of the top (release 2.2)
+--------------------------------------------
+
+Release 2.2 changes three register behaviours of the top by metal alone,
+with its logic built from the top's spare cells of release 2.1. No cell is
+added, moved, removed or resized, and the fill stays. The partitions keep
+their 2.1 layout. The two changed constants sit in the package that is
+also the partition's first file, though no partition module reads them, so
+the partition's 2.1 layout is signed off again on the patched sources at
+both grades (port-metal-signoff-1 and 2). The revised top is judged by
+top-metal-signoff-1 and 2.
+
+The revised top hands over these views. Each comes from its final layout and
+serves both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 2.2
+   * - GDS
+     - The revised top, with the four partitions merged from their 2.1 GDS
+   * - Netlist and SPEF
+     - The revised top's routed netlist and its extraction
+   * - LEF abstract, Liberty per corner
+     - Written again from the revised layout. The die, the pins, their
+       order and the obstructions are those of 2.1
+   * - SDC per mode and grade, the partition's budgets
+     - Unchanged from 2.1
+   * - Partition views
+     - Those of 2.1: GDS, LEF, Liberty per corner, netlist and SPEF
+   * - Spare maps
+     - Both levels' maps of 2.1, and the list of the top's spares that the
+       revision took, with the function each now serves and its place
+
+The masks that may change are those of every layer that a signal wire of
+the top can touch and the vias between them, M1 to M7 and V1 to V6, since
+the changed nets' old wires are taken out and the new ones may use any
+signal layer. The base layers, V7, M8, V8, M9 and every supply shape are
+those of 2.1, and the frozen check of the revision's sign-off holds the
+base layers to 2.1's.
+
+Software sees the changes below. Ashikaga-RLB interfaces, section
+Registers, gives the register detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 2.1
+     - Release 2.2
+   * - ID
+     - 0x524C4201
+     - 0x524C4202
+   * - GAP_TIMEOUT at power-up
+     - 0x0400, 1,024 ``clk_half`` cycles
+     - 0x0200, 512 ``clk_half`` cycles
+   * - RTX_REQUESTS
+     - Wraps at 16 bits
+     - Stops at 0xFFFF and stays there until a core-family reset clears it
+
+ID's low byte is the layout revision, so software tells the two revisions
+apart by it. With the default timeout, retransmit requests start 512
+``clk_half`` cycles after a gap opens (963.6 ns at 1.0625 GHz, 910.3 ns at
+1.125 GHz), before software has written GAP_TIMEOUT. A write, and either
+reset alone, behaves as before. RTX_REQUESTS at 0xFFFF reads as 65,535
+requests or more since the last core-family reset. A ``presetn`` reset
+alone does not clear it. The other counters keep wrapping.
 
 
 Partition port budgets
