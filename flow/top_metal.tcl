@@ -180,11 +180,13 @@ proc pins_centre {nets} {
   return [list [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]]
 }
 
-# A spare gate on the given input nets, driving a new net, placed nearest their pins and the
-# extra points given
+# A spare gate on the given input nets, driving a new net. It is the free spare nearest the
+# pins of the nets named in `near`, or else of its input nets.
 proc spare_gate {function name inputs {near {}}} {
-  set nets [dict values $inputs]
-  lassign [pins_centre [concat $nets $near]] x y
+  if {[llength $near] == 0} {
+    set near [dict values $inputs]
+  }
+  lassign [pins_centre $near] x y
   set inst [take_spare $function $x $y]
   dict for {pin net} $inputs {
     [$inst findITerm $pin] connect $net
@@ -299,16 +301,18 @@ foreach quarter {0 1 2 3} {
   }
   lappend partial [spare_gate or4 rtx_requests_zero_$quarter $inputs]
 }
-set below_all_ones [spare_gate or4 rtx_requests_below_all_ones [list A [lindex $partial 0] B [lindex $partial 1] C [lindex $partial 2] D [lindex $partial 3]]]
+set below_all_ones [spare_gate or4 rtx_requests_below_all_ones [list A [lindex $partial 0] B [lindex $partial 1] C [lindex $partial 2] D [lindex $partial 3]] [list $increment]]
+set all_ones [spare_gate inv rtx_requests_all_ones [list A $below_all_ones] [list $increment]]
 
-# The new gate drives the counter's increment net in the old inverter's place
+# The new gate drives the counter's increment net in the old inverter's place: the request
+# while the count is below all ones
 set old_inverter [lindex $inverters 0]
-lassign [pins_centre [list $increment $request_n]] x y
+lassign [pins_centre [list $increment]] x y
 set gate [take_spare nor2 $x $y]
 [$gate findITerm A] connect $request_n
-[$gate findITerm B] connect $below_all_ones
+[$gate findITerm B] connect $all_ones
 touch $request_n
-touch $below_all_ones
+touch $all_ones
 [$old_inverter findITerm Y] disconnect
 [$gate findITerm Y] connect $increment
 touch $increment
@@ -345,6 +349,12 @@ set stream [open $results_dir/changed_nets.txt w]
 puts $stream "# nets whose pins the metal-only edit changed"
 foreach name [lsort [dict keys $touched_nets]] {
   puts $stream $name
+}
+close $stream
+# The old gates whose loads all moved stay in place with their outputs unloaded
+set stream [open $results_dir/dead_outputs.txt w]
+foreach inst [list $gate_0 $gate_1 $old_inverter] {
+  puts $stream "[$inst getName]/Y"
 }
 close $stream
 set stream [open $results_dir/rebuilt_registers.txt w]

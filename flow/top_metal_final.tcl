@@ -18,6 +18,13 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
+set stream [open $results_dir/dead_outputs.txt]
+while {[gets $stream line] >= 0} {
+  if {$line ne ""} {
+    lappend ::dead_end_pins $line
+  }
+}
+close $stream
 set faults {}
 
 # FINAL DATABASE

@@ -16,6 +16,13 @@ report_checks -path_delay max -scenes {func_slow shift_slow} -format full_clock 
 report_checks -path_delay min -scenes {func_fast shift_fast} -format full_clock -group_path_count 3 > $results_dir/final_hold_$grade.rpt
 
 # STAGE CHECKS
+set stream [open $results_dir/dead_outputs.txt]
+while {[gets $stream line] >= 0} {
+  if {$line ne ""} {
+    lappend ::dead_end_pins $line
+  }
+}
+close $stream
 set faults {}
 foreach scene [scene_names] {
   foreach {path_delay kind} {max setup min hold} {

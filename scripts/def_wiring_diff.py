@@ -284,7 +284,7 @@ def main():
 
     try:
         with open(args.changed, encoding="ascii") as stream:
-            changed = {line.strip() for line in stream if line.strip()}
+            changed = {line.strip() for line in stream if line.strip() and not line.strip().startswith("#")}
     except OSError as error:
         print(f"FAIL changed nets: {args.changed}: {error.strerror}")
         return 2
