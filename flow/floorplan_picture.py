@@ -98,7 +98,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell, bank and partition LEF files")
     parser.add_argument("--plan", required=True, help="the outline stage's plan.tcl, for the strip, band and columns")
     parser.add_argument("--width", type=int, default=1600)
-    parser.add_argument("--mark", help="a table of added cells (name, master, x and y in um) to mark")
+    parser.add_argument("--mark", help="a table of cells to mark, with columns x_um and y_um")
+    parser.add_argument("--mark-label", default="cell added by ECO", help="the legend's text for the marked cells")
+    parser.add_argument("--spares", help="a spare map (group, cell, master, x_um, y_um) whose groups are drawn")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -168,6 +170,7 @@ def main():
         ("banks_even", 0x3f8f4f, 0x1d4d27, 0),
         ("banks_odd", 0x8cc47a, 0x1d4d27, 0),
         ("ring_flops", 0xd0342c, 0xd0342c, 0),
+        ("spares", 0xff9f1c, 0x8a4f00, 0),
         ("marks", 0xff00ff, 0x7a007a, 0),
         ("die", 0x000000, 0x000000, 1),
         ("labels_dark", 0x1a1a1a, 0x1a1a1a, 0),
@@ -193,19 +196,37 @@ def main():
         add("ring_flops", box)
     add("die", die)
 
-    # Added cells, each drawn larger than itself so that it shows at this scale
-    marked = []
-    if arguments.mark:
-        with open(arguments.mark) as stream:
-            for line in stream.read().splitlines()[1:]:
-                fields = line.split("\t")
-                if len(fields) != 4:
-                    sys.exit(f"{arguments.mark}: cannot read '{line}'")
-                marked.append((float(fields[2]), float(fields[3])))
-        if not marked:
-            sys.exit(f"{arguments.mark} lists no cell")
-        for x, y in marked:
-            add("marks", (x - 1.2, y - 1.2, x + 1.2, y + 1.2))
+    def read_places(path):
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+        if not lines:
+            sys.exit(f"{path} is empty")
+        header = lines[0].split("\t")
+        if "x_um" not in header or "y_um" not in header:
+            sys.exit(f"{path} has no x_um and y_um columns")
+        places = []
+        for line in lines[1:]:
+            fields = line.split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"{path}: cannot read '{line}'")
+            row = dict(zip(header, fields))
+            places.append((row, float(row["x_um"]), float(row["y_um"])))
+        if not places:
+            sys.exit(f"{path} lists no cell")
+        return places
+
+    # Spare groups, each drawn at its first cell
+    groups = {}
+    if arguments.spares:
+        for row, x, y in read_places(arguments.spares):
+            groups.setdefault(row.get("group"), (x, y))
+        for x, y in groups.values():
+            add("spares", (x - 1.0, y - 1.0, x + 1.0, y + 1.0))
+
+    # Marked cells, each drawn larger than itself so that it shows at this scale
+    marked = [(x, y) for _, x, y in read_places(arguments.mark)] if arguments.mark else []
+    for x, y in marked:
+        add("marks", (x - 1.2, y - 1.2, x + 1.2, y + 1.2))
 
     # Partitions, labelled by instance
     for name, box in partitions:
@@ -241,8 +262,10 @@ def main():
         ("strip", "south strip"),
         ("columns", "slice column edge"),
     ]
+    if groups:
+        entries.append(("spares", f"spare group ({len(groups)})"))
     if marked:
-        entries.append(("marks", f"cell added by ECO ({len(marked)})"))
+        entries.append(("marks", f"{arguments.mark_label} ({len(marked)})"))
     swatch = 3.0
     slot = (die_right - die_left) / 5
     rows = (len(entries) + 1 + 4) // 5
