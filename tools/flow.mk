@@ -286,7 +286,7 @@ $(FLOW_TOP)/route.png: flow/picture.tcl $(FLOW_TOP)/final.odb
 # The floorplan as built, drawn from the final DEF without wiring: partitions, banks, ring
 # flops and columns, the south strip and the band over the placed cells
 $(FLOW_TOP)/floorplan.png: flow/floorplan_picture.py $(FLOW_TOP)/final.def $(FLOW_TOP)/plan.tcl $(FLOW_PORT)/rlb_port.lef
-	$(PYTHON) flow/floorplan_picture.py --def $(FLOW_TOP)/final.def --plan $(FLOW_TOP)/plan.tcl \
+	$(PYTHON) flow/floorplan_picture.py --def $(FLOW_TOP)/final.def --plan $(FLOW_TOP)/plan.tcl --spares $(FLOW_TOP)/spares.rpt \
 	  $(addprefix --lef ,$(ASAP7_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FLOW_PORT)/rlb_port.lef) \
 	  --width 1600 --out $@ > $(@D)/floorplan_picture.log 2>&1 || { cat $(@D)/floorplan_picture.log; exit 1; }
 
@@ -445,7 +445,14 @@ $(METAL_TOP)/route.png: flow/picture.tcl $(METAL_TOP)/final.odb
 $(METAL_TOP)/final_timing_1062.rpt: flow/top_metal_timing.tcl $(METAL_TOP)/final.odb
 	$(call run_stage,flow/top_metal_timing.tcl,$(METAL_ENV) RLB_GRADE=1062,$(TOP_BACKEND_CHECKS))
 
-metal-top: $(METAL_TOP)/final.odb $(METAL_TOP)/final_timing_1062.rpt $(METAL_TOP)/metal_wiring.tsv $(METAL_TOP)/route.png
+# The floorplan as built, with the spare groups and the spares that the revision took
+$(METAL_TOP)/floorplan.png: flow/floorplan_picture.py $(METAL_TOP)/final.def $(FLOW_TOP)/plan.tcl $(FLOW_PORT)/rlb_port.lef
+	$(PYTHON) flow/floorplan_picture.py --def $(METAL_TOP)/final.def --plan $(FLOW_TOP)/plan.tcl --spares $(FLOW_TOP)/spares.rpt \
+	  --mark $(METAL_TOP)/metal_cells.rpt --mark-label "spare taken by the revision" \
+	  $(addprefix --lef ,$(ASAP7_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(FLOW_PORT)/rlb_port.lef) \
+	  --width 1600 --out $@ > $(@D)/floorplan_picture.log 2>&1 || { cat $(@D)/floorplan_picture.log; exit 1; }
+
+metal-top: $(METAL_TOP)/floorplan.png $(METAL_TOP)/final.odb $(METAL_TOP)/final_timing_1062.rpt $(METAL_TOP)/metal_wiring.tsv $(METAL_TOP)/route.png
 	cat $(METAL_TOP)/metal_cells.rpt $(METAL_TOP)/metal_route.rpt $(METAL_TOP)/final_timing.rpt $(METAL_TOP)/final_timing_1062.rpt \
 	  $(METAL_TOP)/metal_paths.rpt
 
