@@ -617,7 +617,8 @@ mask gives what happens to its flits and losses.
     the queued request names a number at or below expected and means resend
     from there on.
     Requests leave on ``fab_rtx_`` in queue order and are counted in
-    RTX_REQUESTS as they transfer.
+    RTX_REQUESTS as they transfer, up to 0xFFFF from release 2.2 (section
+    Registers).
 
 A request for a number that the source has not sent yet needs no resend.
 After rule 1 each synced source sends one such request after a full timeout
@@ -1004,8 +1005,8 @@ a qualified crossing. ID lives on the ``pclk`` side.
    * - 0x000
      - ID
      - RO, ``pclk`` side
-     - 0x524C4201
-     - [31:0] design identifier
+     - 0x524C4202 from release 2.2 (0x524C4201 in release 2.1)
+     - [31:0] design identifier, whose [7:0] is the layout revision
    * - 0x004
      - NODE
      - RW
@@ -1014,7 +1015,7 @@ a qualified crossing. ID lives on the ``pclk`` side.
    * - 0x008
      - GAP_TIMEOUT
      - RW
-     - 0x0400 at power-up
+     - 0x0200 at power-up from release 2.2 (0x0400 in release 2.1)
      - [15:0] gap timeout in ``clk_half`` cycles, 0 for never
    * - 0x00C
      - CONTROL
@@ -1067,7 +1068,8 @@ a qualified crossing. ID lives on the ``pclk`` side.
      - RTX_REQUESTS
      - RO
      - 0
-     - [15:0] retransmit requests sent
+     - [15:0] retransmit requests sent, stops at 0xFFFF from release 2.2
+       (wraps in release 2.1)
    * - 0x040
      - RX_HEADER_ERRORS
      - RO
@@ -1076,11 +1078,25 @@ a qualified crossing. ID lives on the ``pclk`` side.
 
 Release 1.0 has no rx_mask, and its CONTROL[7:4] reads 0 and ignores
 writes. Unused bits read 0 and ``apb_pwdata[31:16]`` is ignored. The counters step
-by one for each event, wrap at 16 bits and are cleared by a core-family
-reset. A write to a read-only register is ignored and completes without
-error. A read of any other address, including one with ``apb_paddr[1:0]``
-not 0, returns 0, a write to it is ignored, and either completes with
-``apb_pslverr`` at 1.
+by one for each event and are cleared by a core-family reset. Every counter
+but RTX_REQUESTS wraps at 16 bits. A write to a read-only register is
+ignored and completes without error. A read of any other address, including
+one with ``apb_paddr[1:0]`` not 0, returns 0, a write to it is ignored, and
+either completes with ``apb_pslverr`` at 1.
+
+ID is a constant on the ``pclk`` side. [31:8] name the design and [7:0] is
+the layout revision, which steps with every metal revision, so release 2.2
+reads 0x524C4202 where release 2.1 reads 0x524C4201. ID answers in every
+state in which the APB port takes an access, during a core-family reset
+too, and no reset or write changes it.
+
+From release 2.2 RTX_REQUESTS saturates. A request that transfers on
+``fab_rtx_`` while it reads 0xFFFF leaves it at 0xFFFF, and it stays there
+until a core-family reset clears it, at power-up or on ``rst_n`` alone. A
+``presetn`` reset alone leaves it as it is, as for every counter. A read of
+0xFFFF therefore means 65,535 requests or more since the last core-family
+reset, and it holds while requests go on. Release 2.1 wraps it at 16 bits
+like the other counters, and a request on 0xFFFF takes it to 0.
 
 NODE, GAP_TIMEOUT, CONTROL and SESSION form the configuration in force. It
 is held on the core side and loaded only when a write's request arrives
@@ -1089,6 +1105,14 @@ cycle in which the synchronized ``presetn`` is asserted while the core
 family is in reset, and either reset alone leaves it as it is. SESSION
 steps by one, modulo 16, at the end of every core-family reset in which the
 defaults were not loaded. Reads return the configuration in force.
+
+From release 2.2 that load gives GAP_TIMEOUT 0x0200, so retransmit
+requests start 512 ``clk_half`` cycles after a gap opens before software
+has written the register (1,024 with release 2.1's 0x0400). Every other
+rule of the configuration in force is unchanged. A written value stays in
+force through a core-family reset alone and through a ``presetn`` reset
+alone, and GAP_TIMEOUT returns to 0x0200 only in a cycle that loads the
+defaults.
 
 APB access
 ~~~~~~~~~~
