@@ -281,6 +281,12 @@ $(METAL_SRC)/patched: $(METAL_SRC)/sources.inputs
 
 metal-sources: $(METAL_SRC)/patched
 
+# The patched copy's synthesis reruns only when the content of its RTL, models or
+# constraints changes, not on a change of the bench's patch
+$(METAL_SRC)/synth.inputs: $(METAL_SRC)/patched flow-stamps
+	@sha256sum $(sort $(wildcard $(addprefix $(METAL_SRC)/,rtl/* models/* constraints/*))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk
 
