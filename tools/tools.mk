@@ -63,10 +63,10 @@ define metal_synth
 	grep "FLOW-040" $(@D)/synth.log
 endef
 
-$(METAL_SYNTH_DIR)/rlb_port/synth.v: tools/synth.tcl build/metal/src/patched
+$(METAL_SYNTH_DIR)/rlb_port/synth.v: tools/synth.tcl build/metal/src/synth.inputs
 	$(call metal_synth,rlb_port)
 
-$(METAL_SYNTH_DIR)/rlb_top/synth.v: tools/synth.tcl build/metal/src/patched
+$(METAL_SYNTH_DIR)/rlb_top/synth.v: tools/synth.tcl build/metal/src/synth.inputs
 	$(call metal_synth,rlb_top)
 
 synth-metal: $(METAL_SYNTH_DIR)/rlb_port/synth.v $(METAL_SYNTH_DIR)/rlb_top/synth.v
