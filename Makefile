@@ -287,6 +287,42 @@ $(METAL_SRC)/synth.inputs: $(METAL_SRC)/patched flow-stamps
 	@sha256sum $(sort $(wildcard $(addprefix $(METAL_SRC)/,rtl/* models/* constraints/*))) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# SATURATION PROOF
+# The bench's probe run takes RTX_REQUESTS to 4,096 and no further, since all ones takes some
+# 139,000 clk_core cycles of its storm, past the bench's time. The patched counters are proved
+# instead, from any start state and unbounded (k-induction): RTX_REQUESTS steps by each
+# request until all ones, stays there and is cleared by a core-family reset, every other
+# counter steps by its events and wraps, and each case is covered. A failed or undecided
+# proof, a time-out or a missing file fails.
+PROOF_DIR := build/metal/bench/proof
+PROOF_FILES := formal/event_counters.sby formal/event_counters_props.sv
+PROOF_TIMEOUT := 900
+
+.PHONY: saturation-proof saturation-proof-bad
+
+# proof_run: folder, counter source, patch on it or nothing
+proof_run = rm -rf $(1) && mkdir -p $(1) && cp $(PROOF_FILES) $(METAL_SRC)/rtl/rlb_pkg.sv $(1)/ && \
+  cp $(2) $(1)/event_counters.sv && cd $$(realpath $(1)) && \
+  $(if $(3),patch --fuzz=0 --no-backup-if-mismatch event_counters.sv < $(abspath $(3)) &&) \
+  { timeout $(PROOF_TIMEOUT) sby -f event_counters.sby > sby.log 2>&1; status=$$?; \
+    grep -h "Assert failed\|Unreached\|summary: *reached\|DONE\|successful proof" sby.log; exit $$status; }
+
+saturation-proof: $(METAL_SRC)/patched
+	@$(call proof_run,$(PROOF_DIR)/patched,$(METAL_SRC)/rtl/event_counters.sv,)
+
+# Bad cases, each of which must fail on its own assertion: the released counter, which
+# wraps; one that keeps all ones through a core reset; one whose TX_FLITS saturates too
+saturation-proof-bad: $(METAL_SRC)/patched
+	@! ( $(call proof_run,$(PROOF_DIR)/released,rtl/event_counters.sv,) )
+	grep -q "Assert failed in event_counters_props: rtx_requests_stay" $(PROOF_DIR)/released/sby.log
+	grep -q "\[event_counters_prove\] DONE (FAIL" $(PROOF_DIR)/released/sby.log
+	@! ( $(call proof_run,$(PROOF_DIR)/kept,$(METAL_SRC)/rtl/event_counters.sv,tests/cases/rtx_requests_kept_in_reset.patch) )
+	grep -q "Assert failed in event_counters_props: rtx_requests_clear" $(PROOF_DIR)/kept/sby.log
+	grep -q "\[event_counters_prove\] DONE (FAIL" $(PROOF_DIR)/kept/sby.log
+	@! ( $(call proof_run,$(PROOF_DIR)/tx_flits,$(METAL_SRC)/rtl/event_counters.sv,tests/cases/tx_flits_saturating.patch) )
+	grep -q "Assert failed in event_counters_props: event_counters_props.sv" $(PROOF_DIR)/tx_flits/sby.log
+	grep -q "\[event_counters_prove\] DONE (FAIL" $(PROOF_DIR)/tx_flits/sby.log
+
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk
 
