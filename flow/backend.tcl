@@ -18,13 +18,14 @@ proc read_partition_views {} {
 # gate or a partition's pin on the port's net gets a buffer between, placed at the port's
 # pin for the detailed placement to legalize. The buffers are made in the database, since
 # inserting some two thousand one by one through the resizer took several minutes. Returns
-# the new buffers.
+# the new buffers and those kept from placement.
 proc buffer_bare_ports {buffer_cell skip_ports} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set buffers {}
+  set kept {}
   foreach term [$block getBTerms] {
     set net [$term getNet]
     if {[$term getSigType] ne "SIGNAL" || $net eq "NULL" || [$term getName] in $skip_ports} {
@@ -32,12 +33,20 @@ proc buffer_bare_ports {buffer_cell skip_ports} {
     }
     set output [expr {[$term getIoType] eq "OUTPUT"}]
     set bare 0
+    set met {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] == $output && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
+      if {[$iterm isOutputSignal] == $output} {
+        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend met [[$iterm getInst] getName]
+        } else {
+          set bare 1
+        }
       }
     }
+    # A port that placement's repairs already gave a buffer keeps it: it is held with the
+    # new ones, since the timing repairs after would otherwise be free to take it out.
     if {!$bare} {
+      lappend kept {*}$met
       continue
     }
     # The port keeps its net and name, and the cells move to a net of their own
@@ -63,8 +72,8 @@ proc buffer_bare_ports {buffer_cell skip_ports} {
     lappend buffers [$buffer getName]
   }
   global_connect
-  puts "port buffers: [llength $buffers] inserted"
-  return [get_cells $buffers]
+  puts "port buffers: [llength $buffers] inserted, [llength [lsort -unique $kept]] kept from placement"
+  return [get_cells [lsort -unique [concat $buffers $kept]]]
 }
 
 # DIVIDER ON THE FIRST NET
