@@ -286,3 +286,53 @@ proc liberty_clock_faults {lib_file ports clock_name} {
   }
   return $faults
 }
+
+# PARASITIC ANNOTATION
+# Faults for drivers without parasitics or with part of them. A spare cell's output is on
+# no net until a revision takes it, so it has no parasitics to annotate and is left out by
+# name and by having no net; any other driver without parasitics would be timed as a bare
+# pin load. Returns the faults and a note of the spare outputs left out.
+proc parasitic_annotation_faults {} {
+  set faults {}
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+    return [list [list "no count of unannotated drivers: [string range $annotation 0 200]"] ""]
+  }
+  if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+    return [list [list "no count of partially unannotated drivers: [string range $annotation 0 200]"] ""]
+  }
+  set spares 0
+  set others {}
+  set lines [split $annotation "\n"]
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found [0-9]+ unannotated} $line]} {
+      set section unannotated
+      continue
+    }
+    if {[regexp {^Found [0-9]+ partially} $line]} {
+      set section partial
+      continue
+    }
+    if {$section ne "unannotated" || ![regexp {^\s+(\S+)\s*$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set leaf [lindex [split $name /] end-1]
+    if {[llength $pin] == 1 && [string match spare_* $leaf] && [$pin net] eq "NULL"} {
+      incr spares
+    } else {
+      lappend others $name
+    }
+  }
+  if {$spares + [llength $others] != $unannotated} {
+    lappend faults "$unannotated unannotated drivers counted, [expr {$spares + [llength $others]}] listed"
+  }
+  if {[llength $others]} {
+    lappend faults "[llength $others] unannotated drivers that are not open spare outputs: [lrange $others 0 4]"
+  }
+  if {$partial > 0} {
+    lappend faults "$partial partially unannotated drivers"
+  }
+  return [list $faults "drivers without parasitics: $unannotated, of them open outputs of spare cells: $spares"]
+}

@@ -60,10 +60,12 @@ read_spef $::env(TOP_SPEF)
 foreach partition $partitions {
   read_spef -path [get_full_name $partition] $::env(PORT_SPEF)
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  error "flat timing: parasitics incomplete: $annotation"
+# The open outputs of the spare cells are the only drivers that may lack them.
+lassign [parasitic_annotation_faults] annotation_faults annotation_note
+if {[llength $annotation_faults]} {
+  error "flat timing: parasitics incomplete: [join $annotation_faults {; }]"
 }
+puts "flat timing: $annotation_note"
 
 # CONSTRAINTS
 # The top's SDC of the mode, read once the tree is built, so that its port budgets take

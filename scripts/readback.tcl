@@ -8,6 +8,7 @@
 # scenes of one mode timed the forwarded clocks from other arrivals (fab_clk at 194.8 ps
 # where a session of its own gives 322.9 ps, shift at SS).
 set corners {slow typical fast}
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow checks.tcl]
 set part [expr {[info exists ::env(READBACK)] ? $::env(READBACK) : ""}]
 lassign [split $part _] mode corner
 if {$part ne "views" && ($mode ni {func shift} || $corner ni $corners)} {
@@ -216,17 +217,10 @@ set faults [concat $faults [pin_faults rlb_port [list $port_library]]]
 # PARASITICS
 # One extraction serves every corner, since the kit has one set of RC rules
 read_spef $::env(TOP_SPEF)
-with_output_to_variable annotation {report_parasitic_annotation}
-foreach kind {unannotated {partially unannotated}} {
-  if {![regexp "Found (\[0-9\]+) $kind drivers" $annotation -> count]} {
-    lappend faults "no count of $kind drivers: $annotation"
-  } else {
-    note "drivers $kind: $count"
-    if {$count > 0} {
-      lappend faults "$count $kind drivers"
-    }
-  }
-}
+# The open outputs of the spare cells are the only drivers that may lack parasitics.
+lassign [parasitic_annotation_faults] annotation_faults annotation_note
+note $annotation_note
+set faults [concat $faults $annotation_faults]
 
 # CONSTRAINTS
 # Read as the flow reads them after the tree, so that the port budgets take their
