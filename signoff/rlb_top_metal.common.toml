@@ -88,6 +88,34 @@ input_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# FROZEN AND GOALS
-# The metal-only stage brings the [frozen] table (start: 2.1's final top) and the goals on the
-# frozen figures, which both grades share, set from the plan before its run.
+# FROZEN
+# Release 2.1's final top is the start. The change takes spares that stand in it and wires
+# them, so every cell and fill cell keeps its place and size, with the pins, the outline, the
+# ports and the clock tree.
+[frozen]
+start = "build/flow-rlb_top/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "the changed nets lose their old wires and may take new ones on any signal layer from M2 to M7 with their vias, and pin access on M1; M8, M9 and their vias carry only supply straps, which stay"
+
+# Bounds on the frozen figures from the plan's change list, set before the stage ran: about
+# 40 nets touched, and no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
