@@ -441,7 +441,11 @@ def check_scan(report, level, design, targets):
         report.check(f"chain {chain} reaches scan_out", ended and length > 0, f"broken after {length} flops")
         report.check(f"chain {chain} end", last is None or "first_stage" not in last, f"ends on {last}")
         print(f"chain {chain}: {length} flops")
-    missing = scan_flops - seen
+    # Spare flops stay out of the chains by name: their clock and inputs are tied until a
+    # revision takes one, and a chain through them would have to be rewired by that revision.
+    spares = sorted(inst for inst in scan_flops - seen if inst.split("/")[-1].startswith("spare_"))
+    print(f"spare flops left out of the chains: {len(spares)}")
+    missing = scan_flops - seen - set(spares)
     report.check("every scan flop in a chain", not missing, f"{len(missing)} outside, such as {sorted(missing)[:3]}")
 
     if level == "rlb_top":
