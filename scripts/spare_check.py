@@ -237,10 +237,34 @@ def nearest(points, boxes):
     return distances, indices
 
 
-def check_spares(level, components, spare_pins, tie_nets, sizes, directions):
-    """The groups, the map rows and the faults in the groups' contents and connections."""
+def read_taken(path):
+    """Spares that a metal-only revision took, from the spare column of its table."""
+    if not Path(path).is_file():
+        raise InputError(f"missing table of taken spares {path}")
+    lines = Path(path).read_text().splitlines()
+    if not lines or "spare" not in lines[0].split("\t"):
+        raise InputError(f"{path}: no header with a spare column")
+    column = lines[0].split("\t").index("spare")
+    taken = set()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) <= column or not SPARE_NAME.match(fields[column]):
+            raise InputError(f"{path}:{number}: unparsed row '{line[:60]}'")
+        taken.add(fields[column])
+    if not taken:
+        raise InputError(f"{path}: no taken spares listed")
+    return taken
+
+
+def check_spares(level, components, spare_pins, tie_nets, sizes, directions, taken=frozenset()):
+    """The groups, the map rows and the faults in the groups' contents and connections.
+    A taken spare is one that a metal-only revision wired into its logic: its inputs may
+    leave the tie net and its output must drive a net."""
     mix = MIXES[level]
     faults = []
+    names = {component[0] for component in components}
+    for name in sorted(taken - names):
+        faults.append(f"{name}: listed as taken, but no such spare")
     groups = {}
     for name, master, x, y, orientation in components:
         if not name.startswith("spare_"):
@@ -284,6 +308,16 @@ def check_spares(level, components, spare_pins, tie_nets, sizes, directions):
         expected_pins = set()
         for slot, (name, master, x, y, orientation, box) in sorted(cells.items(), key=lambda item: item[1][3:1:-1]):
             state = "free"
+            if name in taken:
+                state = "taken"
+                outputs = [pin for pin, direction in directions.get(master, {}).items() if direction == "OUTPUT"]
+                if not any(spare_pins.get((name, pin)) for pin in outputs):
+                    faults.append(f"{name}: listed as taken, but its output is open")
+                for pin, direction in directions.get(master, {}).items():
+                    if direction == "INPUT" and spare_pins.get((name, pin)) == [tie_net]:
+                        expected_pins.add((name, pin))
+                rows.append((group, name, slot, master, x, y, orientation, state))
+                continue
             for pin, direction in sorted(directions.get(master, {}).items()):
                 nets = spare_pins.get((name, pin), [])
                 if direction == "INPUT" or (slot == TIE_SLOT and direction == "OUTPUT"):
@@ -312,6 +346,7 @@ def main():
     parser.add_argument("--lef", action="extend", nargs="+", required=True, help="technology, cell and bank LEFs")
     parser.add_argument("--level", choices=sorted(MIXES), help="the level that the DEF must hold")
     parser.add_argument("--map", help="spare map to write: each group's cells, masters and places")
+    parser.add_argument("--taken", help="table with a spare column: the spares that a metal-only revision took")
     arguments = parser.parse_args()
 
     try:
@@ -339,7 +374,10 @@ def main():
             area += (x1 - x0) * (y1 - y0)
         if not centres:
             raise InputError(f"{arguments.def_path}: no standard cells")
-        groups, boxes, rows, faults = check_spares(level, components, spare_pins, tie_nets, sizes, directions)
+        taken = read_taken(arguments.taken) if arguments.taken else frozenset()
+        groups, boxes, rows, faults = check_spares(level, components, spare_pins, tie_nets, sizes, directions, taken)
+        if taken:
+            print(f"taken spares {len(taken)} listed in {arguments.taken}")
     except (InputError, OSError, ValueError, UnicodeDecodeError) as error:
         print(f"FAULT {error}")
         return 1

@@ -160,8 +160,11 @@ vt-utilization-bad:
 # every standard cell within 20 um of a group, the partition's spares at most 7 um2 and the
 # top's 0.5 to 2% of its standard-cell area. Each layout's spare map goes beside its log.
 SPARE_DIR := $(OWN_DIR)/spares
+# A revised top's final layout is given its table of the spares that the revision took
+# (SPARES_TAKEN), whose inputs may leave the tie net and whose outputs must drive a net.
 SPARE_LAYOUTS = rlb_port:placed:$(PORT_PLACED_DEF) rlb_port:final:$(PORT_FINAL_DEF) \
   rlb_top:placed:$(TOP_PLACED_DEF) rlb_top:final:$(TOP_FINAL_DEF)
+SPARES_TAKEN ?=
 
 spare-check:
 	mkdir -p $(SPARE_DIR)
@@ -169,7 +172,8 @@ spare-check:
 	for layout in $(SPARE_LAYOUTS); do \
 	  level=$$(echo $$layout | cut -d: -f1); stage=$$(echo $$layout | cut -d: -f2); def=$$(echo $$layout | cut -d: -f3); \
 	  rm -f $(SPARE_DIR)/spares_$${level}_$$stage.tsv; \
-	  $(PYTHON) scripts/spare_check.py --level $$level --def $$def --lef $(SIZE_LEFS) \
+	  taken=; [ "$$level:$$stage" = rlb_top:final ] && [ -n "$(SPARES_TAKEN)" ] && taken="--taken $(SPARES_TAKEN)"; \
+	  $(PYTHON) scripts/spare_check.py --level $$level --def $$def --lef $(SIZE_LEFS) $$taken \
 	    --map $(SPARE_DIR)/spares_$${level}_$$stage.tsv > $(SPARE_DIR)/spares_$${level}_$$stage.log || status=1; \
 	  cat $(SPARE_DIR)/spares_$${level}_$$stage.log; \
 	done; \
@@ -184,7 +188,10 @@ spare_bad = $(PYTHON) tests/cases/spare_layouts.py $(1) > $(SPARE_BAD_DIR)/$(1).
 
 # Bad cases: a group gone, which leaves the west edge out of reach; twelve partition groups;
 # a top group too small a share of the top's cells; a group without its four-input AND; no
-# groups; a group whose AND has its inputs off the tie net; and a DEF cut in its components
+# groups; a group whose AND has its inputs off the tie net; a top whose NAND2 a revision
+# took, which passes with its table of taken spares and fails without it, and fails with a
+# table that also names a spare left open and one that does not exist; and a DEF cut in its
+# components
 spare-check-bad:
 	mkdir -p $(SPARE_BAD_DIR)
 	$(call spare_bad,port_group_missing,rlb_port: [0-9]* standard cells farther than 20 um from every group)
@@ -193,6 +200,16 @@ spare-check-bad:
 	$(call spare_bad,port_class_missing,group 3: no and4 spare)
 	$(call spare_bad,port_no_groups,rlb_port: no spare groups)
 	$(call spare_bad,port_tie_split,spare_2_and4/[ABCD] on rebuffer7)
+	$(PYTHON) tests/cases/spare_layouts.py top_taken > $(SPARE_BAD_DIR)/top_taken.def
+	$(PYTHON) scripts/spare_check.py --def $(SPARE_BAD_DIR)/top_taken.def --lef $(SIZE_LEFS) --taken tests/cases/spares_taken.tsv
+	! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD_DIR)/top_taken.def --lef $(SIZE_LEFS) > $(SPARE_BAD_DIR)/untaken.log
+	cat $(SPARE_BAD_DIR)/untaken.log
+	grep -q "^FAULT spare_0_nand2/A on revised_A, spare_0_low expected" $(SPARE_BAD_DIR)/untaken.log
+	! $(PYTHON) scripts/spare_check.py --def $(SPARE_BAD_DIR)/top_taken.def --lef $(SIZE_LEFS) \
+	  --taken tests/cases/spares_taken_open.tsv > $(SPARE_BAD_DIR)/taken_open.log
+	cat $(SPARE_BAD_DIR)/taken_open.log
+	grep -q "^FAULT spare_0_nor2: listed as taken, but its output is open" $(SPARE_BAD_DIR)/taken_open.log
+	grep -q "^FAULT spare_9_or4: listed as taken, but no such spare" $(SPARE_BAD_DIR)/taken_open.log
 	! $(PYTHON) scripts/spare_check.py --def tests/cases/vt_components_cut.def --lef $(SIZE_LEFS) > $(SPARE_BAD_DIR)/cut.log
 	cat $(SPARE_BAD_DIR)/cut.log
 	grep -q "^FAULT tests/cases/vt_components_cut.def: no complete COMPONENTS section" $(SPARE_BAD_DIR)/cut.log
@@ -251,7 +268,8 @@ cell-classes-bad:
 # The sessions read the constraints of the grade OWN_GRADE, 1125 unless given.
 STA ?= sta
 OWN_GRADE ?= 1125
-TIMING_DIR := build/own-timing-$(OWN_GRADE)
+TIMING_ROOT ?= build/own-timing
+TIMING_DIR := $(TIMING_ROOT)-$(OWN_GRADE)
 TIMING_THREADS := 4
 FINAL_PORT_DIR ?= $(PLACED_PORT_DIR)
 FINAL_TOP_DIR ?= $(PLACED_TOP_DIR)

@@ -40,8 +40,9 @@ TOP_CELLS_UNDER = 420
 TOP_ROW_CELLS = 10
 
 
-def group_lines(index, x, y, mix, moved=None):
-    """A group's cells in one row from x, with every pin on its tie net but the moved slot's."""
+def group_lines(index, x, y, mix, moved=None, taken=False):
+    """A group's cells in one row from x, with every pin on its tie net but the moved slot's,
+    which go to a net of a repair or, taken, to the nets of a revision's gate."""
     components = []
     pins = []
     moved_pins = []
@@ -51,7 +52,12 @@ def group_lines(index, x, y, mix, moved=None):
         (moved_pins if slot == moved else pins).extend(f"( {name} {pin} )" for pin in inputs)
         x += width
     nets = [f"    - spare_{index}_low {' '.join(pins)} + USE SIGNAL ;"]
-    if moved_pins:
+    if moved_pins and taken:
+        # A revision's gate: each input on a net of its own and the output driving one
+        name = f"spare_{index}_{moved}"
+        nets += [f"    - revised_{pin.split()[2]} {pin} + USE SIGNAL ;" for pin in moved_pins]
+        nets.append(f"    - revised_out ( {name} Y ) + USE SIGNAL ;")
+    elif moved_pins:
         nets.append(f"    - rebuffer7 {' '.join(moved_pins)} + USE SIGNAL ;")
     return components, nets
 
@@ -98,7 +104,11 @@ def layout(case):
             # Fault: group 2's four-input AND has its inputs on a net of its own, as a repair
             # that buffered the tie net would leave it
             moved = "and4"
-        group_components, group_nets = group_lines(index, x, y, group_mix, moved)
+        if case == "top_taken":
+            # Not a fault alone: the revision took group 0's NAND2, which passes with the
+            # table that names it and fails without it
+            moved = "nand2"
+        group_components, group_nets = group_lines(index, x, y, group_mix, moved, case == "top_taken")
         components += group_components
         nets += group_nets
 
@@ -111,7 +121,7 @@ def layout(case):
 
 # Each case but port and top is one fault away from one of those two, which pass
 CASES = ["port", "port_group_missing", "port_area_over", "port_class_missing", "port_no_groups", "port_tie_split", "top",
-         "top_share_under"]
+         "top_share_under", "top_taken"]
 
 
 def main():
