@@ -58,20 +58,50 @@ early-top: build/flow-rlb_top/placed.odb build/flow-rlb_port/rlb_port_placed_FF.
 	done
 
 # WHOLE SIGN-OFF
-# Both levels from the checkout to GDS and their views, then the whole sign-off of each
-# layout at the specification's 1.0625 GHz and at the 1.125 GHz grade, then the project's
-# own checks at both grades. Every step runs, and the target fails at the end if any of
-# them failed. SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv.
-# SIGNOFF_JOBS sets the cores of each run, four or eight.
+# Release 2.1's two levels from the checkout to GDS and their views, the metal-only revision
+# of release 2.2's top on them, and then the whole sign-off of each of the eight
+# configurations, two at a time side by side (each level's two grades together, the
+# partition before the tops that name its runs), then the project's own checks of release
+# 2.1 and of the revised top, side by side, at both grades. The revision is built beside the
+# tops' runs. Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv. SIGNOFF_JOBS sets the
+# cores of each run, four or eight; two runs of four side by side keep eight cores busy.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS := build/signoff-logs
+METAL_CONFIGURATIONS := rlb_port_metal rlb_port_metal_1125 rlb_top_metal rlb_top_metal_1125
+
+# signoff_pair: two configurations, run side by side, each into its own log, whose end is
+# shown; a missing or non-zero exit status fails
+signoff_one = { start=$$(date +%s); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  echo "$$? $$(($$(date +%s) - start))" > $(SIGNOFF_LOGS)/$(1).status; }
+signoff_pair = rm -f $(SIGNOFF_LOGS)/$(1).status $(SIGNOFF_LOGS)/$(2).status; \
+  $(call signoff_one,$(1)) & $(call signoff_one,$(2)); wait; \
+  for configuration in $(1) $(2); do \
+    tail -n 30 $(SIGNOFF_LOGS)/$$configuration.log; \
+    read code seconds < $(SIGNOFF_LOGS)/$$configuration.status || code=missing; \
+    echo "$$configuration: exit status $$code after $${seconds:-?} s"; [ "$$code" = 0 ] || status=1; \
+  done;
 
 signoff: route-port gds-port views-port route-top gds-top views-top $(BANK_POWER_VIEW)
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	for configuration in $(CONFIGURATIONS); do \
-	  signoff run signoff/$$configuration.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(call signoff_pair,rlb_port,rlb_port_1125) \
+	{ $(MAKE) --no-print-directory metal-top gds-metal views-metal $(METAL_SYNTH_DIR)/rlb_port/synth.v \
+	    > $(SIGNOFF_LOGS)/metal.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/metal.status; } & \
+	$(call signoff_pair,rlb_top,rlb_top_1125) \
+	wait; tail -n 20 $(SIGNOFF_LOGS)/metal.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/metal.status)" = 0 ] || { echo "metal-only revision failed"; status=1; }; \
+	$(call signoff_pair,rlb_port_metal,rlb_port_metal_1125) \
+	$(call signoff_pair,rlb_top_metal,rlb_top_metal_1125) \
+	{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own-checks.status; } & \
+	{ $(MAKE) --no-print-directory own-checks-metal > $(SIGNOFF_LOGS)/own-checks-metal.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/own-checks-metal.status; }; wait; \
+	for checks in own-checks own-checks-metal; do \
+	  tail -n 20 $(SIGNOFF_LOGS)/$$checks.log; \
+	  code=$$(cat $(SIGNOFF_LOGS)/$$checks.status 2>/dev/null); echo "$$checks: exit status $${code:-missing}"; \
+	  [ "$$code" = 0 ] || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -322,6 +352,28 @@ saturation-proof-bad: $(METAL_SRC)/patched
 	@! ( $(call proof_run,$(PROOF_DIR)/tx_flits,$(METAL_SRC)/rtl/event_counters.sv,tests/cases/tx_flits_saturating.patch) )
 	grep -q "Assert failed in event_counters_props: event_counters_props.sv" $(PROOF_DIR)/tx_flits/sby.log
 	grep -q "\[event_counters_prove\] DONE (FAIL" $(PROOF_DIR)/tx_flits/sby.log
+
+# OWN CHECKS OF THE REVISED TOP
+# The checks of a layout on release 2.2's top, at both grades: scan shift through the chains
+# of release 2.1 on its final database, known outputs on the patched synthesis of both
+# levels, flat timing of both modes with crossings and clock figures on its extraction with
+# the partition's 2.1 layout, utilization and spares with the spares it took, ring columns,
+# and cells by class with the revision as a stage of its own. The boundary checker runs on
+# the released RTL and is left out here; the patched copy's bench runs in the sign-off.
+METAL_OWN_VARIABLES = OWN_DIR=build/own-checks-metal TIMING_ROOT=build/own-timing-metal \
+  FINAL_TOP_DIR=$(METAL_LAYOUT_DIR) TOP_SCAN_DB=$(METAL_LAYOUT_DIR)/final.odb \
+  TOP_SYNTH_NETLIST=$(METAL_SYNTH_DIR)/rlb_top/synth.v PORT_SYNTH_NETLIST=$(METAL_SYNTH_DIR)/rlb_port/synth.v \
+  TOP_PLACED_DEF=build/flow-rlb_top/placed.def FINAL_PORT_DIR=build/flow-rlb_port \
+  SPARES_TAKEN=$(METAL_LAYOUT_DIR)/metal_cells.rpt \
+  TOP_CLASS_STAGES='--synth build/flow-synth/rlb_top/synth.v --stage placement=build/flow-rlb_top/placed.def \
+    --stage "clock tree=build/flow-rlb_top/cts.def" --stage "global route=build/flow-rlb_top/global.def" \
+    --stage routing=build/flow-rlb_top/routed.def --stage ECO=build/flow-rlb_top/final.def \
+    --stage "metal revision=$(METAL_LAYOUT_DIR)/final.def"'
+
+.PHONY: own-checks-metal
+
+own-checks-metal: metal-top $(METAL_SYNTH_DIR)/rlb_port/synth.v
+	$(MAKE) --no-print-directory own-checks-layout $(METAL_OWN_VARIABLES)
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk

@@ -8,14 +8,20 @@ PLACED_PORT_DIR := build/flow-rlb_port
 PLACED_TOP_DIR := build/flow-rlb_top
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: own-checks scan-shift scan-shift-port scan-shift-top scan-shift-bad \
+.PHONY: own-checks own-checks-layout scan-shift scan-shift-port scan-shift-top scan-shift-bad \
   known-outputs known-outputs-port known-outputs-top known-outputs-bad \
   vt-utilization vt-utilization-bad cell-classes cell-classes-bad own-checks-bad ring-columns ring-columns-bad \
   bench-boundary bench-boundary-bad spare-check spare-check-bad
 
-# The flat timing and the figures that it writes are judged at both grades.
-own-checks: scan-shift known-outputs vt-utilization spare-check ring-columns cell-classes flat-timing crossing-pairs \
-  clock-figures bench-boundary
+# The flat timing and the figures that it writes are judged at both grades. own-checks-layout
+# runs the checks of a layout and its netlists alone, for a revised top with its variables.
+OWN_LAYOUT_CHECKS := scan-shift known-outputs vt-utilization spare-check ring-columns cell-classes flat-timing \
+  crossing-pairs clock-figures
+
+own-checks: $(OWN_LAYOUT_CHECKS) bench-boundary
+	$(MAKE) --no-print-directory flat-timing crossing-pairs clock-figures OWN_GRADE=1062
+
+own-checks-layout: $(OWN_LAYOUT_CHECKS)
 	$(MAKE) --no-print-directory flat-timing crossing-pairs clock-figures OWN_GRADE=1062
 
 own-checks-bad: scan-shift-bad known-outputs-bad vt-utilization-bad spare-check-bad ring-columns-bad cell-classes-bad \
