@@ -268,7 +268,8 @@ def main():
         entries.append(("marks", f"{arguments.mark_label} ({len(marked)})"))
     swatch = 3.0
     slot = (die_right - die_left) / 5
-    rows = (len(entries) + 1 + 4) // 5
+    # The die's size stands on a row of its own, clear of a long legend text
+    rows = (len(entries) + 4) // 5 + 1
     legend_bottom = die_bottom - 5.0 - 6.0 * rows
     for index, (layer, text) in enumerate(entries):
         x = die_left + (index % 5) * slot
@@ -276,7 +277,7 @@ def main():
         add(layer, (x, y - swatch / 2, x + swatch, y + swatch / 2))
         top.shapes(layers["labels_dark"]).insert(label(text, x + swatch + 1.5, y, db.Text.HAlignLeft))
     size = f"die {die_right - die_left:.2f} x {die_top - die_bottom:.2f} um"
-    size_index = len(entries)
+    size_index = 5 * (rows - 1)
     top.shapes(layers["labels_dark"]).insert(label(size, die_left + (size_index % 5) * slot + swatch + 1.5,
                                                    die_bottom - 6.0 - (size_index // 5) * 6.0, db.Text.HAlignLeft))
 
