@@ -29,6 +29,36 @@ rlb_port_1125,setup_slack_ns,0.011149
 rlb_port_1125,synth_cells,7856
 rlb_port_1125,timed_endpoints,14430
 rlb_port_1125,wire_length_um,48094.1
+rlb_port_metal,bench_both_ways_end_ns,5486
+rlb_port_metal,bench_both_ways_start_ns,1631
+rlb_port_metal,bench_cycles,22624
+rlb_port_metal,cell_area_um2,1980.84
+rlb_port_metal,core_area_um2,3089.56
+rlb_port_metal,die_area_um2,3212.27
+rlb_port_metal,excepted_endpoints,0
+rlb_port_metal,exceptions,4
+rlb_port_metal,hold_slack_ns,0.008766
+rlb_port_metal,period_ns,0.941
+rlb_port_metal,power_mw,5.53409
+rlb_port_metal,setup_slack_ns,0.011149
+rlb_port_metal,synth_cells,7856
+rlb_port_metal,timed_endpoints,14430
+rlb_port_metal,wire_length_um,48094.1
+rlb_port_metal_1125,bench_both_ways_end_ns,5183
+rlb_port_metal_1125,bench_both_ways_start_ns,1541
+rlb_port_metal_1125,bench_cycles,22624
+rlb_port_metal_1125,cell_area_um2,1980.84
+rlb_port_metal_1125,core_area_um2,3089.56
+rlb_port_metal_1125,die_area_um2,3212.27
+rlb_port_metal_1125,excepted_endpoints,0
+rlb_port_metal_1125,exceptions,4
+rlb_port_metal_1125,hold_slack_ns,0.008766
+rlb_port_metal_1125,period_ns,0.889
+rlb_port_metal_1125,power_mw,5.85758
+rlb_port_metal_1125,setup_slack_ns,0.011149
+rlb_port_metal_1125,synth_cells,7856
+rlb_port_metal_1125,timed_endpoints,14430
+rlb_port_metal_1125,wire_length_um,48094.1
 rlb_top,bench_cycles,18766
 rlb_top,bench_lockstep_rx_flits_per_kcycle,1000
 rlb_top,bench_pulse_rx_flits_per_kcycle,870
