@@ -282,6 +282,7 @@ if {[info exists ::env(CLOCK_FIGURES)] && $::env(CLOCK_FIGURES)} {
   puts "dividers, left out: [dict keys $dividers]"
 
   set registers {}
+  set spare_flops 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [$pin instance]
     set name [get_full_name $inst]
@@ -290,6 +291,15 @@ if {[info exists ::env(CLOCK_FIGURES)] && $::env(CLOCK_FIGURES)} {
     }
     if {[dict exists $dividers $name]} {
       continue
+    }
+    # A free spare flop has its clock pin on its group's tie net, so no clock reaches it.
+    # Only such a flop is left out; a spare flop on any other net is judged as any register.
+    if {[regexp {^spare_([0-9]+)_flop$} $name -> group]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [get_full_name $net] eq "spare_${group}_low"} {
+        incr spare_flops
+        continue
+      }
     }
 
     # The one clock whose rising edge reaches the pin
@@ -302,6 +312,7 @@ if {[info exists ::env(CLOCK_FIGURES)] && $::env(CLOCK_FIGURES)} {
     set level [expr {[regexp {^(u_port[0-3])/} $name -> partition] ? $partition : "top"}]
     dict set registers $name [list $level [regsub {^clk_phy[0-3]$} $clock_name clk_phy] [expr {($early + $late) / 2.0}] $inst]
   }
+  puts "spare flops with their clock pin on their tie net, left out: $spare_flops"
 
   set banks {}
   foreach bank [get_cells -filter "ref_name =~ fakeregfile*" *] {
