@@ -72,19 +72,19 @@ rlb_top,bench_tx_flits_per_kcycle,1000
 rlb_top,bench_window_drops,159
 rlb_top,bench_window_end_ns,16176
 rlb_top,bench_window_start_ns,1120
-rlb_top,cell_area_um2,10329.4
+rlb_top,cell_area_um2,10392.7
 rlb_top,core_area_um2,39910.8
 rlb_top,die_area_um2,40370
 rlb_top,excepted_endpoints,344
 rlb_top,exceptions,16
-rlb_top,hold_slack_ns,0.003911
+rlb_top,hold_slack_ns,0.006716
 rlb_top,max_delays_ns,0.941
 rlb_top,period_ns,0.941
-rlb_top,power_mw,82.0779
-rlb_top,setup_slack_ns,0.089845
+rlb_top,power_mw,81.8066
+rlb_top,setup_slack_ns,0.073815
 rlb_top,synth_cells,39578
 rlb_top,timed_endpoints,61476
-rlb_top,wire_length_um,676101
+rlb_top,wire_length_um,680356
 rlb_top_1125,bench_cycles,18828
 rlb_top_1125,bench_lockstep_rx_flits_per_kcycle,1000
 rlb_top_1125,bench_pulse_rx_flits_per_kcycle,853
@@ -98,16 +98,16 @@ rlb_top_1125,bench_tx_flits_per_kcycle,1000
 rlb_top_1125,bench_window_drops,161
 rlb_top_1125,bench_window_end_ns,15292
 rlb_top_1125,bench_window_start_ns,1068
-rlb_top_1125,cell_area_um2,10329.4
+rlb_top_1125,cell_area_um2,10392.7
 rlb_top_1125,core_area_um2,39910.8
 rlb_top_1125,die_area_um2,40370
 rlb_top_1125,excepted_endpoints,344
 rlb_top_1125,exceptions,16
-rlb_top_1125,hold_slack_ns,0.003911
+rlb_top_1125,hold_slack_ns,0.006716
 rlb_top_1125,max_delays_ns,0.889
 rlb_top_1125,period_ns,0.889
-rlb_top_1125,power_mw,84.9554
-rlb_top_1125,setup_slack_ns,0.039445
+rlb_top_1125,power_mw,84.6678
+rlb_top_1125,setup_slack_ns,0.023415
 rlb_top_1125,synth_cells,39578
 rlb_top_1125,timed_endpoints,61476
-rlb_top_1125,wire_length_um,676101
+rlb_top_1125,wire_length_um,680356
