@@ -472,8 +472,8 @@ from the level's final DEF. Its columns are below.
      - Row orientation
    * - ``state``
      - ``free`` while every input is on the group's tie net
-       (``spare_<group>_low``) and every output is open, ``connected``
-       once a revision has taken the cell
+       (``spare_<group>_low``) and every output is open; ``taken`` in the
+       revised top's map for a cell that the revision wired in
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +516,9 @@ both grades (port-metal-signoff-1 and 2). The revised top is judged by
 top-metal-signoff-1 and 2.
 
 The revised top hands over these views. Each comes from its final layout and
-serves both grades.
+serves both grades. ``make handoff-metal`` gathers them in
+``build/handoff-metal/``, with the flat timing's crossing listing of the
+revised top at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +546,7 @@ the top can touch and the vias between them, M1 to M7 and V1 to V6, since
 the changed nets' old wires are taken out and the new ones may use any
 signal layer. The base layers, V7, M8, V8, M9 and every supply shape are
 those of 2.1, and the frozen check of the revision's sign-off holds the
-base layers to 2.1's.
+base layers, V7, M8, V8 and M9 to 2.1's.
 
 Software sees the changes below. Ashikaga-RLB interfaces, section
 Registers, gives the register detail.

@@ -1363,7 +1363,7 @@ groups' own width only shortens this.
    * - Farthest standard cell from a group, placed and final layouts
        (own-checks-26)
      - 19.0 and 19.1 um
-     - 16.0 and 16.3 um
+     - 16.0 and 16.1 um
 
 Where the groups go
 ~~~~~~~~~~~~~~~~~~~
@@ -1470,7 +1470,7 @@ each final layout is signed off in both of its configurations
      - +11.5 ps, +9.2 ps
    * - ``rlb_top``
      - +44.0 ps, +3.3 ps
-     - +37.5 ps, +6.9 ps
+     - +24.2 ps, +5.9 ps
 
 Metal-only revision (2.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1610,8 +1610,9 @@ level's locked limits at its grade.
 
 The top's configurations have a ``[frozen]`` table. It starts from the 2.1
 final top and keeps the base layers, the pins and their order, the outline,
-the ports and the clock tree, and it names the changing layers above with
-their reason. Their goals on the frozen figures are cells added, removed,
+the ports and the clock tree. Its ``layers`` are the layers that it holds,
+V7, M8, V8 and M9, which carry only supply straps, and its reason names M1
+to M7 and V1 to V6 as the layers that change, with the cause above. Their goals on the frozen figures are cells added, removed,
 moved and resized all 0, and nets rerouted at most 60, against about 40
 touched. The runs are port-metal-signoff-1 and 2 and top-metal-signoff-1
 and 2, after the stage's first full run (metal-1).

@@ -95,8 +95,12 @@ load_ff = 10
 [frozen]
 start = "build/flow-rlb_top/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "the changed nets lose their old wires and may take new ones on any signal layer from M2 to M7 with their vias, and pin access on M1; M8, M9 and their vias carry only supply straps, which stay"
+# The layers named are held: the via and the two metals above the top's signal layers carry
+# only supply straps. M1 to M7 and V1 to V6 may change, since the changed nets lose their old
+# wires and may take new ones on any signal layer from M2 to M7 with their vias, and pin
+# access on M1.
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only revision: the base layers, the supply straps on V7, M8, V8 and M9, the pins, their order, the outline, the ports and the clock tree stay as in release 2.1; M1 to M7 and V1 to V6 may change, since the changed nets lose their old wires and may take new ones on any signal layer from M2 to M7 with their vias, and pin access on M1"
 
 # Bounds on the frozen figures from the plan's change list, set before the stage ran: about
 # 40 nets touched, and no cell added, removed, moved or resized
