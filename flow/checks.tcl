@@ -291,8 +291,10 @@ proc liberty_clock_faults {lib_file ports clock_name} {
 # Faults for drivers without parasitics or with part of them. A spare cell's output is on
 # no net until a revision takes it, so it has no parasitics to annotate and is left out by
 # name and by having no net; any other driver without parasitics would be timed as a bare
-# pin load. Returns the faults and a note of the spare outputs left out.
-proc parasitic_annotation_faults {} {
+# pin load. A metal-only revision leaves its old gates in place with their outputs
+# unloaded; the pins named in dead_outputs are left out too where they are on no net.
+# Returns the faults and a note of the outputs left out.
+proc parasitic_annotation_faults {{dead_outputs {}}} {
   set faults {}
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
@@ -302,6 +304,7 @@ proc parasitic_annotation_faults {} {
     return [list [list "no count of partially unannotated drivers: [string range $annotation 0 200]"] ""]
   }
   set spares 0
+  set dead 0
   set others {}
   set lines [split $annotation "\n"]
   set section ""
@@ -321,12 +324,14 @@ proc parasitic_annotation_faults {} {
     set leaf [lindex [split $name /] end-1]
     if {[llength $pin] == 1 && [string match spare_* $leaf] && [$pin net] eq "NULL"} {
       incr spares
+    } elseif {[llength $pin] == 1 && $name in $dead_outputs && [$pin net] eq "NULL"} {
+      incr dead
     } else {
       lappend others $name
     }
   }
-  if {$spares + [llength $others] != $unannotated} {
-    lappend faults "$unannotated unannotated drivers counted, [expr {$spares + [llength $others]}] listed"
+  if {$spares + $dead + [llength $others] != $unannotated} {
+    lappend faults "$unannotated unannotated drivers counted, [expr {$spares + $dead + [llength $others]}] listed"
   }
   if {[llength $others]} {
     lappend faults "[llength $others] unannotated drivers that are not open spare outputs: [lrange $others 0 4]"
@@ -334,5 +339,6 @@ proc parasitic_annotation_faults {} {
   if {$partial > 0} {
     lappend faults "$partial partially unannotated drivers"
   }
-  return [list $faults "drivers without parasitics: $unannotated, of them open outputs of spare cells: $spares"]
+  return [list $faults "drivers without parasitics: $unannotated, of them open outputs of spare cells: $spares,\
+    unloaded outputs of a revision's old gates: $dead of [llength $dead_outputs] listed"]
 }

@@ -60,8 +60,22 @@ read_spef $::env(TOP_SPEF)
 foreach partition $partitions {
   read_spef -path [get_full_name $partition] $::env(PORT_SPEF)
 }
-# The open outputs of the spare cells are the only drivers that may lack them.
-lassign [parasitic_annotation_faults] annotation_faults annotation_note
+# The open outputs of the spare cells are the only drivers that may lack them, and on a
+# revised top the unloaded outputs of its old gates, which DEAD_OUTPUTS lists one a line.
+set dead_outputs {}
+if {[info exists ::env(DEAD_OUTPUTS)] && $::env(DEAD_OUTPUTS) ne ""} {
+  if {![file readable $::env(DEAD_OUTPUTS)]} {
+    error "flat timing: missing DEAD_OUTPUTS $::env(DEAD_OUTPUTS)"
+  }
+  set stream [open $::env(DEAD_OUTPUTS)]
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend dead_outputs [string trim $line]
+    }
+  }
+  close $stream
+}
+lassign [parasitic_annotation_faults $dead_outputs] annotation_faults annotation_note
 if {[llength $annotation_faults]} {
   error "flat timing: parasitics incomplete: [join $annotation_faults {; }]"
 }

@@ -284,12 +284,14 @@ FLAT_TOP_SPEF ?= $(FINAL_TOP_DIR)/final.spef
 FLAT_PORT_NETLIST ?= $(FINAL_PORT_DIR)/final.v
 FLAT_PORT_SPEF ?= $(FINAL_PORT_DIR)/final.spef
 FLAT_SDC_DIR ?= constraints
+# The unloaded outputs of a revised top's old gates, which may lack parasitics
+FLAT_DEAD_OUTPUTS ?=
 FLAT_SCENES := func_slow func_fast shift_slow shift_fast
 FLAT_FIGURES := $(foreach scene,$(FLAT_SCENES),$(TIMING_DIR)/flat_$(scene).tsv)
 FLAT_ENDPOINTS := $(foreach scene,$(FLAT_SCENES),$(TIMING_DIR)/endpoints_$(scene).tsv)
 FLAT_LISTED := scripts/flat_listed_endpoints.tsv
 FLAT_INPUTS := scripts/flat_timing.tcl flow/checks.tcl flow/backend.tcl $(FLAT_SDC_DIR)/grade.sdc $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
-  $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF)
+  $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_DEAD_OUTPUTS)
 
 # flat_session: scene, output folder, partition SPEF, and CLOCK_FIGURES=1 or nothing
 flat_mode = $(word 1,$(subst _, ,$(1)))
@@ -297,7 +299,7 @@ flat_session = mkdir -p $(2) && \
   MODE=$(call flat_mode,$(1)) CORNER=$(word 2,$(subst _, ,$(1))) PLATFORM_DIR=$(KIT_DIR) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(3) \
   TOP_SDC=$(FLAT_SDC_DIR)/rlb_top.$(call flat_mode,$(1)).sdc PORT_SDC=$(FLAT_SDC_DIR)/rlb_port.$(call flat_mode,$(1)).sdc \
-  RLB_GRADE=$(OWN_GRADE) OUT_DIR=$(2) $(4) timeout 2400 $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+  RLB_GRADE=$(OWN_GRADE) OUT_DIR=$(2) DEAD_OUTPUTS=$(FLAT_DEAD_OUTPUTS) $(4) timeout 2400 $(STA) -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
   > $(2)/flat_$(1).log 2>&1
 
 $(TIMING_DIR)/flat_func_%.tsv: $(FLAT_INPUTS) $(FLAT_SDC_DIR)/rlb_top.func.sdc $(FLAT_SDC_DIR)/rlb_port.func.sdc
