@@ -117,7 +117,8 @@ HANDOFF_PORT ?= build/flow-rlb_port
 HANDOFF_TOP ?= build/flow-rlb_top
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP)
 HANDOFF_PAIRS ?= build/own-timing
-TOP_LAYOUT := build/flow-rlb_top
+TOP_LAYOUT ?= build/flow-rlb_top
+HANDOFF_SPARES_TAKEN ?=
 GRADES := 1062 1125
 HANDOFF_PORT_SDC ?= constraints
 HANDOFF_TOP_SDC ?= constraints
@@ -162,6 +163,15 @@ handoff-gather:
 	  done; \
 	done; \
 	[ $$status -eq 0 ] || exit 1; \
+	for level in rlb_port rlb_top; do \
+	  layout=$$([ $$level = rlb_port ] && echo $(HANDOFF_PORT) || echo $(HANDOFF_TOP)); \
+	  taken=; [ $$level = rlb_top ] && [ -n "$(HANDOFF_SPARES_TAKEN)" ] && taken="--taken $(HANDOFF_SPARES_TAKEN)"; \
+	  $(PYTHON) scripts/spare_check.py --level $$level --def $$layout/final.def --lef $(SIZE_LEFS) $$taken \
+	    --map $(HANDOFF)/$$level/$${level}_spares.tsv > $(HANDOFF)/$$level/$${level}_spare_check.txt \
+	    || faults+=("spare check of $$layout/final.def failed, see $(HANDOFF)/$$level/$${level}_spare_check.txt"); \
+	done; \
+	if [ -n "$(HANDOFF_SPARES_TAKEN)" ]; then $(call handoff_copy,$(HANDOFF_SPARES_TAKEN),$(HANDOFF)/rlb_top/rlb_top_spares_taken.tsv) fi; \
+	[ $$status -eq 0 ] || exit 1; \
 	$(call handoff_stamp,$(HANDOFF_PORT)/views.inputs,build/flow-rlb_port/final.odb,$(HANDOFF_PORT)/final.odb) \
 	$(call handoff_stamp,$(HANDOFF_PORT)/gds.inputs,build/flow-rlb_port/final.def,$(HANDOFF_PORT)/final.def) \
 	$(call handoff_stamp,$(HANDOFF_TOP_VIEWS)/views.inputs,$(TOP_LAYOUT)/final.odb,$(HANDOFF_TOP)/final.odb) \
@@ -199,6 +209,22 @@ handoff-gather:
 	ls -l $(HANDOFF) $(HANDOFF)/*/; \
 	for fault in "$${faults[@]}"; do echo "handoff: $$fault"; done; \
 	[ $${#faults[@]} -eq 0 ]
+
+# HAND-OFF OF THE REVISED TOP
+# Release 2.2's top from its final layout, with its own flat timing at both grades, beside
+# the partition of release 2.1, the spare maps and the table of the spares that the
+# revision took, in build/handoff-metal.
+METAL_HANDOFF_VARIABLES = HANDOFF=build/handoff-metal HANDOFF_TOP=$(METAL_LAYOUT_DIR) TOP_LAYOUT=$(METAL_LAYOUT_DIR) \
+  HANDOFF_PAIRS=build/own-timing-metal HANDOFF_SPARES_TAKEN=$(METAL_LAYOUT_DIR)/metal_cells.rpt
+
+.PHONY: handoff-metal
+
+handoff-metal: gds-port views-port metal-top gds-metal views-metal
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory flat-sessions OWN_GRADE=$$grade TIMING_ROOT=build/own-timing-metal FINAL_TOP_DIR=$(METAL_LAYOUT_DIR) \
+	    FLAT_DEAD_OUTPUTS=$(METAL_LAYOUT_DIR)/dead_outputs.txt || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff-gather $(METAL_HANDOFF_VARIABLES)
 
 # READ-BACK
 # A timing session of its own reads the hand-off back for each grade, mode and corner: the
@@ -364,7 +390,7 @@ METAL_OWN_VARIABLES = OWN_DIR=build/own-checks-metal TIMING_ROOT=build/own-timin
   FINAL_TOP_DIR=$(METAL_LAYOUT_DIR) TOP_SCAN_DB=$(METAL_LAYOUT_DIR)/final.odb \
   TOP_SYNTH_NETLIST=$(METAL_SYNTH_DIR)/rlb_top/synth.v PORT_SYNTH_NETLIST=$(METAL_SYNTH_DIR)/rlb_port/synth.v \
   TOP_PLACED_DEF=build/flow-rlb_top/placed.def FINAL_PORT_DIR=build/flow-rlb_port \
-  SPARES_TAKEN=$(METAL_LAYOUT_DIR)/metal_cells.rpt \
+  SPARES_TAKEN=$(METAL_LAYOUT_DIR)/metal_cells.rpt FLAT_DEAD_OUTPUTS=$(METAL_LAYOUT_DIR)/dead_outputs.txt \
   TOP_CLASS_STAGES='--synth build/flow-synth/rlb_top/synth.v --stage placement=build/flow-rlb_top/placed.def \
     --stage "clock tree=build/flow-rlb_top/cts.def" --stage "global route=build/flow-rlb_top/global.def" \
     --stage routing=build/flow-rlb_top/routed.def --stage ECO=build/flow-rlb_top/final.def \

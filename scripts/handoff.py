@@ -559,6 +559,11 @@ def readme(arguments):
         "  from the top's ``clk_core`` pin, the difference (capture less launch) and",
         "  the target for the pair's kind. ``crossing_pairs_summary_GRADE.txt``",
         "  gives the largest difference of each kind.",
+        "- ``LEVEL_spares.tsv`` maps each level's spare cells: the group, the cell,",
+        "  its function and master, its lower left corner in the level's own",
+        "  coordinates and its state, ``free`` with every input on the group's tie",
+        "  net and every output open, or ``taken`` where a metal-only revision wired",
+        "  it in. The spares are fixed, and the combinational ones dont_touch.",
         "- ``readback.txt``, where present, holds timing sessions that read these",
         "  files back at each grade: the top's netlist, SPEF and that grade's SDC of",
         "  each mode at SS, TT and FF, with the partitions linked from their abstract",
@@ -583,6 +588,13 @@ def readme(arguments):
         for mode in ("func", "shift"):
             for grade in grades:
                 rows.append((f"{level}/{level}.{mode}.{grade}.sdc", f"constraints, mode {mode}, {GRADE_NAMES[grade]}"))
+    for level in ("rlb_port", "rlb_top"):
+        rows += [(f"{level}/{level}_spares.tsv", "spare map: each group's cells, functions, masters, places and state, "
+                  "from the final layout"),
+                 (f"{level}/{level}_spare_check.txt", "the spare check's figures on the final layout")]
+    if (folder / "rlb_top" / "rlb_top_spares_taken.tsv").exists():
+        rows.append(("rlb_top/rlb_top_spares_taken.tsv",
+                     "the spares that the metal-only revision took, with the function each serves and its place"))
     for grade in grades:
         rows.append((f"rlb_port/rlb_port_budgets_{grade}.tsv",
                      f"port budgets at {GRADE_NAMES[grade]}, generated from the partition's SDC files"))
