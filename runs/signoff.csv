@@ -111,3 +111,55 @@ rlb_top_1125,setup_slack_ns,0.023415
 rlb_top_1125,synth_cells,39578
 rlb_top_1125,timed_endpoints,61476
 rlb_top_1125,wire_length_um,680356
+rlb_top_metal,bench_cycles,18766
+rlb_top_metal,bench_lockstep_rx_flits_per_kcycle,1000
+rlb_top_metal,bench_pulse_rx_flits_per_kcycle,870
+rlb_top_metal,bench_pulse_window_drops,112
+rlb_top_metal,bench_release_cycle_drops,1
+rlb_top_metal,bench_resync_lost_flits,2
+rlb_top_metal,bench_ring_latency_cycles,2
+rlb_top_metal,bench_rx_flits_per_kcycle,1000
+rlb_top_metal,bench_rx_latency_cycles,24
+rlb_top_metal,bench_tx_flits_per_kcycle,1000
+rlb_top_metal,bench_window_drops,159
+rlb_top_metal,bench_window_end_ns,16176
+rlb_top_metal,bench_window_start_ns,1120
+rlb_top_metal,cell_area_um2,10392.7
+rlb_top_metal,core_area_um2,39910.8
+rlb_top_metal,die_area_um2,40370
+rlb_top_metal,excepted_endpoints,344
+rlb_top_metal,exceptions,16
+rlb_top_metal,hold_slack_ns,0.006716
+rlb_top_metal,max_delays_ns,0.941
+rlb_top_metal,period_ns,0.941
+rlb_top_metal,power_mw,81.8084
+rlb_top_metal,setup_slack_ns,0.074155
+rlb_top_metal,synth_cells,39905
+rlb_top_metal,timed_endpoints,61476
+rlb_top_metal,wire_length_um,680833
+rlb_top_metal_1125,bench_cycles,18828
+rlb_top_metal_1125,bench_lockstep_rx_flits_per_kcycle,1000
+rlb_top_metal_1125,bench_pulse_rx_flits_per_kcycle,853
+rlb_top_metal_1125,bench_pulse_window_drops,123
+rlb_top_metal_1125,bench_release_cycle_drops,1
+rlb_top_metal_1125,bench_resync_lost_flits,1
+rlb_top_metal_1125,bench_ring_latency_cycles,2
+rlb_top_metal_1125,bench_rx_flits_per_kcycle,1000
+rlb_top_metal_1125,bench_rx_latency_cycles,24
+rlb_top_metal_1125,bench_tx_flits_per_kcycle,1000
+rlb_top_metal_1125,bench_window_drops,161
+rlb_top_metal_1125,bench_window_end_ns,15292
+rlb_top_metal_1125,bench_window_start_ns,1068
+rlb_top_metal_1125,cell_area_um2,10392.7
+rlb_top_metal_1125,core_area_um2,39910.8
+rlb_top_metal_1125,die_area_um2,40370
+rlb_top_metal_1125,excepted_endpoints,344
+rlb_top_metal_1125,exceptions,16
+rlb_top_metal_1125,hold_slack_ns,0.006716
+rlb_top_metal_1125,max_delays_ns,0.889
+rlb_top_metal_1125,period_ns,0.889
+rlb_top_metal_1125,power_mw,84.6697
+rlb_top_metal_1125,setup_slack_ns,0.023755
+rlb_top_metal_1125,synth_cells,39905
+rlb_top_metal_1125,timed_endpoints,61476
+rlb_top_metal_1125,wire_length_um,680833
