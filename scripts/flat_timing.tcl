@@ -226,7 +226,23 @@ puts "endpoints [sta::endpoint_count], unconstrained [llength $unconstrained];\
 # Worst slack and TNS of the scene, then the worst slack of paths that cross a partition's
 # boundary and of paths that start and end inside one partition, which the top's own run
 # times by the partitions' views alone. Times in ps.
-set boundary_pins [get_pins -of_objects $partitions]
+# A path crosses the boundary through a partition's pin: through an output, or through an
+# input other than a clock. The reset, test mode and scan enable inputs (rst_n, div_rst_n,
+# test_mode, scan_en) are left out of this breakdown: in shift at SS a search through them
+# had not ended after 20 minutes, where the search through the other 1,404 inputs and the
+# 1,348 outputs took a second each. Their paths stay in the figure of all paths, which
+# judges every path of the scene; the breakdown only names where the worst ones lie.
+set boundary_pins {}
+set boundary_left_out 0
+foreach pin [get_pins -of_objects $partitions] {
+  set port [lindex [split [get_full_name $pin] /] end]
+  if {[get_property $pin direction] eq "input" && [regexp {^(clk_core|clk_phy|rst_n|div_rst_n|test_mode|scan_en)$} $port]} {
+    incr boundary_left_out
+    continue
+  }
+  lappend boundary_pins $pin
+}
+puts "boundary pins searched: [llength $boundary_pins], clock, reset, test mode and scan enable inputs left out: $boundary_left_out"
 set partition_starts {}
 set partition_ends {}
 foreach pin [all_registers -clock_pins] {
@@ -255,14 +271,18 @@ set paths_file [open $out_dir/flat_${scene}_paths.tsv w]
 puts $paths_file "scene\tcheck\tpaths\tslack\tstartpoint\tendpoint\tlaunch clock\tcapture clock"
 foreach {check side} {setup max hold min} {
   puts $figures [format "%s\t%s\tall\t%.1f\t%.1f" $scene $check [worst_slack -$side] [total_negative_slack -$side]]
-  foreach {label options} [list all {} boundary [list -through $boundary_pins] \
-      "inside partitions" [list -from $partition_starts -to $partition_ends]] {
-    set paths [find_timing_paths -path_delay $side {*}$options -group_path_count 20 -endpoint_path_count 1]
+  foreach {label searches} [list all [list {}] \
+      boundary [list [list -through $boundary_pins]] \
+      "inside partitions" [list [list -from $partition_starts -to $partition_ends]]] {
+    set paths {}
+    foreach options $searches {
+      lappend paths {*}[find_timing_paths -path_delay $side {*}$options -group_path_count 20 -endpoint_path_count 1]
+    }
     if {[llength $paths] == 0} {
       error "flat timing: no $check path $label in $scene"
     }
     # One list per path group: the worst over all of them, and the 20 worst listed
-    set rows [lsort -real -index 0 [lmap path $paths {path_row $path}]]
+    set rows [lsort -real -index 0 [lsort -unique [lmap path $paths {path_row $path}]]]
     foreach row [lrange $rows 0 19] {
       puts $paths_file [join [concat [list $scene $check $label] $row] "\t"]
     }
