@@ -781,7 +781,7 @@ group in the south strip and the channels, and found no fault there.
        187.56 um2 (own-checks-26). Our spare check on the placed and final
        layouts reads the top's spares at 1.98% and 1.81% of its
        standard-cell area and every standard cell within 19.1 um of a group
-       in the partition and 16.3 um at the top (own-checks-26). A partition
+       in the partition and 16.1 um at the top (own-checks-26). A partition
        with twelve groups (7.17 um2) and a top at 0.47% fail the spare
        check, and a spare group that takes a placed partition from 51.6%
        to 62.2% fails the utilization check.
@@ -856,5 +856,8 @@ group in the south strip and the channels, and found no fault there.
        other counter wraps. ``make saturation-proof-bad`` runs the released
        counter, one that keeps all ones through a core reset and one whose
        TX_FLITS saturates too, and each must fail on its own assertion. The
-       bench never reaches 0xFFFF. The run record gives the storm's cost on
-       the netlists.
+       bench never reaches 0xFFFF. signoff-2.2 measures the storm: 4,096
+       requests in 8,663 ``clk_core`` cycles, the probe run from 0.17 to
+       0.29 s on the RTL (all runs 4.15 s against 40 s) and from about
+       12 s to 17 to 20 s on the final netlist. The whole storm would fit
+       the RTL budget (about 1.2 s more), which the README lists as open.

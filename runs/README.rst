@@ -606,6 +606,106 @@ is the flow's own report. Every run used 4 threads.
      - n/a
      - 57.7% and 50.8% placed
      - `release-2.0 <release-2.0.rst>`_
+   * - spares-route-1
+     - both
+     - routed, GDS, views, with spare groups (release 2.1)
+     - +11.5 (rlb_port), +24.2 (rlb_top), flow at 889 ps
+     - 0
+     - +9.2 and +5.9 FF (flow)
+     - 0
+     - 0 router
+     - 57.8% and 51.5% placed with spares; 10,315 and 70,462 cells
+     - `spares-route-1 <spares-route-1.rst>`_
+   * - port-signoff-16
+     - rlb_port
+     - whole sign-off, rlb_port, 2.1 partition, passed, recorded
+     - +11.1 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,315 cells, 1,980.8 um2
+     - `signoff-2.1 <signoff-2.1.rst>`_
+   * - port-signoff-17
+     - rlb_port
+     - whole sign-off, rlb_port_1125, 2.1 partition, passed, recorded
+     - +11.1 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,315 cells, 1,980.8 um2
+     - `signoff-2.1 <signoff-2.1.rst>`_
+   * - top-signoff-10
+     - rlb_top
+     - whole sign-off, rlb_top, 2.1 top, passed, recorded
+     - +73.8 (sign-off, estimate)
+     - 0
+     - +6.7 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 70,462 cells, 10,392.7 um2 outside the banks and partitions
+     - `signoff-2.1 <signoff-2.1.rst>`_
+   * - top-signoff-11
+     - rlb_top
+     - whole sign-off, rlb_top_1125, 2.1 top, passed, recorded
+     - +23.4 (sign-off, estimate)
+     - 0
+     - +6.7 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 70,462 cells, 10,392.7 um2 outside the banks and partitions
+     - `signoff-2.1 <signoff-2.1.rst>`_
+   * - metal-1
+     - rlb_top
+     - metal-only revision of the 2.1 top (release 2.2): 13 spares taken, 45 nets routed, wiring check passed
+     - +24.2 at 889 ps, +47.0 at 941 ps (flow)
+     - 0
+     - +6.3 FF (flow)
+     - 0
+     - 0 router
+     - 0 cells added, removed, moved or resized
+     - `metal-1 <metal-1.rst>`_
+   * - port-metal-signoff-1
+     - rlb_port
+     - whole sign-off, rlb_port_metal, 2.1 partition on the patched sources, passed, recorded
+     - +11.1 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,315 cells
+     - `signoff-2.2 <signoff-2.2.rst>`_
+   * - port-metal-signoff-2
+     - rlb_port
+     - whole sign-off, rlb_port_metal_1125, the same, passed, recorded
+     - +11.1 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,315 cells
+     - `signoff-2.2 <signoff-2.2.rst>`_
+   * - top-metal-signoff-1
+     - rlb_top
+     - whole sign-off, rlb_top_metal, revised top, passed, recorded (a first pair failed frozen only, on its layer list)
+     - +74.2 (sign-off, estimate)
+     - 0
+     - +6.7 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - frozen: 0 cells changed, 45 nets rerouted
+     - `signoff-2.2 <signoff-2.2.rst>`_
+   * - top-metal-signoff-2
+     - rlb_top
+     - whole sign-off, rlb_top_metal_1125, revised top, passed, recorded
+     - +23.8 (sign-off, estimate)
+     - 0
+     - +6.7 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - frozen: 0 cells changed, 45 nets rerouted
+     - `signoff-2.2 <signoff-2.2.rst>`_
 
 Release 2.0's layouts are signed off at both grades in port-signoff-12
 and 13 and top-signoff-6 and 7, with their figures recorded (top-signoff-7
