@@ -288,11 +288,29 @@ proc liberty_clock_faults {lib_file ports clock_name} {
 }
 
 # PARASITIC ANNOTATION
+# True where an output pin is on no net, or on a net that reaches no other pin or port
+proc unloaded_output {pin} {
+  if {[$pin net] eq "NULL"} {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    return 0
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $other] ne [get_full_name $pin]} {
+      return 0
+    }
+  }
+  return [expr {[llength [get_ports -quiet -of_objects $net]] == 0}]
+}
+
 # Faults for drivers without parasitics or with part of them. A spare cell's output is on
 # no net until a revision takes it, so it has no parasitics to annotate and is left out by
 # name and by having no net; any other driver without parasitics would be timed as a bare
 # pin load. A metal-only revision leaves its old gates in place with their outputs
-# unloaded; the pins named in dead_outputs are left out too where they are on no net.
+# unloaded; the pins named in dead_outputs are left out too where they are on no net or
+# on a net that reaches no other pin.
 # Returns the faults and a note of the outputs left out.
 proc parasitic_annotation_faults {{dead_outputs {}}} {
   set faults {}
@@ -324,7 +342,7 @@ proc parasitic_annotation_faults {{dead_outputs {}}} {
     set leaf [lindex [split $name /] end-1]
     if {[llength $pin] == 1 && [string match spare_* $leaf] && [$pin net] eq "NULL"} {
       incr spares
-    } elseif {[llength $pin] == 1 && $name in $dead_outputs && [$pin net] eq "NULL"} {
+    } elseif {[llength $pin] == 1 && $name in $dead_outputs && [unloaded_output $pin]} {
       incr dead
     } else {
       lappend others $name
