@@ -706,6 +706,26 @@ is the flow's own report. Every run used 4 threads.
      - 0 beyond a stock block
      - frozen: 0 cells changed, 45 nets rerouted
      - `signoff-2.2 <signoff-2.2.rst>`_
+   * - own-checks-26
+     - both
+     - own checks on the 2.1 layouts at both grades, passed
+     - +0.5 at 889 ps, +50.9 at 941 ps (flat)
+     - 0
+     - +6.3 FF (flat, both modes)
+     - n/a
+     - n/a
+     - 57.8% and 51.5% placed
+     - `own-checks-26 <own-checks-26.rst>`_
+   * - own-checks-27
+     - both
+     - own checks on the revised top of release 2.2 at both grades, passed
+     - +0.5 at 889 ps, +50.9 at 941 ps (flat)
+     - 0
+     - +6.3 FF (flat, both modes)
+     - n/a
+     - n/a
+     - the 2.1 placed layouts
+     - `own-checks-26 <own-checks-26.rst>`_
 
 Release 2.0's layouts are signed off at both grades in port-signoff-12
 and 13 and top-signoff-6 and 7, with their figures recorded (top-signoff-7

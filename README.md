@@ -10,7 +10,15 @@ one hardened port partition (`rlb_port`), in two speed grades from one layout
 per level: `clk_core` at 1.0625 GHz (941 ps, 68 Gb/s a lane), the
 specification's, and at 1.125 GHz (889 ps, 72 Gb/s a lane).
 
-![Floorplan of the top as built in release 2.0 (grade-route-6): the four partitions along the south edge, the sixteen banks in the band above them by beat column, the ring flop columns at the west and east edges and the south strip; routing hidden](runs/images/grade-route-6.png)
+![Floorplan of the top as built in release 2.1 (spares-route-1): the four partitions along the south edge, the sixteen banks in the band above them by beat column, the ring flop columns at the west and east edges, the south strip, and the 134 spare groups on their grid; routing hidden](runs/images/spares-route-1.png)
+
+Release 2.1 is the tape-out base: release 2.0's RTL and flow with groups of
+spare cells in both levels, closed again at 889 ps in the outline of RTL
+freeze. Release 2.2 is a metal-only revision of its top, three register
+changes built from 13 of the top's spares and the wiring of 45 nets, with
+no cell added, removed, moved or resized. The section Releases 2.1 and 2.2
+below gives both releases' verdicts and figures beside release 2.0's, and
+what stands open.
 
 Release 2.0 is commit 4358e80. It adds the 1.125 GHz grade on the RTL of
 release 1.1, with the receive mask folded into the sources. One layout per
@@ -21,12 +29,12 @@ SIGNOFF_ARGS=--release` gave `rlb_port` and `rlb_port_1125` SIGNOFF PASS
 (top-signoff-8 and 9), each top with the four partitions as hardened
 blocks, every figure within the record of port-signoff-13 and 12 and
 top-signoff-6 and 7, and every own check passed at both grades
-(own-checks-25; runs/release-2.0.rst). The release section below says
-what stands and what is open.
+(own-checks-25; runs/release-2.0.rst).
 
-The figures below come from the runs named beside each. The layouts are
-those of grade-route-6: the partition of grade-route-4, unchanged since, and
-the top closed at 889 ps. Every figure of timing names its grade.
+The table of targets below gives release 2.0's figures from the runs named
+beside each, on the layouts of grade-route-6. The figures of releases 2.1
+and 2.2 stand in their own section, beside 2.0's. Every figure of timing
+names its grade.
 
 ## Targets and results
 
@@ -73,16 +81,21 @@ from a period; each sign-off configuration sets it for its modes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: testbench and mutants on both levels at 1.0625 GHz, the lock, design and bench groups of both 1.125 GHz configurations, the top bench with the boundary checker, both levels through global placement at 889 ps, equivalence of the placed partition, early constraint checks at both grades, floorplan, ring column and scan targets (about 20 minutes: 1,228 s from a fresh clone with an empty environment at 8f4bce3, beside a whole sign-off run) |
+| `make test` | the landing checks: testbench and mutants on both levels at 1.0625 GHz, the lock, design and bench groups of both 1.125 GHz configurations, the top bench with the boundary checker, release 2.2's patched copy (lock, design and bench of `rlb_top_metal` and `rlb_port_metal`, lock and design of both `_1125` ones, the saturation proof and its bad cases), all in three chains side by side; beside them both levels through global placement at 889 ps, equivalence of the placed partition, early constraint checks at both grades, floorplan, ring column and scan targets |
 | `make bench` | `signoff run --only lock,design,bench` of all four configurations |
 | `make model` | the protocol models (needs the Debian package `rumur`), outside CI |
 | `make place-port`, `make place-top` | each level through global placement |
 | `make route-port gds-port views-port` | the partition through its clock tree, routing and threshold-swap stage to GDS, LEF and a Liberty view per corner |
 | `make route-top gds-top views-top` | the top through its clock tree, routing and threshold-swap stage to GDS, LEF and a Liberty view per corner |
-| `make signoff` | both levels from the checkout to GDS and views, the whole `signoff run` of `rlb_port`, `rlb_port_1125`, `rlb_top` and `rlb_top_1125`, and the own checks at both grades (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS=8` gives each run eight cores) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist and SPEF of both levels, the SDC per level, mode and grade, the partition's budget table and the crossing listing at both grades in `build/handoff/` |
+| `make signoff` | release 2.1's two levels from the checkout to GDS and views, release 2.2's metal-only revision of the top on them, the whole `signoff run` of all eight configurations (`rlb_port`, `rlb_port_1125`, `rlb_top`, `rlb_top_1125` and their `_metal` counterparts), each level's two grades side by side, and the own checks of both releases at both grades (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` gives each run its cores, 4 by default) |
+| `make metal-sources synth-metal` | release 2.2's patched copy of the sources in `build/metal/src` (the patches in `eco/`) and its synthesis |
+| `make metal-top gds-metal views-metal` | the metal-only revision of release 2.1's final top: changed registers, edit from spares, route of the changed nets alone, wiring check, extraction and timing at both grades, GDS and views, in `build/metal/flow-rlb_top` |
+| `make saturation-proof`, `make saturation-proof-bad` | the formal proof of the patched event counters (RTX_REQUESTS saturates and clears, the others wrap), and its bad cases, which must fail |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist and SPEF of both levels, the SDC per level, mode and grade, the partition's budget table and the crossing listing at both grades, and each level's spare map, in `build/handoff/` |
+| `make handoff-metal` | the revised top's hand-off of release 2.2 in `build/handoff-metal/`, with the partition's views of 2.1, the spare maps and the spares taken |
 | `make handoff-readback`, `make handoff-bad` | the hand-off read back in a timing session per grade, mode and corner, and its bad cases, which must fail |
 | `make own-checks` | scan shift through every chain, known outputs after reset, flat timing across the hierarchy at SS and FF in both modes with every endpoint listed, every crossing register pair against its skew target and insertion and skew per clock and level, each at 889 ps and again at 941 ps, SLVT share and utilization, the spare groups of each level on its placed and final layouts (contents, ties, reach of every cell within 20 um, area and share) with the spare map, ring flops in their columns, each level's cells by class and stage, and the top bench with the boundary checker |
+| `make own-checks-metal` | the checks of a layout on the revised top of release 2.2: scan shift, known outputs on the patched synthesis, flat timing, crossing pairs and clock figures at both grades, utilization, spares with the ones taken, ring columns and cells by class |
 | `make own-checks-bad` | each own check on its bad inputs in `tests/cases/`, each of which must fail |
 
 `build/` holds every result and is never committed. Stages rerun only when the
@@ -90,6 +103,106 @@ content of their inputs changes.
 
 Releases 1.1 and 1.0 are rebuilt from their own commits: `git checkout
 cd504cc` (or `a03f3e3`), then `make signoff`.
+
+## Releases 2.1 and 2.2
+
+Release 2.1 is the tape-out base: release 2.0's RTL and flow with groups of
+spare cells in both levels, closed again at 889 ps in the outline of RTL
+freeze (spares-route-1). Release 2.2 is a metal-only revision of 2.1's top:
+three register changes built from the top's spares and wiring alone, with
+the partition's 2.1 layout unchanged (metal-1). Neither changes `rtl/` or
+`tb/`: release 2.2's RTL and bench changes are patches in `eco/`, which
+`make metal-sources` applies to a copy in `build/metal/src`. The plan is
+Ashikaga-RLB plan, section Releases 2.1 and 2.2; the register changes are
+in Ashikaga-RLB interfaces, section Registers; the review is rows 28 to 33
+of the design review.
+
+Verdicts (whole runs in the working checkout, with `--record`; the release
+run from a fresh clone is below):
+
+| Run | Configuration, layout | Verdict |
+|---|---|---|
+| port-signoff-16, 17 | `rlb_port`, `rlb_port_1125`, 2.1 partition | SIGNOFF PASS, 27 checks each |
+| top-signoff-10, 11 | `rlb_top`, `rlb_top_1125`, 2.1 top | SIGNOFF PASS, 29 checks each |
+| port-metal-signoff-1, 2 | `rlb_port_metal`, `rlb_port_metal_1125`, 2.1 partition on the patched sources | SIGNOFF PASS, 27 checks each |
+| top-metal-signoff-1, 2 | `rlb_top_metal`, `rlb_top_metal_1125`, revised top | SIGNOFF PASS, 30 checks each (frozen 10 of 10, goals, levels naming port-metal-signoff-1 and 2) |
+| own-checks-26 | `make own-checks`, 2.1 | every check passed at both grades |
+| own-checks-27 | `make own-checks-metal`, revised top | every check passed at both grades |
+
+Figures of each release beside release 2.0's (sign-off unless marked; 2.0
+from signoff-2.0 and own-checks-24, 2.1 from signoff-2.1, spares-route-1
+and own-checks-26, 2.2 from signoff-2.2, metal-1 and own-checks-27):
+
+| Figure | Release 2.0 | Release 2.1 | Release 2.2 (revised top) |
+|---|---|---|---|
+| Partition setup, hold (both grades) | +10.7 ps, +6.9 ps | +11.1 ps, +8.8 ps | the 2.1 partition: +11.1 ps, +8.8 ps on the patched sources |
+| Top setup at 941 ps, at 889 ps | +89.8 ps, +39.4 ps | +73.8 ps, +23.4 ps | +74.2 ps, +23.8 ps |
+| Top hold at FF, both modes | +3.9 ps | +6.7 ps | +6.7 ps |
+| Flat setup at SS, hold at FF (own) | +73.7 / +23.3 ps, +3.8 ps | +0.5 ps at 889 ps and +50.9 ps at 941 ps (func, a scan input into a partition's chain), +6.3 ps | the same: +0.5 / +50.9 ps, +6.3 ps |
+| Partition power, 941 / 889 ps | 5.52 / 5.85 mW | 5.534 / 5.858 mW | the same |
+| Top power, 941 / 889 ps | 82.08 / 84.96 mW | 81.81 / 84.67 mW | 81.81 / 84.67 mW |
+| Leakage at TT, partition / top | 6.2 / 96.9 uW | 6.15 / 119.5 uW | 6.15 / 119.5 uW |
+| Static drop, partition / top, 941 ps | 0.65% / 1.00% | 0.57% / 0.92% | 0.57% / 0.92% |
+| Placed utilization, partition / top | 57.7% / 50.8% | 57.8% / 51.5%, spares included | the 2.1 layouts |
+| Routed utilization | 64.4% / 54.6% | 64.6% / 54.9% | the same |
+| SLVT share, routed: partition, top, design | 0.7%, 5.3%, 3.6% | 0.6%, 7.7%, 5.1% | the same |
+| Hold cells, repair cells (final): partition; top | 1,840, 360; 3,479, 23,247 | 1,861, 367; 2,796, 23,099 | the same |
+| Spares: groups, cells, area, share | none | partition 7, 49, 4.18 um2 (limit 7); top 134, 1,608, 187.56 um2, 1.98% placed and 1.81% final (0.5 to 2%) | 13 of the top's spares taken |
+| Farthest standard cell from a group (limit 20 um) | n/a | partition 19.0 um placed, 19.1 final; top 16.0 and 16.1 um | top 16.1 um |
+| Frozen figures of the revision | n/a | n/a | cells added, removed, moved, resized 0; nets rerouted 45 (goal at most 60); base layers, pins, pin order, outline, ports, clock tree, V7, M8, V8, M9 unchanged |
+
+The top's setup at SS is 16 ps less than in release 2.0 and its hold 2.8 ps
+more; its SLVT cells rose from 5.3% to 7.7% and its leakage at TT from 96.9
+to 119.5 uW, of which the SLVT cells 101.8 uW and the spares 0.5 uW
+(signoff-2.1). Release 2.2's partition figures are the 2.1 partition's,
+signed off again on the patched sources, since the package that holds the
+two changed constants is also the partition's first file.
+
+What release 2.2 changes, as software sees it (Ashikaga-RLB interfaces,
+section Registers): ID reads 0x524C4202 (2.1: 0x524C4201), its low byte the
+layout revision; GAP_TIMEOUT loads 0x0200 at power-up (2.1: 0x0400); and
+RTX_REQUESTS stops at 0xFFFF until a core-family reset clears it (2.1: it
+wraps). The masks that change are M1 to M7 and V1 to V6; the base layers,
+V7, M8, V8 and M9 stay (Ashikaga-RLB integration notes, section Metal-only
+revision of the top).
+
+The release run of both releases from a fresh clone (`make signoff
+SIGNOFF_ARGS=--release`) had not ended at this commit; its record will be
+runs/release-2.2.rst.
+
+Open in these releases:
+
+- The bench reaches RTX_REQUESTS 4,096, not 0xFFFF. The probe run's
+  request storm raised 4,096 requests in 8,663 `clk_core` cycles, so all
+  ones would take about 138,600 cycles more; the stop at 0xFFFF and the
+  clear rest on the formal proof (`make saturation-proof`), not on the
+  bench. Measured in top-metal-signoff-1, the storm took the probe run
+  from 0.17 to 0.29 s on the RTL (all twelve runs from 3.50 to 4.15 s,
+  against the bench's budget of 40 s) and from 11.3 to 12.3 s to 17.3 to
+  20.3 s on the final netlist. The whole storm would add about 1.2 s on the
+  RTL, which the budget holds, and about 75 s to each final-netlist run of
+  the probe; that the budget would hold it was found after release 2.2's
+  runs, and the bench patch was not extended (runs/signoff-2.2.rst).
+- The flat timing across the hierarchy at 889 ps has +0.5 ps of setup at
+  SS on a scan input of the top into a partition's chain in func
+  (`scan_in[10]` to `u_port0/reset_n`'s SI), where release 2.0 had 23.3 ps;
+  the top's sign-off, which times the partitions by their views, reads
+  +23.4 ps (own-checks-26, top-signoff-11). Met, with no margin left.
+- The bench patch is not part of the locked bench, so only the `_metal`
+  configurations run it, and CI runs it on the RTL of the patched copy.
+- The boundary breakdown of our flat timing leaves the partitions' clock,
+  reset, test mode and scan enable inputs out (a search through the reset
+  and test inputs did not end in shift at SS); their paths are judged in
+  the figure of all paths of each scene.
+- The patched copy's boundary checker is not run: `make own-checks-metal`
+  leaves out the bench with the boundary checker, which runs on the
+  released RTL in `make own-checks`.
+
+The records are [runs/spares-route-1.rst](runs/spares-route-1.rst),
+[runs/signoff-2.1.rst](runs/signoff-2.1.rst),
+[runs/metal-1.rst](runs/metal-1.rst) and
+[runs/signoff-2.2.rst](runs/signoff-2.2.rst) and
+[runs/own-checks-26.rst](runs/own-checks-26.rst).
 
 ## Release 2.0
 
