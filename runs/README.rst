@@ -726,6 +726,60 @@ is the flow's own report. Every run used 4 threads.
      - n/a
      - the 2.1 placed layouts
      - `own-checks-26 <own-checks-26.rst>`_
+   * - port-signoff-18, 19
+     - rlb_port
+     - release run at de57a36, rlb_port and rlb_port_1125, release bars, passed, record 17 of 17
+     - +11.1 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,315 cells
+     - `release-2.2 <release-2.2.rst>`_
+   * - top-signoff-12, 13
+     - rlb_top
+     - release run, rlb_top and rlb_top_1125, release bars, passed, record 28 of 28
+     - +73.8, +23.4 (sign-off, estimate)
+     - 0
+     - +6.7 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 70,462 cells
+     - `release-2.2 <release-2.2.rst>`_
+   * - port-metal-signoff-3, 4
+     - rlb_port
+     - release run, both _metal partition runs, release bars, passed, record 17 of 17
+     - +11.1 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,315 cells
+     - `release-2.2 <release-2.2.rst>`_
+   * - top-metal-signoff-3, 4
+     - rlb_top
+     - release run, rlb_top_metal and _1125, release bars, passed, frozen 10 of 10, record 28 of 28
+     - +74.2, +23.8 (sign-off, estimate)
+     - 0
+     - +6.7 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 0 cells changed, 45 nets rerouted
+     - `release-2.2 <release-2.2.rst>`_
+   * - own-checks-28, 29
+     - both
+     - release run, own checks of 2.1 and of the revised top at both grades, passed
+     - +0.5 at 889 ps, +50.9 at 941 ps (flat)
+     - 0
+     - +6.3 FF (flat)
+     - n/a
+     - n/a
+     - 57.8% and 51.5% placed
+     - `release-2.2 <release-2.2.rst>`_
+
+Releases 2.1 and 2.2 are commit de57a36: from a fresh clone with an empty
+build folder and HOME, make signoff with the release bars gave all eight
+configurations SIGNOFF PASS and every own check passed (release-2.2).
 
 Release 2.0's layouts are signed off at both grades in port-signoff-12
 and 13 and top-signoff-6 and 7, with their figures recorded (top-signoff-7

@@ -87,7 +87,7 @@ from a period; each sign-off configuration sets it for its modes.
 | `make place-port`, `make place-top` | each level through global placement |
 | `make route-port gds-port views-port` | the partition through its clock tree, routing and threshold-swap stage to GDS, LEF and a Liberty view per corner |
 | `make route-top gds-top views-top` | the top through its clock tree, routing and threshold-swap stage to GDS, LEF and a Liberty view per corner |
-| `make signoff` | release 2.1's two levels from the checkout to GDS and views, release 2.2's metal-only revision of the top on them, the whole `signoff run` of all eight configurations (`rlb_port`, `rlb_port_1125`, `rlb_top`, `rlb_top_1125` and their `_metal` counterparts), each level's two grades side by side, and the own checks of both releases at both grades (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` gives each run its cores, 4 by default) |
+| `make signoff` | release 2.1's two levels from the checkout to GDS and views, release 2.2's metal-only revision of the top on them, the whole `signoff run` of all eight configurations (7,740 s with the release bars at de57a36) (`rlb_port`, `rlb_port_1125`, `rlb_top`, `rlb_top_1125` and their `_metal` counterparts), each level's two grades side by side, and the own checks of both releases at both grades (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` gives each run its cores, 4 by default) |
 | `make metal-sources synth-metal` | release 2.2's patched copy of the sources in `build/metal/src` (the patches in `eco/`) and its synthesis |
 | `make metal-top gds-metal views-metal` | the metal-only revision of release 2.1's final top: changed registers, edit from spares, route of the changed nets alone, wiring check, extraction and timing at both grades, GDS and views, in `build/metal/flow-rlb_top` |
 | `make saturation-proof`, `make saturation-proof-bad` | the formal proof of the patched event counters (RTX_REQUESTS saturates and clears, the others wrap), and its bad cases, which must fail |
@@ -128,6 +128,7 @@ run from a fresh clone is below):
 | top-metal-signoff-1, 2 | `rlb_top_metal`, `rlb_top_metal_1125`, revised top | SIGNOFF PASS, 30 checks each (frozen 10 of 10, goals, levels naming port-metal-signoff-1 and 2) |
 | own-checks-26 | `make own-checks`, 2.1 | every check passed at both grades |
 | own-checks-27 | `make own-checks-metal`, revised top | every check passed at both grades |
+| port-signoff-18, 19; top-signoff-12, 13; port-metal-signoff-3, 4; top-metal-signoff-3, 4; own-checks-28, 29 | `make signoff SIGNOFF_ARGS=--release` at de57a36 from a fresh clone | all eight SIGNOFF PASS with the release bars, every own check passed |
 
 Figures of each release beside release 2.0's (sign-off unless marked; 2.0
 from signoff-2.0 and own-checks-24, 2.1 from signoff-2.1, spares-route-1
@@ -166,9 +167,19 @@ wraps). The masks that change are M1 to M7 and V1 to V6; the base layers,
 V7, M8, V8 and M9 stay (Ashikaga-RLB integration notes, section Metal-only
 revision of the top).
 
-The release run of both releases from a fresh clone (`make signoff
-SIGNOFF_ARGS=--release`) had not ended at this commit; its record will be
-runs/release-2.2.rst.
+Releases 2.1 and 2.2 are commit de57a36. In a fresh clone of it, with
+`build/` a link to an empty folder and an empty environment and HOME, on
+this machine (15 cores, 47 GB), `make signoff SIGNOFF_ARGS=--release`
+ended with exit status 0 in 7,740 s (2 h 9 min), peak resident memory
+about 10.8 GiB: the build from empty 623 s, with both final DEFs and the
+revised top's byte for byte as recorded; all eight configurations
+**SIGNOFF PASS with the release bars**, each level's two grades side by
+side (`rlb_port`, `rlb_port_1125` and both `_metal` partition runs 28
+checks, record 17 of 17; `rlb_top`, `rlb_top_1125` 30 checks, record 28 of
+28; `rlb_top_metal`, `rlb_top_metal_1125` 31 checks, frozen 10 of 10,
+goals 12 of 12, record 28 of 28); and the own checks of both releases at
+both grades, every check passed (runs/release-2.2.rst). Later commits add
+records and documents only.
 
 Open in these releases:
 
@@ -202,7 +213,8 @@ The records are [runs/spares-route-1.rst](runs/spares-route-1.rst),
 [runs/signoff-2.1.rst](runs/signoff-2.1.rst),
 [runs/metal-1.rst](runs/metal-1.rst) and
 [runs/signoff-2.2.rst](runs/signoff-2.2.rst) and
-[runs/own-checks-26.rst](runs/own-checks-26.rst).
+[runs/own-checks-26.rst](runs/own-checks-26.rst) and
+[runs/release-2.2.rst](runs/release-2.2.rst).
 
 ## Release 2.0
 
