@@ -68,15 +68,14 @@ side "bench and mutants rlb_port, bench rlb_port_1125, boundary checker" chain \
   "bench and mutants rlb_port" "signoff run signoff/rlb_port.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_port" \
   "bench rlb_port_1125" "signoff run signoff/rlb_port_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port_1125" \
   "boundary checker rlb_top" "make --no-print-directory bench-boundary"
-# Release 2.2's patched copy: lock, design and bench of the revised top at 1.0625 GHz and of
-# the partition, lock and design of both at 1.125 GHz (whose bench runs the same patched
-# sources and bench as at 1.0625 GHz), and the saturation proof with its bad cases
+# Release 2.2's patched copy: lock, design and bench of the revised top and of the partition
+# at both grades, and the saturation proof with its bad cases
 side "release 2.2 patched copy" chain \
   "patched sources" "make --no-print-directory metal-sources" \
   "bench rlb_top_metal" "signoff run signoff/rlb_top_metal.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top_metal" \
   "bench rlb_port_metal" "signoff run signoff/rlb_port_metal.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port_metal" \
-  "lock and design rlb_top_metal_1125" "signoff run signoff/rlb_top_metal_1125.toml -j 4 --only lock,design --out build/ci/design-rlb_top_metal_1125" \
-  "lock and design rlb_port_metal_1125" "signoff run signoff/rlb_port_metal_1125.toml -j 4 --only lock,design --out build/ci/design-rlb_port_metal_1125" \
+  "bench rlb_top_metal_1125" "signoff run signoff/rlb_top_metal_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top_metal_1125" \
+  "bench rlb_port_metal_1125" "signoff run signoff/rlb_port_metal_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port_metal_1125" \
   "saturation proof" "make --no-print-directory saturation-proof" \
   "saturation proof bad cases" "make --no-print-directory saturation-proof-bad"
 
