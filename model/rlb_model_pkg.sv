@@ -190,7 +190,7 @@ package rlb_model_pkg;
 
     function new();
       node = '0;
-      gap_timeout = 'h400;
+      gap_timeout = 'h200;
       rx_mask = '0;
       core_reset();
     endfunction

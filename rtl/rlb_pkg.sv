@@ -51,8 +51,8 @@ package rlb_pkg;
   localparam int COUNT_RX_HEADER_ERRORS = 8;
 
   // CONFIGURATION DEFAULTS
-  localparam logic [31:0] ID_VALUE            = 32'h524C_4201;
-  localparam logic [15:0] GAP_TIMEOUT_DEFAULT = 16'h0400;
+  localparam logic [31:0] ID_VALUE            = 32'h524C_4202;  // low byte: layout revision
+  localparam logic [15:0] GAP_TIMEOUT_DEFAULT = 16'h0200;
   localparam logic [3:0]  PORT_ENABLE_DEFAULT = 4'hF;
 
 endpackage
