@@ -11,7 +11,7 @@ interfaces and the floorplan and clocking in Ashikaga-RLB plan.
 Conditions on the link partners
 -------------------------------
 
-The reorder protocol relies on two conditions that the block cannot check.
+The reorder protocol relies on three conditions that the block cannot check.
 
 - A sender never runs more than 2,048 numbers ahead of the receiver's
   expected number for it. Numbers are 12 bits, so a sender further ahead
@@ -22,6 +22,13 @@ The reorder protocol relies on two conditions that the block cannot check.
   ``fab_rx_ready`` at 0 costs one window slot until the lanes idle. Once
   the window is full, flits are dropped, counted and recovered only by
   retransmit requests.
+- The delay difference between any two lanes of a link, from the far end's
+  transmitter to this block's ``phyN_rx_`` pins, stays within 2 ``clk_phy``
+  cycles. At line rate a lane carries a flit every two ``clk_phy`` cycles
+  and the window is eight flits, so line-rate traffic loses no flit to the
+  window within this bound. A larger difference drops the flits that arrive
+  beyond the window and costs retransmit requests, whose resends cross the
+  same lanes.
 
 The ready inputs ``fab_rx_ready`` and ``fab_rtx_ready`` are registered at
 their pins. The fabric must take every flit and request shown with valid

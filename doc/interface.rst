@@ -383,7 +383,7 @@ with ``sof`` at 1, and word 1 carries beats 4 to 7 with ``sof`` at 0. Beat
 j of a word sits at bits [64j+63:64j]. A word is transferred on each
 rising edge of the lane clock at which ``valid`` is 1, and ``data`` is
 meaningful only then. The transmitter always sends word 1 in the lane clock
-cycle right after word 0. The receiver frames each flit by ``sof`` and never
+cycle right after word 0, except when a core-family reset cuts the flit. The receiver frames each flit by ``sof`` and never
 by counting words since reset:
 
 1. A valid word with ``sof`` at 1 starts a flit, unless it falls in the
@@ -415,7 +415,9 @@ The fabric ports are timed to the rising edge of ``fab_clk``.
   ``fab_rx_valid`` is 1 is a transfer, and the fabric must take the flit.
   ``fab_rx_valid`` is 1 in a cycle only if ``fab_rx_ready`` was 1 two cycles
   earlier. ``fab_rtx_valid`` follows ``fab_rtx_ready`` in the same way. With
-  ready held at 1 the flow is one flit or request per cycle.
+  ready held at 1, ``fab_rx_`` carries one flit per cycle, and ``fab_rtx_``
+  one request per cycle within a batch, with one idle cycle after each
+  batch.
 
 Between a partition and the top, beats move one per ``clk_core`` cycle.
 
@@ -442,7 +444,7 @@ flit's slack.
 
 - A place in the flit whose beat is not in the queue in its cycle gets a
   filler beat, and the flit leaves spoiled. Its beats ahead of the first
-  filler are as given, the later ones are not specified, and bits [63:32]
+  filler are as given, beat 0 with its fields filled, the later ones are not specified, and bits [63:32]
   of beat 7 hold the complement of the CRC of the flit as sent, so the far
   end always counts a CRC error and drops it.
 - Once a flit has its eight beats, every queued beat that is not a beat 0
@@ -484,9 +486,13 @@ partition.
      - The beat is lost and its flit has a beat missing, as above.
 
 In every case the PHY carries only whole flits, word 1 in the lane cycle
-right after word 0, and every beat leaves the queue, in a flit or
-discarded. ``tx_level`` changes by at most one per cycle, never exceeds 16
-and reads 0 at most 24 cycles after the last beat given.
+right after word 0, except when a core-family reset cuts the flit, and every
+beat leaves the queue, in a flit or discarded. ``tx_level`` changes by at
+most one per cycle and never exceeds 16. It reads 0 at most 24 cycles after
+the last beat given when every beat keeps the ``tx_`` rule. Beats out of
+rule can take longer, because every flit leaves in eight cycles whatever its
+length: up to 16 one-beat flits can be queued, at 8 cycles each, so
+``tx_level`` reads 0 at most 136 cycles after the last beat given.
 
 
 Transmit rules
@@ -609,7 +615,8 @@ mask gives what happens to its flits and losses.
     a retransmit request carrying the source, its expected number and its
     session is queued, the timer returns to 0 and probe clears. A timer
     that has already passed a newly written lower GAP_TIMEOUT fires in its
-    next running cycle. A GAP_TIMEOUT of 0 stops every request.
+    next running cycle. A GAP_TIMEOUT of 0 stops every timer, and requests
+    already queued still leave.
 11. A source has at most one request in the queue, and a request leaves the
     queue when it is loaded into the ``fab_rtx_`` output registers. A
     timeout while its request is still queued queues nothing new, and the
@@ -1179,9 +1186,11 @@ Ports in reset
    * - ``fab_rx_valid``, ``fab_rtx_valid``
      - 0
    * - ``phyN_tx_valid``
-     - 0, and then the lane clock stops low while the dividers are held
+     - 0, and then the lane clock stops low while the dividers are held. A
+       flit leaving may be cut after its word 0.
    * - ``phyN_rx_`` words
-     - Ignored
+     - Ignored, up to the second rising edge of ``phyN_clk`` after it
+       restarts. A word 0 captured on the third starts a flit.
    * - ``fab_clk``, ``phyN_clk``
      - Stop low while the dividers are held
    * - ``ring_out``
@@ -1191,8 +1200,8 @@ Ports in reset
    * - Partition ``rx_ready`` and ``tx_valid``
      - ``rx_ready`` 0, ``tx_valid`` ignored
 
-While ``presetn`` is asserted the APB port takes no access and
-``apb_pready`` is 0. Every port follows its rules from the first cycle after
+From the third ``pclk`` rising edge after ``presetn`` falls until it rises,
+the APB port takes no access and ``apb_pready`` is 0. Every port follows its rules from the first cycle after
 its reset ends. A transfer offered in that cycle is taken if the port's
 ready is 1. After a ``presetn`` reset the APB port answers from the first
 ``pclk`` cycle, and a write in that cycle takes effect normally.
