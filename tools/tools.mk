@@ -31,7 +31,7 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-.PHONY: synth-port synth-top synth-metal equivalence-port
+.PHONY: synth-port synth-top equivalence-port
 
 # SYNTHESIS
 synth-port: $(SYNTH_DIR)/rlb_port/synth.v
@@ -47,32 +47,6 @@ $(SYNTH_DIR)/rlb_top/synth.v: tools/synth.tcl rtl/rlb_port.f rtl/rlb_top.f $(TOP
 	mkdir -p $(@D)
 	RLB_GRADE=$(FLOW_GRADE) $(GATESYN) tools/synth.tcl rlb_top $(@D) $(PORT_LIB) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep "FLOW-040" $(@D)/synth.log
-
-# RELEASE 2.2
-# The patched sources of the metal-only revision (make metal-sources), synthesized in their
-# copy with the released script, give the reference netlists of its layout stage and its
-# sign-off. The partition is synthesized again because the package is its first file; the
-# comparison with the released netlist is printed.
-METAL_SYNTH_DIR := build/metal/synth
-
-# metal_synth: level
-define metal_synth
-	mkdir -p $(@D)
-	cd build/metal/src && RLB_GRADE=$(FLOW_GRADE) $(GATESYN) $(abspath tools/synth.tcl) $(1) $(abspath $(@D)) \
-	  > $(abspath $(@D))/synth.log 2>&1 || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
-	grep "FLOW-040" $(@D)/synth.log
-endef
-
-$(METAL_SYNTH_DIR)/rlb_port/synth.v: tools/synth.tcl build/metal/src/synth.inputs
-	$(call metal_synth,rlb_port)
-
-$(METAL_SYNTH_DIR)/rlb_top/synth.v: tools/synth.tcl build/metal/src/synth.inputs
-	$(call metal_synth,rlb_top)
-
-synth-metal: $(METAL_SYNTH_DIR)/rlb_port/synth.v $(METAL_SYNTH_DIR)/rlb_top/synth.v
-	@if cmp -s $(METAL_SYNTH_DIR)/rlb_port/synth.v $(SYNTH_DIR)/rlb_port/synth.v; then \
-	  echo "rlb_port: the patched sources give the netlist of $(SYNTH_DIR)/rlb_port/synth.v"; \
-	else echo "rlb_port: the patched sources give another netlist than $(SYNTH_DIR)/rlb_port/synth.v, or it is missing"; fi
 
 # EQUIVALENCE
 # eqcheck refuses paths through the build link and inputs in its own folder,
