@@ -58,18 +58,15 @@ early-top: build/flow-rlb_top/placed.odb build/flow-rlb_port/rlb_port_placed_FF.
 	done
 
 # WHOLE SIGN-OFF
-# Release 2.1's two levels from the checkout to GDS and their views, the metal-only revision
-# of release 2.2's top on them, and then the whole sign-off of each of the eight
-# configurations, two at a time side by side (each level's two grades together, the
-# partition before the tops that name its runs), then the project's own checks of release
-# 2.1 and of the revised top, side by side, at both grades. The revision is built beside the
-# tops' runs. Every step runs, and the target fails at the end if any of them failed.
+# Both levels from the checkout to GDS and their views, then the whole sign-off of each of
+# the four configurations, two at a time side by side (each level's two grades together, the
+# partition before the tops that name its runs), then the project's own checks at both
+# grades. Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv. SIGNOFF_JOBS sets the
 # cores of each run, four or eight; two runs of four side by side keep eight cores busy.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
-METAL_CONFIGURATIONS := rlb_port_metal rlb_port_metal_1125 rlb_top_metal rlb_top_metal_1125
 
 # signoff_pair: two configurations, run side by side, each into its own log, whose end is
 # shown; a missing or non-zero exit status fails
@@ -87,21 +84,11 @@ signoff: route-port gds-port views-port route-top gds-top views-top $(BANK_POWER
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(call signoff_pair,rlb_port,rlb_port_1125) \
-	{ $(MAKE) --no-print-directory metal-top gds-metal views-metal $(METAL_SYNTH_DIR)/rlb_port/synth.v \
-	    > $(SIGNOFF_LOGS)/metal.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/metal.status; } & \
 	$(call signoff_pair,rlb_top,rlb_top_1125) \
-	wait; tail -n 20 $(SIGNOFF_LOGS)/metal.log; \
-	[ "$$(cat $(SIGNOFF_LOGS)/metal.status)" = 0 ] || { echo "metal-only revision failed"; status=1; }; \
-	$(call signoff_pair,rlb_port_metal,rlb_port_metal_1125) \
-	$(call signoff_pair,rlb_top_metal,rlb_top_metal_1125) \
-	{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own-checks.status; } & \
-	{ $(MAKE) --no-print-directory own-checks-metal > $(SIGNOFF_LOGS)/own-checks-metal.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/own-checks-metal.status; }; wait; \
-	for checks in own-checks own-checks-metal; do \
-	  tail -n 20 $(SIGNOFF_LOGS)/$$checks.log; \
-	  code=$$(cat $(SIGNOFF_LOGS)/$$checks.status 2>/dev/null); echo "$$checks: exit status $${code:-missing}"; \
-	  [ "$$code" = 0 ] || status=1; \
-	done; \
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own-checks.status; \
+	tail -n 20 $(SIGNOFF_LOGS)/own-checks.log; \
+	code=$$(cat $(SIGNOFF_LOGS)/own-checks.status 2>/dev/null); echo "own-checks: exit status $${code:-missing}"; \
+	[ "$$code" = 0 ] || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -210,22 +197,6 @@ handoff-gather:
 	for fault in "$${faults[@]}"; do echo "handoff: $$fault"; done; \
 	[ $${#faults[@]} -eq 0 ]
 
-# HAND-OFF OF THE REVISED TOP
-# Release 2.2's top from its final layout, with its own flat timing at both grades, beside
-# the partition of release 2.1, the spare maps and the table of the spares that the
-# revision took, in build/handoff-metal.
-METAL_HANDOFF_VARIABLES = HANDOFF=build/handoff-metal HANDOFF_TOP=$(METAL_LAYOUT_DIR) TOP_LAYOUT=$(METAL_LAYOUT_DIR) \
-  HANDOFF_PAIRS=build/own-timing-metal HANDOFF_SPARES_TAKEN=$(METAL_LAYOUT_DIR)/metal_cells.rpt
-
-.PHONY: handoff-metal
-
-handoff-metal: gds-port views-port metal-top gds-metal views-metal
-	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory flat-sessions OWN_GRADE=$$grade TIMING_ROOT=build/own-timing-metal FINAL_TOP_DIR=$(METAL_LAYOUT_DIR) \
-	    FLAT_DEAD_OUTPUTS=$(METAL_LAYOUT_DIR)/dead_outputs.txt || exit 1; \
-	done
-	$(MAKE) --no-print-directory handoff-gather $(METAL_HANDOFF_VARIABLES)
-
 # READ-BACK
 # A timing session of its own reads the hand-off back for each grade, mode and corner: the
 # top's netlist, parasitics and that grade's constraints, with the partitions linked from
@@ -313,93 +284,39 @@ handoff-bad:
 	grep -q "^unconstrained, not listed: u_port3/phy_rx_data" $(HANDOFF)-bad/readback_shift_fast.txt
 	grep -q "^unconstrained, not listed: phy3_clk " $(HANDOFF)-bad/readback_shift_fast.txt
 
-# RELEASE 2.2 SOURCES
-# The metal-only revision keeps rtl/, tb/ and model/ as released. Its changes are patches in
-# eco/, applied to a copy in the build folder, which its synthesis, proofs and sign-off read.
-# A patch must apply exactly, without fuzz, or the copy is not made.
-METAL_SRC := build/metal/src
-METAL_PATCHES := $(sort $(wildcard eco/*.patch))
-METAL_COPIED := rtl tb model models constraints
-
-.PHONY: metal-sources
-
-$(METAL_SRC)/sources.inputs: $(METAL_PATCHES) $(shell find $(METAL_COPIED) -type f) flow-stamps
-	$(content_stamp)
-
-$(METAL_SRC)/patched: $(METAL_SRC)/sources.inputs
-	rm -rf $(addprefix $(METAL_SRC)/,$(METAL_COPIED)) $@
-	cp -r $(METAL_COPIED) $(METAL_SRC)/
-	for patch in $(METAL_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -d $(METAL_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	touch $@
-
-metal-sources: $(METAL_SRC)/patched
-
-# The patched copy's synthesis reruns only when the content of its RTL, models or
-# constraints changes, not on a change of the bench's patch
-$(METAL_SRC)/synth.inputs: $(METAL_SRC)/patched flow-stamps
-	@sha256sum $(sort $(wildcard $(addprefix $(METAL_SRC)/,rtl/* models/* constraints/*))) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 # SATURATION PROOF
-# The bench's probe run takes RTX_REQUESTS to 4,096 and no further, since all ones takes some
-# 139,000 clk_core cycles of its storm, past the bench's time. The patched counters are proved
-# instead, from any start state and unbounded (k-induction): RTX_REQUESTS steps by each
-# request until all ones, stays there and is cleared by a core-family reset, every other
-# counter steps by its events and wraps, and each case is covered. A failed or undecided
-# proof, a time-out or a missing file fails.
-PROOF_DIR := build/metal/bench/proof
+# The counters are proved from any start state and unbounded (k-induction): RTX_REQUESTS
+# steps by each request until all ones, stays there and is cleared by a core-family reset,
+# every other counter steps by its events and wraps, and each case is covered. A failed or
+# undecided proof, a time-out or a missing file fails.
+PROOF_DIR := build/proof
 PROOF_FILES := formal/event_counters.sby formal/event_counters_props.sv
 PROOF_TIMEOUT := 900
 
 .PHONY: saturation-proof saturation-proof-bad
 
 # proof_run: folder, counter source, patch on it or nothing
-proof_run = rm -rf $(1) && mkdir -p $(1) && cp $(PROOF_FILES) $(METAL_SRC)/rtl/rlb_pkg.sv $(1)/ && \
+proof_run = rm -rf $(1) && mkdir -p $(1) && cp $(PROOF_FILES) rtl/rlb_pkg.sv $(1)/ && \
   cp $(2) $(1)/event_counters.sv && cd $$(realpath $(1)) && \
   $(if $(3),patch --fuzz=0 --no-backup-if-mismatch event_counters.sv < $(abspath $(3)) &&) \
   { timeout $(PROOF_TIMEOUT) sby -f event_counters.sby > sby.log 2>&1; status=$$?; \
     grep -h "Assert failed\|Unreached\|summary: *reached\|DONE\|successful proof" sby.log; exit $$status; }
 
-saturation-proof: $(METAL_SRC)/patched
-	@$(call proof_run,$(PROOF_DIR)/patched,$(METAL_SRC)/rtl/event_counters.sv,)
+saturation-proof:
+	@$(call proof_run,$(PROOF_DIR)/counters,rtl/event_counters.sv,)
 
-# Bad cases, each of which must fail on its own assertion: the released counter, which
-# wraps; one that keeps all ones through a core reset; one whose TX_FLITS saturates too
-saturation-proof-bad: $(METAL_SRC)/patched
-	@! ( $(call proof_run,$(PROOF_DIR)/released,rtl/event_counters.sv,) )
-	grep -q "Assert failed in event_counters_props: rtx_requests_stay" $(PROOF_DIR)/released/sby.log
-	grep -q "\[event_counters_prove\] DONE (FAIL" $(PROOF_DIR)/released/sby.log
-	@! ( $(call proof_run,$(PROOF_DIR)/kept,$(METAL_SRC)/rtl/event_counters.sv,tests/cases/rtx_requests_kept_in_reset.patch) )
+# Bad cases, each of which must fail on its own assertion: a counter that wraps; one that
+# keeps all ones through a core reset; one whose TX_FLITS saturates too
+saturation-proof-bad:
+	@! ( $(call proof_run,$(PROOF_DIR)/wrapping,rtl/event_counters.sv,tests/cases/rtx_requests_wrapping.patch) )
+	grep -q "Assert failed in event_counters_props: rtx_requests_stay" $(PROOF_DIR)/wrapping/sby.log
+	grep -q "\[event_counters_prove\] DONE (FAIL" $(PROOF_DIR)/wrapping/sby.log
+	@! ( $(call proof_run,$(PROOF_DIR)/kept,rtl/event_counters.sv,tests/cases/rtx_requests_kept_in_reset.patch) )
 	grep -q "Assert failed in event_counters_props: rtx_requests_clear" $(PROOF_DIR)/kept/sby.log
 	grep -q "\[event_counters_prove\] DONE (FAIL" $(PROOF_DIR)/kept/sby.log
-	@! ( $(call proof_run,$(PROOF_DIR)/tx_flits,$(METAL_SRC)/rtl/event_counters.sv,tests/cases/tx_flits_saturating.patch) )
+	@! ( $(call proof_run,$(PROOF_DIR)/tx_flits,rtl/event_counters.sv,tests/cases/tx_flits_saturating.patch) )
 	grep -q "Assert failed in event_counters_props: event_counters_props.sv" $(PROOF_DIR)/tx_flits/sby.log
 	grep -q "\[event_counters_prove\] DONE (FAIL" $(PROOF_DIR)/tx_flits/sby.log
-
-# OWN CHECKS OF THE REVISED TOP
-# The checks of a layout on release 2.2's top, at both grades: scan shift through the chains
-# of release 2.1 on its final database, known outputs on the patched synthesis of both
-# levels, flat timing of both modes with crossings and clock figures on its extraction with
-# the partition's 2.1 layout, utilization and spares with the spares it took, ring columns,
-# and cells by class with the revision as a stage of its own. The boundary checker runs on
-# the released RTL and is left out here; the patched copy's bench runs in the sign-off.
-METAL_OWN_VARIABLES = OWN_DIR=build/own-checks-metal TIMING_ROOT=build/own-timing-metal \
-  FINAL_TOP_DIR=$(METAL_LAYOUT_DIR) TOP_SCAN_DB=$(METAL_LAYOUT_DIR)/final.odb \
-  TOP_SYNTH_NETLIST=$(METAL_SYNTH_DIR)/rlb_top/synth.v PORT_SYNTH_NETLIST=$(METAL_SYNTH_DIR)/rlb_port/synth.v \
-  TOP_PLACED_DEF=build/flow-rlb_top/placed.def FINAL_PORT_DIR=build/flow-rlb_port \
-  SPARES_TAKEN=$(METAL_LAYOUT_DIR)/metal_cells.rpt FLAT_DEAD_OUTPUTS=$(METAL_LAYOUT_DIR)/dead_outputs.txt \
-  TOP_CLASS_STAGES='--synth build/flow-synth/rlb_top/synth.v --stage placement=build/flow-rlb_top/placed.def \
-    --stage "clock tree=build/flow-rlb_top/cts.def" --stage "global route=build/flow-rlb_top/global.def" \
-    --stage routing=build/flow-rlb_top/routed.def --stage ECO=build/flow-rlb_top/final.def \
-    --stage "metal revision=$(METAL_LAYOUT_DIR)/final.def"'
-
-.PHONY: own-checks-metal
-
-own-checks-metal: metal-top $(METAL_SYNTH_DIR)/rlb_port/synth.v
-	$(MAKE) --no-print-directory own-checks-layout $(METAL_OWN_VARIABLES)
 
 # PROTOCOL MODELS, OUTSIDE CI
 include model/murphi/model.mk

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs the landing checks and prints one closing count. The function steps (benches, the
-# boundary checker, the patched copy of release 2.2 and its proof) run side by side, as
+# boundary checker and the counters' proof) run side by side, as
 # many at a time as the machine has groups of four cores, beside the layout steps, which
 # run one after another. Each side-by-side step writes its own log, shown when it ends.
 set -u
@@ -61,21 +61,14 @@ chain() {
 
 # FUNCTION, SIDE BY SIDE
 # Three chains of about equal length, each at four cores
-side "bench and mutants rlb_top, bench rlb_top_1125" chain \
-  "bench and mutants rlb_top" "signoff run signoff/rlb_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_top" \
-  "bench rlb_top_1125" "signoff run signoff/rlb_top_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top_1125"
+side "bench and mutants rlb_top" chain \
+  "bench and mutants rlb_top" "signoff run signoff/rlb_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_top"
 side "bench and mutants rlb_port, bench rlb_port_1125, boundary checker" chain \
   "bench and mutants rlb_port" "signoff run signoff/rlb_port.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench-rlb_port" \
   "bench rlb_port_1125" "signoff run signoff/rlb_port_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port_1125" \
   "boundary checker rlb_top" "make --no-print-directory bench-boundary"
-# Release 2.2's patched copy: lock, design and bench of the revised top and of the partition
-# at both grades, and the saturation proof with its bad cases
-side "release 2.2 patched copy" chain \
-  "patched sources" "make --no-print-directory metal-sources" \
-  "bench rlb_top_metal" "signoff run signoff/rlb_top_metal.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top_metal" \
-  "bench rlb_port_metal" "signoff run signoff/rlb_port_metal.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port_metal" \
-  "bench rlb_top_metal_1125" "signoff run signoff/rlb_top_metal_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top_metal_1125" \
-  "bench rlb_port_metal_1125" "signoff run signoff/rlb_port_metal_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_port_metal_1125" \
+side "bench rlb_top_1125, saturation proof" chain \
+  "bench rlb_top_1125" "signoff run signoff/rlb_top_1125.toml -j 4 --only lock,design,bench --out build/ci/bench-rlb_top_1125" \
   "saturation proof" "make --no-print-directory saturation-proof" \
   "saturation proof bad cases" "make --no-print-directory saturation-proof-bad"
 
