@@ -93,12 +93,10 @@ module apb_regs
     end
   end
 
+  // No presetn reset here, so that the access phase left in the pin registers
+  // by an access that completes on the reset's edge starts nothing
   always_ff @(posedge pclk) begin
-    if (!presetn_pclk) begin
-      completed <= 1'b0;
-    end else begin
-      completed <= apb_pready;
-    end
+    completed <= apb_pready;
   end
 
   always_ff @(posedge pclk) begin
