@@ -84,12 +84,8 @@ module config_core
   // Response and acknowledge change together and stay until the next request,
   // so the APB side reads them stable once its synchronizer shows the toggle
   always_ff @(posedge clk_core) begin
-    if (!presetn_sync) begin
-      request_seen <= request_sync;
-      response_error <= 1'b1;
-      response_data <= '0;
-    end else if (request_sync != request_seen) begin
-      request_seen <= request_sync;
+    request_seen <= request_sync;
+    if (request_sync != request_seen) begin
       response_error <= ignore;
       response_data <= ignore ? '0 : read_value;
     end
