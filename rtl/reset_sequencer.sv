@@ -54,9 +54,15 @@ module reset_sequencer (
         end
       end
 
+      // The restart and the hold reach the dividers through one pipeline, so
+      // here the own count gives the restarted dividers' phase, which the
+      // phase input shows only from the fifth cycle of LEAVE
       LEAVE: begin
         count <= count + 3'd1;
         if (!reset_n) begin
+          requested <= 1'b1;
+        end
+        if ((!reset_n || requested) && (count[1:0] == 2'd3)) begin
           state <= ENTER;
           count <= '0;
         end else if (count == 3'd7) begin
