@@ -29,6 +29,7 @@ module tx_queue
   logic [SEQ_BITS-1:0]     pin_seq;
   logic                    pin_restart;
   logic                    after_last;
+  logic                    flit_lost;
   logic                    full;
   logic                    write;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -58,11 +59,16 @@ module tx_queue
 
   // FLIT FRAMING
   // Beat 0 is the first beat after reset or after a beat with tx_last.
+  // Once a beat of a flit is lost, the rest of that flit up to its tx_last
+  // is dropped too, so the beats already queued leave as a short flit and
+  // none of the later ones fill a flit.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       after_last <= 1'b1;
+      flit_lost <= 1'b0;
     end else if (pin_valid) begin
       after_last <= pin_last;
+      flit_lost <= (full | flit_lost) & ~pin_last;
     end
   end
 
@@ -70,7 +76,7 @@ module tx_queue
   // A beat that finds the queue full is lost. The top sends a flit only when
   // the queue has room for all of it, so this happens only on a protocol fault.
   assign full = (count == COUNT_BITS'(TX_QUEUE_BEATS));
-  assign write = pin_valid & ~full;
+  assign write = pin_valid & ~full & ~flit_lost;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
