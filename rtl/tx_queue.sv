@@ -30,6 +30,8 @@ module tx_queue
   logic                    pin_restart;
   logic                    after_last;
   logic                    flit_lost;
+  logic                    flit_lost_next;
+  logic                    pin_kept;
   logic                    full;
   logic                    write;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -42,11 +44,15 @@ module tx_queue
   logic [ENTRY_BITS-1:0]   head_entry;
 
   // PIN REGISTERS
+  // pin_kept is pin_valid for a beat whose flit has lost none, registered so
+  // that the write enable stays a single gate
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
+      pin_kept <= 1'b0;
     end else begin
       pin_valid <= tx_valid;
+      pin_kept <= tx_valid & ~flit_lost_next;
     end
   end
 
@@ -62,13 +68,17 @@ module tx_queue
   // Once a beat of a flit is lost, the rest of that flit up to its tx_last
   // is dropped too, so the beats already queued leave as a short flit and
   // none of the later ones fill a flit.
+  assign flit_lost_next = pin_valid ? ((full | flit_lost) & ~pin_last) : flit_lost;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       after_last <= 1'b1;
       flit_lost <= 1'b0;
-    end else if (pin_valid) begin
-      after_last <= pin_last;
-      flit_lost <= (full | flit_lost) & ~pin_last;
+    end else begin
+      if (pin_valid) begin
+        after_last <= pin_last;
+      end
+      flit_lost <= flit_lost_next;
     end
   end
 
@@ -76,7 +86,7 @@ module tx_queue
   // A beat that finds the queue full is lost. The top sends a flit only when
   // the queue has room for all of it, so this happens only on a protocol fault.
   assign full = (count == COUNT_BITS'(TX_QUEUE_BEATS));
-  assign write = pin_valid & ~full & ~flit_lost;
+  assign write = pin_kept & ~full;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
