@@ -231,7 +231,12 @@ PHY ports and the clocks are timed to ``clk_core``.
    * - ``div_rst_n``
      - in
      - ``clk_core``
-     - Divider reset from the top's sequencer, synchronous, active low
+     - Divider reset from the top's sequencer, synchronous, active low. It
+       falls only while ``rst_n`` is low, at least 8 cycles after it, on the
+       ``clk_core`` edge on which ``clk_phy_out`` falls, so the divider stops
+       with ``clk_phy_out`` low after a whole high phase. It rises at least
+       8 cycles before ``rst_n`` rises, and ``clk_phy_out`` rises on the
+       second ``clk_core`` edge after it
    * - ``test_mode``
      - in
      - static
@@ -483,7 +488,13 @@ partition.
        beats fill the short one. The next flit leaves as given when its
        eight beats come on consecutive cycles.
    * - A beat that finds 16 beats in the queue
-     - The beat is lost and its flit has a beat missing, as above.
+     - The beat is lost, and so is every later beat of its flit up to its
+       ``tx_last``, none of them counted in ``tx_level``. A flit that loses
+       one of beats 1 to 7 leaves spoiled, with the beats ahead of the lost
+       one in its first places. A flit that loses its beat 0 does not leave,
+       and the flit before it leaves as it would alone. A flit of more than
+       eight beats that loses a beat after its eighth leaves as in the
+       second row.
 
 In every case the PHY carries only whole flits, word 1 in the lane cycle
 right after word 0, except when a core-family reset cuts the flit, and every

@@ -382,11 +382,21 @@ their valid outputs have been driven low.
 
 A synchronized ``rst_n`` that is low in even one cycle runs the whole
 sequence, so the domain reset lasts at least 17 ``clk_core`` cycles (8 to
-enter, at least 1 held, 8 to leave). Entry waits until the lane phase counter
-is 3, at most 3 cycles, so the domain reset changes only on the ``clk_core``
-edge ahead of a ``clk_phy`` edge and no divided-clock flop sees it change on
-its own edge. The top's units and the partitions' internal resets are
-released on the same edge.
+enter, at least 1 held, 8 to leave). Entry waits until the dividers are at
+lane phase 3, at most 3 cycles, so they are always held in the phase in
+which the forwarded clocks stop low, and the domain reset changes only on
+the ``clk_core`` edge ahead of a ``clk_phy`` edge, where no divided-clock
+flop sees it change on its own edge. The top's units and the partitions'
+internal resets are released on the same edge.
+
+A low ``rst_n`` during the exit sequence waits for phase 3 in the same way.
+The lane phase counter follows the restarted dividers only from the fifth
+cycle of the exit, because the restart reaches the dividers and the counter
+through the divider reset's pipeline, so the sequencer takes the phase from
+its own count of exit cycles instead (3 and 7). Every way from a low
+``rst_n`` to the held dividers takes at most 12 cycles, so the hold that a
+low of 16 cycles forces finds the dividers held already. It serves only to
+bring the sequencer out of an unknown state at power-up.
 
 Core-family reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
