@@ -563,8 +563,10 @@ module rlb_port_tb;
   // A lane flit is expected exactly, spoiled (the beats ahead of prefix as
   // given, the CRC field the complement of the CRC of what was sent), either
   // of the two, or as any number of unspecified flits up to the next entry,
-  // which then matches exactly.
-  typedef enum {LANE_EXACT, LANE_SPOILED, LANE_EITHER, LANE_UNSPECIFIED} lane_kind_t;
+  // which then matches exactly. A flit that may have lost beats to a full
+  // queue leaves as given, spoiled with its beat 0 in place 0, or not at all,
+  // and never under a good CRC with any other content.
+  typedef enum {LANE_EXACT, LANE_SPOILED, LANE_EITHER, LANE_UNSPECIFIED, LANE_LOSSY} lane_kind_t;
 
   typedef struct {
     item_kind_t  kind;
@@ -746,6 +748,10 @@ module rlb_port_tb;
   int tx_flits_spoiled = 0;
   int tx_flits_absorbed = 0;
   int tx_flits_unspecified = 0;
+  int tx_flits_lossy_whole = 0;
+  int tx_flits_lossy_spoiled = 0;
+  int tx_flits_lossy_gone = 0;
+  int tx_flits_headless = 0;
 
   function automatic bit spoiled_match(flit_t flit, tx_flit_t expected);
     if (flit[511:480] !== ~crc_of(flit)) begin
@@ -759,8 +765,51 @@ module rlb_port_tb;
     return 1'b1;
   endfunction
 
+  // A spoiled flit whose place 0 is the beat 0 of no flit still expected
+  function automatic bit headless(flit_t flit);
+    if (flit[511:480] !== ~crc_of(flit)) begin
+      return 1'b0;
+    end
+    foreach (tx_expected[index]) begin
+      if (tx_expected[index].lane != LANE_LOSSY) begin
+        break;
+      end
+      if (flit[63:0] === tx_expected[index].flit[63:0]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void tx_flit_check(flit_t flit);
     while (tx_expected.size() != 0 && tx_expected[0].before_reset && tx_expected[0].flit !== flit) begin
+      void'(tx_expected.pop_front());
+    end
+    while (tx_expected.size() != 0 && tx_expected[0].lane == LANE_LOSSY) begin
+      if (flit === tx_expected[0].flit) begin
+        tx_flits_lossy_whole++;
+        void'(tx_expected.pop_front());
+        tx_flits_out++;
+        return;
+      end
+      if (flit[63:0] === tx_expected[0].flit[63:0]) begin
+        if (flit[511:480] !== ~crc_of(flit)) begin
+          fail($sformatf("flit that met a full queue left with beats not its own and without the complement of its CRC: beat 0 %h, beats 1 to 7 %h, given %h",
+                         flit[63:0], flit[511:64], tx_expected[0].flit[511:64]));
+        end
+        tx_flits_lossy_spoiled++;
+        void'(tx_expected.pop_front());
+        tx_flits_out++;
+        return;
+      end
+
+      // What leaves for a flit that lost its beat 0 is not specified, but it is spoiled
+      if (headless(flit)) begin
+        tx_flits_headless++;
+        tx_flits_out++;
+        return;
+      end
+      tx_flits_lossy_gone++;
       void'(tx_expected.pop_front());
     end
     if (tx_expected.size() != 0 && tx_expected[0].lane == LANE_UNSPECIFIED) begin
@@ -1310,6 +1359,89 @@ module rlb_port_tb;
     end
   endtask
 
+  // A flit of beats long enough that the short flits ahead of it leave while
+  // they are given: beats 0 to 7 of flit, then beats of other pool flits in
+  // places 1 to 7, which carry no fields, and tx_last on the last
+  function automatic void queue_tx_long(flit_t flit, logic [11:0] seq, logic restart, int beats);
+    queue_tx_beats(flit, seq, restart, 0, 8, 1'b0);
+    for (int index = 8; index < beats; index++) begin
+      queue_tx_beats(random_flit(), seq, restart, 1 + index % 7, 1, index == beats - 1);
+    end
+  endfunction
+
+  function automatic void queue_one_beat_flits(int count);
+    flit_t       flit;
+    logic [11:0] seq;
+    logic        restart;
+    repeat (count) begin
+      flit = random_flit();
+      seq = 12'($urandom());
+      restart = 1'($urandom());
+      queue_tx_expect(flit, seq, restart, LANE_SPOILED, 1);
+      queue_tx_beats(flit, seq, restart, 0, 1, 1'b1);
+    end
+  endfunction
+
+  task automatic fault_case_queue_full();
+    flit_t       flit;
+    logic [11:0] seq;
+    logic        restart;
+    int          spoiled_before;
+
+    // Eleven one-beat flits, a seven-beat flit S and an eight-beat flit F, one
+    // beat a cycle, at each lane phase. Every one-beat flit and S leave spoiled
+    // with their beats in the first places, so the queue fills and the first
+    // beats of F are lost. A long flit follows, whose beats are given while
+    // the short flits leave, and the queue then empties within the time the
+    // interface specification gives for it.
+    spoiled_before = tx_flits_spoiled;
+    tx_level_peak = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      queue_one_beat_flits(11);
+      flit = random_flit();
+      seq = 12'($urandom());
+      restart = 1'($urandom());
+      queue_tx_expect(flit, seq, restart, LANE_SPOILED, 7);
+      queue_tx_beats(flit, seq, restart, 0, 7, 1'b1);
+      flit = random_flit();
+      seq = 12'($urandom());
+      restart = 1'($urandom());
+      queue_tx_expect(flit, seq, restart, LANE_LOSSY, 8);
+      queue_tx_beats(flit, seq, restart, 0, 8, 1'b1);
+      flit = random_flit();
+      seq = 12'($urandom());
+      restart = 1'($urandom());
+      queue_tx_expect(flit, seq, restart, LANE_LOSSY, 8);
+      queue_tx_long(flit, seq, restart, 112);
+      queue_tx_gap(FAULT_IDLE + phase);
+      queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+      queue_tx_gap(FAULT_IDLE);
+    end
+
+    // n one-beat flits ahead of a long flit, so that the queue fills at each
+    // of its first beats in turn, a middle one among them. No flit that lost
+    // a beat may leave under a good CRC.
+    for (int count = 9; count <= 16; count++) begin
+      queue_one_beat_flits(count);
+      flit = random_flit();
+      seq = 12'($urandom());
+      restart = 1'($urandom());
+      queue_tx_expect(flit, seq, restart, LANE_LOSSY, 8);
+      queue_tx_long(flit, seq, restart, 8 * count + 16);
+      queue_tx_gap(FAULT_IDLE + count % 4);
+      queue_tx_flit(random_flit(), 12'($urandom()), 1'($urandom()));
+      queue_tx_gap(FAULT_IDLE);
+    end
+    wait_tx_drained();
+    $display("run %s: queue full cases, %0d flits spoiled, flits that met a full queue %0d whole, %0d spoiled, %0d gone, %0d spoiled without their beat 0",
+             test, tx_flits_spoiled - spoiled_before, tx_flits_lossy_whole, tx_flits_lossy_spoiled,
+             tx_flits_lossy_gone, tx_flits_headless);
+    if (tx_level_peak != QUEUE_BEATS || tx_flits_lossy_spoiled + tx_flits_lossy_gone == 0) begin
+      fail($sformatf("queue full cases: tx_level peak %0d, %0d flits lost beats", tx_level_peak,
+                     tx_flits_lossy_spoiled + tx_flits_lossy_gone));
+    end
+  endtask
+
   task automatic run_transmit_faults();
     int flits_before;
     flits_before = tx_flits_out;
@@ -1318,6 +1450,7 @@ module rlb_port_tb;
     fault_case_short_flits();
     fault_case_lone_beats();
     fault_case_overflow();
+    fault_case_queue_full();
     $display("run %s: %0d flits left on the lane in the fault cases, %0d spoiled, %0d gaps absorbed, %0d not specified",
              test, tx_flits_out - flits_before, tx_flits_spoiled, tx_flits_absorbed, tx_flits_unspecified);
   endtask
