@@ -369,6 +369,64 @@ module rlb_tb;
     end
   end
 
+  // FORWARDED CLOCK PHASES
+  // Sampled on every clk_core falling edge. A running phyN_clk is high and low for exactly two
+  // clk_core cycles (1,882 ps at 941 ps) and fab_clk for exactly one. A longer low phase is a
+  // stop, and no clock stops high. The four lane clocks are equal, since their dividers
+  // start in one cycle.
+  localparam int FORWARDED = LANES + 1;
+
+  logic [FORWARDED-1:0] forwarded_level;
+  int                   forwarded_run [FORWARDED];
+  bit                   forwarded_timed [FORWARDED];
+  int unsigned          forwarded_phases = 0;
+
+  function automatic void forwarded_phase_end(int index, int cycles);
+    int    nominal;
+    string name;
+    nominal = index == LANES ? 1 : 2;
+    name = index == LANES ? "fab_clk" : $sformatf("phy%0d_clk", index);
+    forwarded_phases++;
+    if (cycles < nominal && forwarded_level[index] === 1'b1) begin
+      fail($sformatf("%s high phase of %0d ps, %0d expected", name, cycles * (low_ps + high_ps), nominal * (low_ps + high_ps)));
+    end else if (cycles < nominal) begin
+      fail($sformatf("%s low phase of %0d ps, %0d expected", name, cycles * (low_ps + high_ps), nominal * (low_ps + high_ps)));
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [FORWARDED-1:0] level;
+    int                   nominal;
+    level = {fab_clk, phy3_clk, phy2_clk, phy1_clk, phy0_clk};
+    for (int index = 0; index < FORWARDED; index++) begin
+      nominal = index == LANES ? 1 : 2;
+      if (!outputs_armed || $isunknown(level[index])) begin
+        forwarded_timed[index] = 1'b0;
+        forwarded_level[index] = level[index];
+        forwarded_run[index] = 0;
+      end else if (level[index] !== forwarded_level[index]) begin
+        if (forwarded_timed[index]) begin
+          forwarded_phase_end(index, forwarded_run[index]);
+        end
+        forwarded_timed[index] = $isunknown(forwarded_level[index]) ? 1'b0 : 1'b1;
+        forwarded_level[index] = level[index];
+        forwarded_run[index] = 1;
+      end else begin
+        forwarded_run[index]++;
+        if (forwarded_timed[index] && level[index] === 1'b1 && forwarded_run[index] == nominal + 1) begin
+          fail($sformatf("%s high for more than %0d ps", index == LANES ? "fab_clk" : $sformatf("phy%0d_clk", index),
+                         nominal * (low_ps + high_ps)));
+        end
+      end
+    end
+
+    if (outputs_armed && !$isunknown(level)) begin
+      if (level[LANES-1:0] != {LANES{level[0]}}) begin
+        fail($sformatf("lane clocks differ: phy3..0_clk %b", level[LANES-1:0]));
+      end
+    end
+  end
+
   // COMMON STEPS
   logic [4:0]  our_node = '0;
   logic [15:0] our_gap_timeout = GAP_TIMEOUT_DEFAULT;
@@ -2225,6 +2283,100 @@ module rlb_tb;
       fail("write in the first pclk cycle after a one-cycle presetn pulse answered pslverr");
     end
     check_configuration(5'd7, 16'h0072, 4'hF, 4'd4);
+    reset_trains();
+  endtask
+
+  // RST_N PULSE TRAINS
+  // rst_n low and high in turn for the given numbers of clk_core cycles, changing 100 ps after
+  // an edge, and high after the last. Each low that reaches the sequencer while it leaves
+  // reset starts it again, and a low of 16 cycles or more holds the dividers. The forwarded
+  // clock phases are judged throughout (see FORWARDED CLOCK PHASES). The bookkeeping takes
+  // the train as one reset from its first fall until the ports come back.
+  task automatic reset_train(int lengths [$]);
+    tx.on_reset_start();
+    core_shadow = 1'b1;
+    foreach (lengths[index]) begin
+      #100ps;
+      rst_n = index[0];
+      core_in_reset = !index[0];
+      if (!index[0]) begin
+        core_reset_fall = core_cycle;
+      end else begin
+        core_reset_rise = core_cycle;
+      end
+      wait_core(lengths[index]);
+    end
+    #100ps;
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_reset_rise = core_cycle;
+    core_resets++;
+    wait_core(SHADOW_CYCLES);
+    rx.core_reset();
+    rx_count_at_reset = fab_rx_count;
+    core_dead = 1'b1;
+    wait_core(2 * SHADOW_CYCLES);
+    tx.on_reset_end();
+    tx_count_at_reset = fab_tx_count;
+    core_shadow = 1'b0;
+    core_dead = 1'b0;
+    wait_ready();
+  endtask
+
+  // Low 4, high 6 and low 8 cycles, whose second low reaches the sequencer as the dividers
+  // restart, at each lane clock phase; then other spacings, second lows of 1 to 20 cycles,
+  // a long first low, and three lows. SESSION steps once for each train or once for each
+  // low in it, and the configuration in force stays.
+  task automatic reset_trains();
+    int          flat [$];
+    int          train [$];
+    int          trains;
+    logic [31:0] data;
+    logic [3:0]  session;
+    int          lows;
+
+    // Trains one after the other, each ended by a 0
+    for (int phase = 0; phase < 4; phase++) begin
+      flat = {flat, 4, 6, 8, 0};
+    end
+    for (int high = 1; high <= 20; high++) begin
+      flat = {flat, 4, high, 8, 0, 4, high, 1, 0};
+    end
+    flat = {flat, 4, 4, 20, 0, 4, 6, 20, 0, 4, 8, 20, 0, 4, 12, 20, 0, 30, 6, 8, 0, 30, 10, 3, 0};
+    flat = {flat, 4, 6, 1, 2, 1, 0, 1, 12, 2, 5, 8, 0};
+    u_apb.read(ADDR_SESSION, data);
+    session = data[3:0];
+    trains = 0;
+    foreach (flat[index]) begin
+      if (flat[index] != 0) begin
+        train.push_back(flat[index]);
+        continue;
+      end
+      @(posedge phy0_clk);
+      wait_core(trains % 4);
+      reset_train(train);
+      wait_apb_ready();
+      u_apb.read(ADDR_SESSION, data);
+      lows = (train.size() + 1) / 2;
+      if (4'(data[3:0] - session) == 4'd0 || 4'(data[3:0] - session) > 4'(lows)) begin
+        fail($sformatf("SESSION stepped from %0d to %0d over an rst_n train of %0d lows", session, data[3:0], lows));
+      end
+
+      // The transmit numbering follows the number of resets that the train made
+      core_resets += int'(4'(data[3:0] - session)) - 1;
+      tx.numbering.session = data[3:0];
+      session = data[3:0];
+      train.delete();
+      trains++;
+    end
+    note($sformatf("rst_n trains: %0d, %0d forwarded clock phases judged in the run", trains, forwarded_phases));
+    u_apb.expect_value(ADDR_NODE, 32'd7, "NODE after rst_n trains");
+    u_apb.expect_value(ADDR_GAP_TIMEOUT, 32'h0072, "GAP_TIMEOUT after rst_n trains");
+    u_apb.expect_value(ADDR_CONTROL, 32'h0F, "CONTROL after rst_n trains");
+    rx_mode = 1;
+    fab_tx_generate = 1'b1;
+    wait_half(200);
+    drain(300);
   endtask
 
   // RUN: APB
@@ -2616,7 +2768,7 @@ module rlb_tb;
       "restart":     run_restart();
       "probe":       run_probe();
       "apb":         begin watchdog_cycles = 120000; run_apb(); presetn_pulse_steps(); end
-      "pulses":      run_pulses();
+      "pulses":      begin watchdog_cycles = 90000; run_pulses(); end
       "presetn_pulse": begin watchdog_cycles = 120000; run_presetn_pulse(); end
       default:       fail($sformatf("unknown run %s", test));
     endcase
