@@ -1017,6 +1017,166 @@ module rlb_tb;
     presetn = 1'b1;
     repeat (4) @(posedge pclk);
     check_identity(gap_timeout, "after presetn alone with no write");
+    pulses_against_access();
+  endtask
+
+  // PRESETN PULSES AGAINST AN ACCESS
+  // A write or read of NODE with presetn low for length_ps from start_ps after pclk edge 0, the
+  // edge that samples its setup phase. The master keeps apb_psel to the end, and an access to
+  // GAP_TIMEOUT follows at once, its setup phase sampled on the first or second edge after the
+  // completing edge c. Each trial starts after a presetn reset of four pclk cycles and zero or
+  // one reads, so that the request toggle is 0 or 1 when the pulse comes. By the rules of
+  // sections APB access and Ports in reset:
+  // - a pulse that the pclk side sees before edge c cuts the access, which the master's
+  //   apb_psel then has carried out again, and it completes without pslverr
+  // - the acknowledge crosses a two-flop synchronizer and apb_pready is registered, so the
+  //   core side has carried the access out before edge c - 2; a pulse between that edge and
+  //   edge c that the pclk side does not see leaves it completing without pslverr
+  // - a write completed without pslverr is in force, one with pslverr has no effect
+  // - a read completed without pslverr returns the configuration in force
+  // The first access is carried out at most once, so the access to GAP_TIMEOUT is judged by
+  // the same rules: a second execution of the first would take its place.
+  localparam int PCLK_PS = 10000;
+
+  logic [4:0]  trial_node = 5'd9;
+  logic [15:0] trial_gap_timeout = 16'h0060;
+
+  function automatic bit pclk_sees(int start_ps, int length_ps);
+    return (start_ps + length_ps) / PCLK_PS > start_ps / PCLK_PS;
+  endfunction
+
+  task automatic pulse_trial(bit read_first, bit parity, bit second_write, bit second_now, int start_ps,
+                             int length_ps, int number);
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic        first_error;
+    logic        second_error;
+    int          cycles;
+    logic [4:0]  node;
+    logic [15:0] gap_timeout;
+    bit          seen;
+    string       trial;
+    node = trial_node + 5'd1 + 5'(number % 7);
+    gap_timeout = 16'h0A00 + 16'(number);
+    seen = pclk_sees(start_ps, length_ps);
+    trial = $sformatf("%s of NODE with presetn low %0d ps from %0d ps after the setup edge, toggle %0d",
+                      read_first ? "read" : "write", length_ps, start_ps, parity);
+
+    // Request toggle at 0, then at the parity
+    @(posedge pclk);
+    #1ns;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #1ns;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    if (parity) begin
+      u_apb.read(ADDR_SESSION, data);
+    end
+
+    @(posedge pclk);
+    #1ns;
+    fork
+      begin
+        u_apb.access_now(!read_first, ADDR_NODE, 32'(node), first_data, first_error);
+        cycles = u_apb.last_access_cycles;
+        if (second_now) begin
+          u_apb.access_now(second_write, ADDR_GAP_TIMEOUT, 32'(gap_timeout), second_data, second_error);
+        end else begin
+          u_apb.access(second_write, ADDR_GAP_TIMEOUT, 32'(gap_timeout), second_data, second_error);
+        end
+      end
+      begin
+        @(posedge pclk);
+        #(start_ps * 1ps);
+        presetn = 1'b0;
+        #(length_ps * 1ps);
+        presetn = 1'b1;
+      end
+    join
+    repeat (4) @(posedge pclk);
+
+    // First access
+    if (first_error === 1'b1 && seen && start_ps < cycles * PCLK_PS) begin
+      fail($sformatf("%s: cut by a pulse the pclk side saw, the access completed with pslverr after %0d cycles",
+                     trial, cycles));
+    end
+    if (first_error === 1'b1 && !seen && start_ps >= (cycles - 2) * PCLK_PS
+        && start_ps + length_ps <= cycles * PCLK_PS) begin
+      fail($sformatf("%s: the pulse came after the core side carried the access out, which completed with pslverr after %0d cycles",
+                     trial, cycles));
+    end
+    if (read_first && first_error === 1'b0 && first_data !== 32'(trial_node)) begin
+      fail($sformatf("%s: completed without pslverr with %h, NODE holds %h", trial, first_data, trial_node));
+    end
+    u_apb.read(ADDR_NODE, data);
+    if (!read_first && first_error === 1'b0 && data !== 32'(node)) begin
+      fail($sformatf("%s: completed without pslverr, NODE reads %h, expected %h", trial, data, node));
+    end else if (first_error === 1'b1 && data !== 32'(trial_node)) begin
+      fail($sformatf("%s: completed with pslverr, NODE reads %h, expected %h", trial, data, trial_node));
+    end
+    trial_node = data[4:0];
+
+    // The access right after it
+    u_apb.read(ADDR_GAP_TIMEOUT, data);
+    if (!second_write && second_error === 1'b0 && second_data !== 32'(trial_gap_timeout)) begin
+      fail($sformatf("%s: the read of GAP_TIMEOUT after it completed without pslverr with %h, GAP_TIMEOUT holds %h",
+                     trial, second_data, trial_gap_timeout));
+    end
+    if (second_write && second_error === 1'b0 && data !== 32'(gap_timeout)) begin
+      fail($sformatf("%s: the write of GAP_TIMEOUT %h after it completed without pslverr, GAP_TIMEOUT reads %h",
+                     trial, gap_timeout, data));
+    end else if (second_error === 1'b1 && data !== 32'(trial_gap_timeout)) begin
+      fail($sformatf("%s: the access to GAP_TIMEOUT after it completed with pslverr, GAP_TIMEOUT reads %h, expected %h",
+                     trial, data, trial_gap_timeout));
+    end
+    trial_gap_timeout = data[15:0];
+  endtask
+
+  // Pulse starts 0.5, 3, 5.5 and 8 ns after edges 1 to 5, so that no pulse starts or ends
+  // within 0.5 ns of a pclk edge. Writes take every length, both toggle values with pulses
+  // shorter than a pclk period and one by turns with the longer ones; reads
+  // take pulses of 1 and 2.5 ns from edge 3 on, most of which the pclk side does not see.
+  task automatic pulses_against_access();
+    logic [31:0] data;
+    int lengths_ps [4];
+    int offsets_ps [4];
+    int number;
+    int start_ps;
+    lengths_ps = '{1000, 2500, 6000, 11500};
+    offsets_ps = '{500, 3000, 5500, 8000};
+    read_register(ADDR_NODE, data);
+    trial_node = data[4:0];
+    read_register(ADDR_GAP_TIMEOUT, data);
+    trial_gap_timeout = data[15:0];
+    number = 0;
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+      foreach (offsets_ps[offset]) begin
+        start_ps = edge_index * PCLK_PS + offsets_ps[offset];
+        foreach (lengths_ps[length]) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            if (length >= 2 && parity != (edge_index + offset + length) % 2) begin
+              continue;
+            end
+            pulse_trial(1'b0, parity[0], (offset + length + parity) % 2 == 1, (offset + length) / 2 % 2 == 1,
+                        start_ps, lengths_ps[length], number);
+            number++;
+          end
+        end
+        if (edge_index >= 3) begin
+          for (int length = 0; length < 2; length++) begin
+            pulse_trial(1'b1, 1'((offset + length) % 2), 1'b1, 1'(length), start_ps, lengths_ps[length], number);
+            number++;
+          end
+        end
+      end
+    end
+    note($sformatf("presetn pulses against an access: %0d trials", number));
+
+    // Back to the configuration of the run
+    u_apb.write(ADDR_NODE, 32'd9);
+    u_apb.write(ADDR_GAP_TIMEOUT, 32'h0060);
   endtask
 
   // RESET AGAINST AN ACKNOWLEDGE
@@ -2761,7 +2921,7 @@ module rlb_tb;
       "latency":     run_latency();
       "lockstep":    begin watchdog_cycles = 40000; run_lockstep(); end
       "core_reset":  run_core_reset();
-      "apb_reset":   run_apb_reset();
+      "apb_reset":   begin watchdog_cycles = 160000; run_apb_reset(); end
       "two_sources": run_two_sources();
       "window":      run_window();
       "errors":      begin watchdog_cycles = 150000; run_errors(); end
