@@ -2155,17 +2155,44 @@ module rlb_tb;
   // RTX_REQUESTS stops at all ones instead of wrapping. Every source holds a gap and no
   // request is served. GAP_TIMEOUT at 0 lets every timer pass STORM_TIMEOUT, and the write
   // of STORM_TIMEOUT then fires all 32 in one cycle, so that they stay in step and each round
-  // of requests leaves as one batch. The count is read exactly once the requests stop, the
-  // gaps are served, a core reset clears the count, and a gap after it is counted from 0.
-  // All ones takes some 70,000 clk_half cycles of such a storm, more than the bench's time
-  // allows, so the run stops at STORM_REQUESTS and the stop and clear at all ones are proved
-  // on the counter alone.
+  // of requests leaves as one batch. The storm stops at STORM_REQUESTS and again a little
+  // short of all ones, and the count is read exactly each time once the requests stop. It
+  // then goes past all ones, the count reads all ones while requests go on and after they
+  // stop, the gaps are served, a core reset clears the count, and a gap after it is counted
+  // from 0.
   localparam int STORM_REQUESTS = 4096;
   localparam int STORM_TIMEOUT  = NUM_PEERS + 2;
+  localparam int STORM_SHORT    = 512;      // requests short of all ones at the second stop
+  localparam int STORM_PAST     = 256;      // requests past all ones before it is read
+
+  // Until the count seen on fab_rtx reaches target; each request takes about two clk_core cycles
+  task automatic storm_until(int unsigned target);
+    longint started;
+    int unsigned from;
+    from = rx.requests;
+    set_gap_timeout(16'(STORM_TIMEOUT));
+    while (rx.requests == from && core_cycle < watchdog_cycles) begin
+      @(posedge clk_core);
+    end
+    started = core_cycle;
+    while (rx.requests < target && core_cycle < started + 4 * (target - from)) begin
+      @(posedge clk_core);
+    end
+    note($sformatf("request storm: %0d requests in %0d clk_core cycles", rx.requests - from, core_cycle - started));
+    if (rx.requests < target) begin
+      fail($sformatf("request storm: %0d requests in %0d clk_core cycles, %0d expected", rx.requests - from,
+                     core_cycle - started, target - from));
+    end
+  endtask
+
+  task automatic storm_stop();
+    set_gap_timeout(16'd0);
+    wait_half(2 * NUM_PEERS);
+  endtask
 
   task automatic request_storm();
-    int unsigned from;
-    longint      started;
+    logic [31:0] data;
+    int unsigned during;
     fab_serve_requests = 1'b0;
     set_gap_timeout(16'd0);
     for (int source = 0; source < NUM_PEERS; source++) begin
@@ -2178,24 +2205,36 @@ module rlb_tb;
     end
     wait_lanes_idle(2000);
     wait_half(2 * STORM_TIMEOUT);
-    from = rx.requests;
-    set_gap_timeout(16'(STORM_TIMEOUT));
-    while (rx.requests == from && core_cycle < watchdog_cycles) begin
-      @(posedge clk_core);
-    end
-    started = core_cycle;
-    while (rx.requests - from < STORM_REQUESTS && core_cycle < started + 8 * STORM_REQUESTS) begin
-      @(posedge clk_core);
-    end
-    note($sformatf("request storm: %0d requests in %0d clk_core cycles", rx.requests - from, core_cycle - started));
-    if (rx.requests - from < STORM_REQUESTS) begin
-      fail($sformatf("request storm: %0d requests in %0d clk_core cycles, %0d expected", rx.requests - from,
-                     core_cycle - started, STORM_REQUESTS));
-    end
-    set_gap_timeout(16'd0);
-    wait_half(2 * NUM_PEERS);
+    storm_until(rx.requests + STORM_REQUESTS);
+    storm_stop();
     expect_counter(ADDR_RTX_REQUESTS, rx.requests < COUNTER_FULL ? rx.requests : COUNTER_FULL,
                    "RTX_REQUESTS after the request storm");
+
+    // Exact a little short of all ones
+    storm_until(COUNTER_FULL - STORM_SHORT);
+    storm_stop();
+    if (rx.requests >= COUNTER_FULL) begin
+      fail($sformatf("request storm stopped at %0d requests, past all ones", rx.requests));
+    end
+    expect_counter(ADDR_RTX_REQUESTS, rx.requests < COUNTER_FULL ? rx.requests : COUNTER_FULL,
+                   "RTX_REQUESTS short of all ones");
+
+    // All ones while requests go on, and after they stop
+    storm_until(COUNTER_FULL + STORM_PAST);
+    during = rx.requests;
+    for (int read = 0; read < 4; read++) begin
+      read_register(ADDR_RTX_REQUESTS, data);
+      if (data !== 32'(COUNTER_FULL)) begin
+        fail($sformatf("RTX_REQUESTS reads %h during the storm after %0d requests, expected %h", data, rx.requests,
+                       COUNTER_FULL));
+      end
+    end
+    if (rx.requests - during < 64) begin
+      fail($sformatf("only %0d requests while RTX_REQUESTS was read at all ones", rx.requests - during));
+    end
+    storm_stop();
+    note($sformatf("request storm: %0d requests since the last core reset", rx.requests));
+    expect_counter(ADDR_RTX_REQUESTS, COUNTER_FULL, "RTX_REQUESTS after the storm went past all ones");
 
     // Every gap served, then a core reset clears the count
     fab_serve_requests = 1'b1;
@@ -2926,7 +2965,7 @@ module rlb_tb;
       "window":      run_window();
       "errors":      begin watchdog_cycles = 150000; run_errors(); end
       "restart":     run_restart();
-      "probe":       run_probe();
+      "probe":       begin watchdog_cycles = 240000; run_probe(); end
       "apb":         begin watchdog_cycles = 120000; run_apb(); presetn_pulse_steps(); end
       "pulses":      begin watchdog_cycles = 90000; run_pulses(); end
       "presetn_pulse": begin watchdog_cycles = 120000; run_presetn_pulse(); end
