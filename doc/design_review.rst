@@ -848,16 +848,17 @@ group in the south strip and the channels, and found no fault there.
        netlists is measured. Where it does not fit, a formal property on
        the patched counters proves the saturation and the clear among our
        own checks, the run checks what it reaches, and the gap is listed.
-     - The probe run's request storm takes RTX_REQUESTS to 4,096 at one
-       request per ``clk_half`` cycle, reads it back exactly and checks
-       the clear by a core reset. ``make saturation-proof`` proves from any
-       start state, by induction, that RTX_REQUESTS steps until all ones,
-       stays there and is cleared by a core-family reset, and that every
-       other counter wraps. ``make saturation-proof-bad`` runs the released
-       counter, one that keeps all ones through a core reset and one whose
-       TX_FLITS saturates too, and each must fail on its own assertion. The
-       bench never reaches 0xFFFF. signoff-2.2 measures the storm: 4,096
-       requests in 8,663 ``clk_core`` cycles, the probe run from 0.17 to
-       0.29 s on the RTL (all runs 4.15 s against 40 s) and from about
-       12 s to 17 to 20 s on the final netlist. The whole storm would fit
-       the RTL budget (about 1.2 s more), which the README lists as open.
+     - The probe run's request storm takes RTX_REQUESTS to 4,096, to 512
+       short of all ones and 256 requests past it, reads it back exactly at
+       each stop and while requests go on, and checks the clear by a core
+       reset and the count from 0 after it (about 166,000 ``clk_core``
+       cycles). ``make saturation-proof`` proves from any start state, by
+       induction, that RTX_REQUESTS steps until all ones, stays there and
+       is cleared by a core-family reset, and that every other counter
+       wraps. ``make saturation-proof-bad`` runs a wrapping counter, one
+       that keeps all ones through a core reset and one whose TX_FLITS
+       saturates too, and each must fail on its own assertion. The whole
+       storm took the probe run from 0.35 to 1.70 s on the RTL (all twelve
+       runs from 4.63 to 7.89 s, against 40 s) and from 1.4 to 2.3 s to
+       7.0 to 7.5 s on the synthesized netlist; signoff-2.3 gives the
+       final netlist's figures.

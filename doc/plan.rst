@@ -1509,16 +1509,14 @@ The bench already has twelve runs, its most, so the saturation check goes
 into the probe run. With a gap held by every one of the 32 sources, no
 request served, and GAP_TIMEOUT written to 0 and then to 34 so that all
 timers fire together, it takes RTX_REQUESTS to 4,096 and reads it back
-exactly, then a core reset clears it and a gap after it counts from 0. All ones needs 65,535 requests at one per
-``clk_half`` cycle at most, about 131,000 ``clk_core`` cycles (138,600 at
-the rate that the storm reached in signoff-2.2), so the run stops at
-4,096. A formal property on the patched
-counters, among our own checks, proves from any start state, by induction,
-that RTX_REQUESTS steps by each request until all ones, stays there and is
-cleared by a core-family reset, and that every other counter wraps. The
-bench therefore never reads 0xFFFF, and the stop there rests on the proof.
-signoff-2.2 gives what the request storm adds to the probe run on the RTL
-and the netlists.
+exactly, stops again 512 short of all ones for a second exact read, and
+then goes 256 requests past all ones. Four reads while requests go on and
+one after they stop must give exactly 0xFFFF, a core reset then clears it
+and a gap after it counts from 0. The run takes about 166,000 ``clk_core``
+cycles. A formal property on the counters, among our own checks, proves
+from any start state, by induction, that RTX_REQUESTS steps by each request
+until all ones, stays there and is cleared by a core-family reset, and that
+every other counter wraps.
 
 Finding the changed logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
