@@ -1625,3 +1625,63 @@ to M7 and V1 to V6 as the layers that change, with the cause above. Their goals 
 moved and resized all 0, and nets rerouted at most 60, against about 40
 touched. The runs are port-metal-signoff-1 and 2 and top-metal-signoff-1
 and 2, after the stage's first full run (metal-1).
+
+Release 2.3: repairs at the ports
+---------------------------------
+
+Release 2.3 repairs four faults that were found by driving the top's and
+the partition's pins, and lays both levels out again from the repaired
+sources. Release 2.2's register changes are folded into ``rtl/``, ``tb/``
+and the reference model exactly as its patches gave them, so ID still reads
+0x524C4202, GAP_TIMEOUT loads 0x0200 and RTX_REQUESTS stops at 0xFFFF. The
+flow, floorplan, constraints, spare groups and levers are release 2.1's, and
+every mask of both levels changes. The metal-only stage, its patches in
+``eco/`` and the ``_metal`` sign-off configurations stay in the tree outside
+the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Unit
+     - Fault
+     - Repair
+   * - ``apb_regs``
+     - A ``presetn`` pulse whose synchronized reset acts on the edge at
+       which an access completes cleared ``completed``, so the access phase
+       left in the pin registers started a second transfer, and the next
+       access completed with that transfer's response.
+     - ``completed`` has no reset. It only masks an access phase, so it
+       never hides the setup phase of a new transfer.
+   * - ``config_core``
+     - While the synchronized ``presetn`` was low, the response registers
+       were loaded with an error in every cycle, without an acknowledge,
+       so an access already carried out could complete with
+       ``apb_pslverr``, and the response changed at a time unrelated to
+       the ``pclk`` edge that captures it.
+     - The response changes only together with the acknowledge toggle. A
+       request that arrives while the core side ignores requests is
+       answered with the error response in the same way.
+   * - ``reset_sequencer``
+     - A low ``rst_n`` in the exit sequence went to entry at once, so the
+       dividers were held in whatever phase they had restarted in, and the
+       forwarded clocks carried a phase of one ``clk_core`` cycle.
+     - Entry from the exit sequence waits for phase 3 by the sequencer's
+       own count (section Reset sequencer).
+   * - ``tx_queue`` (partition)
+     - A beat lost to a full transmit queue left no trace, so the rest of
+       its flit filled the flit ahead of it, or a flit that lost a middle
+       beat left under a good CRC.
+     - Once a beat is lost, the rest of its flit is dropped at the queue
+       input up to its ``tx_last`` (Ashikaga-RLB interfaces, section
+       Transmit beats out of rule).
+
+Each fault has a test in our own benches that fails on the faulty RTL: the
+top bench's apb_reset run ends with 144 ``presetn`` pulses around a write or
+read and the access after it, every top-level run judges the phases of
+``fab_clk`` and the lane clocks and the pulses run ends with 52 ``rst_n``
+trains, and the partition bench's transmit run gives flits that lose beats
+to a full queue at every lane phase. The probe run's request storm now
+takes RTX_REQUESTS to all ones (section Releases 2.1 and 2.2). The four
+configurations of release 2.0 judge the new layouts with their locked
+limits, and the crossing check judges the response registers again.
