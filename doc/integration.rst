@@ -583,6 +583,31 @@ requests or more since the last core-family reset. A ``presetn`` reset
 alone does not clear it. The other counters keep wrapping.
 
 
+Release 2.3: repairs at the ports
+---------------------------------
+
+Release 2.3 is a new layout of both levels, so every mask changes. It
+repairs four behaviours at the pins (Ashikaga-RLB plan, section Release
+2.3) and keeps release 2.2's register behaviours. ``make handoff`` gathers
+both levels' views at both grades in ``build/handoff/``, as for release 2.1,
+with both levels' spare maps. The partition's port budgets and the SDC files
+are those of release 2.1.
+
+What integration sees differently from release 2.2:
+
+- An APB access that a ``presetn`` pulse does not cut completes normally,
+  and it is carried out once. After a pulse that the ``pclk`` side sees as
+  an access completes, the next access gets its own response.
+- ``fab_clk`` and the lane clocks never carry a phase shorter than nominal
+  around a core-family reset, however ``rst_n`` pulses are spaced.
+- A partition that loses a beat to a full transmit queue drops the rest of
+  that flit, which the top never causes.
+
+ID still reads 0x524C4202, because release 2.2's register changes are
+folded in as they stood, so software cannot tell release 2.3 from release
+2.2 by ID.
+
+
 Partition port budgets
 ----------------------
 
