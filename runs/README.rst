@@ -776,6 +776,46 @@ is the flow's own report. Every run used 4 threads.
      - n/a
      - 57.8% and 51.5% placed
      - `release-2.2 <release-2.2.rst>`_
+   * - repairs-route-1
+     - both
+     - routed, GDS, views, from the repaired sources (release 2.3)
+     - +7.8 (rlb_port), +28.2 (rlb_top), flow at 889 ps
+     - 0
+     - +8.4 and +6.3 FF (flow)
+     - 0
+     - 0 router
+     - 57.8% and 51.5% placed with spares; 10,364 and 71,129 cells
+     - `repairs-route-1 <repairs-route-1.rst>`_
+   * - port-signoff-20, 21
+     - rlb_port
+     - whole sign-off, rlb_port and rlb_port_1125, 2.3 partition, passed, recorded
+     - +9.1, +8.7 (sign-off)
+     - 0
+     - +7.6 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,364 cells, 1,992.6 um2
+     - `signoff-2.3 <signoff-2.3.rst>`_
+   * - top-signoff-14, 15
+     - rlb_top
+     - whole sign-off, rlb_top and rlb_top_1125, 2.3 top, passed, recorded
+     - +107.4, +57.0 (sign-off, estimate)
+     - 0
+     - +6.3 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 71,129 cells, 10,383.5 um2
+     - `signoff-2.3 <signoff-2.3.rst>`_
+   * - own-checks-30
+     - both
+     - own checks of release 2.3 at both grades, passed
+     - +23.7 at 889 ps, +74.1 at 941 ps (flat)
+     - 0
+     - +6.3 FF (flat)
+     - n/a
+     - n/a
+     - 57.8% and 51.5% placed
+     - `signoff-2.3 <signoff-2.3.rst>`_
 
 Releases 2.1 and 2.2 are commit de57a36: from a fresh clone with an empty
 build folder and HOME, make signoff with the release bars gave all eight
