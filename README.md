@@ -10,31 +10,21 @@ one hardened port partition (`rlb_port`), in two speed grades from one layout
 per level: `clk_core` at 1.0625 GHz (941 ps, 68 Gb/s a lane), the
 specification's, and at 1.125 GHz (889 ps, 72 Gb/s a lane).
 
-![Floorplan of the top as built in release 2.1 (spares-route-1): the four partitions along the south edge, the sixteen banks in the band above them by beat column, the ring flop columns at the west and east edges, the south strip, and the 134 spare groups on their grid; routing hidden](runs/images/spares-route-1.png)
+![Floorplan of the top as built in release 2.3 (repairs-route-1): the four partitions along the south edge, the sixteen banks in the band above them by beat column, the ring flop columns at the west and east edges, the south strip, and the 134 spare groups on their grid; routing hidden](runs/images/repairs-route-1.png)
 
-Release 2.1 is the tape-out base: release 2.0's RTL and flow with groups of
-spare cells in both levels, closed again at 889 ps in the outline of RTL
-freeze. Release 2.2 is a metal-only revision of its top, three register
-changes built from 13 of the top's spares and the wiring of 45 nets, with
-no cell added, removed, moved or resized. The section Releases 2.1 and 2.2
-below gives both releases' verdicts and figures beside release 2.0's, and
-what stands open.
+Release 2.3 is the current release. It repairs four faults at the block's
+and the partition's pins (an APB transfer repeated after a `presetn` pulse,
+an APB response overwritten during one, forwarded clocks with a short
+phase after an `rst_n` pulse in the reset sequencer's exit, and a flit that
+lost beats to a full transmit queue leaving under a good CRC), folds
+release 2.2's register changes into the sources, and lays both levels out
+again. All four configurations are **signed off at both grades**; the
+section Release 2.3 below gives the verdicts, the figures beside release
+2.1's, and what stays open.
 
-Release 2.0 is commit 4358e80. It adds the 1.125 GHz grade on the RTL of
-release 1.1, with the receive mask folded into the sources. One layout per
-level is closed at 889 ps. Both levels are **signed off at both grades**:
-from a fresh clone with an empty build folder and HOME, `make signoff
-SIGNOFF_ARGS=--release` gave `rlb_port` and `rlb_port_1125` SIGNOFF PASS
-(port-signoff-14 and 15), `rlb_top` and `rlb_top_1125` SIGNOFF PASS
-(top-signoff-8 and 9), each top with the four partitions as hardened
-blocks, every figure within the record of port-signoff-13 and 12 and
-top-signoff-6 and 7, and every own check passed at both grades
-(own-checks-25; runs/release-2.0.rst).
-
-The table of targets below gives release 2.0's figures from the runs named
-beside each, on the layouts of grade-route-6. The figures of releases 2.1
-and 2.2 stand in their own section, beside 2.0's. Every figure of timing
-names its grade.
+Releases 2.1 and 2.2 (commit de57a36) were the tape-out base with spare
+cells in both levels and a metal-only revision of its top, release 2.0
+(commit 4358e80) the 1.125 GHz grade; each has its section below.
 
 ## Targets and results
 
@@ -46,27 +36,28 @@ the banks' typical-only timing view, which times them at every corner under
 a doubled derate, or on the partitions' abstract and timing views at the
 top. Sign-off at 1.0625 GHz uses `signoff/rlb_port.toml` and
 `signoff/rlb_top.toml`, at 1.125 GHz `signoff/rlb_port_1125.toml` and
-`signoff/rlb_top_1125.toml`, with the locked limits of each.
+`signoff/rlb_top_1125.toml`, with the locked limits of each. The figures
+are release 2.3's, on the layouts of repairs-route-1.
 
 | Target | Specification | 1.0625 GHz (941 ps) | 1.125 GHz grade (889 ps) | Runs |
 |---|---|---|---|---|
-| clk_core period | 941 ps; 889 ps at the grade | rlb_port: setup +10.7 ps, hold +6.9 ps (sign-off, both modes, SS/TT/FF); rlb_top: setup +89.8 ps in func and +250.0 ps in shift, hold +3.9 ps at FF in both modes (sign-off, SS/TT/FF, estimate) (sign-off, estimate); flat across the hierarchy: setup +73.7 ps SS, hold +3.8 ps FF, both modes (own, estimate) | rlb_port: setup +10.7 ps, hold +6.9 ps; rlb_top: setup +39.4 ps in func and +198.0 ps in shift, hold +3.9 ps at FF in both modes (sign-off, SS/TT/FF, estimate); flat: setup +23.3 ps SS, hold +3.8 ps FF, both modes (own, estimate) | port-signoff-13, 12; top-signoff-6, 7; own-checks-24 |
+| clk_core period | 941 ps; 889 ps at the grade | rlb_port: setup +9.1 ps, hold +7.6 ps (sign-off, both modes, SS/TT/FF); rlb_top: setup +107.4 ps in func and +291.3 ps in shift, hold +6.3 ps at FF in both modes (sign-off, SS/TT/FF, estimate); flat across the hierarchy: setup +74.1 ps SS, hold +6.3 ps FF, both modes (own, estimate) | rlb_port: setup +8.7 ps, hold +7.6 ps; rlb_top: setup +57.0 ps in func and +239.3 ps in shift, hold +6.3 ps at FF in both modes (sign-off, SS/TT/FF, estimate); flat: setup +23.7 ps SS, hold +6.3 ps FF, both modes (own, estimate) | port-signoff-20, 21; top-signoff-14, 15; own-checks-30 |
 | clk_half, clk_phy | twice and four times the period | met in both levels' sign-off and flat | met in both levels' sign-off and flat | the same |
-| Receive and transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 each way (sign-off bench, workload run) | 1,000 each way | top-signoff-6, 7 |
-| Receive latency, ring latency | at most 28, exactly 2 clk_core cycles | 24, 2 (sign-off bench, latency run) | 24, 2 | top-signoff-6, 7 |
-| Skew between clk_core and a divided clock at crossing registers | 80 ps | largest pair: clk_core and clk_half 15.2 ps SS, 13.3 ps FF (estimate, at a bank's clock pin); clk_core and clk_phy 21.3 ps SS, 3.1 ps FF (own, flat) | the same layout and arrivals | own-checks-24 |
-| Skew through the hierarchy | 100 ps | largest pair 34.1 ps SS, 18.8 ps FF (own, flat) | the same | own-checks-24 |
-| Insertion delay, top flops | clk_core at most 350 ps, clk_half at most 420 ps; the plan balances clk_half to clk_core | clk_core 328.3 to 346.4 ps, mean 338.0; ring flops 329.4 to 338.0 ps; clk_half 327.8 to 348.3 ps, 0.1 ps from the clk_core mean at FF (own, flat) | the same | own-checks-24 |
-| Insertion delay, partition flops | clk_core at most 595 ps, clk_phy at most 714 ps | clk_core 353.3 to 368.0 ps, clk_phy 369.2 to 383.3 ps from the top's pin (own, flat) | the same | own-checks-24 |
-| Utilization, placed | partitions 58%, top 52% | rlb_port 57.7%, rlb_top 50.8% (own, judged); 64.4% and 54.6% routed (reported) | the same | own-checks-24 |
-| Outline | about 2:1, channels at most 12 um; die-area goals 3,090 to 3,280 um2 and 38,500 to 41,000 um2 | rlb_top 284.256 x 142.02 um (40,370 um2), channels 6.264 um; rlb_port 66.096 x 48.6 um (3,212.3 um2), as at RTL freeze; both goals passed (sign-off) | the same | port-signoff-12, 13; top-signoff-6, 7 |
+| Receive and transmit throughput | at least 999 flits per 1,000 clk_half cycles | 1,000 each way (sign-off bench, workload run) | 1,000 each way | top-signoff-14, 15 |
+| Receive latency, ring latency | at most 28, exactly 2 clk_core cycles | 24, 2 (sign-off bench, latency run) | 24, 2 | top-signoff-14, 15 |
+| Skew between clk_core and a divided clock at crossing registers | 80 ps | largest pair: clk_core and clk_half 21.6 ps SS, 16.3 ps FF (estimate, at a bank's clock pin); clk_core and clk_phy 14.4 ps SS, 8.6 ps FF (own, flat) | the same layout and arrivals | own-checks-30 |
+| Skew through the hierarchy | 100 ps | largest pair 50.3 ps SS, 26.4 ps FF (own, flat) | the same | own-checks-30 |
+| Insertion delay, top flops | clk_core at most 350 ps, clk_half at most 420 ps; the plan balances clk_half to clk_core | clk_core 326.2 to 346.6 ps, mean 336.9; ring flops 326.2 to 337.9 ps; clk_half 323.7 to 342.2 ps, 0.2 ps from the clk_core mean at FF (own, flat) | the same | own-checks-30 |
+| Insertion delay, partition flops | clk_core at most 595 ps, clk_phy at most 714 ps | clk_core 364.7 to 379.8 ps, clk_phy 374.1 to 387.5 ps from the top's pin (own, flat) | the same | own-checks-30 |
+| Utilization, placed | partitions 58%, top 52% | rlb_port 57.8%, rlb_top 51.5%, spares included (own, judged); 65.0% and 54.8% routed (reported) | the same | own-checks-30 |
+| Outline | about 2:1, channels at most 12 um; die-area goals 3,090 to 3,280 um2 and 38,500 to 41,000 um2 | rlb_top 284.256 x 142.02 um (40,370 um2), channels 6.264 um; rlb_port 66.096 x 48.6 um (3,212.3 um2), as at RTL freeze; both goals passed (sign-off) | the same | port-signoff-20, 21; top-signoff-14, 15 |
 | Layers | partitions M1-M6, top M1-M7 | routed within them (sign-off) | the same | the same |
-| SLVT share | at most 28% of cells | rlb_port 0.7%, rlb_top 5.3%, design 3.6% (own, routed; 0.3%, 5.2% and 3.4% in release 1.1) | the same | own-checks-24 |
-| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.65%; rlb_top 1.00% with the partitions at their own figure and the banks at 2 mW each (sign-off, estimate) | rlb_port 0.69%; rlb_top 1.06% | port-signoff-13, 12; top-signoff-6, 7 |
-| DRC, LVS | no error beyond a stock block's | rlb_port 0 beyond stock, LVS passed; rlb_top 0 beyond stock (40,143 stock markers), LVS passed with the partitions and banks as blocks (sign-off). The kit has no LVS deck, so sign-off traces the GDS metal to the cells' pins | the same | the same |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | rlb_port 100% and 100%, 28 of 30, 20 of 20 by its own bench; rlb_top 98.7% and 98.3%, 29 of 30, 19 of 20 | the same | the same |
-| Power | not stated | rlb_port 5.52 mW over 4,096 clk_core cycles of line rate both ways; rlb_top 82.1 mW, of which the banks and the partitions 54.1 mW; leakage 96.9 uW at TT (sign-off, estimate) | rlb_port 5.85 mW, of which leakage 6.2 uW at TT (5.7 uW in release 1.1); rlb_top 85.0 mW, of which the banks and the partitions 55.4 mW, each partition at its own 5.85 mW; leakage 96.9 uW at TT (92.9 uW in release 1.1) | port-signoff-13, 12; top-signoff-6, 7 |
-| Cells | about 103,000 placed | 90,421 at placement, 110,725 routed (4 x 10,242 + 69,757), taps and fill aside; 71,002 synthesized (4 x 7,856 + 39,578) | the same | own-checks-24 |
+| SLVT share | at most 28% of cells | rlb_port 0.6%, rlb_top 6.9%, design 4.6% (own, routed) | the same | own-checks-30 |
+| Static IR drop | 3% per rail, 1.5% per level | rlb_port 0.54%; rlb_top 1.06% with the partitions at their own figure and the banks at 2 mW each (sign-off, estimate) | rlb_port 0.57%; rlb_top 1.12% | port-signoff-20, 21; top-signoff-14, 15 |
+| DRC, LVS | no error beyond a stock block's | rlb_port 0 beyond stock (12,819 stock markers), LVS passed; rlb_top 0 beyond stock (40,695 stock markers), LVS passed with the partitions and banks as blocks (sign-off). The kit has no LVS deck, so sign-off traces the GDS metal to the cells' pins | the same | the same |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | rlb_port 100% and 100%, 28 of 30, 20 of 20 by its own bench; rlb_top 99.1% and 98.6%, 29 of 30, 19 of 20 | the same | the same |
+| Power | not stated | rlb_port 5.64 mW over 4,096 clk_core cycles of line rate both ways; rlb_top 82.6 mW, of which the banks and the partitions 54.6 mW; leakage 6.6 and 113.1 uW at TT (sign-off, estimate) | rlb_port 5.97 mW; rlb_top 85.5 mW, of which the banks and the partitions 55.9 mW, each partition at its own 5.97 mW | port-signoff-20, 21; top-signoff-14, 15 |
+| Cells | about 103,000 placed | 92,259 at placement, 112,585 routed (4 x 10,364 + 71,129), taps and fill aside; 70,905 synthesized (4 x 7,833 + 39,573) | the same | own-checks-30 |
 
 ## Building
 
@@ -81,28 +72,100 @@ from a period; each sign-off configuration sets it for its modes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: testbench and mutants on both levels at 1.0625 GHz, the lock, design and bench groups of both 1.125 GHz configurations, the top bench with the boundary checker, release 2.2's patched copy (lock, design and bench of all four `_metal` configurations, the saturation proof and its bad cases), all in three chains side by side; beside them both levels through global placement at 889 ps, equivalence of the placed partition, early constraint checks at both grades, floorplan, ring column and scan targets (597 s from a fresh clone with an empty environment at 32fe48c, on an otherwise idle machine) |
+| `make test` | the landing checks: testbench and mutants on both levels at 1.0625 GHz, the lock, design and bench groups of both 1.125 GHz configurations, the top bench with the boundary checker, the counters' saturation proof and its bad cases, all in three chains side by side; beside them both levels through global placement at 889 ps, equivalence of the placed partition, early constraint checks at both grades, floorplan, ring column and scan targets (634 s from a fresh clone with an empty environment at c859620, beside two sign-off runs) |
 | `make bench` | `signoff run --only lock,design,bench` of all four configurations |
 | `make model` | the protocol models (needs the Debian package `rumur`), outside CI |
 | `make place-port`, `make place-top` | each level through global placement |
 | `make route-port gds-port views-port` | the partition through its clock tree, routing and threshold-swap stage to GDS, LEF and a Liberty view per corner |
 | `make route-top gds-top views-top` | the top through its clock tree, routing and threshold-swap stage to GDS, LEF and a Liberty view per corner |
-| `make signoff` | release 2.1's two levels from the checkout to GDS and views, release 2.2's metal-only revision of the top on them, the whole `signoff run` of all eight configurations (7,740 s with the release bars at de57a36) (`rlb_port`, `rlb_port_1125`, `rlb_top`, `rlb_top_1125` and their `_metal` counterparts), each level's two grades side by side, and the own checks of both releases at both grades (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` gives each run its cores, 4 by default) |
-| `make metal-sources synth-metal` | release 2.2's patched copy of the sources in `build/metal/src` (the patches in `eco/`) and its synthesis |
-| `make metal-top gds-metal views-metal` | the metal-only revision of release 2.1's final top: changed registers, edit from spares, route of the changed nets alone, wiring check, extraction and timing at both grades, GDS and views, in `build/metal/flow-rlb_top` |
-| `make saturation-proof`, `make saturation-proof-bad` | the formal proof of the patched event counters (RTX_REQUESTS saturates and clears, the others wrap), and its bad cases, which must fail |
+| `make signoff` | both levels from the checkout to GDS and views, the whole `signoff run` of the four configurations (`rlb_port`, `rlb_port_1125`, `rlb_top`, `rlb_top_1125`), each level's two grades side by side, and the own checks at both grades (`SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars, `SIGNOFF_JOBS` gives each run its cores, 4 by default) |
+| `make saturation-proof`, `make saturation-proof-bad` | the formal proof of the event counters (RTX_REQUESTS saturates and clears, the others wrap), and its bad cases, which must fail |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist and SPEF of both levels, the SDC per level, mode and grade, the partition's budget table and the crossing listing at both grades, and each level's spare map, in `build/handoff/` |
-| `make handoff-metal` | the revised top's hand-off of release 2.2 in `build/handoff-metal/`, with the partition's views of 2.1, the spare maps and the spares taken |
 | `make handoff-readback`, `make handoff-bad` | the hand-off read back in a timing session per grade, mode and corner, and its bad cases, which must fail |
 | `make own-checks` | scan shift through every chain, known outputs after reset, flat timing across the hierarchy at SS and FF in both modes with every endpoint listed, every crossing register pair against its skew target and insertion and skew per clock and level, each at 889 ps and again at 941 ps, SLVT share and utilization, the spare groups of each level on its placed and final layouts (contents, ties, reach of every cell within 20 um, area and share) with the spare map, ring flops in their columns, each level's cells by class and stage, and the top bench with the boundary checker |
-| `make own-checks-metal` | the checks of a layout on the revised top of release 2.2: scan shift, known outputs on the patched synthesis, flat timing, crossing pairs and clock figures at both grades, utilization, spares with the ones taken, ring columns and cells by class |
 | `make own-checks-bad` | each own check on its bad inputs in `tests/cases/`, each of which must fail |
 
 `build/` holds every result and is never committed. Stages rerun only when the
 content of their inputs changes.
 
-Releases 1.1 and 1.0 are rebuilt from their own commits: `git checkout
-cd504cc` (or `a03f3e3`), then `make signoff`.
+Earlier releases are rebuilt from their own commits with `git checkout`
+and `make signoff`: releases 2.1 and 2.2 at de57a36, 2.0 at 4358e80, 1.1
+at cd504cc and 1.0 at a03f3e3. The metal-only stage of release 2.2 and
+its patches in `eco/` and the `_metal` sign-off configurations stay in
+the tree outside the build and CI, since release 2.3 has their changes in
+its sources; they run at de57a36 (`make metal-top`, `make
+own-checks-metal`, `make handoff-metal`).
+
+## Release 2.3
+
+Release 2.3 repairs four faults found at the block's and the partition's
+pins, lays both levels out again from the repaired sources with release
+2.1's flow, floorplan, constraints and spares (repairs-route-1), and folds
+release 2.2's register changes into `rtl/`, `tb/` and the reference model
+as its patches gave them, so ID reads 0x524C4202, GAP_TIMEOUT loads 0x0200
+at power-up and RTX_REQUESTS stops at 0xFFFF. Every mask of both levels
+changes. The plan is Ashikaga-RLB plan, section Release 2.3; what changes
+at the pins is in Ashikaga-RLB interfaces, sections Ports in reset and
+Transmit beats out of rule, and in the plan's section Reset sequencer.
+
+| Fault | Cause | Repair | Test that fails before it |
+|---|---|---|---|
+| After a `presetn` pulse whose synchronized reset acts on the edge at which an access completes, the APB port starts the access again from its pin registers, and the next access completes with that transfer's response (a read returns 0 without `apb_pslverr`, a write is not in force) | `apb_regs`: the reset cleared `completed`, which masks the access phase left in the pin registers | `completed` has no reset | run apb_reset, 144 `presetn` pulses around a write or read of NODE and the access to GAP_TIMEOUT after it |
+| An access already carried out completes with `apb_pslverr` after a `presetn` pulse that the `pclk` side does not see, and the response registers change without an acknowledge, against their crossing waiver | `config_core`: the response was loaded with an error in every cycle of the synchronized `presetn` | the response changes only with the acknowledge toggle; a request that arrives while the core side ignores requests still gets the error response | run apb_reset, the same pulses |
+| An `rst_n` low during the reset sequencer's exit holds the restarted dividers out of phase, and `phyN_clk` and `fab_clk` carry phases of one `clk_core` cycle | `reset_sequencer`: the exit went to entry on a low `rst_n` without waiting for phase 3 | entry from the exit waits for phase 3 by the sequencer's own count | every top-level run judges the forwarded clocks' phases; run pulses ends with 52 `rst_n` trains |
+| A flit that loses beats to a full transmit queue leaves under a good CRC, filled with another flit's beats | `tx_queue`: a lost beat left no trace and the rest of its flit was queued | the rest of the flit is dropped at the queue input up to its `tx_last` | the partition bench's run transmit, flits that meet a full queue at every lane phase |
+
+Verdicts (whole runs in the working checkout, with `--record`):
+
+| Run | Configuration, layout | Verdict |
+|---|---|---|
+| port-signoff-20, 21 | `rlb_port`, `rlb_port_1125`, 2.3 partition | SIGNOFF PASS, 27 checks each |
+| top-signoff-14, 15 | `rlb_top`, `rlb_top_1125`, 2.3 top | SIGNOFF PASS, 29 checks each |
+| own-checks-30 | `make own-checks` | every check passed at both grades |
+
+Figures beside release 2.1's (sign-off unless marked; 2.3 from
+signoff-2.3, repairs-route-1 and own-checks-30, 2.1 from signoff-2.1,
+spares-route-1 and own-checks-26):
+
+| Figure | Release 2.1 | Release 2.3 |
+|---|---|---|
+| Partition setup at 941 / 889 ps, hold | +11.1 / +11.1 ps, +8.8 ps | +9.1 / +8.7 ps, +7.6 ps |
+| Top setup at 941 / 889 ps, hold at FF | +73.8 / +23.4 ps, +6.7 ps | +107.4 / +57.0 ps, +6.3 ps |
+| Flat setup at SS at 889 / 941 ps, hold at FF (own) | +0.5 / +50.9 ps, +6.3 ps | +23.7 / +74.1 ps, +6.3 ps |
+| Partition power, 941 / 889 ps | 5.534 / 5.858 mW | 5.639 / 5.969 mW |
+| Top power, 941 / 889 ps | 81.81 / 84.67 mW | 82.56 / 85.46 mW |
+| Leakage at TT, partition / top | 6.15 / 119.5 uW | 6.6 / 113.1 uW |
+| Static drop, partition / top, 941 ps | 0.57% / 0.92% | 0.54% / 1.06% |
+| Placed utilization, partition / top | 57.8% / 51.5% | 57.8% / 51.5% |
+| SLVT share, routed: partition, top, design | 0.6%, 7.7%, 5.1% | 0.6%, 6.9%, 4.6% |
+| Cells routed, partition / top | 10,315 / 70,462 | 10,364 / 71,129 |
+| Coverage at the top, lines and branches | 98.7%, 98.3% | 99.1%, 98.6% |
+
+The bench's probe run now takes RTX_REQUESTS to all ones, reads 0xFFFF
+exactly while requests go on and after, and checks the clear by a core
+reset. It took the top's twelve runs from 4.6 to 7.9 s on the RTL
+(measured beside other jobs), against the bench's 40 s, and the probe run
+on the final netlist to 98.5 to 99.9 s a start, within sign-off's gatesim
+time-out (signoff-2.3).
+
+Open in release 2.3:
+
+- The new bench checks have known weaknesses, listed in `signoff/pending`:
+  the repeated APB transfer is caught only with the request toggle at 1
+  (`bench-apb-phantom-toggle`); flits that met a full transmit queue are
+  judged loosely (`bench-tx-full-loose`); the forwarded-clock check takes
+  any long low phase as a stop (`bench-clock-stop`).
+- ID reads 0x524C4202 as in release 2.2, since its register changes are
+  folded in as they stood, so software cannot tell release 2.3 from 2.2 by
+  ID.
+- The boundary breakdown of our flat timing leaves the partitions' clock,
+  reset, test mode and scan enable inputs out (a search through the reset
+  and test inputs did not end in shift at SS); their paths are judged in
+  the figure of all paths of each scene.
+- The release run from a fresh clone is recorded in runs/release-2.3.rst.
+
+The records are [runs/repairs-route-1.rst](runs/repairs-route-1.rst) and
+[runs/signoff-2.3.rst](runs/signoff-2.3.rst).
 
 ## Releases 2.1 and 2.2
 
@@ -110,9 +173,9 @@ Release 2.1 is the tape-out base: release 2.0's RTL and flow with groups of
 spare cells in both levels, closed again at 889 ps in the outline of RTL
 freeze (spares-route-1). Release 2.2 is a metal-only revision of 2.1's top:
 three register changes built from the top's spares and wiring alone, with
-the partition's 2.1 layout unchanged (metal-1). Neither changes `rtl/` or
-`tb/`: release 2.2's RTL and bench changes are patches in `eco/`, which
-`make metal-sources` applies to a copy in `build/metal/src`. The plan is
+the partition's 2.1 layout unchanged (metal-1). Neither changed `rtl/` or
+`tb/`: release 2.2's RTL and bench changes are the patches in `eco/`,
+which `make metal-sources` applied to a copy at de57a36. The plan is
 Ashikaga-RLB plan, section Releases 2.1 and 2.2; the register changes are
 in Ashikaga-RLB interfaces, section Registers; the review is rows 28 to 33
 of the design review.
@@ -181,33 +244,20 @@ goals 12 of 12, record 28 of 28); and the own checks of both releases at
 both grades, every check passed (runs/release-2.2.rst). Later commits add
 records and documents only.
 
-Open in these releases:
+Open in these releases, and where each stands in release 2.3:
 
-- The bench reaches RTX_REQUESTS 4,096, not 0xFFFF. The probe run's
-  request storm raised 4,096 requests in 8,663 `clk_core` cycles, so all
-  ones would take about 138,600 cycles more; the stop at 0xFFFF and the
-  clear rest on the formal proof (`make saturation-proof`), not on the
-  bench. Measured in top-metal-signoff-1, the storm took the probe run
-  from 0.17 to 0.29 s on the RTL (all twelve runs from 3.50 to 4.15 s,
-  against the bench's budget of 40 s) and from 11.3 to 12.3 s to 17.3 to
-  20.3 s on the final netlist. The whole storm would add about 1.2 s on the
-  RTL, which the budget holds, and about 75 s to each final-netlist run of
-  the probe; that the budget would hold it was found after release 2.2's
-  runs, and the bench patch was not extended (runs/signoff-2.2.rst).
-- The flat timing across the hierarchy at 889 ps has +0.5 ps of setup at
-  SS on a scan input of the top into a partition's chain in func
-  (`scan_in[10]` to `u_port0/reset_n`'s SI), where release 2.0 had 23.3 ps;
-  the top's sign-off, which times the partitions by their views, reads
-  +23.4 ps (own-checks-26, top-signoff-11). Met, with no margin left.
-- The bench patch is not part of the locked bench, so only the `_metal`
-  configurations run it, and CI runs it on the RTL of the patched copy.
-- The boundary breakdown of our flat timing leaves the partitions' clock,
-  reset, test mode and scan enable inputs out (a search through the reset
-  and test inputs did not end in shift at SS); their paths are judged in
-  the figure of all paths of each scene.
-- The patched copy's boundary checker is not run: `make own-checks-metal`
-  leaves out the bench with the boundary checker, which runs on the
-  released RTL in `make own-checks`.
+- The bench reached RTX_REQUESTS 4,096, not 0xFFFF; the stop at 0xFFFF and
+  the clear rested on the formal proof (`make saturation-proof`). Release
+  2.3's bench takes the storm to all ones.
+- The flat timing at 889 ps had +0.5 ps of setup at SS on a scan input of
+  the top into a partition's chain in func (`scan_in[10]` to
+  `u_port0/reset_n`'s SI), against the +23.4 ps of the top's sign-off.
+  Release 2.3's layout has +23.7 ps there.
+- The bench patch was not part of the locked bench, so only the `_metal`
+  configurations ran it, and the patched copy's boundary checker was not
+  run. Release 2.3 has the changes in `tb/` and runs the boundary checker
+  on them.
+- The boundary breakdown of the flat timing, as in release 2.3.
 
 The records are [runs/spares-route-1.rst](runs/spares-route-1.rst),
 [runs/signoff-2.1.rst](runs/signoff-2.1.rst),
@@ -319,7 +369,9 @@ is [runs/release-1.0.rst](runs/release-1.0.rst).
 | `constraints/` | the grade file, one SDC per level and mode (`func`, `shift`), and the shift variant that the top's layout stages read for hold repair |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, threshold swaps, view and picture scripts |
 | `scripts/` | the landing script, the hand-off scripts and the project's own checks |
-| `signoff/` | the four sign-off configurations with the shared part of each level, the locked limits of both grades, open items |
+| `signoff/` | the four sign-off configurations with the shared part of each level, the locked limits of both grades, open items, and release 2.2's `_metal` configurations, outside the build |
+| `eco/` | release 2.2's patches, now in the sources and outside the build |
+| `formal/` | the counters' saturation proof |
 | `designs/` | the design files of the partition and of both levels at 1.125 GHz |
 | `doc/` | the plan, interfaces, design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
@@ -341,14 +393,15 @@ reasons.
   `two_sources` part of the arrivals are judged against a range of expected
   numbers rather than one by one (`bench-loose-runs`); no run can show a
   core reset reaching the `pclk` side ahead of the acknowledge of an access
-  already carried out (`bench-apb-reset-order`).
-- Surviving mutants, each with its reason. At the top (top-signoff-6, 7): 21,
+  already carried out (`bench-apb-reset-order`); and the three weaknesses
+  of release 2.3's new checks (section Release 2.3).
+- Surviving mutants, each with its reason. At the top (top-signoff-14, 15): 21,
   `u_port1.reset_n` stuck at 1 in the logic of `stat_rx_frame_error`,
   changes no output of the top, since the reset sequencer starts every
   reset at a lane phase at which the partition's gearbox holds no framing
-  error; 94, `u_port3.u_rx_skid.dropping` stuck at 0, is the skid overflow
+  error; 93, `u_port3.u_rx_skid.dropping` stuck at 0, is the skid overflow
   that the top cannot reach, and the partition bench's run `skid` catches
-  it. In the partition (port-signoff-12, 13): 8, slot 6 of the receive skid
+  it. In the partition (port-signoff-20, 21): 8, slot 6 of the receive skid
   on the inverted clock, takes its entry half a cycle early and is never
   read in that cycle, so only timing would see it; 25, the receive
   gearbox's `word_cut` inverted, now traced. The mutated netlist inverts
@@ -363,10 +416,9 @@ reasons.
   cycle at the edge that takes word 1 of a flit, with beat 7's CRC over the
   seven beats that then leave, gives `rx_crc_bad` 0 from the design and 1
   from the mutant five edges later (seen in the simulator on the RTL and on
-  sign-off's mutated netlist). The interface specification states no
-  outcome for a divider reset outside a domain reset, so the locked bench
-  cannot judge it. Listed as a weakness of the bench, to be added when the
-  bench is next opened, together with a specified outcome for that input.
+  sign-off's mutated netlist). The interface specification now states that
+  `div_rst_n` falls only inside a domain reset (section Partition ports),
+  so no input within it tells the mutant from the design.
 - The CONTROL write that meets a header check or a loss in the same cycle
   (design review, row 21) cannot be placed exactly from the pins, since the
   write's cycle sits behind the APB synchronizer; the bench sweeps writes
@@ -379,7 +431,7 @@ reasons.
   the registers behind the open clock gates out of the mean that the port
   budgets count from, where the router's own mean takes them. Sign-off
   reads the shift constraints as they are.
-- The design has 110,725 routed cells (90,421 at placement) against the
+- The design has 112,585 routed cells (92,259 at placement) against the
   planned 103,000 placed, at `NUM_PEERS` = 32: the partition came out under
   half its estimate and the top's repair buffers grow with routing
   (`runs/cells-by-class.rst`).
