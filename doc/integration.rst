@@ -523,8 +523,8 @@ both grades (port-metal-signoff-1 and 2). The revised top is judged by
 top-metal-signoff-1 and 2.
 
 The revised top hands over these views. Each comes from its final layout and
-serves both grades. ``make handoff-metal`` gathers them in
-``build/handoff-metal/``, with the flat timing's crossing listing of the
+serves both grades. ``make handoff-metal`` at commit de57a36 gathers them
+in ``build/handoff-metal/``, with the flat timing's crossing listing of the
 revised top at both grades.
 
 .. list-table::
