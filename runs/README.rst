@@ -776,6 +776,16 @@ is the flow's own report. Every run used 4 threads.
      - n/a
      - 57.8% and 51.5% placed
      - `release-2.2 <release-2.2.rst>`_
+   * - repairs-bench
+     - both
+     - the tests of the four repairs on the sources before and after them, bench only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - each new test fails before its repair and passes after
+     - `repairs-bench <repairs-bench.rst>`_
    * - repairs-route-1
      - both
      - routed, GDS, views, from the repaired sources (release 2.3)
