@@ -356,13 +356,35 @@ proc register_clock_pin {pin} {
   return [pin_of $cell CLK]
 }
 
+# The gate behind every startpoint of an endpoint's data, or a reason why there is none
+proc launch_gate {to what} {
+  set starts [get_fanin -to $to -startpoints_only -flat -trace_arcs enabled]
+  if {[llength $starts] == 0} {
+    return [list "" "$what, no startpoint"]
+  }
+  foreach start $starts {
+    if {[catch {register_clock_pin $start} start_clock] || $start_clock eq ""} {
+      return [list "" "$what, startpoint [get_full_name $start] is no register"]
+    }
+    lassign [gate_held_open $start_clock] start_gate start_why
+    if {$start_gate eq ""} {
+      return [list "" "$what, startpoint [get_full_name $start]: $start_why"]
+    }
+  }
+  return [list "launch:$start_gate" ""]
+}
+
 # The gate behind an endpoint, or a reason why it is not behind one. A register whose own
-# clock arrives counts only if every startpoint of its data is a register behind a gate
-# held open, since its data then has no launch here.
+# clock arrives, or an output port, counts only if every startpoint of its data is a
+# register behind a gate held open, since its data then has no launch here.
 proc endpoint_gate {name} {
   set pins [get_pins -quiet $name]
   if {[llength $pins] != 1} {
-    return [list "" [expr {[llength [get_ports -quiet $name]] ? "a port" : "not one cell pin"}]]
+    set ports [get_ports -quiet $name]
+    if {[llength $ports] == 1 && [get_property $ports direction] eq "output"} {
+      return [launch_gate $ports "a port"]
+    }
+    return [list "" [expr {[llength $ports] ? "a port" : "not one cell pin"}]]
   }
   set pin [lindex $pins 0]
   set cell [get_cells -of_objects $pin]
@@ -378,20 +400,7 @@ proc endpoint_gate {name} {
   if {$gate ne "" || [llength [get_property $clock_pin clocks]] == 0} {
     return [list $gate $why]
   }
-  set starts [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled]
-  if {[llength $starts] == 0} {
-    return [list "" "own clock arrives, no startpoint"]
-  }
-  foreach start $starts {
-    if {[catch {register_clock_pin $start} start_clock] || $start_clock eq ""} {
-      return [list "" "own clock arrives, startpoint [get_full_name $start] is no register"]
-    }
-    lassign [gate_held_open $start_clock] start_gate start_why
-    if {$start_gate eq ""} {
-      return [list "" "own clock arrives, startpoint [get_full_name $start]: $start_why"]
-    }
-  }
-  return [list "launch:$start_gate" ""]
+  return [launch_gate $pin "own clock arrives"]
 }
 
 set gated_text "behind a clock gate held open by scan_en (not timed by this session; sign-off times them)"
