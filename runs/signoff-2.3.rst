@@ -163,3 +163,44 @@ Own checks (own-checks-30)
    * - Boundary checker
      - all twelve top runs, 0 mismatches, 26,830 spray choices judged by
        ``tx_level``
+
+Hand-off
+--------
+
+``make handoff`` gathered both levels' views at both grades, the SDC per
+level, mode and grade, the partition's budgets, the crossing listing and
+both spare maps, exit status 0. The first ``make handoff-readback`` on it
+failed in each shift scene: ``scan_out[5]`` was unconstrained and not
+listed, since chain 5 of the new placement ends on a register behind a
+clock gate held open by ``scan_en``, which the read-back's timer leaves
+without a clock and counted apart only for register endpoints. The
+read-back now counts an output port whose every startpoint is such a
+register with them (commit after 6c840d1), and passed in all twelve scenes
+and on the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, mode
+     - Setup worst, SS (ps)
+     - Hold worst, FF (ps)
+     - Unconstrained, of them behind gates held open
+   * - 1062, func
+     - +102.1
+     - +6.3
+     - 0
+   * - 1062, shift
+     - +281.7
+     - +8.6
+     - 7,021, 7,016 (5 forwarded clock ports listed)
+   * - 1125, func
+     - +51.7
+     - +6.3
+     - 0
+   * - 1125, shift
+     - +229.7
+     - +8.6
+     - 7,021, 7,016
+
+``make handoff-bad`` exited with status 0, every bad case failing on its
+own fault, the forwarded clock port without its clock among them.
