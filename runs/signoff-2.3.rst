@@ -175,7 +175,7 @@ listed, since chain 5 of the new placement ends on a register behind a
 clock gate held open by ``scan_en``, which the read-back's timer leaves
 without a clock and counted apart only for register endpoints. The
 read-back now counts an output port whose every startpoint is such a
-register with them (commit after 6c840d1), and passed in all twelve scenes
+register with them (commit 91103ca), and passed in all twelve scenes
 and on the views:
 
 .. list-table::
