@@ -122,6 +122,7 @@ Verdicts (whole runs in the working checkout, with `--record`):
 | port-signoff-20, 21 | `rlb_port`, `rlb_port_1125`, 2.3 partition | SIGNOFF PASS, 27 checks each |
 | top-signoff-14, 15 | `rlb_top`, `rlb_top_1125`, 2.3 top | SIGNOFF PASS, 29 checks each |
 | own-checks-30 | `make own-checks` | every check passed at both grades |
+| hand-off | `make handoff`, `make handoff-readback`, `make handoff-bad` | exit status 0; the read-back passed in all twelve scenes of both grades and on the views |
 
 Figures beside release 2.1's (sign-off unless marked; 2.3 from
 signoff-2.3, repairs-route-1 and own-checks-30, 2.1 from signoff-2.1,
@@ -164,7 +165,8 @@ Open in release 2.3:
   the figure of all paths of each scene.
 - The release run from a fresh clone is recorded in runs/release-2.3.rst.
 
-The records are [runs/repairs-route-1.rst](runs/repairs-route-1.rst) and
+The records are [runs/repairs-bench.rst](runs/repairs-bench.rst),
+[runs/repairs-route-1.rst](runs/repairs-route-1.rst) and
 [runs/signoff-2.3.rst](runs/signoff-2.3.rst).
 
 ## Releases 2.1 and 2.2
