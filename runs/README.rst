@@ -826,6 +826,40 @@ is the flow's own report. Every run used 4 threads.
      - n/a
      - 57.8% and 51.5% placed
      - `signoff-2.3 <signoff-2.3.rst>`_
+   * - port-signoff-22, 23
+     - rlb_port
+     - release run, rlb_port and rlb_port_1125, release bars, passed, record 17 of 17
+     - +9.1, +8.7 (sign-off)
+     - 0
+     - +7.6 FF (sign-off)
+     - 0
+     - 0 beyond a stock block
+     - 10,364 cells
+     - `release-2.3 <release-2.3.rst>`_
+   * - top-signoff-16, 17
+     - rlb_top
+     - release run, rlb_top and rlb_top_1125, release bars, passed, record 28 of 28
+     - +107.4, +57.0 (sign-off, estimate)
+     - 0
+     - +6.3 FF (sign-off, estimate)
+     - 0
+     - 0 beyond a stock block
+     - 71,129 cells
+     - `release-2.3 <release-2.3.rst>`_
+   * - own-checks-31
+     - both
+     - release run, own checks of release 2.3 at both grades, passed
+     - +23.7 at 889 ps, +74.1 at 941 ps (flat)
+     - 0
+     - +6.3 FF (flat)
+     - n/a
+     - n/a
+     - 57.8% and 51.5% placed
+     - `release-2.3 <release-2.3.rst>`_
+
+Release 2.3 is commit 6884ac7: from a fresh clone with an empty build
+folder and HOME, make signoff with the release bars gave all four
+configurations SIGNOFF PASS and every own check passed (release-2.3).
 
 Releases 2.1 and 2.2 are commit de57a36: from a fresh clone with an empty
 build folder and HOME, make signoff with the release bars gave all eight

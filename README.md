@@ -115,7 +115,8 @@ Transmit beats out of rule, and in the plan's section Reset sequencer.
 | An `rst_n` low during the reset sequencer's exit holds the restarted dividers out of phase, and `phyN_clk` and `fab_clk` carry phases of one `clk_core` cycle | `reset_sequencer`: the exit went to entry on a low `rst_n` without waiting for phase 3 | entry from the exit waits for phase 3 by the sequencer's own count | every top-level run judges the forwarded clocks' phases; run pulses ends with 52 `rst_n` trains |
 | A flit that loses beats to a full transmit queue leaves under a good CRC, filled with another flit's beats | `tx_queue`: a lost beat left no trace and the rest of its flit was queued | the rest of the flit is dropped at the queue input up to its `tx_last` | the partition bench's run transmit, flits that meet a full queue at every lane phase |
 
-Verdicts (whole runs in the working checkout, with `--record`):
+Verdicts (whole runs in the working checkout, with `--record`, then the
+release run from a fresh clone):
 
 | Run | Configuration, layout | Verdict |
 |---|---|---|
@@ -123,6 +124,7 @@ Verdicts (whole runs in the working checkout, with `--record`):
 | top-signoff-14, 15 | `rlb_top`, `rlb_top_1125`, 2.3 top | SIGNOFF PASS, 29 checks each |
 | own-checks-30 | `make own-checks` | every check passed at both grades |
 | hand-off | `make handoff`, `make handoff-readback`, `make handoff-bad` | exit status 0; the read-back passed in all twelve scenes of both grades and on the views |
+| port-signoff-22, 23; top-signoff-16, 17; own-checks-31 | `make signoff SIGNOFF_ARGS=--release` at 6884ac7 from a fresh clone | all four SIGNOFF PASS with the release bars (record 17 of 17 and 28 of 28), every own check passed |
 
 Figures beside release 2.1's (sign-off unless marked; 2.3 from
 signoff-2.3, repairs-route-1 and own-checks-30, 2.1 from signoff-2.1,
@@ -163,11 +165,22 @@ Open in release 2.3:
   reset, test mode and scan enable inputs out (a search through the reset
   and test inputs did not end in shift at SS); their paths are judged in
   the figure of all paths of each scene.
-- The release run from a fresh clone is recorded in runs/release-2.3.rst.
+
+Release 2.3 is commit 6884ac7. In a fresh clone of it, with `build/` a
+link to an empty folder and an empty environment and HOME, on this machine
+(15 cores, 47 GB), `make signoff SIGNOFF_ARGS=--release` ended with exit
+status 0 in 4,742 s (1 h 19 min), peak resident memory about 8.1 GiB: the
+build from empty about 560 s, both final DEFs byte for byte as recorded;
+all four configurations **SIGNOFF PASS with the release bars**
+(`rlb_port`, `rlb_port_1125` 28 checks, record 17 of 17; `rlb_top`,
+`rlb_top_1125` 30 checks, record 28 of 28); and the own checks at both
+grades, every check passed. Later commits add records, documents and the
+hand-off read-back's fix, which is outside make signoff.
 
 The records are [runs/repairs-bench.rst](runs/repairs-bench.rst),
-[runs/repairs-route-1.rst](runs/repairs-route-1.rst) and
-[runs/signoff-2.3.rst](runs/signoff-2.3.rst).
+[runs/repairs-route-1.rst](runs/repairs-route-1.rst),
+[runs/signoff-2.3.rst](runs/signoff-2.3.rst) and
+[runs/release-2.3.rst](runs/release-2.3.rst).
 
 ## Releases 2.1 and 2.2
 
