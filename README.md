@@ -18,9 +18,11 @@ an APB response overwritten during one, forwarded clocks with a short
 phase after an `rst_n` pulse in the reset sequencer's exit, and a flit that
 lost beats to a full transmit queue leaving under a good CRC), folds
 release 2.2's register changes into the sources, and lays both levels out
-again. All four configurations are **signed off at both grades**; the
-section Release 2.3 below gives the verdicts, the figures beside release
-2.1's, and what stays open.
+again. Both levels are **signed off at both grades**: from a fresh clone,
+`make signoff SIGNOFF_ARGS=--release` gave all four configurations SIGNOFF
+PASS and every own check passed (runs/release-2.3.rst). The section
+Release 2.3 below gives the verdicts, the figures beside release 2.1's,
+and what stays open.
 
 Releases 2.1 and 2.2 (commit de57a36) were the tape-out base with spare
 cells in both levels and a metal-only revision of its top, release 2.0
