@@ -74,7 +74,7 @@ from a period; each sign-off configuration sets it for its modes.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: testbench and mutants on both levels at 1.0625 GHz, the lock, design and bench groups of both 1.125 GHz configurations, the top bench with the boundary checker, the counters' saturation proof and its bad cases, all in three chains side by side; beside them both levels through global placement at 889 ps, equivalence of the placed partition, early constraint checks at both grades, floorplan, ring column and scan targets (634 s from a fresh clone with an empty environment at c859620, beside two sign-off runs) |
+| `make test` | the landing checks: testbench and mutants on both levels at 1.0625 GHz, the lock, design and bench groups of both 1.125 GHz configurations, the top bench with the boundary checker, the counters' saturation proof and its bad cases, all in three chains side by side; beside them both levels through global placement at 889 ps, equivalence of the placed partition, early constraint checks at both grades, floorplan, ring column and scan targets (649 s from a fresh clone with an empty environment at 1cd137d, on an otherwise idle machine) |
 | `make bench` | `signoff run --only lock,design,bench` of all four configurations |
 | `make model` | the protocol models (needs the Debian package `rumur`), outside CI |
 | `make place-port`, `make place-top` | each level through global placement |
